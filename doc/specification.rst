@@ -1,0 +1,462 @@
+=============================
+Sagebrush-RED specification
+=============================
+
+Sagebrush-RED is the residual-energy detector of the secure-ranging chip. After the ranging engine has found the first
+path of a ranging window, the block rebuilds the received scrambled timestamp sequence (STS) from the channel taps at
+and after the first path, subtracts it from the stored samples and measures the energy left in the 32 delay bins ahead
+of the first path. A bin whose energy exceeds a set fraction of the first-path energy raises the flag that marks a
+Cicada attack. The block is one flat level, ``sagebrush_red``, on IHP SG13G2, with a core clock of 133 MHz and a
+front-end clock of 124.8 MHz.
+
+The block has three input streams and one output stream. The sample stream from the receive front end writes one
+window of 4,096 complex samples into four 256x64 SRAMs. The tap stream from the ranging engine carries a configuration
+header and 256 channel taps for each window into a 256x32 SRAM. The STS stream from the STS generator writes the
+window's 2,048 pulse polarities into a 256x16 SRAM, which holds two windows. The result stream returns four words a
+window: flag, worst bin, energies and status. The ports and formats are given in the Sagebrush-RED interface
+document. Results are bit-exact against the reference model (``model/``).
+
+The lane count is L = 8. Eight replica lanes and eight recorrelation lanes work in parallel, and a window takes about
+131,072/L cycles.
+
+Arithmetic
+==========
+
+A window holds the samples x[n], n = 0 to 4095, each a signed 8-bit I/Q pair. The polarities p[m] = ±1, m = 0 to
+2047, give the transmitted sequence s[k] = p[k/2] at even k from 0 to 4094, and s[k] = 0 at odd k and outside the
+window (k < 0 or k > 4095). The taps h[k], k = 0 to 255, are signed 16-bit I/Q with four fractional bits. The
+first-path index f is valid from 32 to 192, so that every bin and every tap used lies inside the window. Every sum
+below is exact, and only the residual saturates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Quantity
+     - Definition
+     - Format
+   * - replica
+     - y[n] = sum over j = 0..63 of h[f+j] s[n-f-j]
+     - signed 22-bit I/Q, four fractional bits
+   * - residual
+     - r[n] = sat10(floor((16 x[n] - y[n] + 8) / 16)), for I and Q separately
+     - signed 10-bit I/Q, rounded half up, saturated to -512..511
+   * - correlation
+     - c[d] = sum over m = 0..2047 of p[m] r[2m+f-1-d], d = 0..31, terms with 2m+f-1-d > 4095 left out
+     - signed 22-bit I/Q
+   * - bin energy
+     - E[d] = cI[d]² + cQ[d]²
+     - unsigned 44-bit
+   * - first-path energy
+     - Efp = hI[f]² + hQ[f]²
+     - unsigned 32-bit
+   * - flag
+     - set when E[d] > 64 R Efp for any d, with R the header's ratio taken as an unsigned 8-bit integer
+     - 1 bit
+   * - worst bin
+     - the d with the largest E[d], the lowest d on a tie
+     - 5 bits
+
+The ratio has four fractional bits, so the flag condition reads E[d] > ρ 2^10 Efp with ρ = R/16. The scale 2^10
+comes from the gains of the two paths. A path of amplitude a gives a correlation near 2048a and a tap near 16a, so a
+bin that holds a path as strong as the first path has an energy near 2^14 Efp. The scale 2^10 = 2^14/16 sets the
+threshold at ρ/16 of that energy, and the largest ratio (255/16) stays just below it.
+
+Per window the replica needs 4,096 x 32 = 131,072 complex additions and the recorrelation 32 x 2,048 = 65,536. The
+replica sets the pace, and the recorrelation lanes are busy for about half of the cycles and clock-gated otherwise.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Unit
+     - Job
+   * - ``sagebrush_red``
+     - top level, instantiates every unit, the reset synchronizers and the cross-domain reset copies
+   * - ``red_sample_fifo``
+     - asynchronous FIFO of 8 entries x 65 bits (beat and ``sample_last``) from clk_fe to clk_core, Gray pointers
+   * - ``red_sample_store``
+     - four 256x64 banks as a ring of 256 blocks, framing by ``sample_last``, padding after an early marker, block reads
+       for the replica lanes
+   * - ``red_tap_port``
+     - header parser, shadow registers, window number, tap writes into the 256x32 SRAM, tap reads for the engine
+   * - ``red_sts_port``
+     - polarity writes into the 256x16 SRAM, one half a window, framing by ``sts_last``
+   * - ``red_sequencer``
+     - pass and finish control, window records, resync, sparse state codes
+   * - ``red_polarity_window``
+     - polarity register for the replica lanes, with the masks for terms before the window
+   * - ``red_replica_lane`` (x L)
+     - tap accumulation, residual rounding and saturation, residual hold until written
+   * - ``red_residual_file``
+     - 64 entries x 20 bits of flops, one write port and L read ports
+   * - ``red_recorr_lane`` (x L)
+     - ceil(32/L) bins of 22-bit I/Q accumulators in a rotating ring
+   * - ``red_energy``
+     - two pipelined squarers, threshold compare, worst-bin tracker
+   * - ``red_result_port``
+     - one held result packet, sent as four words
+   * - ``red_sram_256x64``, ``red_sram_256x32``, ``red_sram_256x16``
+     - wrappers of the kit's single-port SRAMs (``RM_IHPSG13_1P_256xW_c2_bm_bist``) with the test inputs tied off
+   * - ``red_clock_gate``
+     - wrapper of the kit's latch clock gate ``sg13g2_slgcp_1``, opened by ``scan_en`` in shift
+   * - ``red_sync``
+     - two-flop synchronizer for a level or a Gray-coded vector
+   * - ``red_reset_sync``
+     - two-flop reset synchronizer with the test-mode hold and bypass
+
+Every SRAM has its read data captured in a flop of the unit that reads it, in the cycle after the read.
+
+Replica
+=======
+
+The replica lanes take the window in blocks of 2L = 16 consecutive samples. Block b holds the samples n0 = 16b to
+16b + 15, which are beats 4b to 4b + 3 and address b of the four sample banks, so at L = 8 a replica block and a
+store block are the same. A window has 256 blocks.
+
+Each block is worked as an even group and then an odd group. In the even group lane i takes sample n0 + 2i, and in
+the odd group sample n0 + 2i + 1. Only taps t = f + j whose parity matches the sample's have a non-zero term, because
+s[n-t] is zero at odd n-t. A group therefore reads the 32 taps of its parity within f to f + 63, one a cycle, and
+takes 32 cycles. The even group reads its taps in ascending order and the odd group in descending order. With t = 2u
+or t = 2u + 1, lane i needs p[n0/2 + i - u], so the polarity index runs down the window in the even group and back
+over the same bits in the odd group.
+
+The polarity window holds the 32 + L - 1 = 39 polarities that a block uses and takes in L new ones at each block
+boundary, read from the polarity SRAM. A term whose polarity index is negative (n < t) lies before the window and is
+masked, so it adds nothing.
+
+The tap pipeline has four stages: the tap address register, the SRAM with its data captured at its output pins, the
+broadcast registers among the lanes, and the accumulators. Nothing else is placed after the SRAM outputs because its
+clock-to-output at the slow corner (5.2 to 5.4 ns in the kit's Liberty, an estimate) leaves no room. At the end of a
+group each lane forms its residual from y[n] and its sample in the block buffer and holds it in its own register. The
+file's write port drains the L residuals, lane 0 first, in the next L cycles, while the next group accumulates. A
+group waits until the sample store has written its block.
+
+Recorrelation
+=============
+
+Lane l owns the bins d = l, l + L, l + 2L and l + 3L, held as a ring that rotates each cycle so that the adder always
+sees the head. For pulse step m every lane gets p[m] and reads entry (2m + f - 1 - d) mod 64 of the residual file for
+each of its bins, one bin a cycle, so a step takes 32/L = 4 cycles. The residual is added for p[m] = +1 and subtracted
+for p[m] = -1. A read whose sample index 2m + f - 1 - d is past 4095 is masked, not awaited.
+
+A window's recorrelation runs from step 0 to step floor((4127 - f)/2), the last step with an index inside the window.
+That is step 2047 for f = 32 and 33, and step 1967 for f = 192, so a window takes at most 8,192 recorrelation cycles.
+
+Sample indices run on across windows: sample n of the w-th window after RESTART has index 4096w + n and lives in
+entry n mod 64. One ordering rule governs the file:
+
+* a step issues only when every entry that it reads holds the sample that the step needs;
+* sample n is written only when every step that reads sample n - 64 is done.
+
+A read and a write of one entry therefore never meet in the same cycle, and the file needs no bypass.
+
+The one-cycle loop runs from a lane's address register through the 64:1 read multiplexer, the conditional negate and
+the 22-bit adder into the accumulator. The estimate at the slow corner is 0.5 ns clock to output, 0.8 ns select
+fan-out, 1.3 ns of multiplexer levels, 0.5 ns buffer and negate, 1.7 ns add and 0.3 ns setup. That leaves about
+1.6 ns for wire after uncertainty and OCV.
+
+Energy and result
+=================
+
+After the last step of a window the rings are read out bin by bin into the squarers, the threshold compare and the
+worst-bin tracker, with the window's own R and Efp. The energy unit finishes within 100 cycles and hands the record to
+the result port, which holds one packet. While the port is still full the rings stay busy, so the next window's
+recorrelation waits, and then its replica.
+
+Window records
+==============
+
+Every window has a record that travels with it from the shadow registers through the pass, the rings and the energy
+unit to the result port. The record holds the window number, f, R, Efp and the status. Efp is computed from h[f],
+read from the tap SRAM when the pass starts and before the next window's taps overwrite it. An f outside 32 to 192 is
+replaced by 32 inside the engine, so such a window runs with normal timing. Results leave in start order, one for
+every started window.
+
+Sustained operation
+===================
+
+During a pass the tap SRAM is read every cycle, so the next window's 256 taps are written between passes. The next
+header is taken into the shadow registers during the pass, the next window's samples are written behind the current
+window's block reads, and its polarities go to the free half of the polarity SRAM. Every started window, aborted or
+not, consumes exactly 256 sample blocks (1,024 beats, padded after an early ``sample_last``) and one polarity half.
+
+A pass starts only when all of the following hold:
+
+* its header and all 256 taps are in, or the packet ended short;
+* its polarity half holds all 128 words, with the position of ``sts_last`` checked;
+* the recorrelation stage can take it.
+
+Each group then waits for its sample block.
+
+In steady state a window takes 64 x 256 = 16,384 pass cycles, 256 tap-write cycles and the restart between passes.
+The restart is held to at most 20 cycles, so a window takes at most 16,660 cycles against the specification's limit
+of 131,072/8 + 320 = 16,704. The recorrelation tail, the energy unit and the result hand-off overlap the next pass.
+
+The lane count L = 8 is the only value from 6 to 10 that the RTL supports. The RTL is written for L dividing both 32
+(the bins) and 2,048 (the samples of one parity in a window), which among 6 to 10 leaves 8.
+
+Pass timeline
+-------------
+
+.. note::
+
+   Pending. The cycle-by-cycle pass timeline (pipeline depths, restart cycles and the cycle of the first tap read
+   after the last tap write) is added from the RTL of the sequencer and the tap port.
+
+Errors
+======
+
+The sequencer and record state registers keep sparse codes with a Hamming distance of at least three between valid
+codes, in the manner of the state encoding in the reference document *Entity: keymgr_ctrl* (section Types), and
+synthesis keeps them as written. An invalid code sets STATE in every record in flight and starts resync.
+
+The window-scope faults are a first-path index outside 32 to 192 (FIRST_PATH), a malformed or short packet (PACKET),
+an early ``sample_last`` (SAMPLE_FRAME) and an early ``sts_last`` (STS_FRAME). A window with such a fault still runs
+its pass with normal timing, reading whatever is stored where its taps, beats or polarities are missing. Only its
+result is forced. An early marker ends that window's load at the marker, and the rest of its addresses are treated as
+written. The next beat or word then belongs to the next window, so only that window fails.
+
+Some faults lose the alignment between the three streams. They are a front-end reset, beat 1023 without
+``sample_last``, word 127 without ``sts_last``, a stray tap word where a header is due, a RESTART while windows are in
+flight, and an invalid state code. Each ends every window in flight with ABORT and starts resync.
+
+A window is in flight from the acceptance of its header until its record is handed to the result port. Every result
+with a non-zero status has its flag set and its worst bin and energies forced to zero, so no fault can report a clean
+window. The status bits, their causes and their scope are listed in the interface document (section Status).
+
+Resync and RESTART
+==================
+
+The k-th header, the k-th sample window and the k-th polarity window after a RESTART form one window. Resync is the
+state in which that pairing is unknown. The block enters resync after the core reset, after a front-end reset as seen
+in clk_core, and after any of the alignment faults above. On entry every window in flight ends with ABORT (with STATE
+where an invalid code was the cause) and still gets its result, in start order. The datapath is cleared.
+
+In resync the sample store pops and discards every beat, so the FIFO keeps draining. The STS port accepts and
+discards every word, and the tap port accepts and discards every word until a RESTART header. Resync is held while the
+front-end reset is seen in clk_core.
+
+RESTART is a header alone with the command 8'h3C. It is acted on whether the block is in resync or not. Every window
+in flight ends with ABORT. The FIFO is cleared from the core side, and its write side is cleared through a
+synchronized request, with ``sample_ready`` low until the clear is complete. The sample store, the STS port and the
+tap port then begin a new window: the next beat accepted after ``sample_ready`` rises is beat 0, the next STS word is
+word 0 and the next tap word must be a header. Resync ends. RESTART does not change the window number.
+
+Resets
+======
+
+Each domain has its own active-low reset pin, asserted asynchronously and released through a two-flop reset
+synchronizer (``red_reset_sync``). No port accepts a transfer while the logic behind it is in reset.
+
+Core reset alone
+   ``rst_core_n`` clears every core register and the FIFO read side. A synchronized copy in clk_fe holds the FIFO write
+   side in reset. ``tap_ready``, ``sts_ready`` and ``result_valid`` are low during the reset, and ``sample_ready`` is
+   low while either side of the FIFO is in reset. Windows in flight and a held result are lost without a result, and
+   the window number restarts at 0. After the release the block is in resync and needs a RESTART before its first
+   window.
+
+Front-end reset alone
+   ``rst_fe_n`` clears the FIFO write side and holds ``sample_ready`` low. A synchronized copy in clk_core clears the
+   FIFO read side, ends every window in flight with ABORT and starts resync, which lasts at least until the copy is
+   released. The aborted windows get their results, and the window number runs on.
+
+Both resets
+   The core reset governs. The block behaves as after a core reset alone, and resync lasts at least until the
+   front-end reset is released as seen in clk_core.
+
+Reset structure and minimum lengths
+-----------------------------------
+
+The synchronizers that a reset must clear are the following.
+
+* ``red_reset_sync`` in each domain: two flops cleared asynchronously by the pin or by ``test_mode``. Its output is
+  the pin itself in test mode and the second stage otherwise.
+* The copy of the core reset in clk_fe (``red_sync``, two flops), which holds the FIFO write side in reset.
+* The copy of the front-end reset in clk_core (``red_sync``, two flops), which clears the FIFO read side and
+  triggers abort and resync.
+* The FIFO's Gray pointer synchronizers (``red_sync``, two flops in each direction).
+* The FIFO clear handshake of RESTART, whose request crosses into clk_fe and whose completion returns to clk_core.
+
+.. note::
+
+   Pending. The minimum length of ``rst_core_n`` and of ``rst_fe_n`` in cycles of each clock, alone and together, the
+   number of cycles from each release to the first accepted transfer on every port, and the earliest RESTART after a
+   front-end reset are derived here from the synchronizer and handshake depths of the RTL.
+
+Test mode and scan
+==================
+
+The modes are functional (``func``) and scan shift (``shift``). In shift both clocks run at 25 MHz (40 ns), and
+``scan_en`` and ``test_mode`` are high. Every clock gate is opened by its test enable, which is tied to ``scan_en``.
+
+Every flop is scanned except the reset synchronizer stages. There are nine chains, split by clock: chains 0 to 7 on
+clk_core and chain 8 on clk_fe. The chains are stitched by the flow in placement order, and the RTL drives
+``scan_out`` low. In ``func`` the scan outputs stay low.
+
+In test mode the reset synchronizer stages are held in reset and bypassed, so each domain's reset pin drives its flops
+directly during shift. Leaving test mode therefore leaves both domains in reset, and the release passes through the
+synchronizers. The block then behaves as after both resets. It is in resync and needs a RESTART, so no state shifted
+into a chain can produce a result.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Serves
+   * - clk_core
+     - 7.518 ns (133 MHz)
+     - 40 ns
+     - every unit except the FIFO write side
+   * - clk_fe
+     - 8.012 ns (124.8 MHz)
+     - 40 ns
+     - the sample stream and the FIFO write side
+
+The two clocks are asynchronous. The FIFO's Gray pointers cross with a ``set_max_delay`` of at most 7.5 ns, and every
+other crossing goes through ``red_sync``. Setup uncertainty is 0.25 ns and hold uncertainty 50 ps in both modes, with
+5% OCV. Timing is signed off at the slow corner (1.08 V, 125 C) and hold also at the fast corner.
+
+clk_core enters at the south-west corner, about 1,900 um of routing from the cluster that it must reach. Its skew
+limit is 0.6 ns over every register and SRAM clock pin, and its insertion delay must be at most 2.7 ns to match the
+ranging engine's flops. A trunk of ``sg13g2_buf_16`` about every 500 um on double-width Metal5 and Metal4 branches to
+three taps: the west group (tap and STS ports, replica lanes, sequencer), the sample stack and FIFO, and the cluster
+with the energy unit. Below each tap the tree spans at most about 300 um, with at most eight sinks a buffer, and a
+buffer follows each clock gate so that the gate drives a light load. The SRAM clock pins hang on the register tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Insertion delay budget (estimate)
+     - ns
+   * - trunk
+     - 0.6
+   * - clock gate
+     - 0.5
+   * - tree below the taps
+     - 1.1
+   * - total, against the limit of 2.7
+     - 2.2
+
+clk_fe has a small local tree at the FIFO.
+
+Floorplan
+=========
+
+The outline is a 3:2 rectangle set from a starting utilization of 54%, with the cells and SRAMs counted over the core
+area. The SRAMs are placed only in R0 or MX, with their pin edge (south in R0) facing a channel of logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 24 28
+
+   * - SRAM
+     - Count
+     - Size (um)
+     - Area (um²)
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 4
+     - 784.48 x 118.78
+     - 4 x 93,180.5 = 372,722.1
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1
+     - 416.64 x 118.78
+     - 49,488.5
+   * - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 1
+     - 236.8 x 118.78
+     - 28,127.1
+   * - total
+     -
+     -
+     - 450,337.7
+
+With A_cells the standard-cell area, the core area is A_core = (A_cells + 450,337.7 um²) / 0.54, its height is
+H = sqrt(A_core / 1.5) and its width is W = 1.5 H. The SRAMs alone take 833,959 um² of core at this utilization.
+A_cells, and with it the outline, is to be filled from the first synthesis. The outline must also hold the sample
+stack with the cluster region above it, and the west SRAM column beside the stack.
+
+.. code-block:: text
+
+    north: test ports
+   +------------------------------------------------------------------+
+   | P 256x16 (R0)   | file and recorrelation cluster   | energy,     |
+   |  tap/STS channel|                                  | result      |-> result_*
+   | T 256x32 (MX)   |                                  |             |
+   |                 +----------------------------------+-------------+
+   | tap broadcast,  | sample    | S3 256x64 (R0)                     |
+   | replica lanes,  | FIFO and  |   channel 80 um                    |
+   | sequencer,      | store     | S2 256x64 (MX)                     |
+   | polarity window | control   | S1 256x64 (R0)                     |
+   |                 |           |   channel 80 um                    |
+   | clk_core        |           | S0 256x64 (MX)                     |
+   +------------------------------------------------------------------+
+    south-west corner             sample_*, clk_fe, rst_fe_n
+
+Sample stack
+------------
+
+The four sample banks form a stack in the south-east corner, 784.48 um wide and 4 x 118.78 + 2 x 80 = 635.12 um tall
+before halos. They form two facing pairs (S3 over S2, S1 over S0), each pair around an 80 um channel. In each channel
+the two banks' read data are captured and multiplexed under the pins, which line up across the channel, and one write
+bus serves both banks. About 150 nets (64 read, 64 write, 22 address and control) leave through the channel's west
+mouth. With 60 um channels the 214 unshared nets needed 111% of the usable Metal3 and Metal5 tracks, which is a
+capacity of about 193 nets, or 3.2 nets a micron. An 80 um channel then carries about 257 nets, so the 150 nets use
+about 58% of it.
+
+Cluster
+-------
+
+The residual file and the recorrelation lanes form one cluster along the north edge, above the stack and west of it,
+with the file in the middle and the lanes around it. A placement region holds it together. Its 2,688 flops (1,280 in
+the file and 8 x 176 in the lanes) take 170,699 um² as ``sg13g2_sdfrbpq_1`` (63.5 um²). The 8 x 20 read multiplexers
+of 64:1 add 70,000 to 128,000 um², and the 16 adders and the fan-out buffers come on top. At about 65% density the
+region needs 0.45 to 0.53 mm², so it is planned at about 0.5 mm² (950 x 540 um, for example) and sized from the first
+synthesis.
+
+Other groups
+------------
+
+The tap SRAM (MX) and the polarity SRAM (R0) face one channel at the west edge, and the replica lanes lie east of it
+along the tap broadcast, with the sequencer and the polarity window. The sample FIFO and the store control sit on the
+south edge just west of the stack. The energy unit and the result port take a strip on the east edge above the stack.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Edge
+     - Pins
+   * - south
+     - ``sample_valid``, ``sample_ready``, ``sample_data[63:0]``, ``sample_last``, ``clk_fe``, ``rst_fe_n``, at the FIFO
+       west of the stack
+   * - south-west corner
+     - ``clk_core`` and ``rst_core_n``, within 30 um of the corner
+   * - west
+     - ``tap_*`` and ``sts_*``, at the channel between the tap and polarity SRAMs
+   * - east
+     - ``result_*``, at the energy and result strip
+   * - north
+     - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+
+Power grid
+==========
+
+The grid has Metal1 followpins along the rows, Metal5 straps across the rows and over each SRAM to join its Metal4
+supply pins, and TopMetal1 straps, which are the block's supply pins. TopMetal2 is left to the chip. Signals route on
+Metal1 to Metal5. Static IR drop is held to 3% on each rail, with the feed points placed where the chip's TopMetal2
+straps cross the block's TopMetal1 straps, not over every pin. The strap pitch and width are set in the power grid
+script and recorded with the first routed run.
