@@ -284,8 +284,9 @@ The synchronizers that a reset must clear are the following.
 .. note::
 
    Pending. The minimum length of ``rst_core_n`` and of ``rst_fe_n`` in cycles of each clock, alone and together, the
-   number of cycles from each release to the first accepted transfer on every port, and the earliest RESTART after a
-   front-end reset are derived here from the synchronizer and handshake depths of the RTL.
+   number of cycles from each release to the first accepted transfer on every port, the earliest RESTART after a
+   front-end reset, and the clk_fe cycles from the acceptance of RESTART to the end of the FIFO clear are derived here
+   from the synchronizer and handshake depths of the RTL.
 
 Test mode and scan
 ==================
