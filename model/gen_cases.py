@@ -4,11 +4,12 @@ import random
 import sys
 from pathlib import Path
 
-import numpy as np
-
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+# red_model comes first because it sets the numpy thread count
 import red_model as model
+
+import numpy as np
 
 ROOT = Path(__file__).resolve().parent.parent
 

@@ -1,5 +1,9 @@
+import os
 from dataclasses import dataclass, field
 from pathlib import Path
+
+# the model does integer work only, so numpy needs no thread pool
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 
 import numpy as np
 
