@@ -132,7 +132,7 @@ The tap pipeline has four stages: the tap address register, the SRAM with its da
 broadcast registers among the lanes, and the accumulators. Nothing else is placed after the SRAM outputs because its
 clock-to-output at the slow corner (5.2 to 5.4 ns in the kit's Liberty, an estimate) leaves no room. At the end of a
 group each lane forms its residual from y[n] and its sample in the block buffer and holds it in its own register. The
-file's write port drains the L residuals, lane 0 first, in the next L cycles, while the next group accumulates. A
+file's write port drains the L residuals in the next L cycles, while the next group accumulates. A
 group waits until the sample store has written its block.
 
 Recorrelation
@@ -146,11 +146,11 @@ for p[m] = -1. A read whose sample index 2m + f - 1 - d is past 4095 is masked, 
 A window's recorrelation runs from step 0 to step floor((4127 - f)/2), the last step with an index inside the window.
 That is step 2047 for f = 32 and 33, and step 1967 for f = 192, so a window takes at most 8,192 recorrelation cycles.
 
-Sample indices run on across windows: sample n of the w-th window after RESTART has index 4096w + n and lives in
-entry n mod 64. One ordering rule governs the file:
+Sample indices run on across windows, so sample n of the w-th window after RESTART has the index N = 4096w + n and
+lives in entry N mod 64. One ordering rule governs the file:
 
-* a step issues only when every entry that it reads holds the sample that the step needs;
-* sample n is written only when every step that reads sample n - 64 is done.
+* A step issues only when every entry that it reads holds the sample that the step needs.
+* Sample N is written only when every step that reads sample N - 64 is done.
 
 A read and a write of one entry therefore never meet in the same cycle, and the file needs no bypass.
 
@@ -186,9 +186,9 @@ not, consumes exactly 256 sample blocks (1,024 beats, padded after an early ``sa
 
 A pass starts only when all of the following hold:
 
-* its header and all 256 taps are in, or the packet ended short;
-* its polarity half holds all 128 words, with the position of ``sts_last`` checked;
-* the recorrelation stage can take it.
+* Its header and all 256 taps are in, or the packet ended short.
+* Its polarity half holds all 128 words, with the position of ``sts_last`` checked.
+* The recorrelation stage can take it.
 
 Each group then waits for its sample block.
 
@@ -384,8 +384,12 @@ area. The SRAMs are placed only in R0 or MX, with their pin edge (south in R0) f
 
 With A_cells the standard-cell area, the core area is A_core = (A_cells + 450,337.7 um²) / 0.54, its height is
 H = sqrt(A_core / 1.5) and its width is W = 1.5 H. The SRAMs alone take 833,959 um² of core at this utilization.
-A_cells, and with it the outline, is to be filled from the first synthesis. The outline must also hold the sample
-stack with the cluster region above it, and the west SRAM column beside the stack.
+A_cells, and with it the outline, is to be filled from the first synthesis.
+
+The outline must also hold the sample stack with the cluster region above it, and the west SRAM column beside the
+stack. The width needs at least 784.48 + 416.64 = 1,201.1 um plus the FIFO column and the channels. A cluster 540 um
+tall over the 635.1 um stack needs a height of about 1,175 um before halos, which the 54% outline reaches when A_cells
+is about 668,000 um². With less cell area the cluster region is made wider and lower.
 
 .. code-block:: text
 
