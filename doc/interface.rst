@@ -390,8 +390,8 @@ Where two requests can meet on one resource, or a stream breaks its framing, the
    * - Case
      - Outcome
    * - residual file, write and read of one entry
-     - never in the same cycle. A step issues only when every entry that it reads holds its sample, and sample n is
-       written only when every step that reads sample n - 64 is done.
+     - never in the same cycle. A step issues only when every entry that it reads holds its sample, and sample N is
+       written only when every step that reads sample N - 64 is done (indices run on across windows).
    * - tap SRAM, tap write and pass read
      - never in the same cycle. Tap words are written only between passes, and ``tap_ready`` is low for tap words while
        a pass runs.
