@@ -358,7 +358,9 @@ Status
      - zero
      -
 
-A window is in flight from the acceptance of its header until its record is handed to the result port. A result
+A window is in flight from the acceptance of its header until its record is handed to the result port, including a
+window whose packet is still loading. Every window in flight at an abort returns a flushed result, whose status is
+ABORT alone, or ABORT and STATE when an invalid code caused the abort. Its window-scope bits are not reported. A result
 that already waits in the result port is not changed by a later fault.
 
 Normal operation

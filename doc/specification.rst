@@ -224,7 +224,10 @@ Some faults lose the alignment between the three streams. They are a front-end r
 ``sample_last``, word 127 without ``sts_last``, a stray tap word where a header is due, a RESTART while windows are in
 flight, and an invalid state code. Each ends every window in flight with ABORT and starts resync.
 
-A window is in flight from the acceptance of its header until its record is handed to the result port. Every result
+A window is in flight from the acceptance of its header until its record is handed to the result port. A packet that
+is still loading when an abort comes is closed at once, and its window is flushed with the others. The engine ends
+each flushed window in start order, without running the rest of its pass. Its status is ABORT, with STATE where an invalid
+code was the cause, and its window-scope bits are not reported. Every result
 with a non-zero status has its flag set and its worst bin and energies forced to zero, so no fault can report a clean
 window. The status bits, their causes and their scope are listed in the interface document (section Status).
 
