@@ -24,4 +24,42 @@ package red_pkg;
   localparam int ST_STS_FRAME = 4;
   localparam int ST_ABORT = 5;
 
+  // engine sizes
+  localparam int GROUP_TERMS = 32;
+  localparam int BLOCKS = 256;
+  localparam int WINDOW_RING = GROUP_TERMS + LANES;
+  localparam int RECORR_ROWS = BINS / LANES;
+  localparam int REPLICA_BITS = 22;
+  localparam int RESIDUAL_BITS = 10;
+  localparam int CORRELATION_BITS = 22;
+  localparam int ENERGY_BITS = 44;
+
+  // polarity window ring operations
+  localparam logic [1:0] RING_HOLD = 2'd0;
+  localparam logic [1:0] RING_DOWN = 2'd1;
+  localparam logic [1:0] RING_UP = 2'd2;
+  localparam logic [1:0] RING_LOAD = 2'd3;
+
+  // state codes, words of a shortened Hamming code (distance 3), all-zero left out
+  localparam logic [5:0] MODE_RUN = 6'b100110;
+  localparam logic [5:0] MODE_FLUSH = 6'b010101;
+  localparam logic [5:0] MODE_RESYNC = 6'b001011;
+
+  localparam logic [5:0] PASS_EMPTY = 6'b100110;
+  localparam logic [5:0] PASS_RUN = 6'b010101;
+  localparam logic [5:0] PASS_SHARED = 6'b001011;
+  localparam logic [5:0] PASS_WAIT = 6'b110011;
+
+  localparam logic [5:0] CORR_EMPTY = 6'b100110;
+  localparam logic [5:0] CORR_RUN = 6'b010101;
+  localparam logic [5:0] CORR_DONE = 6'b001011;
+  localparam logic [5:0] CORR_READ = 6'b110011;
+
+  localparam logic [5:0] ENERGY_IDLE = 6'b100110;
+  localparam logic [5:0] ENERGY_POWER = 6'b010101;
+  localparam logic [5:0] ENERGY_PRODUCT = 6'b001011;
+  localparam logic [5:0] ENERGY_READ = 6'b110011;
+  localparam logic [5:0] ENERGY_DRAIN = 6'b101101;
+  localparam logic [5:0] ENERGY_HOLD = 6'b011110;
+
 endpackage

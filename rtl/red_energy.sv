@@ -1,0 +1,214 @@
+module red_energy
+  import red_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   start,
+  input  logic [15:0]            start_number,
+  input  logic [7:0]             start_status,
+  input  logic [7:0]             start_ratio,
+  input  logic [31:0]            start_tap,
+  input  logic                   clear,
+  output logic                   idle,
+  output logic                   rings_released,
+  output logic                   state_fault,
+
+  input  logic [LANES-1:0][2*CORRELATION_BITS-1:0] head,
+  output logic                   ring_rotate,
+
+  input  logic                   flush_valid,
+  input  logic [15:0]            flush_number,
+  input  logic [7:0]             flush_status,
+
+  output logic                   res_valid,
+  input  logic                   res_ready,
+  output logic [15:0]            res_number,
+  output logic [7:0]             res_status,
+  output logic                   res_flag,
+  output logic [4:0]             res_bin,
+  output logic [ENERGY_BITS-1:0] res_energy,
+  output logic [31:0]            res_efp
+);
+
+  localparam int W = CORRELATION_BITS;
+  localparam int MAG = W - 1;
+  localparam int LOW = 11;
+
+  (* fsm_encoding = "none" *) logic [5:0] state_q;
+  logic [5:0] state_d;
+  logic [4:0] count_q;
+  logic rotate_q;
+
+  logic [15:0] number_q;
+  logic [7:0] status_q;
+  logic [7:0] ratio_q;
+  logic [31:0] efp_q;
+  logic [39:0] product_q;
+
+  // squarer pipeline tags: valid, first-path tap, bin index
+  localparam int DEPTH = 5;
+
+  logic [DEPTH-1:0] tag_valid_q;
+  logic [DEPTH-1:0] tag_power_q;
+  logic [4:0] tag_bin_q [DEPTH];
+
+  logic signed [W-1:0] in_i_q;
+  logic signed [W-1:0] in_q_q;
+  logic [MAG-1:0] mag_i_q;
+  logic [MAG-1:0] mag_q_q;
+  logic [MAG+LOW-1:0] low_i_q;
+  logic [MAG+LOW-1:0] low_q_q;
+  logic [2*MAG-LOW-1:0] high_i_q;
+  logic [2*MAG-LOW-1:0] high_q_q;
+  logic [2*MAG-1:0] square_i_q;
+  logic [2*MAG-1:0] square_q_q;
+  logic [ENERGY_BITS-1:0] sum_q;
+
+  logic [ENERGY_BITS-1:0] worst_q;
+  logic [4:0] worst_bin_q;
+  logic flag_q;
+
+  logic power_out;
+  logic bin_out;
+  logic last_bin_out;
+  logic feed_tap;
+  logic feed_bin;
+  logic [2*CORRELATION_BITS-1:0] selected;
+  logic [ENERGY_BITS+1:0] threshold;
+  logic forced;
+
+  assign power_out = tag_valid_q[DEPTH-1] && tag_power_q[DEPTH-1];
+  assign bin_out = tag_valid_q[DEPTH-1] && !tag_power_q[DEPTH-1];
+  assign last_bin_out = bin_out && tag_bin_q[DEPTH-1] == 5'd31;
+
+  // control
+  always_comb begin
+    state_d = state_q;
+    case (state_q)
+      ENERGY_IDLE: if (start) state_d = ENERGY_POWER;
+      ENERGY_POWER: if (power_out) state_d = ENERGY_PRODUCT;
+      ENERGY_PRODUCT: if (count_q == 5'd7) state_d = ENERGY_READ;
+      ENERGY_READ: if (count_q == 5'd31) state_d = ENERGY_DRAIN;
+      ENERGY_DRAIN: if (last_bin_out) state_d = ENERGY_HOLD;
+      ENERGY_HOLD: if (res_ready) state_d = ENERGY_IDLE;
+      default: state_d = ENERGY_IDLE;
+    endcase
+    if (clear) begin
+      state_d = ENERGY_IDLE;
+    end
+  end
+
+  assign state_fault = !(state_q == ENERGY_IDLE || state_q == ENERGY_POWER || state_q == ENERGY_PRODUCT
+                         || state_q == ENERGY_READ || state_q == ENERGY_DRAIN || state_q == ENERGY_HOLD);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= ENERGY_IDLE;
+      count_q <= '0;
+      rotate_q <= 1'b0;
+    end else begin
+      state_q <= state_d;
+      if (state_d != state_q) begin
+        count_q <= '0;
+      end else begin
+        count_q <= count_q + 5'd1;
+      end
+      rotate_q <= !clear && state_q == ENERGY_READ && count_q[2:0] == 3'd6;
+    end
+  end
+
+  assign idle = state_q == ENERGY_IDLE;
+  assign ring_rotate = rotate_q;
+  assign rings_released = state_q == ENERGY_READ && count_q == 5'd31;
+
+  // window record
+  always_ff @(posedge clk) begin
+    if (state_q == ENERGY_IDLE && start) begin
+      number_q <= start_number;
+      status_q <= start_status;
+      ratio_q <= start_ratio;
+    end else if (state_q == ENERGY_PRODUCT) begin
+      ratio_q <= {ratio_q[6:0], 1'b0};
+    end
+  end
+
+  // threshold R * Efp, one ratio bit a cycle from the top
+  always_ff @(posedge clk) begin
+    if (power_out) begin
+      efp_q <= sum_q[31:0];
+      product_q <= '0;
+    end else if (state_q == ENERGY_PRODUCT) begin
+      product_q <= {product_q[38:0], 1'b0} + (ratio_q[7] ? 40'(efp_q) : 40'd0);
+    end
+  end
+
+  assign threshold = {product_q, 6'b0};
+
+  // squarer input: the first-path tap, then the ring heads in bin order
+  assign feed_tap = state_q == ENERGY_IDLE && start;
+  assign feed_bin = state_q == ENERGY_READ;
+  assign selected = head[count_q[2:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid_q <= '0;
+    end else if (clear) begin
+      tag_valid_q <= '0;
+    end else begin
+      tag_valid_q <= {tag_valid_q[DEPTH-2:0], feed_tap || feed_bin};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_power_q <= {tag_power_q[DEPTH-2:0], feed_tap};
+    tag_bin_q[0] <= count_q;
+    for (int s = 1; s < DEPTH; s++) begin
+      tag_bin_q[s] <= tag_bin_q[s-1];
+    end
+
+    if (feed_tap) begin
+      in_i_q <= W'(signed'(start_tap[31:16]));
+      in_q_q <= W'(signed'(start_tap[15:0]));
+    end else begin
+      in_i_q <= selected[2*W-1:W];
+      in_q_q <= selected[W-1:0];
+    end
+
+    mag_i_q <= MAG'(in_i_q[W-1] ? -in_i_q : in_i_q);
+    mag_q_q <= MAG'(in_q_q[W-1] ? -in_q_q : in_q_q);
+
+    // square in two halves of the multiplier so that each stage stays short
+    low_i_q <= mag_i_q * mag_i_q[LOW-1:0];
+    low_q_q <= mag_q_q * mag_q_q[LOW-1:0];
+    high_i_q <= mag_i_q * mag_i_q[MAG-1:LOW];
+    high_q_q <= mag_q_q * mag_q_q[MAG-1:LOW];
+
+    square_i_q <= (2*MAG)'(low_i_q) + {high_i_q, LOW'(0)};
+    square_q_q <= (2*MAG)'(low_q_q) + {high_q_q, LOW'(0)};
+
+    sum_q <= ENERGY_BITS'(square_i_q) + ENERGY_BITS'(square_q_q);
+  end
+
+  // worst bin, lowest index on a tie, and the threshold flag
+  always_ff @(posedge clk) begin
+    if (bin_out) begin
+      if (tag_bin_q[DEPTH-1] == '0 || sum_q > worst_q) begin
+        worst_q <= sum_q;
+        worst_bin_q <= tag_bin_q[DEPTH-1];
+      end
+      flag_q <= (tag_bin_q[DEPTH-1] != '0 && flag_q) || (ENERGY_BITS+2)'(sum_q) > threshold;
+    end
+  end
+
+  // result, forced for a flushed window or a window-scope fault
+  assign forced = flush_valid || status_q != '0;
+  assign res_valid = flush_valid || (state_q == ENERGY_HOLD && !clear);
+  assign res_number = flush_valid ? flush_number : number_q;
+  assign res_status = flush_valid ? flush_status : status_q;
+  assign res_flag = forced || flag_q;
+  assign res_bin = forced ? '0 : worst_bin_q;
+  assign res_energy = forced ? '0 : worst_q;
+  assign res_efp = forced ? '0 : efp_q;
+
+endmodule
