@@ -421,7 +421,11 @@ Where two requests can meet on one resource, or a stream breaks its framing, the
    * - RESTART
      - every window in flight ends with ABORT. The FIFO is cleared, with ``sample_ready`` low until the clear is
        complete. The next beat accepted after ``sample_ready`` rises is beat 0, the next STS word is word 0, and the
-       next tap stream word must be a header. Resync ends.
+       next tap stream word must be a header. Resync ends. Tap and STS words transferred after the RESTART are held
+       until the realignment, so none of them is lost.
+   * - RESTART during a front-end reset
+     - a RESTART taken while the front-end reset is still seen in clk_core is refused. The block stays in resync and
+       discards the streams, and a later RESTART is needed.
 
 Resync
 ------
@@ -445,5 +449,6 @@ Integration rule
 
 After any reset, and after any result with ABORT, the ranging engine must stop all three sources at one window
 boundary and then send RESTART. The sources resume with the first word of a new window after RESTART has been
-accepted. The sample source resumes only after the FIFO clear is complete, which takes the number of clk_fe cycles
-given in the specification (section Resets).
+accepted. The sample source must send beat 0 no earlier than 16 clk_fe cycles after the RESTART transfer, because
+beats accepted before the FIFO's write side sees the clear request are discarded. A RESTART that is refused (see
+Meeting requests) must be sent again.

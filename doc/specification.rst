@@ -249,6 +249,10 @@ synchronized request, with ``sample_ready`` low until the clear is complete. The
 tap port then begin a new window: the next beat accepted after ``sample_ready`` rises is beat 0, the next STS word is
 word 0 and the next tap word must be a header. Resync ends. RESTART does not change the window number.
 
+A RESTART taken while the front-end reset is still seen in clk_core is refused, and the block stays in resync. The
+tap port holds the word after a RESTART until the realignment, or until the refusal is known, and the STS port holds
+the words that arrive after the RESTART transfer in the same way, so that word 0 is never lost.
+
 Resets
 ======
 
@@ -288,8 +292,9 @@ The synchronizers that a reset must clear are the following.
 
    Pending. The minimum length of ``rst_core_n`` and of ``rst_fe_n`` in cycles of each clock, alone and together, the
    number of cycles from each release to the first accepted transfer on every port, the earliest RESTART after a
-   front-end reset, and the clk_fe cycles from the acceptance of RESTART to the end of the FIFO clear are derived here
-   from the synchronizer and handshake depths of the RTL.
+   front-end reset, and the derivation of the 16 clk_fe cycles from the RESTART transfer to the earliest beat 0
+   (interface document, section Integration rule) are given here from the synchronizer and handshake depths of the
+   RTL.
 
 Test mode and scan
 ==================
