@@ -26,6 +26,7 @@ BENCH_FLAGS = --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_JOBS) 
 bench:
 	@test -f "$(BENCH_DESIGN)" || { echo "bench: $(BENCH_DESIGN) is missing"; exit 1; }
 	@test -d "$(SRAM_VERILOG)" || { echo "bench: SRAM models not found under PDK_ROOT"; exit 1; }
+	@mkdir -p $(BENCH_BUILD)
 	verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) --Mdir $(BENCH_BUILD)/obj -o $(BENCH_TOP) \
 		$(BENCH_MACROS) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_BUILD)/build.log 2>&1 \
 		|| { tail -30 $(BENCH_BUILD)/build.log; exit 1; }
