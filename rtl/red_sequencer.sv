@@ -286,7 +286,7 @@ module red_sequencer
     end else begin
       mode_q <= mode_d;
       realign_q <= restart_req && mode_d == MODE_FLUSH;
-      if (abort && mode_q == MODE_RUN) begin
+      if (state_fault || (abort && mode_q == MODE_RUN)) begin
         flush_status_q <= abort_status;
       end else if (abort) begin
         flush_status_q <= flush_status_q | abort_status;
