@@ -33,7 +33,8 @@ module red_energy
 
   localparam int W = CORRELATION_BITS;
   localparam int MAG = W - 1;
-  localparam int LOW = 11;
+  localparam int SLICE = 7;
+  localparam int SLICES = 3;
 
   (* fsm_encoding = "none" *) logic [5:0] state_q;
   logic [5:0] state_d;
@@ -42,7 +43,6 @@ module red_energy
 
   logic [15:0] number_q;
   logic [7:0] status_q;
-  logic [7:0] ratio_q;
   logic [31:0] efp_q;
   logic [39:0] product_q;
 
@@ -57,10 +57,8 @@ module red_energy
   logic signed [W-1:0] in_q_q;
   logic [MAG-1:0] mag_i_q;
   logic [MAG-1:0] mag_q_q;
-  logic [MAG+LOW-1:0] low_i_q;
-  logic [MAG+LOW-1:0] low_q_q;
-  logic [2*MAG-LOW-1:0] high_i_q;
-  logic [2*MAG-LOW-1:0] high_q_q;
+  logic [MAG+SLICE-1:0] part_i_q [SLICES];
+  logic [MAG+SLICE-1:0] part_q_q [SLICES];
   logic [2*MAG-1:0] square_i_q;
   logic [2*MAG-1:0] square_q_q;
   logic [ENERGY_BITS-1:0] sum_q;
@@ -127,19 +125,18 @@ module red_energy
     if (state_q == ENERGY_IDLE && start) begin
       number_q <= start_number;
       status_q <= start_status;
-      ratio_q <= start_ratio;
-    end else if (state_q == ENERGY_PRODUCT) begin
-      ratio_q <= {ratio_q[6:0], 1'b0};
     end
   end
 
-  // threshold R * Efp, one ratio bit a cycle from the top
+  // threshold R * Efp by shift and add, the ratio waiting in the low byte of the product
   always_ff @(posedge clk) begin
+    if (state_q == ENERGY_IDLE && start) begin
+      product_q <= {32'd0, start_ratio};
+    end else if (state_q == ENERGY_PRODUCT) begin
+      product_q <= {33'(product_q[39:8]) + (product_q[0] ? {1'b0, efp_q} : 33'd0), product_q[7:1]};
+    end
     if (power_out) begin
       efp_q <= sum_q[31:0];
-      product_q <= '0;
-    end else if (state_q == ENERGY_PRODUCT) begin
-      product_q <= {product_q[38:0], 1'b0} + (ratio_q[7] ? 40'(efp_q) : 40'd0);
     end
   end
 
@@ -178,14 +175,14 @@ module red_energy
     mag_i_q <= MAG'(in_i_q[W-1] ? -in_i_q : in_i_q);
     mag_q_q <= MAG'(in_q_q[W-1] ? -in_q_q : in_q_q);
 
-    // square in two halves of the multiplier so that each stage stays short
-    low_i_q <= mag_i_q * mag_i_q[LOW-1:0];
-    low_q_q <= mag_q_q * mag_q_q[LOW-1:0];
-    high_i_q <= mag_i_q * mag_i_q[MAG-1:LOW];
-    high_q_q <= mag_q_q * mag_q_q[MAG-1:LOW];
+    // square as three partial products of seven multiplier bits each, added in the next stage
+    for (int k = 0; k < SLICES; k++) begin
+      part_i_q[k] <= mag_i_q * mag_i_q[SLICE*k +: SLICE];
+      part_q_q[k] <= mag_q_q * mag_q_q[SLICE*k +: SLICE];
+    end
 
-    square_i_q <= (2*MAG)'(low_i_q) + {high_i_q, LOW'(0)};
-    square_q_q <= (2*MAG)'(low_q_q) + {high_q_q, LOW'(0)};
+    square_i_q <= (2*MAG)'(part_i_q[0]) + ((2*MAG)'(part_i_q[1]) << SLICE) + ((2*MAG)'(part_i_q[2]) << 2*SLICE);
+    square_q_q <= (2*MAG)'(part_q_q[0]) + ((2*MAG)'(part_q_q[1]) << SLICE) + ((2*MAG)'(part_q_q[2]) << 2*SLICE);
 
     sum_q <= ENERGY_BITS'(square_i_q) + ENERGY_BITS'(square_q_q);
   end
