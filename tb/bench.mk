@@ -36,16 +36,16 @@ bench:
 	while read -r args; do \
 		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
 		log="$(BENCH_BUILD)/$$name.log"; \
-		start=$$(date +%s.%N); \
+		start=$$(date +%s%N); \
 		$(BENCH_BUILD)/obj/$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD_NS) > "$$log" 2>&1 < /dev/null; \
-		wall=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		wall=$$((($$(date +%s%N) - start) / 1000000)); \
 		last=$$(grep -v '^- ' "$$log" | tail -1); \
 		if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$$log"; then \
 			passed=$$((passed + 1)); verdict=PASS; \
 		else \
 			failed=$$((failed + 1)); verdict=FAIL; \
 		fi; \
-		printf '%s %-60s %6.1f s  %s\n' "$$verdict" "$$name" "$$wall" "$$(grep -o '[0-9.]* us simulated' "$$log")"; \
+		printf '%s %-60s %6d ms  %s\n' "$$verdict" "$$name" "$$wall" "$$(grep -o '[0-9.]* us simulated' "$$log")"; \
 	done < $(BENCH_BUILD)/runs.txt; \
 	echo "bench: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
