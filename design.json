@@ -49,12 +49,30 @@
   "bench": {
     "top": "sagebrush_red_tb",
     "files": [
+      "tb/sagebrush_red_tb_pkg.sv",
+      "tb/tb_stream_driver.sv",
+      "tb/tb_result_monitor.sv",
       "tb/sagebrush_red_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=replay +case=attack +seed=2 +stall_result=10",
+      "+test=replay +case=edges",
+      "+test=replay +case=arith",
+      "+test=replay +case=threshold +seed=3 +stall_sample=30 +stall_tap=30 +stall_sts=30 +stall_result=30 +hold_window=1 +hold_cycles=50000",
+      "+test=replay +case=workload +windows=3 +stall_sample=96",
+      "+test=replay +case=packet",
+      "+test=replay +case=frame",
+      "+test=faults +case=attack +seed=5",
+      "+test=resets +reset=core +case=edges +seed=11",
+      "+test=resets +reset=fe +case=edges +seed=12",
+      "+test=resets +reset=both +case=edges +seed=13"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/red_model.py",
