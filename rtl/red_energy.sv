@@ -47,14 +47,12 @@ module red_energy
   logic [39:0] product_q;
 
   // squarer pipeline tags: valid, first-path tap, bin index
-  localparam int DEPTH = 5;
+  localparam int DEPTH = 4;
 
   logic [DEPTH-1:0] tag_valid_q;
   logic [DEPTH-1:0] tag_power_q;
   logic [4:0] tag_bin_q [DEPTH];
 
-  logic signed [W-1:0] in_i_q;
-  logic signed [W-1:0] in_q_q;
   logic [MAG-1:0] mag_i_q;
   logic [MAG-1:0] mag_q_q;
   logic [MAG+SLICE-1:0] part_i_q [SLICES];
@@ -73,6 +71,8 @@ module red_energy
   logic feed_tap;
   logic feed_bin;
   logic [2*CORRELATION_BITS-1:0] selected;
+  logic signed [W-1:0] in_i;
+  logic signed [W-1:0] in_q;
   logic [ENERGY_BITS+1:0] threshold;
   logic forced;
 
@@ -109,7 +109,7 @@ module red_energy
       state_q <= state_d;
       if (state_d != state_q) begin
         count_q <= '0;
-      end else begin
+      end else if (state_q == ENERGY_PRODUCT || state_q == ENERGY_READ) begin
         count_q <= count_q + 5'd1;
       end
       rotate_q <= !clear && state_q == ENERGY_READ && count_q[2:0] == 3'd6;
@@ -146,6 +146,8 @@ module red_energy
   assign feed_tap = state_q == ENERGY_IDLE && start;
   assign feed_bin = state_q == ENERGY_READ;
   assign selected = head[count_q[2:0]];
+  assign in_i = feed_tap ? W'(signed'(start_tap[31:16])) : selected[2*W-1:W];
+  assign in_q = feed_tap ? W'(signed'(start_tap[15:0])) : selected[W-1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -164,27 +166,27 @@ module red_energy
       tag_bin_q[s] <= tag_bin_q[s-1];
     end
 
-    if (feed_tap) begin
-      in_i_q <= W'(signed'(start_tap[31:16]));
-      in_q_q <= W'(signed'(start_tap[15:0]));
-    end else begin
-      in_i_q <= selected[2*W-1:W];
-      in_q_q <= selected[W-1:0];
+    if (feed_tap || feed_bin) begin
+      mag_i_q <= MAG'(in_i[W-1] ? -in_i : in_i);
+      mag_q_q <= MAG'(in_q[W-1] ? -in_q : in_q);
     end
-
-    mag_i_q <= MAG'(in_i_q[W-1] ? -in_i_q : in_i_q);
-    mag_q_q <= MAG'(in_q_q[W-1] ? -in_q_q : in_q_q);
 
     // square as three partial products of seven multiplier bits each, added in the next stage
-    for (int k = 0; k < SLICES; k++) begin
-      part_i_q[k] <= mag_i_q * mag_i_q[SLICE*k +: SLICE];
-      part_q_q[k] <= mag_q_q * mag_q_q[SLICE*k +: SLICE];
+    if (tag_valid_q[0]) begin
+      for (int k = 0; k < SLICES; k++) begin
+        part_i_q[k] <= mag_i_q * mag_i_q[SLICE*k +: SLICE];
+        part_q_q[k] <= mag_q_q * mag_q_q[SLICE*k +: SLICE];
+      end
     end
 
-    square_i_q <= (2*MAG)'(part_i_q[0]) + ((2*MAG)'(part_i_q[1]) << SLICE) + ((2*MAG)'(part_i_q[2]) << 2*SLICE);
-    square_q_q <= (2*MAG)'(part_q_q[0]) + ((2*MAG)'(part_q_q[1]) << SLICE) + ((2*MAG)'(part_q_q[2]) << 2*SLICE);
+    if (tag_valid_q[1]) begin
+      square_i_q <= (2*MAG)'(part_i_q[0]) + ((2*MAG)'(part_i_q[1]) << SLICE) + ((2*MAG)'(part_i_q[2]) << 2*SLICE);
+      square_q_q <= (2*MAG)'(part_q_q[0]) + ((2*MAG)'(part_q_q[1]) << SLICE) + ((2*MAG)'(part_q_q[2]) << 2*SLICE);
+    end
 
-    sum_q <= ENERGY_BITS'(square_i_q) + ENERGY_BITS'(square_q_q);
+    if (tag_valid_q[2]) begin
+      sum_q <= ENERGY_BITS'(square_i_q) + ENERGY_BITS'(square_q_q);
+    end
   end
 
   // worst bin, lowest index on a tie, and the threshold flag
