@@ -1,0 +1,28 @@
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN_CONFIG ?= $(CURDIR)/flow/config.mk
+WORK ?= $(CURDIR)/build/flow
+RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/base
+
+export NUM_CORES = 8
+export OR_SEED = 1
+export FLOW_SCAN_EN_FREE = 1
+
+ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK)
+
+.PHONY: all synth floorplan place cts route finish check-floorplan test ci clean
+
+all: finish
+
+synth floorplan place cts route finish:
+	$(ORFS) $@
+
+check-floorplan: place
+	openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl $(RESULTS)/3_place.odb
+
+test:
+	@echo "no tests yet"
+
+ci: test check-floorplan
+
+clean:
+	rm -rf $(WORK)

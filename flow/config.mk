@@ -1,0 +1,69 @@
+export DESIGN_NAME = sagebrush_red
+export DESIGN_NICKNAME = sagebrush_red
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# sources
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell $(or $(PYTHON_EXE),python3) -c \
+	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/sagebrush_red_func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# SRAM views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+
+# corners
+STDCELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+export REMOVE_ABC_BUFFERS = 1
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# floorplan
+export CORE_UTILIZATION ?= 54
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 10
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/remove_buffers.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 4 4
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_region.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PLACE_PINS_ARGS = -min_distance 2 -corner_avoidance 0
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_adjust.tcl

@@ -1,0 +1,104 @@
+# hooks are sourced inside a procedure
+global core_left core_bottom
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+
+# SRAMs by master, so that the placement follows no hierarchy
+proc srams {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc sram_height {name} {
+  return [ord::dbu_to_microns [[[[ord::get_db_block] findInst $name] getMaster] getHeight]]
+}
+
+proc sram_width {name} {
+  return [ord::dbu_to_microns [[[[ord::get_db_block] findInst $name] getMaster] getWidth]]
+}
+
+# Every SRAM has its pins on its south edge in R0, so MX turns them to the north.
+# Corners go on the site and row grid of the core.
+proc place_sram {name x y orientation} {
+  global core_left core_bottom
+  set x [expr {$core_left + floor(($x - $core_left) / 0.48 + 1e-6) * 0.48}]
+  set y [expr {$core_bottom + floor(($y - $core_bottom) / 3.78 + 1e-6) * 3.78}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  return [list $x $y]
+}
+
+# sample stack in the south-east corner
+# Two facing pairs, each around an 80 um channel that carries its read data and one write bus out of the west mouth.
+set channel 80.0
+set back_gap 20.0
+set banks [srams RM_IHPSG13_1P_256x64_c2_bm_bist]
+if {[llength $banks] != 4} {
+  utl::error FLW 901 "Expected four sample banks, found [llength $banks]."
+}
+set bank_height [sram_height [lindex $banks 0]]
+set stack_left [expr {$core_right - [sram_width [lindex $banks 0]]}]
+proc row_above {y} {
+  global core_bottom
+  return [expr {$core_bottom + ceil(($y - $core_bottom) / 3.78 - 1e-6) * 3.78}]
+}
+set y $core_bottom
+set tops {}
+foreach bank $banks orientation {MX R0 MX R0} gap [list $channel $back_gap $channel 0.0] {
+  lassign [place_sram $bank $stack_left $y $orientation] x bottom
+  set top [expr {$bottom + $bank_height}]
+  lappend tops $top
+  set y [row_above [expr {$top + $gap}]]
+}
+set gap_bottom [lindex $tops 1]
+set stack_top [lindex $tops 3]
+
+# The gap between the pairs' backs has no pins near it, so it takes no cells.
+set dbu [$block getDbUnitsPerMicron]
+odb::dbBlockage_create $block [expr {round($stack_left * $dbu)}] [expr {round($gap_bottom * $dbu)}] \
+  [expr {round($core_right * $dbu)}] [expr {round(($gap_bottom + $back_gap) * $dbu)}]
+
+# tap and polarity SRAMs on the west edge, facing one channel
+set polarity [srams RM_IHPSG13_1P_256x16_c2_bm_bist]
+set taps [srams RM_IHPSG13_1P_256x32_c2_bm_bist]
+set polarity_bottom [expr {$core_top - [sram_height $polarity]}]
+set taps_bottom [expr {$polarity_bottom - $channel - [sram_height $taps]}]
+place_sram $polarity $core_left $polarity_bottom R0
+place_sram $taps $core_left $taps_bottom MX
+
+# residual file and recorrelation cluster
+# An inclusive region along the north edge, above the stack and east of the tap SRAM, sized for 65% density.
+set cluster_area 0.0
+set members {}
+foreach inst [$block getInsts] {
+  if {[string match *u_residual_file* [$inst getName]] || [string match *u_recorr_lane* [$inst getName]]} {
+    lappend members $inst
+    set master [$inst getMaster]
+    set cluster_area [expr {$cluster_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+set region_left [expr {$core_left + [sram_width $taps] + 40.0}]
+set region_bottom [expr {$stack_top + 40.0}]
+set region_height [expr {$core_top - $region_bottom}]
+set region_width [expr {$cluster_area / 0.65 / $region_height}]
+set region_right [expr {min($region_left + $region_width, $core_right)}]
+set region [odb::dbRegion_create $block cluster]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($region_left * $dbu)}] [expr {round($region_bottom * $dbu)}] \
+  [expr {round($region_right * $dbu)}] [expr {round($core_top * $dbu)}]
+set group [odb::dbGroup_create $region cluster]
+foreach inst $members {
+  $group addInst $inst
+}
+utl::info FLW 902 [format "Cluster region: %d cells, %.0f um2 of cells, %.0f x %.0f um." \
+  [llength $members] $cluster_area [expr {$region_right - $region_left}] $region_height]

@@ -1,0 +1,47 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+
+# edges follow the SRAMs as placed
+proc sram_box {master} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set left [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set bottom [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set right [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set top [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  return [lmap edge [list $left $bottom $right $top] {ord::dbu_to_microns $edge}]
+}
+
+proc port_names {patterns} {
+  return [lmap port [get_ports $patterns] {get_name $port}]
+}
+
+lassign [sram_box RM_IHPSG13_1P_256x64_c2_bm_bist] stack_left stack_bottom stack_right stack_top
+lassign [sram_box RM_IHPSG13_1P_256x32_c2_bm_bist] taps_left taps_bottom taps_right taps_top
+lassign [sram_box RM_IHPSG13_1P_256x16_c2_bm_bist] polarity_left polarity_bottom polarity_right polarity_top
+
+# clk_core and rst_core_n at the south-west corner
+set_io_pin_constraint -pin_names [port_names {clk_core rst_core_n}] -region bottom:4-28
+
+# sample stream and clk_fe on the south edge, just west of the stack
+set sample_right [expr {$stack_left - 10.0}]
+set_io_pin_constraint -pin_names [port_names {clk_fe rst_fe_n sample_*}] \
+  -region bottom:[expr {$sample_right - 240.0}]-$sample_right
+
+# tap and STS streams on the west edge, at the channel between the tap and polarity SRAMs
+set_io_pin_constraint -pin_names [port_names {tap_* sts_*}] \
+  -region left:[expr {$taps_top - 40.0}]-[expr {$polarity_bottom + 40.0}]
+
+# results on the east edge, above the stack
+set_io_pin_constraint -pin_names [port_names {result_*}] \
+  -region right:[expr {$stack_top + 20.0}]-[expr {$stack_top + 220.0}]
+
+# test ports on the north edge
+set test_center [expr {$die_width / 2}]
+set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] \
+  -region top:[expr {$test_center - 100.0}]-[expr {$test_center + 100.0}]
