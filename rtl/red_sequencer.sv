@@ -119,7 +119,7 @@ module red_sequencer
   logic take_normal;
   logic take_cut;
   logic [7:0] first_path;
-  logic fodd;
+  logic odd_path;
 
   // pass record and issue state
   logic [15:0] pass_number_q;
@@ -127,7 +127,7 @@ module red_sequencer
   logic [7:0] pass_ratio_q;
   logic [7:0] pass_status_q;
   logic [31:0] pass_tap_q;
-  logic [1:0] pass_wseq_q;
+  logic [1:0] pass_window_q;
   logic [10:0] issue_group_q;
   logic [4:0] term_q;
   logic [7:0] address_q;
@@ -171,7 +171,7 @@ module red_sequencer
   logic [7:0] corr_ratio_q;
   logic [7:0] corr_status_q;
   logic [31:0] corr_tap_q;
-  logic [1:0] corr_wseq_q;
+  logic [1:0] corr_window_q;
   logic [10:0] step_q;
   logic [12:0] need_q;
   logic [12:0] active_need_q;
@@ -334,7 +334,7 @@ module red_sequencer
   assign window_parity = issue_group_q[9];
 
   // replica issue: blocks of an even and an odd group, 32 taps each
-  assign fodd = pass_f_q[0];
+  assign odd_path = pass_f_q[0];
   assign even = !issue_group_q[0];
   assign group_start = term_q == 5'd0;
   assign issuing = pass_q == PASS_RUN || pass_q == PASS_SHARED;
@@ -359,7 +359,7 @@ module red_sequencer
     if (even) begin
       term_d.op = group_start ? RING_LOAD : RING_DOWN;
     end else if (group_start) begin
-      term_d.op = fodd ? RING_UP : RING_HOLD;
+      term_d.op = odd_path ? RING_UP : RING_HOLD;
     end else begin
       term_d.op = RING_UP;
     end
@@ -392,7 +392,7 @@ module red_sequencer
   end
 
   assign update_power = power_read_q[2];
-  assign update_sample_fault = last_block_request && win_fault_sample[pass_wseq_q[0]];
+  assign update_sample_fault = last_block_request && win_fault_sample[pass_window_q[0]];
   assign pass_status_next = pass_status_q | (update_sample_fault ? 8'(1 << ST_SAMPLE_FRAME) : 8'd0);
   assign pass_tap_next = update_power ? tap_rd_data : pass_tap_q;
 
@@ -449,9 +449,9 @@ module red_sequencer
     if (take_normal) begin
       address_q <= first_path + 8'(first_path[0]);
     end else if (issue_last && even) begin
-      address_q <= pass_f_q + 8'd63 - 8'(fodd);
+      address_q <= pass_f_q + 8'd63 - 8'(odd_path);
     end else if (issue_last) begin
-      address_q <= pass_f_q + 8'(fodd);
+      address_q <= pass_f_q + 8'(odd_path);
     end else if (issue && even) begin
       address_q <= address_q + 8'd2;
     end else if (issue) begin
@@ -463,7 +463,7 @@ module red_sequencer
       pass_f_q <= first_path;
       pass_ratio_q <= cfg_ratio;
       pass_status_q <= cfg_status | (win_fault_sts[issue_group_q[9]] ? 8'(1 << ST_STS_FRAME) : 8'd0);
-      pass_wseq_q <= issue_group_q[10:9];
+      pass_window_q <= issue_group_q[10:9];
     end else begin
       pass_status_q <= pass_status_next;
       pass_tap_q <= pass_tap_next;
@@ -529,7 +529,7 @@ module red_sequencer
   assign step_done = active_q && row_q == 2'd3;
   assign step_final = step_done && active_need_q >= LAST_NEED;
   assign need_clamped = need_q > WINDOW_END ? WINDOW_END : need_q;
-  assign need_gap = written_q - {corr_wseq_q, need_clamped[11:0]} - 14'd1;
+  assign need_gap = written_q - {corr_window_q, need_clamped[11:0]} - 14'd1;
   assign samples_ready = !need_gap[13];
   assign step_issue = corr_q == CORR_RUN && !abort && !load_q && (!active_q || step_done)
                       && need_q < END_NEED && word_valid_q && samples_ready;
@@ -569,11 +569,11 @@ module red_sequencer
       if (abort) begin
         released_q <= '0;
       end else if (transfer) begin
-        released_q <= {pass_wseq_q, 12'(pass_f_q) - 12'd32};
+        released_q <= {pass_window_q, 12'(pass_f_q) - 12'd32};
       end else if (step_final) begin
-        released_q <= {corr_wseq_q + 2'd1, 12'd0};
+        released_q <= {corr_window_q + 2'd1, 12'd0};
       end else if (step_done) begin
-        released_q <= {corr_wseq_q, 12'd0} + 14'(active_need_q) - 14'd29;
+        released_q <= {corr_window_q, 12'd0} + 14'(active_need_q) - 14'd29;
       end
 
       if (transfer || abort) begin
@@ -598,7 +598,7 @@ module red_sequencer
       corr_ratio_q <= pass_ratio_q;
       corr_status_q <= pass_status_next;
       corr_tap_q <= pass_tap_next;
-      corr_wseq_q <= pass_wseq_q;
+      corr_window_q <= pass_window_q;
       base_q <= 6'(pass_f_q - 8'd1);
       step_q <= '0;
       need_q <= 13'(pass_f_q) - 13'd1;
@@ -654,7 +654,7 @@ module red_sequencer
 
   // polarity reads: the recorrelation word first, data two cycles after the read
   assign corr_fetch_req = corr_q == CORR_RUN && !load_q && !word_valid_q && !word_pending_q && need_q < END_NEED;
-  assign corr_fetch_address = {corr_wseq_q[0], step_q[10:4]};
+  assign corr_fetch_address = {corr_window_q[0], step_q[10:4]};
   assign grant_corr = corr_fetch_req && !abort;
   assign grant_window = window_fetch_req && !corr_fetch_req && !abort;
   assign window_fetch_grant = grant_window;
@@ -686,7 +686,7 @@ module red_sequencer
   assign corr_word_return = pol_return_valid_q[1] && pol_return_corr_q[1];
   assign window_fetch_valid = pol_return_valid_q[1] && !pol_return_corr_q[1];
 
-  // checks, kept out of synthesis by its formal-cell removal
+  // checks, removed by synthesis with the other formal cells
   logic [13:0] write_room;
   logic [1:0] blk_req_delay_q;
   logic [4:0] restart_wait_q;
