@@ -75,7 +75,7 @@ Units
    * - Unit
      - Job
    * - ``sagebrush_red``
-     - top level, instantiates every unit, the reset synchronizers and the cross-domain reset copies
+     - top level, instantiates every unit, the reset synchronizers and the copy of the front-end reset in clk_core
    * - ``red_sample_fifo``
      - asynchronous FIFO of 8 entries x 65 bits (beat and ``sample_last``) from clk_fe to clk_core, Gray pointers
    * - ``red_sample_store``
@@ -125,15 +125,21 @@ or t = 2u + 1, lane i needs p[n0/2 + i - u], so the polarity index runs down the
 over the same bits in the odd group.
 
 The polarity window holds the 32 + L - 1 = 39 polarities that a block uses and takes in L new ones at each block
-boundary, read from the polarity SRAM. A term whose polarity index is negative (n < t) lies before the window and is
-masked, so it adds nothing.
+boundary, read from the polarity SRAM. It is built as a ring of 40 positions that turns one way in the even group and
+back in the odd group. A term whose polarity index is negative (n < t) lies before the window and is masked, so it
+adds nothing.
 
 The tap pipeline has four stages: the tap address register, the SRAM with its data captured at its output pins, the
 broadcast registers among the lanes, and the accumulators. Nothing else is placed after the SRAM outputs because its
-clock-to-output at the slow corner (5.2 to 5.4 ns in the kit's Liberty, an estimate) leaves no room. At the end of a
-group each lane forms its residual from y[n] and its sample in the block buffer and holds it in its own register. The
-file's write port drains the L residuals in the next L cycles, while the next group accumulates. A
-group waits until the sample store has written its block.
+clock-to-output at the slow corner (5.2 to 5.4 ns in the kit's Liberty, an estimate) leaves no room.
+
+A group waits until the sample store has written its block. Each accumulator starts the group at 16 x[n] + 8, with
+x[n] taken from the block data that the store holds until its next block request, and subtracts the tap terms, so the
+residual is a shift by four and a saturation. At the end of the group each lane holds its residual in its own
+register. These registers form a shift chain toward lane 0, which feeds the file's write port, so the L residuals are
+written in the next L cycles while the next group accumulates. The sequencer asserts that every held residual has been
+written before the lanes capture the next ones. Its assertions are immediate assertions in clocked blocks and are
+checked only out of reset.
 
 Recorrelation
 =============
@@ -141,7 +147,8 @@ Recorrelation
 Lane l owns the bins d = l, l + L, l + 2L and l + 3L, held as a ring that rotates each cycle so that the adder always
 sees the head. For pulse step m every lane gets p[m] and reads entry (2m + f - 1 - d) mod 64 of the residual file for
 each of its bins, one bin a cycle, so a step takes 32/L = 4 cycles. The residual is added for p[m] = +1 and subtracted
-for p[m] = -1. A read whose sample index 2m + f - 1 - d is past 4095 is masked, not awaited.
+for p[m] = -1. A read whose sample index 2m + f - 1 - d is past 4095 is masked, not awaited. The first step of a
+window loads its term into the ring instead of adding it to the head, so the rings are never cleared.
 
 A window's recorrelation runs from step 0 to step floor((4127 - f)/2), the last step with an index inside the window.
 That is step 2047 for f = 32 and 33, and step 1967 for f = 192, so a window takes at most 8,192 recorrelation cycles.
@@ -152,7 +159,10 @@ lives in entry N mod 64. One ordering rule governs the file:
 * A step issues only when every entry that it reads holds the sample that the step needs.
 * Sample N is written only when every step that reads sample N - 64 is done.
 
-A read and a write of one entry therefore never meet in the same cycle, and the file needs no bypass.
+A read and a write of one entry therefore never meet in the same cycle, and the file needs no bypass. The rule is
+applied a block at a time. A block's even group starts only when all 16 of its samples may be written, so the write
+port never waits, and a step waits until every block that it reads is completely written. Sample indices are kept in
+14 bits. The sequencer asserts the second half of the rule at every residual write.
 
 The one-cycle loop runs from a lane's address register through the 64:1 read multiplexer, the conditional negate and
 the 22-bit adder into the accumulator. The estimate at the slow corner is 0.5 ns clock to output, 0.8 ns select
@@ -163,7 +173,8 @@ Energy and result
 =================
 
 After the last step of a window the rings are read out bin by bin into the squarers, the threshold compare and the
-worst-bin tracker, with the window's own R and Efp. The energy unit finishes within 100 cycles and hands the record to
+worst-bin tracker, with the window's own R and Efp. The product R x Efp takes 8 cycles of shift and add. The energy
+unit finishes within 100 cycles and hands the record to
 the result port, which holds one packet. While the port is still full the rings stay busy, so the next window's
 recorrelation waits, and then its replica.
 
@@ -171,8 +182,9 @@ Window records
 ==============
 
 Every window has a record that travels with it from the shadow registers through the pass, the rings and the energy
-unit to the result port. The record holds the window number, f, R, Efp and the status. Efp is computed from h[f],
-read from the tap SRAM when the pass starts and before the next window's taps overwrite it. An f outside 32 to 192 is
+unit to the result port. The record holds the window number, f, R, the tap h[f] and the status. The tap is read from
+the tap SRAM when the pass starts, before the next window's taps overwrite it, and the energy unit squares it to Efp.
+An f outside 32 to 192 is
 replaced by 32 inside the engine, so such a window runs with normal timing. Results leave in start order, one for
 every started window.
 
@@ -202,17 +214,54 @@ The lane count L = 8 is the only value from 6 to 10 that the RTL supports. The R
 Pass timeline
 -------------
 
-.. note::
+The table gives the steady state at L = 8 in clk_core cycles, counted from the pass start (cycle 0), which is the
+cycle in which the engine takes the window's record from the shadow registers.
 
-   Pending. The cycle-by-cycle pass timeline (pipeline depths, restart cycles and the cycle of the first tap read
-   after the last tap write) is added from the RTL of the sequencer and the tap port.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Cycle
+   * - tap h[f] read for the record
+     - 1
+   * - first tap read of the replica
+     - 2
+   * - first residual written to the file
+     - 38
+   * - last tap read
+     - 16,385
+   * - pass ends, tap writes allowed
+     - 16,386
+   * - last residual written
+     - 16,397
+   * - last recorrelation step, by f
+     - 16,491 to 16,496
+   * - energy unit starts
+     - the cycle after the last step
+   * - record handed to the result port, by f
+     - 16,541 to 16,546
+   * - next pass start
+     - 16,642
+
+Between two passes the tap SRAM is not read for 258 cycles, which are the 256 writes of the next window's taps and
+2 cycles of restart. The sequencer asserts that at most 2 cycles pass from the cycle in which every input of a pass is
+ready to its first tap read. Two passes therefore start 16,384 + 258 = 16,642 cycles apart.
+
+The testbench measures the window time as the longest interval between two results after the first two, in its
+workload run (``test=workload,case=workload``) with every stream ready. It reports 16,647 cycles, which
+``signoff run signoff/sagebrush_red.toml --only bench`` records as the figure ``bench_window_cycles``. The 5 cycles
+above the pass interval come from the hand-off to the result port, whose cycle depends on f. Both figures are below
+the bound of 16,660 and the limit of 16,704, and the run fails above 16,704.
 
 Errors
 ======
 
-The sequencer and record state registers keep sparse codes with a Hamming distance of at least three between valid
-codes, in the manner of the state encoding in the reference document *Entity: keymgr_ctrl* (section Types), and
-synthesis keeps them as written. An invalid code sets STATE in every record in flight and starts resync.
+The state registers keep sparse codes with a Hamming distance of at least three between valid codes, in the manner
+of the state encoding in the reference document *Entity: keymgr_ctrl* (section Types). The four state machines of the
+sequencer and the energy unit have 3, 4, 4 and 6 states and use 6-bit words of a shortened Hamming code, leaving out
+the all-zero word. They carry the attribute ``fsm_encoding = "none"``, so synthesis keeps the codes as written. An
+invalid code sets STATE in every record in flight and starts resync. Counters are plain binary and are not checked.
 
 The window-scope faults are a first-path index outside 32 to 192 (FIRST_PATH), a malformed or short packet (PACKET),
 an early ``sample_last`` (SAMPLE_FRAME) and an early ``sts_last`` (STS_FRAME). A window with such a fault still runs
@@ -260,41 +309,110 @@ Each domain has its own active-low reset pin, asserted asynchronously and releas
 synchronizer (``red_reset_sync``). No port accepts a transfer while the logic behind it is in reset.
 
 Core reset alone
-   ``rst_core_n`` clears every core register and the FIFO read side. A synchronized copy in clk_fe holds the FIFO write
-   side in reset. ``tap_ready``, ``sts_ready`` and ``result_valid`` are low during the reset, and ``sample_ready`` is
-   low while either side of the FIFO is in reset. Windows in flight and a held result are lost without a result, and
-   the window number restarts at 0. After the release the block is in resync and needs a RESTART before its first
-   window.
+   ``rst_core_n`` clears every core register and the FIFO read side. It also holds the FIFO write side in reset,
+   because the write side's synchronizer is fed ``rst_fe_n & rst_core_n``. ``tap_ready``, ``sts_ready`` and
+   ``result_valid`` are low during the reset, and ``sample_ready`` is low while either side of the FIFO is in reset.
+   Windows in flight and a held result are lost without a result, and the window number restarts at 0. After the
+   release the block is in resync and needs a RESTART before its first window.
 
 Front-end reset alone
-   ``rst_fe_n`` clears the FIFO write side and holds ``sample_ready`` low. A synchronized copy in clk_core clears the
-   FIFO read side, ends every window in flight with ABORT and starts resync, which lasts at least until the copy is
-   released. The aborted windows get their results, and the window number runs on.
+   ``rst_fe_n`` clears the FIFO write side at once and holds ``sample_ready`` low. Its two-flop copy in clk_core
+   clears the FIFO read side synchronously, ends every window in flight with ABORT and starts resync, which lasts at
+   least until the copy falls. The aborted windows get their results, and the window number runs on. Beats that the
+   read side takes before the copy rises can be garbage, and they go into the aborted window.
 
 Both resets
    The core reset governs. The block behaves as after a core reset alone, and resync lasts at least until the
    front-end reset is released as seen in clk_core.
 
-Reset structure and minimum lengths
------------------------------------
+The residual file, the recorrelation rings, the replica accumulators, the residual registers and the squarer pipeline
+have no reset, because each is written before it is read. They hold X in simulation until their first write.
 
-The synchronizers that a reset must clear are the following.
+Reset structure
+---------------
 
-* ``red_reset_sync`` in each domain: two flops cleared asynchronously by the pin or by ``test_mode``. Its output is
-  the pin itself in test mode and the second stage otherwise.
-* The copy of the core reset in clk_fe (``red_sync``, two flops), which holds the FIFO write side in reset.
-* The copy of the front-end reset in clk_core (``red_sync``, two flops), which clears the FIFO read side and
-  triggers abort and resync.
-* The FIFO's Gray pointer synchronizers (``red_sync``, two flops in each direction).
-* The FIFO clear handshake of RESTART, whose request crosses into clk_fe and whose completion returns to clk_core.
+A reset must clear the following synchronizers.
 
-.. note::
+* The ``red_reset_sync`` of clk_core, fed by ``rst_core_n``, which resets every core register and the FIFO read side.
+* The ``red_reset_sync`` of clk_fe, fed by ``rst_fe_n & rst_core_n``, which resets the FIFO write side. It enters
+  reset as soon as either pin falls and leaves it two clk_fe edges after the later release.
+* The copy of the front-end reset in clk_core (``red_sync``, two flops), which is cleared by the core reset. It
+  clears the FIFO read side and triggers abort and resync.
+* The FIFO's synchronizers (``red_sync``, two flops each). The write pointer and the clear acknowledge cross into
+  clk_core and are cleared by the core reset. The read pointer, the clear request and the read side's alive flag
+  cross into clk_fe and are cleared by the write-side reset. The write side raises ``sample_ready`` only while it
+  sees the alive flag, which is low while the read side is in reset or cleared by the copy.
+* The FIFO clear handshake of RESTART, whose request crosses into clk_fe and whose acknowledge returns to clk_core.
 
-   Pending. The minimum length of ``rst_core_n`` and of ``rst_fe_n`` in cycles of each clock, alone and together, the
-   number of cycles from each release to the first accepted transfer on every port, the earliest RESTART after a
-   front-end reset, and the derivation of the 16 clk_fe cycles from the RESTART transfer to the earliest beat 0
-   (interface document, section Integration rule) are given here from the synchronizer and handshake depths of the
-   RTL.
+Each ``red_reset_sync`` has two flops cleared asynchronously by its input or by ``test_mode``. Its output is the input
+itself in test mode and the second stage otherwise.
+
+Minimum lengths
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Reset
+     - Minimum low time
+     - Set by
+   * - ``rst_core_n`` alone
+     - 8.1 ns (one clk_fe cycle)
+     - every flop that it resets is cleared asynchronously, so no clock edge is needed. The figure is a margin over
+       the cells' minimum pulse width.
+   * - ``rst_fe_n`` alone
+     - 24.1 ns (three cycles of each clock)
+     - the copy in clk_core, the write pointer's synchronizer and the alive flag
+   * - both together
+     - 24.1 ns
+     - as for ``rst_fe_n``
+
+A front-end reset must meet three needs. Its copy in clk_core must catch the pulse, which takes two clk_core periods
+(15.04 ns). The copy must also hold the read side in its clear until the write pointer's synchronizer has passed the
+zeroed pointer, which needs 15.1 ns. The alive flag must have fallen before the released write side samples it, which
+needs 14.1 ns. One more clk_core period for a metastable first stage gives 22.6 ns, which is stated as three cycles of
+each clock, 3 x 8.012 = 24.1 ns.
+
+The first RESTART after a front-end reset must cross the tap pins at least 3 clk_core edges after ``rst_fe_n`` rises.
+By then the copy in clk_core has fallen even with a metastable first stage. An earlier RESTART is refused and the
+block stays in resync.
+
+Beat 0 after RESTART
+--------------------
+
+Beats that the FIFO takes before its write side sees the clear request are discarded. From the RESTART transfer, the
+tap port's registered request, the realignment and the clear request take 3 clk_core periods. The request then
+passes 3 clk_fe edges through its synchronizer with a metastable first stage, and ``sample_ready`` falls at the next
+clk_fe edge, which is the last at which a beat can be taken. That is 3 x 7.518 + 4 x 8.012 = 54.6 ns, or 7 clk_fe
+cycles after the RESTART transfer.
+
+A second RESTART that arrives while the first clear is being released waits for the old acknowledge to fall, which
+adds about the same time again and brings the last discarded beat to about 117 ns. The integration rule of the
+Sagebrush-RED interface therefore places beat 0 at least 16 clk_fe cycles (128.2 ns) after the RESTART transfer,
+which covers both cases.
+
+First transfer after a release
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Port
+     - Counted from
+     - First transfer
+   * - tap and STS
+     - ``rst_core_n`` rising
+     - at the 4th clk_core edge, or the 5th with a metastable first stage
+   * - sample
+     - the later of the two releases
+     - about 3 clk_core edges and 4 clk_fe edges later, up to 2 edges more with a metastable first stage
+   * - result
+     -
+     - only after the first window that follows a RESTART
+
+A front-end reset alone does not stop the tap and STS ports, which take and discard words in resync.
 
 Test mode and scan
 ==================
@@ -340,7 +458,8 @@ limit is 0.6 ns over every register and SRAM clock pin, and its insertion delay 
 ranging engine's flops. A trunk of ``sg13g2_buf_16`` about every 500 um on double-width Metal5 and Metal4 branches to
 three taps: the west group (tap and STS ports, replica lanes, sequencer), the sample stack and FIFO, and the cluster
 with the energy unit. Below each tap the tree spans at most about 300 um, with at most eight sinks a buffer, and a
-buffer follows each clock gate so that the gate drives a light load. The SRAM clock pins hang on the register tree.
+buffer follows each clock gate so that the gate drives a light load. Every replica and recorrelation lane has its own
+clock gate, 16 in all, each enabled from a flop output. The SRAM clock pins hang on the register tree.
 
 .. list-table::
    :header-rows: 1
