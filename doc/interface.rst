@@ -188,6 +188,9 @@ ready may be low at any time. The block reads data, ``sample_last``, ``tap_first
 cycles, so a source may change them or drop valid between transfers. The result stream keeps ``result_valid`` high and
 its data stable from the first cycle of a word until that word is taken.
 
+``tap_ready`` and ``sts_ready`` are registered, with a skid buffer of two words behind each. A port can therefore take
+up to two words beyond the point at which it can process them before its ready falls, and it holds them until it can.
+
 Sample beat
 -----------
 
@@ -372,9 +375,11 @@ window. The three streams may run independently within the limits below, and the
 * The sample stream can run up to one window ahead of the block reads of the pass. ``sample_ready`` falls when the
   FIFO is full, which happens when the store has no free block.
 * The STS port writes a window's words into one half of the polarity SRAM, so the STS stream can run one window ahead.
-  ``sts_ready`` falls when the half for the next word still belongs to a window whose recorrelation has not ended.
-* The tap port takes a header into its shadow registers whenever the shadow is free, including during a pass. It takes
-  tap words only between passes, so ``tap_ready`` is low for tap words while a pass runs.
+  When the half for the next word still belongs to a window whose recorrelation has not ended, the port fills its
+  skid buffer and ``sts_ready`` falls.
+* The tap port takes a header into its shadow registers whenever the shadow is free, including during a pass. It
+  writes tap words only between passes. During a pass it takes up to two tap words into its skid buffer, so
+  ``tap_ready`` is low for tap words from the third one on.
 * A pass starts when its header and taps are in, its polarity half is complete with ``sts_last`` checked, and the
   recorrelation stage can take it. Each group of the pass waits for its sample block.
 
@@ -395,8 +400,8 @@ Where two requests can meet on one resource, or a stream breaks its framing, the
      - never in the same cycle. A step issues only when every entry that it reads holds its sample, and sample N is
        written only when every step that reads sample N - 64 is done (indices run on across windows).
    * - tap SRAM, tap write and pass read
-     - never in the same cycle. Tap words are written only between passes, and ``tap_ready`` is low for tap words while
-       a pass runs.
+     - never in the same cycle. Tap words are written only between passes. During a pass the port fills its skid
+       buffer with tap words and then holds ``tap_ready`` low.
    * - sample bank, beat write and block read of one bank
      - the block read goes first and the beat waits a cycle. A beat is written to block k only when the block's
        previous content has been read (ring rule), so no unread block is overwritten.
@@ -406,8 +411,8 @@ Where two requests can meet on one resource, or a stream breaks its framing, the
      - the recorrelation rings hold the finished window, then the next window's recorrelation waits, then its replica.
        The input streams fill their buffers and their ready outputs fall. No result is lost or reordered.
    * - configuration packet during a pass
-     - the header goes to the shadow registers if they are free. Its tap words wait with ``tap_ready`` low until the
-       pass ends.
+     - the header goes to the shadow registers if they are free. Its first tap words wait in the skid buffer, and the
+       rest wait with ``tap_ready`` low until the pass ends.
    * - early ``sample_last`` or ``sts_last``
      - that window's load ends at the marker and the window gets SAMPLE_FRAME or STS_FRAME. The rest of its addresses
        are treated as written and hold stale data. The next beat or word is beat 0 or word 0 of the next window.
@@ -450,5 +455,5 @@ Integration rule
 After any reset, and after any result with ABORT, the ranging engine must stop all three sources at one window
 boundary and then send RESTART. The sources resume with the first word of a new window after RESTART has been
 accepted. The sample source must send beat 0 no earlier than 16 clk_fe cycles after the RESTART transfer, because
-beats accepted before the FIFO's write side sees the clear request are discarded. A RESTART that is refused (see
-Meeting requests) must be sent again.
+beats accepted before the FIFO's write side sees the clear request are discarded (specification, section Resets). A
+RESTART that is refused (see Meeting requests) must be sent again.
