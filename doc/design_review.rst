@@ -6,8 +6,64 @@ The plan of the block was reviewed against the requirements before design work b
 working a concrete case through the plan, and each fix is now part of the specification. Rows DR-1 to DR-11 come from
 the first review, and rows DR-12 to DR-15 from a second review of the revised plan.
 
-Tests marked as planned are runs of the self-checking testbench (``workload``, ``cases``, ``stalls``,
-``slow_samples``, ``errors``, ``aborts`` and ``resets``) or scripts of the flow that are not written yet.
+A row is covered by runs of the self-checking testbench, by the formal proof ``formal/red_sequencer.sby`` of the
+sequencer and the energy unit, or by the immediate assertions of the sequencer, which every run checks. Every run and
+the proof pass. The testbench holds every reset for the minimum length of the front-end reset, which is above that
+of the core reset, and sends beat 0 at the earliest cycle after RESTART that the specification allows (section
+Resets). A check that is not built yet is marked planned.
+
+Runs
+====
+
+The testbench runs are named by their plusargs, as ``make -f tb/bench.mk bench`` and
+``signoff run signoff/sagebrush_red.toml --only bench`` report them. The rows below name a run by its first keys,
+which identify it. Every run compares each result word with the reference model, or with the forced result where a
+fault must end the window with ABORT. A stall is the share of cycles in which a source holds valid low or the result
+sink holds ready low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Content
+   * - ``test=workload,case=workload``
+     - ten windows back to back with every stream ready, f = 192 then 32 and f = 32 then 192 among them. Reports the
+       figure ``window_cycles`` and fails above 16,704 cycles.
+   * - ``test=replay,case=attack,seed=2,stall_result=10``
+     - attacks at bins 0, 1, 7, 15, 16, 24, 30 and 31 and one clean window, result stream stalled 10%
+   * - ``test=replay,case=edges``
+     - f = 32, 33, 191 and 192 on a dense channel with worst bins 31 and 30, so that every residual from r[f-32] on
+       reaches a reported energy
+   * - ``test=replay,case=arith``
+     - replica and residual saturation at both ends, the largest Efp, rounding ties, worst-bin ties, an all-zero
+       window and full-scale random data
+   * - ``test=replay,case=threshold,seed=3,stall_sample=30,stall_tap=30,stall_sts=30,stall_result=30,hold_window=1,hold_cycles=50000``
+     - ratios one unit either side of the flagging margin, an energy equal to the threshold, ratios 0 and 255. Every
+       stream is stalled 30%, and the result stream is held for 50,000 cycles after the first result while windows 1
+       and 2, which have different ratios, go on.
+   * - ``test=replay,case=workload,windows=3,stall_sample=96``
+     - three workload windows with the sample stream stalled 96%, below the pass rate
+   * - ``test=replay,case=packet``
+     - unknown command, reserved bits, short packet, f = 31, f = 193 and a header without taps, each followed by a
+       clean window
+   * - ``test=replay,case=frame``
+     - early ``sample_last`` and ``sts_last`` at the first, a middle and the last possible position, each followed by
+       a clean window
+   * - ``test=faults,case=attack,seed=5``
+     - RESTART with a window in flight, then beat 1023 without ``sample_last``, word 127 without ``sts_last`` and a
+       stray tap word. The faulty item is held back until its window's header and the result before it are in. Each
+       abort is followed by RESTART and a clean window.
+   * - ``test=resets,reset=core,case=edges,seed=11``
+     - a core reset while idle with every ready high, then at seven points of the traffic, each followed by RESTART
+       and further windows checked bit-exact
+   * - ``test=resets,reset=fe,case=edges,seed=12``
+     - the same with the front-end reset
+   * - ``test=resets,reset=both,case=edges,seed=13``
+     - the same with both resets together
+
+Findings
+========
 
 .. list-table::
    :header-rows: 1
@@ -24,21 +80,22 @@ Tests marked as planned are runs of the self-checking testbench (``workload``, `
        step 0, which waits for the first window's rings. The block deadlocks.
      - high
      - Reads past index 4095 are masked, not awaited. A window's recorrelation ends at step floor((4127 - f)/2).
-     - planned: ``workload`` with back-to-back windows f = 192 then 32, and f = 32 then 192
+     - ``test=workload,case=workload``, with f = 192 then 32 and f = 32 then 192 back to back
    * - DR-2
      - At L = 8, f = 32 and block n0 = 128, the odd group needs the polarities that the even group has just shifted
        out, and there is no idle cycle to reload them. Polarity indices below zero wrapped into the other half.
      - high
      - The odd group reads its taps in descending order so the polarity window runs back over the same bits. L new
        polarities enter at each block boundary. s[k] = 0 before the window, with a mask on each term.
-     - planned: ``cases`` with f = 32, 33, 191 and 192, residuals r[f-32] to r[f+62] compared with the model
+     - ``test=replay,case=edges``, whose reported energies depend on every residual from r[f-32] on
    * - DR-3
      - At L = 8 all lanes end a group in the same cycle and the next group's first product overwrites the
        accumulators, while the write port reaches lane 7 only seven cycles later.
      - medium
      - Each lane holds its residual in its own register until the write port has taken it.
-     - planned: ``cases`` with a different residual in every lane, and an assertion that no held residual is
-       overwritten before it is written
+     - ``test=replay,case=arith`` and ``test=workload,case=workload``, whose full-scale windows have a different
+       residual in every lane, and the sequencer's assertion that every held residual is written before the next
+       capture
    * - DR-4
      - A core reset alone after the front end has sent 300 beats restarts the beat count, so every later window is
        1,200 samples off its taps. A pass that outruns a slow sample stream reads stale banks, and an aborted window
@@ -46,8 +103,9 @@ Tests marked as planned are runs of the self-checking testbench (``workload``, `
      - high
      - ``sample_last`` and ``sts_last`` frame the windows. A group waits until its block is written, and every started
        window consumes its 1,024 beats and its polarity half.
-     - planned: ``resets`` (each reset alone in mid-traffic, next window bit-exact), ``slow_samples`` (sample stream
-       below the pass rate), ``aborts`` (an aborted window followed by a clean one)
+     - ``test=resets,reset=core``, ``test=resets,reset=fe`` and ``test=resets,reset=both`` (each reset in
+       mid-traffic, later windows bit-exact), ``test=replay,case=workload,windows=3`` (sample stream below the pass
+       rate) and ``test=faults,case=attack`` (each aborted window followed by a clean one)
    * - DR-5
      - The result consumer stalls, so window W waits in the rings while W+1 starts with its own f, R and taps, and W is
        judged with the threshold of W+1. A glitch during the finish could drop a result and pair every later result
@@ -56,15 +114,18 @@ Tests marked as planned are runs of the self-checking testbench (``workload``, `
      - Every window carries its own record (number, f, R, Efp read at pass start, status) to the result port. Results
        leave in start order, one per started window. An invalid state code sets an error status in every record in
        flight.
-     - planned: ``stalls`` with a result stall of a whole window and different thresholds in W and W+1, and a formal
-       proof that every invalid sequencer code leads to an error result
+     - ``test=replay,case=threshold`` (result stream held across windows with different ratios) and
+       ``test=replay,case=attack`` (result stalls). The proof ``formal/red_sequencer.sby`` shows from any state that
+       every invalid code ends each window in flight with a result of status STATE and ABORT, flag set and the
+       other fields zero. Its live task shows that these results leave within eight cycles while the result port is
+       ready and no new record comes.
    * - DR-6
      - ``test_mode`` falls without a reset pulse while the scanned reset synchronizer reads released. The sequencer
        keeps a shifted-in code and can return a clean result for a window that never ran.
      - medium
      - The reset synchronizer stages are held in reset by ``test_mode`` and kept out of the chains, so leaving test
        mode resets every flop.
-     - planned: the scan shift simulation ends by dropping ``test_mode`` with random chain contents and checks that no
+     - planned: a scan shift simulation that drops ``test_mode`` with random chain contents and checks that no
        result is offered before a RESTART and a complete window
    * - DR-7
      - The cell ceiling of 64,000 lets synthesis reach twice the estimate, and nothing bounds the delay of the FIFO's
@@ -72,23 +133,23 @@ Tests marked as planned are runs of the self-checking testbench (``workload``, `
      - medium
      - None to the ceiling, because synthesis settings alone move the count by half. The count is reported against the
        32,000-cell estimate. The pointers get a ``set_max_delay`` of at most 7.5 ns in the block's constraints.
-     - planned: cell count and L in the README table from the first synthesis, and the ``set_max_delay`` read back in
-       ``signoff run --early``
+     - planned: the cell count from the flow's synthesis against the 32,000-cell estimate at L = 8, and the
+       ``set_max_delay`` read back in ``signoff run --early``
    * - DR-8
      - The file and recorrelation cluster in a 350 x 350 um region: 2,688 scan flops alone take 171,000 um², 139% of
        the region, before the read multiplexers, adders and buffers.
      - high
      - A region of about 0.5 mm² along the north edge at about 65% density, sized from the first synthesis. The energy
        unit and the result port move to an east strip.
-     - planned: the floorplan check in CI reports the region's utilization, and the read-port report gives the file's
-       area and bounding box
+     - planned: the region's utilization from the floorplan check, and the file's area and bounding box from the
+       read-port report
    * - DR-9
      - clk_core insertion delay came to 3.1 to 3.3 ns: 1.47 ns of trunk to the cluster, 1.1 to 1.35 ns of tree back to
        the west groups and 0.5 ns for a clock gate driving 80 fF.
      - medium
      - A ``sg13g2_buf_16`` trunk about every 500 um on double-width Metal5 and Metal4 to three taps, at most about
        300 um of tree below each, and a buffer after each clock gate. The budget is 2.2 ns against 2.7 ns.
-     - planned: the skew and insertion script at every corner after clock tree synthesis and on the final layout
+     - planned: insertion delay and skew at every corner after clock tree synthesis and on the final layout
    * - DR-10
      - A 60 um channel between two sample banks opens only to the west, and its 214 nets need 111% of the usable
        Metal3 and Metal5 tracks.
@@ -101,31 +162,34 @@ Tests marked as planned are runs of the self-checking testbench (``workload``, `
        cycles.
      - note
      - The restart is held to 20 cycles. L = 8 is built, with at most 16,660 cycles against 16,704.
-     - planned: the ``window_cycles`` figure of ``workload``, and an assertion that the restart gap is at most 20
-       cycles
+     - ``test=workload,case=workload``, whose ``window_cycles`` is 16,647 against 16,704, and the sequencer's
+       assertion that at most 2 cycles pass from ready inputs to the first tap read of a pass
    * - DR-12
      - A reset of one domain alone lets the two sides count on from different points, so later windows are silently
        paired with the wrong samples or polarities and can report clean.
      - high
      - Every reset and every alignment fault puts the block in resync, which discards the streams until a RESTART
        header realigns all three. Windows in flight end with ABORT.
-     - planned: ``resets`` (each reset alone and both, in mid-traffic, then RESTART and a bit-exact window) and
-       ``aborts``
+     - ``test=resets,reset=core``, ``test=resets,reset=fe`` and ``test=resets,reset=both``, and
+       ``test=faults,case=attack`` (the alignment faults)
    * - DR-13
      - After a core reset alone the tap port has lost its word count and cannot tell the next header from a tap word.
      - high
      - ``tap_first`` marks the header of every packet, and a tap word where a header is due is a stray word.
-     - planned: ``resets`` with a core reset in the middle of a tap packet, and ``errors`` with stray tap words
+     - ``test=resets,reset=core``, after which the tap port finds the RESTART header by ``tap_first``,
+       ``test=replay,case=packet`` (short packet, header without taps) and ``test=faults,case=attack`` (stray tap
+       word)
    * - DR-14
      - One early ``sample_last`` or ``sts_last`` shifts the count of every later window, so every later window fails.
      - medium
      - An early marker ends the load of its window, which alone fails. A missing marker aborts the windows in flight
        and starts resync.
-     - planned: ``errors`` with early markers on both streams followed by a bit-exact window, and ``aborts`` with
-       missing markers
+     - ``test=replay,case=frame`` (early markers, each followed by a bit-exact window) and
+       ``test=faults,case=attack`` (missing markers)
    * - DR-15
      - A pass can start on a polarity half that still holds the previous window's words, or before the position of
        ``sts_last`` has been checked, and report a clean result.
      - high
      - A pass starts only when its polarity half holds all 128 words with ``sts_last`` checked.
-     - planned: ``stalls`` with the STS stream held back before word 127 while everything else is ready
+     - ``test=faults,case=attack``, whose word 127 waits while the window's taps and samples are in and whose
+       window must end with ABORT, and ``test=replay,case=threshold`` (STS stream stalled)
