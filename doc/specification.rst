@@ -275,10 +275,9 @@ flight, and an invalid state code. Each ends every window in flight with ABORT a
 
 A window is in flight from the acceptance of its header until its record is handed to the result port. A packet that
 is still loading when an abort comes is closed at once, and its window is flushed with the others. The engine ends
-each flushed window in start order, without running the rest of its pass. Its status is ABORT, with STATE where an invalid
-code was the cause, and its window-scope bits are not reported. Every result
-with a non-zero status has its flag set and its worst bin and energies forced to zero, so no fault can report a clean
-window. The status bits, their causes and their scope are listed in the interface document (section Status).
+each flushed window in start order, without running the rest of its pass. Its status is ABORT, with STATE where an
+invalid code was the cause, and its window-scope bits are not reported. Every result with a non-zero status has its
+flag set and its worst bin and energies forced to zero, so no fault can report a clean window. The status bits, their causes and their scope are listed in the interface document (section Status).
 
 Resync and RESTART
 ==================
