@@ -3,13 +3,14 @@ DESIGN_CONFIG ?= $(CURDIR)/flow/config.mk
 WORK ?= $(CURDIR)/build/flow
 RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/base
 
+# eight threads and a fixed seed, so that runs repeat
 export NUM_CORES = 8
 export OR_SEED = 1
 export FLOW_SCAN_EN_FREE = 1
 
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK)
 
-.PHONY: all synth floorplan place cts route finish check-floorplan test ci clean
+.PHONY: all synth floorplan place cts route finish check-floorplan early test ci clean
 
 all: finish
 
@@ -17,12 +18,15 @@ synth floorplan place cts route finish:
 	$(ORFS) $@
 
 check-floorplan: place
-	openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl $(RESULTS)/3_place.odb
+	PLACED_ODB=$(RESULTS)/3_place.odb openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+
+early: place
+	signoff run signoff/sagebrush_red.toml --early $(RESULTS)/3_place.odb
 
 test:
 	@echo "no tests yet"
 
-ci: test check-floorplan
+ci: test check-floorplan early
 
 clean:
 	rm -rf $(WORK)

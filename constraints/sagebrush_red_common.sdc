@@ -53,18 +53,21 @@ set_output_delay {*}$core -min 0.0 $result_outputs
 
 # test ports
 # Chains 0 to 7 shift on clk_core and chain 8 on clk_fe, and the enables reach registers of both clocks.
-set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set test_enables [get_ports {scan_en test_mode}]
-set core_test_budget [expr {$test_share * $core_period}]
-set fe_test_budget [expr {$test_share * $fe_period}]
-set_input_delay {*}$core -max $core_test_budget [concat $core_scan $test_enables]
-set_input_delay {*}$core -min 0.0 [concat $core_scan $test_enables]
-set_input_delay {*}$fe -max $fe_test_budget [get_ports {scan_in[8]}]
-set_input_delay {*}$fe -min 0.0 [get_ports {scan_in[8]}]
-set_input_delay {*}$fe -max $fe_test_budget -add_delay $test_enables
-set_input_delay {*}$fe -min 0.0 -add_delay $test_enables
-set_output_delay {*}$core -max $core_test_budget $core_scan_out
-set_output_delay {*}$core -min 0.0 $core_scan_out
-set_output_delay {*}$fe -max $fe_test_budget [get_ports {scan_out[8]}]
-set_output_delay {*}$fe -min 0.0 [get_ports {scan_out[8]}]
+# In functional sign-off the scan ports carry no budget, because scan_en holds them idle.
+if {[info exists test_share]} {
+  set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+  set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+  set test_enables [get_ports {scan_en test_mode}]
+  set core_test_budget [expr {$test_share * $core_period}]
+  set fe_test_budget [expr {$test_share * $fe_period}]
+  set_input_delay {*}$core -max $core_test_budget [concat $core_scan $test_enables]
+  set_input_delay {*}$core -min 0.0 [concat $core_scan $test_enables]
+  set_input_delay {*}$fe -max $fe_test_budget [get_ports {scan_in[8]}]
+  set_input_delay {*}$fe -min 0.0 [get_ports {scan_in[8]}]
+  set_input_delay {*}$fe -max $fe_test_budget -add_delay $test_enables
+  set_input_delay {*}$fe -min 0.0 -add_delay $test_enables
+  set_output_delay {*}$core -max $core_test_budget $core_scan_out
+  set_output_delay {*}$core -min 0.0 $core_scan_out
+  set_output_delay {*}$fe -max $fe_test_budget [get_ports {scan_out[8]}]
+  set_output_delay {*}$fe -min 0.0 [get_ports {scan_out[8]}]
+}

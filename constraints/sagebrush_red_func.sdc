@@ -1,10 +1,11 @@
 set core_period 7.518
 set fe_period 8.012
 
-# test logic idle
+# Functional mode: the reset synchronisers run and every clock gate follows its enable.
 set_case_analysis 0 [get_ports test_mode]
 # The flow leaves scan_en free so that the shift paths get hold repair too.
-if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
+set scan_en_free [info exists ::env(FLOW_SCAN_EN_FREE)]
+if {!$scan_en_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -18,17 +19,19 @@ array set budget {
   result_input 3.0
   result_output 3.4
 }
-set test_share 0.25
+if {$scan_en_free} {
+  set test_share 0.25
+}
 source constraints/sagebrush_red_common.sdc
 
 # reset pins
 # Both resets assert asynchronously and are released through their synchronisers, so only their way into the synchroniser stages is bounded, within one core cycle and with no hold check.
 set reset_ports [get_ports {rst_core_n rst_fe_n}]
-set registers [all_registers -cells]
+set clears [all_registers -async_pins]
 set reset_stages {}
-foreach cell [get_fanout -from $reset_ports -endpoints_only -only_cells] {
-  if {[lsearch -exact $registers $cell] >= 0} {
-    lappend reset_stages $cell
+foreach pin [get_fanout -from $reset_ports -endpoints_only] {
+  if {[lsearch -exact $clears $pin] >= 0} {
+    lappend reset_stages [get_cells -of_objects $pin]
   }
 }
 set_max_delay 7.5 -ignore_clock_latency -from $reset_ports -to $reset_stages
@@ -65,3 +68,22 @@ set fifo_write_side [get_cells -quiet [all_registers -clock clk_fe -cells] -filt
 set_max_delay 7.5 -ignore_clock_latency -from $fifo_write_side -to [get_clocks clk_core]
 # the word is held until it is read, so no hold check
 set_false_path -hold -from $fifo_write_side -to [get_clocks clk_core]
+
+# scan inputs in functional sign-off
+# scan_en is low, so scan_in reaches only scan inputs that no register takes, and it has no port budget.
+if {!$scan_en_free} {
+  set_input_delay {*}$core 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+  set_input_delay {*}$fe 0.0 [get_ports {scan_in[8]}]
+  # A bound within one core cycle keeps those paths timed without a budget.
+  set_max_delay 7.5 -ignore_clock_latency -from [get_ports scan_in*]
+  # the scan inputs are not taken in functional mode, so no hold check
+  set_false_path -hold -from [get_ports scan_in*]
+}
+
+# scan enable in the flow
+if {$scan_en_free} {
+  # The tester drives scan_en against each clock for that clock's registers, so the pairs across the two clocks are not real.
+  set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fe]
+  # as above, for the registers of clk_core
+  set_false_path -from [get_clocks clk_fe] -through [get_ports scan_en] -to [get_clocks clk_core]
+}

@@ -1,9 +1,9 @@
 set core_period 40.0
 set fe_period 40.0
 
-# scan shift
+# Test mode holds the reset synchronisers and opens every clock gate.
 set_case_analysis 1 [get_ports test_mode]
-# scan shift
+# The chains shift, with every scan flop taking its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
 # Every port gets a quarter of the shift period.

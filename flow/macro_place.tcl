@@ -81,7 +81,7 @@ place_sram $taps $core_left $taps_bottom MX
 set cluster_area 0.0
 set members {}
 foreach inst [$block getInsts] {
-  if {[string match *u_residual_file* [$inst getName]] || [string match *u_recorr_lane* [$inst getName]]} {
+  if {[string match u_residual_file.* [$inst getName]] || [string match g_recorr* [$inst getName]]} {
     lappend members $inst
     set master [$inst getMaster]
     set cluster_area [expr {$cluster_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]

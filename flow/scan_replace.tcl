@@ -1,9 +1,9 @@
 # The reset synchroniser stages stay out of the chains, so that leaving test mode resets the block.
-set registers [all_registers -cells]
+set clears [all_registers -async_pins]
 set reset_stages {}
-foreach cell [get_fanout -from [get_ports {rst_core_n rst_fe_n}] -endpoints_only -only_cells] {
-  if {[lsearch -exact $registers $cell] >= 0} {
-    lappend reset_stages $cell
+foreach pin [get_fanout -from [get_ports {rst_core_n rst_fe_n}] -endpoints_only] {
+  if {[lsearch -exact $clears $pin] >= 0} {
+    lappend reset_stages [get_cells -of_objects $pin]
   }
 }
 set_dont_touch $reset_stages

@@ -254,7 +254,7 @@ if {$property eq "NULL"} {
   set total 0
   set cluster_area 0.0
   foreach inst $cells {
-    if {![string match *u_residual_file* [$inst getName]] && ![string match *u_recorr_lane* [$inst getName]]} {
+    if {![string match u_residual_file.* [$inst getName]] && ![string match g_recorr* [$inst getName]]} {
       continue
     }
     incr total
