@@ -17,6 +17,7 @@
     "rtl/red_polarity_window.sv",
     "rtl/red_replica_lane.sv",
     "rtl/red_residual_file.sv",
+    "rtl/red_prefix_adder.sv",
     "rtl/red_recorr_lane.sv",
     "rtl/red_energy.sv",
     "rtl/sagebrush_red.sv"

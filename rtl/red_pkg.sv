@@ -34,6 +34,10 @@ package red_pkg;
   localparam int CORRELATION_BITS = 22;
   localparam int ENERGY_BITS = 44;
 
+  // residual file read selects, one copy for each slice of the read word
+  localparam int READ_SLICES = 4;
+  localparam int SLICE_BITS = 20 / READ_SLICES;
+
   // polarity window ring operations
   localparam logic [1:0] RING_HOLD = 2'd0;
   localparam logic [1:0] RING_DOWN = 2'd1;

@@ -28,6 +28,8 @@ module red_replica_lane
   logic signed [REPLICA_BITS-1:0] operand_i;
   logic signed [REPLICA_BITS-1:0] operand_q;
   logic carry;
+  logic [REPLICA_BITS-1:0] sum_i;
+  logic [REPLICA_BITS-1:0] sum_q;
   logic [9:0] residual_i;
   logic [9:0] residual_q;
 
@@ -43,11 +45,25 @@ module red_replica_lane
   assign operand_q = mask ? '0 : REPLICA_BITS'(signed'(tap[15:0] ^ {16{~polarity}}));
   assign carry = ~mask & ~polarity;
 
+  red_prefix_adder #(.WIDTH(REPLICA_BITS)) u_add_i (
+    .a(base_i),
+    .b(operand_i),
+    .carry_in(carry),
+    .sum(sum_i)
+  );
+
+  red_prefix_adder #(.WIDTH(REPLICA_BITS)) u_add_q (
+    .a(base_q),
+    .b(operand_q),
+    .carry_in(carry),
+    .sum(sum_q)
+  );
+
   // no reset: the first term of a group overwrites the accumulators
   always_ff @(posedge clk) begin
     if (term_valid) begin
-      acc_i_q <= base_i + operand_i + REPLICA_BITS'(carry);
-      acc_q_q <= base_q + operand_q + REPLICA_BITS'(carry);
+      acc_i_q <= sum_i;
+      acc_q_q <= sum_q;
     end
   end
 

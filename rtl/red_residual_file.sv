@@ -6,7 +6,8 @@ module red_residual_file
   input  logic [5:0]             write_address,
   input  logic [19:0]            write_data,
 
-  input  logic [LANES-1:0][5:0]  read_address,
+  input  logic [LANES-1:0][READ_SLICES-1:0][7:0] read_select_low,
+  input  logic [LANES-1:0][READ_SLICES-1:0][2:0] read_select_high,
   output logic [LANES-1:0][19:0] read_data
 );
 
@@ -19,8 +20,22 @@ module red_residual_file
     end
   end
 
+  // read ports: a one-hot level over the low address bits, then a binary level over the high bits
   for (genvar l = 0; l < LANES; l++) begin : g_read
-    assign read_data[l] = entry_q[read_address[l]];
+    for (genvar s = 0; s < READ_SLICES; s++) begin : g_slice
+      logic [SLICE_BITS-1:0] group [FILE_DEPTH/8];
+
+      always_comb begin
+        for (int h = 0; h < FILE_DEPTH / 8; h++) begin
+          group[h] = '0;
+          for (int k = 0; k < 8; k++) begin
+            group[h] = group[h] | (entry_q[8*h+k][SLICE_BITS*s +: SLICE_BITS] & {SLICE_BITS{read_select_low[l][s][k]}});
+          end
+        end
+      end
+
+      assign read_data[l][SLICE_BITS*s +: SLICE_BITS] = group[read_select_high[l][s]];
+    end
   end
 
 endmodule

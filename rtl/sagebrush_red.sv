@@ -221,7 +221,8 @@ module sagebrush_red (
   logic [8:0][19:0]      hold_chain;
   logic                  file_write_enable;
   logic [5:0]            file_write_address;
-  logic [7:0][5:0]       file_read_address;
+  logic [7:0][red_pkg::READ_SLICES-1:0][7:0] file_select_low;
+  logic [7:0][red_pkg::READ_SLICES-1:0][2:0] file_select_high;
   logic [7:0][19:0]      file_read_data;
 
   logic                  recorr_enable;
@@ -379,7 +380,8 @@ module sagebrush_red (
     .write_enable(file_write_enable),
     .write_address(file_write_address),
     .write_data(hold_chain[0]),
-    .read_address(file_read_address),
+    .read_select_low(file_select_low),
+    .read_select_high(file_select_high),
     .read_data(file_read_data)
   );
 
@@ -403,7 +405,8 @@ module sagebrush_red (
       .polarity(corr_polarity),
       .mask(corr_mask[lane]),
       .rotate(ring_rotate),
-      .read_address(file_read_address[lane]),
+      .read_select_low(file_select_low[lane]),
+      .read_select_high(file_select_high[lane]),
       .read_data(file_read_data[lane]),
       .head(ring_head[lane])
     );
