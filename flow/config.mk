@@ -29,7 +29,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # synthesis
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
-export ABC_AREA = 1
+export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 7518
 export REMOVE_ABC_BUFFERS = 1
 export CLOCK_GATE_MIN_FLOPS = 8
@@ -52,9 +52,14 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_region.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -corner_avoidance 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_region.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+
+# Repair keeps slews under 0.75 ns, well inside the kit's 2.5 ns, so fan-out trees are not built of weak buffers.
+export SLEW_MARGIN = 70
+export CAP_MARGIN = 20
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

@@ -68,6 +68,22 @@ set dbu [$block getDbUnitsPerMicron]
 odb::dbBlockage_create $block [expr {round($stack_left * $dbu)}] [expr {round($gap_bottom * $dbu)}] \
   [expr {round($core_right * $dbu)}] [expr {round(($gap_bottom + $back_gap) * $dbu)}]
 
+# The sample store alone fills the two channels, so that no other logic needs a way across the banks.
+set channels [odb::dbRegion_create $block sample_channels]
+$channels setRegionType EXCLUSIVE
+foreach pair {0 2} {
+  set bottom [expr {[lindex $tops $pair] + 4.0}]
+  set top [expr {[lindex $tops $pair] + $channel - 4.0}]
+  odb::dbBox_create $channels [expr {round($stack_left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($core_right * $dbu)}] [expr {round($top * $dbu)}]
+}
+set store [odb::dbGroup_create $channels sample_channels]
+foreach inst [$block getInsts] {
+  if {[string match u_sample_store* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    $store addInst $inst
+  }
+}
+
 # tap and polarity SRAMs on the west edge, facing one channel
 set polarity [srams RM_IHPSG13_1P_256x16_c2_bm_bist]
 set taps [srams RM_IHPSG13_1P_256x32_c2_bm_bist]
@@ -81,7 +97,7 @@ place_sram $taps $core_left $taps_bottom MX
 set cluster_area 0.0
 set members {}
 foreach inst [$block getInsts] {
-  if {[string match u_residual_file.* [$inst getName]] || [string match g_recorr* [$inst getName]]} {
+  if {[string match u_residual_file* [$inst getName]] || [string match g_recorr* [$inst getName]]} {
     lappend members $inst
     set master [$inst getMaster]
     set cluster_area [expr {$cluster_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]

@@ -20,14 +20,31 @@ delete_clock [all_clocks]
 read_sdc $::env(FLOW_SDC)
 
 # scan enable
+# Every scan flop and every clock gate that synthesis tied off takes scan_en.
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
-set replaced 0
+set flops 0
+set gates 0
 foreach inst [$block getInsts] {
   set enable [$inst findITerm SCE]
-  if {$enable ne "NULL" && [$enable getNet] eq "NULL"} {
+  if {$enable eq "NULL"} {
+    continue
+  }
+  set net [$enable getNet]
+  if {$net eq "NULL"} {
     $enable connect $scan_enable
-    incr replaced
+    incr flops
+    continue
+  }
+  set ties [lsearch -all -inline [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}] sg13g2_tielo]
+  if {[llength $ties]} {
+    $enable disconnect
+    $enable connect $scan_enable
+    incr gates
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+      odb::dbNet_destroy $net
+    }
   }
 }
-utl::info FLW 900 "Scan flops: $replaced, reset synchroniser stages left out: [llength $reset_stages]."
+utl::info FLW 900 "Scan flops: $flops, clock gates on scan_en: $gates, reset synchroniser stages left out: [llength $reset_stages]."

@@ -2,6 +2,10 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# The sample store and the file and recorrelation cluster keep their hierarchy, so that all of their cells,
+# the combinational ones too, keep their names for the placement regions.
+setattr -mod -set keep_hierarchy 1 red_sample_store* red_residual_file* red_recorr_lane*
+
 # coarse
 set adders "-extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v"
 synth -flatten -run :fine {*}$adders
@@ -16,13 +20,8 @@ renames -wire
 opt -purge
 
 # clock gates
-# The gate's test enable is tied off by clockgate and then wired to scan_en, so shift reaches every gated register.
+# clockgate ties the test enable low, and the scan step wires it to scan_en, which kept modules do not see.
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
-yosys cd $::env(DESIGN_NAME)
-foreach gate [tee -q -s result.string select -list t:sg13g2_slgcp_1] {
-  connect -port [lindex [split $gate /] 1] SCE \\scan_en
-}
-yosys cd
 
 # cells
 techmap -map $::env(LATCH_MAP_FILE)

@@ -132,6 +132,48 @@ foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
   }
 }
 
+# macros legal
+set illegal 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set inside [expr {[um [$box xMin]] >= $core_left - 0.001 && [um [$box xMax]] <= $core_right + 0.001
+    && [um [$box yMin]] >= $core_bottom - 0.001 && [um [$box yMax]] <= $core_top + 0.001}]
+  lassign [$inst getOrigin] x y
+  set on_grid [expr {$x % 5 == 0 && $y % 5 == 0}]
+  set apart 1
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMax] > [$other_box xMin] && [$box xMin] < [$other_box xMax]
+        && [$box yMax] > [$other_box yMin] && [$box yMin] < [$other_box yMax]} {
+      set apart 0
+    }
+  }
+  if {!($inside && $on_grid && $apart && [$inst isFixed])} {
+    puts "      [$inst getName]: inside $inside, on grid $on_grid, apart $apart, fixed [$inst isFixed]"
+    incr illegal
+  }
+}
+judge [expr {$illegal == 0}] "$illegal SRAMs outside the core, off the grid, overlapping or not fixed"
+
+# supplies
+set unsupplied 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      if {$unsupplied < 5} {
+        puts "      [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+      incr unsupplied
+    }
+  }
+}
+judge [expr {$unsupplied == 0}] "$unsupplied supply pins unconnected"
+
 # keep-outs
 # No cell may lie within the 4 um halo of an SRAM or on a placement blockage.
 set halo 4.0
@@ -254,7 +296,7 @@ if {$property eq "NULL"} {
   set total 0
   set cluster_area 0.0
   foreach inst $cells {
-    if {![string match u_residual_file.* [$inst getName]] && ![string match g_recorr* [$inst getName]]} {
+    if {![string match u_residual_file* [$inst getName]] && ![string match g_recorr* [$inst getName]]} {
       continue
     }
     incr total
