@@ -402,12 +402,11 @@ def find_chains(design, count):
         chain["inverted"] = inverted
         chains.append(chain)
     unplaced = [name for name in scan_flops if name not in placed]
-    return chains, unplaced, other_flops, values
+    return chains, unplaced, other_flops
 
 
 def reset_stages(design, other_flops):
     # flops left out of the chains must be held cleared by test_mode alone, whatever the reset pins do
-    held = []
     loose = []
     for reset_core in (0, 1):
         for reset_fe in (0, 1):
@@ -478,7 +477,7 @@ def main():
     if count != len([port for port in ports if port.startswith("scan_out[")]):
         broken("scan_in and scan_out differ in width")
     design = Design(ports, instances, aliases, cells)
-    chains, unplaced, other_flops, _ = find_chains(design, count)
+    chains, unplaced, other_flops = find_chains(design, count)
 
     print()
     print(f"{'chain':>5} {'flops':>6}  {'clock':<9} {'polarity':<9} end")
