@@ -10,7 +10,8 @@ export FLOW_SCAN_EN_FREE = 1
 
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK)
 
-.PHONY: all synth floorplan place cts route finish check-floorplan early test ci clean
+.PHONY: all synth floorplan place cts route finish check-floorplan early test model-test cases-check bench \
+	xcheck formal function ci clean
 
 all: finish
 
@@ -23,10 +24,29 @@ check-floorplan: place
 early: place
 	signoff run signoff/sagebrush_red.toml --early $(RESULTS)/3_place.odb
 
-test:
-	@echo "no tests yet"
+# tests
+test: model-test cases-check bench xcheck formal
 
-ci: test check-floorplan early
+model-test:
+	python3 model/test_model.py
+
+cases-check:
+	python3 model/gen_cases.py build/model/cases > build/model/cases.log
+	diff -r -x README.rst tests/cases build/model/cases
+
+bench:
+	$(MAKE) --no-print-directory -f tb/bench.mk bench
+
+xcheck:
+	scripts/reset_xcheck.sh
+
+formal:
+	cd formal && sby -f --prefix ../build/formal/red_sequencer red_sequencer.sby
+
+function:
+	signoff run signoff/sagebrush_red.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
+
+ci: test function check-floorplan early
 
 clean:
 	rm -rf $(WORK)
