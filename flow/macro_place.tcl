@@ -84,6 +84,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Global routing overflowed at the channels' west mouths, so soft blockages keep them clear of cells there.
+foreach pair {0 2} {
+  set bottom [expr {[lindex $tops $pair] - 10.0}]
+  set top [expr {[lindex $tops $pair] + $channel + 10.0}]
+  set mouth [odb::dbBlockage_create $block [expr {round(($stack_left - 60.0) * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round(($stack_left + 20.0) * $dbu)}] [expr {round($top * $dbu)}]]
+  $mouth setSoft
+}
+
 # tap and polarity SRAMs on the west edge, facing one channel
 set polarity [srams RM_IHPSG13_1P_256x16_c2_bm_bist]
 set taps [srams RM_IHPSG13_1P_256x32_c2_bm_bist]

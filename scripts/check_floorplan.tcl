@@ -49,8 +49,8 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 judge [expr {abs($aspect - 1.5) < 0.015}] [format "die %.1f x %.1f um, aspect %.3f (wanted 3:2)" [um [$die dx]] [um [$die dy]] $aspect]
 
 # utilization
-# The outline was sized on the synthesized netlist, before the flow added buffers and scan flops,
-# so those count at their plain size for the starting figure.
+# The outline was sized on the synthesized netlist, before the flow added buffers, scan flops and a tie cell
+# for each flop without a reset, so buffers and ties are left out and scan flops count at their plain size.
 set macros {}
 set cells {}
 set placed_area 0.0
@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
   }
   lappend cells $inst
   set name [$master getName]
-  if {[string match sg13g2_buf_* $name]} {
+  if {[string match sg13g2_buf_* $name] || [string match sg13g2_tie* $name]} {
     continue
   }
   if {[regsub {^sg13g2_sdf} $name sg13g2_df plain]} {
