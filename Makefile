@@ -31,6 +31,7 @@ model-test:
 	python3 model/test_model.py
 
 cases-check:
+	mkdir -p build/model
 	python3 model/gen_cases.py build/model/cases > build/model/cases.log
 	diff -r -x README.rst tests/cases build/model/cases
 
