@@ -47,12 +47,14 @@ module red_energy
   logic [39:0] product_q;
 
   // squarer pipeline tags: valid, first-path tap, bin index
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 5;
 
   logic [DEPTH-1:0] tag_valid_q;
   logic [DEPTH-1:0] tag_power_q;
   logic [4:0] tag_bin_q [DEPTH];
 
+  logic signed [W-1:0] operand_i_q;
+  logic signed [W-1:0] operand_q_q;
   logic [MAG-1:0] mag_i_q;
   logic [MAG-1:0] mag_q_q;
   logic [MAG+SLICE-1:0] part_i_q [SLICES];
@@ -71,8 +73,6 @@ module red_energy
   logic feed_tap;
   logic feed_bin;
   logic [2*CORRELATION_BITS-1:0] selected;
-  logic signed [W-1:0] in_i;
-  logic signed [W-1:0] in_q;
   logic [ENERGY_BITS+1:0] threshold;
   logic forced;
 
@@ -107,10 +107,10 @@ module red_energy
       rotate_q <= 1'b0;
     end else begin
       state_q <= state_d;
-      if (state_d != state_q) begin
-        count_q <= '0;
-      end else if (state_q == ENERGY_PRODUCT || state_q == ENERGY_READ) begin
+      if ((state_q == ENERGY_PRODUCT && count_q != 5'd7) || state_q == ENERGY_READ) begin
         count_q <= count_q + 5'd1;
+      end else begin
+        count_q <= '0;
       end
       rotate_q <= !clear && state_q == ENERGY_READ && count_q[2:0] == 3'd6;
     end
@@ -120,9 +120,9 @@ module red_energy
   assign ring_rotate = rotate_q;
   assign rings_released = state_q == ENERGY_READ && count_q == 5'd31;
 
-  // window record
+  // The record and the squarer operand follow their inputs while idle, so start drives only the state and the tags.
   always_ff @(posedge clk) begin
-    if (state_q == ENERGY_IDLE && start) begin
+    if (state_q == ENERGY_IDLE) begin
       number_q <= start_number;
       status_q <= start_status;
     end
@@ -130,7 +130,7 @@ module red_energy
 
   // threshold R * Efp by shift and add, the ratio waiting in the low byte of the product
   always_ff @(posedge clk) begin
-    if (state_q == ENERGY_IDLE && start) begin
+    if (state_q == ENERGY_IDLE) begin
       product_q <= {32'd0, start_ratio};
     end else if (state_q == ENERGY_PRODUCT) begin
       product_q <= {33'(product_q[39:8]) + (product_q[0] ? {1'b0, efp_q} : 33'd0), product_q[7:1]};
@@ -146,8 +146,6 @@ module red_energy
   assign feed_tap = state_q == ENERGY_IDLE && start;
   assign feed_bin = state_q == ENERGY_READ;
   assign selected = head[count_q[2:0]];
-  assign in_i = feed_tap ? W'(signed'(start_tap[31:16])) : selected[2*W-1:W];
-  assign in_q = feed_tap ? W'(signed'(start_tap[15:0])) : selected[W-1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,25 +164,33 @@ module red_energy
       tag_bin_q[s] <= tag_bin_q[s-1];
     end
 
-    if (feed_tap || feed_bin) begin
-      mag_i_q <= MAG'(in_i[W-1] ? -in_i : in_i);
-      mag_q_q <= MAG'(in_q[W-1] ? -in_q : in_q);
+    if (state_q == ENERGY_IDLE) begin
+      operand_i_q <= W'(signed'(start_tap[31:16]));
+      operand_q_q <= W'(signed'(start_tap[15:0]));
+    end else if (feed_bin) begin
+      operand_i_q <= selected[2*W-1:W];
+      operand_q_q <= selected[W-1:0];
+    end
+
+    if (tag_valid_q[0]) begin
+      mag_i_q <= MAG'(operand_i_q[W-1] ? -operand_i_q : operand_i_q);
+      mag_q_q <= MAG'(operand_q_q[W-1] ? -operand_q_q : operand_q_q);
     end
 
     // square as three partial products of seven multiplier bits each, added in the next stage
-    if (tag_valid_q[0]) begin
+    if (tag_valid_q[1]) begin
       for (int k = 0; k < SLICES; k++) begin
         part_i_q[k] <= mag_i_q * mag_i_q[SLICE*k +: SLICE];
         part_q_q[k] <= mag_q_q * mag_q_q[SLICE*k +: SLICE];
       end
     end
 
-    if (tag_valid_q[1]) begin
+    if (tag_valid_q[2]) begin
       square_i_q <= (2*MAG)'(part_i_q[0]) + ((2*MAG)'(part_i_q[1]) << SLICE) + ((2*MAG)'(part_i_q[2]) << 2*SLICE);
       square_q_q <= (2*MAG)'(part_q_q[0]) + ((2*MAG)'(part_q_q[1]) << SLICE) + ((2*MAG)'(part_q_q[2]) << 2*SLICE);
     end
 
-    if (tag_valid_q[2]) begin
+    if (tag_valid_q[3]) begin
       sum_q <= ENERGY_BITS'(square_i_q) + ENERGY_BITS'(square_q_q);
     end
   end

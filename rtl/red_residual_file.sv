@@ -23,7 +23,8 @@ module red_residual_file
   // read ports: a one-hot level over the low address bits, then a binary level over the high bits
   for (genvar l = 0; l < LANES; l++) begin : g_read
     for (genvar s = 0; s < READ_SLICES; s++) begin : g_slice
-      logic [SLICE_BITS-1:0] group [FILE_DEPTH/8];
+      // The group outputs are kept so that mapping cannot pull the high select bits into the wide first level.
+      (* keep *) logic [SLICE_BITS-1:0] group [FILE_DEPTH/8];
 
       always_comb begin
         for (int h = 0; h < FILE_DEPTH / 8; h++) begin

@@ -51,8 +51,8 @@ module red_sequencer
   output logic                  replica_enable,
   output logic [31:0]           tap_broadcast,
   output logic                  term_valid,
-  output logic                  term_first,
-  output logic                  term_odd,
+  output logic [LANES-1:0]      term_first,
+  output logic [LANES-1:0]      term_odd,
   output logic                  capture,
   output logic                  shift,
   output logic                  file_write_enable,
@@ -63,8 +63,8 @@ module red_sequencer
   output logic [5:0]            corr_base,
   output logic                  corr_step,
   output logic                  corr_step_last,
-  output logic                  corr_step_first,
-  output logic                  corr_polarity,
+  output logic [LANES-1:0]      corr_step_first,
+  output logic [LANES-1:0]      corr_polarity,
   output logic [LANES-1:0]      corr_mask,
 
   output logic                  energy_start,
@@ -138,8 +138,10 @@ module red_sequencer
   logic [2:0] power_read_q;
   logic issuing;
   logic group_start;
+  logic group_last;
   logic even;
   logic writable;
+  logic issue_ready;
   logic issue;
   logic issue_last;
   logic pass_end;
@@ -153,9 +155,9 @@ module red_sequencer
   term_t term_b_q;
   term_t term_c_q;
   logic term_x_valid_q;
-  logic term_x_first_q;
+  logic [LANES-1:0] term_x_first_q;
   logic term_x_last_q;
-  logic term_x_odd_q;
+  logic [LANES-1:0] term_x_odd_q;
   logic [31:0] tap_broadcast_q;
   logic capture_q;
   logic drain_active_q;
@@ -166,6 +168,7 @@ module red_sequencer
   logic [13:0] released_q;
 
   // recorrelation record and step state
+  logic transfer_ready;
   logic transfer;
   logic [15:0] corr_number_q;
   logic [7:0] corr_ratio_q;
@@ -177,9 +180,9 @@ module red_sequencer
   logic [12:0] active_need_q;
   logic [1:0] row_q;
   logic active_q;
-  logic step_first_q;
+  logic [LANES-1:0] step_first_q;
   logic step_last_q;
-  logic polarity_q;
+  logic [LANES-1:0] polarity_q;
   logic [LANES-1:0] mask_q;
   logic load_q;
   logic [5:0] base_q;
@@ -188,6 +191,7 @@ module red_sequencer
   logic word_pending_q;
   logic step_done;
   logic step_final;
+  logic step_issue_ready;
   logic step_issue;
   logic samples_ready;
   logic [12:0] need_clamped;
@@ -337,12 +341,14 @@ module red_sequencer
   assign odd_path = pass_f_q[0];
   assign even = !issue_group_q[0];
   assign group_start = term_q == 5'd0;
+  assign group_last = term_q == 5'd31;
   assign issuing = pass_q == PASS_RUN || pass_q == PASS_SHARED;
   assign block_base = {issue_group_q[10:1], 4'b0};
   assign room = released_q + 14'd48 - block_base;
   assign writable = !room[13];
-  assign issue = issuing && !abort && (!group_start || !even || (blk_avail && writable && window_ready));
-  assign issue_last = issue && term_q == 5'd31;
+  assign issue_ready = issuing && (!group_start || !even || (blk_avail && writable && window_ready));
+  assign issue = issue_ready && !abort;
+  assign issue_last = issue && group_last;
   assign pass_end = issue_last && !even && issue_group_q[8:1] == 8'd255;
   assign last_block_request = issue && group_start && even && issue_group_q[8:1] == 8'd255;
 
@@ -353,7 +359,7 @@ module red_sequencer
   always_comb begin
     term_d.valid = issue;
     term_d.first = group_start;
-    term_d.last = term_q == 5'd31;
+    term_d.last = group_last;
     term_d.odd = !even;
     term_d.mask_count = mask_count;
     if (even) begin
@@ -366,8 +372,8 @@ module red_sequencer
   end
 
   // pass slot
-  assign transfer = corr_q == CORR_EMPTY && mode_q == MODE_RUN && !abort
-                    && (pass_q == PASS_RUN || pass_q == PASS_WAIT);
+  assign transfer_ready = corr_q == CORR_EMPTY && mode_q == MODE_RUN && (pass_q == PASS_RUN || pass_q == PASS_WAIT);
+  assign transfer = transfer_ready && !abort;
 
   always_comb begin
     pass_d = pass_q;
@@ -438,23 +444,25 @@ module red_sequencer
     end
   end
 
+  // The read address registers step without waiting for abort, because an abort empties the pass and the next take
+  // loads both again. This keeps the fault decode off their inputs.
   always_ff @(posedge clk) begin
     if (take_normal) begin
       tap_rd_addr_q <= first_path;
-    end else if (issue) begin
+    end else if (issue_ready) begin
       tap_rd_addr_q <= address_q;
     end
 
     // next tap: up by two in the even group, down by two in the odd group
     if (take_normal) begin
       address_q <= first_path + 8'(first_path[0]);
-    end else if (issue_last && even) begin
+    end else if (issue_ready && group_last && even) begin
       address_q <= pass_f_q + 8'd63 - 8'(odd_path);
-    end else if (issue_last) begin
+    end else if (issue_ready && group_last) begin
       address_q <= pass_f_q + 8'(odd_path);
-    end else if (issue && even) begin
+    end else if (issue_ready && even) begin
       address_q <= address_q + 8'd2;
-    end else if (issue) begin
+    end else if (issue_ready) begin
       address_q <= address_q - 8'd2;
     end
 
@@ -472,9 +480,14 @@ module red_sequencer
     if (term_c_q.valid) begin
       tap_broadcast_q <= tap_rd_data;
     end
-    term_x_first_q <= term_c_q.first;
     term_x_last_q <= term_c_q.last;
-    term_x_odd_q <= term_c_q.odd;
+  end
+
+  // one copy per lane, kept apart by synthesis, to cut the broadcast fan-out
+  (* keep *)
+  always_ff @(posedge clk) begin
+    term_x_first_q <= {LANES{term_c_q.first}};
+    term_x_odd_q <= {LANES{term_c_q.odd}};
   end
 
   assign pass_active = pass_active_q;
@@ -531,8 +544,9 @@ module red_sequencer
   assign need_clamped = need_q > WINDOW_END ? WINDOW_END : need_q;
   assign need_gap = written_q - {corr_window_q, need_clamped[11:0]} - 14'd1;
   assign samples_ready = !need_gap[13];
-  assign step_issue = corr_q == CORR_RUN && !abort && !load_q && (!active_q || step_done)
-                      && need_q < END_NEED && word_valid_q && samples_ready;
+  assign step_issue_ready = corr_q == CORR_RUN && !load_q && (!active_q || step_done) && need_q < END_NEED
+                            && word_valid_q && samples_ready;
+  assign step_issue = step_issue_ready && !abort;
   assign energy_start = corr_q == CORR_DONE && energy_idle && mode_q == MODE_RUN && !abort;
 
   always_comb begin
@@ -592,8 +606,10 @@ module red_sequencer
     end
   end
 
+  // The record and step registers load without waiting for abort, because an abort empties the slot and the next
+  // transfer loads them again. Only active_q and the slot code see abort.
   always_ff @(posedge clk) begin
-    if (transfer) begin
+    if (transfer_ready) begin
       corr_number_q <= pass_number_q;
       corr_ratio_q <= pass_ratio_q;
       corr_status_q <= pass_status_next;
@@ -609,7 +625,7 @@ module red_sequencer
           corr_tap_q <= tap_rd_data;
         end
       end
-      if (step_issue) begin
+      if (step_issue_ready) begin
         step_q <= step_q + 11'd1;
         need_q <= need_q + 13'd2;
       end
@@ -617,22 +633,29 @@ module red_sequencer
 
     if (corr_word_return) begin
       word_q <= pol_rd_data;
-    end else if (step_issue) begin
+    end else if (step_issue_ready) begin
       word_q <= {1'b0, word_q[15:1]};
     end
 
     // bins d = l + 8 r past sample 4095 are masked, so a row masks the lanes below need - 4095 - 8 r
-    if (step_issue) begin
+    if (step_issue_ready) begin
       active_need_q <= need_q;
       row_q <= '0;
-      step_first_q <= step_q == '0;
       step_last_q <= 1'b0;
-      polarity_q <= word_q[0];
       mask_q <= thermometer(clamp_count(14'(need_q) - 14'(WINDOW_END)));
     end else if (active_q) begin
       row_q <= row_q + 2'd1;
       step_last_q <= row_q == 2'd2;
       mask_q <= thermometer(clamp_count(14'(active_need_q) - 14'(WINDOW_END) - {9'd0, row_q + 2'd1, 3'd0}));
+    end
+  end
+
+  // one copy per lane, kept apart by synthesis, to cut the broadcast fan-out
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (step_issue_ready) begin
+      step_first_q <= {LANES{step_q == '0}};
+      polarity_q <= {LANES{word_q[0]}};
     end
   end
 

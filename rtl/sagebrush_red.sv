@@ -214,8 +214,8 @@ module sagebrush_red (
   logic                  replica_enable;
   logic [31:0]           tap_broadcast;
   logic                  term_valid;
-  logic                  term_first;
-  logic                  term_odd;
+  logic [7:0]            term_first;
+  logic [7:0]            term_odd;
   logic                  capture;
   logic                  shift;
   logic [8:0][19:0]      hold_chain;
@@ -230,8 +230,8 @@ module sagebrush_red (
   logic [5:0]            corr_base;
   logic                  corr_step;
   logic                  corr_step_last;
-  logic                  corr_step_first;
-  logic                  corr_polarity;
+  logic [7:0]            corr_step_first;
+  logic [7:0]            corr_polarity;
   logic [7:0]            corr_mask;
   logic [7:0][43:0]      ring_head;
   logic                  ring_rotate;
@@ -362,8 +362,8 @@ module sagebrush_red (
     red_replica_lane u_lane (
       .clk(replica_clk),
       .term_valid(term_valid),
-      .term_first(term_first),
-      .term_odd(term_odd),
+      .term_first(term_first[lane]),
+      .term_odd(term_odd[lane]),
       .tap(tap_broadcast),
       .polarity(lane_polarity[lane]),
       .mask(lane_mask[lane]),
@@ -401,8 +401,8 @@ module sagebrush_red (
       .base_address(corr_base),
       .step(corr_step),
       .step_last(corr_step_last),
-      .step_first(corr_step_first),
-      .polarity(corr_polarity),
+      .step_first(corr_step_first[lane]),
+      .polarity(corr_polarity[lane]),
       .mask(corr_mask[lane]),
       .rotate(ring_rotate),
       .read_select_low(file_select_low[lane]),
