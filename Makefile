@@ -11,7 +11,7 @@ export FLOW_SCAN_EN_FREE = 1
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK)
 
 .PHONY: all synth floorplan place cts route finish check-floorplan early test model-test cases-check bench \
-	xcheck formal function ci clean
+	xcheck formal function layout-image ci clean
 
 all: finish
 
@@ -43,6 +43,13 @@ xcheck:
 
 formal:
 	cd formal && sby -f --prefix ../build/formal/red_sequencer red_sequencer.sby
+
+# the README's picture, from the newest database of the flow
+LAYOUT_STAGE ?= 3_place
+layout-image:
+	LAYOUT_ODB=$(RESULTS)/$(LAYOUT_STAGE).odb LAYOUT_PNG=build/layout_full.png LAYOUT_VIEW=placement \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl
+	convert build/layout_full.png -colors 16 -strip doc/images/sagebrush_red_layout.png
 
 function:
 	signoff run signoff/sagebrush_red.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
