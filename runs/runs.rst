@@ -1,0 +1,85 @@
+====
+Runs
+====
+
+Every flow run that reached a stage and was read. Slack is at the slow corner in the functional mode, with ideal
+clocks and placement parasitics unless the stage says otherwise. Overflow is the global router's count (an estimate
+where the run stopped at placement). Area is standard-cell area, SRAMs excluded. A dash is a figure the run did not
+produce.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 24 9 9 10 7 9 7 10
+
+   * - Run
+     - Commit
+     - Change
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um²)
+   * - P1
+     - bbae220
+     - flat synthesis, ABC area script, stock repair
+     - placed
+     - -10.9
+     - -6,014
+     - -
+     - 23,506
+     - -
+     - -
+   * - P2
+     - bbae220
+     - repair slew margin 70%
+     - placed
+     - -7.37
+     - -2,728
+     - -
+     - -
+     - -
+     - 640,997
+   * - P3
+     - e27fb01
+     - file selects per slice, prefix adders, ABC area script
+     - placed
+     - -8.88
+     - -1,537
+     - -
+     - -
+     - -
+     - 657,384
+   * - P4
+     - 315c482
+     - ABC speed script; store, file and lanes kept as modules; store fenced into the bank channels
+     - placed
+     - -3.41
+     - -222
+     - -
+     - 173
+     - -
+     - -
+   * - P5
+     - 88da3f6
+     - soft blockages at the sample channels' west mouths
+     - placed
+     - -3.11
+     - -200
+     - -0.21 (fast, before the tree)
+     - 0
+     - -
+     - 630,587
+   * - P6
+     - 2e0c453
+     - energy operand registered before the absolute value, sequencer controls off the fault decode
+     - placed
+     - -3.02
+     - -226
+     - -
+     - -
+     - -
+     - -
+
+Records: ``placement_timing.rst`` (P1 to P6).
