@@ -116,6 +116,7 @@ module red_sequencer
   logic [15:0] result_number_q;
   logic handshake;
 
+  logic take_ready;
   logic take_normal;
   logic take_cut;
   logic [7:0] first_path;
@@ -325,8 +326,8 @@ module red_sequencer
 
   // window take
   assign first_path = (cfg_f < FIRST_PATH_MIN || cfg_f > FIRST_PATH_MAX) ? FIRST_PATH_MIN : cfg_f;
-  assign take_normal = mode_q == MODE_RUN && !abort && cfg_valid && pass_q == PASS_EMPTY
-                       && pol_half_ready[issue_group_q[9]];
+  assign take_ready = mode_q == MODE_RUN && cfg_valid && pass_q == PASS_EMPTY && pol_half_ready[issue_group_q[9]];
+  assign take_normal = take_ready && !abort;
 
   // the shadow holds a window from before the RESTART in the cycle of restart_req, and none after it until realign
   assign take_cut = !state_fault && cfg_valid && (mode_q == MODE_RESYNC || restart_req);
@@ -444,17 +445,17 @@ module red_sequencer
     end
   end
 
-  // The read address registers step without waiting for abort, because an abort empties the pass and the next take
-  // loads both again. This keeps the fault decode off their inputs.
+  // The address and record registers load without waiting for abort, because an abort empties the pass and the
+  // next take loads them again. This keeps the fault decode off their inputs.
   always_ff @(posedge clk) begin
-    if (take_normal) begin
+    if (take_ready) begin
       tap_rd_addr_q <= first_path;
     end else if (issue_ready) begin
       tap_rd_addr_q <= address_q;
     end
 
     // next tap: up by two in the even group, down by two in the odd group
-    if (take_normal) begin
+    if (take_ready) begin
       address_q <= first_path + 8'(first_path[0]);
     end else if (issue_ready && group_last && even) begin
       address_q <= pass_f_q + 8'd63 - 8'(odd_path);
@@ -466,7 +467,7 @@ module red_sequencer
       address_q <= address_q - 8'd2;
     end
 
-    if (take_normal) begin
+    if (take_ready) begin
       pass_number_q <= cfg_number;
       pass_f_q <= first_path;
       pass_ratio_q <= cfg_ratio;
@@ -483,11 +484,13 @@ module red_sequencer
     term_x_last_q <= term_c_q.last;
   end
 
-  // one copy per lane, kept apart by synthesis, to cut the broadcast fan-out
-  (* keep *)
-  always_ff @(posedge clk) begin
-    term_x_first_q <= {LANES{term_c_q.first}};
-    term_x_odd_q <= {LANES{term_c_q.odd}};
+  // One copy per lane cuts the broadcast fan-out. The copies are equal, so they are kept from being merged.
+  for (genvar l = 0; l < LANES; l++) begin : g_term_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      term_x_first_q[l] <= term_c_q.first;
+      term_x_odd_q[l] <= term_c_q.odd;
+    end
   end
 
   assign pass_active = pass_active_q;
@@ -650,12 +653,14 @@ module red_sequencer
     end
   end
 
-  // one copy per lane, kept apart by synthesis, to cut the broadcast fan-out
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (step_issue_ready) begin
-      step_first_q <= {LANES{step_q == '0}};
-      polarity_q <= {LANES{word_q[0]}};
+  // one copy per lane, kept like the term copies
+  for (genvar l = 0; l < LANES; l++) begin : g_step_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (step_issue_ready) begin
+        step_first_q[l] <= step_q == '0;
+        polarity_q[l] <= word_q[0];
+      end
     end
   end
 
