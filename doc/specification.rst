@@ -240,7 +240,7 @@ cycle in which the engine takes the window's record from the shadow registers.
    * - energy unit starts
      - the cycle after the last step
    * - record handed to the result port, by f
-     - 16,541 to 16,546
+     - 16,543 to 16,548
    * - next pass start
      - 16,642
 
