@@ -73,3 +73,6 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_adjust.tcl
+
+# Decap cells beside routed wires break Metal1 spacing (M1.b), so the rows are filled with plain fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
