@@ -6,9 +6,8 @@ RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/base
 # eight threads and a fixed seed, so that runs repeat
 export NUM_CORES = 8
 export OR_SEED = 1
-export FLOW_SCAN_EN_FREE = 1
 
-ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK)
+ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK)
 
 .PHONY: all synth floorplan place cts route finish check-floorplan early test model-test cases-check bench \
 	xcheck formal function layout-image ci clean
