@@ -1,0 +1,59 @@
+# Sagebrush-RED
+
+Sagebrush-RED is the Cicada-attack residual-energy detector of a UWB secure-ranging chip. For each ranging window of
+4,096 samples it rebuilds the received scrambled timestamp sequence from the channel taps at and after the first path,
+subtracts it from the stored samples, correlates the residual against the pulse polarities in the 32 delay bins ahead of
+the first path, and flags the window when a bin holds more energy than a set fraction of the first-path energy. It is
+one flat block, `sagebrush_red`, on IHP SG13G2 at 133 MHz, with six kit SRAMs, eight replica and eight recorrelation
+lanes and a 64-entry, eight-read-port register file built from flops.
+
+![placed layout](doc/images/sagebrush_red_layout.png)
+
+The block is **not signed off**. The open items stand in `signoff/pending` with their figures.
+
+## Targets and measured results
+
+Figures come from the runs named beside them (commit, then the run or check). `runs/runs.rst` has every flow run.
+
+| Target (specification) | Limit | Measured | Met | Commit, run |
+|---|---|---|---|---|
+| Sustained window time, L = 8 | at most 131,072/L + 320 = 16,704 cycles | 16,647 cycles | yes | 5bc8fe2, sign-off `bench`, workload run |
+| Lane count L | 6 to 10 | 8 | yes | 5bc8fe2, sign-off `bench` |
+| Results bit-exact against the model | every result word | 12 of 12 runs pass | yes | 5bc8fe2, sign-off `bench` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | yes | 5bc8fe2, sign-off `mutants` |
+| Coverage | 90% lines and branches | 98.8% lines, 97.8% branches | yes | 5bc8fe2, sign-off `coverage` |
+| Standard cells | estimate 32,000, ceiling 64,000 | 38,216 logic cells, plus 7,323 synthesis buffers and 22 ties | estimate exceeded by 19% | 88da3f6, run P5 |
+| Outline | 3:2 from 54% starting utilization | 1737.1 x 1164.8 um (1.491), 54.2% | yes | 88da3f6, run P5 |
+| clk_core, slow corner | 7.518 ns, WNS 0 | placed WNS -3.02 ns | no | 2e0c453, run P6 |
+| clk_fe, slow corner | 8.012 ns, WNS 0 | placed worst path +3.55 ns | yes, at placement | 88da3f6, run P5 |
+| Read ports, one-cycle loop, slow corner | slack 0 on every port | 4 of 8 ports negative, worst -0.303 ns | no | 88da3f6, run P5, `scripts/port_report.tcl` |
+| clk_core insertion delay, slow corner | at most 2.7 ns | 3.80 ns (stock tree) | no | 01ca30a, clock study on run P5's placement |
+| clk_core skew, slow corner | at most 0.6 ns | 0.82 ns (stock tree) | no | 01ca30a, clock study on run P5's placement |
+| Port budgets, uncertainty, derates, drivers, loads | the specification's | as written in the SDC | yes, before routing | 5bc8fe2, sign-off `--early` on run P5's placement |
+| Scan chains | about eight on clk_core, one on clk_fe | 8 of 665 to 666 flops, 1 of 608; shift simulation 26 passed | yes, at placement | a9dac7f, `scripts/scan_shift.py` |
+| Static IR drop | 3% a rail | not measured yet | open | |
+| DRC, LVS, antennas, routing | clean | not routed yet | open | |
+
+## Documents
+
+- `doc/specification.rst`: the specification, with the arithmetic, schedules, resets, scan, clocks, floorplan and grid
+- `doc/interface.rst`: ports, stream formats, results, status codes and what is seen at the ports
+- `doc/integration.rst`: integration notes
+- `doc/design_review.rst`: the review findings and the test or run that covers each
+- `runs/`: the table of flow runs and a record of each run that decided something
+
+## Tools
+
+The project needs the installed tools and nothing else: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys
+(with `read_slang`), Verilator 5, Icarus Verilog 13, SymbiYosys with Z3, KLayout, Python 3 with NumPy, and the IHP
+SG13G2 kit in `$PDK_ROOT`. Sign-off is the installed command `signoff`, configured in `signoff/`; only its verdict
+SIGNOFF PASS counts as signed off.
+
+## Building and testing
+
+The test command is `make test`. It runs the reference model's self-test, the testbench on the RTL, the four-state
+reset check and the sequencer proof. `make ci` adds sign-off's function checks, the flow through placement, sign-off's
+early check on the placed database and the floorplan check, as `.ci/run` does. `make signoff` rebuilds the block from
+a clean checkout to GDS and runs the whole sign-off and the project's own scripts; it takes hours.
+
+Build products go to `build/`, which is not part of the repository.
