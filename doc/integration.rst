@@ -10,10 +10,43 @@ Power
 
 The block's supply pins are its TopMetal1 straps. It uses no TopMetal2, which is left to the chip. The chip must
 connect its TopMetal2 straps to the block's TopMetal1 straps with vias at every crossing over the block, because the
-static IR drop of the block (3% on each rail) is analysed with its feed points at those crossings only. The strap
-pitch that the analysis assumes is to be filled from the first routed run. The 3% is the block's share, and the drop
-of the chip's grid down to the crossings adds to it. The TopMetal2 spacing rule of the kit (TM2.bR, 5 um between lines
-wider than 5 um that run side by side for over 50 um) applies to the chip's straps above the block.
+static IR drop of the block (3% on each rail) is analysed with its feed points at those crossings only. The 3% is
+the block's share, and the drop of the chip's grid down to the crossings adds to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Layer
+     - Width
+     - Pitch a net
+     - First strap (block coordinates)
+   * - block, VSS pins
+     - TopMetal1, north to south
+     - 2.2 um
+     - 75.6 um
+     - x = 23.68 um
+   * - block, VDD pins
+     - TopMetal1, north to south
+     - 2.2 um
+     - 75.6 um
+     - x = 61.48 um
+   * - chip, VDD (assumed)
+     - TopMetal2, east to west
+     - 10 um
+     - 300 um
+     - y = 150 um
+   * - chip, VSS (assumed)
+     - TopMetal2, east to west
+     - 10 um
+     - 300 um
+     - y = 300 um
+
+The analysis feeds each TopMetal1 strap at its crossings with the chip's straps of the same net, four a strap on VDD
+and three on VSS. A chip grid with a wider pitch, or one that misses a row over the block, must be analysed again.
+
+The TopMetal2 spacing rule of the kit (TM2.bR, 5 um between lines wider than 5 um that run side by side for over
+50 um) applies to the chip's straps above the block.
 
 Clocks
 ======
