@@ -1,277 +1,431 @@
 # hooks are sourced inside a procedure
-global trunk_block trunk_dbu trunk_macros
+global clock_block clock_dbu clock_macros clock_groups clock_count fanout
 
-set trunk_block [ord::get_db_block]
-set trunk_dbu [$trunk_block getDbUnitsPerMicron]
-set core [$trunk_block getCoreArea]
-set stage_length 500.0
+set clock_block [ord::get_db_block]
+set clock_dbu [$clock_block getDbUnitsPerMicron]
+set clock_count 0
 
-# macros with a keep-out for the trunk
-set trunk_macros {}
-foreach inst [$trunk_block getInsts] {
+# tree shape (pins, um)
+set leaf_size 8
+set cluster_diameter 300.0
+set fanout 8
+set stage_length 700.0
+
+# macros keep clock cells out of their area and a 10 um margin
+set clock_macros {}
+foreach inst [$clock_block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend trunk_macros [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
-      expr {$edge / double($trunk_dbu)}
+    lappend clock_macros [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      expr {$edge / double($clock_dbu)}
     }]
   }
-}
-
-proc center {inst} {
-  global trunk_dbu
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $trunk_dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $trunk_dbu}]]
 }
 
 proc is_clock_gate {inst} {
   return [string match sg13g2_*lgcp* [[$inst getMaster] getName]]
 }
 
-# the net that carries a gate's clock to its registers, past the buffer that follows the gate
-proc gated_net {inst} {
-  set net [[$inst findITerm GCLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match clock_gate_buffer_* [[$iterm getInst] getName]]} {
-      return [[[$iterm getInst] findITerm X] getNet]
-    }
+proc pin_point {iterm} {
+  global clock_dbu
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  return $net
+  return [list [expr {$x / double($clock_dbu)}] [expr {$y / double($clock_dbu)}]]
 }
 
-# A point inside an SRAM or its 10 um margin moves to the nearest free edge inside the core.
 proc free_point {x y} {
-  global trunk_macros trunk_block trunk_dbu
-  set core [$trunk_block getCoreArea]
-  set core_box [lmap edge [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$edge / double($trunk_dbu)}}]
-  foreach box $trunk_macros {
+  global clock_macros clock_block clock_dbu
+  set core [$clock_block getCoreArea]
+  set core_left [expr {[$core xMin] / double($clock_dbu) + 5.0}]
+  set core_bottom [expr {[$core yMin] / double($clock_dbu) + 5.0}]
+  set core_right [expr {[$core xMax] / double($clock_dbu) - 10.0}]
+  set core_top [expr {[$core yMax] / double($clock_dbu) - 5.0}]
+  foreach box $clock_macros {
     lassign $box left bottom right top
     set left [expr {$left - 10.0}]
     set bottom [expr {$bottom - 10.0}]
     set right [expr {$right + 10.0}]
     set top [expr {$top + 10.0}]
     if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-      set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
-        [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
-      lassign $core_box core_left core_bottom core_right core_top
-      set inside {}
-      foreach move $moves {
+      set moves {}
+      foreach move [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+        [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]] {
         lassign $move distance move_x move_y
         if {$move_x >= $core_left && $move_x <= $core_right && $move_y >= $core_bottom && $move_y <= $core_top} {
-          lappend inside $move
+          lappend moves $move
         }
       }
-      lassign [lindex [lsort -real -index 0 $inside] 0] distance x y
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
     }
   }
-  return [list $x $y]
+  return [list [expr {min(max($x, $core_left), $core_right)}] [expr {min(max($y, $core_bottom), $core_top)}]]
 }
 
-# Buffers go on the site grid of the row they fall in, and detailed placement settles any overlap.
-# The buffers are FIRM, because the tree builder otherwise moves the driver of a net it works on to the middle of its sinks.
-proc place_buffer {name master status x y input output} {
-  global trunk_block trunk_dbu
+# Cells go on the site grid of the row they fall in, and the flow's detailed placement settles overlaps.
+proc place_cell {inst x y} {
+  global clock_block clock_dbu
   lassign [free_point $x $y] x y
-  set inst [odb::dbInst_create $trunk_block [[ord::get_db] findMaster $master] $name]
-  set row_y [expr {round($y * $trunk_dbu)}]
-  set placed 0
-  foreach row [$trunk_block getRows] {
+  set row_y [expr {round($y * $clock_dbu)}]
+  foreach row [$clock_block getRows] {
     set box [$row getBBox]
     if {$row_y >= [$box yMin] && $row_y < [$box yMax]} {
       set pitch [$row getSpacing]
-      set site_x [expr {[$box xMin] + round(($x * $trunk_dbu - [$box xMin]) / $pitch) * $pitch}]
+      set site_x [expr {[$box xMin] + round(($x * $clock_dbu - [$box xMin]) / $pitch) * $pitch}]
       set site_x [expr {min(max($site_x, [$box xMin]), [$box xMax] - [[$inst getMaster] getWidth])}]
       $inst setOrient [$row getOrient]
       $inst setLocation $site_x [$box yMin]
-      set placed 1
-      break
+      $inst setPlacementStatus PLACED
+      return
     }
   }
-  if {!$placed} {
-    utl::error FLW 915 [format "No row at (%.1f, %.1f) for %s." $x $y $name]
-  }
-  $inst setPlacementStatus $status
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $output
-  return $inst
+  utl::error FLW 915 [format "No row at (%.1f, %.1f) for %s." $x $y [$inst getName]]
 }
 
-# leaf clock pins behind the gates of one clock net
-proc leaves {net} {
+proc new_net {prefix} {
+  global clock_block clock_count
+  set net [odb::dbNet_create $clock_block ${prefix}_[incr clock_count]]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc new_buffer {prefix master x y input} {
+  global clock_block clock_count
+  set inst [odb::dbInst_create $clock_block [[ord::get_db] findMaster $master] ${prefix}_[incr clock_count]]
+  place_cell $inst $x $y
+  set output [new_net ${prefix}_net]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+# A clone keeps the gate's enable and test enable, so it gates exactly like the original.
+proc clone_gate {gate x y input} {
+  global clock_block clock_count
+  set inst [odb::dbInst_create $clock_block [$gate getMaster] clock_gate_clone_[incr clock_count]]
+  foreach iterm [$gate getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {$name ne "CLK" && $name ne "GCLK" && [$iterm getNet] ne "NULL"} {
+      [$inst findITerm $name] connect [$iterm getNet]
+    }
+  }
+  place_cell $inst $x $y
+  set output [new_net clock_gate_net]
+  [$inst findITerm CLK] connect $input
+  [$inst findITerm GCLK] connect $output
+  return $output
+}
+
+proc spread {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc centroid {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# near-equal counts, cut across the longer side
+proc split_items {items parts} {
+  if {$parts <= 1 || [llength $items] <= 1} {
+    return [list $items]
+  }
+  lassign [spread $items] width height
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+  set first [expr {$parts / 2}]
+  set cut [expr {round([llength $items] * $first / double($parts))}]
+  return [concat [split_items [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_items [lrange $sorted $cut end] [expr {$parts - $first}]]]
+}
+
+proc clusters {items size diameter} {
+  lassign [spread $items] width height
+  if {[llength $items] == 1 || ([llength $items] <= $size && max($width, $height) <= $diameter)} {
+    return [list $items]
+  }
   set found {}
+  foreach half [split_items $items 2] {
+    lappend found {*}[clusters $half $size $diameter]
+  }
+  return $found
+}
+
+# clock pins by the chain of gates in front of them
+proc collect {net chain} {
+  global clock_groups
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[is_clock_gate $inst]} {
-      set found [concat $found [leaves [gated_net $inst]]]
+    set master [$inst getMaster]
+    if {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      collect [[$inst findITerm GCLK] getNet] [concat $chain [list $inst]]
+    } elseif {[$master isBlock] || [$master isSequential]} {
+      dict lappend clock_groups $chain $iterm
     } else {
-      lappend found $inst
+      utl::error FLW 920 "clk_core reaches [$inst getName] ([$master getName]), neither a register nor a clock gate."
     }
   }
-  return $found
 }
 
-proc gated_nets {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [is_clock_gate $inst]} {
-      set gated [gated_net $inst]
-      lappend found [$gated getName]
-      set found [concat $found [gated_nets $gated]]
-    }
-  }
-  return $found
+set root_net [[$clock_block findBTerm clk_core] getNet]
+set clock_groups [dict create]
+collect $root_net {}
+set depth 0
+dict for {chain pins} $clock_groups {
+  set depth [expr {max($depth, [llength $chain])}]
 }
 
-# a buffer beside each clock gate
-# The slgcp_1 gate drives only this buffer, so its own slow edge never reaches a long net or the tree's root buffers.
+# leaf drivers
+# One gate's registers can lie 1,000 um apart, so each group of at most 64 nearby clock pins gets its own copy of its
+# chain of gates, then a buffer that drives up to eight leaf buffers of eight pins each. Chains shorter than the
+# deepest start with buffers in the gates' place, so that every pin sits behind the same number of cells.
+set old_gates {}
+set old_nets {}
+set leaves {}
 set gate_count 0
-foreach inst [$trunk_block getInsts] {
-  if {![is_clock_gate $inst]} {
-    continue
+dict for {chain pins} $clock_groups {
+  foreach gate $chain {
+    if {[lsearch -exact $old_gates $gate] < 0} {
+      lappend old_gates $gate
+      lappend old_nets [[$gate findITerm GCLK] getNet]
+    }
   }
-  set gated [[$inst findITerm GCLK] getNet]
-  set short [odb::dbNet_create $trunk_block clock_gate_net_$gate_count]
-  $short setSigType CLOCK
-  [$inst findITerm GCLK] disconnect
-  [$inst findITerm GCLK] connect $short
-  lassign [center $inst] x y
-  place_buffer clock_gate_buffer_$gate_count sg13g2_buf_8 FIRM $x $y $short $gated
-  incr gate_count
-}
-utl::info FLW 910 "$gate_count clock gates drive a buffer of their own."
-
-# tap points
-# Each tap sits at the centre of the clock pins of its units, found by name.
-set root_net [[$trunk_block findBTerm clk_core] getNet]
-array set units {
-  west {u_tap_port.* u_sts_port.* g_replica* u_sequencer.* u_polarity_window.*}
-  stack {u_sample_store.* u_sample_fifo.*}
-  cluster {u_residual_file.* g_recorr* u_energy.* u_result_port.*}
-}
-set taps {west stack cluster}
-foreach tap $taps {
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach inst [leaves $root_net] {
-    foreach pattern $units($tap) {
-      if {[string match $pattern [$inst getName]]} {
-        lassign [center $inst] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-        break
+  set items [lmap iterm $pins {concat [pin_point $iterm] [list $iterm]}]
+  foreach cluster [clusters $items [expr {$leaf_size * $leaf_size}] $cluster_diameter] {
+    lassign [centroid $cluster] x y
+    set input [new_net clock_leaf_input]
+    set net $input
+    for {set level [llength $chain]} {$level < $depth} {incr level} {
+      set net [new_buffer clock_pad sg13g2_buf_1 $x $y $net]
+    }
+    foreach gate $chain {
+      set net [clone_gate $gate $x $y $net]
+      incr gate_count
+    }
+    set net [new_buffer clock_cluster sg13g2_buf_8 $x $y $net]
+    foreach part [split_items $cluster [expr {int(ceil([llength $cluster] / double($leaf_size)))}]] {
+      lassign [centroid $part] part_x part_y
+      set leaf [new_buffer clock_leaf sg13g2_buf_8 $part_x $part_y $net]
+      foreach item $part {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $leaf
       }
     }
+    lappend leaves [list $x $y $input]
   }
-  if {$count == 0} {
-    utl::error FLW 911 "No clock pin of the $tap units found."
-  }
-  set tap_point($tap) [free_point [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-# trunk
-# Every branch gets the same number of buf_16 stages, spread evenly along its own length, so the taps see about the
-# same trunk delay although the west tap is much nearer the root.
-set pin_box [[lindex [[$trunk_block findBTerm clk_core] getBPins] 0] getBBox]
-set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $trunk_dbu}]
-set root_y [expr {[$core yMin] / double($trunk_dbu) + 5.0}]
-set stages 1
-foreach tap $taps {
-  lassign $tap_point($tap) x y
-  set length($tap) [expr {abs($x - $root_x) + abs($y - $root_y)}]
-  set stages [expr {max($stages, int(ceil($length($tap) / $stage_length)))}]
+# The original gates and their nets now drive nothing.
+foreach gate $old_gates {
+  odb::dbInst_destroy $gate
 }
+foreach net $old_nets {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+utl::info FLW 910 [format "clk_core: %d clock pins in %d clusters, %d gates replaced by %d copies." \
+  [tcl::mathop::+ {*}[lmap pins [dict values $clock_groups] {llength $pins}]] [llength $leaves] [llength $old_gates] $gate_count]
 
-set trunk_net [odb::dbNet_create $trunk_block clk_core_trunk]
-$trunk_net setSigType CLOCK
-set trunk_buffers [list [place_buffer clk_core_trunk_root sg13g2_buf_16 FIRM $root_x $root_y $root_net $trunk_net]]
-set trunk_nets [list $trunk_net]
-foreach tap $taps {
-  lassign $tap_point($tap) tap_x tap_y
-  set across [expr {abs($tap_x - $root_x)}]
-  set along [expr {abs($tap_y - $root_y)}]
-  set input $trunk_net
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    # the longer leg first, so that the branch leaves the corner along its main direction
-    set distance [expr {$length($tap) * $stage / $stages}]
-    if {$across >= $along} {
-      set step_x [expr {min($distance, $across)}]
-      set step_y [expr {max(0.0, $distance - $across)}]
-    } else {
-      set step_y [expr {min($distance, $along)}]
-      set step_x [expr {max(0.0, $distance - $along)}]
+# tree over the clusters
+# Every cluster sits the same number of levels below the root, and each level splits its clusters into near-equal
+# counts. Above the lowest level the wires are long, so those levels get the largest buffer.
+proc tree {items levels input} {
+  global fanout
+  if {$levels == 0} {
+    foreach item $items {
+      set leaf_input [lindex $item 2]
+      foreach iterm [$leaf_input getITerms] {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbNet_destroy $leaf_input
     }
-    set x [expr {$root_x + ($tap_x >= $root_x ? $step_x : -$step_x)}]
-    set y [expr {$root_y + ($tap_y >= $root_y ? $step_y : -$step_y)}]
-    set output [odb::dbNet_create $trunk_block clk_core_${tap}_$stage]
-    $output setSigType CLOCK
-    lappend trunk_buffers [place_buffer clk_core_${tap}_buffer_$stage sg13g2_buf_16 FIRM $x $y $input $output]
-    lappend trunk_nets $output
-    set input $output
+    return
   }
-  set tap_net($tap) $input
+  set parts [expr {min($fanout, int(ceil(pow([llength $items], 1.0 / ($levels + 1)) - 1e-9)))}]
+  set master [expr {$levels > 1 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+  foreach group [split_items $items $parts] {
+    lassign [centroid $group] x y
+    set output [new_buffer clock_tree $master $x $y $input]
+    tree $group [expr {$levels - 1}] $output
+  }
 }
 
-# sinks to their nearest tap
-set moved 0
-foreach iterm [$root_net getITerms] {
-  set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || [lsearch -exact $trunk_buffers $inst] >= 0} {
-    continue
-  }
-  lassign [center $inst] x y
-  set nearest ""
-  foreach tap $taps {
-    lassign $tap_point($tap) tap_x tap_y
-    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $tap
-      set best $distance
-    }
-  }
-  $iterm disconnect
-  $iterm connect $tap_net($nearest)
-  dict incr sinks_at $nearest
-  incr moved
+set levels 0
+while {pow($fanout, $levels + 1) < [llength $leaves]} {
+  incr levels
 }
-foreach tap $taps {
-  lassign $tap_point($tap) x y
-  utl::info FLW 912 [format "clk_core tap %s at (%.0f, %.0f), %.0f um of trunk, %d sinks." $tap $x $y $length($tap) \
-    [expr {[dict exists $sinks_at $tap] ? [dict get $sinks_at $tap] : 0}]]
-}
-utl::info FLW 913 "clk_core trunk: [llength $trunk_buffers] sg13g2_buf_16 in $stages stages a branch, $moved sinks moved."
+lassign [centroid $leaves] root_x root_y
+lassign [free_point $root_x $root_y] root_x root_y
 
-# wide trunk wires
-if {[$trunk_block findNonDefaultRule clock_trunk] eq "NULL"} {
+# trunk from the pin to the root of the tree
+set pin_box [[lindex [[$clock_block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $clock_dbu}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $clock_dbu}]
+set length [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}]
+set stages [expr {max(1, int(ceil($length / $stage_length)))}]
+set net [new_buffer clk_core_trunk sg13g2_buf_16 $pin_x [expr {$pin_y + 10.0}] $root_net]
+set trunk_nets [list $net]
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  # the trunk runs up first, then across
+  set distance [expr {$length * $stage / $stages}]
+  set rise [expr {abs($root_y - $pin_y)}]
+  set y [expr {$pin_y + min($distance, $rise)}]
+  set x [expr {$pin_x + ($root_x >= $pin_x ? 1 : -1) * max(0.0, $distance - $rise)}]
+  set net [new_buffer clk_core_trunk sg13g2_buf_16 $x $y $net]
+  lappend trunk_nets $net
+}
+tree $leaves $levels $net
+utl::info FLW 911 [format "clk_core trunk of %.0f um in %d stages to (%.0f, %.0f), then %d levels over %d clusters." \
+  $length $stages $root_x $root_y $levels [llength $leaves]]
+
+# wide wires on the trunk
+if {[$clock_block findNonDefaultRule clock_trunk] eq "NULL"} {
   create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 }
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# tree builder below the taps
-# With a net list the tree builder works only on the nets named, so every gated net is named too, and clk_fe
-# with its gates keeps its own local tree at the FIFO.
-set tree_nets {}
-foreach tap $taps {
-  lappend tree_nets [$tap_net($tap) getName]
-  set tree_nets [concat $tree_nets [gated_nets $tap_net($tap)]]
+# enables
+# Each copy of a gate loads its enable and scan_en once more, up to 40 copies on one net, so those nets are
+# repaired here before the tree is balanced. Clock nets are left alone by the repair.
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
 }
-set fe_net [[$trunk_block findBTerm clk_fe] getNet]
-lappend tree_nets [$fe_net getName]
-set tree_nets [concat $tree_nets [gated_nets $fe_net]]
+estimate_parasitics -placement
+set repair_flags {}
+foreach {variable flag} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
+  if {[env_var_exists_and_non_empty $variable]} {
+    lappend repair_flags $flag $::env($variable)
+  }
+}
+repair_design {*}$repair_flags
 
-# CTS_ARGS holds the flags, and the net list is added here because the gated nets are known only now.
-# The tree builder splits the list at blanks and looks each name up as written, escapes included.
-if {[env_var_exists_and_non_empty CTS_ARGS]} {
-  set flags $::env(CTS_ARGS)
-} else {
-  set flags [list -sink_clustering_enable -repair_clock_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE)]
+# balance
+# The tree splits by count, not by wire length, so its ends arrive up to 0.5 ns apart. Each leaf buffer that is
+# early by more than 0.1 ns gets one delay cell in front of it, chosen by its delay at the slow corner with a light
+# load and 20% more for its wire. Arrivals are the latest of all corners, on the legalized placement. A leaf that
+# the legalizer has made later than the first round's latest gets a smaller delay cell or none.
+set clock [get_clocks clk_core]
+set propagated [get_property $clock is_propagated]
+set_propagated_clock $clock
+set pads {{sg13g2_dlygate4sd3_1 0.62} {sg13g2_dlygate4sd2_1 0.33} {sg13g2_dlygate4sd1_1 0.25} {sg13g2_buf_1 0.14}}
+set pad_slack 0.1
+set pad_count 0
+set rounds 5
+for {set round 1} {$round <= $rounds} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach net [get_nets clock_leaf_net_*] {
+    set latest 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    lappend arrivals [list [get_full_name $net] $latest]
+  }
+  set latest_all [tcl::mathfunc::max {*}[lmap arrival $arrivals {lindex $arrival 1}]]
+  set earliest [tcl::mathfunc::min {*}[lmap arrival $arrivals {lindex $arrival 1}]]
+  utl::info FLW 916 [format "clk_core balance round %d: leaf arrivals %.3f to %.3f ns." $round $earliest $latest_all]
+  if {$round == 1} {
+    set ceiling $latest_all
+    set target [expr {$ceiling - $pad_slack}]
+  }
+  if {$round == $rounds} {
+    break
+  }
+  set changed 0
+  foreach arrival $arrivals {
+    lassign $arrival name latest
+    set leaf [[[$clock_block findNet $name] getFirstOutput] getInst]
+    set input [$leaf findITerm A]
+    set driver [[[$input getNet] getFirstOutput] getInst]
+
+    # late: a smaller delay cell, or none
+    if {$latest > $ceiling + 0.02 && [string match clock_balance_* [$driver getName]]} {
+      set index [lsearch -index 0 $pads [[$driver getMaster] getName]]
+      if {$index < [llength $pads] - 1} {
+        $driver swapMaster [[ord::get_db] findMaster [lindex $pads [expr {$index + 1}] 0]]
+      } else {
+        set net [[$driver findITerm A] getNet]
+        set output [$input getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $output
+        $input connect $net
+        incr pad_count -1
+      }
+      incr changed
+      continue
+    }
+
+    # early: one more delay cell
+    set master ""
+    foreach pad $pads {
+      if {1.2 * [lindex $pad 1] <= $target - $latest + 0.03} {
+        set master [lindex $pad 0]
+        break
+      }
+    }
+    if {$master eq "" || $target - $latest < $pad_slack} {
+      continue
+    }
+    lassign [pin_point $input] x y
+    set net [$input getNet]
+    $input disconnect
+    $input connect [new_buffer clock_balance $master $x $y $net]
+    incr pad_count
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
 }
-set ::env(CTS_ARGS) [concat $flags [list -clk_nets [join $tree_nets " "]]]
-utl::info FLW 914 "Tree builder on [llength $tree_nets] nets below the clk_core taps and on clk_fe."
+if {!$propagated} {
+  unset_propagated_clock $clock
+}
+utl::info FLW 917 "clk_core balance: $pad_count delay cells in front of early leaves."
+
+# hold the tree
+# Later legalization moved single cells of a balanced chain up to 280 um in the crowded file, and timing repair
+# copied a gate, so the tree's cells stay where they are now and repair leaves them alone.
+set held 0
+foreach inst [$clock_block getInsts] {
+  if {[regexp {^(clock_(pad|gate_clone|cluster|leaf|tree|balance)|clk_core_trunk)_[0-9]+$} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+utl::info FLW 918 "clk_core: $held tree cells held in place."
+
+# tree builder on clk_fe only
+# With a net list the tree builder leaves clk_core as built here, and a net behind a clock gate gets a tree only if
+# it is named. CTS_ARGS replaces the flow's flags, so they are repeated.
+proc gated_nets {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_clock_gate $inst]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      lappend found [$gated getName] {*}[gated_nets $gated]
+    }
+  }
+  return $found
+}
+set fe_net [[$clock_block findBTerm clk_fe] getNet]
+set fe_nets [list [$fe_net getName] {*}[gated_nets $fe_net]]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -clk_nets [join $fe_nets " "]]
+utl::info FLW 914 "Tree builder on [llength $fe_nets] clk_fe nets."
