@@ -63,15 +63,15 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=replay +case=attack +seed=2 +stall_result=10",
-      "+test=replay +case=edges",
+      "+test=replay +case=edges +sts_stall +sts_unchecked",
       "+test=replay +case=arith",
       "+test=replay +case=threshold +seed=3 +stall_sample=30 +stall_tap=30 +stall_sts=30 +stall_result=30 +hold_window=1 +hold_cycles=50000",
       "+test=replay +case=workload +windows=3 +stall_sample=96",
       "+test=replay +case=packet",
-      "+test=replay +case=frame",
+      "+test=replay +case=frame +lead=0-2-4-7-8-10-9-6-0",
       "+test=faults +case=attack +seed=5",
-      "+test=resets +reset=core +case=edges +seed=11",
-      "+test=resets +reset=fe +case=edges +seed=12",
+      "+test=resets +reset=core +case=edges +seed=11 +stored +cut",
+      "+test=resets +reset=fe +case=edges +seed=12 +stored",
       "+test=resets +reset=both +case=edges +seed=13"
     ]
   },
