@@ -8,9 +8,9 @@ the first review, and rows DR-12 to DR-15 from a second review of the revised pl
 
 A row is covered by runs of the self-checking testbench, by the formal proof ``formal/red_sequencer.sby`` of the
 sequencer and the energy unit, or by the immediate assertions of the sequencer, which every run checks. Every run and
-the proof pass. The testbench holds every reset for the minimum length of the front-end reset, which is above that
-of the core reset, and sends beat 0 at the earliest cycle after RESTART that the specification allows (section
-Resets). A check that is not built yet is marked planned.
+the proof pass. The testbench holds each reset for exactly its minimum length in the specification (section Resets),
+8.1 ns for the core reset alone and 24.1 ns for the front-end reset alone or both together. It sends beat 0 at the
+earliest cycle after RESTART that the specification allows. A check that is not built yet is marked planned.
 
 Runs
 ====
@@ -29,12 +29,17 @@ sink holds ready low.
      - Content
    * - ``test=workload,case=workload``
      - ten windows back to back with every stream ready, f = 192 then 32 and f = 32 then 192 among them. Reports the
-       figure ``window_cycles`` and fails above 16,704 cycles.
+       figure ``window_cycles`` and fails above the specification's 16,660 cycles (64 x 256 pass cycles, 256 tap
+       writes and a restart of at most 20 cycles).
    * - ``test=replay,case=attack,seed=2,stall_result=10``
      - attacks at bins 0, 1, 7, 15, 16, 24, 30 and 31 and one clean window, result stream stalled 10%
-   * - ``test=replay,case=edges``
+   * - ``test=replay,case=edges,sts_stall,sts_unchecked``
      - f = 32, 33, 191 and 192 on a dense channel with worst bins 31 and 30, so that every residual from r[f-32] on
-       reaches a reported energy
+       reaches a reported energy. Then two windows whose samples and taps are in while their polarity words stop for
+       20,000 cycles, longer than a pass. In the first the stop comes after word 39, and the window must match the
+       model. The second has f = 192 and stops after word 122, the last word that its recorrelation reads. Its word
+       127 then comes without ``sts_last``, so it must end with ABORT, and RESTART and a clean window follow. No
+       result may be offered before word 127 of either window.
    * - ``test=replay,case=arith``
      - replica and residual saturation at both ends, the largest Efp, rounding ties, worst-bin ties, an all-zero
        window and full-scale random data
@@ -47,20 +52,30 @@ sink holds ready low.
    * - ``test=replay,case=packet``
      - unknown command, reserved bits, short packet, f = 31, f = 193 and a header without taps, each followed by a
        clean window
-   * - ``test=replay,case=frame``
+   * - ``test=replay,case=frame,lead=0-2-4-7-8-10-9-6-0``
      - early ``sample_last`` and ``sts_last`` at the first, a middle and the last possible position, each followed by
-       a clean window
+       a clean window. The case windows named by ``lead`` run first, so that window 3 has ``sample_last`` on beat
+       1022 and window 6 has ``sts_last`` on word 126, each followed by two windows that must match the model.
    * - ``test=faults,case=attack,seed=5``
      - RESTART with a window in flight, then beat 1023 without ``sample_last``, word 127 without ``sts_last`` and a
        stray tap word. The faulty item is held back until its window's header and the result before it are in. Each
        abort is followed by RESTART and a clean window.
-   * - ``test=resets,reset=core,case=edges,seed=11``
-     - a core reset while idle with every ready high, then at seven points of the traffic, each followed by RESTART
-       and further windows checked bit-exact
-   * - ``test=resets,reset=fe,case=edges,seed=12``
-     - the same with the front-end reset
+   * - ``test=resets,reset=core,case=edges,seed=11,stored,cut``
+     - a core reset while idle with every ready high, then in the stored state, then in a cut tap packet, then at
+       seven points of the traffic, each followed by RESTART and further windows checked bit-exact. In the cut tap
+       packet the reset comes right after tap word 100 of a window whose samples and polarities are in. Words 101
+       to 256 follow with ``tap_first`` low, two of them equal to WINDOW headers with f = 70 and f = 192, then
+       RESTART and a window that must be number 0 and match the model.
+   * - ``test=resets,reset=fe,case=edges,seed=12,stored``
+     - the same with the front-end reset, without the cut tap packet
    * - ``test=resets,reset=both,case=edges,seed=13``
-     - the same with both resets together
+     - a reset while idle and at seven points of the traffic, with both resets together
+
+In the stored state five windows have run after the reset that opens the run, and window 5 is stored whole and
+waits for its taps, whose packet stops after tap word 100. The polarities of windows 5 and 6 and beats 0 to 7 of
+window 6 are in, and the store cannot write those beats while window 5 holds every block, so the polarity stream
+is a window ahead of the samples. After the reset the sources finish the tap packet and window 6 and send RESTART,
+and two windows that differ from windows 5 and 6 must match the model with status 0.
 
 Findings
 ========
@@ -162,34 +177,36 @@ Findings
        cycles.
      - note
      - The restart is held to 20 cycles. L = 8 is built, with at most 16,660 cycles against 16,704.
-     - ``test=workload,case=workload``, whose ``window_cycles`` is 16,647 against 16,704, and the sequencer's
-       assertion that at most 2 cycles pass from ready inputs to the first tap read of a pass
+     - ``test=workload,case=workload``, whose ``window_cycles`` is 16,647 and which fails above 16,660, and the
+       sequencer's assertion that at most 2 cycles pass from ready inputs to the first tap read of a pass
    * - DR-12
      - A reset of one domain alone lets the two sides count on from different points, so later windows are silently
        paired with the wrong samples or polarities and can report clean.
      - high
      - Every reset and every alignment fault puts the block in resync, which discards the streams until a RESTART
        header realigns all three. Windows in flight end with ABORT.
-     - ``test=resets,reset=core``, ``test=resets,reset=fe`` and ``test=resets,reset=both``, and
-       ``test=faults,case=attack`` (the alignment faults)
+     - the stored state in ``test=resets,reset=fe`` (window 5 ends with ABORT) and in ``test=resets,reset=core``
+       (window 5 returns nothing and numbering restarts), each followed by windows that match the model, the reset
+       sweeps of the three reset runs, and ``test=faults,case=attack`` (the alignment faults)
    * - DR-13
      - After a core reset alone the tap port has lost its word count and cannot tell the next header from a tap word.
      - high
      - ``tap_first`` marks the header of every packet, and a tap word where a header is due is a stray word.
-     - ``test=resets,reset=core``, after which the tap port finds the RESTART header by ``tap_first``,
-       ``test=replay,case=packet`` (short packet, header without taps) and ``test=faults,case=attack`` (stray tap
-       word)
+     - the cut tap packet in ``test=resets,reset=core``, whose words after the reset, two of them equal to WINDOW
+       headers, start no window, ``test=replay,case=packet`` (short packet, header without taps) and
+       ``test=faults,case=attack`` (stray tap word)
    * - DR-14
      - One early ``sample_last`` or ``sts_last`` shifts the count of every later window, so every later window fails.
      - medium
      - An early marker ends the load of its window, which alone fails. A missing marker aborts the windows in flight
        and starts resync.
-     - ``test=replay,case=frame`` (early markers, each followed by a bit-exact window) and
-       ``test=faults,case=attack`` (missing markers)
+     - ``test=replay,case=frame``, whose windows 3 (``sample_last`` on beat 1022) and 6 (``sts_last`` on word 126)
+       are each followed by two windows that match the model, and ``test=faults,case=attack`` (missing markers)
    * - DR-15
      - A pass can start on a polarity half that still holds the previous window's words, or before the position of
        ``sts_last`` has been checked, and report a clean result.
      - high
      - A pass starts only when its polarity half holds all 128 words with ``sts_last`` checked.
-     - ``test=faults,case=attack``, whose word 127 waits while the window's taps and samples are in and whose
-       window must end with ABORT, and ``test=replay,case=threshold`` (STS stream stalled)
+     - ``test=replay,case=edges``, whose polarity words stop after word 39, and at f = 192 after word 122, for
+       longer than a pass, with no result before word 127 and ABORT when it lacks ``sts_last``,
+       ``test=faults,case=attack`` and ``test=replay,case=threshold`` (STS stream stalled)
