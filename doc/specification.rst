@@ -96,7 +96,7 @@ Units
    * - ``red_recorr_lane`` (x L)
      - ceil(32/L) bins of 22-bit I/Q accumulators in a rotating ring
    * - ``red_energy``
-     - two pipelined squarers, threshold compare, worst-bin tracker
+     - pipelined sum of squares, threshold compare, worst-bin tracker
    * - ``red_result_port``
      - one held result packet, sent as four words
    * - ``red_sram_256x64``, ``red_sram_256x32``, ``red_sram_256x16``
@@ -173,7 +173,9 @@ Energy and result
 =================
 
 After the last step of a window the rings are read out bin by bin into the squarers, the threshold compare and the
-worst-bin tracker, with the window's own R and Efp. The product R x Efp takes 8 cycles of shift and add. The energy
+worst-bin tracker, with the window's own R and Efp. The two squares of a bin are summed as 22 rows of partial
+products in one carry-save tree, registered after its third and its last level and closed by a prefix adder, so a
+bin's energy is ready four cycles after its operand. The product R x Efp takes 8 cycles of shift and add. The energy
 unit finishes within 100 cycles and hands the record to
 the result port, which holds one packet. While the port is still full the rings stay busy, so the next window's
 recorrelation waits, and then its replica.

@@ -33,8 +33,45 @@ module red_energy
 
   localparam int W = CORRELATION_BITS;
   localparam int MAG = W - 1;
-  localparam int SLICE = 7;
-  localparam int SLICES = 3;
+  localparam int HALF = (MAG + 1) / 2;
+  localparam int ROWS = 2 * HALF;
+
+  // rows left after each carry-save level of the square sum
+  function automatic int tree_rows(input int level);
+    int rows;
+    rows = ROWS;
+    for (int k = 0; k < level; k++) begin
+      rows = 2 * (rows / 3) + rows % 3;
+    end
+    return rows;
+  endfunction
+
+  function automatic int tree_levels();
+    int level;
+    level = 0;
+    while (tree_rows(level) > 2) begin
+      level++;
+    end
+    return level;
+  endfunction
+
+  localparam int LEVELS = tree_levels();
+  localparam int TREE_CUT = 3;
+  localparam int CUT_ROWS = tree_rows(TREE_CUT);
+
+  // Row i of a square holds m[i] at bit 2i and the doubled cross terms m[i] m[j], j > i, at bit i + j + 1.
+  // Rows i and i + HALF never share a bit, so each pair goes into one row.
+  function automatic logic [ENERGY_BITS-1:0] square_row(input logic [MAG-1:0] magnitude, input int i);
+    logic [ENERGY_BITS-1:0] row;
+    row = '0;
+    if (i < MAG) begin
+      row[2*i] = magnitude[i];
+      for (int j = i + 1; j < MAG; j++) begin
+        row[i+j+1] = magnitude[i] & magnitude[j];
+      end
+    end
+    return row;
+  endfunction
 
   (* fsm_encoding = "none" *) logic [5:0] state_q;
   logic [5:0] state_d;
@@ -57,10 +94,11 @@ module red_energy
   logic signed [W-1:0] operand_q_q;
   logic [MAG-1:0] mag_i_q;
   logic [MAG-1:0] mag_q_q;
-  logic [MAG+SLICE-1:0] part_i_q [SLICES];
-  logic [MAG+SLICE-1:0] part_q_q [SLICES];
-  logic [2*MAG-1:0] square_i_q;
-  logic [2*MAG-1:0] square_q_q;
+  logic [ROWS-1:0][ENERGY_BITS-1:0] rows;
+  logic [CUT_ROWS-1:0][ENERGY_BITS-1:0] partial_q;
+  logic [ENERGY_BITS-1:0] sum_row_q;
+  logic [ENERGY_BITS-1:0] carry_row_q;
+  logic [ENERGY_BITS-1:0] total;
   logic [ENERGY_BITS-1:0] sum_q;
 
   logic [ENERGY_BITS-1:0] worst_q;
@@ -75,6 +113,8 @@ module red_energy
   logic [2*CORRELATION_BITS-1:0] selected;
   logic [ENERGY_BITS+1:0] threshold;
   logic forced;
+  logic [32:0] product_addend;
+  logic [32:0] product_sum;
 
   assign power_out = tag_valid_q[DEPTH-1] && tag_power_q[DEPTH-1];
   assign bin_out = tag_valid_q[DEPTH-1] && !tag_power_q[DEPTH-1];
@@ -129,11 +169,22 @@ module red_energy
   end
 
   // threshold R * Efp by shift and add, the ratio waiting in the low byte of the product
+  assign product_addend = product_q[0] ? {1'b0, efp_q} : 33'd0;
+
+  red_prefix_adder #(
+    .WIDTH(33)
+  ) u_product_adder (
+    .a({1'b0, product_q[39:8]}),
+    .b(product_addend),
+    .carry_in(1'b0),
+    .sum(product_sum)
+  );
+
   always_ff @(posedge clk) begin
     if (state_q == ENERGY_IDLE) begin
       product_q <= {32'd0, start_ratio};
     end else if (state_q == ENERGY_PRODUCT) begin
-      product_q <= {33'(product_q[39:8]) + (product_q[0] ? {1'b0, efp_q} : 33'd0), product_q[7:1]};
+      product_q <= {product_sum, product_q[7:1]};
     end
     if (power_out) begin
       efp_q <= sum_q[31:0];
@@ -176,22 +227,62 @@ module red_energy
       mag_i_q <= MAG'(operand_i_q[W-1] ? -operand_i_q : operand_i_q);
       mag_q_q <= MAG'(operand_q_q[W-1] ? -operand_q_q : operand_q_q);
     end
+  end
 
-    // square as three partial products of seven multiplier bits each, added in the next stage
+  // squares of both parts as one sum of rows, reduced by carry-save levels and a final prefix add
+  always_comb begin
+    for (int i = 0; i < HALF; i++) begin
+      rows[i] = square_row(mag_i_q, i) | square_row(mag_i_q, i + HALF);
+      rows[HALF+i] = square_row(mag_q_q, i) | square_row(mag_q_q, i + HALF);
+    end
+  end
+
+  for (genvar k = 0; k < LEVELS; k++) begin : g_tree
+    localparam int IN = tree_rows(k);
+    localparam int TRIPLES = IN / 3;
+
+    logic [IN-1:0][ENERGY_BITS-1:0] in_rows;
+    logic [tree_rows(k+1)-1:0][ENERGY_BITS-1:0] out_rows;
+
+    if (k == 0) begin : g_first
+      assign in_rows = rows;
+    end else if (k == TREE_CUT) begin : g_cut
+      assign in_rows = partial_q;
+    end else begin : g_next
+      assign in_rows = g_tree[k-1].out_rows;
+    end
+
+    for (genvar g = 0; g < TRIPLES; g++) begin : g_triple
+      assign out_rows[2*g] = in_rows[3*g] ^ in_rows[3*g+1] ^ in_rows[3*g+2];
+      assign out_rows[2*g+1] = ((in_rows[3*g] & in_rows[3*g+1]) | (in_rows[3*g] & in_rows[3*g+2]) | (in_rows[3*g+1] & in_rows[3*g+2])) << 1;
+    end
+
+    for (genvar r = 3 * TRIPLES; r < IN; r++) begin : g_pass
+      assign out_rows[r-TRIPLES] = in_rows[r];
+    end
+  end
+
+  red_prefix_adder #(
+    .WIDTH(ENERGY_BITS)
+  ) u_sum_adder (
+    .a(sum_row_q),
+    .b(carry_row_q),
+    .carry_in(1'b0),
+    .sum(total)
+  );
+
+  always_ff @(posedge clk) begin
     if (tag_valid_q[1]) begin
-      for (int k = 0; k < SLICES; k++) begin
-        part_i_q[k] <= mag_i_q * mag_i_q[SLICE*k +: SLICE];
-        part_q_q[k] <= mag_q_q * mag_q_q[SLICE*k +: SLICE];
-      end
+      partial_q <= g_tree[TREE_CUT-1].out_rows;
     end
 
     if (tag_valid_q[2]) begin
-      square_i_q <= (2*MAG)'(part_i_q[0]) + ((2*MAG)'(part_i_q[1]) << SLICE) + ((2*MAG)'(part_i_q[2]) << 2*SLICE);
-      square_q_q <= (2*MAG)'(part_q_q[0]) + ((2*MAG)'(part_q_q[1]) << SLICE) + ((2*MAG)'(part_q_q[2]) << 2*SLICE);
+      sum_row_q <= g_tree[LEVELS-1].out_rows[0];
+      carry_row_q <= g_tree[LEVELS-1].out_rows[1];
     end
 
     if (tag_valid_q[3]) begin
-      sum_q <= ENERGY_BITS'(square_i_q) + ENERGY_BITS'(square_q_q);
+      sum_q <= total;
     end
   end
 
