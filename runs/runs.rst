@@ -81,5 +81,25 @@ produce.
      - -
      - -
      - -
+   * - P7
+     - b4376e3
+     - flow of b4376e3, ``sg13g2_buf_1`` kept out of repair
+     - placed
+     - -3.34
+     - -131
+     - -
+     - -
+     - -
+     - 822,085
+   * - P8
+     - 3301e67
+     - squares as one carry-save tree with a prefix adder, threshold product through a prefix adder
+     - placed
+     - +0.006
+     - 0
+     - -
+     - -
+     - -
+     - 846,171
 
-Records: ``placement_timing.rst`` (P1 to P6).
+Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8).
