@@ -24,7 +24,7 @@ Figures come from the runs named beside them (commit, then the run or check). `r
 | Coverage | 90% lines and branches | 98.8% lines, 97.8% branches | yes | 5bc8fe2, sign-off `coverage` |
 | Standard cells | estimate 32,000, ceiling 64,000 | 38,216 logic cells, plus 7,323 synthesis buffers and 22 ties | estimate exceeded by 19% | 88da3f6, run P5 |
 | Outline | 3:2 from 54% starting utilization | 1737.1 x 1164.8 um (1.491), 54.2% | yes | 88da3f6, run P5 |
-| clk_core, slow corner | 7.518 ns, WNS 0 | placed WNS -3.02 ns | no | 2e0c453, run P6 |
+| clk_core, slow corner | 7.518 ns, WNS 0 | placed WNS +0.006 ns, TNS 0, with `sg13g2_buf_1` kept out of repair | yes, at placement | 3301e67, run P8 |
 | clk_fe, slow corner | 8.012 ns, WNS 0 | placed worst path +3.55 ns | yes, at placement | 88da3f6, run P5 |
 | Read ports, one-cycle loop, slow corner | slack 0 on every port | 4 of 8 ports negative, worst -0.303 ns | no | 88da3f6, run P5, `scripts/port_report.tcl` |
 | clk_core insertion delay, slow corner | at most 2.7 ns | 3.80 ns (stock tree) | no | 01ca30a, clock study on run P5's placement |
