@@ -34,6 +34,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 7518
 export REMOVE_ABC_BUFFERS = 1
 export CLOCK_GATE_MIN_FLOPS = 8
 
+# Repair builds fan-out trees from buf_2 and up: chains of sg13g2_buf_1 cost 0.4 to 0.7 ns a level on the select and
+# control nets. The platform's own list is appended to this one.
+export DONT_USE_CELLS = sg13g2_buf_1
+
 # floorplan
 export CORE_UTILIZATION ?= 54
 export CORE_ASPECT_RATIO = 0.6667
