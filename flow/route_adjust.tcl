@@ -1,4 +1,6 @@
-# Crowded Metal2 slows detailed routing most, so global routing leaves more of it free.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# Crowded Metal2 slows detailed routing most, so global routing leaves more of it free than of the layers above.
+# With 0.65 on Metal2 and 0.5 on Metal3 the file and lane cluster overflowed after the tree by about 4,000 and did
+# not converge; these values route it with none.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
