@@ -140,38 +140,41 @@ Findings
      - medium
      - The reset synchronizer stages are held in reset by ``test_mode`` and kept out of the chains, so leaving test
        mode resets every flop.
-     - planned: a scan shift simulation that drops ``test_mode`` with random chain contents and checks that no
-       result is offered before a RESTART and a complete window
+     - ``scripts/scan_shift.py`` on the placed netlist: all nine chains shift, then ``test_mode`` falls with random
+       chain contents and ``result_valid`` stays low for 16,768 clk_core cycles; it fails when a reset stage is not
+       held by ``test_mode``
    * - DR-7
      - The cell ceiling of 64,000 lets synthesis reach twice the estimate, and nothing bounds the delay of the FIFO's
        Gray pointers.
      - medium
      - None to the ceiling, because synthesis settings alone move the count by half. The count is reported against the
        32,000-cell estimate. The pointers get a ``set_max_delay`` of at most 7.5 ns in the block's constraints.
-     - planned: the cell count from the flow's synthesis against the 32,000-cell estimate at L = 8, and the
-       ``set_max_delay`` read back in ``signoff run --early``
+     - the flow's synthesis gives 38,216 logic cells against the estimate (see the README); ``signoff run --early``
+       reads back the crossings' ``set_max_delay`` of 7.5 ns (figure max_delays_ns)
    * - DR-8
      - The file and recorrelation cluster in a 350 x 350 um region: 2,688 scan flops alone take 171,000 um², 139% of
        the region, before the read multiplexers, adders and buffers.
      - high
      - A region of about 0.5 mm² along the north edge at about 65% density, sized from the first synthesis. The energy
        unit and the result port move to an east strip.
-     - planned: the region's utilization from the floorplan check, and the file's area and bounding box from the
-       read-port report
+     - the floorplan check in CI reports the region (1,262 x 442 um along the north edge) at 73% density;
+       ``scripts/port_report.tcl`` gives the file's area and bounding box
    * - DR-9
      - clk_core insertion delay came to 3.1 to 3.3 ns: 1.47 ns of trunk to the cluster, 1.1 to 1.35 ns of tree back to
        the west groups and 0.5 ns for a clock gate driving 80 fF.
      - medium
      - A ``sg13g2_buf_16`` trunk about every 500 um on double-width Metal5 and Metal4 to three taps, at most about
        300 um of tree below each, and a buffer after each clock gate. The budget is 2.2 ns against 2.7 ns.
-     - planned: insertion delay and skew at every corner after clock tree synthesis and on the final layout
+     - ``scripts/clock_report.tcl`` at every corner; on placement parasitics the built tree gives 2.231 to 2.460 ns
+       with 0.229 ns of skew at the slow corner; the final layout is still to be measured
    * - DR-10
      - A 60 um channel between two sample banks opens only to the west, and its 214 nets need 111% of the usable
        Metal3 and Metal5 tracks.
      - medium
      - 80 um channels, each pair's read data multiplexed under the aligned pins, one write bus a pair, about 150 nets
        (about 58% of the channel).
-     - planned: global route without overflow in the channels, with the congestion map in the run record
+     - the placement's global-route estimate has no overflow once the channels' west mouths carry soft blockages
+       (run P5 in ``runs/``); the routed layout is still to be checked
    * - DR-11
      - At L = 6 a window takes 64 x 342 + 256 = 22,144 cycles against 22,165.3, so the restart may take at most 21
        cycles.
