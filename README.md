@@ -26,9 +26,9 @@ Figures come from the runs named beside them (commit, then the run or check). `r
 | Outline | 3:2 from 54% starting utilization | 1737.1 x 1164.8 um (1.491), 54.2% | yes | 88da3f6, run P5 |
 | clk_core, slow corner | 7.518 ns, WNS 0 | placed WNS +0.006 ns, TNS 0, with `sg13g2_buf_1` kept out of repair | yes, at placement | 3301e67, run P8 |
 | clk_fe, slow corner | 8.012 ns, WNS 0 | placed worst path +3.55 ns | yes, at placement | 88da3f6, run P5 |
-| Read ports, one-cycle loop, slow corner | slack 0 on every port | 4 of 8 ports negative, worst -0.303 ns | no | 88da3f6, run P5, `scripts/port_report.tcl` |
-| clk_core insertion delay, slow corner | at most 2.7 ns | 3.80 ns (stock tree) | no | 01ca30a, clock study on run P5's placement |
-| clk_core skew, slow corner | at most 0.6 ns | 0.82 ns (stock tree) | no | 01ca30a, clock study on run P5's placement |
+| Read ports, one-cycle loop, slow corner | slack 0 on every port | every port met at placement, worst +0.548 ns (port 0); file 206,564 um², box 758.9 x 461.2 um | yes, at placement | 3301e67, run P8, `scripts/port_report.tcl` |
+| clk_core insertion delay, slow corner | at most 2.7 ns | 2.231 to 2.460 ns (placement parasitics; stock tree 3.607) | yes, before routing | b4376e3, clock study on run P5's placement |
+| clk_core skew, slow corner | at most 0.6 ns | 0.229 ns (placement parasitics; stock tree 0.868) | yes, before routing | b4376e3, clock study on run P5's placement |
 | Port budgets, uncertainty, derates, drivers, loads | the specification's | as written in the SDC | yes, before routing | 5bc8fe2, sign-off `--early` on run P5's placement |
 | Scan chains | about eight on clk_core, one on clk_fe | 8 of 665 to 666 flops, 1 of 608; shift simulation 26 passed | yes, at placement | a9dac7f, `scripts/scan_shift.py` |
 | Static IR drop | 3% a rail | not measured yet | open | |
