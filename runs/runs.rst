@@ -101,5 +101,15 @@ produce.
      - -
      - -
      - 846,171
+   * - C1
+     - 3301e67
+     - the committed flow with sg13g2_buf_1 kept out of repair and the clk_core tree built by ``flow/clock_trunk.tcl``
+     - clock tree
+     - -0.29
+     - -1.30
+     - -2.29 (fast, scan_in port)
+     - 3,246 (global route, Metal2 0.65 and Metal3 0.5 adjustments)
+     - -
+     - 1,375,313 with SRAMs
 
-Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8).
+Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C1).

@@ -1,0 +1,35 @@
+=========================
+Clock tree and route, C1
+=========================
+
+C1 took the RTL of run P8 through the committed flow with ``sg13g2_buf_1`` kept out of repair, and with the clk_core
+tree built by ``flow/clock_trunk.tcl`` in place of the tree builder's own. It ran in ``build/cand``.
+
+Placement met clk_core at the slow corner (WNS 0, TNS 0 in the flow's report, ideal clocks). After the tree and the
+flow's repair, with propagated clocks, clk_core read -0.29 ns (TNS -1.30 ns). ``scripts/clock_report.tcl`` on
+``4_cts.odb``, with placement parasitics::
+
+    corner   pins    min_ns    max_ns   mean_ns   skew_ns    slew_ps   limit_ps  parasitics
+    slow     5470     2.316     2.544     2.402     0.228      122.9       none  placement
+    fast     5470     1.195     1.466     1.333     0.271       60.5       none  placement
+    typ      5470     1.607     1.873     1.732     0.266       84.0       none  placement
+    clock_report: PASS
+
+The stock tree had given 2.739 to 3.607 ns with 0.868 ns of skew at the slow corner on run P5's placement. The hook
+gives each group of up to 64 nearby clock pins its own copy of its clock-gate chain, because Yosys leaves one gate per
+enable with its registers up to 1,000 um apart, and balances a sg13g2_buf_16 trunk and two tree levels by count.
+
+Hold after the tree was short at two input ports at the fast corner, ``scan_in[4]`` by 2.29 ns and
+``sample_data[50]`` by 0.81 ns, which the repair after global routing must take.
+
+Global routing with the earlier adjustments (0.65 on Metal2, 0.5 on Metal3) ended with 3,246 overflows, most on
+Metal4 and Metal5 over the file and lane cluster::
+
+    Metal2          140389         85947           61.22%             1 /  2 / 505
+    Metal3          247078        164236           66.47%             2 /  1 / 578
+    Metal4          347091        123283           35.52%             2 /  4 / 1067
+    Metal5          402710        159174           39.53%             4 /  1 / 1096
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The run was restarted from the clock tree with 0.4 on Metal2 and 0.25 on Metal3, with which a run of the older RTL
+on the stock tree had routed globally without overflow.
