@@ -120,5 +120,5 @@ Lane count
 Only L = 8 was synthesized. The replica schedule takes blocks of 2L samples from 16-sample SRAM blocks and the
 recorrelation gives each lane 32/L bins, so the RTL supports only an L that divides both 32 and 2,048, and 8 is the
 only such value from 6 to 10. At L = 8 the flow's synthesis gave 38,216 logic cells in run P5 against the estimate of
-32,000 (plus 7,323 synthesis buffers and 22 ties), within the ceiling of 64,000. A smaller L would save about 1,900
-cells a lane pair (a recorrelation lane is about 1,350 cells in run C1) but cannot be built by this RTL.
+32,000 (plus 7,323 synthesis buffers and 22 ties), within the ceiling of 64,000. A recorrelation lane is about 1,350
+cells in run C1's synthesis, so a smaller L would come nearer the estimate, but this RTL cannot build it.
