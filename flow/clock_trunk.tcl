@@ -399,12 +399,17 @@ utl::info FLW 917 "clk_core balance: $pad_count delay cells in front of early le
 
 # hold the tree
 # Later legalization moved single cells of a balanced chain up to 280 um in the crowded file, and timing repair
-# copied a gate, so the tree's cells stay where they are now and repair leaves them alone.
+# copied a gate, so the tree's cells stay where they are now and repair leaves them alone. The gate copies stay
+# open to repair, which must buffer their enable nets after global routing (RSZ-3006 otherwise); the flow turns
+# gate cloning off instead.
 set held 0
 foreach inst [$clock_block getInsts] {
-  if {[regexp {^(clock_(pad|gate_clone|cluster|leaf|tree|balance)|clk_core_trunk)_[0-9]+$} [$inst getName]]} {
+  set name [$inst getName]
+  if {[regexp {^(clock_(pad|gate_clone|cluster|leaf|tree|balance)|clk_core_trunk)_[0-9]+$} $name]} {
     $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
+    if {![string match clock_gate_clone_* $name]} {
+      $inst setDoNotTouch 1
+    }
     incr held
   }
 }

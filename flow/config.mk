@@ -71,6 +71,10 @@ export CTS_BUF_DISTANCE = 100
 # Left to itself the tree builder takes sg13g2_buf_16 for every buffer, which added 100,000 um2 and overflowed global
 # routing in the file and lane cluster.
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+# clk_core is built by the hook below, which leaves only clk_fe to the tree builder.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+# Repair must not copy the clock-gate copies that the hook balanced.
+export SKIP_GATE_CLONING = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
