@@ -9,7 +9,13 @@ lanes and a 64-entry, eight-read-port register file built from flops.
 
 ![placed layout](doc/images/sagebrush_red_layout.png)
 
-The block is **not signed off**. The open items stand in `signoff/pending` with their figures.
+The picture is the placed block after the clock tree (run C1, commit 3301e67): the four sample banks in the south-east
+with their 80 um channels, the tap and polarity SRAMs on the west edge, and the file and recorrelation cluster along
+the north edge.
+
+The block is **not signed off**. Its RTL, testbench, proof and constraints pass the sign-off's function checks and its
+early check, and the flow meets timing through the clock tree, but no full sign-off run on a routed layout has been
+made yet. Each miss of that run will stand in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
@@ -33,6 +39,17 @@ Figures come from the runs named beside them (commit, then the run or check). `r
 | Scan chains | about eight on clk_core, one on clk_fe | 8 of 665 to 666 flops, 1 of 608; shift simulation 26 passed | yes, at placement | a9dac7f, `scripts/scan_shift.py` |
 | Static IR drop | 3% a rail | not measured yet | open | |
 | DRC, LVS, antennas, routing | clean | not routed yet | open | |
+
+## Known gaps
+
+- Three mutants survive the testbench: `active_q` of the sequencer without its reset, `read_pending_q` of the sample
+  store stuck at 1, and one term of a FIFO entry's clock-gate enable stuck at 1. Each was traced and simulated against
+  the unmutated netlist in every run and in a stress run of 8,624 RESTARTs, and none changed any output, so no test
+  was added for them.
+- The four-state reset check (`scripts/reset_xcheck.sh`) runs in Icarus, which takes the else branch of an `if` on an
+  unknown value, so an unknown that such a branch hides can be missed. It caught a missing reset on `result_valid`.
+- The SRAMs are timed from the kit's Liberty views, and their figures are estimates.
+- Only L = 8 can be built by this RTL (see `runs/runs.rst`, Lane count).
 
 ## Documents
 
