@@ -10,7 +10,7 @@ export OR_SEED = 1
 ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK)
 
 .PHONY: all synth floorplan place cts route finish check-floorplan early test model-test cases-check bench \
-	xcheck formal function layout-image ci clean
+	xcheck formal function layout-image signoff own-checks ci clean
 
 all: finish
 
@@ -54,6 +54,20 @@ function:
 	signoff run signoff/sagebrush_red.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 ci: test function check-floorplan early
+
+# whole sign-off: the routed block, the sign-off command and the project's own scripts
+SIGNOFF_OUT = build/signoff/sagebrush_red
+signoff: finish
+	signoff run signoff/sagebrush_red.toml; status=$$?; $(MAKE) --no-print-directory -k own-checks && exit $$status
+
+own-checks:
+	PLACED_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+	CLOCK_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+	PORT_ODB=$(RESULTS)/6_final.odb PORT_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+		openroad -exit -no_init -threads 4 scripts/port_report.tcl
+	$(or $(PYTHON_EXE),python3) scripts/check_tm2.py $(RESULTS)/6_final.gds
+	python3 scripts/scan_shift.py $(RESULTS)/6_final.odb
+	scripts/reset_xcheck.sh
 
 clean:
 	rm -rf $(WORK)
