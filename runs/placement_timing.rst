@@ -27,7 +27,7 @@ Fixes
 
 P3 kept four copies of each lane's select, one per 5-bit slice of the read word, one-hot over the low three address
 bits, and added through a parallel-prefix adder whose levels synthesis keeps. The loop moved from -7.37 to -3.28 ns,
-while the energy unit's squarer took the lead at -8.88 ns. P4 mapped with ABC's speed script, which on this RTL gave
+while the energy unit's squarer became the worst path at -8.88 ns. P4 mapped with ABC's speed script, which on this RTL gave
 fewer cells (27,109 logic cells against 41,393) and better slack, kept the store, file and lanes as modules so that
 their cells keep their names for the placement regions, and fenced the store into the bank channels. P5 added soft
 blockages at the channels' west mouths, which took the global-route estimate from 173 overflows to none. P6
