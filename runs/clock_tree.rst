@@ -32,4 +32,21 @@ Metal4 and Metal5 over the file and lane cluster::
     [ERROR GRT-0116] Global routing finished with congestion.
 
 The run was restarted from the clock tree with 0.4 on Metal2 and 0.25 on Metal3, with which a run of the older RTL
-on the stock tree had routed globally without overflow.
+on the stock tree had routed globally without overflow. Global routing then ended with none. The repair after global
+routing stopped with RSZ-3006, because the hook had marked its clock-gate copies dont_touch and repair could not buffer
+their enable nets; the hook now holds the copies in place without dont_touch, and the flow turns gate cloning off.
+Rerun from the tree, global routing again ended without overflow (36% of the resources), and the repair after it
+found 330 hold endpoints, mostly at the sample banks' data inputs, and took them from -0.49 ns to -0.108 ns with 21
+hold buffers and about 150 others in 38 minutes.
+
+Detailed routing was still running when this record was written. Its violation count after each iteration::
+
+    [INFO DRT-0199]   Number of violations = 39410.
+    [INFO DRT-0199]   Number of violations = 24979.
+    [INFO DRT-0199]   Number of violations = 23352.
+    [INFO DRT-0199]   Number of violations = 9368.
+
+A run of the older RTL (before the energy unit's carry-save tree) on the stock tree, in ``build/backend``, stood at
+5,310 after its fifth iteration at the same time. Neither has reached a routed database, so the routed clock tree,
+the routed timing and the whole sign-off run are not measured yet. The flow now repairs timing after the tree only
+(``SKIP_INCREMENTAL_REPAIR``), since repair at global route crowded the file and lane cluster on the older run.

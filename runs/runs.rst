@@ -104,11 +104,11 @@ produce.
    * - C1
      - 3301e67
      - the committed flow with sg13g2_buf_1 kept out of repair and the clk_core tree built by ``flow/clock_trunk.tcl``
-     - clock tree
+     - detailed route, 9,368 violations after three iterations (not finished)
      - -0.29
      - -1.30
      - -2.29 (fast, scan_in port)
-     - 3,246 (global route, Metal2 0.65 and Metal3 0.5 adjustments)
+     - 3,246 with Metal2 0.65 and Metal3 0.5; 0 with 0.4 and 0.25
      - -
      - 1,375,313 with SRAMs
 
