@@ -45,8 +45,9 @@ Detailed routing was still running when this record was written. Its violation c
     [INFO DRT-0199]   Number of violations = 24979.
     [INFO DRT-0199]   Number of violations = 23352.
     [INFO DRT-0199]   Number of violations = 9368.
+    [INFO DRT-0199]   Number of violations = 5712.
 
 A run of the older RTL (before the energy unit's carry-save tree) on the stock tree, in ``build/backend``, stood at
-5,310 after its fifth iteration at the same time. Neither has reached a routed database, so the routed clock tree,
+4,412 after its sixth iteration at the same time. Neither has reached a routed database, so the routed clock tree,
 the routed timing and the whole sign-off run are not measured yet. The flow now repairs timing after the tree only
 (``SKIP_INCREMENTAL_REPAIR``), since repair at global route crowded the file and lane cluster on the older run.

@@ -104,7 +104,7 @@ produce.
    * - C1
      - 3301e67
      - the committed flow with sg13g2_buf_1 kept out of repair and the clk_core tree built by ``flow/clock_trunk.tcl``
-     - detailed route, 9,368 violations after three iterations (not finished)
+     - detailed route, 5,712 violations after four iterations (not finished)
      - -0.29
      - -1.30
      - -2.29 (fast, scan_in port)

@@ -39,7 +39,7 @@ Figures come from the runs named beside them (commit, then the run or check). `r
 | Scan chains | about eight on clk_core, one on clk_fe | 8 of 665 to 666 flops, 1 of 608; shift simulation 26 passed | yes, at placement | a9dac7f, `scripts/scan_shift.py` |
 | Static IR drop | 3% a rail | not measured yet | open | |
 | Global route | no overflow | 0 overflows, 36% of resources | yes | 3301e67, run C1 |
-| DRC, LVS, antennas, routing | clean | detailed route not finished (9,368 violations after three iterations) | open | 3301e67, run C1 |
+| DRC, LVS, antennas, routing | clean | detailed route not finished (5,712 violations after four iterations) | open | 3301e67, run C1 |
 
 ## Known gaps
 
