@@ -280,9 +280,10 @@ foreach bterm [$block getBTerms] {
 }
 judge [expr {$misplaced == 0}] "$misplaced of $signal_pins signal pins off their side"
 
-# cluster region
+# cluster region: its north box, and every box
 set property [odb::dbStringProperty_find $block "region cluster"]
-if {$property eq "NULL"} {
+set all_boxes [odb::dbStringProperty_find $block "region cluster boxes"]
+if {$property eq "NULL" || $all_boxes eq "NULL"} {
   judge 0 "cluster region recorded"
 } else {
   lassign [$property getValue] x0 y0 x1 y1 members
@@ -292,6 +293,13 @@ if {$property eq "NULL"} {
   set y1 [um $y1]
   judge [expr {abs($y1 - $core_top) < 1.0 && $y0 > $stack_top && $members > 0}] \
     [format "cluster region %.0f to %.0f, %.0f to %.0f um along the north edge, %d members" $x0 $x1 $y0 $y1 $members]
+  set boxes {}
+  set region_area 0.0
+  foreach {bx0 by0 bx1 by1} [$all_boxes getValue] {
+    lappend boxes [list [um $bx0] [um $by0] [um $bx1] [um $by1]]
+    set region_area [expr {$region_area + ([um $bx1] - [um $bx0]) * ([um $by1] - [um $by0])}]
+  }
+  judge [expr {[llength $boxes] >= 1}] [format "cluster region of %d boxes, %.0f um2" [llength $boxes] $region_area]
   set inside 0
   set total 0
   set cluster_area 0.0
@@ -303,13 +311,18 @@ if {$property eq "NULL"} {
     set master [$inst getMaster]
     set cluster_area [expr {$cluster_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     lassign [$inst getLocation] x y
-    if {[um $x] >= $x0 - 0.01 && [um $x] <= $x1 && [um $y] >= $y0 - 0.01 && [um $y] <= $y1} {
-      incr inside
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {[um $x] >= $bx0 - 0.01 && [um $x] <= $bx1 && [um $y] >= $by0 - 0.01 && [um $y] <= $by1} {
+        incr inside
+        break
+      }
     }
   }
   judge [expr {$total > 0 && $inside >= 0.95 * $total}] "$inside of $total cluster cells inside the region"
-  set density [expr {100.0 * $cluster_area / (($x1 - $x0) * ($y1 - $y0))}]
-  judge [expr {$density >= 55.0 && $density <= 75.0}] [format "cluster density %.0f%% of the region (about 65%%)" $density]
+  # Sized at 55% before placement; the tree and repair add cells inside it.
+  set density [expr {$region_area > 0 ? 100.0 * $cluster_area / $region_area : 0.0}]
+  judge [expr {$density >= 50.0 && $density <= 70.0}] [format "cluster density %.0f%% of the region (sized at 55%%)" $density]
 }
 
 # routing layers
