@@ -55,6 +55,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# With the larger cluster region the overflow of the sparse sample-channel region wavered near 0.2 while the cluster
+# spread, and the placer took that for divergence (GPL-0307). Smaller steps, as its message advises.
+export MAX_PLACE_STEP_COEF = 1.03
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -corner_avoidance 0

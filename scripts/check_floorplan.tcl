@@ -286,19 +286,16 @@ set all_boxes [odb::dbStringProperty_find $block "region cluster boxes"]
 if {$property eq "NULL" || $all_boxes eq "NULL"} {
   judge 0 "cluster region recorded"
 } else {
-  lassign [$property getValue] x0 y0 x1 y1 members
-  set x0 [um $x0]
-  set y0 [um $y0]
-  set x1 [um $x1]
-  set y1 [um $y1]
-  judge [expr {abs($y1 - $core_top) < 1.0 && $y0 > $stack_top && $members > 0}] \
-    [format "cluster region %.0f to %.0f, %.0f to %.0f um along the north edge, %d members" $x0 $x1 $y0 $y1 $members]
+  set members [lindex [$property getValue] 4]
   set boxes {}
   set region_area 0.0
   foreach {bx0 by0 bx1 by1} [$all_boxes getValue] {
     lappend boxes [list [um $bx0] [um $by0] [um $bx1] [um $by1]]
     set region_area [expr {$region_area + ([um $bx1] - [um $bx0]) * ([um $by1] - [um $by0])}]
   }
+  lassign [lindex [lsort -real -decreasing -index 3 $boxes] 0] x0 y0 x1 y1
+  judge [expr {abs($y1 - $core_top) < 1.0 && $y0 > $stack_top && $members > 0}] \
+    [format "cluster region %.0f to %.0f, %.0f to %.0f um along the north edge, %d members" $x0 $x1 $y0 $y1 $members]
   judge [expr {[llength $boxes] >= 1}] [format "cluster region of %d boxes, %.0f um2" [llength $boxes] $region_area]
   set inside 0
   set total 0
