@@ -102,10 +102,11 @@ place_sram $polarity $core_left $polarity_bottom R0
 place_sram $taps $core_left $taps_bottom MX
 
 # residual file and recorrelation cluster
-# An inclusive region along the north edge, above the stack and east of the tap SRAM, 20 um clear of the stack, and
-# reaching down west of the stack's mouths until it holds the cluster at 55% density. Sized at 65% (450 um tall, one
-# box), the placer found it too small for its 0.62 target, packed it at 0.76, could not inflate the congested cells
-# and reverted its routability pass, and the detailed route's violations then all lay in the file (run C1).
+# An inclusive region along the north edge, from 20 um east of the tap SRAM to the core's east edge and down to 20 um
+# above the stack. Sized at 65% (450 um tall, 1,261 um wide), it was too small for the placer's 0.62 target: it packed
+# the cluster at 0.76, could not inflate the congested cells and reverted its routability pass, and the detailed
+# route's violations then all lay in the file (run C1). The placer takes a region as its bounding box, so it stays
+# one rectangle.
 set cluster_area 0.0
 set members {}
 foreach inst [$block getInsts] {
@@ -115,27 +116,16 @@ foreach inst [$block getInsts] {
     set cluster_area [expr {$cluster_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
 }
-set region_density 0.55
-set region_left [expr {$core_left + [sram_width $taps] + 40.0}]
+set region_left [expr {$core_left + [sram_width $taps] + 20.0}]
 set region_bottom [row_above [expr {$stack_top + 20.0}]]
-set region_right $core_right
-set north_area [expr {($region_right - $region_left) * ($core_top - $region_bottom)}]
-# the extension ends 60 um short of the stack, clear of the soft blockages at the channels' mouths
-set extension_right [expr {$stack_left - 60.0}]
-set extension_height [expr {max(0.0, $cluster_area / $region_density - $north_area) / ($extension_right - $region_left)}]
-set extension_bottom [row_above [expr {$region_bottom - $extension_height}]]
 set region [odb::dbRegion_create $block cluster]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round($region_left * $dbu)}] [expr {round($region_bottom * $dbu)}] \
-  [expr {round($region_right * $dbu)}] [expr {round($core_top * $dbu)}]
-if {$extension_bottom < $region_bottom} {
-  odb::dbBox_create $region [expr {round($region_left * $dbu)}] [expr {round($extension_bottom * $dbu)}] \
-    [expr {round($extension_right * $dbu)}] [expr {round($region_bottom * $dbu)}]
-}
+  [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]
 set group [odb::dbGroup_create $region cluster]
 foreach inst $members {
   $group addInst $inst
 }
-utl::info FLW 902 [format "Cluster region: %d cells, %.0f um2 of cells, %.0f x %.0f um and %.0f x %.0f um below." \
-  [llength $members] $cluster_area [expr {$region_right - $region_left}] [expr {$core_top - $region_bottom}] \
-  [expr {$extension_right - $region_left}] [expr {$region_bottom - $extension_bottom}]]
+utl::info FLW 902 [format "Cluster region: %d cells, %.0f um2 of cells, %.0f x %.0f um, %.0f%% dense." \
+  [llength $members] $cluster_area [expr {$core_right - $region_left}] [expr {$core_top - $region_bottom}] \
+  [expr {100.0 * $cluster_area / (($core_right - $region_left) * ($core_top - $region_bottom))}]]

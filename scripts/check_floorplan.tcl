@@ -319,7 +319,7 @@ if {$property eq "NULL" || $all_boxes eq "NULL"} {
   judge [expr {$total > 0 && $inside >= 0.95 * $total}] "$inside of $total cluster cells inside the region"
   # Sized at 55% before placement; the tree and repair add cells inside it.
   set density [expr {$region_area > 0 ? 100.0 * $cluster_area / $region_area : 0.0}]
-  judge [expr {$density >= 50.0 && $density <= 70.0}] [format "cluster density %.0f%% of the region (sized at 55%%)" $density]
+  judge [expr {$density >= 50.0 && $density <= 70.0}] [format "cluster density %.0f%% of the region (sized at 61%%)" $density]
 }
 
 # routing layers
