@@ -554,8 +554,10 @@ The residual file and the recorrelation lanes form one cluster along the north e
 with the file in the middle and the lanes around it. A placement region holds it together. Its 2,688 flops (1,280 in
 the file and 8 x 176 in the lanes) take 170,699 um² as ``sg13g2_sdfrbpq_1`` (63.5 um²). The 8 x 20 read multiplexers
 of 64:1 add 70,000 to 128,000 um², and the 16 adders and the fan-out buffers come on top. At about 65% density the
-region needs 0.45 to 0.53 mm², so it is planned at about 0.5 mm² (950 x 540 um, for example) and sized from the first
-synthesis.
+region would need 0.45 to 0.53 mm². The file's read multiplexers need more routing per cell than the lanes, and at
+that density the detailed route could not finish in the file, so the region takes all the room that one rectangle has
+there: from 20 um east of the tap SRAM to the core's east edge and from 20 um above the stack to the north edge. With
+the synthesis of L = 8 (368,708 um² of cluster cells) that is 1,292 x 469 um at 61%.
 
 Other groups
 ------------

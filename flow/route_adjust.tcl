@@ -3,4 +3,9 @@
 # not converge; these values route it with none.
 set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+# The lower channel's west mouth overflowed by 10 with 0.15 on Metal5 as well. Metal5 is a quarter used and the
+# detailed router found it easy, so it keeps only 0.05 in reserve. A region adjustment cannot add capacity there: it
+# only takes more away, and on Metal5 it wrapped the layer's resources to 9.3 million.
+set_global_routing_layer_adjustment Metal5 0.05
+
