@@ -10,7 +10,7 @@ export OR_SEED = 1
 ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK)
 
 .PHONY: all synth floorplan place cts route finish check-floorplan early test model-test cases-check bench \
-	xcheck formal function layout-image signoff own-checks ci clean
+	xcheck formal function layout-image eco signoff own-checks ci clean
 
 all: finish
 
@@ -55,10 +55,22 @@ function:
 
 ci: test function check-floorplan early
 
-# whole sign-off: the routed block, the sign-off command and the project's own scripts
+# ECO stage: the detailed route continues on the routed database in a variant of its own, then fill, reports and GDS
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/eco
+eco: finish
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp -a $(RESULTS)/. $(ECO_RESULTS)/
+	rm -f $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_3_* $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_*
+	ECO_IN=$(RESULTS)/5_2_route.odb ECO_OUT=$(ECO_RESULTS)/5_2_route.odb $(ORFS) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) FLOW_VARIANT=eco finish
+
+# whole sign-off: the routed block after the ECO stage, the sign-off command and the project's own scripts
 SIGNOFF_OUT = build/signoff/sagebrush_red
-signoff: finish
-	signoff run signoff/sagebrush_red.toml; status=$$?; $(MAKE) --no-print-directory -k own-checks && exit $$status
+signoff: eco
+	signoff run signoff/sagebrush_red.toml -D flow=$(ECO_RESULTS); status=$$?; \
+		$(MAKE) --no-print-directory -k own-checks RESULTS=$(ECO_RESULTS) && exit $$status
 
 own-checks:
 	PLACED_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
