@@ -74,7 +74,8 @@ signoff: eco
 
 own-checks:
 	PLACED_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
-	CLOCK_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+	CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+		openroad -exit -no_init -threads 4 scripts/clock_report.tcl
 	PORT_ODB=$(RESULTS)/6_final.odb PORT_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 		openroad -exit -no_init -threads 4 scripts/port_report.tcl
 	$(or $(PYTHON_EXE),python3) scripts/check_tm2.py $(RESULTS)/6_final.gds

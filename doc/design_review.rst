@@ -155,9 +155,11 @@ Findings
      - The file and recorrelation cluster in a 350 x 350 um region: 2,688 scan flops alone take 171,000 um², 139% of
        the region, before the read multiplexers, adders and buffers.
      - high
-     - A region of about 0.5 mm² along the north edge at about 65% density, sized from the first synthesis. The energy
-       unit and the result port move to an east strip.
-     - the floorplan check in CI reports the region (1,262 x 442 um along the north edge) at 73% density;
+     - A region along the north edge, sized from the first synthesis, first at about 65% density (0.5 mm²). The
+       detailed route could not finish the file at that density, so the region now takes the whole rectangle above
+       the stack and east of the tap SRAM (0.61 mm², 61% of cluster cells before repair).
+     - the floorplan check in CI reports the region (1,292 x 469 um along the north edge) at 67% density after
+       placement and repair;
        ``scripts/port_report.tcl`` gives the file's area and bounding box
    * - DR-9
      - clk_core insertion delay came to 3.1 to 3.3 ns: 1.47 ns of trunk to the cluster, 1.1 to 1.35 ns of tree back to

@@ -564,7 +564,9 @@ Other groups
 
 The tap SRAM (MX) and the polarity SRAM (R0) face one channel at the west edge, and the replica lanes lie east of it
 along the tap broadcast, with the sequencer and the polarity window. The sample FIFO and the store control sit on the
-south edge just west of the stack. The energy unit and the result port take a strip on the east edge above the stack.
+south edge just west of the stack. The cluster region now reaches the core's east edge, so the placer puts the
+energy unit and the result port west of the stack, beside the sequencer (runs R2 and R3), and the result words
+cross the die through buffers to their pins on the east edge above the stack.
 
 Pins
 ----

@@ -39,15 +39,29 @@ Rerun from the tree, global routing again ended without overflow (36% of the res
 found 330 hold endpoints, mostly at the sample banks' data inputs, and took them from -0.49 ns to -0.108 ns with 21
 hold buffers and about 150 others in 38 minutes.
 
-Detailed routing was still running when this record was written. Its violation count after each iteration::
+Detailed routing never finished. The run ended with the session after ten iterations, with the count after each::
 
     [INFO DRT-0199]   Number of violations = 39410.
     [INFO DRT-0199]   Number of violations = 24979.
     [INFO DRT-0199]   Number of violations = 23352.
     [INFO DRT-0199]   Number of violations = 9368.
     [INFO DRT-0199]   Number of violations = 5712.
+    [INFO DRT-0199]   Number of violations = 3752.
+    [INFO DRT-0199]   Number of violations = 3134.
+    [INFO DRT-0199]   Number of violations = 2623.
+    [INFO DRT-0199]   Number of violations = 2248.
+    [INFO DRT-0199]   Number of violations = 1759.
 
-A run of the older RTL (before the energy unit's carry-save tree) on the stock tree, in ``build/backend``, stood at
-4,412 after its sixth iteration at the same time. Neither has reached a routed database, so the routed clock tree,
-the routed timing and the whole sign-off run are not measured yet. The flow now repairs timing after the tree only
-(``SKIP_INCREMENTAL_REPAIR``), since repair at global route crowded the file and lane cluster on the older run.
+Iterations took 10 to 25 minutes each, and the tenth stood at 1,349 at 90%. Every violation of the fifth
+iteration's report (``5_route_drc.rpt-5.rpt``, 3,752) lay in the file's box, x 1,000 to 1,740 um and y 700 to
+1,165 um, mostly Metal2 shorts and spacing between file nets. The placer's log gives the cause: the cluster region
+was too small for the target density of 0.62, so the placer packed it at 0.76, and its routability pass, which
+inflates congested cells, found no room and reverted::
+
+    [WARNING GPL-0302] Target density 0.6200 is too low for the available free area.
+    Automatically adjusting to uniform density 0.7600.
+    [INFO GPL-0053] Target density 0.9905 exceeds the maximum allowed 0.9900 in group cluster.
+    [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+
+Runs R1 to R3 (``route.rst``) take that up. A run of the older RTL (before the energy unit's carry-save tree) on the stock
+tree, in ``build/backend``, stood at 4,412 after its sixth iteration and ended the same way.

@@ -104,7 +104,7 @@ produce.
    * - C1
      - 3301e67
      - the committed flow with sg13g2_buf_1 kept out of repair and the clk_core tree built by ``flow/clock_trunk.tcl``
-     - detailed route, 5,712 violations after four iterations (not finished)
+     - detailed route, 1,759 violations after ten iterations, all in the file (not finished)
      - -0.29
      - -1.30
      - -2.29 (fast, scan_in port)
@@ -122,3 +122,13 @@ recorrelation gives each lane 32/L bins, so the RTL supports only an L that divi
 only such value from 6 to 10. At L = 8 the flow's synthesis gave 38,216 logic cells in run P5 against the estimate of
 32,000 (plus 7,323 synthesis buffers and 22 ties), within the ceiling of 64,000. A recorrelation lane is about 1,350
 cells in run C1's synthesis, so a smaller L would come nearer the estimate, but this RTL cannot build it.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 3301e67, the last commit that changed ``rtl/``. Run R3 took it through the committed flow,
+and after the clock tree and repair (``4_cts.odb``) the block held 55,088 standard cells of 926,968 um², with clock,
+hold and repair buffers, beside the six SRAMs' 450,338 um². The flow sizes the outline from synthesis at a starting
+utilization of 54% and an aspect of 3:2, which gives a die of 1,749.3 x 1,172.9 um (2.052 mm²) and a core of
+1,729.0 x 1,149.1 um (1.987 mm²), an aspect of 1.491. A later RTL change needs a reason from a report, a review or a
+failing test.

@@ -1,4 +1,5 @@
 # CLOCK_ODB=<database> openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+# CLOCK_SPEF_DIR names a folder of extracted parasitics, one CORNER_*.spef a corner, for a routed database.
 # Each corner is measured in an openroad session of its own, so no corner's Liberty leaks into another.
 
 set project [file normalize [file join [file dirname [info script]] ..]]
@@ -106,7 +107,14 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+if {[setting CLOCK_SPEF_DIR ""] ne ""} {
+  set spef [lsort [glob -nocomplain [file join $::env(CLOCK_SPEF_DIR) ${corner}_*.spef]]]
+  if {[llength $spef] != 1} {
+    fail "$corner: expected one ${corner}_*.spef in $::env(CLOCK_SPEF_DIR), found [llength $spef]"
+  }
+  read_spef [lindex $spef 0]
+  set parasitics extracted
+} elseif {$routed} {
   if {[catch {estimate_parasitics -global_routing} message]} {
     fail "$corner: the database is routed, but no global route can be read ($message)"
   }

@@ -13,6 +13,9 @@ The picture is the placed block after the clock tree (run C1, commit 3301e67): t
 with their 80 um channels, the tap and polarity SRAMs on the west edge, and the file and recorrelation cluster along
 the north edge.
 
+The block is flat, so it has one level: no partition or hardened block is built, no level has timing views of its
+own, and sign-off times the whole layout at once.
+
 The block is **not signed off**. Its RTL, testbench, proof and constraints pass the sign-off's function checks and its
 early check, and the flow meets timing through the clock tree, but no full sign-off run on a routed layout has been
 made yet. Each miss of that run will stand in `signoff/pending` with its figure.
