@@ -55,14 +55,21 @@ function:
 
 ci: test function check-floorplan early
 
-# ECO stage: the detailed route continues on the routed database in a variant of its own, then fill, reports and GDS
+# ECO stage, in a variant of its own: slew, capacitance and hold repair on sign-off's parasitics of the routed
+# block, cells spread where the detailed route's violations cluster, the route continued, then fill, reports and GDS
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/eco
+ECO_PARASITICS = build/signoff/base_parasitics/parasitics
 eco: finish
+	signoff run signoff/sagebrush_red.toml --only parasitics -D flow=$(RESULTS) --out build/signoff/base_parasitics
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp -a $(RESULTS)/. $(ECO_RESULTS)/
 	rm -f $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_3_* $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_*
-	ECO_IN=$(RESULTS)/5_2_route.odb ECO_OUT=$(ECO_RESULTS)/5_2_route.odb $(ORFS) FLOW_VARIANT=eco run \
+	ECO_IN=$(RESULTS)/5_2_route.odb ECO_OUT=$(ECO_RESULTS)/5_2_route.odb \
+		ECO_SPEF_SLOW=$(CURDIR)/$(ECO_PARASITICS)/slow_1p08V_125C.spef \
+		ECO_SPEF_FAST=$(CURDIR)/$(ECO_PARASITICS)/fast_1p32V_m40C.spef \
+		ECO_DRC_REPORT=$(WORK)/reports/ihp-sg13g2/sagebrush_red/base/5_route_drc.rpt ECO_ITERATIONS=20 \
+		$(ORFS) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(ORFS) FLOW_VARIANT=eco finish
 
