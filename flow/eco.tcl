@@ -115,17 +115,5 @@ if {[info exists ::env(ECO_ITERATIONS)]} {
 detailed_route {*}$route_args
 check_antennas
 
-# The clock hook's cells are dont_touch, and global_connect skips such cells, so their supply pins were left open.
-set held {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isDoNotTouch]} {
-    lappend held $inst
-    $inst setDoNotTouch 0
-  }
-}
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
-utl::info FLW 913 "Supply pins joined on [llength $held] dont_touch cells."
+source [file join [file dirname [info script]] connect_held.tcl]
 write_db $::env(ECO_OUT)

@@ -6,15 +6,4 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
-# The clock hook's cells are dont_touch, and global_connect skips such cells.
-set held {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isDoNotTouch]} {
-    lappend held $inst
-    $inst setDoNotTouch 0
-  }
-}
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
+source [file join [file dirname [info script]] connect_held.tcl]
