@@ -10,7 +10,8 @@ export OR_SEED = 1
 ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK)
 
 .PHONY: all synth floorplan place cts route finish check-floorplan early test model-test cases-check bench \
-	xcheck formal function layout-image eco signoff own-checks ci clean
+	xcheck formal function layout-image eco signoff own-checks own-floorplan own-clock own-ports own-tm2 own-scan \
+	own-xcheck ci clean
 
 all: finish
 
@@ -79,14 +80,27 @@ signoff: eco
 	signoff run signoff/sagebrush_red.toml -D flow=$(ECO_RESULTS); status=$$?; \
 		$(MAKE) --no-print-directory -k own-checks RESULTS=$(ECO_RESULTS) && exit $$status
 
-own-checks:
+# each script is a target of its own, so that make -k runs them all
+own-checks: own-floorplan own-clock own-ports own-tm2 own-scan own-xcheck
+
+own-floorplan:
 	PLACED_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+
+own-clock:
 	CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
 		openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+
+own-ports:
 	PORT_ODB=$(RESULTS)/6_final.odb PORT_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 		openroad -exit -no_init -threads 4 scripts/port_report.tcl
+
+own-tm2:
 	$(or $(PYTHON_EXE),python3) scripts/check_tm2.py $(RESULTS)/6_final.gds
+
+own-scan:
 	python3 scripts/scan_shift.py $(RESULTS)/6_final.odb
+
+own-xcheck:
 	scripts/reset_xcheck.sh
 
 clean:

@@ -57,6 +57,9 @@ set placed_area 0.0
 set start_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set placed_area [expr {$placed_area + $area}]
   if {[$master isBlock]} {
@@ -66,7 +69,9 @@ foreach inst [$block getInsts] {
   }
   lappend cells $inst
   set name [$master getName]
-  if {[string match sg13g2_buf_* $name] || [string match sg13g2_tie* $name]} {
+  # buffers, ties, delay cells and the clock tree came after synthesis
+  if {[string match sg13g2_buf_* $name] || [string match sg13g2_tie* $name] || [string match sg13g2_dlygate* $name]
+      || [regexp {^(clock_|clk_core_trunk_)} [$inst getName]]} {
     continue
   }
   if {[regsub {^sg13g2_sdf} $name sg13g2_df plain]} {
@@ -331,11 +336,16 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach layer [lsort -unique [lmap shape [$wire getShapes] {[[$shape getTechLayer] getName]}]] {
-      if {[[$tech findLayer $layer] getRoutingLevel] > $top_signal} {
-        incr high
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
+      incr high
+      break
     }
   }
 }

@@ -94,10 +94,22 @@ set spef $option(PORT_SPEF)
 if {$spef ne ""} {
   read_spef $spef
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found \d+ partially} $annotation -> listed_count listed]} {
     fail "cannot read the annotation report after [file tail $spef]"
+  }
+  # a driver whose net has no load (the tree builder's dummy loads) has nothing to annotate
+  set missing 0
+  foreach pin [split [string trim $listed] \n] {
+    set pin [string trim $pin]
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net]] > 1} {
+      incr missing
+    }
+  }
+  if {[llength [split [string trim $listed] \n]] != $listed_count && $listed_count > 0} {
+    fail "cannot read the list of unannotated drivers after [file tail $spef]"
   }
   if {$missing > 0} {
     fail "$missing drivers have no parasitics in [file tail $spef]"
