@@ -45,9 +45,10 @@ formal:
 	cd formal && sby -f --prefix ../build/formal/red_sequencer red_sequencer.sby
 
 # the README's picture, from the newest database of the flow
-LAYOUT_STAGE ?= 3_place
+LAYOUT_STAGE ?= 6_final
+LAYOUT_VIEW ?= routing
 layout-image:
-	LAYOUT_ODB=$(RESULTS)/$(LAYOUT_STAGE).odb LAYOUT_PNG=build/layout_full.png LAYOUT_VIEW=placement \
+	LAYOUT_ODB=$(RESULTS)/$(LAYOUT_STAGE).odb LAYOUT_PNG=build/layout_full.png LAYOUT_VIEW=$(LAYOUT_VIEW) \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl
 	convert build/layout_full.png -colors 16 -strip doc/images/sagebrush_red_layout.png
 

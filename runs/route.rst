@@ -47,3 +47,58 @@ violations after each of its nine iterations, against C1's::
 
 The flow's antenna repair then inserted 54 diodes and routed again for four more rounds of eight iterations, which
 ended between 350 and 490 violations each time.
+
+The routed database then went through the flow's fill, reports and GDS. The report after extraction read
+clk_core at -1.34 ns between registers, with the setup skew at 1.80 ns.
+
+Sign-off
+========
+
+The full sign-off run on R3's GDS and database, in both modes at three corners, passed lock, design, size,
+placement, structure, antenna, crossings, equiv, parasitics, corners, coverage, bench, gatesim, mutants,
+exceptions, constrained, sdc, power, macros and goals, and failed ten checks (``runs/signoff_r3.txt``). Each stands in
+``signoff/pending`` with its figure.
+
+Clock tree. ``scripts/clock_report.tcl`` on sign-off's extracted parasitics::
+
+    corner   pins    min_ns    max_ns   mean_ns   skew_ns    slew_ps   limit_ps  parasitics
+    slow     5470     1.959     3.536     2.232     1.577      887.5       none  extracted
+    fast     5470     0.871     1.412     0.979     0.541      596.0       none  extracted
+    typ      5470     1.267     2.186     1.433     0.919      720.4       none  extracted
+
+On placement parasitics C1's tree had read 2.316 to 2.544 ns. The latest pins are file registers behind a
+``sg13g2_buf_1`` pad that drives a long wire to its clock-gate copy::
+
+     8    0.208    0.170    0.360    1.380 ^ clock_tree_5259/X (sg13g2_buf_8)
+     1    0.121    0.766    0.745    2.126 ^ clock_pad_1548/X (sg13g2_buf_1)
+     1    0.013    0.112    0.423    2.548 ^ clock_gate_clone_1550/GCLK (sg13g2_slgcp_1)
+     1    0.010    0.080    0.321    3.014 ^ clock_balance_5741/X (sg13g2_dlygate4sd2_1)
+     5    0.187    0.166    0.257    3.478 ^ clock_leaf_1554/X (sg13g2_buf_8)
+
+The hook balances its branches by count of pads and delay cells on placement estimates. The file's registers then
+launch up to 1.7 ns after the lanes' registers capture, so every read port misses its one-cycle loop
+(``scripts/port_report.tcl``, worst -1.308 ns at port 4). The same skew gives the hold misses at the sample SRAMs'
+data inputs (-0.642 ns at slow) and the clock-pin slew at typical (720 ps on 62 pins).
+
+Setup. The worst path, from the sequencer's mode register to its flush counter, is not a skew path (launch clock at
+2.157 ns, capture at 1.898 ns): its 8.6 ns of data path, mostly fan-out buffers on the resync and flush nets, read
++0.007 ns after the tree on placement parasitics and -1.852 ns on extracted ones. 301 of 13,041 endpoints miss.
+
+Supply pins. The hook marks its 2,627 cells dont_touch, and ``global_connect`` skips such cells, so their 5,254
+supply pins were on no net (``grid``), and the drop analysis could not count their current (``ir``). The flow now
+releases them around ``global_connect`` after the tree and in the ECO stage (``flow/connect_held.tcl``).
+
+Routing. Sign-off's routing, DRC and LVS checks found 37 rule violations, 9 shorts, 5 M2.b errors and 4 LVS shorts,
+all in three spots of the file around x 1,300 um, y 830 um and y 1,115 um, where repair buffers and the read
+multiplexers' AOI cells fill 85% of a 40 um square::
+
+    cells 122 area 1366.2 box 1600
+    sg13g2_a22oi_1 61
+    sg13g2_buf_2 27
+    sg13g2_nand4_1 14
+
+What was not done. The ECO stage (``flow/eco.tcl``) repairs slew, capacitance and hold on sign-off's parasitics (171
+hold buffers took hold to +0.03 ns there), pads the cells of each 10 um tile with five or more route violations by one
+site, re-routes every touched net and continues the route. Its first run on R3 spent over half an hour in the
+incremental global route and had not written a database when this record was made. The clock tree itself needs
+balancing on routed parasitics, with stronger pads, before setup can close.

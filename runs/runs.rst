@@ -111,8 +111,39 @@ produce.
      - 3,246 with Metal2 0.65 and Metal3 0.5; 0 with 0.4 and 0.25
      - -
      - 1,375,313 with SRAMs
+   * - R1
+     - 7aca774
+     - cluster region at 55% with a second box west of the stack, smaller placer steps
+     - global route, stopped with overflow over the stack
+     - -0.26
+     - -1.12
+     - -
+     - about 2,600 congested tiles
+     - -
+     - -
+   * - R2
+     - 53ee3af
+     - cluster region one rectangle at 61%, Metal5 reserve 0.05
+     - detailed route, 23,095 violations after two iterations (stopped)
+     - +0.04
+     - 0
+     - +0.05
+     - 0 (10 before the Metal5 reserve)
+     - -
+     - 926,968
+   * - R3
+     - 7758e8d
+     - Metal2 reserve 0.55 over the file, detailed route in stages of eight iterations
+     - routed, full sign-off (extracted parasitics)
+     - -1.852
+     - -166.1
+     - -0.642 (slow)
+     - 0
+     - 37 routing violations, 9 shorts, 5 M2.b
+     - 927,630
 
-Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C1).
+Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C1),
+``route.rst`` (R1 to R3).
 
 Lane count
 ==========

@@ -7,42 +7,49 @@ the first path, and flags the window when a bin holds more energy than a set fra
 one flat block, `sagebrush_red`, on IHP SG13G2 at 133 MHz, with six kit SRAMs, eight replica and eight recorrelation
 lanes and a 64-entry, eight-read-port register file built from flops.
 
-![placed layout](doc/images/sagebrush_red_layout.png)
+![routed layout](doc/images/sagebrush_red_layout.png)
 
-The picture is the placed block after the clock tree (run C1, commit 3301e67): the four sample banks in the south-east
-with their 80 um channels, the tap and polarity SRAMs on the west edge, and the file and recorrelation cluster along
-the north edge.
+The picture is the routed block of run R3 (flow 7758e8d, RTL 3301e67): the four sample banks in the south-east with
+their 80 um channels, the tap and polarity SRAMs on the west edge, and the file (east) and recorrelation lanes (west)
+in the cluster region along the north edge.
 
 The block is flat, so it has one level: no partition or hardened block is built, no level has timing views of its
 own, and sign-off times the whole layout at once.
 
-The block is **not signed off**. Its RTL, testbench, proof and constraints pass the sign-off's function checks and its
-early check, and the flow meets timing through the clock tree, but no full sign-off run on a routed layout has been
-made yet. Each miss of that run will stand in `signoff/pending` with its figure.
+The block is **not signed off**. The full sign-off run on run R3's routed layout ends with every failed check in
+`signoff/pending`, each with its figure. The main misses are the clk_core tree on routed parasitics (skew 1.58 ns,
+setup -1.85 ns), the open supply pins of the tree's cells, and a few shorts in three dense spots of the file. The RTL
+is frozen at 3301e67 (`runs/runs.rst`, RTL freeze).
 
 ## Targets and measured results
 
-Figures come from the runs named beside them (commit, then the run or check). `runs/runs.rst` has every flow run.
+Figures come from the runs named beside them (commit, then the run or check). `runs/runs.rst` has every flow run, and
+run R3's sign-off report is excerpted in `runs/signoff_r3.txt`.
 
 | Target (specification) | Limit | Measured | Met | Commit, run |
 |---|---|---|---|---|
-| Sustained window time, L = 8 | at most 131,072/L + 320 = 16,704 cycles | 16,647 cycles | yes | 5bc8fe2, sign-off `bench`, workload run |
-| Lane count L | 6 to 10 | 8 | yes | 5bc8fe2, sign-off `bench` |
-| Results bit-exact against the model | every result word | 12 of 12 runs pass | yes | 5bc8fe2, sign-off `bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | yes | 5bc8fe2, sign-off `mutants` |
-| Coverage | 90% lines and branches | 98.8% lines, 97.8% branches | yes | 5bc8fe2, sign-off `coverage` |
-| Standard cells | estimate 32,000, ceiling 64,000 | 38,216 logic cells, plus 7,323 synthesis buffers and 22 ties | estimate exceeded by 19% | 88da3f6, run P5 |
-| Outline | 3:2 from 54% starting utilization | 1737.1 x 1164.8 um (1.491), 54.2% | yes | 88da3f6, run P5 |
-| clk_core, slow corner | 7.518 ns, WNS 0 | placed WNS +0.006 ns, TNS 0, with `sg13g2_buf_1` kept out of repair | yes, at placement | 3301e67, run P8 |
-| clk_fe, slow corner | 8.012 ns, WNS 0 | placed worst path +3.55 ns | yes, at placement | 88da3f6, run P5 |
-| Read ports, one-cycle loop, slow corner | slack 0 on every port | every port met at placement, worst +0.548 ns (port 0); file 206,564 um², box 758.9 x 461.2 um | yes, at placement | 3301e67, run P8, `scripts/port_report.tcl` |
-| clk_core insertion delay, slow corner | at most 2.7 ns | 2.231 to 2.460 ns (placement parasitics; stock tree 3.607) | yes, before routing | b4376e3, clock study on run P5's placement |
-| clk_core skew, slow corner | at most 0.6 ns | 0.229 ns (placement parasitics; stock tree 0.868) | yes, before routing | b4376e3, clock study on run P5's placement |
-| Port budgets, uncertainty, derates, drivers, loads | the specification's | as written in the SDC | yes, before routing | 5bc8fe2, sign-off `--early` on run P5's placement |
-| Scan chains | about eight on clk_core, one on clk_fe | 8 of 665 to 666 flops, 1 of 608; shift simulation 26 passed | yes, at placement | a9dac7f, `scripts/scan_shift.py` |
-| Static IR drop | 3% a rail | not measured yet | open | |
-| Global route | no overflow | 0 overflows, 36% of resources | yes | 3301e67, run C1 |
-| DRC, LVS, antennas, routing | clean | detailed route not finished (5,712 violations after four iterations) | open | 3301e67, run C1 |
+| Sustained window time, L = 8 | at most 131,072/L + 320 = 16,704 cycles | 16,647 cycles | yes | 7758e8d, sign-off `bench`, run R3 |
+| Lane count L | 6 to 10 | 8 | yes | 7758e8d, sign-off `goals`, run R3 |
+| Results bit-exact against the model | every result word | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | yes | 7758e8d, sign-off `bench`, `gatesim`, run R3 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | yes | 7758e8d, sign-off `mutants`, run R3 |
+| Coverage | 90% lines and branches | 98.8% lines, 97.8% branches | yes | 7758e8d, sign-off `coverage`, run R3 |
+| Standard cells | estimate 32,000, ceiling 64,000 | 47,205 cells in synthesis; 55,088 after the tree and repair (926,968 um²) | estimate exceeded | 7758e8d, sign-off figure synth_cells, run R3 |
+| Outline | 3:2 from 54% starting utilization | die 1,749.3 x 1,172.9 um (1.491), 54.0% at the outline | yes | 7758e8d, floorplan check, run R3 |
+| clk_core, slow corner | 7.518 ns, WNS 0 | setup -1.852 ns, 301 of 13,041 endpoints | no | 7758e8d, sign-off `slack`, run R3 |
+| Hold, every corner | 0 | -0.642 ns at slow, -0.387 ns at fast | no | 7758e8d, sign-off `slack`, run R3 |
+| clk_fe, slow corner | 8.012 ns, WNS 0 | not read on its own; the func-mode worst path is on clk_core | open | 7758e8d, run R3 |
+| Read ports, one-cycle loop, slow corner | slack 0 on every port | every port misses, worst -1.308 ns (port 4); file 205,553 um², box 988.3 x 604.8 um | no | 7758e8d, `scripts/port_report.tcl`, run R3 |
+| clk_core insertion delay | at most 2.7 ns | 1.959 to 3.536 ns at slow, 0.871 to 1.412 ns at fast | no | 7758e8d, `scripts/clock_report.tcl`, run R3 |
+| clk_core skew | at most 0.6 ns | 1.577 ns at slow, 0.919 ns at typical, 0.541 ns at fast | no | 7758e8d, `scripts/clock_report.tcl`, run R3 |
+| Clock-pin slew, typical | at most 150 ps | 720 ps, 62 of 6,074 pins over | no | 7758e8d, sign-off `clocks`, run R3 |
+| Port budgets, uncertainty, derates, drivers, loads | the specification's | as written in the SDC, read back on the routed layout | yes | 7758e8d, sign-off `sdc`, `constrained`, run R3 |
+| Scan chains | about eight on clk_core, one on clk_fe | 8 of 681 to 683 flops, 1 of 608; shift simulation 25 passed, 1 failed (balance) | shift passes, balance missed by one flop | 7758e8d, `scripts/scan_shift.py`, run R3 |
+| TopMetal2 spacing (TM2.bR) | none drawn by the block | no TopMetal2 shape | yes | 7758e8d, `scripts/check_tm2.py`, run R3 |
+| Static IR drop | 3% a rail | not measured: 5,254 supply pins of clock cells on no net | open | 7758e8d, sign-off `ir`, run R3 |
+| Global route | no overflow | 0 overflows, 36.3% of the resources | yes | 7758e8d, run R3 |
+| Routing, DRC, LVS | clean | 37 routing rule violations and 9 shorts, 5 M2.b errors, 4 LVS shorts, all in three spots of the file | no | 7758e8d, sign-off `routing`, `drc`, `lvs`, run R3 |
+| Antennas | clean | clean | yes | 7758e8d, sign-off `antenna`, run R3 |
+| Power | none given | 45.38 mW | - | 7758e8d, sign-off `power`, run R3 |
 
 ## Known gaps
 
@@ -54,6 +61,18 @@ Figures come from the runs named beside them (commit, then the run or check). `r
   unknown value, so an unknown that such a branch hides can be missed. It caught a missing reset on `result_valid`.
 - The SRAMs are timed from the kit's Liberty views, and their figures are estimates.
 - Only L = 8 can be built by this RTL (see `runs/runs.rst`, Lane count).
+- Run R3 ran in its own work folder with the detailed route's eight-iteration stop and the file's Metal2 reserve given
+  on make's command line, in the same commands that `flow/config.mk` and `flow/route_adjust.tcl` now hold. `make
+  signoff` has not been run end to end from a clean checkout.
+- The ECO stage (`make eco`, `flow/eco.tcl`: slew, capacitance and hold repair on sign-off's parasitics, spreading of
+  the file's dense spots, the route continued, supply pins of dont_touch cells joined) has not yet produced a routed
+  database that sign-off has judged. The flow now joins those supply pins after the tree as well
+  (`flow/connect_held.tcl`), which run R3 predates.
+- The clk_core tree is balanced by `flow/clock_trunk.tcl` on placement estimates. On the routed layout its
+  `sg13g2_buf_1` pads drive long wires to clock-gate copies, which gives the skew, hold and clock-slew misses above. It
+  must be balanced on routed or global-route parasitics, with stronger pads.
+- The sign-off `rtl` check cannot pair registers that synthesis merged (per-lane copies of the read selects and the
+  energy unit's tag bits); the gate-level runs pass.
 
 ## Documents
 
