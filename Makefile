@@ -10,8 +10,8 @@ export OR_SEED = 1
 ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK)
 
 .PHONY: all synth floorplan place cts route finish check-floorplan early test model-test cases-check bench \
-	xcheck formal function layout-image eco signoff own-checks own-floorplan own-clock own-ports own-tm2 own-scan \
-	own-xcheck ci clean
+	xcheck formal function layout-image supply eco-route signoff own-checks own-floorplan own-clock own-ports \
+	own-tm2 own-scan own-xcheck ci clean
 
 all: finish
 
@@ -57,11 +57,22 @@ function:
 
 ci: test function check-floorplan early
 
-# ECO stage, in a variant of its own: slew, capacitance and hold repair on sign-off's parasitics of the routed
-# block, cells spread where the detailed route's violations cluster, the route continued, then fill, reports and GDS
+# supply stage, in a variant of its own: the supply pins of dont_touch cells joined on the finished database, with
+# the GDS and netlists of the finished run (the cells already sit on the rails, so the layout does not change)
+SUPPLY_RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/supply
+supply: finish
+	rm -rf $(SUPPLY_RESULTS)
+	mkdir -p $(SUPPLY_RESULTS)
+	cp -a $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc \
+		$(RESULTS)/6_final.def $(SUPPLY_RESULTS)/
+	JOIN_IN=$(RESULTS)/6_final.odb JOIN_OUT=$(SUPPLY_RESULTS)/6_final.odb openroad -exit -no_init flow/join_supplies.tcl
+
+# ECO route stage, in a variant of its own: slew, capacitance and hold repair on sign-off's parasitics of the routed
+# block, cells spread where the detailed route's violations cluster, the route continued, then fill, reports and GDS.
+# Not yet seen to finish: on run R3 its incremental global route ran over 40 minutes.
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/eco
 ECO_PARASITICS = build/signoff/base_parasitics/parasitics
-eco: finish
+eco-route: finish
 	signoff run signoff/sagebrush_red.toml --only parasitics -D flow=$(RESULTS) --out build/signoff/base_parasitics
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
@@ -75,11 +86,11 @@ eco: finish
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(ORFS) FLOW_VARIANT=eco finish
 
-# whole sign-off: the routed block after the ECO stage, the sign-off command and the project's own scripts
+# whole sign-off: the routed block after the supply stage, the sign-off command and the project's own scripts
 SIGNOFF_OUT = build/signoff/sagebrush_red
-signoff: eco
-	signoff run signoff/sagebrush_red.toml -D flow=$(ECO_RESULTS); status=$$?; \
-		$(MAKE) --no-print-directory -k own-checks RESULTS=$(ECO_RESULTS) && exit $$status
+signoff: supply
+	signoff run signoff/sagebrush_red.toml -D flow=$(SUPPLY_RESULTS); status=$$?; \
+		$(MAKE) --no-print-directory -k own-checks RESULTS=$(SUPPLY_RESULTS) && exit $$status
 
 # each script is a target of its own, so that make -k runs them all
 own-checks: own-floorplan own-clock own-ports own-tm2 own-scan own-xcheck
