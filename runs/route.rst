@@ -54,10 +54,14 @@ clk_core at -1.34 ns between registers, with the setup skew at 1.80 ns.
 Sign-off
 ========
 
-The full sign-off run on R3's GDS and database, in both modes at three corners, passed lock, design, size,
-placement, structure, antenna, crossings, equiv, parasitics, corners, coverage, bench, gatesim, mutants,
-exceptions, constrained, sdc, power, macros and goals, and failed ten checks (``runs/signoff_r3.txt``). Each stands in
-``signoff/pending`` with its figure.
+The first full sign-off run on R3's GDS and database, in both modes at three corners, passed 20 checks and failed
+ten: rtl, grid, routing, ir, drc, lvs, slack, clocks, electrical and record. After the supply stage below, the full
+run with ``--record`` (``runs/signoff_r3.txt``, ``runs/signoff.csv``) ends in SIGNOFF OPEN: 22 checks pass, grid and
+ir among them, and rtl, routing, drc, lvs, slack, clocks and electrical stand in ``signoff/pending`` with their
+figures::
+
+    SIGNOFF OPEN sagebrush_red (not signed off): 22 passed; open: rtl, routing, drc, lvs, slack, clocks, electrical;
+    not applicable: frozen, rebuilt, levels, faults, record
 
 Clock tree. ``scripts/clock_report.tcl`` on sign-off's extracted parasitics::
 
@@ -85,8 +89,15 @@ Setup. The worst path, from the sequencer's mode register to its flush counter, 
 +0.007 ns after the tree on placement parasitics and -1.852 ns on extracted ones. 301 of 13,041 endpoints miss.
 
 Supply pins. The hook marks its 2,627 cells dont_touch, and ``global_connect`` skips such cells, so their 5,254
-supply pins were on no net (``grid``), and the drop analysis could not count their current (``ir``). The flow now
-releases them around ``global_connect`` after the tree and in the ECO stage (``flow/connect_held.tcl``).
+supply pins were on no net (``grid``), and the drop analysis could not count their current (``ir``). The supply stage
+(``make supply``, ``flow/join_supplies.tcl``) releases them around ``global_connect`` on the finished database; the
+cells already sit on the rails, so the GDS is the run's own. Sign-off's grid check then passes, and the static drop
+is 0.110% on VDD and 0.100% on VSS with the feed points where the chip's TopMetal2 straps cross::
+
+    drop/VDD pass 0.11033 % (at most 3), 1.32 mV at clk_core_trunk_5207 (1160.4, 847.227)
+    drop/VSS pass 0.10008 % (at most 3), 1.2 mV at clock_balance_5639 (1737.18, 1062.4)
+
+The tree stage now does the same after the tree (``flow/connect_held.tcl``).
 
 Routing. Sign-off's routing, DRC and LVS checks found 37 rule violations, 9 shorts, 5 M2.b errors and 4 LVS shorts,
 all in three spots of the file around x 1,300 um, y 830 um and y 1,115 um, where repair buffers and the read
@@ -97,8 +108,9 @@ multiplexers' AOI cells fill 85% of a 40 um square::
     sg13g2_buf_2 27
     sg13g2_nand4_1 14
 
-What was not done. The ECO stage (``flow/eco.tcl``) repairs slew, capacitance and hold on sign-off's parasitics (171
-hold buffers took hold to +0.03 ns there), pads the cells of each 10 um tile with five or more route violations by one
-site, re-routes every touched net and continues the route. Its first run on R3 spent over half an hour in the
-incremental global route and had not written a database when this record was made. The clock tree itself needs
-balancing on routed parasitics, with stronger pads, before setup can close.
+What was not done. The ECO route stage (``make eco-route``, ``flow/eco.tcl``) repairs slew, capacitance and hold on
+sign-off's parasitics (171 hold buffers took hold to +0.03 ns there), pads the cells of each 10 um tile with five or
+more route violations by one site, re-routes every touched net and continues the route. On R3's routed database its
+incremental global route ran for 40 minutes, and for 10 minutes without the repair, and both were stopped; on the
+database before the detailed route the same step took about a minute. The clock tree needs balancing on routed
+parasitics, with stronger pads, before setup and hold can close, and the file's dense spots need room at placement.

@@ -16,15 +16,17 @@ in the cluster region along the north edge.
 The block is flat, so it has one level: no partition or hardened block is built, no level has timing views of its
 own, and sign-off times the whole layout at once.
 
-The block is **not signed off**. The full sign-off run on run R3's routed layout ends with every failed check in
-`signoff/pending`, each with its figure. The main misses are the clk_core tree on routed parasitics (skew 1.58 ns,
-setup -1.85 ns), the open supply pins of the tree's cells, and a few shorts in three dense spots of the file. The RTL
-is frozen at 3301e67 (`runs/runs.rst`, RTL freeze).
+The block is **not signed off**. The full sign-off run on run R3's routed layout, after the supply stage, ends in
+SIGNOFF OPEN: every failed check stands in `signoff/pending` with its figure. The main misses are the clk_core tree
+on routed parasitics (skew 1.58 ns at slow), setup (-1.85 ns) and hold (-0.64 ns), and a few shorts in three dense
+spots of the file. The RTL is frozen at 3301e67 (`runs/runs.rst`, RTL freeze).
 
 ## Targets and measured results
 
-Figures come from the runs named beside them (commit, then the run or check). `runs/runs.rst` has every flow run, and
-run R3's sign-off report is excerpted in `runs/signoff_r3.txt`.
+Figures come from the runs named beside them (commit, then the run or check). `runs/runs.rst` has every flow run.
+Run R3's layout comes from the flow at 7758e8d, and its sign-off figures from the full run at 6c65537 after the
+supply stage, excerpted in `runs/signoff_r3.txt` (the first run, before the supply stage, gave the same figures
+except grid and IR drop).
 
 | Target (specification) | Limit | Measured | Met | Commit, run |
 |---|---|---|---|---|
@@ -43,12 +45,13 @@ run R3's sign-off report is excerpted in `runs/signoff_r3.txt`.
 | clk_core skew | at most 0.6 ns | 1.577 ns at slow, 0.919 ns at typical, 0.541 ns at fast | no | 7758e8d, `scripts/clock_report.tcl`, run R3 |
 | Clock-pin slew, typical | at most 150 ps | 720 ps, 62 of 6,074 pins over | no | 7758e8d, sign-off `clocks`, run R3 |
 | Port budgets, uncertainty, derates, drivers, loads | the specification's | as written in the SDC, read back on the routed layout | yes | 7758e8d, sign-off `sdc`, `constrained`, run R3 |
-| Scan chains | about eight on clk_core, one on clk_fe | 8 of 681 to 683 flops, 1 of 608; shift simulation 25 passed, 1 failed (balance) | shift passes, balance missed by one flop | 7758e8d, `scripts/scan_shift.py`, run R3 |
+| Scan chains | about eight on clk_core, one on clk_fe | 8 of 681 to 683 flops (the stitch leaves the remainder to the last chain), 1 of 608; shift simulation 25 passed, 1 failed (balance) | shift passes, balance missed by one flop | 7758e8d, `scripts/scan_shift.py`, run R3 |
 | TopMetal2 spacing (TM2.bR) | none drawn by the block | no TopMetal2 shape | yes | 7758e8d, `scripts/check_tm2.py`, run R3 |
-| Static IR drop | 3% a rail | not measured: 5,254 supply pins of clock cells on no net | open | 7758e8d, sign-off `ir`, run R3 |
+| Static IR drop | 3% a rail | 0.110% on VDD (1.32 mV), 0.100% on VSS (1.20 mV) | yes | 6c65537, sign-off `ir`, run R3 after the supply stage |
 | Global route | no overflow | 0 overflows, 36.3% of the resources | yes | 7758e8d, run R3 |
 | Routing, DRC, LVS | clean | 37 routing rule violations and 9 shorts, 5 M2.b errors, 4 LVS shorts, all in three spots of the file | no | 7758e8d, sign-off `routing`, `drc`, `lvs`, run R3 |
 | Antennas | clean | clean | yes | 7758e8d, sign-off `antenna`, run R3 |
+| Power grid | every supply pin on its net, every rail fed | passes after the supply stage (5,254 clock-cell pins open before it) | yes | 6c65537, sign-off `grid`, run R3 after the supply stage |
 | Power | none given | 45.38 mW | - | 7758e8d, sign-off `power`, run R3 |
 
 ## Known gaps
@@ -64,10 +67,11 @@ run R3's sign-off report is excerpted in `runs/signoff_r3.txt`.
 - Run R3 ran in its own work folder with the detailed route's eight-iteration stop and the file's Metal2 reserve given
   on make's command line, in the same commands that `flow/config.mk` and `flow/route_adjust.tcl` now hold. `make
   signoff` has not been run end to end from a clean checkout.
-- The ECO stage (`make eco`, `flow/eco.tcl`: slew, capacitance and hold repair on sign-off's parasitics, spreading of
-  the file's dense spots, the route continued, supply pins of dont_touch cells joined) has not yet produced a routed
-  database that sign-off has judged. The flow now joins those supply pins after the tree as well
-  (`flow/connect_held.tcl`), which run R3 predates.
+- The ECO route stage (`make eco-route`, `flow/eco.tcl`: slew, capacitance and hold repair on sign-off's parasitics,
+  spreading of the file's dense spots, the route continued) has not produced a database: on run R3 its incremental
+  global route ran over 40 minutes and was stopped. Only the supply stage (`make supply`,
+  `flow/join_supplies.tcl`) ran on R3. The tree stage now joins those supply pins itself (`flow/connect_held.tcl`),
+  which run R3 predates.
 - The clk_core tree is balanced by `flow/clock_trunk.tcl` on placement estimates. On the routed layout its
   `sg13g2_buf_1` pads drive long wires to clock-gate copies, which gives the skew, hold and clock-slew misses above. It
   must be balanced on routed or global-route parasitics, with stronger pads.
