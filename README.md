@@ -98,6 +98,9 @@ SIGNOFF PASS counts as signed off.
 The test command is `make test`. It runs the reference model's self-test, the testbench on the RTL, the four-state
 reset check and the sequencer proof. `make ci` adds sign-off's function checks, the flow through placement, sign-off's
 early check on the placed database and the floorplan check, as `.ci/run` does. `make signoff` rebuilds the block from
-a clean checkout to GDS and runs the whole sign-off and the project's own scripts; it takes hours.
+a clean checkout to GDS (`make finish`), joins the supply pins of the clock cells (`make supply`), and runs the whole
+sign-off and each of the project's own scripts (`make -k own-checks`); it takes hours. `make layout-image` draws the
+README's picture from the final database. `make eco-route` holds the ECO route stage, which has not yet finished a
+run.
 
 Build products go to `build/`, which is not part of the repository.
