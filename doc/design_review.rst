@@ -168,7 +168,8 @@ Findings
      - A ``sg13g2_buf_16`` trunk about every 500 um on double-width Metal5 and Metal4 to three taps, at most about
        300 um of tree below each, and a buffer after each clock gate. The budget is 2.2 ns against 2.7 ns.
      - ``scripts/clock_report.tcl`` at every corner; on placement parasitics the built tree gives 2.231 to 2.460 ns
-       with 0.229 ns of skew at the slow corner; the final layout is still to be measured
+       with 0.229 ns of skew at the slow corner, but on run R3's routed layout 1.959 to 3.536 ns with 1.577 ns of
+       skew (extracted parasitics), so the finding is open
    * - DR-10
      - A 60 um channel between two sample banks opens only to the west, and its 214 nets need 111% of the usable
        Metal3 and Metal5 tracks.
@@ -176,7 +177,8 @@ Findings
      - 80 um channels, each pair's read data multiplexed under the aligned pins, one write bus a pair, about 150 nets
        (about 58% of the channel).
      - the placement's global-route estimate has no overflow once the channels' west mouths carry soft blockages
-       (run P5 in ``runs/``); the routed layout is still to be checked
+       (run P5 in ``runs/``); run R3's global route overflowed by 10 at the lower mouth until Metal5's reserve went
+       to 0.05, and its routed channels carry none of sign-off's routing, DRC or LVS errors
    * - DR-11
      - At L = 6 a window takes 64 x 342 + 256 = 22,144 cycles against 22,165.3, so the restart may take at most 21
        cycles.

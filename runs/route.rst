@@ -97,7 +97,9 @@ is 0.110% on VDD and 0.100% on VSS with the feed points where the chip's TopMeta
     drop/VDD pass 0.11033 % (at most 3), 1.32 mV at clk_core_trunk_5207 (1160.4, 847.227)
     drop/VSS pass 0.10008 % (at most 3), 1.2 mV at clock_balance_5639 (1737.18, 1062.4)
 
-The tree stage now does the same after the tree (``flow/connect_held.tcl``).
+The grid behind these figures, from ``flow/pdn.tcl``: Metal1 rails on the rows, Metal5 straps 1.2 um wide every 20
+rows (75.6 um) midway between two rails, and TopMetal1 straps 2.2 um wide at a pitch of 75.6 um, which are the
+block's supply pins. The tree stage now joins the supply pins after the tree (``flow/connect_held.tcl``).
 
 Routing. Sign-off's routing, DRC and LVS checks found 37 rule violations, 9 shorts, 5 M2.b errors and 4 LVS shorts,
 all in three spots of the file around x 1,300 um, y 830 um and y 1,115 um, where repair buffers and the read
