@@ -39,7 +39,7 @@ except grid and IR drop).
 | Outline | 3:2 from 54% starting utilization | die 1,749.3 x 1,172.9 um (1.491), 54.0% at the outline | yes | 7758e8d, floorplan check, run R3 |
 | clk_core, slow corner | 7.518 ns, WNS 0 | setup -1.852 ns, 301 of 13,041 endpoints | no | 7758e8d, sign-off `slack`, run R3 |
 | Hold, every corner | 0 | -0.642 ns at slow, -0.387 ns at fast | no | 7758e8d, sign-off `slack`, run R3 |
-| clk_fe, slow corner | 8.012 ns, WNS 0 | not read on its own; the func-mode worst path is on clk_core | open | 7758e8d, run R3 |
+| clk_fe, slow corner | 8.012 ns, WNS 0 | +3.252 ns (worst path group clk_fe, the `sample_ready` output) | yes | 7758e8d, sign-off `slack` report (func, slow), run R3 |
 | Read ports, one-cycle loop, slow corner | slack 0 on every port | every port misses, worst -1.308 ns (port 4); file 205,553 um², box 988.3 x 604.8 um | no | 7758e8d, `scripts/port_report.tcl`, run R3 |
 | clk_core insertion delay | at most 2.7 ns | 1.959 to 3.536 ns at slow, 0.871 to 1.412 ns at fast | no | 7758e8d, `scripts/clock_report.tcl`, run R3 |
 | clk_core skew | at most 0.6 ns | 1.577 ns at slow, 0.919 ns at typical, 0.541 ns at fast | no | 7758e8d, `scripts/clock_report.tcl`, run R3 |
