@@ -63,9 +63,9 @@ SUPPLY_RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/supply
 supply: finish
 	rm -rf $(SUPPLY_RESULTS)
 	mkdir -p $(SUPPLY_RESULTS)
-	cp -a $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc \
-		$(RESULTS)/6_final.def $(SUPPLY_RESULTS)/
-	JOIN_IN=$(RESULTS)/6_final.odb JOIN_OUT=$(SUPPLY_RESULTS)/6_final.odb openroad -exit -no_init flow/join_supplies.tcl
+	cp -a $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(SUPPLY_RESULTS)/
+	JOIN_IN=$(RESULTS)/6_final.odb JOIN_OUT=$(SUPPLY_RESULTS)/6_final.odb JOIN_DEF=$(SUPPLY_RESULTS)/6_final.def \
+		openroad -exit -no_init flow/join_supplies.tcl
 
 # ECO route stage, in a variant of its own: slew, capacitance and hold repair on sign-off's parasitics of the routed
 # block, cells spread where the detailed route's violations cluster, the route continued, then fill, reports and GDS.

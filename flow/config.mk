@@ -90,8 +90,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_adjust.tcl
 # Timing is repaired after the tree only. Repair at global route put 534 buffers into the file and lane cluster, and
 # the incremental route then stopped on congestion (GRT-0232).
 export SKIP_INCREMENTAL_REPAIR = 1
-# The detailed route stops after eight iterations and writes its database. The ECO stage (flow/eco.tcl) continues
-# from there, so that a run that is stopped keeps what it routed.
+# The detailed route stops after eight iterations a call and writes its database, so that a run that is stopped
+# keeps what it routed. Each antenna round calls it again from its first iteration; on run R3 the last call ended
+# at 499 violations. The ECO route stage (flow/eco.tcl) is meant to continue from there and has not yet finished.
 export DETAILED_ROUTE_END_ITERATION = 8
 
 # Decap cells beside routed wires break Metal1 spacing (M1.b), so the rows are filled with plain fill cells only.

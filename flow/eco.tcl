@@ -31,7 +31,8 @@ source [file join [file dirname [info script]] route_adjust.tcl]
 global_route -start_incremental
 
 # slew, capacitance and hold repair on sign-off's parasitics
-# Setup is left alone: its misses come from the clock tree's skew on the routed layout, which repair cannot mend.
+# Setup is left alone: the read ports miss through the clock tree's skew, which repair cannot mend, and the tree is
+# to be re-balanced before setup is repaired.
 if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
   read_spef -corner slow $::env(ECO_SPEF_SLOW)
   read_spef -corner fast $::env(ECO_SPEF_FAST)
@@ -80,7 +81,7 @@ if {[info exists ::env(ECO_DRC_REPORT)]} {
       }
     }
   }
-  utl::info FLW 911 "ECO spreads $padded cells in [llength $spots] tiles of $spot_min or more violations."
+  utl::info FLW 920 "ECO spreads $padded cells in [llength $spots] tiles of $spot_min or more violations."
 }
 detailed_placement
 check_placement -verbose
@@ -104,7 +105,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 912 "ECO reroutes [dict size $touched] nets of new, resized or moved cells."
+utl::info FLW 921 "ECO reroutes [dict size $touched] nets of new, resized or moved cells."
 global_route -end_incremental
 
 # detailed route from the routed database

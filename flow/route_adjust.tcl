@@ -9,7 +9,6 @@ set_global_routing_layer_adjustment Metal4 0.15
 # only takes more away, and on Metal5 it wrapped the layer's resources to 9.3 million.
 set_global_routing_layer_adjustment Metal5 0.05
 
-
 # The file's read multiplexers crowd Metal2 with pin access, and the detailed route's shorts lay there. Over the
 # file's cells (2% to 98% of their positions each way) Metal2 loses another 0.55 of its capacity, so that global
 # routing takes the file's wires up to Metal4.
@@ -28,5 +27,5 @@ set count [llength $xs]
 set low [expr {int($count * 0.02)}]
 set high [expr {int($count * 0.98)}]
 set file_box [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
-utl::info FLW 903 "File box for the Metal2 adjustment: $file_box um."
+utl::info FLW 904 "File box for the Metal2 adjustment: $file_box um."
 set_global_routing_region_adjustment $file_box -layer Metal2 -adjustment 0.55

@@ -104,7 +104,8 @@ if {$spef ne ""} {
   foreach pin [split [string trim $listed] \n] {
     set pin [string trim $pin]
     set net [get_nets -quiet -of_objects [get_pins $pin]]
-    if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net]] > 1} {
+    if {[llength $net] > 0
+        && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
       incr missing
     }
   }
