@@ -6,6 +6,13 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # the combinational ones too, keep their names for the placement regions.
 setattr -mod -set keep_hierarchy 1 red_sample_store* red_residual_file* red_recorr_lane*
 
+# Every register is kept as the RTL writes it. Merging equal registers took away the per-lane copies of the read
+# selects, which the RTL makes for fan-out, and the RTL check of the routed netlist found 49 registers with no
+# partner and 156 whose next state it could not match.
+yosys proc
+yosys flatten
+setattr -set keep 1 t:\$*dff*
+
 # coarse
 set adders "-extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v"
 synth -flatten -run :fine {*}$adders

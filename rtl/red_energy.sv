@@ -88,7 +88,9 @@ module red_energy
 
   logic [DEPTH-1:0] tag_valid_q;
   logic [DEPTH-1:0] tag_power_q;
-  logic [4:0] tag_bin_q [DEPTH];
+  // A packed array: synthesis folded the unpacked one into a single 25-bit register named after its first word,
+  // which the sign-off RTL check could not pair with the RTL's words.
+  logic [DEPTH-1:0][4:0] tag_bin_q;
 
   logic signed [W-1:0] operand_i_q;
   logic signed [W-1:0] operand_q_q;
