@@ -9,13 +9,13 @@ export OR_SEED = 1
 
 ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK)
 
-.PHONY: all synth floorplan place cts route finish check-floorplan early test model-test cases-check bench \
+.PHONY: all synth floorplan place cts grt route finish check-floorplan early test model-test cases-check bench \
 	xcheck formal function layout-image supply eco-route signoff own-checks own-floorplan own-clock own-ports \
 	own-tm2 own-scan own-xcheck ci clean
 
 all: finish
 
-synth floorplan place cts route finish:
+synth floorplan place cts grt route finish:
 	$(ORFS) $@
 
 check-floorplan: place

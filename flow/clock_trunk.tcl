@@ -1,5 +1,5 @@
 # hooks are sourced inside a procedure
-global clock_block clock_dbu clock_macros clock_groups clock_count fanout
+global clock_block clock_dbu clock_macros clock_groups clock_count fanout clock_rows clock_taken clock_spot
 
 set clock_block [ord::get_db_block]
 set clock_dbu [$clock_block getDbUnitsPerMicron]
@@ -8,6 +8,8 @@ set clock_count 0
 # tree shape (pins, um)
 set leaf_size 8
 set cluster_diameter 300.0
+# a leaf buffer's pins lie within 100 um, so its net stays short when routed (run R3: 448 um on one leaf, 0.27 ns)
+set leaf_diameter 100.0
 set fanout 8
 set stage_length 700.0
 
@@ -65,24 +67,131 @@ proc free_point {x y} {
   return [list [expr {min(max($x, $core_left), $core_right)}] [expr {min(max($y, $core_bottom), $core_top)}]]
 }
 
-# Cells go on the site grid of the row they fall in, and the flow's detailed placement settles overlaps.
-proc place_cell {inst x y} {
-  global clock_block clock_dbu
-  lassign [free_point $x $y] x y
-  set row_y [expr {round($y * $clock_dbu)}]
-  foreach row [$clock_block getRows] {
-    set box [$row getBBox]
-    if {$row_y >= [$box yMin] && $row_y < [$box yMax]} {
-      set pitch [$row getSpacing]
-      set site_x [expr {[$box xMin] + round(($x * $clock_dbu - [$box xMin]) / $pitch) * $pitch}]
-      set site_x [expr {min(max($site_x, [$box xMin]), [$box xMax] - [[$inst getMaster] getWidth])}]
-      $inst setOrient [$row getOrient]
-      $inst setLocation $site_x [$box yMin]
-      $inst setPlacementStatus PLACED
-      return
+# Each clock cell takes the free site nearest its point, in the rows within 40 um, and is fixed there (FIRM), so that
+# the flow's detailed placement moves logic cells out of its way and never the clock cell. On run R3 the legalizer
+# moved a pad 87 um from its gate copy in the crowded file, where its routed wire cost 0.76 ns. Until the first
+# legalization only clock cells count as taken; after it every cell does (occupy_all), so that the delay cells of
+# the balance go into free sites and need no further legalization.
+set clock_rows {}
+foreach row [$clock_block getRows] {
+  set box [$row getBBox]
+  lappend clock_rows [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getSpacing]]
+}
+set clock_taken [dict create]
+set clock_spot [dict create]
+
+proc release_cell {inst} {
+  global clock_taken clock_spot
+  set name [$inst getName]
+  if {[dict exists $clock_spot $name]} {
+    dict unset clock_taken [dict get $clock_spot $name] $name
+    dict unset clock_spot $name
+  }
+}
+
+proc take_cell {inst row_index} {
+  global clock_taken clock_spot
+  set box [$inst getBBox]
+  dict set clock_taken $row_index [$inst getName] [list [$box xMin] [$box xMax]]
+  dict set clock_spot [$inst getName] $row_index
+}
+
+# every placed cell, by its row
+proc occupy_all {} {
+  global clock_block clock_rows clock_taken clock_spot
+  set clock_taken [dict create]
+  set clock_spot [dict create]
+  set by_bottom [dict create]
+  set row_index -1
+  foreach entry $clock_rows {
+    incr row_index
+    dict lappend by_bottom [lindex $entry 2] $row_index
+  }
+  foreach inst [$clock_block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $by_bottom [$box yMin]]} {
+      continue
+    }
+    foreach row_index [dict get $by_bottom [$box yMin]] {
+      lassign [lindex $clock_rows $row_index] row left bottom right
+      if {[$box xMin] >= $left && [$box xMin] < $right} {
+        take_cell $inst $row_index
+        break
+      }
     }
   }
-  utl::error FLW 915 [format "No row at (%.1f, %.1f) for %s." $x $y [$inst getName]]
+}
+
+# the free site of a row nearest to want_x, as {distance x}, or nothing
+proc row_site {row_index want_x width} {
+  global clock_rows clock_taken
+  lassign [lindex $clock_rows $row_index] row left bottom right top pitch
+  set spans {}
+  if {[dict exists $clock_taken $row_index]} {
+    set spans [lsort -integer -index 0 [dict values [dict get $clock_taken $row_index]]]
+  }
+  lappend spans [list $right $right]
+  set best {}
+  set gap_left $left
+  foreach span $spans {
+    lassign $span taken_left taken_right
+    set first [expr {$left + (($gap_left - $left + $pitch - 1) / $pitch) * $pitch}]
+    set last [expr {$left + (($taken_left - $width - $left) / $pitch) * $pitch}]
+    if {$last >= $first} {
+      set x [expr {$left + round(($want_x - $left) / double($pitch)) * $pitch}]
+      set x [expr {min(max($x, $first), $last)}]
+      if {$best eq {} || abs($x - $want_x) < [lindex $best 0]} {
+        set best [list [expr {abs($x - $want_x)}] $x]
+      }
+    }
+    set gap_left [expr {max($gap_left, $taken_right)}]
+  }
+  return $best
+}
+
+proc place_cell {inst x y {reach_um 40.0}} {
+  global clock_rows clock_dbu
+  release_cell $inst
+  lassign [free_point $x $y] x y
+  set want_x [expr {round($x * $clock_dbu)}]
+  set want_y [expr {round($y * $clock_dbu)}]
+  set width [[$inst getMaster] getWidth]
+  set reach [expr {round($reach_um * $clock_dbu)}]
+  set best {}
+  set row_index -1
+  foreach entry $clock_rows {
+    incr row_index
+    lassign $entry row left bottom right top pitch
+    set rise [expr {$want_y < $bottom ? $bottom - $want_y : ($want_y >= $top ? $want_y - $top + 1 : 0)}]
+    if {$rise > $reach || $right - $left < $width} {
+      continue
+    }
+    set site [row_site $row_index $want_x $width]
+    if {$site eq {}} {
+      continue
+    }
+    lassign $site distance site_x
+    if {$distance <= $reach && ($best eq {} || $distance + $rise < [lindex $best 0])} {
+      set best [list [expr {$distance + $rise}] $row_index $site_x $bottom [$row getOrient]]
+    }
+  }
+  if {$best eq {}} {
+    # the file's rows can be full for 100 um around after legalization
+    if {$reach_um < 160.0} {
+      place_cell $inst $x $y [expr {$reach_um * 2}]
+      return
+    }
+    utl::error FLW 915 [format "No free site within %.0f um of (%.1f, %.1f) for %s." $reach_um $x $y [$inst getName]]
+  }
+  lassign $best cost row_index site_x site_y orient
+  $inst setPlacementStatus PLACED
+  $inst setOrient $orient
+  $inst setLocation $site_x $site_y
+  $inst setPlacementStatus FIRM
+  take_cell $inst $row_index
 }
 
 proc new_net {prefix} {
@@ -185,9 +294,10 @@ dict for {chain pins} $clock_groups {
 }
 
 # leaf drivers
-# One gate's registers can lie 1,000 um apart, so each group of at most 64 nearby clock pins gets its own copy of its
-# chain of gates, then a buffer that drives up to eight leaf buffers of eight pins each. Chains shorter than the
-# deepest start with buffers in the gates' place, so that every pin sits behind the same number of cells.
+# One gate's registers can lie 1,000 um apart, so each group of at most 64 clock pins within 300 um gets its own copy
+# of its chain of gates, then a cluster buffer that drives leaf buffers of at most eight pins within 100 um each.
+# Chains shorter than the deepest start with sg13g2_buf_4 in the gates' place (run R3's sg13g2_buf_1 gave 0.76 ns
+# on one long routed wire), so that every pin sits behind the same number of cells.
 set old_gates {}
 set old_nets {}
 set leaves {}
@@ -205,16 +315,18 @@ dict for {chain pins} $clock_groups {
     set input [new_net clock_leaf_input]
     set net $input
     for {set level [llength $chain]} {$level < $depth} {incr level} {
-      set net [new_buffer clock_pad sg13g2_buf_1 $x $y $net]
+      set net [new_buffer clock_pad sg13g2_buf_4 $x $y $net]
     }
     foreach gate $chain {
       set net [clone_gate $gate $x $y $net]
       incr gate_count
     }
     set net [new_buffer clock_cluster sg13g2_buf_8 $x $y $net]
-    foreach part [split_items $cluster [expr {int(ceil([llength $cluster] / double($leaf_size)))}]] {
+    foreach part [clusters $cluster $leaf_size $leaf_diameter] {
       lassign [centroid $part] part_x part_y
-      set leaf [new_buffer clock_leaf sg13g2_buf_8 $part_x $part_y $net]
+      # a leaf of up to four pins within 100 um needs no more than sg13g2_buf_4
+      set leaf_master [expr {[llength $part] > 4 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+      set leaf [new_buffer clock_leaf $leaf_master $part_x $part_y $net]
       foreach item $part {
         set iterm [lindex $item 2]
         $iterm disconnect
@@ -239,7 +351,8 @@ utl::info FLW 910 [format "clk_core: %d clock pins in %d clusters, %d gates repl
 
 # tree over the clusters
 # Every cluster sits the same number of levels below the root, and each level splits its clusters into near-equal
-# counts. Above the lowest level the wires are long, so those levels get the largest buffer.
+# counts. Every level gets the largest buffer: on run R3 a lowest-level sg13g2_buf_8 drove 617 um to eight clusters,
+# with 0.49 ns slew at its far pin on extracted parasitics.
 proc tree {items levels input} {
   global fanout
   if {$levels == 0} {
@@ -254,7 +367,7 @@ proc tree {items levels input} {
     return
   }
   set parts [expr {min($fanout, int(ceil(pow([llength $items], 1.0 / ($levels + 1)) - 1e-9)))}]
-  set master [expr {$levels > 1 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+  set master sg13g2_buf_16
   foreach group [split_items $items $parts] {
     lassign [centroid $group] x y
     set output [new_buffer clock_tree $master $x $y $input]
@@ -314,31 +427,39 @@ foreach {variable flag} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
 repair_design {*}$repair_flags
 
 # balance
-# The tree splits by count, not by wire length, so its ends arrive up to 0.5 ns apart. Each leaf buffer that is
-# early by more than 0.1 ns gets one delay cell in front of it, chosen by its delay at the slow corner with a light
-# load and 20% more for its wire. Arrivals are the latest of all corners, on the legalized placement. A leaf that
-# the legalizer has made later than the first round's latest gets a smaller delay cell or none.
+# The tree splits by count, not by wire length, so its ends arrive up to 0.5 ns apart. Each cluster whose latest
+# clock pin is early by more than 0.1 ns gets one delay cell in front of its cluster buffer, chosen by its delay at
+# the slow corner with a light load and 20% more for its wire. Arrivals are the latest of all corners, on the
+# legalized placement. A cluster that has become later than the first round's latest gets a smaller delay cell or
+# none. The delay cells sit in front of the cluster buffers, not the leaf buffers: one a leaf (712 on run R3) filled
+# every free site of the file's rows for 100 um around.
 set clock [get_clocks clk_core]
 set propagated [get_property $clock is_propagated]
 set_propagated_clock $clock
-set pads {{sg13g2_dlygate4sd3_1 0.62} {sg13g2_dlygate4sd2_1 0.33} {sg13g2_dlygate4sd1_1 0.25} {sg13g2_buf_1 0.14}}
+set pads {{sg13g2_dlygate4sd3_1 0.62} {sg13g2_dlygate4sd2_1 0.33} {sg13g2_dlygate4sd1_1 0.25} {sg13g2_buf_2 0.12}}
 set pad_slack 0.1
 set pad_count 0
 set rounds 5
 for {set round 1} {$round <= $rounds} {incr round} {
-  detailed_placement
+  if {$round == 1} {
+    detailed_placement
+    occupy_all
+  }
   estimate_parasitics -placement
   set arrivals {}
-  foreach net [get_nets clock_leaf_net_*] {
+  foreach net [get_nets clock_cluster_net_*] {
     set latest 0.0
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    foreach leaf_pin [get_pins -of_objects $net -filter "direction == input"] {
+      set leaf_output [get_pins -of_objects [get_cells -of_objects $leaf_pin] -filter "direction == output"]
+      foreach pin [get_pins -of_objects [get_nets -of_objects $leaf_output] -filter "direction == input"] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      }
     }
     lappend arrivals [list [get_full_name $net] $latest]
   }
   set latest_all [tcl::mathfunc::max {*}[lmap arrival $arrivals {lindex $arrival 1}]]
   set earliest [tcl::mathfunc::min {*}[lmap arrival $arrivals {lindex $arrival 1}]]
-  utl::info FLW 916 [format "clk_core balance round %d: leaf arrivals %.3f to %.3f ns." $round $earliest $latest_all]
+  utl::info FLW 916 [format "clk_core balance round %d: cluster arrivals %.3f to %.3f ns." $round $earliest $latest_all]
   if {$round == 1} {
     set ceiling $latest_all
     set target [expr {$ceiling - $pad_slack}]
@@ -358,9 +479,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
       set index [lsearch -index 0 $pads [[$driver getMaster] getName]]
       if {$index < [llength $pads] - 1} {
         $driver swapMaster [[ord::get_db] findMaster [lindex $pads [expr {$index + 1}] 0]]
+        lassign [pin_point $input] x y
+        place_cell $driver $x $y
       } else {
         set net [[$driver findITerm A] getNet]
         set output [$input getNet]
+        release_cell $driver
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $output
         $input connect $net
@@ -395,11 +519,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
 if {!$propagated} {
   unset_propagated_clock $clock
 }
-utl::info FLW 917 "clk_core balance: $pad_count delay cells in front of early leaves."
+utl::info FLW 917 "clk_core balance: $pad_count delay cells in front of early clusters."
 
 # hold the tree
-# Later legalization moved single cells of a balanced chain up to 280 um in the crowded file, and timing repair
-# copied a gate, so the tree's cells stay where they are now and repair leaves them alone. The gate copies stay
+# The tree's cells are fixed where they were put (FIRM), and timing repair once copied a gate, so repair leaves them
+# alone too. The gate copies stay
 # open to repair, which must buffer their enable nets after global routing (RSZ-3006 otherwise); the flow turns
 # gate cloning off instead.
 set held 0

@@ -87,13 +87,15 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_adjust.tcl
-# Timing is repaired after the tree only. Repair at global route put 534 buffers into the file and lane cluster, and
-# the incremental route then stopped on congestion (GRT-0232).
-export SKIP_INCREMENTAL_REPAIR = 1
-# The detailed route stops after eight iterations a call and writes its database, so that a run that is stopped
-# keeps what it routed. Each antenna round calls it again from its first iteration; on run R3 the last call ended
-# at 499 violations. The ECO route stage (flow/eco.tcl) is meant to continue from there and has not yet finished.
-export DETAILED_ROUTE_END_ITERATION = 8
+# Timing is repaired again on global-route parasitics. Run R3 left this out (534 buffers had gone into the file and
+# lane cluster of an older floorplan, whose incremental route then stopped on congestion, GRT-0232), and its routed
+# block missed setup by 1.852 ns through a sequencer net with 1.5 ns of slew and missed capacitance on 30 pins. With
+# the larger cluster region the repair inserts 80 buffers for slew and capacitance and takes setup from -0.424 ns
+# to +0.016 ns on global-route parasitics.
+export SKIP_INCREMENTAL_REPAIR = 0
+# Each antenna round calls the detailed route again from its first iteration, so a cap of eight iterations a call
+# ended run R3's route at 499 violations after it had reached 257. The route now runs to at most 24 iterations a call.
+export DETAILED_ROUTE_END_ITERATION = 24
 
 # Decap cells beside routed wires break Metal1 spacing (M1.b), so the rows are filled with plain fill cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -78,13 +78,18 @@ proc stitch {chain flops} {
 set core_flops [scan_flops clk_core]
 set fe_flops [scan_flops clk_fe]
 
-# eight strips of equal count across clk_core
+# eight strips across clk_core whose counts differ by one at most
 set by_x [lsort -integer -index 1 [lmap inst $core_flops {list $inst {*}[centre $inst]}]]
-set length [expr {([llength $by_x] + 7) / 8}]
+set count [llength $by_x]
+set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
-  set strip [lrange $by_x [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set first [expr {$chain * $count / 8}]
+  set last [expr {($chain + 1) * $count / 8 - 1}]
+  set strip [lrange $by_x $first $last]
+  lappend lengths [llength $strip]
   stitch $chain [lmap entry $strip {lindex $entry 0}]
 }
 stitch 8 $fe_flops
 
-utl::info FLW 903 "Scan chains: [llength $core_flops] flops on clk_core in 8 chains of up to $length, [llength $fe_flops] on clk_fe in one."
+utl::info FLW 903 "Scan chains: $count flops on clk_core in 8 chains of [join [lsort -integer -unique $lengths] { or }],\
+  [llength $fe_flops] on clk_fe in one."
