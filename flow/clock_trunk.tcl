@@ -10,7 +10,9 @@ set leaf_size 8
 set cluster_diameter 300.0
 # a leaf buffer's pins lie within 100 um, so its net stays short when routed (run R3: 448 um on one leaf, 0.27 ns)
 set leaf_diameter 100.0
-set fanout 8
+# Ten a level keeps the tree at two levels over up to 1,000 clusters: run E3 had 550 and a third level, and its
+# clusters arrived up to 3.1 ns late on global-route parasitics.
+set fanout 10
 set stage_length 700.0
 
 # macros keep clock cells out of their area and a 10 um margin
@@ -80,6 +82,28 @@ foreach row [$clock_block getRows] {
 set clock_taken [dict create]
 set clock_spot [dict create]
 
+# Hard placement blockages (the strip that keeps a channel clear) count as taken in every row that they cross; run E3
+# put two tree buffers on one.
+proc take_blockages {} {
+  global clock_block clock_rows clock_taken
+  set count 0
+  foreach blockage [$clock_block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    set row_index -1
+    foreach entry $clock_rows {
+      incr row_index
+      lassign $entry row left bottom right top
+      if {$bottom < [$box yMax] && $top > [$box yMin]} {
+        dict set clock_taken $row_index "blockage [incr count]" [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+take_blockages
+
 proc release_cell {inst} {
   global clock_taken clock_spot
   set name [$inst getName]
@@ -101,6 +125,7 @@ proc occupy_all {} {
   global clock_block clock_rows clock_taken clock_spot
   set clock_taken [dict create]
   set clock_spot [dict create]
+  take_blockages
   set by_bottom [dict create]
   set row_index -1
   foreach entry $clock_rows {
@@ -403,11 +428,16 @@ tree $leaves $levels $net
 utl::info FLW 911 [format "clk_core trunk of %.0f um in %d stages to (%.0f, %.0f), then %d levels over %d clusters." \
   $length $stages $root_x $root_y $levels [llength $leaves]]
 
-# wide wires on the trunk
+# wide wires on the trunk and the tree's levels
+# On global-route parasitics of run E3 the nets of the tree's levels lost 0.2 to 0.36 ns each in their wires (Metal2
+# and Metal3 hold 2.5 and 1.5 ohm/um, Metal4 and Metal5 0.6 to 0.7). They take double width and spacing, and global
+# routing keeps every clock net on Metal4 and Metal5 (flow/route_adjust.tcl).
 if {[$clock_block findNonDefaultRule clock_trunk] eq "NULL"} {
   create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 }
-foreach net $trunk_nets {
+foreach net [concat $trunk_nets [lmap net [$clock_block getNets] {
+  expr {[string match clock_tree_net_* [$net getName]] ? $net : [continue]}
+}]] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
@@ -427,25 +457,32 @@ foreach {variable flag} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
 repair_design {*}$repair_flags
 
 # balance
-# The tree splits by count, not by wire length, so its ends arrive up to 0.5 ns apart. Each cluster whose latest
-# clock pin is early by more than 0.1 ns gets one delay cell in front of its cluster buffer, chosen by its delay at
-# the slow corner with a light load and 20% more for its wire. Arrivals are the latest of all corners, on the
-# legalized placement. A cluster that has become later than the first round's latest gets a smaller delay cell or
-# none. The delay cells sit in front of the cluster buffers, not the leaf buffers: one a leaf (712 on run R3) filled
-# every free site of the file's rows for 100 um around.
+# The tree splits by count, not by wire length, so its ends can arrive apart. Arrivals are measured on global-route
+# parasitics of the legalized placement, with the flow's route adjustments. Each cluster whose latest clock pin is
+# early by more than 0.1 ns can get one delay cell in front of its cluster buffer, chosen by its delay at the slow
+# corner with a light load and 20% more for its wire, and a cluster that has become later than the first round's
+# latest gets a smaller delay cell or none. Delay cells sit in front of cluster buffers, not leaf buffers: one a leaf
+# (712 on run R3) filled every free site of the file's rows for 100 um around.
 set clock [get_clocks clk_core]
 set propagated [get_property $clock is_propagated]
 set_propagated_clock $clock
 set pads {{sg13g2_dlygate4sd3_1 0.62} {sg13g2_dlygate4sd2_1 0.33} {sg13g2_dlygate4sd1_1 0.25} {sg13g2_buf_2 0.12}}
 set pad_slack 0.1
 set pad_count 0
-set rounds 5
+# One round measures and pads nothing. With the clock nets on Metal4 and Metal5 the clusters of run E3 arrived within
+# 1.705 to 2.060 ns on global-route parasitics before any padding, and four rounds of padding widened that to 1.802
+# to 2.339 ns: the delay cells and their wires to the nearest free site cost more than their estimates.
+set rounds 1
 for {set round 1} {$round <= $rounds} {incr round} {
   if {$round == 1} {
     detailed_placement
     occupy_all
+    source [file join [file dirname [info script]] route_adjust.tcl]
+    global_route -congestion_iterations 30
+  } else {
+    global_route -end_incremental
   }
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   set arrivals {}
   foreach net [get_nets clock_cluster_net_*] {
     set latest 0.0
@@ -461,12 +498,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set earliest [tcl::mathfunc::min {*}[lmap arrival $arrivals {lindex $arrival 1}]]
   utl::info FLW 916 [format "clk_core balance round %d: cluster arrivals %.3f to %.3f ns." $round $earliest $latest_all]
   if {$round == 1} {
-    set ceiling $latest_all
+    # Padding stops at the insertion budget, 0.15 ns under the specification's 2.7 ns, so a few late clusters cost
+    # skew rather than lifting every other.
+    set sorted [lsort -real [lmap arrival $arrivals {lindex $arrival 1}]]
+    utl::info FLW 919 [format "clk_core clusters on global-route parasitics: 10%% %.3f, median %.3f, 90%% %.3f, 99%% %.3f ns." \
+      [lindex $sorted [expr {[llength $sorted] / 10}]] [lindex $sorted [expr {[llength $sorted] / 2}]] \
+      [lindex $sorted [expr {[llength $sorted] * 9 / 10}]] [lindex $sorted [expr {[llength $sorted] * 99 / 100}]]]
+    set ceiling [expr {min($latest_all, 2.55 + $pad_slack)}]
     set target [expr {$ceiling - $pad_slack}]
   }
   if {$round == $rounds} {
     break
   }
+  global_route -start_incremental
   set changed 0
   foreach arrival $arrivals {
     lassign $arrival name latest
@@ -513,6 +557,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     incr changed
   }
   if {$changed == 0} {
+    global_route -end_incremental
     break
   }
 }
@@ -521,10 +566,21 @@ if {!$propagated} {
 }
 utl::info FLW 917 "clk_core balance: $pad_count delay cells in front of early clusters."
 
+# Should a tree cell still sit where the placement check rejects it, the tree is legalized once more, which leaves
+# every legal cell where it is.
+if {[catch {check_placement} message]} {
+  utl::warn FLW 922 "Tree cells off the row sites ($message); legalizing the tree again."
+  foreach inst [$clock_block getInsts] {
+    if {[regexp {^(clock_(pad|gate_clone|cluster|leaf|tree|balance)|clk_core_trunk)_[0-9]+$} [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+}
+
 # hold the tree
 # The tree's cells are fixed where they were put (FIRM), and timing repair once copied a gate, so repair leaves them
-# alone too. The gate copies stay
-# open to repair, which must buffer their enable nets after global routing (RSZ-3006 otherwise); the flow turns
+# alone too. The gate copies stay open to repair, which must buffer their enable nets after global routing (RSZ-3006 otherwise); the flow turns
 # gate cloning off instead.
 set held 0
 foreach inst [$clock_block getInsts] {

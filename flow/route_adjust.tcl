@@ -29,3 +29,7 @@ set high [expr {int($count * 0.98)}]
 set file_box [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
 utl::info FLW 904 "File box for the Metal2 adjustment: $file_box um."
 set_global_routing_region_adjustment $file_box -layer Metal2 -adjustment 0.55
+
+# Clock nets keep to Metal4 and Metal5, whose resistance is a quarter of Metal2's: on run E3 the clock tree's
+# level nets lost up to 0.36 ns each in wires routed low.
+set_routing_layers -clock Metal4-Metal5
