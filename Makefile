@@ -89,7 +89,7 @@ eco-route: finish
 # whole sign-off: the routed block after the supply stage, the sign-off command and the project's own scripts
 SIGNOFF_OUT = build/signoff/sagebrush_red
 signoff: supply
-	signoff run signoff/sagebrush_red.toml -D flow=$(SUPPLY_RESULTS); status=$$?; \
+	signoff run signoff/sagebrush_red.toml -D flow=$(SUPPLY_RESULTS) --out $(SIGNOFF_OUT); status=$$?; \
 		$(MAKE) --no-print-directory -k own-checks RESULTS=$(SUPPLY_RESULTS) && exit $$status
 
 # each script is a target of its own, so that make -k runs them all
