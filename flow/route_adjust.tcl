@@ -3,11 +3,13 @@
 # not converge; these values route it with none.
 set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.15
-# The lower channel's west mouth overflowed by 10 with 0.15 on Metal5 as well. Metal5 is a quarter used and the
-# detailed router found it easy, so it keeps only 0.05 in reserve. A region adjustment cannot add capacity there: it
-# only takes more away, and on Metal5 it wrapped the layer's resources to 9.3 million.
-set_global_routing_layer_adjustment Metal5 0.05
+# The lower channel's west mouth overflowed by 10 with 0.15 on Metal5 as well. Metal4 and Metal5 are a quarter used
+# and the detailed router found them easy. With every clock net on them (below) run R5's global route overflowed by
+# 118 over the file (30 on Metal4, 88 on Metal5) with 0.15 and 0.05 in reserve, and by none with 0.10 and none.
+# A region adjustment cannot add capacity there: it only takes more away, and on Metal5 it wrapped the layer's
+# resources to 9.3 million.
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.0
 
 # The file's read multiplexers crowd Metal2 with pin access, and the detailed route's shorts lay there. Over the
 # file's cells (2% to 98% of their positions each way) Metal2 loses another 0.55 of its capacity, so that global
