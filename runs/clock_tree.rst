@@ -65,3 +65,53 @@ inflates congested cells, found no room and reverted::
 
 Runs R1 to R3 (``route.rst``) take that up. A run of the older RTL (before the energy unit's carry-save tree) on the stock
 tree, in ``build/backend``, stood at 4,412 after its sixth iteration and ended the same way.
+
+=====================================
+Clock tree rework, runs E1, E3 and R5
+=====================================
+
+Run R3's routed block read clk_core from 1.959 to 3.536 ns at the slow corner on extracted parasitics (skew 1.577 ns).
+Its worst clock pin, ``u_residual_file/entry_q[34][16]``, lay behind three faults, read from sign-off's parasitics
+with the tree's cells traced one by one:
+
+- a depth pad, ``sg13g2_buf_1``, that the legalizer had moved 87 um from its gate copy in the crowded file, where its
+  routed wire cost it 0.76 ns with 0.85 ns of slew;
+- 0.55 ns of delay cells that the balance had put in front of its leaf, on placement parasitics that called the leaf
+  early;
+- a leaf buffer whose pins spanned 448 um.
+
+Run E1 (commit ad11310, ``build/exp1``) fixed every tree cell on the free site nearest its point (FIRM from the start,
+so that legalization moves logic instead), made the pads ``sg13g2_buf_4``, every tree level ``sg13g2_buf_16``, and
+leaves of at most eight pins within 100 um, and put the delay cells in front of the cluster buffers: one a leaf had
+filled every free site of the file's rows for 100 um around (FLW-0915 on the first try). On placement parasitics the
+tree read 2.317 to 2.562 ns (skew 0.245 ns), but on global-route parasitics 2.235 to 3.078 ns (skew 0.843 ns).
+
+Run E3 (from E1's placement) balanced on global-route parasitics instead: the tree stage routes globally with the
+flow's adjustments and measures there. Before any padding its clusters arrived from 2.226 to 3.195 ns. Tracing the
+late ones showed where the time went: the nets of the tree's levels lost 0.2 to 0.36 ns each in their wires, routed on
+Metal2 and Metal3, whose resistance the platform gives as 2.5 and 1.5 ohm/um against 0.6 to 0.7 ohm/um on Metal4 and
+Metal5. With clock nets kept to Metal4 and Metal5 and the level nets at double width and spacing, the same clusters
+arrived from 1.705 to 2.060 ns (median 1.813 ns) on global-route parasitics before padding. Four rounds of padding then
+widened that to 1.802 to 2.339 ns, so the balance now only measures (commit f1ccd41). Run R5 is that commit from a
+clean build folder; its tree stage logged the same figures::
+
+    [INFO FLW-0916] clk_core balance round 1: cluster arrivals 1.705 to 2.060 ns.
+    [INFO FLW-0919] clk_core clusters on global-route parasitics: 10% 1.743, median 1.813, 90% 1.938, 99% 2.012 ns.
+    [INFO FLW-0917] clk_core balance: 0 delay cells in front of early clusters.
+
+R5's first global route with every clock net on Metal4 and Metal5 overflowed by 118 over the file (30 on Metal4, 88
+on Metal5) with 0.15 and 0.05 of those layers in reserve, and stopped (GRT-0116). A global route of the same tree
+database, run alone, ended without overflow with 0.10 and none in reserve (commit 7fa986a), and so did R5's stage,
+restarted from its tree. After the stage's repair (76 buffers for slew and capacitance, 42 hold buffers, no setup
+violation found) ``scripts/clock_report.tcl`` and ``scripts/port_report.tcl`` on ``5_1_grt.odb``, with global-route
+parasitics::
+
+    corner   pins    min_ns    max_ns   mean_ns   skew_ns    slew_ps   limit_ps  parasitics
+    slow     5495     1.613     1.940     1.781     0.327       95.8       none  global_route
+    fast     5495     0.708     0.891     0.799     0.183       42.4       none  global_route
+    typ      5495     1.040     1.276     1.158     0.235       62.6       none  global_route
+    clock_report: PASS
+    port_report: PASS
+
+against E1's 2.235 to 3.078 ns (skew 0.843 ns) at slow, whose read-port report missed at port 1 by 0.248 ns. The
+flow's own report after the stage reads WNS 0 and TNS 0 at slow with propagated clocks.

@@ -153,6 +153,48 @@ recorrelation gives each lane 32/L bins, so the RTL supports only an L that divi
 only such value from 6 to 10. At L = 8 the flow's synthesis gave 38,216 logic cells in run P5 against the estimate of
 32,000 (plus 7,323 synthesis buffers and 22 ties), within the ceiling of 64,000. A recorrelation lane is about 1,350
 cells in run C1's synthesis, so a smaller L would come nearer the estimate, but this RTL cannot build it.
+   * - E1
+     - ad11310
+     - tree cells on fixed sites, delay cells at cluster buffers balanced on placement parasitics, repair after
+       global route (``build/exp1``)
+     - global route (global-route parasitics, propagated clocks)
+     - -0.28
+     - -2.47
+     - -0.273
+     - 0
+     - -
+     - 960,833
+   * - E3
+     - f1ccd41
+     - clock nets on Metal4 and Metal5, tree levels double width, tree measured on global-route parasitics
+       (``build/exp3``, tree stage only)
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R4
+     - ad11310
+     - E1 from a clean build folder (``build/flow``)
+     - global route (global-route parasitics, propagated clocks)
+     - -0.28
+     - -2.47
+     - -0.273
+     - 0
+     - -
+     - 960,833
+   * - R5
+     - 7fa986a
+     - E3's tree with 0.10 of Metal4 and none of Metal5 in reserve, from a clean build folder (``build/flow_r5``)
+     - global route (global-route parasitics, propagated clocks)
+     - 0
+     - 0
+     - +0.050 (repair margin reached)
+     - 0
+     - -
+     - 947,558
 
 RTL freeze
 ==========
