@@ -167,9 +167,10 @@ Findings
      - medium
      - A ``sg13g2_buf_16`` trunk about every 500 um on double-width Metal5 and Metal4 to three taps, at most about
        300 um of tree below each, and a buffer after each clock gate. The budget is 2.2 ns against 2.7 ns.
-     - ``scripts/clock_report.tcl`` at every corner; on placement parasitics the built tree gives 2.231 to 2.460 ns
-       with 0.229 ns of skew at the slow corner, but on run R3's routed layout 1.959 to 3.536 ns with 1.577 ns of
-       skew (extracted parasitics), so the finding is open
+     - ``scripts/clock_report.tcl`` at every corner on extracted parasitics of the routed layout: run R3 read 1.959 to
+       3.536 ns with 1.577 ns of skew at slow; with the tree's cells on fixed sites and every clock net on Metal4 and
+       Metal5, run R5 reads 1.754 to 2.231 ns with 0.477 ns of skew at slow (0.360 ns at typical, 0.276 ns at fast),
+       and the report passes (``runs/clock_tree.rst``)
    * - DR-10
      - A 60 um channel between two sample banks opens only to the west, and its 214 nets need 111% of the usable
        Metal3 and Metal5 tracks.

@@ -477,6 +477,13 @@ clock gate, 16 in all, each enabled from a flop output. The SRAM clock pins hang
    * - total, against the limit of 2.7
      - 2.2
 
+As built by ``flow/clock_trunk.tcl``, the tree departs from this plan in its shape but keeps its parts: a trunk of
+``sg13g2_buf_16`` in stages of about 660 um on double-width Metal5 and Metal4 from the pin to the centroid of the
+clusters; two levels of up to ten ``sg13g2_buf_16`` each, also at double width, in place of three named taps; below
+them, for every group of at most 64 clock pins within 300 um, its own copy of the chain of clock gates in front of
+it (a gate's registers can lie 1,000 um apart), a cluster buffer after the gates, and leaf buffers of at most eight
+pins within 100 um. Every clock net is routed on Metal4 and Metal5. Run R5's figures are in ``runs/clock_tree.rst``.
+
 clk_fe has a small local tree at the FIFO.
 
 Floorplan

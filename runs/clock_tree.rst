@@ -115,3 +115,15 @@ parasitics::
 
 against E1's 2.235 to 3.078 ns (skew 0.843 ns) at slow, whose read-port report missed at port 1 by 0.248 ns. The
 flow's own report after the stage reads WNS 0 and TNS 0 at slow with propagated clocks.
+
+On R5's routed layout, with sign-off's extracted parasitics (``make signoff``, own clock report)::
+
+    corner   pins    min_ns    max_ns   mean_ns   skew_ns    slew_ps   limit_ps  parasitics
+    slow     5495     1.754     2.231     1.952     0.477      123.6       none  extracted
+    fast     5495     0.832     1.109     0.915     0.276       47.5       none  extracted
+    typ      5495     1.162     1.522     1.292     0.360       75.4       none  extracted
+    clock_report: PASS
+
+Sign-off's ``clocks`` check passes too (clock-pin slew at typical 75.4 ps against 150 ps). The read-port report
+does not: on extracted parasitics every port misses, worst -1.220 ns at port 7, through file multiplexer cells whose
+routed wires came out longer than global routing had them (``runs/signoff_r5.txt``).

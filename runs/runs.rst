@@ -177,7 +177,8 @@ cells in run C1's synthesis, so a smaller L would come nearer the estimate, but 
      - -
    * - R4
      - ad11310
-     - E1 from a clean build folder (``build/flow``)
+     - E1 from a clean build folder (``build/flow``); stopped in its detailed route (12,427 violations after three
+       iterations) once R5 had shown a better tree at global route
      - global route (global-route parasitics, propagated clocks)
      - -0.28
      - -2.47
@@ -195,13 +196,27 @@ cells in run C1's synthesis, so a smaller L would come nearer the estimate, but 
      - 0
      - -
      - 947,558
+   * - R5
+     - 7fa986a
+     - the same run routed (detailed route 0 violations after 11 iterations, then three antenna rounds of 34, 3 and 1
+       diodes, each ending at 0), filled, supply stage, ``make signoff`` (``runs/signoff_r5.txt``)
+     - routed, full sign-off (extracted parasitics)
+     - -1.220
+     - -20.67
+     - -0.072 (fast), -0.449 (shift, slow)
+     - 0
+     - 0 routing violations, 0 DRC, LVS clean
+     - 947,770
 
 RTL freeze
 ==========
 
-The RTL is frozen at commit 3301e67, the last commit that changed ``rtl/``. Run R3 took it through the committed flow,
-and after the clock tree and repair (``4_cts.odb``) the block held 55,088 standard cells of 926,968 um², with clock,
-hold and repair buffers, beside the six SRAMs' 450,338 um². The flow sizes the outline from synthesis at a starting
-utilization of 54% and an aspect of 3:2, which gives a die of 1,749.3 x 1,172.9 um (2.052 mm²) and a core of
-1,729.0 x 1,149.1 um (1.987 mm²), an aspect of 1.491. A later RTL change needs a reason from a report, a review or a
-failing test.
+The RTL was frozen at commit 3301e67. One change followed, with its reason from a report: sign-off's ``rtl`` check of
+run R3 could not pair 49 RTL registers and 156 next states, in part because synthesis folded the energy unit's
+unpacked tag array into one register named after its first word. Commit 6f54d89 makes that array packed (and keeps
+every register in synthesis), and the check passes on the synthesized netlist and on run R5's final netlist. The RTL
+is frozen at 6f54d89. Run R5 took it through the committed flow, and after the clock tree and repair
+(``4_cts.odb``) the block held 55,785 standard cells of 944,695 um², with clock, hold and repair buffers, beside the
+six SRAMs' 450,338 um². The flow sizes the outline from synthesis at a starting utilization of 54% and an aspect of
+3:2, which gives a die of 1,751.5 x 1,174.4 um (2.057 mm²) and a core of 1,731.4 x 1,152.9 um (1.996 mm²), an aspect
+of 1.491. A later RTL change needs a reason from a report, a review or a failing test.

@@ -9,53 +9,67 @@ lanes and a 64-entry, eight-read-port register file built from flops.
 
 ![routed layout](doc/images/sagebrush_red_layout.png)
 
-The picture is the routed block of run R3 (flow 7758e8d, RTL 3301e67): the four sample banks in the south-east with
+The picture is the routed block of run R5 (flow 7fa986a, RTL 6f54d89): the four sample banks in the south-east with
 their 80 um channels, the tap and polarity SRAMs on the west edge, and the file (east) and recorrelation lanes (west)
 in the cluster region along the north edge.
 
 The block is flat, so it has one level: no partition or hardened block is built, no level has timing views of its
 own, and sign-off times the whole layout at once.
 
-The block is **not signed off**. The full sign-off run on run R3's routed layout, after the supply stage, ends in
-SIGNOFF OPEN: every failed check stands in `signoff/pending` with its figure. The main misses are the clk_core tree
-on routed parasitics (skew 1.58 ns at slow), setup (-1.85 ns) and hold (-0.64 ns), and a few shorts in three dense
-spots of the file. The RTL is frozen at 3301e67 (`runs/runs.rst`, RTL freeze).
+The block is **not signed off**. Run R5 was built by `make signoff` from a clean build folder at 7fa986a
+(`make signoff WORK=build/flow_r5 SIGNOFF_OUT=build/signoff/r5`). Its routing, DRC, LVS, antennas, grid, IR drop,
+clock tree, clock slew, RTL and equivalence checks pass; its sign-off run ended SIGNOFF FAIL only because five rows of
+`signoff/pending` (routing, DRC, LVS, clock slew, the run record) no longer fail, and those rows are gone. What stays
+open, each in `signoff/pending` with its figure: setup at slow (-1.220 ns, 57 endpoints, the file's read multiplexer
+on routed wires), hold (-0.072 ns at fast in function, -0.449 ns in shift mode on the FIFO's synchronisers), two
+electrical items (the tap SRAM's data outputs and clock cluster fan-out) and the read-port report. The RTL is frozen
+at 6f54d89 (`runs/runs.rst`, RTL freeze).
 
 ## Targets and measured results
 
 Figures come from the runs named beside them (commit, then the run or check). `runs/runs.rst` has every flow run.
-Run R3's layout comes from the flow at 7758e8d, and its sign-off figures from the full run at 6c65537 after the
-supply stage, excerpted in `runs/signoff_r3.txt` (the first run, before the supply stage, gave the same figures
-except grid and IR drop).
+Run R5's layout comes from the flow at 7fa986a and its sign-off figures from `make signoff` on that build (sign-off
+output in `build/signoff/r5`, excerpted in `runs/signoff_r5.txt`).
 
 | Target (specification) | Limit | Measured | Met | Commit, run |
 |---|---|---|---|---|
-| Sustained window time, L = 8 | at most 131,072/L + 320 = 16,704 cycles | 16,647 cycles | yes | 7758e8d, sign-off `bench`, run R3 |
-| Lane count L | 6 to 10 | 8 | yes | 7758e8d, sign-off `goals`, run R3 |
-| Results bit-exact against the model | every result word | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | yes | 7758e8d, sign-off `bench`, `gatesim`, run R3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | yes | 7758e8d, sign-off `mutants`, run R3 |
-| Coverage | 90% lines and branches | 98.8% lines, 97.8% branches | yes | 7758e8d, sign-off `coverage`, run R3 |
-| Standard cells | estimate 32,000, ceiling 64,000 | 47,205 cells in synthesis; 55,088 after the tree and repair (926,968 um²) | estimate exceeded | 7758e8d, sign-off figure synth_cells, run R3 |
-| Outline | 3:2 from 54% starting utilization | die 1,749.3 x 1,172.9 um (1.491), 54.0% at the outline | yes | 7758e8d, floorplan check, run R3 |
-| clk_core, slow corner | 7.518 ns, WNS 0 | setup -1.852 ns, 301 of 13,041 endpoints | no | 7758e8d, sign-off `slack`, run R3 |
-| Hold, every corner | 0 | -0.642 ns at slow, -0.387 ns at fast | no | 7758e8d, sign-off `slack`, run R3 |
-| clk_fe, slow corner | 8.012 ns, WNS 0 | +3.252 ns (worst path group clk_fe, the `sample_ready` output) | yes | 7758e8d, sign-off `slack` report (func, slow), run R3 |
-| Read ports, one-cycle loop, slow corner | slack 0 on every port | every port misses, worst -1.308 ns (port 4); file 205,553 um², box 988.3 x 604.8 um | no | 7758e8d, `scripts/port_report.tcl`, run R3 |
-| clk_core insertion delay | at most 2.7 ns | 1.959 to 3.536 ns at slow, 0.871 to 1.412 ns at fast | no | 7758e8d, `scripts/clock_report.tcl`, run R3 |
-| clk_core skew | at most 0.6 ns | 1.577 ns at slow, 0.919 ns at typical, 0.541 ns at fast | no | 7758e8d, `scripts/clock_report.tcl`, run R3 |
-| Clock-pin slew, typical | at most 150 ps | 720 ps, 62 of 6,074 pins over | no | 7758e8d, sign-off `clocks`, run R3 |
-| Port budgets, uncertainty, derates, drivers, loads | the specification's | as written in the SDC, read back on the routed layout | yes | 7758e8d, sign-off `sdc`, `constrained`, run R3 |
-| Scan chains | about eight on clk_core, one on clk_fe | 8 of 681 to 683 flops (the stitch leaves the remainder to the last chain), 1 of 608; shift simulation 25 passed, 1 failed (balance) | shift passes, balance missed by one flop | 7758e8d, `scripts/scan_shift.py`, run R3 |
-| TopMetal2 spacing (TM2.bR) | none drawn by the block | no TopMetal2 shape | yes | 7758e8d, `scripts/check_tm2.py`, run R3 |
-| Static IR drop | 3% a rail | 0.110% on VDD (1.32 mV), 0.100% on VSS (1.20 mV) | yes | 6c65537, sign-off `ir`, run R3 after the supply stage |
-| Global route | no overflow | 0 overflows, 36.3% of the resources | yes | 7758e8d, run R3 |
-| Routing, DRC, LVS | clean | 37 routing rule violations and 9 shorts, 5 M2.b errors, 4 LVS shorts, all in three spots of the file | no | 7758e8d, sign-off `routing`, `drc`, `lvs`, run R3 |
-| Antennas | clean | clean | yes | 7758e8d, sign-off `antenna`, run R3 |
-| Power grid | every supply pin on its net, every rail fed | passes after the supply stage (5,254 clock-cell pins open before it) | yes | 6c65537, sign-off `grid`, run R3 after the supply stage |
-| Power | none given | 45.38 mW | - | 7758e8d, sign-off `power`, run R3 |
+| Sustained window time, L = 8 | at most 131,072/L + 320 = 16,704 cycles | 16,647 cycles | yes | 7fa986a, sign-off `bench`, run R5 |
+| Lane count L | 6 to 10 | 8 | yes | 7fa986a, sign-off `goals`, run R5 |
+| Results bit-exact against the model | every result word | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | yes | 7fa986a, sign-off `bench`, `gatesim`, run R5 |
+| Final netlist against the RTL | every register | proved (sign-off `rtl`, 6 of 6) | yes | 7fa986a, sign-off `rtl`, run R5 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | yes | 7fa986a, sign-off `mutants`, run R5 |
+| Coverage | 90% lines and branches | 98.8% lines, 97.9% branches | yes | 7fa986a, sign-off `coverage`, run R5 |
+| Standard cells | estimate 32,000, ceiling 64,000 | 47,541 cells in synthesis; 56,019 placed (947,770 um²) | estimate exceeded | 7fa986a, sign-off `size`, `placement`, run R5 |
+| Outline | 3:2 from 54% starting utilization | die 1,751.5 x 1,174.4 um (1.491), 53.9% at the outline | yes | 7fa986a, floorplan check, run R5 |
+| clk_core, slow corner | 7.518 ns, WNS 0 | setup -1.220 ns, 57 of 13,168 endpoints | no | 7fa986a, sign-off `slack`, run R5 |
+| Hold, every corner and mode | 0 | function: +0.032 ns at slow, -0.025 ns at typical, -0.072 ns at fast; shift: -0.449 ns at slow | no | 7fa986a, sign-off `slack`, run R5 |
+| clk_fe, slow corner | 8.012 ns, WNS 0 | +3.332 ns | yes | 7fa986a, sign-off `slack` report (func, slow), run R5 |
+| Read ports, one-cycle loop, slow corner | slack 0 on every port | every port misses on extracted parasitics, worst -1.220 ns (port 7); all met on global-route parasitics; file 206,415 um², box 787.2 x 480.1 um | no | 7fa986a, `scripts/port_report.tcl`, run R5 |
+| clk_core insertion delay | at most 2.7 ns | 1.754 to 2.231 ns at slow, 1.162 to 1.522 ns at typical, 0.832 to 1.109 ns at fast | yes | 7fa986a, `scripts/clock_report.tcl`, run R5 |
+| clk_core skew | at most 0.6 ns | 0.477 ns at slow, 0.360 ns at typical, 0.276 ns at fast | yes | 7fa986a, `scripts/clock_report.tcl`, run R5 |
+| Clock-pin slew, typical | at most 150 ps | 75.4 ps, 0 of 6,100 pins over | yes | 7fa986a, sign-off `clocks`, run R5 |
+| Port budgets, uncertainty, derates, drivers, loads | the specification's | as written in the SDC, read back on the routed layout; port skew 0.197 ns on clk_core at slow (at most 0.5) | yes | 7fa986a, sign-off `sdc`, `constrained`, `clocks`, run R5 |
+| Scan chains | about eight on clk_core, one on clk_fe | 8 of 685 to 686 flops, 1 of 609; shift simulation passes on every chain | yes | 7fa986a, `scripts/scan_shift.py`, run R5 |
+| TopMetal2 spacing (TM2.bR) | none drawn by the block | no TopMetal2 shape | yes | 7fa986a, `scripts/check_tm2.py`, run R5 |
+| Static IR drop | 3% a rail | 0.100% on VDD (1.2 mV), 0.134% on VSS (1.6 mV) | yes | 7fa986a, sign-off `ir`, run R5 |
+| Global route | no overflow | 0 overflows, 33.8% of the resources | yes | 7fa986a, run R5 |
+| Routing, DRC, LVS | clean | 0 routing violations, 0 shorts, 0 opens; 0 DRC errors over 862 rules; LVS clean (SRAMs as black boxes) | yes | 7fa986a, sign-off `routing`, `drc`, `lvs`, run R5 |
+| Antennas | clean | clean | yes | 7fa986a, sign-off `antenna`, run R5 |
+| Power grid | every supply pin on its net, every rail fed | passes | yes | 7fa986a, sign-off `grid`, run R5 |
+| Electrical (slew, capacitance, fan-out) | the kit's limits, fan-out 8 | tap SRAM A_DOUT[11] 108.5 fF against 64 fF (5 pins); 10 clock cluster buffers with up to 15 loads | no | 7fa986a, sign-off `electrical`, run R5 |
+| Power | none given | 48.28 mW | - | 7fa986a, sign-off `power`, run R5 |
 
 ## Known gaps
 
+- Setup and the read ports on extracted parasitics: run R5 met setup and every read port on global-route parasitics,
+  but on sign-off's extraction a few cells of the file's read multiplexer (an `o21ai_1` driving 91 fF with 1.38 ns of
+  slew) miss by up to 1.220 ns. No repair runs on routed parasitics: the ECO route stage below has not yet produced a
+  database.
+- Hold: the function misses by 0.072 ns at most, at the sample SRAMs' data inputs; in shift mode the FIFO's pointer
+  synchronisers miss by up to 0.449 ns because `constraints/sagebrush_red_shift.sdc` carries none of the function
+  mode's crossing exceptions, so the two clocks are timed as one there. No repair has run for shift mode.
+- Electrical: the tap SRAM's data outputs drive long wires (108.5 fF against 64 fF) that repair after global routing
+  left, and the clock tree caps each leaf at 100 um but not each cluster buffer at eight leaves (up to 15).
 - Three mutants survive the testbench: `active_q` of the sequencer without its reset, `read_pending_q` of the sample
   store stuck at 1, and one term of a FIFO entry's clock-gate enable stuck at 1. Each was traced and simulated against
   the unmutated netlist in every run and in a stress run of 8,624 RESTARTs, and none changed any output, so no test
@@ -64,19 +78,15 @@ except grid and IR drop).
   unknown value, so an unknown that such a branch hides can be missed. It caught a missing reset on `result_valid`.
 - The SRAMs are timed from the kit's Liberty views, and their figures are estimates.
 - Only L = 8 can be built by this RTL (see `runs/runs.rst`, Lane count).
-- Run R3 ran in its own work folder with the detailed route's eight-iteration stop and the file's Metal2 reserve given
-  on make's command line, in the same commands that `flow/config.mk` and `flow/route_adjust.tcl` now hold. `make
-  signoff` has not been run end to end from a clean checkout.
 - The ECO route stage (`make eco-route`, `flow/eco.tcl`: slew, capacitance and hold repair on sign-off's parasitics,
-  spreading of the file's dense spots, the route continued) has not produced a database: on run R3 its incremental
-  global route ran over 40 minutes and was stopped. Only the supply stage (`make supply`,
-  `flow/join_supplies.tcl`) ran on R3. The tree stage now joins those supply pins itself (`flow/connect_held.tcl`),
-  which run R3 predates.
-- The clk_core tree is balanced by `flow/clock_trunk.tcl` on placement estimates. On the routed layout its
-  `sg13g2_buf_1` pads drive long wires to clock-gate copies, which gives the skew, hold and clock-slew misses above. It
-  must be balanced on routed or global-route parasitics, with stronger pads.
-- The sign-off `rtl` check cannot pair registers that synthesis merged (per-lane copies of the read selects and the
-  energy unit's tag bits); the gate-level runs pass.
+  spreading of dense spots, the route continued) has not produced a database: on run R3 its incremental global route
+  ran over 40 minutes and was stopped. It has not been tried on R5.
+- The clock tree's balance measures cluster arrivals on global-route parasitics but pads none: on run E3 padding
+  widened the spread (`runs/clock_tree.rst`). The tree's shape (a trunk to a root and two levels of up to ten
+  buffers) differs from the specification's three named taps, as the specification's clock section says.
+- Run R4 (commit ad11310, the earlier tree) was stopped during its detailed route when R5 had shown a better tree at
+  global route; `build/flow` holds it unfinished.
+- `make ci` passed on a fresh clone at 1a24e50 in about 24 minutes while two detailed routes ran beside it.
 
 ## Documents
 
@@ -101,6 +111,7 @@ early check on the placed database and the floorplan check, as `.ci/run` does. `
 a clean checkout to GDS (`make finish`), joins the supply pins of the clock cells (`make supply`), and runs the whole
 sign-off and each of the project's own scripts (`make -k own-checks`); it takes hours. `make layout-image` draws the
 README's picture from the final database. `make eco-route` holds the ECO route stage, which has not yet finished a
-run.
+run. `make grt` stops the flow after global routing. `WORK` and `SIGNOFF_OUT` on make's command line choose the build
+and sign-off folders, so that two builds can be signed off side by side.
 
 Build products go to `build/`, which is not part of the repository.
