@@ -71,3 +71,15 @@ if {[info exists test_share]} {
   set_output_delay {*}$fe -max $fe_test_budget [get_ports {scan_out[8]}]
   set_output_delay {*}$fe -min 0.0 [get_ports {scan_out[8]}]
 }
+
+# reset pins
+# The registers whose asynchronous pins the reset pins reach: the reset synchronisers' stages, which the crossing
+# exceptions of both modes leave to the reset constraints.
+set reset_ports [get_ports {rst_core_n rst_fe_n}]
+set clears [all_registers -async_pins]
+set reset_stages {}
+foreach pin [get_fanout -from $reset_ports -endpoints_only] {
+  if {[lsearch -exact $clears $pin] >= 0} {
+    lappend reset_stages [get_cells -of_objects $pin]
+  }
+}

@@ -26,14 +26,6 @@ source constraints/sagebrush_red_common.sdc
 
 # reset pins
 # Both resets assert asynchronously and are released through their synchronisers, so only their way into the synchroniser stages is bounded, within one core cycle and with no hold check.
-set reset_ports [get_ports {rst_core_n rst_fe_n}]
-set clears [all_registers -async_pins]
-set reset_stages {}
-foreach pin [get_fanout -from $reset_ports -endpoints_only] {
-  if {[lsearch -exact $clears $pin] >= 0} {
-    lappend reset_stages [get_cells -of_objects $pin]
-  }
-}
 set_max_delay 7.5 -ignore_clock_latency -from $reset_ports -to $reset_stages
 # the release is resynchronised, so no hold check
 set_false_path -hold -from $reset_ports -to $reset_stages
@@ -41,33 +33,8 @@ set_false_path -hold -from $reset_ports -to $reset_stages
 set_input_delay {*}$core 0.0 [get_ports rst_core_n]
 set_input_delay {*}$fe 0.0 [get_ports rst_fe_n]
 
-# sample FIFO crossings
-proc synchroniser_inputs {clock reset_stages} {
-  set clocked [all_registers -clock $clock -cells]
-  set inputs {}
-  foreach stage [get_cells -quiet *stage1_q*] {
-    if {[lsearch -exact $clocked $stage] >= 0 && [lsearch -exact $reset_stages $stage] < 0} {
-      lappend inputs [get_pins -of_objects $stage -filter "lib_pin_name == D"]
-    }
-  }
-  return $inputs
-}
-set fe_to_core [synchroniser_inputs clk_core $reset_stages]
-set core_to_fe [synchroniser_inputs clk_fe $reset_stages]
-# The write pointer, in Gray code, reaches the read side through its synchroniser within 7.5 ns.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_fe] -to $fe_to_core
-# the synchroniser takes any phase, so no hold check
-set_false_path -hold -from [get_clocks clk_fe] -to $fe_to_core
-# The read pointer, in Gray code, and the clear request reach the write side through their synchronisers within 7.5 ns.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_fe
-# the synchroniser takes any phase, so no hold check
-set_false_path -hold -from [get_clocks clk_core] -to $core_to_fe
-
-# FIFO words are written in clk_fe and read in clk_core only after the write pointer has crossed, which takes two core cycles.
-set fifo_write_side [get_cells -quiet [all_registers -clock clk_fe -cells] -filter "full_name =~ u_sample_fifo*"]
-set_max_delay 7.5 -ignore_clock_latency -from $fifo_write_side -to [get_clocks clk_core]
-# the word is held until it is read, so no hold check
-set_false_path -hold -from $fifo_write_side -to [get_clocks clk_core]
+# sample FIFO crossings, the same in both modes
+source constraints/sagebrush_red_crossings.sdc
 
 # scan inputs in functional sign-off
 # scan_en is low, so scan_in reaches only scan inputs that no register takes, and it has no port budget.

@@ -26,3 +26,6 @@ set_input_delay {*}$core -max 10.0 [get_ports rst_core_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}$fe -max 10.0 [get_ports rst_fe_n]
 set_input_delay {*}$fe -min 0.0 [get_ports rst_fe_n]
+
+# sample FIFO crossings, the same in both modes
+source constraints/sagebrush_red_crossings.sdc

@@ -21,7 +21,7 @@ The block is **not signed off**. Run R5 was built by `make signoff` from a clean
 clock tree, clock slew, RTL and equivalence checks pass; its sign-off run ended SIGNOFF FAIL only because five rows of
 `signoff/pending` (routing, DRC, LVS, clock slew, the run record) no longer fail, and those rows are gone. What stays
 open, each in `signoff/pending` with its figure: setup at slow (-1.220 ns, 57 endpoints, the file's read multiplexer
-on routed wires), hold (-0.072 ns at fast in function, -0.449 ns in shift mode on the FIFO's synchronisers), two
+on routed wires), hold (-0.072 ns at fast in function, -0.243 ns in shift mode at input ports), two
 electrical items (the tap SRAM's data outputs and clock cluster fan-out) and the read-port report. The RTL is frozen
 at 6f54d89 (`runs/runs.rst`, RTL freeze).
 
@@ -42,7 +42,7 @@ output in `build/signoff/r5`, excerpted in `runs/signoff_r5.txt`).
 | Standard cells | estimate 32,000, ceiling 64,000 | 47,541 cells in synthesis; 56,019 placed (947,770 um²) | estimate exceeded | 7fa986a, sign-off `size`, `placement`, run R5 |
 | Outline | 3:2 from 54% starting utilization | die 1,751.5 x 1,174.4 um (1.491), 53.9% at the outline | yes | 7fa986a, floorplan check, run R5 |
 | clk_core, slow corner | 7.518 ns, WNS 0 | setup -1.220 ns, 57 of 13,168 endpoints | no | 7fa986a, sign-off `slack`, run R5 |
-| Hold, every corner and mode | 0 | function: +0.032 ns at slow, -0.025 ns at typical, -0.072 ns at fast; shift: -0.449 ns at slow | no | 7fa986a, sign-off `slack`, run R5 |
+| Hold, every corner and mode | 0 | function: +0.032 ns at slow, -0.025 ns at typical, -0.072 ns at fast; shift: -0.220 ns at slow, -0.243 ns at typical, -0.242 ns at fast | no | 7fa986a, sign-off `slack`, run R5; shift from `runs/signoff_r5_sdc.txt` (crossing constraints shared by both modes) |
 | clk_fe, slow corner | 8.012 ns, WNS 0 | +3.332 ns | yes | 7fa986a, sign-off `slack` report (func, slow), run R5 |
 | Read ports, one-cycle loop, slow corner | slack 0 on every port | every port misses on extracted parasitics, worst -1.220 ns (port 7); all met on global-route parasitics; file 206,415 um², box 787.2 x 480.1 um | no | 7fa986a, `scripts/port_report.tcl`, run R5 |
 | clk_core insertion delay | at most 2.7 ns | 1.754 to 2.231 ns at slow, 1.162 to 1.522 ns at typical, 0.832 to 1.109 ns at fast | yes | 7fa986a, `scripts/clock_report.tcl`, run R5 |
@@ -65,9 +65,11 @@ output in `build/signoff/r5`, excerpted in `runs/signoff_r5.txt`).
   but on sign-off's extraction a few cells of the file's read multiplexer (an `o21ai_1` driving 91 fF with 1.38 ns of
   slew) miss by up to 1.220 ns. No repair runs on routed parasitics: the ECO route stage below has not yet produced a
   database.
-- Hold: the function misses by 0.072 ns at most, at the sample SRAMs' data inputs; in shift mode the FIFO's pointer
-  synchronisers miss by up to 0.449 ns because `constraints/sagebrush_red_shift.sdc` carries none of the function
-  mode's crossing exceptions, so the two clocks are timed as one there. No repair has run for shift mode.
+- Hold: the function misses by 0.072 ns at most, at the sample SRAMs' data inputs. Shift mode misses by up to
+  0.243 ns at the `rst_fe_n` and `sample_data` ports and the FIFO head register; the flow repairs hold for the
+  function mode only. Until the crossing exceptions moved into `constraints/sagebrush_red_crossings.sdc`, which both
+  modes now source, shift mode timed the two clocks as one and missed by 0.449 ns on the FIFO's synchronisers (R5's
+  full sign-off run); the function mode's constraints are unchanged by the move (its slack figures read the same).
 - Electrical: the tap SRAM's data outputs drive long wires (108.5 fF against 64 fF) that repair after global routing
   left, and the clock tree caps each leaf at 100 um but not each cluster buffer at eight leaves (up to 15).
 - Three mutants survive the testbench: `active_q` of the sequencer without its reset, `read_pending_q` of the sample
