@@ -18,9 +18,10 @@ own, and sign-off times the whole layout at once.
 
 The block is **not signed off**. Run R5 was built by `make signoff` from a clean build folder at 7fa986a
 (`make signoff WORK=build/flow_r5 SIGNOFF_OUT=build/signoff/r5`). Its routing, DRC, LVS, antennas, grid, IR drop,
-clock tree, clock slew, RTL and equivalence checks pass; its sign-off run ended SIGNOFF FAIL only because five rows of
-`signoff/pending` (routing, DRC, LVS, clock slew, the run record) no longer fail, and those rows are gone. What stays
-open, each in `signoff/pending` with its figure: setup at slow (-1.220 ns, 57 endpoints, the file's read multiplexer
+clock tree, clock slew, RTL and equivalence checks pass; its sign-off run ended SIGNOFF FAIL only because four rows
+of `signoff/pending` (routing, DRC, LVS, clock slew) no longer failed and the run record (`runs/signoff.csv`) still
+held run R3's figures; those rows are gone and the record is renewed. What stays open, each in `signoff/pending` with
+its figure: setup at slow (-1.220 ns, 57 endpoints, the file's read multiplexer
 on routed wires), hold (-0.072 ns at fast in function, -0.243 ns in shift mode at input ports), two
 electrical items (the tap SRAM's data outputs and clock cluster fan-out) and the read-port report. The RTL is frozen
 at 6f54d89 (`runs/runs.rst`, RTL freeze).
@@ -88,6 +89,13 @@ output in `build/signoff/r5`, excerpted in `runs/signoff_r5.txt`).
   buffers) differs from the specification's three named taps, as the specification's clock section says.
 - Run R4 (commit ad11310, the earlier tree) was stopped during its detailed route when R5 had shown a better tree at
   global route; `build/flow` holds it unfinished.
+- No whole sign-off run has followed the renewed pending rows, run record and shared crossing constraints; the
+  checks they touch were rerun alone on R5 (`runs/signoff_r5_sdc.txt`), so the verdict of a whole run with today's
+  files is expected to be SIGNOFF OPEN but has not been seen.
+- The tree stage's own global route leaves route guides in `4_cts.odb`, so `scripts/clock_report.tcl` on that
+  database fails (EST-0005) where it used to measure on placement parasitics; it measures `5_1_grt.odb` and the final
+  layout. The balance's padding code is kept but pads nothing (one round), and its re-legalization branch (FLW-0922)
+  has not run.
 - `make ci` passed on a fresh clone at 1a24e50 in about 24 minutes while two detailed routes ran beside it.
 
 ## Documents
