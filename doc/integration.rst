@@ -54,9 +54,11 @@ Clocks
 clk_core enters within 30 um of the south-west corner, where the divider output of the PLL arrives. The block's
 constraints define clk_core at that port as a 7.518 ns clock, so the chip's constraints must bring the divided clock
 to the port. The block's insertion delay to its registers and SRAM clock pins is at most 2.7 ns with at most 0.6 ns of
-skew, and the measured figure is to be filled from the first routed run. The ranging engine's flops that exchange the
-tap, STS and result streams with the block must be balanced to that insertion delay, because the port budgets count
-from the mean clock arrival at the block's registers.
+skew. On run R5's routed layout, with sign-off's extracted parasitics, it measures 1.754 to 2.231 ns (mean 1.952 ns)
+at the slow corner, 1.162 to 1.522 ns (mean 1.292 ns) at typical and 0.832 to 1.109 ns (mean 0.915 ns) at fast, and
+the registers on port paths lie within 0.197 ns of the mean at slow (``runs/clock_tree.rst``). The ranging engine's
+flops that exchange the tap, STS and result streams with the block must be balanced to that insertion delay, because
+the port budgets count from the mean clock arrival at the block's registers.
 
 clk_fe enters on the south edge with the sample stream and is asynchronous to clk_core.
 
