@@ -17,20 +17,20 @@ The block is flat, so it has one level: no partition or hardened block is built,
 own, and sign-off times the whole layout at once.
 
 The block is **not signed off**. Run R5 was built by `make signoff` from a clean build folder at 7fa986a
-(`make signoff WORK=build/flow_r5 SIGNOFF_OUT=build/signoff/r5`). Its routing, DRC, LVS, antennas, grid, IR drop,
-clock tree, clock slew, RTL and equivalence checks pass; its sign-off run ended SIGNOFF FAIL only because four rows
-of `signoff/pending` (routing, DRC, LVS, clock slew) no longer failed and the run record (`runs/signoff.csv`) still
-held run R3's figures; those rows are gone and the record is renewed. What stays open, each in `signoff/pending` with
-its figure: setup at slow (-1.220 ns, 57 endpoints, the file's read multiplexer
-on routed wires), hold (-0.072 ns at fast in function, -0.243 ns in shift mode at input ports), two
-electrical items (the tap SRAM's data outputs and clock cluster fan-out) and the read-port report. The RTL is frozen
-at 6f54d89 (`runs/runs.rst`, RTL freeze).
+(`make signoff WORK=build/flow_r5 SIGNOFF_OUT=build/signoff/r5`). A whole sign-off run on its layout with today's
+files (8e362d3, `runs/signoff_r5_final.txt`) ends in **SIGNOFF OPEN**: 28 checks pass, among them routing, DRC, LVS,
+antennas, grid, IR drop, clocks, RTL, equivalence, gate-level simulation and the run record, and two stay open, each
+in `signoff/pending` with its figure: slack (setup -1.220 ns at slow on 57 endpoints, the file's read multiplexer on
+routed wires; hold -0.072 ns at fast in function and -0.243 ns in shift mode at input ports) and electrical (the
+tap SRAM's data outputs and clock cluster fan-out). The project's read-port report fails for the same reason as
+setup. The RTL is frozen at 6f54d89 (`runs/runs.rst`, RTL freeze).
 
 ## Targets and measured results
 
 Figures come from the runs named beside them (commit, then the run or check). `runs/runs.rst` has every flow run.
 Run R5's layout comes from the flow at 7fa986a and its sign-off figures from `make signoff` on that build (sign-off
-output in `build/signoff/r5`, excerpted in `runs/signoff_r5.txt`).
+output in `build/signoff/r5`, excerpted in `runs/signoff_r5.txt`); the whole run with today's files, which gives the
+same figures and the shift-mode hold below, is excerpted in `runs/signoff_r5_final.txt`.
 
 | Target (specification) | Limit | Measured | Met | Commit, run |
 |---|---|---|---|---|
@@ -89,9 +89,6 @@ output in `build/signoff/r5`, excerpted in `runs/signoff_r5.txt`).
   buffers) differs from the specification's three named taps, as the specification's clock section says.
 - Run R4 (commit ad11310, the earlier tree) was stopped during its detailed route when R5 had shown a better tree at
   global route; `build/flow` holds it unfinished.
-- No whole sign-off run has followed the renewed pending rows, run record and shared crossing constraints; the
-  checks they touch were rerun alone on R5 (`runs/signoff_r5_sdc.txt`), so the verdict of a whole run with today's
-  files is expected to be SIGNOFF OPEN but has not been seen.
 - The tree stage's own global route leaves route guides in `4_cts.odb`, so `scripts/clock_report.tcl` on that
   database fails (EST-0005) where it used to measure on placement parasitics; it measures `5_1_grt.odb` and the final
   layout. The balance's padding code is kept but pads nothing (one round), and its re-legalization branch (FLW-0922)
