@@ -141,18 +141,19 @@ produce.
      - 0
      - 37 routing violations, 9 shorts, 5 M2.b
      - 927,630
-
-Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C1),
-``route.rst`` (R1 to R3).
-
-Lane count
-==========
-
-Only L = 8 was synthesized. The replica schedule takes blocks of 2L samples from 16-sample SRAM blocks and the
-recorrelation gives each lane 32/L bins, so the RTL supports only an L that divides both 32 and 2,048, and 8 is the
-only such value from 6 to 10. At L = 8 the flow's synthesis gave 38,216 logic cells in run P5 against the estimate of
-32,000 (plus 7,323 synthesis buffers and 22 ties), within the ceiling of 64,000. A recorrelation lane is about 1,350
-cells in run C1's synthesis, so a smaller L would come nearer the estimate, but this RTL cannot build it.
+   * - S1
+     - 6f54d89
+     - synthesis keeping every register, run before the commit (``build/exp_syn``, synthesis and floorplan); sign-off's
+       ``rtl`` check of its netlist left 55 registers unmatched (the energy unit's result registers, behind its
+       folded tag array) and 23 RTL registers unpaired (20 bits of that array, 3 constant bits of the sequencer's
+       ``released_q``) until the array was made packed, after which the check passed
+     - floorplan
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - E1
      - ad11310
      - tree cells on fixed sites, delay cells at cluster buffers balanced on placement parasitics, repair after
@@ -164,6 +165,18 @@ cells in run C1's synthesis, so a smaller L would come nearer the estimate, but 
      - 0
      - -
      - 960,833
+   * - E2
+     - 6f54d89
+     - the flow through placement, as for E1 (with ad11310's scan stitch), and ``GLOBAL_PLACEMENT_ARGS=-overflow
+       0.05`` on make's command line (``build/exp2``): 14 bins of 40 um over 90% cell density against E1's 7, so the
+       setting was not kept
+     - placed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - E3
      - f1ccd41
      - clock nets on Metal4 and Metal5, tree levels double width, tree measured on global-route parasitics
@@ -203,10 +216,24 @@ cells in run C1's synthesis, so a smaller L would come nearer the estimate, but 
      - routed, full sign-off (extracted parasitics)
      - -1.220
      - -20.67
-     - -0.072 (fast), -0.449 (shift, slow)
+     - -0.072 (fast), -0.449 (shift, slow); -0.243 (shift) with the crossing constraints shared by both
+       modes (``runs/signoff_r5_final.txt``)
      - 0
      - 0 routing violations, 0 DRC, LVS clean
      - 947,770
+
+Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C1, E1, E3 and
+R5), ``route.rst`` (R1 to R3), ``signoff_r3.txt``, ``signoff_r5.txt``, ``signoff_r5_sdc.txt`` and
+``signoff_r5_final.txt`` (sign-off excerpts).
+
+Lane count
+==========
+
+Only L = 8 was synthesized. The replica schedule takes blocks of 2L samples from 16-sample SRAM blocks and the
+recorrelation gives each lane 32/L bins, so the RTL supports only an L that divides both 32 and 2,048, and 8 is the
+only such value from 6 to 10. At L = 8 the flow's synthesis gave 38,216 logic cells in run P5 against the estimate of
+32,000 (plus 7,323 synthesis buffers and 22 ties), within the ceiling of 64,000. A recorrelation lane is about 1,350
+cells in run C1's synthesis, so a smaller L would come nearer the estimate, but this RTL cannot build it.
 
 RTL freeze
 ==========

@@ -37,7 +37,7 @@ same figures and the shift-mode hold below, is excerpted in `runs/signoff_r5_fin
 | Sustained window time, L = 8 | at most 131,072/L + 320 = 16,704 cycles | 16,647 cycles | yes | 7fa986a, sign-off `bench`, run R5 |
 | Lane count L | 6 to 10 | 8 | yes | 7fa986a, sign-off `goals`, run R5 |
 | Results bit-exact against the model | every result word | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | yes | 7fa986a, sign-off `bench`, `gatesim`, run R5 |
-| Final netlist against the RTL | every register | proved (sign-off `rtl`, 6 of 6) | yes | 7fa986a, sign-off `rtl`, run R5 |
+| Final netlist against the RTL | every register | 6,217 of 6,217 next states and 37 of 37 outputs proved equal, in functional mode (scan_en and test_mode low) | yes | 7fa986a, sign-off `rtl`, run R5 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | yes | 7fa986a, sign-off `mutants`, run R5 |
 | Coverage | 90% lines and branches | 98.8% lines, 97.9% branches | yes | 7fa986a, sign-off `coverage`, run R5 |
 | Standard cells | estimate 32,000, ceiling 64,000 | 47,541 cells in synthesis; 56,019 placed (947,770 um²) | estimate exceeded | 7fa986a, sign-off `size`, `placement`, run R5 |
@@ -89,6 +89,11 @@ same figures and the shift-mode hold below, is excerpted in `runs/signoff_r5_fin
   buffers) differs from the specification's three named taps, as the specification's clock section says.
 - Run R4 (commit ad11310, the earlier tree) was stopped during its detailed route when R5 had shown a better tree at
   global route; `build/flow` holds it unfinished.
+- Run R5 was built at 7fa986a. The constraints have since been split (the crossing exceptions moved into a file of
+  their own, the same commands for the function mode) and the next `make` rebuilds the block from them; that build
+  has not been run. The comment above the Metal4 and Metal5 reserves in `flow/route_adjust.tcl` still opens with run
+  R3's Metal5 overflow, which reads as if it explained the Metal4 figure too; it was left as it is so that the file
+  stays the one R5 was built with.
 - The tree stage's own global route leaves route guides in `4_cts.odb`, so `scripts/clock_report.tcl` on that
   database fails (EST-0005) where it used to measure on placement parasitics; it measures `5_1_grt.odb` and the final
   layout. The balance's padding code is kept but pads nothing (one round), and its re-legalization branch (FLW-0922)
