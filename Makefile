@@ -10,13 +10,29 @@ export OR_SEED = 1
 ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK)
 
 .PHONY: all synth floorplan place cts grt route finish check-floorplan early test model-test cases-check bench \
-	xcheck formal function layout-image supply eco-route signoff own-checks own-floorplan own-clock own-ports \
+	xcheck formal function shift-hold layout-image supply eco-route signoff own-checks own-floorplan own-clock own-ports \
 	own-tm2 own-scan own-xcheck ci clean
 
 all: finish
 
-synth floorplan place cts grt route finish:
+synth floorplan place cts grt:
 	$(ORFS) $@
+
+route finish: shift-hold
+	$(ORFS) $@
+
+# shift-mode hold repair on the globally routed database, whose function-mode slack is read before and after
+SHIFT_HOLD = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl
+shift-hold: grt
+	if [ ! $(RESULTS)/5_1_shift_hold.done -nt $(RESULTS)/5_1_grt.odb ]; then \
+		rm -f $(RESULTS)/5_1_shift_hold.done $(RESULTS)/5_1_grt_shift.odb && \
+		cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_func.odb && \
+		SHIFT_HOLD_STEP=measure $(SHIFT_HOLD) RUN_LOG_NAME_STEM=5_1_shift_measure && \
+		SHIFT_HOLD_STEP=repair $(SHIFT_HOLD) RUN_LOG_NAME_STEM=5_1_shift_repair && \
+		SHIFT_HOLD_STEP=check $(SHIFT_HOLD) RUN_LOG_NAME_STEM=5_1_shift_check && \
+		test -f $(RESULTS)/5_1_shift_hold.done && cp $(RESULTS)/5_1_grt_shift.odb $(RESULTS)/5_1_grt.odb && \
+		touch $(RESULTS)/5_1_shift_hold.done; fi
+	test -f $(RESULTS)/5_1_shift_hold.done
 
 check-floorplan: place
 	PLACED_ODB=$(RESULTS)/3_place.odb openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl

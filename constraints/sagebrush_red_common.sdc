@@ -17,6 +17,8 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core clk_fe}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
+# the Liberty fan-out limit, which repair keeps only when it is set
+set_max_fanout 8 [current_design]
 
 # Budgets count from the mean clock arrival at the registers, which is the bare clock before the tree is built.
 source /opt/signoff/sdc.tcl

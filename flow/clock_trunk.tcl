@@ -1,5 +1,6 @@
 # hooks are sourced inside a procedure
-global clock_block clock_dbu clock_macros clock_groups clock_count fanout clock_rows clock_taken clock_spot
+global clock_block clock_dbu clock_macros clock_groups clock_count fanout clock_rows clock_taken clock_spot leaf_size \
+  leaf_diameter cluster_diameter
 
 set clock_block [ord::get_db_block]
 set clock_dbu [$clock_block getDbUnitsPerMicron]
@@ -10,9 +11,8 @@ set leaf_size 8
 set cluster_diameter 300.0
 # a leaf buffer's pins lie within 100 um, so its net stays short when routed (run R3: 448 um on one leaf, 0.27 ns)
 set leaf_diameter 100.0
-# Ten a level keeps the tree at two levels over up to 1,000 clusters: run E3 had 550 and a third level, and its
-# clusters arrived up to 3.1 ns late on global-route parasitics.
-set fanout 10
+# The kit's fan-out limit of eight holds on clock nets too, for every level of the tree.
+set fanout 8
 set stage_length 700.0
 
 # macros keep clock cells out of their area and a 10 um margin
@@ -71,9 +71,8 @@ proc free_point {x y} {
 
 # Each clock cell takes the free site nearest its point, in the rows within 40 um, and is fixed there (FIRM), so that
 # the flow's detailed placement moves logic cells out of its way and never the clock cell. On run R3 the legalizer
-# moved a pad 87 um from its gate copy in the crowded file, where its routed wire cost 0.76 ns. Until the first
-# legalization only clock cells count as taken; after it every cell does (occupy_all), so that the delay cells of
-# the balance go into free sites and need no further legalization.
+# moved a pad 87 um from its gate copy in the crowded file, where its routed wire cost 0.76 ns. Only clock cells
+# and hard blockages count as taken: the flow's legalization then moves logic cells off them.
 set clock_rows {}
 foreach row [$clock_block getRows] {
   set box [$row getBBox]
@@ -104,6 +103,22 @@ proc take_blockages {} {
 }
 take_blockages
 
+# Cells that the flow has fixed already (the SRAM output buffers) are taken too, since legalization cannot move them.
+foreach inst [$clock_block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set row_index -1
+  foreach entry $clock_rows {
+    incr row_index
+    lassign $entry row left bottom right top
+    if {$bottom == [$box yMin] && [$box xMin] >= $left && [$box xMin] < $right} {
+      dict set clock_taken $row_index [$inst getName] [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
 proc release_cell {inst} {
   global clock_taken clock_spot
   set name [$inst getName]
@@ -118,36 +133,6 @@ proc take_cell {inst row_index} {
   set box [$inst getBBox]
   dict set clock_taken $row_index [$inst getName] [list [$box xMin] [$box xMax]]
   dict set clock_spot [$inst getName] $row_index
-}
-
-# every placed cell, by its row
-proc occupy_all {} {
-  global clock_block clock_rows clock_taken clock_spot
-  set clock_taken [dict create]
-  set clock_spot [dict create]
-  take_blockages
-  set by_bottom [dict create]
-  set row_index -1
-  foreach entry $clock_rows {
-    incr row_index
-    dict lappend by_bottom [lindex $entry 2] $row_index
-  }
-  foreach inst [$clock_block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {![dict exists $by_bottom [$box yMin]]} {
-      continue
-    }
-    foreach row_index [dict get $by_bottom [$box yMin]] {
-      lassign [lindex $clock_rows $row_index] row left bottom right
-      if {[$box xMin] >= $left && [$box xMin] < $right} {
-        take_cell $inst $row_index
-        break
-      }
-    }
-  }
 }
 
 # the free site of a row nearest to want_x, as {distance x}, or nothing
@@ -291,6 +276,29 @@ proc clusters {items size diameter} {
   return $found
 }
 
+# A cluster buffer drives at most eight leaf buffers: a cluster that needs more leaves is halved until it does not
+# (run R5 had ten cluster buffers with 9 to 15 leaves).
+proc leaf_groups {items} {
+  global leaf_size leaf_diameter cluster_diameter
+  set groups {}
+  foreach cluster [leaf_groups $items] {
+    lappend groups {*}[capped_cluster $cluster]
+  }
+  return $groups
+}
+
+proc capped_cluster {cluster} {
+  global leaf_size leaf_diameter
+  if {[llength [clusters $cluster $leaf_size $leaf_diameter]] <= $leaf_size} {
+    return [list $cluster]
+  }
+  set found {}
+  foreach half [split_items $cluster 2] {
+    lappend found {*}[capped_cluster $half]
+  }
+  return $found
+}
+
 # clock pins by the chain of gates in front of them
 proc collect {net chain} {
   global clock_groups
@@ -335,7 +343,7 @@ dict for {chain pins} $clock_groups {
     }
   }
   set items [lmap iterm $pins {concat [pin_point $iterm] [list $iterm]}]
-  foreach cluster [clusters $items [expr {$leaf_size * $leaf_size}] $cluster_diameter] {
+  foreach cluster [leaf_groups $items] {
     lassign [centroid $cluster] x y
     set input [new_net clock_leaf_input]
     set net $input
@@ -443,7 +451,7 @@ foreach net [concat $trunk_nets [lmap net [$clock_block getNets] {
 
 # enables
 # Each copy of a gate loads its enable and scan_en once more, up to 40 copies on one net, so those nets are
-# repaired here before the tree is balanced. Clock nets are left alone by the repair.
+# repaired here before the arrivals are measured. Clock nets are left alone by the repair.
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -456,127 +464,37 @@ foreach {variable flag} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
 }
 repair_design {*}$repair_flags
 
-# balance
-# The tree splits by count, not by wire length, so its ends can arrive apart. Arrivals are measured on global-route
-# parasitics of the legalized placement, with the flow's route adjustments. Each cluster whose latest clock pin is
-# early by more than 0.1 ns can get one delay cell in front of its cluster buffer, chosen by its delay at the slow
-# corner with a light load and 20% more for its wire, and a cluster that has become later than the first round's
-# latest gets a smaller delay cell or none. Delay cells sit in front of cluster buffers, not leaf buffers: one a leaf
-# (712 on run R3) filled every free site of the file's rows for 100 um around.
+# clock arrivals
+# The tree splits by count, not by wire length, so its ends can arrive apart. Cluster arrivals are measured on
+# global-route parasitics of the legalized placement, with the flow's route adjustments, and logged. No delay cells
+# are added: on run E3 four rounds of padding widened the spread from 1.705-2.060 ns to 1.802-2.339 ns, since the
+# delay cells and their wires to the nearest free site cost more than their estimates.
 set clock [get_clocks clk_core]
 set propagated [get_property $clock is_propagated]
 set_propagated_clock $clock
-set pads {{sg13g2_dlygate4sd3_1 0.62} {sg13g2_dlygate4sd2_1 0.33} {sg13g2_dlygate4sd1_1 0.25} {sg13g2_buf_2 0.12}}
-set pad_slack 0.1
-set pad_count 0
-# One round measures and pads nothing. With the clock nets on Metal4 and Metal5 the clusters of run E3 arrived within
-# 1.705 to 2.060 ns on global-route parasitics before any padding, and four rounds of padding widened that to 1.802
-# to 2.339 ns: the delay cells and their wires to the nearest free site cost more than their estimates.
-set rounds 1
-for {set round 1} {$round <= $rounds} {incr round} {
-  if {$round == 1} {
-    detailed_placement
-    occupy_all
-    source [file join [file dirname [info script]] route_adjust.tcl]
-    global_route -congestion_iterations 30
-  } else {
-    global_route -end_incremental
-  }
-  estimate_parasitics -global_routing
-  set arrivals {}
-  foreach net [get_nets clock_cluster_net_*] {
-    set latest 0.0
-    foreach leaf_pin [get_pins -of_objects $net -filter "direction == input"] {
-      set leaf_output [get_pins -of_objects [get_cells -of_objects $leaf_pin] -filter "direction == output"]
-      foreach pin [get_pins -of_objects [get_nets -of_objects $leaf_output] -filter "direction == input"] {
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-      }
+detailed_placement
+source [file join [file dirname [info script]] route_adjust.tcl]
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+set arrivals {}
+foreach net [get_nets clock_cluster_net_*] {
+  set latest 0.0
+  foreach leaf_pin [get_pins -of_objects $net -filter "direction == input"] {
+    set leaf_output [get_pins -of_objects [get_cells -of_objects $leaf_pin] -filter "direction == output"]
+    foreach pin [get_pins -of_objects [get_nets -of_objects $leaf_output] -filter "direction == input"] {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
-    lappend arrivals [list [get_full_name $net] $latest]
   }
-  set latest_all [tcl::mathfunc::max {*}[lmap arrival $arrivals {lindex $arrival 1}]]
-  set earliest [tcl::mathfunc::min {*}[lmap arrival $arrivals {lindex $arrival 1}]]
-  utl::info FLW 916 [format "clk_core balance round %d: cluster arrivals %.3f to %.3f ns." $round $earliest $latest_all]
-  if {$round == 1} {
-    # Padding stops at the insertion budget, 0.15 ns under the specification's 2.7 ns, so a few late clusters cost
-    # skew rather than lifting every other.
-    set sorted [lsort -real [lmap arrival $arrivals {lindex $arrival 1}]]
-    utl::info FLW 919 [format "clk_core clusters on global-route parasitics: 10%% %.3f, median %.3f, 90%% %.3f, 99%% %.3f ns." \
-      [lindex $sorted [expr {[llength $sorted] / 10}]] [lindex $sorted [expr {[llength $sorted] / 2}]] \
-      [lindex $sorted [expr {[llength $sorted] * 9 / 10}]] [lindex $sorted [expr {[llength $sorted] * 99 / 100}]]]
-    set ceiling [expr {min($latest_all, 2.55 + $pad_slack)}]
-    set target [expr {$ceiling - $pad_slack}]
-  }
-  if {$round == $rounds} {
-    break
-  }
-  global_route -start_incremental
-  set changed 0
-  foreach arrival $arrivals {
-    lassign $arrival name latest
-    set leaf [[[$clock_block findNet $name] getFirstOutput] getInst]
-    set input [$leaf findITerm A]
-    set driver [[[$input getNet] getFirstOutput] getInst]
-
-    # late: a smaller delay cell, or none
-    if {$latest > $ceiling + 0.02 && [string match clock_balance_* [$driver getName]]} {
-      set index [lsearch -index 0 $pads [[$driver getMaster] getName]]
-      if {$index < [llength $pads] - 1} {
-        $driver swapMaster [[ord::get_db] findMaster [lindex $pads [expr {$index + 1}] 0]]
-        lassign [pin_point $input] x y
-        place_cell $driver $x $y
-      } else {
-        set net [[$driver findITerm A] getNet]
-        set output [$input getNet]
-        release_cell $driver
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $output
-        $input connect $net
-        incr pad_count -1
-      }
-      incr changed
-      continue
-    }
-
-    # early: one more delay cell
-    set master ""
-    foreach pad $pads {
-      if {1.2 * [lindex $pad 1] <= $target - $latest + 0.03} {
-        set master [lindex $pad 0]
-        break
-      }
-    }
-    if {$master eq "" || $target - $latest < $pad_slack} {
-      continue
-    }
-    lassign [pin_point $input] x y
-    set net [$input getNet]
-    $input disconnect
-    $input connect [new_buffer clock_balance $master $x $y $net]
-    incr pad_count
-    incr changed
-  }
-  if {$changed == 0} {
-    global_route -end_incremental
-    break
-  }
+  lappend arrivals $latest
 }
+set sorted [lsort -real $arrivals]
+utl::info FLW 919 [format "clk_core clusters on global-route parasitics: first %.3f, 10%% %.3f, median %.3f, 90%% %.3f, last %.3f ns." \
+  [lindex $sorted 0] [lindex $sorted [expr {[llength $sorted] / 10}]] [lindex $sorted [expr {[llength $sorted] / 2}]] \
+  [lindex $sorted [expr {[llength $sorted] * 9 / 10}]] [lindex $sorted end]]
 if {!$propagated} {
   unset_propagated_clock $clock
 }
-utl::info FLW 917 "clk_core balance: $pad_count delay cells in front of early clusters."
-
-# Should a tree cell still sit where the placement check rejects it, the tree is legalized once more, which leaves
-# every legal cell where it is.
-if {[catch {check_placement} message]} {
-  utl::warn FLW 922 "Tree cells off the row sites ($message); legalizing the tree again."
-  foreach inst [$clock_block getInsts] {
-    if {[regexp {^(clock_(pad|gate_clone|cluster|leaf|tree|balance)|clk_core_trunk)_[0-9]+$} [$inst getName]]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  detailed_placement
-}
+check_placement
 
 # hold the tree
 # The tree's cells are fixed where they were put (FIRM), and timing repair once copied a gate, so repair leaves them
@@ -585,7 +503,7 @@ if {[catch {check_placement} message]} {
 set held 0
 foreach inst [$clock_block getInsts] {
   set name [$inst getName]
-  if {[regexp {^(clock_(pad|gate_clone|cluster|leaf|tree|balance)|clk_core_trunk)_[0-9]+$} $name]} {
+  if {[regexp {^(clock_(pad|gate_clone|cluster|leaf|tree)|clk_core_trunk)_[0-9]+$} $name]} {
     $inst setPlacementStatus FIRM
     if {![string match clock_gate_clone_* $name]} {
       $inst setDoNotTouch 1

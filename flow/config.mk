@@ -22,10 +22,13 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 
 # corners
 STDCELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-export CORNERS = slow fast
+# Sign-off times hold at the typical corner too, so repair sees all three.
+export CORNERS = slow fast typ
 export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export LIB_FILES = $(SLOW_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # synthesis
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
@@ -39,9 +42,10 @@ export CLOCK_GATE_MIN_FLOPS = 8
 export DONT_USE_CELLS = sg13g2_buf_1
 
 # floorplan
-export CORE_UTILIZATION ?= 54
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 10
+# The outline was set at RTL freeze from a 3:2 rectangle at 54% starting utilization, and is kept whatever the
+# netlist, so that pins and supply feed points stay where the integration notes put them.
+export DIE_AREA = 0 0 1751.49 1174.385
+export CORE_AREA = 10.08 11.34 1741.44 1164.24
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/remove_buffers.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
@@ -61,7 +65,7 @@ export MAX_PLACE_STEP_COEF = 1.03
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -corner_avoidance 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_region.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 
 # Repair keeps slews under 0.75 ns, well inside the kit's 2.5 ns, so fan-out trees are not built of weak buffers.
@@ -81,7 +85,11 @@ export SKIP_GATE_CLONING = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.05
+# Margins from run R5's correlation of global-route estimates with sign-off's extraction (runs/correlation.rst).
+# With each corner's capacitance scaled as sign-off scales it, the 200 worst setup endpoints at the slow corner still
+# lost a median 0.59 ns to extraction (detours in the file), and hold endpoints at the fast corner up to 0.10 ns.
+export SETUP_SLACK_MARGIN = 0.6
+export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

@@ -3,11 +3,10 @@
 # not converge; these values route it with none.
 set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.25
-# The lower channel's west mouth overflowed by 10 with 0.15 on Metal5 as well. Metal4 and Metal5 are a quarter used
-# and the detailed router found them easy. With every clock net on them (below) run R5's global route overflowed by
-# 118 over the file (30 on Metal4, 88 on Metal5) with 0.15 and 0.05 in reserve, and by none with 0.10 and none.
-# A region adjustment cannot add capacity there: it only takes more away, and on Metal5 it wrapped the layer's
-# resources to 9.3 million.
+# Metal4 keeps a tenth in reserve for the detailed router's pin escapes and the tree's double-width nets; Metal5,
+# which carries every clock net and the file's long wires, keeps none. With 0.15 and 0.05 run R5's global route
+# overflowed by 118 over the file (30 on Metal4, 88 on Metal5), and by none with 0.10 and none. A region adjustment
+# cannot add capacity there: it only takes more away, and on Metal5 it wrapped the layer's resources to 9.3 million.
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.0
 

@@ -32,7 +32,8 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
-foreach {name wanted} {CORE_UTILIZATION 54 CORE_ASPECT_RATIO 0.6667 MAX_ROUTING_LAYER Metal5 MIN_ROUTING_LAYER Metal2} {
+foreach {name wanted} {DIE_AREA {0 0 1751.49 1174.385} CORE_AREA {10.08 11.34 1741.44 1164.24} MAX_ROUTING_LAYER Metal5
+    MIN_ROUTING_LAYER Metal2} {
   set value [expr {[dict exists $settings $name] ? [dict get $settings $name] : "unset"}]
   judge [expr {$value eq $wanted}] "setting $name is $value (wanted $wanted)"
 }
@@ -47,6 +48,10 @@ set core_top [um [$core yMax]]
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 judge [expr {abs($aspect - 1.5) < 0.015}] [format "die %.1f x %.1f um, aspect %.3f (wanted 3:2)" [um [$die dx]] [um [$die dy]] $aspect]
+# the outline frozen with the RTL
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+judge [expr {abs([um [$die dx]] - 1751.49) < 0.01 && abs([um [$die dy]] - 1174.385) < 0.01}] \
+  [format "die area %.0f um2 (wanted the frozen 1,751.49 x 1,174.385 um)" $die_area]
 
 # utilization
 # The outline was sized on the synthesized netlist, before the flow added buffers, scan flops and a tie cell

@@ -115,6 +115,24 @@ if {[setting CLOCK_SPEF_DIR ""] ne ""} {
   read_spef [lindex $spef 0]
   set parasitics extracted
 } elseif {$routed} {
+  # The tree stage's database holds only the guides of its own global route, which cannot be read back (EST-0005),
+  # so the route is run again with the flow's adjustments.
+  set wired 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set wired 1
+      break
+    }
+  }
+  if {!$wired && [catch {
+    set ::env(MIN_ROUTING_LAYER) Metal2
+    set ::env(MAX_ROUTING_LAYER) Metal5
+    source $project/flow/fastroute.tcl
+    source $project/flow/route_adjust.tcl
+    global_route -congestion_iterations 30
+  } message]} {
+    fail "$corner: global route failed ($message)"
+  }
   if {[catch {estimate_parasitics -global_routing} message]} {
     fail "$corner: the database is routed, but no global route can be read ($message)"
   }
