@@ -281,7 +281,7 @@ proc clusters {items size diameter} {
 proc leaf_groups {items} {
   global leaf_size leaf_diameter cluster_diameter
   set groups {}
-  foreach cluster [leaf_groups $items] {
+  foreach cluster [clusters $items [expr {$leaf_size * $leaf_size}] $cluster_diameter] {
     lappend groups {*}[capped_cluster $cluster]
   }
   return $groups
