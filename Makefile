@@ -10,29 +10,32 @@ export OR_SEED = 1
 ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK)
 
 .PHONY: all synth floorplan place cts grt route finish check-floorplan early test model-test cases-check bench \
-	xcheck formal function shift-hold layout-image supply eco-route signoff own-checks own-floorplan own-clock own-ports \
+	xcheck formal function shift-hold layout-image eco supply signoff own-checks own-floorplan own-clock own-ports \
 	own-tm2 own-scan own-xcheck ci clean
 
 all: finish
 
-synth floorplan place cts grt:
+synth floorplan place cts:
 	$(ORFS) $@
 
-route finish: shift-hold
+grt: shift-hold
 	$(ORFS) $@
 
-# shift-mode hold repair on the globally routed database, whose function-mode slack is read before and after
+route finish: grt
+	$(ORFS) $@
+	rm -f $(RESULTS)/5_1_shift.slack $(RESULTS)/5_1_func.slack
+	SHIFT_HOLD_STEP=check SHIFT_HOLD_MODE=shift $(SHIFT_HOLD) RUN_LOG_NAME_STEM=5_1_shift_check
+	SHIFT_HOLD_STEP=check SHIFT_HOLD_MODE=func $(SHIFT_HOLD) RUN_LOG_NAME_STEM=5_1_func_check
+	test -f $(RESULTS)/5_1_shift.slack -a -f $(RESULTS)/5_1_func.slack
+
+# shift-mode hold repair on the tree stage's database, once each time the tree stage runs
 SHIFT_HOLD = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl
-shift-hold: grt
-	if [ ! $(RESULTS)/5_1_shift_hold.done -nt $(RESULTS)/5_1_grt.odb ]; then \
-		rm -f $(RESULTS)/5_1_shift_hold.done $(RESULTS)/5_1_grt_shift.odb && \
-		cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_func.odb && \
-		SHIFT_HOLD_STEP=measure $(SHIFT_HOLD) RUN_LOG_NAME_STEM=5_1_shift_measure && \
-		SHIFT_HOLD_STEP=repair $(SHIFT_HOLD) RUN_LOG_NAME_STEM=5_1_shift_repair && \
-		SHIFT_HOLD_STEP=check $(SHIFT_HOLD) RUN_LOG_NAME_STEM=5_1_shift_check && \
-		test -f $(RESULTS)/5_1_shift_hold.done && cp $(RESULTS)/5_1_grt_shift.odb $(RESULTS)/5_1_grt.odb && \
-		touch $(RESULTS)/5_1_shift_hold.done; fi
-	test -f $(RESULTS)/5_1_shift_hold.done
+shift-hold: cts
+	if [ ! -f $(RESULTS)/4_cts_func.odb ] || [ $(RESULTS)/4_cts_func.odb -ot $(RESULTS)/4_1_cts.odb ]; then \
+		rm -f $(RESULTS)/4_cts_shift.odb && cp $(RESULTS)/4_cts.odb $(RESULTS)/4_cts_func.odb && \
+		SHIFT_HOLD_STEP=repair SHIFT_HOLD_MODE=shift $(SHIFT_HOLD) RUN_LOG_NAME_STEM=4_2_shift_hold && \
+		test -f $(RESULTS)/4_cts_shift.odb && cp $(RESULTS)/4_cts_shift.odb $(RESULTS)/4_cts.odb; fi
+	test -f $(RESULTS)/4_cts_shift.odb
 
 check-floorplan: place
 	PLACED_ODB=$(RESULTS)/3_place.odb openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
@@ -73,34 +76,31 @@ function:
 
 ci: test function check-floorplan early
 
+# ECO stage, in a variant of its own: setup, hold, slew and capacitance repaired on sign-off's extraction of the
+# routed block, the touched nets routed again, then fill, the final report and the GDS
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/eco
+ECO_PARASITICS = $(WORK)/eco_parasitics
+eco: finish
+	signoff run signoff/sagebrush_red.toml --only parasitics -D flow=$(RESULTS) --out $(ECO_PARASITICS)
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	ECO_IN=$(RESULTS)/6_final.odb ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics \
+		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
 # supply stage, in a variant of its own: the supply pins of dont_touch cells joined on the finished database, with
 # the GDS and netlists of the finished run (the cells already sit on the rails, so the layout does not change)
 SUPPLY_RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/supply
-supply: finish
+supply: eco
 	rm -rf $(SUPPLY_RESULTS)
 	mkdir -p $(SUPPLY_RESULTS)
-	cp -a $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(SUPPLY_RESULTS)/
-	JOIN_IN=$(RESULTS)/6_final.odb JOIN_OUT=$(SUPPLY_RESULTS)/6_final.odb JOIN_DEF=$(SUPPLY_RESULTS)/6_final.def \
+	cp -a $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.sdc \
+		$(SUPPLY_RESULTS)/
+	JOIN_IN=$(ECO_RESULTS)/6_final.odb JOIN_OUT=$(SUPPLY_RESULTS)/6_final.odb JOIN_DEF=$(SUPPLY_RESULTS)/6_final.def \
 		openroad -exit -no_init flow/join_supplies.tcl
-
-# ECO route stage, in a variant of its own: slew, capacitance and hold repair on sign-off's parasitics of the routed
-# block, cells spread where the detailed route's violations cluster, the route continued, then fill, reports and GDS.
-# Not yet seen to finish: on run R3 its incremental global route ran over 40 minutes.
-ECO_RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/eco
-ECO_PARASITICS = build/signoff/base_parasitics/parasitics
-eco-route: finish
-	signoff run signoff/sagebrush_red.toml --only parasitics -D flow=$(RESULTS) --out build/signoff/base_parasitics
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	cp -a $(RESULTS)/. $(ECO_RESULTS)/
-	rm -f $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_3_* $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_*
-	ECO_IN=$(RESULTS)/5_2_route.odb ECO_OUT=$(ECO_RESULTS)/5_2_route.odb \
-		ECO_SPEF_SLOW=$(CURDIR)/$(ECO_PARASITICS)/slow_1p08V_125C.spef \
-		ECO_SPEF_FAST=$(CURDIR)/$(ECO_PARASITICS)/fast_1p32V_m40C.spef \
-		ECO_DRC_REPORT=$(WORK)/reports/ihp-sg13g2/sagebrush_red/base/5_route_drc.rpt ECO_ITERATIONS=20 \
-		$(ORFS) FLOW_VARIANT=eco run \
-		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-	$(ORFS) FLOW_VARIANT=eco finish
 
 # whole sign-off: the routed block after the supply stage, the sign-off command and the project's own scripts
 SIGNOFF_OUT = build/signoff/sagebrush_red
