@@ -8,9 +8,10 @@ set clock_count 0
 
 # tree shape (pins, um)
 set leaf_size 8
-# 350 um keeps the clusters under 512, which the fan-out of eight serves in two levels (442 on run R5's placement;
-# 300 um gave 560 and a third level)
-set cluster_diameter 350.0
+# At 300 um a fan-out of eight needs three levels over run N1's 563 clusters, and 350 um would keep two over 442:
+# with two levels of eight the level nets grow so long that the clusters' arrivals on global-route parasitics spread
+# 0.51 ns, against 0.37 ns with three (run N1's placement, scripts from this hook, runs/clock_tree.rst).
+set cluster_diameter 300.0
 # a leaf buffer's pins lie within 100 um, so its net stays short when routed (run R3: 448 um on one leaf, 0.27 ns)
 set leaf_diameter 100.0
 # The kit's fan-out limit of eight holds on clock nets too, for every level of the tree.
@@ -329,7 +330,7 @@ dict for {chain pins} $clock_groups {
 }
 
 # leaf drivers
-# One gate's registers can lie 1,000 um apart, so each group of at most 64 clock pins within 350 um gets its own copy
+# One gate's registers can lie 1,000 um apart, so each group of at most 64 clock pins within 300 um gets its own copy
 # of its chain of gates, then a cluster buffer that drives leaf buffers of at most eight pins within 100 um each.
 # Chains shorter than the deepest start with sg13g2_buf_4 in the gates' place (run R3's sg13g2_buf_1 gave 0.76 ns
 # on one long routed wire), so that every pin sits behind the same number of cells.

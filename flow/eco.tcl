@@ -1,96 +1,87 @@
-# usage: openroad -exit -no_init -threads 8 flow/eco.tcl, with ECO_IN and ECO_OUT (5_2_route.odb of two flow variants)
-# Optional: ECO_SPEF_SLOW and ECO_SPEF_FAST (sign-off's extracted parasitics) to repair timing first, ECO_DRC_REPORT
-# (the detailed route's report) to spread the cells where its violations cluster, ECO_ITERATIONS to bound the route.
-foreach name {ECO_IN ECO_OUT} {
-  if {![info exists ::env($name)]} {
-    puts "eco: set $name"
-    exit 2
-  }
-}
-
-# libraries
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
+# Post-route ECO on the finished database (ECO_IN), timed on sign-off's extracted parasitics (ECO_SPEF_DIR, one
+# CORNER_*.spef a corner), written as this variant's 6_1_fill.odb for the final report and the GDS.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
-read_sdc [file join [file dirname $::env(ECO_IN)] 5_1_grt.sdc]
-source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set project [file normalize [file join [file dirname [info script]] ..]]
+
+# The committed function constraints are read from the project's root as sign-off reads them, with scan_en held.
+unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
+set ::clock_tree_built 1
+set here [pwd]
+cd $project
+read_sdc constraints/sagebrush_red_func.sdc
+cd $here
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 
-set block [ord::get_db_block]
+proc read_extraction {} {
+  foreach corner $::env(CORNERS) {
+    set spef [glob -nocomplain [file join $::env(ECO_SPEF_DIR) ${corner}_*.spef]]
+    if {[llength $spef] != 1} {
+      utl::error FLW 950 "ECO: expected one ${corner}_*.spef in $::env(ECO_SPEF_DIR), found [llength $spef]."
+    }
+    read_spef -corner $corner [lindex $spef 0]
+  }
+}
+
+proc ns {figure} {
+  return [format %.3f [expr {$figure * 1e9}]]
+}
+
+proc report_state {when} {
+  set checks [with_output_to_variable report_check_types -max_slew -max_capacitance -max_fanout -violators]
+  utl::info FLW 951 "ECO $when: setup [ns [sta::worst_slack_cmd max]] ns (TNS [ns [sta::total_negative_slack_cmd max]]),\
+    hold [ns [sta::worst_slack_cmd min]] ns, [regexp -all {VIOLATED} $checks] slew, capacitance and fan-out violations."
+}
+
+read_extraction
+report_state "before"
+
+# cells as routed, to find what the repair changes
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-set_routing_layers -signal Metal2-Metal5
-source [file join [file dirname [info script]] route_adjust.tcl]
+
+# repair on the extracted parasitics
+# Fill cells leave no room for new cells, and come back after the route. Repair estimates the wires that it changes
+# from the global route (EST-0027 is expected).
+# The incremental global route sees the routed wires' usage: with the flow's reserves it found the block congested
+# and rerouted for over 20 minutes on run R5 (GRT-0273 on clock nets). Every reserve is released, since the detailed
+# router places the wires.
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
 global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_gate_cloning -verbose
 
-# slew, capacitance and hold repair on sign-off's parasitics
-# Setup is left alone: the read ports miss through the clock tree's skew, which repair cannot mend, and the tree is
-# to be re-balanced before setup is repaired.
-if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
-  read_spef -corner slow $::env(ECO_SPEF_SLOW)
-  read_spef -corner fast $::env(ECO_SPEF_FAST)
-  report_worst_slack -max
-  report_worst_slack -min
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
-  repair_timing -hold -hold_margin 0.03 -skip_gate_cloning -verbose
-  report_worst_slack -min
-}
-
-# spread the cells under the detailed route's clusters of violations
-# Repair buffers and the file's AOI cells reach 85% in spots of 40 um, and the router cannot reach every pin there.
-# Cells within 10 um of a 10 um tile with at least ECO_SPOT_MIN violations get one site of padding on their right,
-# and the detailed placer moves what it must.
-if {[info exists ::env(ECO_DRC_REPORT)]} {
-  set spot_min [expr {[info exists ::env(ECO_SPOT_MIN)] ? $::env(ECO_SPOT_MIN) : 5}]
-  set report [open $::env(ECO_DRC_REPORT)]
-  set tiles [dict create]
-  foreach line [split [read $report] \n] {
-    if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x y]} {
-      dict incr tiles "[expr {int(floor($x / 10.0))}] [expr {int(floor($y / 10.0))}]"
-    }
+# Only new and resized cells move in legalization: every other cell is locked around it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  close $report
-  set spots {}
-  dict for {tile count} $tiles {
-    if {$count >= $spot_min} {
-      lassign $tile tx ty
-      lappend spots [list [expr {$tx * 10.0 - 10.0}] [expr {$ty * 10.0 - 10.0}] [expr {$tx * 10.0 + 20.0}] [expr {$ty * 10.0 + 20.0}]]
-    }
-  }
-  set padded 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set x [ord::dbu_to_microns $x]
-    set y [ord::dbu_to_microns $y]
-    foreach spot $spots {
-      lassign $spot x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        dpl::set_padding_inst $inst 0 1
-        incr padded
-        break
-      }
-    }
-  }
-  utl::info FLW 920 "ECO spreads $padded cells in [llength $spots] tiles of $spot_min or more violations."
 }
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # every net of a new, resized or moved cell is routed again
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -105,16 +96,29 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 921 "ECO reroutes [dict size $touched] nets of new, resized or moved cells."
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr added
+  }
+}
+utl::info FLW 952 "ECO: $added cells added, [dict size $touched] nets to route again."
 global_route -end_incremental
 
-# detailed route from the routed database
-set route_args [list -output_drc [file join [file dirname $::env(ECO_OUT)] 5_route_drc_eco.rpt] -verbose 1 -or_seed 1]
-if {[info exists ::env(ECO_ITERATIONS)]} {
-  lappend route_args -droute_end_iter $::env(ECO_ITERATIONS)
-}
+# detailed route, antennas, fill
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -or_seed $::env(OR_SEED) \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 detailed_route {*}$route_args
-check_antennas
-
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+filler_placement $::env(FILL_CELLS)
 source [file join [file dirname [info script]] connect_held.tcl]
-write_db $::env(ECO_OUT)
+check_placement -verbose
+
+# The result is read back on estimated parasitics for the changed nets only: sign-off extracts it again.
+report_state "after, with the rerouted nets estimated"
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

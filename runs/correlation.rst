@@ -1,0 +1,132 @@
+====================================================
+Global-route estimates against sign-off's extraction
+====================================================
+
+Run R5 met setup on every read port at global route (worst +0.22 ns at the slow corner) and missed by 1.220 ns on
+sign-off's extraction of the routed block. This record compares the two on R5's own databases: ``5_1_grt.odb`` timed
+with the flow's parasitic estimate from the global route, and ``6_final.odb`` timed with sign-off's SPEF, both with
+the committed function constraints and propagated clocks. The scripts were one-off OpenSTA sessions and are not kept.
+
+Worst path
+==========
+
+The worst endpoint is ``g_recorr[7].u_lane/bin_i_q[3][21]``, launched by the lane's ``read_select_low[23]``. Its
+stages on the two sets of parasitics at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Load at global route
+     - Load extracted
+     - Delay at global route
+     - Delay extracted
+   * - launch clock
+     -
+     -
+     - 1.880 ns
+     - 2.124 ns
+   * - select fan-out, three ``sg13g2_buf_2``
+     - 56, 80, 73 fF
+     - 85, 104, 91 fF
+     - 0.928 ns
+     - 1.124 ns
+   * - ``u_residual_file/_11238_`` (``sg13g2_o21ai_1``)
+     - 43 fF
+     - 91 fF
+     - 0.669 ns
+     - 1.229 ns
+   * - ``u_residual_file/_11241_`` (``sg13g2_a221oi_1``)
+     - 15 fF
+     - 42 fF
+     - 0.434 ns
+     - 0.953 ns
+   * - seven wire buffers to lane 7
+     -
+     -
+     - 1.040 ns
+     - 1.170 ns
+   * - lane logic to the register
+     -
+     -
+     - 2.704 ns
+     - 2.569 ns
+   * - capture clock
+     -
+     -
+     - 1.760 ns
+     - 1.896 ns
+   * - slack
+     -
+     -
+     - +0.221 ns
+     - -1.220 ns
+
+Two nets of the read multiplexer carry most of the gap. The ``o21ai_1`` and the ``a221oi_1`` that it drives sit
+74 um apart (1,577.3, 1,111.3 and 1,574.9, 1,039.5 um), and the routed net between them is 360 um long: 249 um on
+Metal5, 67 um on Metal4, 35 um on Metal3, 9 um on Metal2 and 18 vias. The detailed router took it round the crowded
+file, where global routing had planned a shorter path.
+
+Every net
+=========
+
+Over the 56,328 nets driven in both databases, the extracted wire capacitance at the slow corner is 1.131 times the
+estimate (753 pF against 665 pF). Sign-off takes the extraction rules' nominal capacitance times 1.12 at the slow
+corner and times 0.88 at the fast one, and gives each Via1 to Via4 cut 20 ohm, against the platform's 2 ohm. The
+platform's figures therefore match the nominal extraction in total, but not the corners. Short nets come out below
+their estimate and long ones above it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimated wire load
+     - Nets
+     - Extracted / estimated
+   * - under 5 fF
+     - 30,377
+     - 0.60
+   * - 5 to 20 fF
+     - 16,178
+     - 0.95
+   * - 20 to 50 fF
+     - 7,249
+     - 1.21
+   * - over 50 fF
+     - 2,524
+     - 1.42
+
+Fix
+===
+
+``flow/layer_rc.tcl`` gives each corner the platform's layer capacitance times sign-off's factor (1.12 slow, 1.0
+typical, 0.88 fast) and sign-off's via resistances. Timed again with it, R5's global route gives these gaps
+(global-route slack minus extracted slack) over the endpoints that are worst on the extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Corner
+     - Platform RC, median (90%)
+     - Corner RC, median (90%)
+   * - 57 failing
+     - slow, setup
+     - 1.03 (1.49) ns
+     - 0.69 (1.15) ns
+   * - 200 worst
+     - slow, setup
+     - 0.89 (1.27) ns
+     - 0.59 (0.96) ns
+   * - 200 worst
+     - fast, hold
+     - 0.12 (0.16) ns
+     - 0.06 (0.08) ns
+
+The remainder at the slow corner comes from detours on the file's long nets, which no layer figure can predict. The
+flow's repair therefore aims at a setup margin of 0.6 ns, the median remainder over the 200 worst endpoints, and a
+hold margin of 0.1 ns, just over the fast corner's 90% figure. On R5's global route only 39 endpoints had less than
+0.7 ns of slack at the slow corner, 26 of them in the file and lanes, so the setup margin costs little repair
+elsewhere. What is left after routing is repaired on sign-off's own extraction in the ECO stage (``flow/eco.tcl``).
+
+Not done: the geometry of the read path (lane 7's select register and result logic lie on the far side of the
+cluster from its port's multiplexer outputs, seven wire buffers away) was read but not changed.
