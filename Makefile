@@ -10,7 +10,7 @@ export OR_SEED = 1
 ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK)
 
 .PHONY: all synth floorplan place cts grt route finish check-floorplan early test model-test cases-check bench \
-	xcheck formal function shift-hold layout-image eco supply signoff own-checks own-floorplan own-clock own-ports \
+	xcheck formal gates function shift-hold layout-image eco supply signoff own-checks own-floorplan own-clock own-ports \
 	own-tm2 own-scan own-xcheck ci clean
 
 all: finish
@@ -44,7 +44,7 @@ early: place
 	signoff run signoff/sagebrush_red.toml --early $(RESULTS)/3_place.odb
 
 # tests
-test: model-test cases-check bench xcheck formal
+test: model-test cases-check bench gates xcheck formal
 
 model-test:
 	python3 model/test_model.py
@@ -56,6 +56,10 @@ cases-check:
 
 bench:
 	$(MAKE) --no-print-directory -f tb/bench.mk bench
+
+# the bench's runs again, with a monitor on every clock gate, which a sign-off bench may not bind
+gates:
+	$(MAKE) --no-print-directory -f tb/bench.mk gates
 
 xcheck:
 	scripts/reset_xcheck.sh

@@ -213,6 +213,13 @@ of 131,072/8 + 320 = 16,704. The recorrelation tail, the energy unit and the res
 The lane count L = 8 is the only value from 6 to 10 that the RTL supports. The RTL is written for L dividing both 32
 (the bins) and 2,048 (the samples of one parity in a window), which among 6 to 10 leaves 8.
 
+At L = 8 the planned size is about 47,500 standard cells and 753,000 um² in synthesis, with 6,100 flops, beside the
+six SRAMs' 450,338 um². This replaces the first estimate of 32,000 cells. About 7,500 of the synthesized cells are
+buffers inserted by ABC, and about 3,500 drive only the prefix adders' kept nets. The floorplan stage removes both, so
+the floorplan starts from about 36,500 cells and 629,000 um². Scan adds about 88,500 um² without adding cells. The
+replica lanes, the recorrelation lanes and the file's read multiplexers hold 72% of the synthesized cells. Run S2
+gives the size of every unit (``runs/size.rst``).
+
 Pass timeline
 -------------
 
@@ -519,7 +526,9 @@ area. The SRAMs are placed only in R0 or MX, with their pin edge (south in R0) f
 
 With A_cells the standard-cell area, the core area is A_core = (A_cells + 450,337.7 um²) / 0.54, its height is
 H = sqrt(A_core / 1.5) and its width is W = 1.5 H. The SRAMs alone take 833,959 um² of core at this utilization.
-A_cells, and with it the outline, is to be filled from the first synthesis.
+Run R5's floorplan gives A_cells = 629,016 um² (36,496 cells once the synthesis buffers and unused cells are
+removed), which gives a core of 1,731.4 x 1,152.9 um. The outline was frozen there with the RTL, and the flow keeps
+it whatever the netlist.
 
 The outline must also hold the sample stack with the cluster region above it, and the west SRAM column beside the
 stack. The width needs at least 784.48 + 416.64 = 1,201.1 um plus the FIFO column and the channels. A cluster 540 um

@@ -127,3 +127,61 @@ On R5's routed layout, with sign-off's extracted parasitics (``make signoff``, o
 Sign-off's ``clocks`` check passes too (clock-pin slew at typical 75.4 ps against 150 ps). The read-port report
 does not: on extracted parasitics every port misses, worst -1.220 ns at port 7, through file multiplexer cells whose
 routed wires came out longer than global routing had them (``runs/signoff_r5.txt``).
+
+Fan-out of eight, N1 and N2
+===========================
+
+Sign-off's ``electrical`` check on R5 read ten cluster buffers driving 9 to 15 leaf buffers, and the trunk's last
+buffer 9 tree buffers, against the kit's fan-out limit of 8, which holds on clock nets too. The hook now halves a
+cluster until its leaves number at most eight, and every level of the tree splits at most eight ways. From then on
+each cluster's arrival is only measured, on global-route parasitics with each corner's capacitance scaled as
+sign-off scales it (``runs/correlation.rst``), so the figures below read about 12% higher than R5's.
+
+Run N1 (commits 3d6cb80 to 4507f3b) took clusters of up to 350 um, which kept them under 512 (442) and the tree at
+two levels of eight. Its tree stage logged::
+
+    [INFO FLW-0910] clk_core: 5495 clock pins in 442 clusters, 156 gates replaced by 489 copies.
+    [INFO FLW-0919] clk_core clusters on global-route parasitics: first 1.803, 10% 1.885, median 1.953, 90% 2.062, last 2.512 ns.
+
+The latest clusters sat at the far end of the level nets: one cluster buffer at (730, 348) um fed six leaves across
+310 um, behind a level buffer 460 um from its parent and a root 1,040 um from that. On N1's placement the hook was run
+alone with each setting and the arrivals read with the platform's figures (one corner, scripts from this hook):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters up to
+     - Cluster buffer
+     - Clusters
+     - Levels
+     - First
+     - Median
+     - Last
+   * - 300 um
+     - ``sg13g2_buf_8``
+     - 563
+     - 3
+     - 1.721 ns
+     - 1.841 ns
+     - 2.095 ns
+   * - 300 um
+     - ``sg13g2_buf_16``
+     - 563
+     - 3
+     - 1.769 ns
+     - 1.870 ns
+     - 2.119 ns
+   * - 350 um
+     - ``sg13g2_buf_16``
+     - 442
+     - 2
+     - 1.713 ns
+     - 1.842 ns
+     - 2.225 ns
+
+Two levels of eight cost more in their long level nets than the third level adds, so the hook went back to 300 um
+(2f5c4ce) and N1 was stopped in its global route. Run N2 is N1's placement with that tree, and its tree stage logged::
+
+    [INFO FLW-0910] clk_core: 5495 clock pins in 563 clusters, 156 gates replaced by 608 copies.
+    [INFO FLW-0911] clk_core trunk of 1956 um in 3 stages to (1143, 838), then 3 levels over 563 clusters.
+    [INFO FLW-0919] clk_core clusters on global-route parasitics: first 1.824, 10% 1.875, median 1.969, 90% 2.110, last 2.295 ns.
