@@ -137,3 +137,10 @@ own-xcheck:
 
 clean:
 	rm -rf $(WORK)
+
+# hand-off views of the signed-off database (after the supply stage), and their read-back checks
+HANDOFF_DIR ?= build/handoff
+RUN_NAME ?= $(notdir $(WORK))
+handoff handoff-paths handoff-check handoff-check-lef handoff-check-obstructions handoff-check-models \
+	handoff-check-netlist handoff-check-top: RESULTS = $(SUPPLY_RESULTS)
+include scripts/handoff/handoff.mk

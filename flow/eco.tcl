@@ -6,8 +6,8 @@ read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 set project [file normalize [file join [file dirname [info script]] ..]]
 
-# The committed function constraints are read from the project's root as sign-off reads them, with scan_en held.
-unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
+# The committed function constraints are read from the project's root with scan_en left free, as the flow reads
+# them, so that hold is repaired on the scan paths too. Every path of sign-off's function mode is among them.
 set ::clock_tree_built 1
 set here [pwd]
 cd $project
@@ -48,9 +48,7 @@ foreach inst [$block getInsts] {
 # repair on the extracted parasitics
 # Fill cells leave no room for new cells, and come back after the route. Repair estimates the wires that it changes
 # from the global route (EST-0027 is expected).
-# The incremental global route sees the routed wires' usage: with the flow's reserves it found the block congested
-# and rerouted for over 20 minutes on run R5 (GRT-0273 on clock nets). Every reserve is released, since the detailed
-# router places the wires.
+# The incremental global route sees the routed wires' usage, so every reserve is released.
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
@@ -60,20 +58,9 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_gate_cloning -verbose
 
-# Only new and resized cells move in legalization: every other cell is locked around it.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+# Legalization moves the new and resized cells and, where they do not fit, their neighbours by a few sites. Locking
+# every other cell sent one resized cell of the crowded file 294 um away on run R5.
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 
 # every net of a new, resized or moved cell is routed again
@@ -103,7 +90,10 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 952 "ECO: $added cells added, [dict size $touched] nets to route again."
-global_route -end_incremental
+# The routed wires' usage exceeds the global router's capacity in the file, and resolving that took it over 20
+# minutes on run R5 (GRT-0273 on clock nets): the touched nets take guides as they come, and the detailed router
+# places the wires.
+global_route -end_incremental -allow_congestion
 
 # detailed route, antennas, fill
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -or_seed $::env(OR_SEED) \
