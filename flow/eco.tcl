@@ -13,6 +13,10 @@ set here [pwd]
 cd $project
 read_sdc constraints/sagebrush_red_func.sdc
 cd $here
+# With scan_en free, its own paths count at the function clock's period. In the function mode it is held low, and in
+# shift mode it is timed at 40 ns (run R5 at the slow corner: -1.262 ns and 143 ns of TNS with it free, -1.220 and
+# 20.7 ns held), so the repair leaves its setup alone.
+set_false_path -setup -from [get_ports scan_en]
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 
@@ -48,10 +52,11 @@ foreach inst [$block getInsts] {
 # repair on the extracted parasitics
 # Fill cells leave no room for new cells, and come back after the route. Repair estimates the wires that it changes
 # from the global route (EST-0027 is expected).
-# The incremental global route sees the routed wires' usage, so every reserve is released.
+# The incremental global route takes the flow's own layer settings, so that the touched nets' guides keep to the
+# capacity that the routed block was planned with. With every reserve released instead (run R5's trial), the guides
+# crossed the file's full areas and the detailed route's first pass ended at 29,505 violations.
 remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
