@@ -51,13 +51,17 @@ foreach inst [$block getInsts] {
 
 # repair on the extracted parasitics
 # Fill cells leave no room for new cells, and come back after the route. Repair estimates the wires that it changes
-# from the global route (EST-0027 is expected).
+# from the global route, so the estimate is made first and the extraction read over it: without an estimate every
+# rebuffering failed on run R5 (RSZ-0075) and setup stopped at -0.102 ns, with it setup reached +0.053 ns with 22
+# buffers and 15 resized cells.
 # The incremental global route takes the flow's own layer settings, so that the touched nets' guides keep to the
 # capacity that the routed block was planned with. With every reserve released instead (run R5's trial), the guides
 # crossed the file's full areas and the detailed route's first pass ended at 29,505 violations.
 remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+estimate_parasitics -global_routing
+read_extraction
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
