@@ -221,9 +221,55 @@ produce.
      - 0
      - 0 routing violations, 0 DRC, LVS clean
      - 947,770
+   * - S2
+     - 6f54d89 (RTL), 2f5c4ce
+     - hierarchical synthesis of the frozen RTL for the size of each unit (``scripts/size_by_unit.tcl``, ``size.rst``)
+     - synthesized
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 755,705 (47,856 cells)
+   * - N1
+     - 3d6cb80 to 4507f3b
+     - frozen outline, each corner's wire capacitance scaled as sign-off scales it, typical corner in repair, setup
+       and hold margins of 0.6 and 0.1 ns, SRAM output buffers, clock fan-out of eight with clusters up to 350 um
+       (two levels), shift-mode hold stage; 8 threads (``build/flow_n1``). Stopped in its global route when the tree's
+       cluster arrivals read 1.803 to 2.512 ns (``clock_tree.rst``)
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - N2
+     - 2f5c4ce
+     - N1's placement with clusters up to 300 um (three levels of eight); 8 threads (``build/flow_n2``). Shift-mode
+       hold stage: -0.666 ns to +0.100 ns with 6 buffers on placement parasitics
+     - global route (global-route parasitics, propagated clocks, scan_en free)
+     - +0.317
+     - 0
+     - -0.056 (a scan input; -0.055 in both modes read back)
+     - 0 (34.4%)
+     - -
+     - 970,169
+   * - N2
+     - 2f5c4ce
+     - the same run routed: detailed route 0 violations after 13 iterations (1 h 29 min), no antenna violation; the
+       flow's own final report on its extraction
+     - routed
+     - -0.195
+     - -1.36
+     - +0.060
+     - 0
+     - 0 routing violations
+     - 970,359
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C1, E1, E3 and
-R5), ``route.rst`` (R1 to R3), ``signoff_r3.txt``, ``signoff_r5.txt``, ``signoff_r5_sdc.txt`` and
+R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (ECO trials X1
+to X4 on R5), ``size.rst`` (S2), ``signoff_r3.txt``, ``signoff_r5.txt``, ``signoff_r5_sdc.txt`` and
 ``signoff_r5_final.txt`` (sign-off excerpts).
 
 Lane count
