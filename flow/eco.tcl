@@ -108,9 +108,11 @@ global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -or_seed $::env(OR_SEED) \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 detailed_route {*}$route_args
+# The diodes' own incremental global route must allow congestion as the first did, or the detailed router refuses
+# the guides (DRT-0352 on run N2's ECO).
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route {*}$route_args
   incr rounds
 }
