@@ -9,96 +9,92 @@ lanes and a 64-entry, eight-read-port register file built from flops.
 
 ![routed layout](doc/images/sagebrush_red_layout.png)
 
-The picture is the routed block of run R5 (flow 7fa986a, RTL 6f54d89): the four sample banks in the south-east with
-their 80 um channels, the tap and polarity SRAMs on the west edge, and the file (east) and recorrelation lanes (west)
-in the cluster region along the north edge.
+The picture is the routed block of run R5 (flow 7fa986a): the four sample banks in the south-east with their 80 um
+channels, the tap and polarity SRAMs on the west edge, and the file (east) and recorrelation lanes (west) in the
+cluster region along the north edge. Run N2 has the same floorplan.
 
 The block is flat, so it has one level: no partition or hardened block is built, no level has timing views of its
 own, and sign-off times the whole layout at once.
 
-The block is **not signed off**. Run R5 was built by `make signoff` from a clean build folder at 7fa986a
-(`make signoff WORK=build/flow_r5 SIGNOFF_OUT=build/signoff/r5`). A whole sign-off run on its layout with today's
-files (8e362d3, `runs/signoff_r5_final.txt`) ends in **SIGNOFF OPEN**: 28 checks pass, among them routing, DRC, LVS,
-antennas, grid, IR drop, clocks, RTL, equivalence, gate-level simulation and the run record, and two stay open, each
-in `signoff/pending` with its figure: slack (setup -1.220 ns at slow on 57 endpoints, the file's read multiplexer on
-routed wires; hold -0.072 ns at fast in function and -0.243 ns in shift mode at input ports) and electrical (the
-tap SRAM's data outputs and clock cluster fan-out). The project's read-port report fails for the same reason as
-setup. The RTL is frozen at 6f54d89 (`runs/runs.rst`, RTL freeze).
+The block is **not signed off**. Run N2 (flow 2f5c4ce, `make signoff WORK=build/flow_n2`) routed clean; its chain
+stopped in the ECO stage (DRT-0352 after the ECO's antenna repair, since mended), so its finished database was
+signed off on its own after the supply stage (`runs/signoff_n2_pre.txt`). Every check passes there but slack, whose
+only miss is setup at the slow corner: -0.565 ns on 19 endpoints of the residual file's read loop. Electrical and
+hold, open on run R5, pass at every corner in both modes. The run record (`record`) was not renewed for N2, and the
+read-port report fails on the same paths as setup. Each miss stands in `signoff/pending`. The RTL is frozen at
+6f54d89 (`runs/runs.rst`, RTL freeze).
 
 ## Targets and measured results
 
 Figures come from the runs named beside them (commit, then the run or check). `runs/runs.rst` has every flow run.
-Run R5's layout comes from the flow at 7fa986a and its sign-off figures from `make signoff` on that build (sign-off
-output in `build/signoff/r5`, excerpted in `runs/signoff_r5.txt`); the whole run with today's files, which gives the
-same figures and the shift-mode hold below, is excerpted in `runs/signoff_r5_final.txt`.
+Run N2's layout comes from the flow at 2f5c4ce; its sign-off ran with the files of 3603757, whose changes since
+2f5c4ce touch only flow-only constraints and documents.
 
 | Target (specification) | Limit | Measured | Met | Commit, run |
 |---|---|---|---|---|
-| Sustained window time, L = 8 | at most 131,072/L + 320 = 16,704 cycles | 16,647 cycles | yes | 7fa986a, sign-off `bench`, run R5 |
-| Lane count L | 6 to 10 | 8 | yes | 7fa986a, sign-off `goals`, run R5 |
-| Results bit-exact against the model | every result word | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | yes | 7fa986a, sign-off `bench`, `gatesim`, run R5 |
-| Final netlist against the RTL | every register | 6,217 of 6,217 next states and 37 of 37 outputs proved equal, in functional mode (scan_en and test_mode low) | yes | 7fa986a, sign-off `rtl`, run R5 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | yes | 7fa986a, sign-off `mutants`, run R5 |
-| Coverage | 90% lines and branches | 98.8% lines, 97.9% branches | yes | 7fa986a, sign-off `coverage`, run R5 |
-| Standard cells | estimate 32,000, ceiling 64,000 | 47,541 cells in synthesis; 56,019 placed (947,770 um²) | estimate exceeded | 7fa986a, sign-off `size`, `placement`, run R5 |
-| Outline | 3:2 from 54% starting utilization | die 1,751.5 x 1,174.4 um (1.491), 53.9% at the outline | yes | 7fa986a, floorplan check, run R5 |
-| clk_core, slow corner | 7.518 ns, WNS 0 | setup -1.220 ns, 57 of 13,168 endpoints | no | 7fa986a, sign-off `slack`, run R5 |
-| Hold, every corner and mode | 0 | function: +0.032 ns at slow, -0.025 ns at typical, -0.072 ns at fast; shift: -0.220 ns at slow, -0.243 ns at typical, -0.242 ns at fast | no | 7fa986a, sign-off `slack`, run R5; shift from `runs/signoff_r5_sdc.txt` (crossing constraints shared by both modes) |
-| clk_fe, slow corner | 8.012 ns, WNS 0 | +3.332 ns | yes | 7fa986a, sign-off `slack` report (func, slow), run R5 |
-| Read ports, one-cycle loop, slow corner | slack 0 on every port | every port misses on extracted parasitics, worst -1.220 ns (port 7); all met on global-route parasitics; file 206,415 um², box 787.2 x 480.1 um | no | 7fa986a, `scripts/port_report.tcl`, run R5 |
-| clk_core insertion delay | at most 2.7 ns | 1.754 to 2.231 ns at slow, 1.162 to 1.522 ns at typical, 0.832 to 1.109 ns at fast | yes | 7fa986a, `scripts/clock_report.tcl`, run R5 |
-| clk_core skew | at most 0.6 ns | 0.477 ns at slow, 0.360 ns at typical, 0.276 ns at fast | yes | 7fa986a, `scripts/clock_report.tcl`, run R5 |
-| Clock-pin slew, typical | at most 150 ps | 75.4 ps, 0 of 6,100 pins over | yes | 7fa986a, sign-off `clocks`, run R5 |
-| Port budgets, uncertainty, derates, drivers, loads | the specification's | as written in the SDC, read back on the routed layout; port skew 0.197 ns on clk_core at slow (at most 0.5) | yes | 7fa986a, sign-off `sdc`, `constrained`, `clocks`, run R5 |
-| Scan chains | about eight on clk_core, one on clk_fe | 8 of 685 to 686 flops, 1 of 609; shift simulation passes on every chain | yes | 7fa986a, `scripts/scan_shift.py`, run R5 |
-| TopMetal2 spacing (TM2.bR) | none drawn by the block | no TopMetal2 shape | yes | 7fa986a, `scripts/check_tm2.py`, run R5 |
-| Static IR drop | 3% a rail | 0.100% on VDD (1.2 mV), 0.134% on VSS (1.6 mV) | yes | 7fa986a, sign-off `ir`, run R5 |
-| Global route | no overflow | 0 overflows, 33.8% of the resources | yes | 7fa986a, run R5 |
-| Routing, DRC, LVS | clean | 0 routing violations, 0 shorts, 0 opens; 0 DRC errors over 862 rules; LVS clean (SRAMs as black boxes) | yes | 7fa986a, sign-off `routing`, `drc`, `lvs`, run R5 |
-| Antennas | clean | clean | yes | 7fa986a, sign-off `antenna`, run R5 |
-| Power grid | every supply pin on its net, every rail fed | passes | yes | 7fa986a, sign-off `grid`, run R5 |
-| Electrical (slew, capacitance, fan-out) | the kit's limits, fan-out 8 | tap SRAM A_DOUT[11] 108.5 fF against 64 fF (5 pins); 10 clock cluster buffers with up to 15 loads | no | 7fa986a, sign-off `electrical`, run R5 |
-| Power | none given | 48.28 mW | - | 7fa986a, sign-off `power`, run R5 |
+| Sustained window time, L = 8 | at most 131,072/L + 320 = 16,704 cycles | 16,647 cycles | yes | 2f5c4ce, sign-off `bench`, run N2 |
+| Lane count L | 6 to 10 | 8 | yes | 2f5c4ce, sign-off `goals`, run N2 |
+| Results bit-exact against the model | every result word | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | yes | 2f5c4ce, sign-off `bench`, `gatesim`, run N2 |
+| Final netlist against the RTL | every register | proved equal, in functional mode (scan_en and test_mode low) | yes | 2f5c4ce, sign-off `rtl`, run N2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | yes | 2f5c4ce, sign-off `mutants`, run N2 |
+| Coverage | 90% lines and branches | 98.8% lines, 97.9% branches | yes | 2f5c4ce, sign-off `coverage`, run N2 |
+| Standard cells | estimate 32,000 (planned size now 47,500, `runs/size.rst`), ceiling 64,000 | 47,541 cells in synthesis; 56,999 placed (970,359 um²) | estimate exceeded | 2f5c4ce, sign-off `size`, `placement`, run N2 |
+| Outline | frozen at RTL freeze: die 1,751.5 x 1,174.4 um, 3:2 from 54% starting utilization | 2,056,924 um² (1.491), 53.9% at the outline | yes | 2f5c4ce, sign-off `goals`, floorplan check, run N2 |
+| clk_core, slow corner | 7.518 ns, WNS 0 | setup -0.565 ns, 19 of 13,180 endpoints | no | 2f5c4ce, sign-off `slack`, run N2 |
+| Hold, every corner and mode | 0 | function: +0.245 ns at slow, +0.145 ns at typical, +0.068 ns at fast; shift: +0.245, +0.145, +0.068 ns | yes | 2f5c4ce, sign-off `slack`, run N2 |
+| clk_core at typical and fast | 7.518 ns | +2.193 ns, +2.576 ns | yes | 2f5c4ce, sign-off `slack`, run N2 |
+| Read ports, one-cycle loop, slow corner | slack 0 on every port | 3 of 8 ports miss, worst -0.565 ns (port 5) | no | 2f5c4ce, `scripts/port_report.tcl`, run N2 |
+| clk_core insertion delay | at most 2.7 ns | 1.742 to 2.287 ns at slow, 1.129 to 1.544 ns at typical, 0.780 to 1.118 ns at fast | yes | 2f5c4ce, `scripts/clock_report.tcl`, run N2 |
+| clk_core skew | at most 0.6 ns | 0.545 ns at slow, 0.415 ns at typical, 0.338 ns at fast | yes | 2f5c4ce, `scripts/clock_report.tcl`, run N2 |
+| Clock-pin slew, typical | at most 150 ps | 74.5 ps | yes | 2f5c4ce, sign-off `clocks`, run N2 |
+| Port budgets, uncertainty, derates, drivers, loads | the specification's | as written in the SDC, read back on the routed layout; port skew 0.326 ns at slow (at most 0.5) | yes | 2f5c4ce, sign-off `sdc`, `constrained`, `clocks`, run N2 |
+| Scan chains | about eight on clk_core, one on clk_fe | 8 of 685 to 686 flops, 1 of 609; shift simulation passes on every chain | yes | 2f5c4ce, `scripts/scan_shift.py`, run N2 |
+| TopMetal2 spacing (TM2.bR) | none drawn by the block | no TopMetal2 shape | yes | 2f5c4ce, `scripts/check_tm2.py`, run N2 |
+| Static IR drop | 3% a rail | 0.182% (2.2 mV) | yes | 2f5c4ce, sign-off `ir`, run N2 |
+| Global route | no overflow | 0 overflows, 34.4% of the resources | yes | 2f5c4ce, run N2 |
+| Routing, DRC, LVS | clean | 0 routing violations; 0 DRC errors; LVS clean (SRAMs as black boxes) | yes | 2f5c4ce, sign-off `routing`, `drc`, `lvs`, run N2 |
+| Antennas | clean | clean | yes | 2f5c4ce, sign-off `antenna`, run N2 |
+| Power grid | every supply pin on its net, every rail fed | passes | yes | 2f5c4ce, sign-off `grid`, run N2 |
+| Electrical (slew, capacitance, fan-out) | the kit's limits, fan-out 8 | none over | yes | 2f5c4ce, sign-off `electrical`, run N2 |
+| Power | none given | 50.69 mW | - | 2f5c4ce, sign-off `power`, run N2 |
 
 ## Known gaps
 
-- Setup and the read ports on extracted parasitics: run R5 met setup and every read port on global-route parasitics,
-  but on sign-off's extraction a few cells of the file's read multiplexer (an `o21ai_1` driving 91 fF with 1.38 ns of
-  slew) miss by up to 1.220 ns. No repair runs on routed parasitics: the ECO route stage below has not yet produced a
-  database.
-- Hold: the function misses by 0.072 ns at most, at the sample SRAMs' data inputs. Shift mode misses by up to
-  0.243 ns at the `rst_fe_n` and `sample_data` ports and the FIFO head register; the flow repairs hold for the
-  function mode only. Until the crossing exceptions moved into `constraints/sagebrush_red_crossings.sdc`, which both
-  modes now source, shift mode timed the two clocks as one and missed by 0.449 ns on the FIFO's synchronisers (R5's
-  full sign-off run); the function mode's constraints are unchanged by the move (its slack figures read the same).
-- Electrical: the tap SRAM's data outputs drive long wires (108.5 fF against 64 fF) that repair after global routing
-  left, and the clock tree caps each leaf at 100 um but not each cluster buffer at eight leaves (up to 15).
-- Three mutants survive the testbench: `active_q` of the sequencer without its reset, `read_pending_q` of the sample
-  store stuck at 1, and one term of a FIFO entry's clock-gate enable stuck at 1. Each was traced and simulated against
-  the unmutated netlist in every run and in a stress run of 8,624 RESTARTs, and none changed any output, so no test
-  was added for them.
+- Setup at the slow corner and the read ports: the file's read loop (a lane's select register, the file's read
+  multiplexer and the wire buffers back to the lane) comes out 1.17 ns slower on sign-off's extraction than on the
+  global route that repair worked on, because its nets detour round the crowded file (`runs/correlation.rst`). Each
+  corner's capacitance is now scaled as sign-off scales it, which halved the gap elsewhere, and repair aims 0.6 ns
+  past zero; the read loop still misses by 0.565 ns. The next run adds a flow-only setup uncertainty of 0.95 ns on
+  the lanes' bin registers. The geometry of the loop (each lane far from its port's multiplexer outputs) was read
+  but not changed.
+- The ECO stage (`make eco`, `flow/eco.tcl`) has not yet produced a signed-off database. On run R5's and N2's
+  extraction its setup repair met on the estimates of the nets it changed but not when the extraction was read again
+  (N2: +0.001 ns on estimates, -0.614 ns read again), because resized drivers keep their detoured wires
+  (`runs/eco.rst`). Its route converged in about 25 minutes on N2, and its antenna repair then stopped on DRT-0352,
+  since mended.
+- Three mutants survive sign-off's testbench: `active_q` of the sequencer without its reset, `read_pending_q` of the
+  sample store stuck at 1, and the clear term of FIFO entry 1's clock-gate enable stuck at 1. Each changes clock-gate
+  enables and internal state that no port shows in any cycle. With `read_pending_q` at 1 the capture gates of the four
+  sample banks open in every cycle, and the capture flops reload the SRAM output, which changes only on a read. With
+  the clear term at 1, entry 1 takes a beat that arrives as the write side sees a clear request, and the read side
+  restarts at entry 0 and reaches entry 1 only after it has been written again. Without its reset, `active_q` keeps
+  the recorrelation gates open for at most four cycles during and just after a core reset, stepping rings that the
+  next window's first step loads afresh. A sign-off bench may not bind a monitor inside the design, so `make gates`
+  repeats the bench's runs with a monitor on every kit clock gate: the FIFO entry gates must open exactly at the
+  clk_fe edges that write a beat, and every clk_core gate must stay closed from a core reset until the next window
+  header. It fails on a copy of the RTL with each of the three changes. Simulated beside the unmutated RTL in the
+  twelve runs from an all-ones start and two random starts, the same copies changed no port (36 of 36 runs each),
+  while a copy whose entry 3 gate never opens differed in all 36. Sign-off's figures do not count `make gates`, and it
+  has not been run on the netlists.
+- The SRAM output buffers are held in place only on top-level nets (the tap and polarity SRAMs' 48): the sample
+  banks' 256 carry their wrapper's hierarchy in their names, which the hold in `flow/connect_supplies.tcl` does not
+  match. Sign-off's `electrical` check passes with them free.
 - The four-state reset check (`scripts/reset_xcheck.sh`) runs in Icarus, which takes the else branch of an `if` on an
   unknown value, so an unknown that such a branch hides can be missed. It caught a missing reset on `result_valid`.
 - The SRAMs are timed from the kit's Liberty views, and their figures are estimates.
-- Only L = 8 can be built by this RTL (see `runs/runs.rst`, Lane count).
-- The ECO route stage (`make eco-route`, `flow/eco.tcl`: slew, capacitance and hold repair on sign-off's parasitics,
-  spreading of dense spots, the route continued) has not produced a database: on run R3 its incremental global route
-  ran over 40 minutes and was stopped. It has not been tried on R5.
-- The clock tree's balance measures cluster arrivals on global-route parasitics but pads none: on run E3 padding
-  widened the spread (`runs/clock_tree.rst`). The tree's shape (a trunk to a root and two levels of up to ten
-  buffers) differs from the specification's three named taps, as the specification's clock section says.
-- Run R4 (commit ad11310, the earlier tree) was stopped during its detailed route when R5 had shown a better tree at
-  global route; `build/flow` holds it unfinished.
-- Run R5 was built at 7fa986a. The constraints have since been split (the crossing exceptions moved into a file of
-  their own, the same commands for the function mode) and the next `make` rebuilds the block from them; that build
-  has not been run. The comment above the Metal4 and Metal5 reserves in `flow/route_adjust.tcl` still opens with run
-  R3's Metal5 overflow, which reads as if it explained the Metal4 figure too; it was left as it is so that the file
-  stays the one R5 was built with.
-- The tree stage's own global route leaves route guides in `4_cts.odb`, so `scripts/clock_report.tcl` on that
-  database fails (EST-0005) where it used to measure on placement parasitics; it measures `5_1_grt.odb` and the final
-  layout. The balance's padding code is kept but pads nothing (one round), and its re-legalization branch (FLW-0922)
-  has not run.
-- `make ci` passed on a fresh clone at 1a24e50 in about 24 minutes while two detailed routes ran beside it.
+- Only L = 8 can be built by this RTL (`runs/runs.rst`, Lane count).
+- The hand-off views (`make handoff`) and their checks were built and passed on run R5's layout; they have not yet
+  been built from N2's.
 
 ## Documents
 
@@ -117,13 +113,15 @@ SIGNOFF PASS counts as signed off.
 
 ## Building and testing
 
-The test command is `make test`. It runs the reference model's self-test, the testbench on the RTL, the four-state
-reset check and the sequencer proof. `make ci` adds sign-off's function checks, the flow through placement, sign-off's
-early check on the placed database and the floorplan check, as `.ci/run` does. `make signoff` rebuilds the block from
-a clean checkout to GDS (`make finish`), joins the supply pins of the clock cells (`make supply`), and runs the whole
-sign-off and each of the project's own scripts (`make -k own-checks`); it takes hours. `make layout-image` draws the
-README's picture from the final database. `make eco-route` holds the ECO route stage, which has not yet finished a
-run. `make grt` stops the flow after global routing. `WORK` and `SIGNOFF_OUT` on make's command line choose the build
-and sign-off folders, so that two builds can be signed off side by side.
+The test command is `make test`. It runs the reference model's self-test, the testbench on the RTL, the same runs with
+the clock-gate checks (`make gates`), the four-state reset check and the sequencer proof. `make ci` adds sign-off's
+function checks, the flow through placement, sign-off's early check on the placed database and the floorplan check, as
+`.ci/run` does. `make signoff` rebuilds the block from a clean checkout to GDS (`make finish`, with the shift-mode
+hold stage after the clock tree), repairs it on sign-off's extraction (`make eco`), joins the supply pins of the clock
+cells (`make supply`), and runs the whole sign-off and each of the project's own scripts (`make -k own-checks`); it
+takes hours. `make handoff` and `make -k handoff-check` write the hand-off views of the final database and read them
+back. `make layout-image` draws the README's picture from the final database. `make grt` stops the flow after global
+routing. `WORK` and `SIGNOFF_OUT` on make's command line choose the build and sign-off folders, so that two builds can
+be signed off side by side.
 
 Build products go to `build/`, which is not part of the repository.
