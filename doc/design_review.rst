@@ -218,3 +218,50 @@ Findings
      - ``test=replay,case=edges``, whose polarity words stop after word 39, and at f = 192 after word 122, for
        longer than a pass, with no result before word 127 and ABORT when it lacks ``sts_last``,
        ``test=faults,case=attack`` and ``test=replay,case=threshold`` (STS stream stalled)
+
+Sign-off findings of run R5
+===========================
+
+Run R5's whole sign-off left two checks open and the read-port report failing, and the review of its flow found
+scripts that ran without measuring. Each item below names the change and the run or test that judged it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Finding
+     - Change
+     - Closed by
+   * - The outline followed each synthesis.
+     - Die and core fixed at the RTL-freeze outline (``flow/config.mk``); the floorplan check holds the frozen figures.
+     - run N2: sign-off ``goals`` (die 2,056,924 um²) and the floorplan check pass
+   * - Setup at slow: -1.220 ns, the file's read multiplexer on routed wires; read-port report failing.
+     - Each corner's capacitance scaled as sign-off scales it, setup margin 0.6 ns from the measured gap
+       (``runs/correlation.rst``); ECO stage on sign-off's extraction; flow-only setup uncertainty on the read loop's
+       end registers.
+     - open: run N2 misses by 0.565 ns on 19 endpoints and on 3 of 8 read ports
+   * - Hold: -0.072 ns at fast and -0.025 ns at typical in function mode.
+     - Typical corner in the flow's repair, hold margin 0.1 ns, corner-scaled capacitance.
+     - run N2: function hold +0.068 ns at fast, +0.145 ns at typical
+   * - Hold in shift mode: -0.243 ns at ``rst_fe_n``, ``sample_data`` and the FIFO head register.
+     - Shift-mode hold stage after the tree (``flow/shift_hold.tcl``), both modes read back after global route.
+     - run N2: the stage took -0.666 ns to +0.100 ns with 6 buffers; sign-off shift hold +0.068 ns at fast
+   * - Tap SRAM outputs at 90 to 108.5 fF against 64 fF.
+     - A held ``sg13g2_buf_8`` at every SRAM data output (``flow/sram_outputs.tcl``).
+     - run N2: sign-off ``electrical`` passes
+   * - Ten clock cluster buffers with 9 to 15 leaves against a fan-out of 8.
+     - Clusters halved until they have at most eight leaves, every tree level at most eight ways, and
+       ``set_max_fanout 8`` for the data nets.
+     - run N2: sign-off ``electrical`` passes; skew 0.545 ns and insertion at most 2.287 ns at slow
+   * - ``scripts/clock_report.tcl`` failed on the tree stage's database (EST-0005).
+     - The report routes a database that holds only guides again before it measures.
+     - ``scripts/clock_report.tcl`` on run N2's tree-stage database: skew 0.340 ns at slow, PASS (``runs/clock_tree.rst``)
+   * - The tree hook's padding code padded nothing; its re-legalization branch had never run.
+     - Both removed; the hook only measures arrivals and stops on an illegal placement.
+     - runs N2 and N3: tree stage logs FLW-0919
+   * - The reserves' comment in ``flow/route_adjust.tcl`` misread.
+     - Each reserve says what it is for.
+     - review of the file
+   * - Three mutants survived the testbench.
+     - ``make gates``: the bench's runs with a monitor on every clock gate.
+     - ``make gates`` fails on RTL copies with each of the three changes; sign-off's figures are unchanged (28 of 30)

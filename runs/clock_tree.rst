@@ -185,3 +185,24 @@ Two levels of eight cost more in their long level nets than the third level adds
     [INFO FLW-0910] clk_core: 5495 clock pins in 563 clusters, 156 gates replaced by 608 copies.
     [INFO FLW-0911] clk_core trunk of 1956 um in 3 stages to (1143, 838), then 3 levels over 563 clusters.
     [INFO FLW-0919] clk_core clusters on global-route parasitics: first 1.824, 10% 1.875, median 1.969, 90% 2.110, last 2.295 ns.
+
+``scripts/clock_report.tcl`` now routes a database that holds only guides again, as the tree stage did, before it
+measures. On N2's tree-stage database (``4_cts.odb``, the platform's figures at each corner)::
+
+    corner   pins    min_ns    max_ns   mean_ns   skew_ns    slew_ps   limit_ps  parasitics
+    slow     5495     1.638     1.978     1.810     0.340       93.6       none  global_route
+    fast     5495     0.732     0.920     0.803     0.189       41.3       none  global_route
+    typ      5495     1.060     1.302     1.173     0.242       61.2       none  global_route
+    clock_report: PASS
+
+On N2's routed layout, with sign-off's extraction (``make own-checks`` on the database signed off in
+``runs/signoff_n2_pre.txt``)::
+
+    corner   pins    min_ns    max_ns   mean_ns   skew_ns    slew_ps   limit_ps  parasitics
+    slow     5495     1.742     2.287     1.924     0.545      123.1       none  extracted
+    fast     5495     0.780     1.118     0.861     0.338       46.3       none  extracted
+    typ      5495     1.129     1.544     1.244     0.415       74.5       none  extracted
+    clock_report: PASS
+
+The third level added little insertion (latest 2.287 ns against R5's 2.231 ns at slow) but more skew (0.545 ns
+against 0.477 ns), which stays under 0.6 ns.
