@@ -6,17 +6,15 @@ read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 set project [file normalize [file join [file dirname [info script]] ..]]
 
-# The committed function constraints are read from the project's root with scan_en left free, as the flow reads
-# them, so that hold is repaired on the scan paths too. Every path of sign-off's function mode is among them.
+# The committed function constraints are read from the project's root as sign-off reads them, with scan_en held
+# and without the flow's own margins: on run N2 the flow's setup uncertainty on the read loop made the repair change
+# 4,804 nets, whose route took as long as the flow's.
+unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
 set ::clock_tree_built 1
 set here [pwd]
 cd $project
 read_sdc constraints/sagebrush_red_func.sdc
 cd $here
-# With scan_en free, its own paths count at the function clock's period. In the function mode it is held low, and in
-# shift mode it is timed at 40 ns (run R5 at the slow corner: -1.262 ns and 143 ns of TNS with it free, -1.220 and
-# 20.7 ns held), so the repair leaves its setup alone.
-set_false_path -setup -from [get_ports scan_en]
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 
