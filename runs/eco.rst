@@ -1,6 +1,6 @@
-==================================
-Post-route ECO, trials on run R5
-==================================
+========================================
+Post-route ECO, trials on runs R5 and N2
+========================================
 
 The ECO stage (``flow/eco.tcl``, ``make eco``) repairs the routed block on sign-off's own extraction: it reads the
 committed function constraints with ``scan_en`` left free, each corner's SPEF from a ``signoff run --only
@@ -63,3 +63,42 @@ Routing the change
 The flow's own detailed route of R5 ended its first pass at 31,932 violations, so the router took up nearly every net
 again, whatever the guides of the touched ones: the ECO's route costs about as much as the flow's. The stage keeps
 X3's settings. Neither trial was routed to the end.
+
+Trials on run N2
+================
+
+N2's finished database missed setup at the slow corner by 0.565 ns on sign-off's extraction
+(``runs/signoff_n2_pre.txt``). The stage ran on it with four settings of the repair, each read back by reading the
+extraction over the repaired netlist again (one-off copies of the stage, repair only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Repair
+     - Setup on the repair's estimates
+     - Setup with the extraction read again
+   * - X5
+     - as committed then, setup margin 0.05 ns
+     - +0.001 ns
+     - -0.614 ns; -0.489 and -0.413 ns after a second and a third round
+   * - X6
+     - setup margin 0.6 ns
+     - +0.593 ns
+     - -0.515 ns
+   * - X7
+     - the estimates' capacitance raised by the long nets' measured 1.27
+     - +0.053 ns
+     - -0.696 ns
+
+A resized driver keeps its routed wire, but the repair times it on a fresh estimate from the global route, which
+lacks the wire's detour, so the estimate overstates the gain. Reading the extraction again overstates the loss of a
+buffered net, whose first part keeps the whole old wire. The truth lies between, and only a new extraction of the
+rerouted block gives it.
+
+The stage itself ran twice on N2 in make's chain, eight threads. The first run (sign-off's view, margin 0.05 ns)
+changed 1,229 nets; its detailed route converged to 0 violations after seven iterations in about 25 minutes, then
+the antenna check found 10 nets, 14 diodes went in, and the next detailed route refused the guides (DRT-0352): the
+diodes' global route had not allowed congestion as the first had. The antenna repair now allows it. The second run
+read the flow's setup uncertainty on the read loop as well, changed 4,804 nets, and its detailed route began at
+38,769 violations, as long as the flow's own; it was stopped. The stage now reads sign-off's view only.
