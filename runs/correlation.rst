@@ -128,5 +128,17 @@ hold margin of 0.1 ns, just over the fast corner's 90% figure. On R5's global ro
 0.7 ns of slack at the slow corner, 26 of them in the file and lanes, so the setup margin costs little repair
 elsewhere. What is left after routing is repaired on sign-off's own extraction in the ECO stage (``flow/eco.tcl``).
 
-Not done: the geometry of the read path (lane 7's select register and result logic lie on the far side of the
-cluster from its port's multiplexer outputs, seven wire buffers away) was read but not changed.
+Geometry
+========
+
+.. image:: ../doc/images/sagebrush_red_units.png
+   :width: 100%
+
+The picture is run N2's placement with the residual file in green and recorrelation lanes 0 to 6 each in a colour of
+its own (``make layout-image LAYOUT_VIEW=units``; lane 7 is left grey, since the viewer has eight highlight colours).
+The file fills the east half of the cluster region and the lanes its west half. Each lane's select registers sit in
+a knot at the centre of the file, drawn there by their fan-out to the multiplexer's first stage, while the lane's
+adders and bin registers stay west of the file. Every read therefore crosses the file twice: from the centre out to
+the multiplexer's cells and back to the lane, 400 to 800 um, through wire buffers (eight on N2's worst path). Placing
+each lane beside its port's multiplexer outputs, for example lanes on both sides of the file, would shorten the loop,
+but needs a new placement and was not tried in this round.

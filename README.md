@@ -9,9 +9,9 @@ lanes and a 64-entry, eight-read-port register file built from flops.
 
 ![routed layout](doc/images/sagebrush_red_layout.png)
 
-The picture is the routed block of run R5 (flow 7fa986a): the four sample banks in the south-east with their 80 um
+The picture is the routed block of run N2 (flow 2f5c4ce): the four sample banks in the south-east with their 80 um
 channels, the tap and polarity SRAMs on the west edge, and the file (east) and recorrelation lanes (west) in the
-cluster region along the north edge. Run N2 has the same floorplan.
+cluster region along the north edge. `runs/correlation.rst` shows where the lanes and the file were placed.
 
 The block is flat, so it has one level: no partition or hardened block is built, no level has timing views of its
 own, and sign-off times the whole layout at once.
