@@ -93,8 +93,11 @@ Run N2's layout comes from the flow at 2f5c4ce; its sign-off ran with the files 
   unknown value, so an unknown that such a branch hides can be missed. It caught a missing reset on `result_valid`.
 - The SRAMs are timed from the kit's Liberty views, and their figures are estimates.
 - Only L = 8 can be built by this RTL (`runs/runs.rst`, Lane count).
-- The hand-off views (`make handoff`) and their checks were built and passed on run R5's layout; they have not yet
-  been built from N2's.
+- The hand-off views of run N2's signed-off database were built by `make handoff` and read back by
+  `make -k handoff-check`, every check passing (`runs/handoff_n2.txt`); the read-port report among them carries its
+  FAIL. The Liberty models cover the functional mode only, and shift mode is timed flat from the netlist, SPEF and
+  shift-mode SDC. No release has been made: the hand-off's figures come from N2, which was not one `make signoff`
+  end to end.
 
 ## Documents
 
