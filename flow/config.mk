@@ -105,8 +105,7 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # ended run R3's route at 499 violations after it had reached 257. The route now runs to at most 24 iterations a call.
 export DETAILED_ROUTE_END_ITERATION = 24
 
-# The ECO stage repairs on sign-off's own extraction, so it aims only a little past zero.
-export ECO_SETUP_MARGIN = 0.05
+# The ECO stage repairs hold on sign-off's own extraction, so it aims only a little past zero.
 export ECO_HOLD_MARGIN = 0.05
 
 # Decap cells beside routed wires break Metal1 spacing (M1.b), so the rows are filled with plain fill cells only.

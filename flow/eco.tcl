@@ -62,8 +62,58 @@ estimate_parasitics -global_routing
 read_extraction
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_gate_cloning -verbose
+
+# weak drivers of long wires on failing paths
+# On the extraction, a driver on a path that misses setup and drives more than 40 fF with over 0.15 ns of slew gets a
+# larger buffer in its place if it is a buffer, and otherwise a sg13g2_buf_8 at its output pin, so that the driver
+# sees a few microns of wire (run N2's worst path: the lane's select register driving 228 fF, a sg13g2_buf_2
+# 146 fF and a nand4_1 of the multiplexer 61 fF). Setup repair is not run: it times a changed net on a fresh
+# global-route estimate, which lacks the routed detour, and on N2 it met on its estimates and missed by 0.614 ns once
+# the extraction was read again (runs/eco.rst). Slew, capacitance and hold are repaired before, on the extraction.
+set drivers [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+  foreach pin [[$path_end path] pins] {
+    if {![$pin is_driver] || [$pin is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    set load [[$pin net] capacitance [sta::cmd_scene] max]
+    if {$load > 40e-15 && [get_property $pin slew_max] > 0.15} {
+      dict set drivers [get_full_name $pin] [list $pin $inst]
+    }
+  }
+}
+set upsized 0
+set buffered 0
+dict for {name entry} $drivers {
+  lassign $entry pin inst
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_buf_(1|2|4)$} $master]} {
+    replace_cell [get_cells -of_objects $pin] sg13g2_buf_8
+    incr upsized
+  } else {
+    # insert_buffer legalizes at once and stops on a floating-point exception in this session, so the buffer is
+    # made by hand at the driver and legalized with the rest
+    set driver_pin [sta::sta_to_db_pin $pin]
+    set long_net [$driver_pin getNet]
+    set short_net [odb::dbNet_create $block eco_driver_net_$buffered]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_driver_$buffered]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $driver_pin disconnect
+    $driver_pin connect $short_net
+    [$buffer findITerm A] connect $short_net
+    [$buffer findITerm X] connect $long_net
+    incr buffered
+  }
+}
+utl::info FLW 953 "ECO: $upsized buffers enlarged and $buffered drivers buffered on failing paths."
+
 
 # Legalization moves the new and resized cells and, where they do not fit, their neighbours by a few sites. Locking
 # every other cell sent one resized cell of the crowded file 294 um away on run R5.
@@ -101,6 +151,9 @@ utl::info FLW 952 "ECO: $added cells added, [dict size $touched] nets to route a
 # minutes on run R5 (GRT-0273 on clock nets): the touched nets take guides as they come, and the detailed router
 # places the wires.
 global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+read_extraction
+report_state "after the edits, the changed nets estimated"
 
 # detailed route, antennas, fill
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -or_seed $::env(OR_SEED) \
@@ -118,6 +171,4 @@ filler_placement $::env(FILL_CELLS)
 source [file join [file dirname [info script]] connect_held.tcl]
 check_placement -verbose
 
-# The result is read back on estimated parasitics for the changed nets only: sign-off extracts it again.
-report_state "after, with the rerouted nets estimated"
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
