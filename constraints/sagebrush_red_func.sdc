@@ -49,12 +49,6 @@ if {!$scan_en_free} {
 
 # scan enable in the flow
 if {$scan_en_free} {
-  # flow only: the read loop from each lane's select registers through the file's read multiplexer back to the
-  # lane's bin registers came out 1.17 ns slower on sign-off's extraction than on the global route it was repaired on
-  # (run N2: +0.600 against -0.565 ns), through detours in the crowded file. Repair aims 0.7 ns further there.
-  set_clock_uncertainty -setup 0.95 \
-    [get_pins -regexp {g_recorr\[[0-9]\]\.u_lane/bin_[iq]_q\[3\]\[[0-9]+\]\$_DFFE_PP_/CLK}]
-
   # The tester drives scan_en against each clock for that clock's registers, so the pairs across the two clocks are not real.
   set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fe]
   # as above, for the registers of clk_core

@@ -266,6 +266,30 @@ produce.
      - 0
      - 0 routing violations
      - 970,359
+   * - N2
+     - 2f5c4ce, 3603757
+     - sign-off of the finished database after the supply stage (``runs/signoff_n2_pre.txt``); own scripts: clock,
+       floorplan, scan, TopMetal2 and reset checks pass, read-port report fails (3 of 8 ports)
+     - routed, full sign-off (extracted parasitics)
+     - -0.565
+     - -6.16
+     - +0.068 (fast); shift +0.068
+     - 0
+     - 0 routing violations, 0 DRC, LVS clean
+     - 970,359
+   * - N3
+     - 3603757
+     - N2's placement, with a flow-only setup uncertainty of 0.95 ns on the lanes' bin registers; 8 threads
+       (``build/flow_n3``). Repair at global route resized 569 cells and added 265 buffers in the file, and the read
+       loop came out worse: sign-off's function view on global-route parasitics -0.131 ns against N2's +0.318 ns.
+       Stopped in its detailed route; the uncertainty was taken out again
+     - global route (global-route parasitics, sign-off's function view)
+     - -0.131
+     - -
+     - +0.045
+     - 0 (34.7%)
+     - -
+     - 979,067
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C1, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (ECO trials X1
