@@ -80,8 +80,9 @@ function:
 
 ci: test function check-floorplan early
 
-# ECO stage, in a variant of its own: setup, hold, slew and capacitance repaired on sign-off's extraction of the
-# routed block, the touched nets routed again, then fill, the final report and the GDS
+# ECO stage, in a variant of its own: slew, capacitance and hold repaired and weak drivers on failing paths mended on
+# sign-off's extraction of the routed block, the touched nets routed again, then fill, the final report and the GDS.
+# It is not part of make signoff: on run N2 its result left 40 clock nets without parasitics in sign-off's extraction.
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/eco
 ECO_PARASITICS = $(WORK)/eco_parasitics
 eco: finish
@@ -98,12 +99,11 @@ eco: finish
 # supply stage, in a variant of its own: the supply pins of dont_touch cells joined on the finished database, with
 # the GDS and netlists of the finished run (the cells already sit on the rails, so the layout does not change)
 SUPPLY_RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/supply
-supply: eco
+supply: finish
 	rm -rf $(SUPPLY_RESULTS)
 	mkdir -p $(SUPPLY_RESULTS)
-	cp -a $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.sdc \
-		$(SUPPLY_RESULTS)/
-	JOIN_IN=$(ECO_RESULTS)/6_final.odb JOIN_OUT=$(SUPPLY_RESULTS)/6_final.odb JOIN_DEF=$(SUPPLY_RESULTS)/6_final.def \
+	cp -a $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(SUPPLY_RESULTS)/
+	JOIN_IN=$(RESULTS)/6_final.odb JOIN_OUT=$(SUPPLY_RESULTS)/6_final.odb JOIN_DEF=$(SUPPLY_RESULTS)/6_final.def \
 		openroad -exit -no_init flow/join_supplies.tcl
 
 # whole sign-off: the routed block after the supply stage, the sign-off command and the project's own scripts
