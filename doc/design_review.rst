@@ -239,7 +239,9 @@ scripts that ran without measuring. Each item below names the change and the run
      - Each corner's capacitance scaled as sign-off scales it, setup margin 0.6 ns from the measured gap
        (``runs/correlation.rst``); ECO stage on sign-off's extraction; flow-only setup uncertainty on the read loop's
        end registers.
-     - open: run N2 misses by 0.565 ns on 19 endpoints and on 3 of 8 read ports
+     - open: run N2 misses by 0.565 ns on 19 endpoints and on 3 of 8 read ports. The ECO stage has given no
+       database that sign-off accepts, and a flow-only margin on the loop made it worse (run N3); each lane's
+       select registers sit at the file's centre and its bin registers west of it (``runs/correlation.rst``)
    * - Hold: -0.072 ns at fast and -0.025 ns at typical in function mode.
      - Typical corner in the flow's repair, hold margin 0.1 ns, corner-scaled capacitance.
      - run N2: function hold +0.068 ns at fast, +0.145 ns at typical

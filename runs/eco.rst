@@ -102,3 +102,38 @@ the antenna check found 10 nets, 14 diodes went in, and the next detailed route 
 diodes' global route had not allowed congestion as the first had. The antenna repair now allows it. The second run
 read the flow's setup uncertainty on the read loop as well, changed 4,804 nets, and its detailed route began at
 38,769 violations, as long as the flow's own; it was stopped. The stage now reads sign-off's view only.
+
+Weak drivers, and the stage's last runs on N2
+=============================================
+
+The stage's setup repair was then replaced by a cause-level edit on the extraction: a driver on a path that misses
+setup and drives more than 40 fF with over 0.15 ns of slew gets a larger buffer in its place if it is a buffer, and
+otherwise a ``sg13g2_buf_8`` made by hand at its pin (``insert_buffer`` stopped on a floating-point exception in the
+detailed placer there). Slew, capacitance and hold are repaired first. Two variants ran on N2's finished database,
+eight threads each, and each result went through the flow's final report, GDS, supply stage and a whole sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Edits
+     - Setup after the edits (changed nets estimated, extraction elsewhere)
+     - Route
+     - Sign-off
+   * - C (``flow/eco.tcl``)
+     - 27 buffers for slew and capacitance, 5 hold buffers, then 5 buffers enlarged and 2 drivers buffered; 1,450
+       nets to route again
+     - -0.291 ns
+     - 0 violations, 10 antenna nets, 15 diodes, 0 violations again
+     - ``parasitics`` fails: 40 clock trunk and tree nets have no or partial parasitics; ``electrical`` fails (up
+       to 3.25 ns of slew, 724 fF on a fan-out buffer)
+   * - B (edits first, 30 fF and 0.12 ns, no repair)
+     - 9 buffers enlarged and 6 drivers buffered; 715 nets
+     - -0.138 ns
+     - 0 violations, 5 antenna nets, 8 diodes, 0 violations again
+     - the same 40 clock nets; ``electrical`` fails (up to 5.7 ns of slew, 815 fF on a select register)
+
+Both results hold the clock nets' wires and their double-width rule, yet sign-off's extraction finds them open or
+partly extracted, and read-select nets far above the loads that they carried before the ECO. The cause was not found
+in the time left. The stage is therefore left out of ``make signoff``, which signs off the flow's finished database,
+and ``make eco`` remains a stage of its own that has not yet produced a database that sign-off accepts.

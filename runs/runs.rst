@@ -290,6 +290,27 @@ produce.
      - 0 (34.7%)
      - -
      - 979,067
+   * - N2 ECO C
+     - 56d47db
+     - ``flow/eco.tcl`` on N2's finished database with N2's extraction: repair for slew, capacitance and hold, then
+       buffers at weak drivers on failing paths (``runs/eco.rst``); 8 threads
+     - routed, sign-off (stopped after its first checks)
+     - -0.291 (changed nets estimated)
+     - -2.21
+     - +0.068
+     - -
+     - 0 routing violations; sign-off ``parasitics`` fails on 40 clock nets
+     - -
+   * - N2 ECO B
+     - 56d47db with a one-off copy of the stage
+     - the weak-driver edits alone, at 30 fF and 0.12 ns; 8 threads
+     - routed, sign-off (stopped after its first checks)
+     - -0.138 (changed nets estimated)
+     - -0.23
+     - +0.068
+     - -
+     - 0 routing violations; sign-off ``parasitics`` fails on the same 40 clock nets
+     - -
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C1, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (ECO trials X1

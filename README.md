@@ -16,19 +16,25 @@ cluster region along the north edge. `runs/correlation.rst` shows where the lane
 The block is flat, so it has one level: no partition or hardened block is built, no level has timing views of its
 own, and sign-off times the whole layout at once.
 
-The block is **not signed off**. Run N2 (flow 2f5c4ce, `make signoff WORK=build/flow_n2`) routed clean; its chain
-stopped in the ECO stage (DRT-0352 after the ECO's antenna repair, since mended), so its finished database was
-signed off on its own after the supply stage (`runs/signoff_n2_pre.txt`). Every check passes there but slack, whose
-only miss is setup at the slow corner: -0.565 ns on 19 endpoints of the residual file's read loop. Electrical and
-hold, open on run R5, pass at every corner in both modes. The run record (`record`) was not renewed for N2, and the
-read-port report fails on the same paths as setup. Each miss stands in `signoff/pending`. The RTL is frozen at
-6f54d89 (`runs/runs.rst`, RTL freeze).
+The block is **not signed off**. Run N2 (flow 2f5c4ce, `make signoff WORK=build/flow_n2`) routed clean. Its chain
+then entered the ECO stage, which `make signoff` no longer runs, so its finished database went through the supply
+stage and a whole sign-off run on its own, which is what `make signoff` does at the current commit
+(`runs/signoff_n2_pre.txt`). Every check passes there but slack, whose only miss is setup at the slow corner:
+-0.565 ns on 19 endpoints of the residual file's read loop. Electrical and hold, open on run R5, pass at every corner
+in both modes. The read-port report fails on the same paths, and both stand in `signoff/pending`. Three attempts at
+the read loop are recorded (`runs/correlation.rst`, `runs/eco.rst`, `runs/runs.rst`): estimates corrected per corner
+with a margin from the measured gap (R5's -1.220 ns to N2's -0.565 ns), a post-route ECO on sign-off's extraction
+(no database that sign-off accepts), and a flow-only margin on the loop (run N3, worse at global route, taken out).
+What limits the loop is its geometry: each lane's select registers sit at the centre of the file and its bin
+registers west of it, so every read crosses the file twice. The RTL is frozen at 6f54d89 (`runs/runs.rst`, RTL
+freeze).
 
 ## Targets and measured results
 
 Figures come from the runs named beside them (commit, then the run or check). `runs/runs.rst` has every flow run.
-Run N2's layout comes from the flow at 2f5c4ce; its sign-off ran with the files of 3603757, whose changes since
-2f5c4ce touch only flow-only constraints and documents.
+Run N2's layout comes from the flow at 2f5c4ce, whose flow files through `make finish` are those of the current
+commit; its sign-off ran with the files of 3603757, whose constraints are the current ones plus a flow-only line
+taken out since (run N3).
 
 | Target (specification) | Limit | Measured | Met | Commit, run |
 |---|---|---|---|---|
@@ -64,14 +70,14 @@ Run N2's layout comes from the flow at 2f5c4ce; its sign-off ran with the files 
   multiplexer and the wire buffers back to the lane) comes out 1.17 ns slower on sign-off's extraction than on the
   global route that repair worked on, because its nets detour round the crowded file (`runs/correlation.rst`). Each
   corner's capacitance is now scaled as sign-off scales it, which halved the gap elsewhere, and repair aims 0.6 ns
-  past zero; the read loop still misses by 0.565 ns. The next run adds a flow-only setup uncertainty of 0.95 ns on
-  the lanes' bin registers. The geometry of the loop (each lane far from its port's multiplexer outputs) was read
-  but not changed.
-- The ECO stage (`make eco`, `flow/eco.tcl`) has not yet produced a signed-off database. On run R5's and N2's
-  extraction its setup repair met on the estimates of the nets it changed but not when the extraction was read again
-  (N2: +0.001 ns on estimates, -0.614 ns read again), because resized drivers keep their detoured wires
-  (`runs/eco.rst`). Its route converged in about 25 minutes on N2, and its antenna repair then stopped on DRT-0352,
-  since mended.
+  past zero; the read loop still misses by 0.565 ns. A flow-only setup uncertainty of 0.95 ns on the lanes' bin
+  registers (run N3) made repair crowd the file with 265 buffers and the loop came out 0.45 ns worse at global
+  route, so it was taken out. Placing each lane beside its port's multiplexer outputs was not tried.
+- The ECO stage (`make eco`, `flow/eco.tcl`) has not produced a database that sign-off accepts. Its setup repair met
+  on the estimates of the nets it changed but not once the extraction was read again (N2: +0.001 ns on estimates,
+  -0.614 ns read again). Its replacement, buffers at weak drivers of long wires, took N2's setup to -0.138 ns with the
+  changed nets estimated, and both variants routed clean, but sign-off then found 40 clock nets without parasitics and
+  read-select nets at up to 815 fF (`runs/eco.rst`); the cause was not found. `make signoff` leaves the stage out.
 - Three mutants survive sign-off's testbench: `active_q` of the sequencer without its reset, `read_pending_q` of the
   sample store stuck at 1, and the clear term of FIFO entry 1's clock-gate enable stuck at 1. Each changes clock-gate
   enables and internal state that no port shows in any cycle. With `read_pending_q` at 1 the capture gates of the four
@@ -96,8 +102,8 @@ Run N2's layout comes from the flow at 2f5c4ce; its sign-off ran with the files 
 - The hand-off views of run N2's signed-off database were built by `make handoff` and read back by
   `make -k handoff-check`, every check passing (`runs/handoff_n2.txt`); the read-port report among them carries its
   FAIL. The Liberty models cover the functional mode only, and shift mode is timed flat from the netlist, SPEF and
-  shift-mode SDC. No release has been made: the hand-off's figures come from N2, which was not one `make signoff`
-  end to end.
+  shift-mode SDC. No release has been made: N2 was not one `make signoff` end to end, and no clean checkout of the
+  current commit has been built.
 
 ## Documents
 
@@ -120,11 +126,11 @@ The test command is `make test`. It runs the reference model's self-test, the te
 the clock-gate checks (`make gates`), the four-state reset check and the sequencer proof. `make ci` adds sign-off's
 function checks, the flow through placement, sign-off's early check on the placed database and the floorplan check, as
 `.ci/run` does. `make signoff` rebuilds the block from a clean checkout to GDS (`make finish`, with the shift-mode
-hold stage after the clock tree), repairs it on sign-off's extraction (`make eco`), joins the supply pins of the clock
-cells (`make supply`), and runs the whole sign-off and each of the project's own scripts (`make -k own-checks`); it
-takes hours. `make handoff` and `make -k handoff-check` write the hand-off views of the final database and read them
-back. `make layout-image` draws the README's picture from the final database. `make grt` stops the flow after global
-routing. `WORK` and `SIGNOFF_OUT` on make's command line choose the build and sign-off folders, so that two builds can
-be signed off side by side.
+hold stage after the clock tree), joins the supply pins of the clock cells (`make supply`), and runs the whole
+sign-off and each of the project's own scripts (`make -k own-checks`); it takes hours. `make eco` holds the post-route
+ECO stage, which has not yet given a database that sign-off accepts. `make handoff` and `make -k handoff-check` write
+the hand-off views of the final database and read them back. `make layout-image` draws the README's picture from the
+final database. `make grt` stops the flow after global routing. `WORK` and `SIGNOFF_OUT` on make's command line choose
+the build and sign-off folders, so that two builds can be signed off side by side.
 
 Build products go to `build/`, which is not part of the repository.
