@@ -32,8 +32,9 @@ any orientation that keeps its pin edges facing the logic they serve. The core s
    * - north
      - ``scan_en``, ``test_mode``, ``scan_in[8:0]`` and ``scan_out[8:0]``
 
-Signal pins lie on Metal2 to Metal5 on the cell pitches (0.48 um across, 0.42 um up). Signals inside the block are
-routed on Metal1 to Metal5, and the abstract LEF covers what is drawn on Metal1 to TopMetal1 with obstructions.
+Signal pins lie on Metal2 (north and south edges) and Metal3 (east and west edges), on the block's track pitches of
+0.48 um across and 0.42 um up. Signals inside the block are routed on Metal1 to Metal5, and the abstract LEF covers
+what is drawn on Metal1 to TopMetal1 with obstructions.
 
 Power
 =====
