@@ -315,7 +315,7 @@ produce.
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C1, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (ECO trials X1
 to X4 on R5), ``size.rst`` (S2), ``signoff_r3.txt``, ``signoff_r5.txt``, ``signoff_r5_sdc.txt`` and
-``signoff_r5_final.txt`` (sign-off excerpts).
+``signoff_r5_final.txt``, ``signoff_n2_pre.txt``, ``signoff_n2_final.txt`` and ``handoff_n2.txt`` (sign-off and hand-off excerpts).
 
 Lane count
 ==========

@@ -19,15 +19,16 @@ own, and sign-off times the whole layout at once.
 The block is **not signed off**. Run N2 (flow 2f5c4ce, `make signoff WORK=build/flow_n2`) routed clean. Its chain then
 entered the ECO stage, which `make signoff` no longer runs, so its finished database went through the supply stage and
 a whole sign-off run on its own, which is what `make signoff` does at the current commit (`runs/signoff_n2_pre.txt`;
-the run record `runs/signoff.csv` was renewed from it with `--record`). Every check passes there but slack, whose only
-miss is setup at the slow corner: -0.565 ns on 19 endpoints of the residual file's read loop. Electrical and hold,
-open on run R5, pass at every corner in both modes. The read-port report fails on the same paths, and both stand in
-`signoff/pending`. Three attempts at the read loop are recorded (`runs/correlation.rst`, `runs/eco.rst`,
-`runs/runs.rst`): estimates corrected per corner with a margin from the measured gap (R5's -1.220 ns to N2's -0.565
-ns), a post-route ECO on sign-off's extraction (no database that sign-off accepts), and a flow-only margin on the loop
-(run N3, worse at global route, taken out). What limits the loop is its geometry: each lane's select registers sit at
-the centre of the file and its bin registers west of it, so every read crosses the file twice. The RTL is frozen at
-6f54d89 (`runs/runs.rst`, RTL freeze).
+the run record `runs/signoff.csv` was renewed from it with `--record`). A whole sign-off run of the same database with
+the current files ends in **SIGNOFF OPEN**, 29 checks passed and slack open (`runs/signoff_n2_final.txt`). Every check
+passes there but slack, whose only miss is setup at the slow corner: -0.565 ns on 19 endpoints of the residual file's
+read loop. Electrical and hold, open on run R5, pass at every corner in both modes. The read-port report fails on the
+same paths, and both stand in `signoff/pending`. Three attempts at the read loop are recorded (`runs/correlation.rst`,
+`runs/eco.rst`, `runs/runs.rst`): estimates corrected per corner with a margin from the measured gap (R5's -1.220 ns
+to N2's -0.565 ns), a post-route ECO on sign-off's extraction (no database that sign-off accepts), and a flow-only
+margin on the loop (run N3, worse at global route, taken out). What limits the loop is its geometry: each lane's
+select registers sit at the centre of the file and its bin registers west of it, so every read crosses the file twice.
+The RTL is frozen at 6f54d89 (`runs/runs.rst`, RTL freeze).
 
 ## Targets and measured results
 
