@@ -49,12 +49,10 @@ foreach inst [$block getInsts] {
 
 # repair on the extracted parasitics
 # Fill cells leave no room for new cells, and come back after the route. Repair estimates the wires that it changes
-# from the global route, so the estimate is made first and the extraction read over it: without an estimate every
-# rebuffering failed on run R5 (RSZ-0075) and setup stopped at -0.102 ns, with it setup reached +0.053 ns with 22
-# buffers and 15 resized cells.
-# The incremental global route takes the flow's own layer settings, so that the touched nets' guides keep to the
-# capacity that the routed block was planned with. With every reserve released instead (run R5's trial), the guides
-# crossed the file's full areas and the detailed route's first pass ended at 29,505 violations.
+# from the global route, so that estimate is made first and the extraction read over it: without one every
+# rebuffering failed on run R5 (RSZ-0075). The incremental global route takes the flow's own layer settings, so that
+# the touched nets' guides keep to the capacity that the routed block was planned with. With every reserve released
+# instead (run R5's trial), the detailed route's first pass ended at 29,505 violations.
 remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
@@ -113,7 +111,6 @@ dict for {name entry} $drivers {
   }
 }
 utl::info FLW 953 "ECO: $upsized buffers enlarged and $buffered drivers buffered on failing paths."
-
 
 # Legalization moves the new and resized cells and, where they do not fit, their neighbours by a few sites. Locking
 # every other cell sent one resized cell of the crowded file 294 um away on run R5.

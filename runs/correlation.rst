@@ -126,7 +126,8 @@ The remainder at the slow corner comes from detours on the file's long nets, whi
 flow's repair therefore aims at a setup margin of 0.6 ns, the median remainder over the 200 worst endpoints, and a
 hold margin of 0.1 ns, just over the fast corner's 90% figure. On R5's global route only 39 endpoints had less than
 0.7 ns of slack at the slow corner, 26 of them in the file and lanes, so the setup margin costs little repair
-elsewhere. What is left after routing is repaired on sign-off's own extraction in the ECO stage (``flow/eco.tcl``).
+elsewhere. On N2 the read loop still missed by 0.565 ns after routing; the ECO stage on sign-off's own extraction
+(``flow/eco.tcl``, ``runs/eco.rst``) has not yet given a database that sign-off accepts.
 
 Geometry
 ========

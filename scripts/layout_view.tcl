@@ -10,10 +10,10 @@ if {$::env(LAYOUT_VIEW) eq "units"} {
   # the file and the lanes that read it, each in a highlight colour of its own
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Nets/*" visible false
-  set group 0
-  foreach pattern {u_residual_file/* g_recorr??0??.u_lane* g_recorr??1??.u_lane* g_recorr??2??.u_lane* g_recorr??3??.u_lane* g_recorr??4??.u_lane* g_recorr??5??.u_lane* g_recorr??6??.u_lane*} {
-    select -type Inst -name $pattern -highlight $group
-    incr group
+  select -type Inst -name u_residual_file/* -highlight 0
+  # lane names carry escaped brackets, g_recorr\[N\].u_lane
+  foreach lane {0 1 2 3 4 5 6} {
+    select -type Inst -name "g_recorr??${lane}??.u_lane*" -highlight [expr {$lane + 1}]
   }
 } elseif {$::env(LAYOUT_VIEW) eq "placement"} {
   gui::set_display_controls "Shape Types/Routing/*" visible false

@@ -46,7 +46,7 @@ taken out since (run N3).
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | yes | 2f5c4ce, sign-off `mutants`, run N2 |
 | Coverage | 90% lines and branches | 98.8% lines, 97.9% branches | yes | 2f5c4ce, sign-off `coverage`, run N2 |
 | Standard cells | estimate 32,000 (planned size now 47,500, `runs/size.rst`), ceiling 64,000 | 47,541 cells in synthesis; 56,999 placed (970,359 um²) | estimate exceeded | 2f5c4ce, sign-off `size`, `placement`, run N2 |
-| Outline | frozen at RTL freeze: die 1,751.5 x 1,174.4 um, 3:2 from 54% starting utilization | 2,056,924 um² (1.491), 53.9% at the outline | yes | 2f5c4ce, sign-off `goals`, floorplan check, run N2 |
+| Outline | frozen at RTL freeze: die 1,751.5 x 1,174.4 um, 3:2 from 54% starting utilization | 2,056,924 um² (1.491), 54.0% at the outline | yes | 2f5c4ce, sign-off `goals`, floorplan check, run N2 |
 | clk_core, slow corner | 7.518 ns, WNS 0 | setup -0.565 ns, 19 of 13,180 endpoints | no | 2f5c4ce, sign-off `slack`, run N2 |
 | Hold, every corner and mode | 0 | function: +0.245 ns at slow, +0.145 ns at typical, +0.068 ns at fast; shift: +0.245, +0.145, +0.068 ns | yes | 2f5c4ce, sign-off `slack`, run N2 |
 | clk_core at typical and fast | 7.518 ns | +2.193 ns, +2.576 ns | yes | 2f5c4ce, sign-off `slack`, run N2 |
