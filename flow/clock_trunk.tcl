@@ -334,10 +334,24 @@ dict for {chain pins} $clock_groups {
 # of its chain of gates, then a cluster buffer that drives leaf buffers of at most eight pins within 100 um each.
 # Chains shorter than the deepest start with sg13g2_buf_4 in the gates' place (run R3's sg13g2_buf_1 gave 0.76 ns
 # on one long routed wire), so that every pin sits behind the same number of cells.
+#
+# Late registers: the recorrelation loop runs in one cycle from a lane's select registers, at the file's centre,
+# through the file's read multiplexer and back to the lane's bin registers. On run N2's extraction at the slow corner
+# it missed by 0.565 ns in lane 5 and kept -0.058 to +0.127 ns in the other lanes, while every path out of the bin
+# registers to other registers kept 3.08 ns and every path into them from the sequencer 0.98 ns (hold 0.38 ns). The
+# bin registers' clusters therefore get late_pads more sg13g2_buf_4 between their gates and their cluster buffer, so
+# that the gates' enable timing stays as it was and only the registers' clock comes later. On N2 the bin registers'
+# clusters arrived early in the tree's spread (runs/clock_tree.rst), and the pads keep them inside it, so the
+# tree's skew does not grow.
+set late_pads 2
+proc is_late {iterm} {
+  return [regexp {^g_recorr\[[0-9]+\]\.u_lane/bin_[iq]_q\[} [string map {\\ ""} [[$iterm getInst] getName]]]
+}
 set old_gates {}
 set old_nets {}
 set leaves {}
 set gate_count 0
+set late_count 0
 dict for {chain pins} $clock_groups {
   foreach gate $chain {
     if {[lsearch -exact $old_gates $gate] < 0} {
@@ -345,8 +359,24 @@ dict for {chain pins} $clock_groups {
       lappend old_nets [[$gate findITerm GCLK] getNet]
     }
   }
-  set items [lmap iterm $pins {concat [pin_point $iterm] [list $iterm]}]
-  foreach cluster [leaf_groups $items] {
+  set on_time {}
+  set late {}
+  foreach iterm $pins {
+    if {[is_late $iterm]} {
+      lappend late [concat [pin_point $iterm] [list $iterm]]
+    } else {
+      lappend on_time [concat [pin_point $iterm] [list $iterm]]
+    }
+  }
+  incr late_count [llength $late]
+  set groups {}
+  foreach items [list $on_time $late] pads [list 0 $late_pads] {
+    if {[llength $items]} {
+      lappend groups {*}[lmap cluster [leaf_groups $items] {list $cluster $pads}]
+    }
+  }
+  foreach group $groups {
+    lassign $group cluster pads
     lassign [centroid $cluster] x y
     set input [new_net clock_leaf_input]
     set net $input
@@ -356,6 +386,9 @@ dict for {chain pins} $clock_groups {
     foreach gate $chain {
       set net [clone_gate $gate $x $y $net]
       incr gate_count
+    }
+    for {set pad 0} {$pad < $pads} {incr pad} {
+      set net [new_buffer clock_pad sg13g2_buf_4 $x $y $net]
     }
     set net [new_buffer clock_cluster sg13g2_buf_8 $x $y $net]
     foreach part [clusters $cluster $leaf_size $leaf_diameter] {
@@ -384,6 +417,10 @@ foreach net $old_nets {
 }
 utl::info FLW 910 [format "clk_core: %d clock pins in %d clusters, %d gates replaced by %d copies." \
   [tcl::mathop::+ {*}[lmap pins [dict values $clock_groups] {llength $pins}]] [llength $leaves] [llength $old_gates] $gate_count]
+utl::info FLW 916 "clk_core: $late_count bin registers behind $late_pads more pads."
+if {$late_count == 0} {
+  utl::error FLW 917 "clk_core: no bin register matched the late registers' pattern."
+}
 
 # tree over the clusters
 # Every cluster sits the same number of levels below the root, and each level splits its clusters into near-equal

@@ -206,3 +206,29 @@ On N2's routed layout, with sign-off's extraction (``make own-checks`` on the da
 
 The third level added little insertion (latest 2.287 ns against R5's 2.231 ns at slow) but more skew (0.545 ns
 against 0.477 ns), which stays under 0.6 ns.
+
+Late bin registers (run U1)
+===========================
+
+On N2's routed layout the read loop (a lane's select registers through the file's read multiplexer to the lane's
+bin registers) missed setup at the slow corner in lane 5 only (-0.565 ns); the other lanes kept -0.058 to +0.127 ns.
+Timed on sign-off's slow SPEF of that layout (a one-off OpenSTA session with the committed function constraints),
+the paths around the bin registers kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Worst setup slack at slow
+   * - bin registers to any other register
+     - +3.080 ns
+   * - sequencer registers to the bin registers
+     - +0.978 ns (hold +0.377 ns)
+   * - any register to the select registers
+     - +2.366 ns
+
+and the clock arrived (mean of early and late arrival) at 1.847 to 1.983 ns at every lane's bin registers and 1.858
+to 2.014 ns at its select registers, inside the tree's spread of 1.742 to 2.287 ns. The tree hook now gives the bin
+registers' clusters two more ``sg13g2_buf_4`` pads after their gates (``flow/clock_trunk.tcl``, about 0.13 ns each
+at the slow corner on N2's pads), which moves them to about 2.1 to 2.25 ns, still inside that spread, so that the
+loop gains that much without widening the tree's skew. Run U1 is the first with it.
