@@ -87,8 +87,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 # Margins from run R5's correlation of global-route estimates with sign-off's extraction (runs/correlation.rst).
 # With each corner's capacitance scaled as sign-off scales it, the 200 worst setup endpoints at the slow corner still
-# lost a median 0.59 ns to extraction (detours in the file), and hold endpoints at the fast corner up to 0.10 ns.
-export SETUP_SLACK_MARGIN = 0.6
+# lost a median 0.59 ns to extraction (detours in the file), 0.96 ns at the 90th percentile, and hold endpoints at the
+# fast corner up to 0.10 ns. Run N2 repaired to the median (0.6 ns), and its read loop lost at least 0.47 ns (lane 7)
+# to 1.17 ns (lane 5) to the extraction, so repair now aims at the 90th percentile.
+export SETUP_SLACK_MARGIN = 0.96
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
