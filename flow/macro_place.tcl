@@ -102,30 +102,69 @@ place_sram $polarity $core_left $polarity_bottom R0
 place_sram $taps $core_left $taps_bottom MX
 
 # residual file and recorrelation cluster
-# An inclusive region along the north edge, from 20 um east of the tap SRAM to the core's east edge and down to 20 um
-# above the stack. Sized at 65% (450 um tall, 1,261 um wide), it was too small for the placer's 0.62 target: it packed
-# the cluster at 0.76, could not inflate the congested cells and reverted its routability pass, and the detailed
-# route's violations then all lay in the file (run C1). The placer takes a region as its bounding box, so it stays
-# one rectangle.
+# The cluster takes a rectangle along the north edge, from 20 um east of the tap SRAM to the core's east edge and down
+# to 20 um above the stack. Sized at 65% (450 um tall, 1,261 um wide), it was too small for the placer's 0.62 target:
+# it packed the cluster at 0.76, could not inflate the congested cells and reverted its routability pass, and the
+# detailed route's violations then all lay in the file (run C1).
+#
+# The rectangle is cut into three inclusive regions across its width: lanes 0 to 3 in the west, the file in the
+# middle and lanes 4 to 7 in the east, each as wide as its cells' share of the cluster's area. With one region for
+# the whole cluster (run N2) the file filled its east half and the lanes its west half, so that every read crossed
+# the file from its centre and came back west to the lane, up to 1,200 um with eight wire buffers on N2's worst path
+# (lane 5, runs/correlation.rst); beside the file each lane is at most one strip's width from it. The placer takes a
+# region as its bounding box, so each is a rectangle.
+proc cluster_part {name} {
+  if {[string match u_residual_file* $name]} {
+    return file
+  }
+  if {[regexp {^g_recorr\\?\[([0-9]+)\\?\]} $name -> lane]} {
+    return [expr {$lane < 4 ? "lanes_west" : "lanes_east"}]
+  }
+  return {}
+}
 set cluster_area 0.0
-set members {}
+set part_members [dict create lanes_west {} file {} lanes_east {}]
+set part_area [dict create lanes_west 0.0 file 0.0 lanes_east 0.0]
 foreach inst [$block getInsts] {
-  if {[string match u_residual_file* [$inst getName]] || [string match g_recorr* [$inst getName]]} {
-    lappend members $inst
+  set part [cluster_part [$inst getName]]
+  if {$part ne {}} {
+    dict lappend part_members $part $inst
     set master [$inst getMaster]
-    set cluster_area [expr {$cluster_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    dict set part_area $part [expr {[dict get $part_area $part] + $area}]
+    set cluster_area [expr {$cluster_area + $area}]
   }
 }
 set region_left [expr {$core_left + [sram_width $taps] + 20.0}]
 set region_bottom [row_above [expr {$stack_top + 20.0}]]
-set region [odb::dbRegion_create $block cluster]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($region_left * $dbu)}] [expr {round($region_bottom * $dbu)}] \
-  [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]
-set group [odb::dbGroup_create $region cluster]
-foreach inst $members {
-  $group addInst $inst
+set cluster_width [expr {$core_right - $region_left}]
+set cluster_height [expr {$core_top - $region_bottom}]
+set members 0
+set x $region_left
+foreach part {lanes_west file lanes_east} {
+  if {[llength [dict get $part_members $part]] == 0} {
+    utl::error FLW 906 "The cluster's $part has no cells."
+  }
+  if {$part eq "lanes_east"} {
+    set right $core_right
+  } else {
+    set right [expr {$core_left + round(($x + $cluster_width * [dict get $part_area $part] / $cluster_area - $core_left) \
+      / 0.48) * 0.48}]
+  }
+  set region [odb::dbRegion_create $block cluster_$part]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round($region_bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($core_top * $dbu)}]
+  set group [odb::dbGroup_create $region cluster_$part]
+  foreach inst [dict get $part_members $part] {
+    $group addInst $inst
+  }
+  incr members [llength [dict get $part_members $part]]
+  utl::info FLW 905 [format "Cluster %s: %d cells, %.0f to %.0f um, %.0f%% dense." $part \
+    [llength [dict get $part_members $part]] $x $right \
+    [expr {100.0 * [dict get $part_area $part] / (($right - $x) * $cluster_height)}]]
+  set x $right
 }
-utl::info FLW 902 [format "Cluster region: %d cells, %.0f um2 of cells, %.0f x %.0f um, %.0f%% dense." \
-  [llength $members] $cluster_area [expr {$core_right - $region_left}] [expr {$core_top - $region_bottom}] \
-  [expr {100.0 * $cluster_area / (($core_right - $region_left) * ($core_top - $region_bottom))}]]
+utl::info FLW 902 [format "Cluster regions: %d cells, %.0f um2 of cells, %.0f x %.0f um, %.0f%% dense." \
+  $members $cluster_area $cluster_width $cluster_height \
+  [expr {100.0 * $cluster_area / ($cluster_width * $cluster_height)}]]
