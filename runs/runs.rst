@@ -311,6 +311,55 @@ produce.
      - -
      - 0 routing violations; sign-off ``parasitics`` fails on the same 40 clock nets
      - -
+   * - U1
+     - 2f4f32e
+     - N2's flow with the lanes' bin registers two tree pads later (``runs/clock_tree.rst``, late bin registers);
+       8 threads. Stopped in global placement: repair aims only at its margin, and N2 had already reached it on the
+       read loop at global route (0.598 ns), so the later clock alone would leave the loop where N2 left it. Run U2
+       adds the margin
+     - placement (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - B1
+     - cde033a
+     - U1 with lanes 0 to 3 west and lanes 4 to 7 east of the file; 8 threads. Stopped in synthesis for the same
+       reason; run B2 adds the margin
+     - synthesis (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - U2
+     - 2d30abf
+     - U1 with repair aiming at 0.96 ns (the measured gap's 90th percentile); 8 threads. Repair after the tree
+       reached +0.959 ns on placement parasitics; repair at global route reached +0.807 ns (worst the tap SRAM's
+       read data), then legalization moved cells up to 81 um in the file. Stopped in its detailed route for B2
+     - global route (global-route parasitics, sign-off's function view)
+     - +0.521 (lane 5's read loop)
+     - 0
+     - +0.045
+     - 0 (34.4%)
+     - -
+     - -
+   * - B2
+     - 83b8b09
+     - U2 with lanes 0 to 3 west and lanes 4 to 7 east of the file (``flow/macro_place.tcl``); 8 threads. Repair at
+       global route met the 0.96 ns margin everywhere (+0.962 ns) with 68 cells resized and 65 buffers; legalization
+       then moved no cell more than 3.8 um. Every lane's read loop +0.887 to +0.965 ns; wirelength 4.72 m against
+       U2's 4.81 m
+     - global route (global-route parasitics, sign-off's function view)
+     - +0.887 (lane 7's read loop)
+     - 0
+     - +0.085
+     - 0 (33.7%)
+     - -
+     - -
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C1, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (ECO trials X1
