@@ -70,10 +70,11 @@ formal:
 # the README's picture, from the newest database of the flow
 LAYOUT_STAGE ?= 6_final
 LAYOUT_VIEW ?= routing
+LAYOUT_OUT ?= doc/images/sagebrush_red_layout.png
 layout-image:
 	LAYOUT_ODB=$(RESULTS)/$(LAYOUT_STAGE).odb LAYOUT_PNG=build/layout_full.png LAYOUT_VIEW=$(LAYOUT_VIEW) \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl
-	convert build/layout_full.png -colors 16 -strip doc/images/sagebrush_red_layout.png
+	convert build/layout_full.png -colors 16 -strip $(LAYOUT_OUT)
 
 function:
 	signoff run signoff/sagebrush_red.toml --only lock,design,bench,coverage,mutants --out build/signoff_function

@@ -1,5 +1,5 @@
 # usage: openroad -no_init -exit scripts/layout_image.tcl  (with LAYOUT_ODB, LAYOUT_PNG and LAYOUT_VIEW set)
-# LAYOUT_VIEW is "placement" (cells and macros), "units" (the file and lanes 0 to 6 highlighted) or "routing"
+# LAYOUT_VIEW is "placement" (cells and macros), "units" (the file and the lanes highlighted) or "routing"
 # (every layer)
 
 read_db $::env(LAYOUT_ODB)

@@ -7,13 +7,14 @@ gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
 if {$::env(LAYOUT_VIEW) eq "units"} {
-  # the file and the lanes that read it, each in a highlight colour of its own
+  # the file and the lanes that read it; the viewer has eight highlight colours, so lane 7 shares lane 0's, and the
+  # two sit on opposite sides of the file
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Nets/*" visible false
   select -type Inst -name u_residual_file/* -highlight 0
   # lane names carry escaped brackets, g_recorr\[N\].u_lane
-  foreach lane {0 1 2 3 4 5 6} {
-    select -type Inst -name "g_recorr??${lane}??.u_lane*" -highlight [expr {$lane + 1}]
+  foreach lane {0 1 2 3 4 5 6 7} {
+    select -type Inst -name "g_recorr??${lane}??.u_lane*" -highlight [expr {$lane % 7 + 1}]
   }
 } elseif {$::env(LAYOUT_VIEW) eq "placement"} {
   gui::set_display_controls "Shape Types/Routing/*" visible false
