@@ -303,7 +303,8 @@ if {$property eq "NULL" || $all_boxes eq "NULL"} {
     lappend boxes [list [um $bx0] [um $by0] [um $bx1] [um $by1]]
     set region_area [expr {$region_area + ([um $bx1] - [um $bx0]) * ([um $by1] - [um $by0])}]
   }
-  lassign [lindex [lsort -real -decreasing -index 3 $boxes] 0] x0 y0 x1 y1
+  # the recorded bounding box of the cluster's regions
+  lassign [lmap dbu [lrange [$property getValue] 0 3] {um $dbu}] x0 y0 x1 y1
   judge [expr {abs($y1 - $core_top) < 1.0 && $y0 > $stack_top && $members > 0}] \
     [format "cluster region %.0f to %.0f, %.0f to %.0f um along the north edge, %d members" $x0 $x1 $y0 $y1 $members]
   judge [expr {[llength $boxes] >= 1}] [format "cluster region of %d boxes, %.0f um2" [llength $boxes] $region_area]
