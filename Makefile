@@ -83,7 +83,8 @@ ci: test function check-floorplan early
 
 # ECO stage, in a variant of its own: slew, capacitance and hold repaired and weak drivers on failing paths mended on
 # sign-off's extraction of the routed block, the touched nets routed again, then fill, the final report and the GDS.
-# It is not part of make signoff: on run N2 its result left 40 clock nets without parasitics in sign-off's extraction.
+# It is not part of make signoff: on run N2 its route of the touched and clock nets detoured the file's select nets,
+# and setup came out 1.26 ns worse (runs/eco.rst, trial X8).
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/eco
 ECO_PARASITICS = $(WORK)/eco_parasitics
 eco: finish

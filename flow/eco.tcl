@@ -85,6 +85,51 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endp
     }
   }
 }
+# A new buffer goes on the free site nearest its driver, in the rows within 20 um, so that legalization has no reason
+# to move it: placed at the driver's own origin, the buffers of run N2's trial B were moved away from their select
+# registers in the crowded file, which then drove up to 815 fF.
+set site_width [[lindex [$block getRows] 0] getSpacing]
+set row_spans [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc free_site {x y width} {
+  global block row_spans site_width
+  set reach [ord::microns_to_dbu 20.0]
+  set best {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set rise [expr {abs([$row_box yMin] - $y)}]
+    if {$rise > $reach} {
+      continue
+    }
+    set spans {}
+    if {[dict exists $row_spans [$row_box yMin]]} {
+      set spans [lsort -integer -index 0 [dict get $row_spans [$row_box yMin]]]
+    }
+    lappend spans [list [$row_box xMax] [$row_box xMax]]
+    set gap_left [$row_box xMin]
+    foreach span $spans {
+      lassign $span taken_left taken_right
+      set first [expr {[$row_box xMin] + (($gap_left - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+      set last [expr {[$row_box xMin] + (($taken_left - $width - [$row_box xMin]) / $site_width) * $site_width}]
+      if {$last >= $first} {
+        set site_x [expr {min(max([$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width, $first), $last)}]
+        set cost [expr {abs($site_x - $x) + $rise}]
+        if {$best eq {} || $cost < [lindex $best 0]} {
+          set best [list $cost $site_x [$row_box yMin] [$row getOrient]]
+        }
+      }
+      set gap_left [expr {max($gap_left, $taken_right)}]
+    }
+  }
+  return $best
+}
+
 set upsized 0
 set buffered 0
 dict for {name entry} $drivers {
@@ -101,8 +146,16 @@ dict for {name entry} $drivers {
     set short_net [odb::dbNet_create $block eco_driver_net_$buffered]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_driver_$buffered]
     lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
+    set site [free_site $x $y [[$buffer getMaster] getWidth]]
+    if {$site eq {}} {
+      utl::error FLW 954 "ECO: no free site within 20 um of [$inst getName]."
+    }
+    lassign $site cost site_x site_y orient
+    $buffer setOrient $orient
+    $buffer setLocation $site_x $site_y
     $buffer setPlacementStatus PLACED
+    set box [$buffer getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
     $driver_pin disconnect
     $driver_pin connect $short_net
     [$buffer findITerm A] connect $short_net
@@ -132,6 +185,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The clock nets with a non-default rule are routed again whole. On run N2's trials C and B the detailed router took
+# up parts of those wires next to the touched nets and left gaps in them (a trunk net's Metal5 run ended at 1,025.18
+# and went on at 1,084.46 um with nothing between), and sign-off's extraction found 40 of them open.
+set wide 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    dict set touched [$net getName] $net
+    incr wide
+  }
+}
+utl::info FLW 955 "ECO: $wide clock nets with a non-default rule routed again whole."
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

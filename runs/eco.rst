@@ -137,3 +137,42 @@ Both results hold the clock nets' wires and their double-width rule, yet sign-of
 partly extracted, and read-select nets far above the loads that they carried before the ECO. The cause was not found
 in the time left. The stage is therefore left out of ``make signoff``, which signs off the flow's finished database,
 and ``make eco`` remains a stage of its own that has not yet produced a database that sign-off accepts.
+
+Clock-net gaps found, and trial X8
+==================================
+
+Sign-off's SPEF of trial B shows the cause of the 40 clock nets: their extracted networks fall apart. Trunk net
+``clk_core_trunk_net_7765`` of N2 has one resistor chain from driver to load; after trial B its chain breaks twice,
+and its routed Metal5 run stops at x = 874.70 um and 1,025.18 um and takes up again at 933.98 and 1,084.46 um with
+nothing between (the finished database's DEF, read side by side with N2's). The detailed router had taken up parts of
+these double-width wires beside the touched nets and left the gaps. The stage therefore routes every clock net with
+a non-default rule again whole (199 nets on N2), and places a new buffer on the free site nearest its driver within
+20 um, so that legalization has no reason to move it (trial B's buffers had been moved from their select registers,
+which then drove up to 815 fF).
+
+Trial X8 ran the stage so changed on N2's finished database with N2's extraction (four threads, variant ``eco_t1``,
+then the flow's final report and GDS, the supply stage, and ``signoff run --only
+parasitics,slack,electrical,routing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - repair and edits
+     - as variant C: 27 buffers and 87 resizes for slew and fan-out, 5 hold buffers, 5 buffers enlarged and 2
+       drivers buffered; 36 cells added, 1,490 nets to route again (199 of them the clock nets)
+   * - route
+     - 0 violations after 7 iterations, then three antenna rounds of 11, 2 and fewer diodes, each routed to 0
+   * - sign-off ``parasitics``, ``routing``
+     - pass: every net annotated
+   * - sign-off ``slack``
+     - setup -1.824 ns at slow, 81 endpoints (N2: -0.565 ns, 19): lane 0's ``read_select_high[11]`` now drives
+       279 fF at 1.75 ns of slew into a ``sg13g2_buf_2`` that drives 750 fF
+   * - sign-off ``electrical``
+     - fails: three fan-out buffers of the file at 648 to 750 fF (600 fF limit), multiplexer select pins at up to
+       2.90 ns of slew
+
+The clock-net gaps are mended, but routing the clock nets and the touched nets again into the routed file made the
+router detour the file's select nets far more than the flow's own route had: a route on the finished database cannot
+hold the file's wires. The stage stays out of ``make signoff``.
