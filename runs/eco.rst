@@ -163,7 +163,8 @@ parasitics,slack,electrical,routing``):
      - as variant C: 27 buffers and 87 resizes for slew and fan-out, 5 hold buffers, 5 buffers enlarged and 2
        drivers buffered; 36 cells added, 1,490 nets to route again (199 of them the clock nets)
    * - route
-     - 0 violations after 7 iterations, then three antenna rounds of 11, 2 and fewer diodes, each routed to 0
+     - 0 violations after 9 iterations; antenna violations on 8 nets, 11 diodes, routed to 0 again in 6 iterations;
+       1 net, 2 diodes, 0 again in 3; no antenna violation left (about 70 minutes in all)
    * - sign-off ``parasitics``, ``routing``
      - pass: every net annotated
    * - sign-off ``slack``
