@@ -311,6 +311,17 @@ produce.
      - -
      - 0 routing violations; sign-off ``parasitics`` fails on the same 40 clock nets
      - -
+   * - N2 ECO X8
+     - cc3dfcd
+     - ``flow/eco.tcl`` with the clock nets of a non-default rule routed again whole and new buffers on free sites,
+       on N2's finished database with N2's extraction (``runs/eco.rst``); 4 threads
+     - routed, sign-off ``parasitics``, ``slack``, ``electrical``, ``routing``
+     - -1.824
+     - -50.0
+     - +0.064
+     - -
+     - 0 routing violations; ``parasitics`` passes; ``electrical`` fails (750 fF on a file fan-out buffer)
+     - -
    * - U1
      - 2f4f32e
      - N2's flow with the lanes' bin registers two tree pads later (``runs/clock_tree.rst``, late bin registers);
