@@ -54,3 +54,12 @@ if {$scan_en_free} {
   # as above, for the registers of clk_core
   set_false_path -from [get_clocks clk_fe] -through [get_ports scan_en] -to [get_clocks clk_core]
 }
+
+# sample bank inputs in the flow
+if {$scan_en_free} {
+  # Flow only, for hold repair. The sample banks' inputs lose more hold to sign-off's extraction at the fast corner
+  # than the flow's 0.1 ns margin covers: on run B2 repair left the FIFO head register to bank 0's A_DIN[38] at
+  # +0.101 ns on global-route estimates, and sign-off read -0.009 ns (run R5: -0.072 ns on the same paths). Hold at
+  # the four banks' clock pins is repaired 0.1 ns past the common uncertainty; sign-off reads the common 0.05 ns.
+  set_clock_uncertainty -hold 0.15 [get_pins u_sample_store/*/A_CLK]
+}
