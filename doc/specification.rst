@@ -486,10 +486,13 @@ clock gate, 16 in all, each enabled from a flop output. The SRAM clock pins hang
 
 As built by ``flow/clock_trunk.tcl``, the tree departs from this plan in its shape but keeps its parts: a trunk of
 ``sg13g2_buf_16`` in stages of about 660 um on double-width Metal5 and Metal4 from the pin to the centroid of the
-clusters; two levels of up to ten ``sg13g2_buf_16`` each, also at double width, in place of three named taps; below
-them, for every group of at most 64 clock pins within 300 um, its own copy of the chain of clock gates in front of
-it (a gate's registers can lie 1,000 um apart), a cluster buffer after the gates, and leaf buffers of at most eight
-pins within 100 um. Every clock net is routed on Metal4 and Metal5. Run R5's figures are in ``runs/clock_tree.rst``.
+clusters; levels of at most eight ``sg13g2_buf_16`` a buffer, also at double width, in place of three named taps
+(two levels over run B2's 417 clusters); below them, for every group of at most 64 clock pins within 300 um, its own
+copy of the chain of clock gates in front of it (a gate's registers can lie 1,000 um apart), a cluster buffer after
+the gates, and leaf buffers of at most eight pins within 100 um. The recorrelation lanes' bin registers take two
+``sg13g2_buf_4`` more between their gates and their cluster buffer, about 0.26 ns at the slow corner, which the
+read loop that ends at them gains while they stay inside the tree's spread. Every clock net is routed on Metal4 and
+Metal5. The runs' figures are in ``runs/clock_tree.rst``.
 
 clk_fe has a small local tree at the FIFO.
 
@@ -573,7 +576,15 @@ of 64:1 add 70,000 to 128,000 um², and the 16 adders and the fan-out buffers co
 region would need 0.45 to 0.53 mm². The file's read multiplexers need more routing per cell than the lanes, and at
 that density the detailed route could not finish in the file, so the region takes all the room that one rectangle has
 there: from 20 um east of the tap SRAM to the core's east edge and from 20 um above the stack to the north edge. With
-the synthesis of L = 8 (368,708 um² of cluster cells) that is 1,292 x 469 um at 61%.
+the synthesis of L = 8 (370,094 um² of cluster cells) that is 1,295 x 472 um at 60%.
+
+The rectangle is cut across its width into three placement regions, each as wide as its cells' share of the
+cluster's area: lanes 0 to 3 in the west (335 um), the file in the middle (625 um) and lanes 4 to 7 in the east
+(334 um), each at 60 to 61%. Every read runs from a lane's select registers, which the file's first multiplexer
+level draws to its centre, through the multiplexer and back to the lane's bin registers in one cycle, so each lane
+sits beside the file. With one region for the whole cluster (run N2) the placer put the file in the east half and
+every lane west of it, up to 1,200 um from the file's centre; the read loop then missed setup by 0.565 ns on
+sign-off's extraction, and with the three regions it meets (runs B2 and C1, ``runs/correlation.rst``).
 
 Other groups
 ------------

@@ -232,3 +232,31 @@ to 2.014 ns at its select registers, inside the tree's spread of 1.742 to 2.287 
 registers' clusters two more ``sg13g2_buf_4`` pads after their gates (``flow/clock_trunk.tcl``, about 0.13 ns each
 at the slow corner on N2's pads), which moves them to about 2.1 to 2.25 ns, still inside that spread, so that the
 loop gains that much without widening the tree's skew. Run U1 is the first with it.
+
+U1 was stopped early for the repair margin (``runs/runs.rst``); runs U2 and B2 carry the pads. U2's tree stage (N2's
+placement) logged the clusters on global-route parasitics at 1.825 to 2.388 ns (N2: 1.824 to 2.295 ns), and
+``scripts/clock_report.tcl`` on its tree-stage database read 0.497 ns of skew at slow (N2: 0.340 ns). B2, with the
+lanes on both sides of the file, needs 417 clusters under two levels instead of 563 under three::
+
+    [INFO FLW-0910] clk_core: 5495 clock pins in 417 clusters, 156 gates replaced by 461 copies.
+    [INFO FLW-0916] clk_core: 1408 bin registers behind 2 more pads.
+    [INFO FLW-0911] clk_core trunk of 1747 um in 3 stages to (948, 822), then 2 levels over 417 clusters.
+    [INFO FLW-0919] clk_core clusters on global-route parasitics: first 1.777, 10% 1.852, median 1.919, 90% 2.067, last 2.273 ns.
+
+``scripts/clock_report.tcl`` on B2's tree-stage database (global-route parasitics)::
+
+    corner   pins    min_ns    max_ns   mean_ns   skew_ns    slew_ps   limit_ps  parasitics
+    slow     5495     1.581     2.022     1.778     0.441      108.7       none  global_route
+    fast     5495     0.693     0.886     0.785     0.193       48.0       none  global_route
+    typ      5495     1.016     1.300     1.148     0.284       71.2       none  global_route
+
+and on B2's routed layout with sign-off's extraction::
+
+    corner   pins    min_ns    max_ns   mean_ns   skew_ns    slew_ps   limit_ps  parasitics
+    slow     5495     1.671     2.148     1.884     0.478      190.8       none  extracted
+    fast     5495     0.740     0.986     0.835     0.246       82.6       none  extracted
+    typ      5495     1.076     1.397     1.212     0.321      118.7       none  extracted
+    clock_report: PASS
+
+On B2's worst setup path the bin register's clock arrives 0.033 ns after the select register's (N2: 0.152 ns
+before), and the read loop meets (``runs/correlation.rst``).

@@ -132,7 +132,7 @@ elsewhere. On N2 the read loop still missed by 0.565 ns after routing; the ECO s
 Geometry
 ========
 
-.. image:: ../doc/images/sagebrush_red_units.png
+.. image:: ../doc/images/sagebrush_red_units_n2.png
    :width: 100%
 
 The picture is run N2's placement with the residual file in green and recorrelation lanes 0 to 6 each in a colour of
@@ -141,5 +141,74 @@ The file fills the east half of the cluster region and the lanes its west half. 
 a knot at the centre of the file, drawn there by their fan-out to the multiplexer's first stage, while the lane's
 adders and bin registers stay west of the file. Every read therefore crosses the file twice: from the centre out to
 the multiplexer's cells and back to the lane, 400 to 800 um, through wire buffers (eight on N2's worst path). Placing
-each lane beside its port's multiplexer outputs, for example lanes on both sides of the file, would shorten the loop,
-but needs a new placement and was not tried in this round.
+each lane beside its port's multiplexer outputs, for example lanes on both sides of the file, would shorten the loop;
+the next section records it.
+
+Lanes beside the file (runs U2 and B2)
+======================================
+
+Three changes went into the next runs together: the bin registers' clusters take two more tree pads (``runs/
+clock_tree.rst``, late bin registers), repair aims at 0.96 ns, the measured gap's 90th percentile, and run B2 cuts
+the cluster into three regions, lanes 0 to 3 west of the file and lanes 4 to 7 east of it (``flow/macro_place.tcl``).
+Run U2 has the first two on N2's placement. Both ran side by side from clean checkouts, eight threads each, and were
+judged at global route in sign-off's function view (global-route parasitics, propagated clocks, ``scan_en`` held):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - N2
+     - U2
+     - B2
+   * - repair at global route, worst slack reached on its estimates
+     - +0.598 ns
+     - +0.807 ns
+     - +0.962 ns
+   * - largest legalization move after that repair
+     - 144.7 um
+     - 81.1 um
+     - 3.8 um
+   * - setup, sign-off's function view on global-route parasitics
+     - +0.317 ns
+     - +0.521 ns (lane 5)
+     - +0.887 ns (lane 7)
+   * - total wire length at global route
+     - 4.81 m
+     - 4.81 m
+     - 4.72 m
+
+U2 was stopped there and B2 routed. On B2's routed layout the flow's own final report read +0.49 ns (N2: -0.195 ns),
+and sign-off's extraction +0.128 ns at the slow corner (N2: -0.565 ns), with every read port met
+(``scripts/port_report.tcl``: +0.128 ns at port 4 to +0.594 ns at port 0). Its worst path against N2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (slow corner, extracted)
+     - N2, lane 5
+     - B2, lane 4
+   * - launch clock at the select register
+     - 2.028 ns
+     - 1.932 ns
+   * - select register's load
+     - 228 fF, 0.770 ns
+     - 87 fF, 0.667 ns
+   * - select fan-out buffers
+     - two, 1.024 ns
+     - three, 1.071 ns
+   * - the multiplexer's ``nand4_1``
+     - 61 fF, 0.996 ns
+     - 66 fF, 1.062 ns
+   * - wire buffers back to the lane
+     - eight, 1.229 ns
+     - three, 0.595 ns
+   * - capture clock at the bin register
+     - 1.876 ns
+     - 1.965 ns
+   * - slack
+     - -0.565 ns
+     - +0.128 ns
+
+The return to the lane lost five wire buffers (0.63 ns), and the capture clock now comes after the launch instead of
+0.152 ns before it. The multiplexer's ``nand4_1`` still drives a long wire at over 1 ns of slew; the kit has no
+stronger ``nand4``.

@@ -371,11 +371,35 @@ produce.
      - 0 (33.7%)
      - -
      - -
+   * - B2
+     - 83b8b09
+     - the same run routed: detailed route 0 violations after 14 iterations, one antenna net, one diode, 0 violations
+       again after 6 iterations (1 h 20 min in all); the flow's own final report on its extraction
+     - routed
+     - +0.49
+     - 0
+     - -
+     - 0
+     - 0 routing violations
+     - -
+   * - B2
+     - 83b8b09
+     - whole sign-off in the same ``make signoff`` (``runs/signoff_b2.txt``): SIGNOFF FAIL, 28 passed; slack fails on
+       hold at fast (4 sample-bank inputs) and on N2's stale setup row, record on N2's figures. Own scripts: floorplan,
+       clock (skew 0.478 ns), read ports (all met), TopMetal2, scan and reset checks pass
+     - routed, full sign-off (extracted parasitics)
+     - +0.128
+     - 0
+     - -0.009 (fast, both modes)
+     - 0
+     - 0 routing violations, 0 DRC, LVS clean
+     - 957,689
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C1, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (ECO trials X1
 to X4 on R5), ``size.rst`` (S2), ``signoff_r3.txt``, ``signoff_r5.txt``, ``signoff_r5_sdc.txt`` and
-``signoff_r5_final.txt``, ``signoff_n2_pre.txt``, ``signoff_n2_final.txt`` and ``handoff_n2.txt`` (sign-off and hand-off excerpts).
+``signoff_r5_final.txt``, ``signoff_n2_pre.txt``, ``signoff_n2_final.txt``, ``signoff_b2.txt``, ``handoff_n2.txt`` and
+``handoff_b2.txt`` (sign-off and hand-off excerpts). ``correlation.rst`` also has U2 and B2 against N2.
 
 Lane count
 ==========

@@ -7,78 +7,78 @@ the first path, and flags the window when a bin holds more energy than a set fra
 one flat block, `sagebrush_red`, on IHP SG13G2 at 133 MHz, with six kit SRAMs, eight replica and eight recorrelation
 lanes and a 64-entry, eight-read-port register file built from flops.
 
-![routed layout](doc/images/sagebrush_red_layout.png)
+![floorplan of the routed block](doc/images/sagebrush_red_floorplan.png)
 
-The picture is the routed block of run N2 (flow 2f5c4ce): the four sample banks in the south-east with their 80 um
-channels, the tap and polarity SRAMs on the west edge, and the file (east) and recorrelation lanes (west) in the
-cluster region along the north edge. `runs/correlation.rst` shows where the lanes and the file were placed.
+The picture is the routed block of run B2 (83b8b09) with the residual file in green and the recorrelation lanes each
+in a colour of their own (lane 7 shares lane 0's): the four sample banks in the south-east with their 80 um
+channels, the tap and polarity SRAMs on the west edge, and along the north edge the file between lanes 0 to 3
+(west) and lanes 4 to 7 (east). The routed view of the same block is `doc/images/sagebrush_red_layout.png`.
 
 The block is flat, so it has one level: no partition or hardened block is built, no level has timing views of its
 own, and sign-off times the whole layout at once.
 
-The block is **not signed off**. Run N2 (flow 2f5c4ce, `make signoff WORK=build/flow_n2`) routed clean. Its chain then
-entered the ECO stage, which `make signoff` no longer runs, so its finished database went through the supply stage and
-a whole sign-off run on its own, which is what `make signoff` does at the current commit (`runs/signoff_n2_pre.txt`;
-the run record `runs/signoff.csv` was renewed from it with `--record`). A whole sign-off run of the same database with
-the current files ends in **SIGNOFF OPEN**, 29 checks passed and slack open (`runs/signoff_n2_final.txt`). Every check
-passes there but slack, whose only miss is setup at the slow corner: -0.565 ns on 19 endpoints of the residual file's
-read loop. Electrical and hold, open on run R5, pass at every corner in both modes. The read-port report fails on the
-same paths, and both stand in `signoff/pending`. Three attempts at the read loop are recorded (`runs/correlation.rst`,
-`runs/eco.rst`, `runs/runs.rst`): estimates corrected per corner with a margin from the measured gap (R5's -1.220 ns
-to N2's -0.565 ns), a post-route ECO on sign-off's extraction (no database that sign-off accepts), and a flow-only
-margin on the loop (run N3, worse at global route, taken out). What limits the loop is its geometry: each lane's
-select registers sit at the centre of the file and its bin registers west of it, so every read crosses the file twice.
-The RTL is frozen at 6f54d89 (`runs/runs.rst`, RTL freeze).
+The block is **not signed off**. Run B2 is one `make signoff` of a clean checkout of 83b8b09 into an empty build
+folder (`runs/signoff_b2.txt`). It meets setup at every corner in both modes (+0.128 ns at slow), every read port,
+the clock tree's skew and insertion, electrical, IR, routing, DRC and LVS, and misses hold at the fast corner by
+0.009 ns on four sample-bank data inputs (FIFO head register to bank 0's `A_DIN[38]`). Its verdict reads SIGNOFF
+FAIL, 28 checks passed: slack for that hold miss and for the pending row that N2's setup miss had left, and record,
+whose figures were still N2's. Both files were renewed from B2 (24f4a3f), and the flow now repairs hold at the
+sample banks' clock pins 0.1 ns past the common uncertainty (flow only). What closed the read loop, which run N2
+missed by 0.565 ns: the file and lanes cut into three placement regions so each lane sits beside the file, the
+lanes' bin registers clocked two tree pads later, and repair aimed at the 90th percentile of the measured
+estimate-to-extraction gap (`runs/correlation.rst`, `runs/clock_tree.rst`). The RTL is frozen at 6f54d89
+(`runs/runs.rst`, RTL freeze).
 
 ## Targets and measured results
 
-Figures come from the runs named beside them (commit, then the run or check). `runs/runs.rst` has every flow run.
-Run N2's layout comes from the flow at 2f5c4ce, whose flow files through `make finish` are those of the current
-commit; its sign-off ran with the files of 3603757, whose constraints are the current ones plus a flow-only line
-taken out since (run N3).
+Every figure comes from run B2, `make signoff` at 83b8b09 (eight threads): sign-off's checks as named, the project's
+scripts as `make -k own-checks` ran them on the same database. `runs/runs.rst` has every flow run.
 
 | Target (specification) | Limit | Measured | Met | Commit, run |
 |---|---|---|---|---|
-| Sustained window time, L = 8 | at most 131,072/L + 320 = 16,704 cycles | 16,647 cycles | yes | 2f5c4ce, sign-off `bench`, run N2 |
-| Lane count L | 6 to 10 | 8 | yes | 2f5c4ce, sign-off `goals`, run N2 |
-| Results bit-exact against the model | every result word | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | yes | 2f5c4ce, sign-off `bench`, `gatesim`, run N2 |
-| Final netlist against the RTL | every register | proved equal, in functional mode (scan_en and test_mode low) | yes | 2f5c4ce, sign-off `rtl`, run N2 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | yes | 2f5c4ce, sign-off `mutants`, run N2 |
-| Coverage | 90% lines and branches | 98.8% lines, 97.9% branches | yes | 2f5c4ce, sign-off `coverage`, run N2 |
-| Standard cells | estimate 32,000 (planned size now 47,500, `runs/size.rst`), ceiling 64,000 | 47,541 cells in synthesis; 56,999 placed (970,359 um²) | estimate exceeded | 2f5c4ce, sign-off `size`, `placement`, run N2 |
-| Outline | frozen at RTL freeze: die 1,751.5 x 1,174.4 um, 3:2 from 54% starting utilization | 2,056,924 um² (1.491), 54.0% at the outline | yes | 2f5c4ce, sign-off `goals`, floorplan check, run N2 |
-| clk_core, slow corner | 7.518 ns, WNS 0 | setup -0.565 ns, 19 of 13,180 endpoints | no | 2f5c4ce, sign-off `slack`, run N2 |
-| Hold, every corner and mode | 0 | function: +0.245 ns at slow, +0.145 ns at typical, +0.068 ns at fast; shift: +0.245, +0.145, +0.068 ns | yes | 2f5c4ce, sign-off `slack`, run N2 |
-| clk_core at typical and fast | 7.518 ns | +2.193 ns, +2.576 ns | yes | 2f5c4ce, sign-off `slack`, run N2 |
-| Read ports, one-cycle loop, slow corner | slack 0 on every port | 3 of 8 ports miss, worst -0.565 ns (port 5) | no | 2f5c4ce, `scripts/port_report.tcl`, run N2 |
-| clk_core insertion delay | at most 2.7 ns | 1.742 to 2.287 ns at slow, 1.129 to 1.544 ns at typical, 0.780 to 1.118 ns at fast | yes | 2f5c4ce, `scripts/clock_report.tcl`, run N2 |
-| clk_core skew | at most 0.6 ns | 0.545 ns at slow, 0.415 ns at typical, 0.338 ns at fast | yes | 2f5c4ce, `scripts/clock_report.tcl`, run N2 |
-| Clock-pin slew, typical | at most 150 ps | 74.5 ps | yes | 2f5c4ce, sign-off `clocks`, run N2 |
-| Port budgets, uncertainty, derates, drivers, loads | the specification's | as written in the SDC, read back on the routed layout; port skew 0.326 ns at slow (at most 0.5) | yes | 2f5c4ce, sign-off `sdc`, `constrained`, `clocks`, run N2 |
-| Scan chains | about eight on clk_core, one on clk_fe | 8 of 685 to 686 flops, 1 of 609; shift simulation passes on every chain | yes | 2f5c4ce, `scripts/scan_shift.py`, run N2 |
-| TopMetal2 spacing (TM2.bR) | none drawn by the block | no TopMetal2 shape | yes | 2f5c4ce, `scripts/check_tm2.py`, run N2 |
-| Static IR drop | 3% a rail | 0.182% (2.2 mV) | yes | 2f5c4ce, sign-off `ir`, run N2 |
-| Global route | no overflow | 0 overflows, 34.4% of the resources | yes | 2f5c4ce, run N2 |
-| Routing, DRC, LVS | clean | 0 routing violations; 0 DRC errors; LVS clean (SRAMs as black boxes) | yes | 2f5c4ce, sign-off `routing`, `drc`, `lvs`, run N2 |
-| Antennas | clean | clean | yes | 2f5c4ce, sign-off `antenna`, run N2 |
-| Power grid | every supply pin on its net, every rail fed | passes | yes | 2f5c4ce, sign-off `grid`, run N2 |
-| Electrical (slew, capacitance, fan-out) | the kit's limits, fan-out 8 | none over | yes | 2f5c4ce, sign-off `electrical`, run N2 |
-| Power | none given | 50.69 mW | - | 2f5c4ce, sign-off `power`, run N2 |
+| Sustained window time, L = 8 | at most 131,072/L + 320 = 16,704 cycles | 16,647 cycles | yes | 83b8b09, sign-off `bench`, run B2 |
+| Lane count L | 6 to 10 | 8 | yes | 83b8b09, sign-off `goals`, run B2 |
+| Results bit-exact against the model | every result word | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | yes | 83b8b09, sign-off `bench`, `gatesim`, run B2 |
+| Final netlist against the RTL | every register | 6,217 of 6,217 next states proved equal, in functional mode (scan_en and test_mode low) | yes | 83b8b09, sign-off `rtl`, run B2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | yes | 83b8b09, sign-off `mutants`, run B2 |
+| Coverage | 90% lines and branches | 98.8% lines, 97.9% branches | yes | 83b8b09, sign-off `coverage`, run B2 |
+| Standard cells | estimate 32,000 (planned size now 47,500, `runs/size.rst`), ceiling 64,000 | 47,541 cells in synthesis; 56,371 placed (957,689 um²) | estimate exceeded | 83b8b09, sign-off `size`, `placement`, run B2 |
+| Outline | frozen at RTL freeze: die 1,751.5 x 1,174.4 um, 3:2 from 54% starting utilization | 2,056,924 um² (1.491), 54.0% at the outline, 70.5% as placed | yes | 83b8b09, sign-off `goals`, floorplan check, run B2 |
+| clk_core, slow corner | 7.518 ns, WNS 0 | setup +0.128 ns (lane 4's read loop) | yes | 83b8b09, sign-off `slack`, run B2 |
+| Hold, every corner and mode | 0 | function: +0.206 ns at slow, +0.067 ns at typical, -0.009 ns at fast (4 endpoints); shift: +0.206, +0.067, -0.009 ns | no | 83b8b09, sign-off `slack`, run B2 |
+| clk_core at typical and fast | 7.518 ns | +2.145 ns, +2.538 ns | yes | 83b8b09, sign-off `slack`, run B2 |
+| Read ports, one-cycle loop, slow corner | slack 0 on every port | every port met, +0.128 ns (port 4) to +0.594 ns (port 0) | yes | 83b8b09, `scripts/port_report.tcl`, run B2 |
+| clk_core insertion delay | at most 2.7 ns | 1.671 to 2.148 ns at slow, 1.076 to 1.397 ns at typical, 0.740 to 0.986 ns at fast | yes | 83b8b09, `scripts/clock_report.tcl`, run B2 |
+| clk_core skew | at most 0.6 ns | 0.478 ns at slow, 0.321 ns at typical, 0.246 ns at fast | yes | 83b8b09, `scripts/clock_report.tcl`, run B2 |
+| Clock-pin slew, typical | at most 150 ps | 118.7 ps | yes | 83b8b09, sign-off `clocks`, run B2 |
+| Port budgets, uncertainty, derates, drivers, loads | the specification's | as written in the SDC, read back on the routed layout; port skew 0.213 ns at slow (at most 0.5) | yes | 83b8b09, sign-off `sdc`, `constrained`, `clocks`, run B2 |
+| Scan chains | about eight on clk_core, one on clk_fe | 8 of 685 to 686 flops, 1 of 609; shift simulation passes on every chain | yes | 83b8b09, `scripts/scan_shift.py`, run B2 |
+| TopMetal2 spacing (TM2.bR) | none drawn by the block | no TopMetal2 shape | yes | 83b8b09, `scripts/check_tm2.py`, run B2 |
+| Static IR drop | 3% a rail | 0.122% (1.46 mV) | yes | 83b8b09, sign-off `ir`, run B2 |
+| Global route | no overflow | 0 overflows, 33.7% of the resources | yes | 83b8b09, run B2 |
+| Routing, DRC, LVS | clean | 0 routing violations; 0 DRC errors over 862 rules; LVS clean (SRAMs as black boxes) | yes | 83b8b09, sign-off `routing`, `drc`, `lvs`, run B2 |
+| Antennas | clean | clean | yes | 83b8b09, sign-off `antenna`, run B2 |
+| Power grid | every supply pin on its net, every rail fed | passes | yes | 83b8b09, sign-off `grid`, run B2 |
+| Electrical (slew, capacitance, fan-out) | the kit's limits, fan-out 8 | none over | yes | 83b8b09, sign-off `electrical`, run B2 |
+| Power | none given | 47.25 mW (workload, typical) | - | 83b8b09, sign-off `power`, run B2 |
+
+The SRAMs' timing, power and clock-pin loads come from the kit's Liberty views, so every figure that passes through
+an SRAM (its read paths, the sample banks' hold, insertion at their clock pins, power) rests on those models and is
+an estimate.
 
 ## Known gaps
 
-- Setup at the slow corner and the read ports: the file's read loop (a lane's select register, the file's read
-  multiplexer and the wire buffers back to the lane) comes out 1.17 ns slower on sign-off's extraction than on the
-  global route that repair worked on, because its nets detour round the crowded file (`runs/correlation.rst`). Each
-  corner's capacitance is now scaled as sign-off scales it, which halved the gap elsewhere, and repair aims 0.6 ns
-  past zero; the read loop still misses by 0.565 ns. A flow-only setup uncertainty of 0.95 ns on the lanes' bin
-  registers (run N3) made repair crowd the file with 265 buffers and the loop came out 0.45 ns worse at global
-  route, so it was taken out. Placing each lane beside its port's multiplexer outputs was not tried.
-- The ECO stage (`make eco`, `flow/eco.tcl`) has not produced a database that sign-off accepts. Its setup repair met
-  on the estimates of the nets it changed but not once the extraction was read again (N2: +0.001 ns on estimates,
-  -0.614 ns read again). Its replacement, buffers at weak drivers of long wires, took N2's setup to -0.138 ns with the
-  changed nets estimated, and both variants routed clean, but sign-off then found 40 clock nets without parasitics and
-  read-select nets at up to 815 fF (`runs/eco.rst`); the cause was not found. `make signoff` leaves the stage out.
+- Hold at the fast corner: run B2 misses by 0.009 ns on four data inputs of the sample banks (the FIFO head register
+  through a delay cell and a broadcast buffer to `A_DIN`), after the flow had repaired them to +0.101 ns on
+  global-route estimates; typical reads +0.067 ns on the same paths. Run R5 missed on the same paths. The flow now
+  repairs hold at the banks' clock pins with 0.1 ns more uncertainty than sign-off reads (`constraints/
+  sagebrush_red_func.sdc`, flow only); no run with it has been signed off yet.
+- Setup at slow holds +0.128 ns on the read loop. The file's multiplexer still has a `nand4_1` that drives a long
+  wire at over 1 ns of slew (`runs/correlation.rst`); the kit has no stronger `nand4`.
+- The ECO stage (`make eco`, `flow/eco.tcl`) is not part of `make signoff`. It now routes clock nets with a
+  non-default rule whole, which mended the gaps that sign-off's extraction had found in 40 of them, but on N2 its
+  route of the touched nets detoured the file's select nets and setup came out 1.26 ns worse (`runs/eco.rst`, trial
+  X8).
 - Three mutants survive sign-off's testbench: `active_q` of the sequencer without its reset, `read_pending_q` of the
   sample store stuck at 1, and the clear term of FIFO entry 1's clock-gate enable stuck at 1. Each changes clock-gate
   enables and internal state that no port shows in any cycle. With `read_pending_q` at 1 the capture gates of the four
@@ -98,13 +98,13 @@ taken out since (run N3).
   match. Sign-off's `electrical` check passes with them free.
 - The four-state reset check (`scripts/reset_xcheck.sh`) runs in Icarus, which takes the else branch of an `if` on an
   unknown value, so an unknown that such a branch hides can be missed. It caught a missing reset on `result_valid`.
-- The SRAMs are timed from the kit's Liberty views, and their figures are estimates.
 - Only L = 8 can be built by this RTL (`runs/runs.rst`, Lane count).
-- The hand-off views of run N2's signed-off database were built by `make handoff` and read back by
-  `make -k handoff-check`, every check passing (`runs/handoff_n2.txt`); the read-port report among them carries its
-  FAIL. The Liberty models cover the functional mode only, and shift mode is timed flat from the netlist, SPEF and
-  shift-mode SDC. No release has been made: N2 was not one `make signoff` end to end, and no clean checkout of the
-  current commit has been built.
+- Hand-off: `make handoff` built every view of run B2's database; `make -k handoff-check` passed the LEF and
+  obstruction checks and failed the models' check at the fast corner, where `result_data[24]`'s setup and hold in the
+  Liberty model differ from flat timing by 0.021 ns against the check's 0.020 ns (`runs/handoff_b2.txt`). The Liberty
+  models cover the functional mode only, and shift mode is timed flat from the netlist, SPEF and shift-mode SDC.
+- No release has been made: run B2 does not pass sign-off, and the release notes wait for a run that does or for
+  the decision to release with its misses listed.
 
 ## Documents
 
