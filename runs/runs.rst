@@ -394,6 +394,20 @@ produce.
      - 0
      - 0 routing violations, 0 DRC, LVS clean
      - 957,689
+   * - C1
+     - 24f4a3f
+     - B2 with the sample banks' clock pins repaired for hold 0.1 ns past the common uncertainty (flow only); 8 threads,
+       ``make signoff`` of a clean checkout into an empty build folder. Placement and tree as B2's; 617 hold buffers
+       after the tree (B2: 590). Repair at global route +0.960 ns; the worst hold in sign-off's view is a scan input
+       of a sample-bank capture register (+0.050 ns; repair had ended at +0.100 ns, and the legalization after the
+       antenna diodes then moved cells up to 78 um)
+     - global route (global-route parasitics, sign-off's function view)
+     - +0.848 (lane 5's read loop)
+     - 0
+     - +0.050
+     - 0 (33.7%)
+     - -
+     - -
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C1, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (ECO trials X1

@@ -99,10 +99,14 @@ an estimate.
 - The four-state reset check (`scripts/reset_xcheck.sh`) runs in Icarus, which takes the else branch of an `if` on an
   unknown value, so an unknown that such a branch hides can be missed. It caught a missing reset on `result_valid`.
 - Only L = 8 can be built by this RTL (`runs/runs.rst`, Lane count).
-- Hand-off: `make handoff` built every view of run B2's database; `make -k handoff-check` passed the LEF and
-  obstruction checks and failed the models' check at the fast corner, where `result_data[24]`'s setup and hold in the
-  Liberty model differ from flat timing by 0.021 ns against the check's 0.020 ns (`runs/handoff_b2.txt`). The Liberty
-  models cover the functional mode only, and shift mode is timed flat from the netlist, SPEF and shift-mode SDC.
+- Hand-off: `make handoff` built every view of run B2's database; `make -k handoff-check` passed the LEF,
+  obstruction, netlist and top-level checks and failed the models' check at the fast corner, where
+  `result_data[24]`'s setup and hold in the Liberty model differ from flat timing by 0.021 ns against the check's
+  0.020 ns (`runs/handoff_b2.txt`). The cause is in the layout: the port's output buffer sits by its register and
+  drives 318 fF of wire to the pin, which arrives with 0.55 ns of slew at fast and 0.28 ns of wire delay; the model
+  folds that wire into its arc and reads 0.021 ns early (flat and model paths read side by side). The result port's
+  output buffers belong at their pins; no run has that yet. The Liberty models cover the functional mode only, and
+  shift mode is timed flat from the netlist, SPEF and shift-mode SDC.
 - No release has been made: run B2 does not pass sign-off, and the release notes wait for a run that does or for
   the decision to release with its misses listed.
 
