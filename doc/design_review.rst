@@ -239,7 +239,7 @@ scripts that ran without measuring. Each item below names the change and the run
      - Each corner's capacitance scaled as sign-off scales it, setup margin 0.6 ns from the measured gap
        (``runs/correlation.rst``); ECO stage on sign-off's extraction; flow-only setup uncertainty on the read loop's
        end registers.
-     - run B2: setup +0.128 ns at slow and every read port met (+0.128 to +0.594 ns), after the cluster was cut into
+     - runs B2 and C1: setup +0.128 and +0.072 ns at slow and every read port met, after the cluster was cut into
        three regions with lanes on both sides of the file, the bin registers were clocked two pads later and the
        setup margin was raised to the gap's 90th percentile (0.96 ns); run N2 had missed by 0.565 ns
        (``runs/correlation.rst``). The ECO stage and a flow-only margin on the loop (run N3) had not closed it
@@ -247,7 +247,8 @@ scripts that ran without measuring. Each item below names the change and the run
      - Typical corner in the flow's repair, hold margin 0.1 ns, corner-scaled capacitance.
      - run N2: function hold +0.068 ns at fast, +0.145 ns at typical. Open again on run B2: -0.009 ns at fast
        (+0.067 ns at typical) on four sample-bank data inputs; the flow now repairs hold at the banks' clock pins
-       0.1 ns past the common uncertainty (flow only), not yet signed off
+       0.1 ns past the common uncertainty (flow only), and run C1 holds +0.052 ns at fast and +0.119 ns at typical
+       in both modes (SIGNOFF PASS)
    * - Hold in shift mode: -0.243 ns at ``rst_fe_n``, ``sample_data`` and the FIFO head register.
      - Shift-mode hold stage after the tree (``flow/shift_hold.tcl``), both modes read back after global route.
      - run N2: the stage took -0.666 ns to +0.100 ns with 6 buffers; sign-off shift hold +0.068 ns at fast
@@ -257,8 +258,8 @@ scripts that ran without measuring. Each item below names the change and the run
    * - Ten clock cluster buffers with 9 to 15 leaves against a fan-out of 8.
      - Clusters halved until they have at most eight leaves, every tree level at most eight ways, and
        ``set_max_fanout 8`` for the data nets.
-     - runs N2 and B2: sign-off ``electrical`` passes; skew 0.545 and 0.478 ns, insertion at most 2.287 and 2.148 ns
-       at slow
+     - runs N2, B2 and C1: sign-off ``electrical`` passes; skew 0.545, 0.478 and 0.525 ns, insertion at most 2.287,
+       2.148 and 2.194 ns at slow
    * - ``scripts/clock_report.tcl`` failed on the tree stage's database (EST-0005).
      - The report routes a database that holds only guides again before it measures.
      - ``scripts/clock_report.tcl`` on run N2's tree-stage database: skew 0.340 ns at slow, PASS (``runs/clock_tree.rst``)

@@ -89,8 +89,9 @@ most 2.7 ns to its registers and SRAM clock pins, with at most 0.6 ns of skew. T
 exchange the tap, STS and result streams with the block must be balanced to the mean insertion delay below, because
 the port budgets count from the mean clock arrival at the block's registers.
 
-On run N2's routed layout, with sign-off's extracted parasitics (``scripts/clock_report.tcl``,
-``runs/clock_tree.rst``), and the mean arrival that the hand-off models state for each corner:
+On run C1's routed layout, with sign-off's extracted parasitics (``scripts/clock_report.tcl``,
+``runs/clock_tree.rst``), and the mean arrivals at the registers that the hand-off models state for each corner
+(their manifest), from which the port budgets count:
 
 .. list-table::
    :header-rows: 1
@@ -98,29 +99,33 @@ On run N2's routed layout, with sign-off's extracted parasitics (``scripts/clock
    * - Corner
      - Earliest (ns)
      - Latest (ns)
-     - Mean (ns)
+     - Mean, every clock pin (ns)
+     - clk_core mean in the models (ns)
      - Skew (ns)
-     - clk_fe mean (ns)
+     - clk_fe mean in the models (ns)
    * - slow
-     - 1.742
-     - 2.287
-     - 1.924
-     - 0.545
-     - 1.007
+     - 1.670
+     - 2.194
+     - 1.900
+     - 1.890
+     - 0.525
+     - 1.026
    * - typical
-     - 1.129
-     - 1.544
-     - 1.244
-     - 0.415
-     - 0.654
+     - 1.068
+     - 1.480
+     - 1.229
+     - 1.222
+     - 0.412
+     - 0.666
    * - fast
-     - 0.780
-     - 1.118
-     - 0.861
-     - 0.338
-     - 0.453
+     - 0.726
+     - 1.065
+     - 0.852
+     - 0.848
+     - 0.339
+     - 0.461
 
-The registers on port paths lie within 0.326 ns of the mean at slow (sign-off's port skew, at most 0.5 ns). The figures
+The registers on port paths lie within 0.211 ns of the mean at slow (sign-off's port skew, at most 0.5 ns). The figures
 rest on the SRAMs' Liberty views for their clock pins (estimate).
 
 Port budgets
@@ -157,7 +162,7 @@ In scan shift both clocks run at 25 MHz (40 ns) with ``scan_en`` and ``test_mode
 of the period. There are nine chains: chains 0 to 7 on clk_core and chain 8 on clk_fe, each from ``scan_in[n]`` to
 ``scan_out[n]``.
 
-On run N2 the clk_core chains hold 685 or 686 flops each and the clk_fe chain 609 (``scripts/scan_shift.py``).
+On run C1 the clk_core chains hold 685 or 686 flops each and the clk_fe chain 609 (``scripts/scan_shift.py``).
 
 In the functional mode ``scan_en`` and ``test_mode`` must be held low and the scan outputs stay low. In test mode the
 reset pins drive the registers directly, so the chip must hold ``rst_core_n`` and ``rst_fe_n`` steady while the chains

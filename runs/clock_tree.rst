@@ -260,3 +260,14 @@ and on B2's routed layout with sign-off's extraction::
 
 On B2's worst setup path the bin register's clock arrives 0.033 ns after the select register's (N2: 0.152 ns
 before), and the read loop meets (``runs/correlation.rst``).
+
+Run C1 has B2's placement and tree (the same tree-stage log); on its routed layout with sign-off's extraction::
+
+    corner   pins    min_ns    max_ns   mean_ns   skew_ns    slew_ps   limit_ps  parasitics
+    slow     5495     1.670     2.194     1.900     0.525      123.2       none  extracted
+    fast     5495     0.726     1.065     0.852     0.339       47.1       none  extracted
+    typ      5495     1.068     1.480     1.229     0.412       75.0       none  extracted
+    clock_report: PASS
+
+The same tree reads 0.047 ns more skew at slow than on B2's routed layout; its cells are the same, so the difference lies
+in the routed wires.

@@ -212,3 +212,7 @@ and sign-off's extraction +0.128 ns at the slow corner (N2: -0.565 ns), with eve
 The return to the lane lost five wire buffers (0.63 ns), and the capture clock now comes after the launch instead of
 0.152 ns before it. The multiplexer's ``nand4_1`` still drives a long wire at over 1 ns of slew; the kit has no
 stronger ``nand4``.
+
+Run C1 is B2 with more hold repair at the sample banks' clock pins. Its read loop read +0.848 ns at global route in
+sign-off's function view and +0.072 ns on sign-off's extraction (lane 5), every port met (+0.072 ns at port 5 to
++0.483 ns at port 2), and sign-off passes.

@@ -408,12 +408,35 @@ produce.
      - 0 (33.7%)
      - -
      - -
+   * - C1
+     - 24f4a3f
+     - the same run routed: detailed route 0 violations after 14 iterations, 38 antenna diodes, 0 violations again
+       after 7 iterations, one more diode, 0 after 4 (1 h 19 min in all)
+     - routed
+     - -
+     - -
+     - -
+     - 0
+     - 0 routing violations
+     - -
+   * - C1
+     - 24f4a3f
+     - whole sign-off in the same ``make signoff`` (``runs/signoff_c1.txt``): SIGNOFF PASS, 30 passed, record 18 of 18.
+       Own scripts: floorplan, clock, read ports, TopMetal2, scan and reset checks pass. Hand-off views built and
+       every read-back check passes (``runs/handoff_c1.txt``)
+     - routed, full sign-off (extracted parasitics)
+     - +0.072
+     - 0
+     - +0.052 (fast, both modes)
+     - 0
+     - 0 routing violations, 0 DRC, LVS clean
+     - 958,898
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C1, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (ECO trials X1
 to X4 on R5), ``size.rst`` (S2), ``signoff_r3.txt``, ``signoff_r5.txt``, ``signoff_r5_sdc.txt`` and
-``signoff_r5_final.txt``, ``signoff_n2_pre.txt``, ``signoff_n2_final.txt``, ``signoff_b2.txt``, ``handoff_n2.txt`` and
-``handoff_b2.txt`` (sign-off and hand-off excerpts). ``correlation.rst`` also has U2 and B2 against N2.
+``signoff_r5_final.txt``, ``signoff_n2_pre.txt``, ``signoff_n2_final.txt``, ``signoff_b2.txt``, ``signoff_c1.txt``,
+``handoff_n2.txt``, ``handoff_b2.txt`` and ``handoff_c1.txt`` (sign-off and hand-off excerpts). ``correlation.rst`` also has U2 and B2 against N2.
 
 Lane count
 ==========

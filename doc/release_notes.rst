@@ -1,0 +1,127 @@
+==================
+Release notes, 1.0
+==================
+
+Release 1.0 of Sagebrush-RED, the Cicada-attack residual-energy detector of a UWB secure-ranging chip: one flat block,
+``sagebrush_red``, on IHP SG13G2 at 133 MHz, with six kit SRAMs, eight replica and eight recorrelation lanes and a
+64-entry, eight-read-port register file built from flops.
+
+Commit and run
+==============
+
+The release's figures come from run C1, one ``make signoff`` of a clean checkout of commit 24f4a3f into an empty
+build folder at eight threads (``NUM_CORES = 8``, ``OR_SEED = 1``): synthesis, floorplan, placement, clock tree,
+shift-mode hold, global and detailed route, fill and GDS, the supply stage, the whole sign-off and the project's own
+scripts. Sign-off's verdict: **SIGNOFF PASS**, 30 checks passed, none pending, none failed
+(``runs/signoff_c1.txt``). The hand-off views were written from the same database with ``make handoff`` and read back
+with ``make -k handoff-check`` (``runs/handoff_c1.txt``).
+
+The release commit (the commit of these notes, tagged ``v1.0``) differs from 24f4a3f only in documents, run records,
+pictures and excerpts (README, ``doc/``, ``runs/*.rst`` and ``runs/*.txt``); the flow, constraints, RTL, sign-off
+configuration, limits, pending list and run record (``runs/signoff.csv``) are the same, so ``make signoff`` there
+builds and judges the same block. The README's table reads these figures.
+
+Contents
+========
+
+- RTL (``rtl/``, frozen at 6f54d89), the reference model (``model/``), the testbench (``tb/``), the sequencer's proof
+  (``formal/``) and the clock-gate monitor runs (``make gates``).
+- Constraints by mode (``constraints/``): functional and scan shift, with the sample FIFO's crossing exceptions.
+- The flow (``flow/``): the OpenROAD-flow-scripts configuration and its hooks: SRAM placement and channels, the
+  cluster's three placement regions, scan insertion and stitching, the clock tree with its late bin registers,
+  shift-mode hold, SRAM output buffers, route reserves, layer RC per corner and the supply stage. The ECO stage
+  (``make eco``) is included but ``make signoff`` does not run it.
+- The sign-off configuration and limits (``signoff/``) and the run record (``runs/signoff.csv``).
+- The project's own checks (``scripts/``): floorplan, clock insertion and skew, read ports, TopMetal2, scan shift and
+  the four-state reset check.
+- Hand-off (``make handoff``): GDS with fill cells and the SRAM layouts merged, abstract LEF, Liberty models at slow,
+  typical and fast in the functional mode, the netlist with and without physical cells, SPEF at each corner, SDC by
+  mode, the read-port report and a manifest; ``make -k handoff-check`` reads them back and places and times a small
+  top level (``tests/handoff``).
+- Documents: specification, interface, integration notes and design review (``doc/``), and a record of every flow
+  run (``runs/``).
+
+Figures
+=======
+
+From run C1 (``runs/signoff_c1.txt``, ``runs/handoff_c1.txt``); the README's table has every target with its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run C1
+   * - sign-off
+     - SIGNOFF PASS: 30 checks passed (frozen, rebuilt, levels and faults not applicable); run record 18 of 18
+   * - setup, clk_core at 7.518 ns
+     - +0.072 ns at slow (lane 5's read loop), +2.161 ns at typical, +2.553 ns at fast
+   * - hold, both modes
+     - +0.199 ns at slow, +0.119 ns at typical, +0.052 ns at fast
+   * - read ports, one-cycle loop at slow
+     - every port met (``scripts/port_report.tcl``)
+   * - clk_core insertion and skew
+     - insertion 1.670 to 2.194 ns at slow, skew 0.525 ns at slow, 0.412 ns at typical, 0.339 ns at fast
+       (``scripts/clock_report.tcl``)
+   * - clock-pin slew at typical; port skew at slow
+     - 75.0 ps (at most 150 ps); 0.211 ns (at most 0.5 ns)
+   * - cells and area
+     - 47,541 cells in synthesis; 958,898 um² of standard cells placed; die 1,751.5 x 1,174.4 um (2.057 mm²)
+   * - routing
+     - global route without overflow; 0 routing violations, 0 DRC errors over 862 rules, LVS clean, antennas clean
+   * - static IR drop
+     - 0.123% (1.47 mV) against 3% a rail
+   * - power
+     - 47.28 mW (workload at typical)
+   * - function
+     - window time 16,647 cycles (L = 8); 12 of 12 bench runs on the RTL and 24 of 24 on the synthesized and final
+       netlists; every register's next state proved equal to the RTL; coverage 98.8% of lines and 97.9% of branches;
+       mutants 28 of 30 and 19 of 20 in control
+   * - hand-off
+     - every view built; LEF, obstruction, model, netlist and top-level checks pass
+
+Changes since run N2
+====================
+
+- The file and recorrelation cluster is cut into three placement regions, lanes 0 to 3 west of the file and lanes 4
+  to 7 east of it, so every lane sits beside the file. On the worst read loop the return to the lane went from eight
+  wire buffers to three (``runs/correlation.rst``).
+- The lanes' bin registers take two more tree pads after their gates, so the loop's capture clock comes after its
+  launch while staying inside the tree's spread (``runs/clock_tree.rst``).
+- Repair aims at a setup margin of 0.96 ns, the 90th percentile of the measured estimate-to-extraction gap.
+- Hold at the sample banks' clock pins is repaired 0.1 ns past the common uncertainty, in the flow only; run B2 had
+  missed hold there by 0.009 ns at the fast corner.
+- The ECO stage routes clock nets with a non-default rule whole and puts new buffers on free sites (trial X8,
+  ``runs/eco.rst``); it stays out of ``make signoff``.
+
+Known limitations
+=================
+
+- The SRAMs are timed and powered from the kit's Liberty views: every figure through an SRAM is an estimate, and
+  DRC and LVS treat the SRAMs as black boxes.
+- Only L = 8 can be built by this RTL. The block synthesizes to 47,541 cells against the requirements' estimate of
+  about 32,000 (``runs/size.rst``).
+- The hand-off's Liberty models cover the functional mode only; shift mode is timed flat from the netlist, SPEF and
+  shift-mode SDC.
+- The ECO stage has not produced a database that sign-off accepts: on run N2 its route detoured the file's select
+  nets (``runs/eco.rst``).
+- Three mutants survive sign-off's testbench; ``make gates`` catches each, but sign-off does not count it, and it has
+  not been run on the netlists.
+- The sample banks' SRAM output buffers are not held in place by name (only the tap and polarity SRAMs' 48 are).
+- The four-state reset check runs in Icarus, which can hide an unknown behind an ``if``.
+
+Listed misses
+=============
+
+None against the limits: sign-off passes with nothing pending, and every project script passes on run C1.
+Weaknesses that pass but are close, and the tests that stay listed:
+
+- The read loop keeps +0.072 ns at the slow corner; one ``nand4_1`` of the file's multiplexer still drives a long
+  wire at over 1 ns of slew (``runs/correlation.rst``).
+- The hand-off models' check passes at its tolerance: ``result_data[26]`` differs from flat timing by 0.020 ns at the
+  fast corner (0.021 ns on run B2, where it failed). The result port's output buffers sit by their registers: on B2
+  the buffer of ``result_data[24]`` drove 318 fF of wire to its pin, which the model folds into its arc. The buffers
+  belong at the pins.
+- Hold at the fast corner is +0.052 ns, on a scan input in the file. At global route hold read +0.050 ns in
+  sign-off's view after repair had reached +0.100 ns in the flow's, with the antenna diodes' legalization in between.
+- ``make gates``, which catches the three mutants that sign-off's bench misses, is not counted by sign-off and has not
+  been run on the netlists.
