@@ -110,8 +110,8 @@ place_sram $taps $core_left $taps_bottom MX
 # The rectangle is cut into three inclusive regions across its width: lanes 0 to 3 in the west, the file in the
 # middle and lanes 4 to 7 in the east, each as wide as its cells' share of the cluster's area. With one region for
 # the whole cluster (run N2) the file filled its east half and the lanes its west half, so that every read crossed
-# the file from its centre and came back west to the lane, up to 1,200 um with eight wire buffers on N2's worst path
-# (lane 5, runs/correlation.rst); beside the file each lane is at most one strip's width from it. The placer takes a
+# the file from its centre and came back west to the lane, through eight wire buffers on N2's worst path (lane 5,
+# runs/correlation.rst); beside the file each lane is at most one strip's width from it. The placer takes a
 # region as its bounding box, so each is a rectangle.
 proc cluster_part {name} {
   if {[string match u_residual_file* $name]} {

@@ -231,7 +231,8 @@ and the clock arrived (mean of early and late arrival) at 1.847 to 1.983 ns at e
 to 2.014 ns at its select registers, inside the tree's spread of 1.742 to 2.287 ns. The tree hook now gives the bin
 registers' clusters two more ``sg13g2_buf_4`` pads after their gates (``flow/clock_trunk.tcl``, about 0.13 ns each
 at the slow corner on N2's pads), which moves them to about 2.1 to 2.25 ns, still inside that spread, so that the
-loop gains that much without widening the tree's skew. Run U1 is the first with it.
+loop gains that much; whether the tree's skew stays was left to the runs, and the tree stage's own spread did widen
+(U2 below). Run U1 is the first with it.
 
 U1 was stopped early for the repair margin (``runs/runs.rst``); runs U2 and B2 carry the pads. U2's tree stage (N2's
 placement) logged the clusters on global-route parasitics at 1.825 to 2.388 ns (N2: 1.824 to 2.295 ns), and
