@@ -107,8 +107,9 @@ an estimate.
   pin, with 0.55 ns of slew there at fast and 0.28 ns of wire delay, which the model folds into its arc (flat and
   model paths read side by side). The buffers belong at their pins; no run has that yet. The Liberty models cover the
   functional mode only, and shift mode is timed flat from the netlist, SPEF and shift-mode SDC.
-- Release 1.0 (`doc/release_notes.rst`) rests on run C1 at 24f4a3f. The commits after it change documents, pictures,
-  run records and excerpts only; the files that the flow, sign-off and the hand-off read are those of 24f4a3f.
+- Release 1.0 (`doc/release_notes.rst`, tag `v1.0`) rests on run C1 at 24f4a3f. The commits from 24f4a3f to the tag
+  change documents, pictures, run records and excerpts only. After the tag, two comments in `flow/clock_trunk.tcl`
+  and `flow/macro_place.tcl` were corrected; no command changed, and no run has been made since.
 
 ## Documents
 
