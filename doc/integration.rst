@@ -125,7 +125,8 @@ On run C1's routed layout, with sign-off's extracted parasitics (``scripts/clock
      - 0.339
      - 0.461
 
-The registers on port paths lie within 0.211 ns of the mean at slow (sign-off's port skew, at most 0.5 ns). The figures
+The registers on port paths lie within 0.192 ns of the mean at slow in the functional mode (sign-off's port skew, at
+most 0.5 ns). The figures
 rest on the SRAMs' Liberty views for their clock pins (estimate).
 
 Port budgets

@@ -16,10 +16,12 @@ scripts. Sign-off's verdict: **SIGNOFF PASS**, 30 checks passed, none pending, n
 (``runs/signoff_c1.txt``). The hand-off views were written from the same database with ``make handoff`` and read back
 with ``make -k handoff-check`` (``runs/handoff_c1.txt``).
 
-The release commit (the commit of these notes, tagged ``v1.0``) differs from 24f4a3f only in documents, run records,
-pictures and excerpts (README, ``doc/``, ``runs/*.rst`` and ``runs/*.txt``); the flow, constraints, RTL, sign-off
-configuration, limits, pending list and run record (``runs/signoff.csv``) are the same, so ``make signoff`` there
-builds and judges the same block. The README's table reads these figures.
+The release commit (tagged ``v1.0``) differs from 24f4a3f in documents, run records, pictures and excerpts
+(README, ``doc/``, ``runs/*.rst`` and ``runs/*.txt``) and in two comments, in ``flow/clock_trunk.tcl`` and
+``flow/macro_place.tcl``, corrected after a review; no command of the flow changed, and the constraints, RTL,
+sign-off configuration, limits, pending list and run record (``runs/signoff.csv``) are the same, so ``make signoff``
+there builds and judges the same block. That was reasoned from the difference, not run. The README's table reads
+these figures.
 
 Contents
 ========
@@ -63,7 +65,7 @@ From run C1 (``runs/signoff_c1.txt``, ``runs/handoff_c1.txt``); the README's tab
      - insertion 1.670 to 2.194 ns at slow, skew 0.525 ns at slow, 0.412 ns at typical, 0.339 ns at fast
        (``scripts/clock_report.tcl``)
    * - clock-pin slew at typical; port skew at slow
-     - 75.0 ps (at most 150 ps); 0.211 ns (at most 0.5 ns)
+     - 75.0 ps (at most 150 ps); 0.192 ns in the functional mode (at most 0.5 ns)
    * - cells and area
      - 47,541 cells in synthesis; 958,898 um² of standard cells placed; die 1,751.5 x 1,174.4 um (2.057 mm²)
    * - routing

@@ -52,7 +52,7 @@ threads: sign-off's checks as named, the project's scripts as `make -k own-check
 | clk_core insertion delay | at most 2.7 ns | 1.670 to 2.194 ns at slow, 1.068 to 1.480 ns at typical, 0.726 to 1.065 ns at fast | yes | 24f4a3f, `scripts/clock_report.tcl`, run C1 |
 | clk_core skew | at most 0.6 ns | 0.525 ns at slow, 0.412 ns at typical, 0.339 ns at fast | yes | 24f4a3f, `scripts/clock_report.tcl`, run C1 |
 | Clock-pin slew, typical | at most 150 ps | 75.0 ps | yes | 24f4a3f, sign-off `clocks`, run C1 |
-| Port budgets, uncertainty, derates, drivers, loads | the specification's | as written in the SDC, read back on the routed layout; port skew 0.211 ns at slow (at most 0.5) | yes | 24f4a3f, sign-off `sdc`, `constrained`, `clocks`, run C1 |
+| Port budgets, uncertainty, derates, drivers, loads | the specification's | as written in the SDC, read back on the routed layout; port skew 0.192 ns at slow in the functional mode (at most 0.5; shift mode 0.211 ns, at most 1.2) | yes | 24f4a3f, sign-off `sdc`, `constrained`, `clocks`, run C1 |
 | Scan chains | about eight on clk_core, one on clk_fe | 8 of 685 to 686 flops, 1 of 609; shift simulation passes on every chain | yes | 24f4a3f, `scripts/scan_shift.py`, run C1 |
 | TopMetal2 spacing (TM2.bR) | none drawn by the block | no TopMetal2 shape | yes | 24f4a3f, `scripts/check_tm2.py`, run C1 |
 | Static IR drop | 3% a rail | 0.123% (1.47 mV) | yes | 24f4a3f, sign-off `ir`, run C1 |
@@ -108,8 +108,8 @@ an estimate.
   model paths read side by side). The buffers belong at their pins; no run has that yet. The Liberty models cover the
   functional mode only, and shift mode is timed flat from the netlist, SPEF and shift-mode SDC.
 - Release 1.0 (`doc/release_notes.rst`, tag `v1.0`) rests on run C1 at 24f4a3f. The commits from 24f4a3f to the tag
-  change documents, pictures, run records and excerpts only. After the tag, two comments in `flow/clock_trunk.tcl`
-  and `flow/macro_place.tcl` were corrected; no command changed, and no run has been made since.
+  change documents, pictures, run records and excerpts, and two comments in `flow/clock_trunk.tcl` and
+  `flow/macro_place.tcl`; no command of the flow changed, and no run has been made at the tag itself.
 
 ## Documents
 
