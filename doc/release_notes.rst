@@ -124,6 +124,7 @@ Weaknesses that pass but are close, and the tests that stay listed:
   the buffer of ``result_data[24]`` drove 318 fF of wire to its pin, which the model folds into its arc. The buffers
   belong at the pins.
 - Hold at the fast corner is +0.052 ns, on a scan input in the file. At global route hold read +0.050 ns in
-  sign-off's view after repair had reached +0.100 ns in the flow's, with the antenna diodes' legalization in between.
+  sign-off's view after repair had reached +0.100 ns in the flow's; the legalization right after that repair moved
+  cells up to 78.1 um (3.8 um on B2), and the antenna diodes were placed after it.
 - ``make gates``, which catches the three mutants that sign-off's bench misses, is not counted by sign-off and has not
   been run on the netlists.

@@ -173,7 +173,7 @@ judged at global route in sign-off's function view (global-route parasitics, pro
      - +0.521 ns (lane 5)
      - +0.887 ns (lane 7)
    * - total wire length at global route
-     - 4.81 m
+     - 4.80 m
      - 4.81 m
      - 4.72 m
 

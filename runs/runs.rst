@@ -350,7 +350,7 @@ produce.
      - 2d30abf
      - U1 with repair aiming at 0.96 ns (the measured gap's 90th percentile); 8 threads. Repair after the tree
        reached +0.959 ns on placement parasitics; repair at global route reached +0.807 ns (worst the tap SRAM's
-       read data), then legalization moved cells up to 81 um in the file. Stopped in its detailed route for B2
+       read data), then legalization moved cells up to 81.1 um. Stopped in its detailed route for B2
      - global route (global-route parasitics, sign-off's function view)
      - +0.521 (lane 5's read loop)
      - 0
@@ -363,7 +363,7 @@ produce.
      - U2 with lanes 0 to 3 west and lanes 4 to 7 east of the file (``flow/macro_place.tcl``); 8 threads. Repair at
        global route met the 0.96 ns margin everywhere (+0.962 ns) with 68 cells resized and 65 buffers; legalization
        then moved no cell more than 3.8 um. Every lane's read loop +0.887 to +0.965 ns; wirelength 4.72 m against
-       U2's 4.81 m
+       N2's 4.80 m and U2's 4.81 m
      - global route (global-route parasitics, sign-off's function view)
      - +0.887 (lane 7's read loop)
      - 0
@@ -399,8 +399,8 @@ produce.
      - B2 with the sample banks' clock pins repaired for hold 0.1 ns past the common uncertainty (flow only); 8 threads,
        ``make signoff`` of a clean checkout into an empty build folder. Placement and tree as B2's; 617 hold buffers
        after the tree (B2: 590). Repair at global route +0.960 ns; the worst hold in sign-off's view is a scan input
-       of a sample-bank capture register (+0.050 ns; repair had ended at +0.100 ns, and the legalization after the
-       antenna diodes then moved cells up to 78 um)
+       of a sample-bank capture register (+0.050 ns; repair had ended at +0.100 ns, the legalization right after it
+       moved cells up to 78.1 um against B2's 3.8 um, and 67 antenna diodes followed)
      - global route (global-route parasitics, sign-off's function view)
      - +0.848 (lane 5's read loop)
      - 0
@@ -436,7 +436,8 @@ Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8),
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (ECO trials X1
 to X4 on R5), ``size.rst`` (S2), ``signoff_r3.txt``, ``signoff_r5.txt``, ``signoff_r5_sdc.txt`` and
 ``signoff_r5_final.txt``, ``signoff_n2_pre.txt``, ``signoff_n2_final.txt``, ``signoff_b2.txt``, ``signoff_c1.txt``,
-``handoff_n2.txt``, ``handoff_b2.txt`` and ``handoff_c1.txt`` (sign-off and hand-off excerpts). ``correlation.rst`` also has U2 and B2 against N2.
+``handoff_n2.txt``, ``handoff_b2.txt`` and ``handoff_c1.txt`` (sign-off and hand-off excerpts).
+``correlation.rst`` also has U2, B2 and C1 against N2.
 
 Lane count
 ==========

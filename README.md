@@ -71,8 +71,9 @@ an estimate.
 
 - Setup at slow holds +0.072 ns on the read loop (lane 5) and hold at fast +0.052 ns. The file's multiplexer still
   has a `nand4_1` that drives a long wire at over 1 ns of slew (`runs/correlation.rst`); the kit has no stronger
-  `nand4`. At global route hold read +0.050 ns in sign-off's view after repair had reached +0.100 ns in the flow's,
-  with the antenna diodes' legalization in between (run C1's global-route row in `runs/runs.rst`).
+  `nand4`. At global route hold read +0.050 ns in sign-off's view after repair had reached +0.100 ns in the flow's;
+  the legalization right after that repair moved cells up to 78.1 um on C1 (3.8 um on B2), and the antenna diodes
+  were placed after it (run C1's global-route row in `runs/runs.rst`).
 - The flow repairs hold at the sample banks' clock pins with 0.1 ns more uncertainty than sign-off reads
   (`constraints/sagebrush_red_func.sdc`, flow only), because those inputs lost more hold to extraction than the common
   margin covers (runs R5 and B2).
