@@ -10,8 +10,8 @@ export OR_SEED = 1
 ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK)
 
 .PHONY: all synth floorplan place cts grt route finish check-floorplan early test model-test cases-check bench \
-	xcheck formal gates function shift-hold layout-image eco supply signoff own-checks own-floorplan own-clock own-ports \
-	own-tm2 own-scan own-xcheck ci clean
+	xcheck formal gates function shift-hold layout-image eco eco-stage supply supply-stage eco-supply eco-supply-stage \
+	signoff release-leg eco-leg signoff-release signoff-eco own-checks own-floorplan own-clock own-ports own-tm2 own-scan own-xcheck own-boundary ci clean
 
 all: finish
 
@@ -81,38 +81,90 @@ function:
 
 ci: test function check-floorplan early
 
-# ECO stage, in a variant of its own: slew, capacitance and hold repaired and weak drivers on failing paths mended on
-# sign-off's extraction of the routed block, the touched nets routed again, then fill, the final report and the GDS.
-# It is not part of make signoff: on run N2 its route of the touched and clock nets detoured the file's select nets,
-# and setup came out 1.26 ns worse (runs/eco.rst, trial X8).
+# ECO on the released block: a buffer at the pin of each port in the change list, placed on fill and routed in a
+# scratch session that holds every other net as special wiring (flow/eco_*.tcl, flow/eco_nets.py). The release's
+# routed database stays the start, which sign-off's frozen check compares against.
+ECO_CHANGES = eco/boundary_buffers.txt
+ECO_DIR = $(WORK)/eco
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/eco
-ECO_PARASITICS = $(WORK)/eco_parasitics
+ECO_RUN = ECO_DIR=$(ECO_DIR) $(ORFS) FLOW_VARIANT=eco run
 eco: finish
-	signoff run signoff/sagebrush_red.toml --only parasitics -D flow=$(RESULTS) --out $(ECO_PARASITICS)
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
-	ECO_IN=$(RESULTS)/6_final.odb ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics \
-		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(MAKE) --no-print-directory eco-stage
+
+eco-stage:
+	rm -rf $(ECO_DIR) $(ECO_RESULTS)
+	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
+	ECO_IN=$(RESULTS)/6_final.odb ECO_CHANGES=$(CURDIR)/$(ECO_CHANGES) \
+		$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_place.tcl RUN_LOG_NAME_STEM=6_eco_place
+	test -f $(ECO_DIR)/placed.def
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_guides.tcl RUN_LOG_NAME_STEM=6_eco_guides
+	test -f $(ECO_DIR)/all.guide
+	python3 flow/eco_nets.py guides $(ECO_DIR)/all.guide $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/old_wires.txt \
+		$(ECO_DIR)/placed.def $(ECO_DIR)/changed.guide
+	python3 flow/eco_nets.py hold $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(ECO_DIR)/placed.def \
+		$(ECO_DIR)/changed_nets.txt $(ECO_DIR)/scratch.def
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	test -f $(ECO_DIR)/routed.def
+	python3 flow/eco_nets.py routes $(ECO_DIR)/routed.def $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/routes.txt
+	ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_splice.tcl RUN_LOG_NAME_STEM=6_eco_splice
 	test -f $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
-# supply stage, in a variant of its own: the supply pins of dont_touch cells joined on the finished database, with
-# the GDS and netlists of the finished run (the cells already sit on the rails, so the layout does not change)
+# supply stage, in a folder of its own for each leg: the supply pins of dont_touch cells joined on the finished
+# database, with its GDS and netlists (the cells already sit on the rails, so the layout does not change)
 SUPPLY_RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/supply
-supply: finish
-	rm -rf $(SUPPLY_RESULTS)
-	mkdir -p $(SUPPLY_RESULTS)
-	cp -a $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(SUPPLY_RESULTS)/
-	JOIN_IN=$(RESULTS)/6_final.odb JOIN_OUT=$(SUPPLY_RESULTS)/6_final.odb JOIN_DEF=$(SUPPLY_RESULTS)/6_final.def \
+ECO_SUPPLY_RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/eco_supply
+define supply_stage
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp -a $(1)/1_2_yosys.v $(1)/6_final.gds $(1)/6_final.v $(1)/6_final.sdc $(2)/
+	JOIN_IN=$(1)/6_final.odb JOIN_OUT=$(2)/6_final.odb JOIN_DEF=$(2)/6_final.def \
 		openroad -exit -no_init flow/join_supplies.tcl
+endef
+supply: finish
+	$(MAKE) --no-print-directory supply-stage
 
-# whole sign-off: the routed block after the supply stage, the sign-off command and the project's own scripts
+supply-stage:
+	$(call supply_stage,$(RESULTS),$(SUPPLY_RESULTS))
+
+eco-supply: eco
+	$(MAKE) --no-print-directory eco-supply-stage
+
+eco-supply-stage:
+	$(call supply_stage,$(ECO_RESULTS),$(ECO_SUPPLY_RESULTS))
+
+# whole sign-off in two legs with folders of their own: the release (the flow's routed block) and the ECO on it,
+# side by side once the flow has finished. Neither leg stops the other, and the own checks follow one leg after the
+# other, since the reset check shares its build folder. The ECO's sign-off compares its block with the release's
+# routed database.
 SIGNOFF_OUT = build/signoff/sagebrush_red
-signoff: supply
-	signoff run signoff/sagebrush_red.toml -D flow=$(SUPPLY_RESULTS) --out $(SIGNOFF_OUT); status=$$?; \
-		$(MAKE) --no-print-directory -k own-checks RESULTS=$(SUPPLY_RESULTS) && exit $$status
+ECO_SIGNOFF_OUT = build/signoff/sagebrush_red_eco
+ECO_SIGNOFF_ARGS = --release
+RELEASE_CHECKS = $(MAKE) --no-print-directory -k own-checks RESULTS=$(SUPPLY_RESULTS) SIGNOFF_OUT=$(SIGNOFF_OUT)
+ECO_CHECKS = $(MAKE) --no-print-directory -k own-checks own-boundary RESULTS=$(ECO_SUPPLY_RESULTS) \
+	SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+signoff: finish
+	status=0; \
+	$(MAKE) --no-print-directory -k -j2 release-leg eco-leg || status=1; \
+	$(RELEASE_CHECKS) || status=1; \
+	$(ECO_CHECKS) || status=1; \
+	exit $$status
+
+release-leg: supply-stage
+	signoff run signoff/sagebrush_red.toml -D flow=$(SUPPLY_RESULTS) --out $(SIGNOFF_OUT)
+
+eco-leg: eco-stage
+	$(MAKE) --no-print-directory eco-supply-stage
+	signoff run signoff/sagebrush_red_eco.toml -D flow=$(ECO_SUPPLY_RESULTS) -D release=$(RESULTS) \
+		--out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS)
+
+# one leg alone, from the flow's finished database
+signoff-release: finish
+	$(MAKE) --no-print-directory release-leg; status=$$?; $(RELEASE_CHECKS) && exit $$status
+
+signoff-eco: finish
+	$(MAKE) --no-print-directory eco-leg; status=$$?; $(ECO_CHECKS) && exit $$status
 
 # each script is a target of its own, so that make -k runs them all
 own-checks: own-floorplan own-clock own-ports own-tm2 own-scan own-xcheck
@@ -137,6 +189,11 @@ own-scan:
 own-xcheck:
 	scripts/reset_xcheck.sh
 
+# the ports' boundary cells, on the ECO's database only (release 1.0's fails it)
+own-boundary:
+	BOUNDARY_ODB=$(RESULTS)/6_final.odb BOUNDARY_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+		openroad -exit -no_init -threads 4 scripts/check_boundary.tcl
+
 clean:
 	rm -rf $(WORK)
 
@@ -144,5 +201,6 @@ clean:
 HANDOFF_DIR ?= build/handoff
 RUN_NAME ?= $(notdir $(WORK))
 handoff handoff-paths handoff-check handoff-check-lef handoff-check-obstructions handoff-check-models \
-	handoff-check-netlist handoff-check-top: RESULTS = $(SUPPLY_RESULTS)
+	handoff-check-netlist handoff-check-top: RESULTS = $(ECO_SUPPLY_RESULTS)
+handoff: SIGNOFF_OUT = $(ECO_SIGNOFF_OUT)
 include scripts/handoff/handoff.mk

@@ -616,6 +616,47 @@ Pins
    * - north
      - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
 
+Boundary cells
+--------------
+
+Each port of the four streams (``sample_*``, ``tap_*``, ``sts_*``, ``result_*``) and both resets has a buffer of its
+own at its pin. An output port is driven by one buffer that drives nothing else, an input port drives one buffer and
+nothing else, and that buffer's pin lies within 50 um of the port's pin, which is a wire of about 10 fF. The chip's
+driver and load then see one defined cell, and the block's timing models no longer fold the block's own long wires
+into the port's arcs. ``scripts/check_boundary.tcl`` measures the rule on a routed database. The distance is taken
+from the centre of the port's pin to the centre of the buffer's pin, and the report also gives the pin net's routed
+length, its extracted capacitance at the slow corner and any other cell on that net.
+
+The test ports (``scan_*``, ``test_mode``) keep the flow's buffers. They lie on the north edge over the residual
+file's strip, where a buffer at each pin would go into the block's most crowded routing, and neither mode of the
+Liberty models times them.
+
+Release 1.0 placed the flow's port buffers by their registers, so the result stream's output buffers lie west of
+the stack, 1,350 to 1,700 um from their pins on the east edge. Release 1.1 adds a buffer at the pin by an ECO on the
+released layout (section ECO). The rows at the south and west stream pins are taken up by port registers, hold
+delay cells and the flow's input buffers, and under most of the remaining fill the routed Metal2 wires cover a new
+cell's pins, so some ports there get no buffer in the ECO and keep their present first cell. The integration notes
+list every port. A new implementation would keep a band of rows free at each stream's pins until the pin buffers are
+placed there, and would place the result stream's registers by the east edge.
+
+ECO
+---
+
+A late change to a released layout is made by ECO: the release's RTL and scripts stay as they are, so that make
+rebuilds its routed database, and the ECO is a script on that database with its own sign-off configuration
+(``signoff/sagebrush_red_eco.toml``) and targets. The boundary ECO reads its edits from ``eco/boundary_buffers.txt``
+and finds every object by name. Each new cell goes on the nearest run of fill cells in which no routed Metal2 wire
+covers the cell's pins, only the fill under it is taken out, and only the gaps that remain are filled again, so no
+cell of the release moves. An inner net whose driver lies more than 300 um away gets an antenna diode beside the new
+gate, placed the same way.
+
+Only the changed nets are routed again. The detailed router, run on the routed database, also moves neighbouring
+wires and the clock trunks, whatever their wire type or dont_touch setting. The ECO therefore routes in a scratch
+session read from the DEF in which every other net is special wiring, which the router keeps as it is. A net that
+takes over a port net's path is guided along that net's old wire (one gcell either side, and the layers next to
+each segment's), whose tracks the old wire frees, and the other changed nets by a global route of the whole patched
+block. The changed nets' wiring is then written into the patched database path by path.
+
 Power grid
 ==========
 

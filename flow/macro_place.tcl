@@ -105,7 +105,7 @@ place_sram $taps $core_left $taps_bottom MX
 # The cluster takes a rectangle along the north edge, from 20 um east of the tap SRAM to the core's east edge and down
 # to 20 um above the stack. Sized at 65% (450 um tall, 1,261 um wide), it was too small for the placer's 0.62 target:
 # it packed the cluster at 0.76, could not inflate the congested cells and reverted its routability pass, and the
-# detailed route's violations then all lay in the file (run C1).
+# detailed route's violations then all lay in the file (run C0).
 #
 # The rectangle is cut into three inclusive regions across its width: lanes 0 to 3 in the west, the file in the
 # middle and lanes 4 to 7 in the east, each as wide as its cells' share of the cluster's area. With one region for

@@ -1,8 +1,8 @@
 =========================
-Clock tree and route, C1
+Clock tree and route, C0
 =========================
 
-C1 took the RTL of run P8 through the committed flow with ``sg13g2_buf_1`` kept out of repair, and with the clk_core
+C0 took the RTL of run P8 through the committed flow with ``sg13g2_buf_1`` kept out of repair, and with the clk_core
 tree built by ``flow/clock_trunk.tcl`` in place of the tree builder's own. It ran in ``build/cand``.
 
 Placement met clk_core at the slow corner (WNS 0, TNS 0 in the flow's report, ideal clocks). After the tree and the

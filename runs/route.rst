@@ -2,7 +2,7 @@
 Route, R1 to R3
 ====================
 
-Run C1 never finished its detailed route: every violation lay in the residual file, where the placer had packed the
+Run C0 never finished its detailed route: every violation lay in the residual file, where the placer had packed the
 cluster region at 0.76 and then reverted its routability pass (``clock_tree.rst``). Runs R1 to R3 took the same RTL
 (3301e67) from the floorplan with a larger cluster region, and R3 reached a routed database.
 
@@ -24,7 +24,7 @@ R2 (fe751ef) made the region one rectangle, 20 um from the tap SRAM and the stac
 cluster's density and kept a routability target of 0.75 there. Placement met timing (WNS +0.04 ns) and the tree's
 repair left WNS +0.007 ns and hold +0.05 ns on placement parasitics. Global routing overflowed 10 times at the lower
 channel's west mouth; with Metal5's reserve cut from 0.15 to 0.05 (53ee3af) it ended with none. The detailed route
-then followed C1's course, 36,414 and 23,095 violations after its first two iterations, and was stopped.
+then followed C0's course, 36,414 and 23,095 violations after its first two iterations, and was stopped.
 
 Metal2 over the file
 ====================
@@ -39,10 +39,10 @@ without overflow::
     Metal5          462014        117042           25.33%             0 /  0 /  0
 
 A file box with 0.65 on Metal2 and 0.45 on Metal3 overflowed 3,612 times and was not used. The detailed route's
-violations after each of its nine iterations, against C1's::
+violations after each of its nine iterations, against C0's::
 
     iteration      0       1       2      3      4     5     6     7     8
-    C1        39,410  24,979  23,352  9,368  5,712 3,752 3,134 2,623 2,248
+    C0        39,410  24,979  23,352  9,368  5,712 3,752 3,134 2,623 2,248
     R3        32,072  14,071  13,185  2,902  1,393   901   495   292   257
 
 The flow's antenna repair then inserted 54 diodes and routed again for four more rounds of eight iterations, which
@@ -70,7 +70,7 @@ Clock tree. ``scripts/clock_report.tcl`` on sign-off's extracted parasitics::
     fast     5470     0.871     1.412     0.979     0.541      596.0       none  extracted
     typ      5470     1.267     2.186     1.433     0.919      720.4       none  extracted
 
-On placement parasitics C1's tree had read 2.316 to 2.544 ns. The latest pins are file registers behind a
+On placement parasitics C0's tree had read 2.316 to 2.544 ns. The latest pins are file registers behind a
 ``sg13g2_buf_1`` pad that drives a long wire to its clock-gate copy::
 
      8    0.208    0.170    0.360    1.380 ^ clock_tree_5259/X (sg13g2_buf_8)

@@ -101,7 +101,7 @@ produce.
      - -
      - -
      - 846,171
-   * - C1
+   * - C0
      - 3301e67
      - the committed flow with sg13g2_buf_1 kept out of repair and the clk_core tree built by ``flow/clock_trunk.tcl``
      - detailed route, 1,759 violations after ten iterations, all in the file (not finished)
@@ -432,7 +432,7 @@ produce.
      - 0 routing violations, 0 DRC, LVS clean
      - 958,898
 
-Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C1, E1, E3 and
+Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (ECO trials X1
 to X4 on R5), ``size.rst`` (S2), ``signoff_r3.txt``, ``signoff_r5.txt``, ``signoff_r5_sdc.txt`` and
 ``signoff_r5_final.txt``, ``signoff_n2_pre.txt``, ``signoff_n2_final.txt``, ``signoff_b2.txt``, ``signoff_c1.txt``,
@@ -446,7 +446,7 @@ Only L = 8 was synthesized. The replica schedule takes blocks of 2L samples from
 recorrelation gives each lane 32/L bins, so the RTL supports only an L that divides both 32 and 2,048, and 8 is the
 only such value from 6 to 10. At L = 8 the flow's synthesis gave 38,216 logic cells in run P5 against the estimate of
 32,000 (plus 7,323 synthesis buffers and 22 ties), within the ceiling of 64,000. A recorrelation lane is about 1,350
-cells in run C1's synthesis, so a smaller L would come nearer the estimate, but this RTL cannot build it.
+cells in run C0's synthesis, so a smaller L would come nearer the estimate, but this RTL cannot build it.
 
 RTL freeze
 ==========

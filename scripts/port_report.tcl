@@ -59,20 +59,7 @@ if {$unplaced > 0} {
 }
 
 # slow corner Liberty
-set libraries [list $option(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master isBlock]} {
-      lappend libraries $option(SRAM_LIB_DIR)/[$master getName]_slow_1p08V_125C.lib
-    }
-  }
-}
-foreach library [lsort -unique $libraries] {
-  if {![file readable $library]} {
-    fail "cannot read $library"
-  }
-  read_liberty $library
-}
+source [file join [file dirname [info script]] slow_liberty.tcl]
 
 # clocks
 # Before the tree is built the clock port drives the register clock pins directly, and the SDC keeps ideal clocks.

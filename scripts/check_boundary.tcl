@@ -1,0 +1,173 @@
+# BOUNDARY_ODB=<routed database> BOUNDARY_SPEF=<slow-corner SPEF> openroad -exit -no_init -threads 4 scripts/check_boundary.tcl
+# openroad passes no script arguments, so the database and parasitics come in environment variables.
+
+proc fail {message} {
+  puts "check_boundary: FAIL: $message"
+  exit 1
+}
+
+# settings, each overridden by a non-empty variable of the same name
+foreach name {FLOW_HOME PDK_ROOT} {
+  if {![info exists ::env($name)]} {
+    fail "$name is not set"
+  }
+}
+array set option [list \
+  BOUNDARY_LIMIT_UM 50 \
+  BOUNDARY_PORTS {sample_* tap_* sts_* result_* rst_core_n rst_fe_n} \
+  PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2 \
+  SRAM_LIB_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib]
+foreach name [array names option] {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set option($name) $::env($name)
+  }
+}
+foreach name {BOUNDARY_ODB BOUNDARY_SPEF} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+  if {![file readable $::env($name)]} {
+    fail "cannot read $::env($name)"
+  }
+}
+set odb [file normalize $::env(BOUNDARY_ODB)]
+set spef [file normalize $::env(BOUNDARY_SPEF)]
+
+read_db $odb
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  fail "$odb holds no block"
+}
+set dbu [$block getDbUnitsPerMicron]
+
+# slow corner Liberty and the extraction
+source [file join [file dirname [info script]] slow_liberty.tcl]
+read_spef $spef
+set scene [sta::cmd_scene]
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# routed length of a net, from its wire's paths
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set previous ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+                  $::odb::dbWireDecoder_VWIRE]} {
+      set previous ""
+    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne ""} {
+        set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) \
+                            + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $length
+}
+
+# ports under the rule
+set ports {}
+set left_out {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set covered 0
+  foreach pattern $option(BOUNDARY_PORTS) {
+    if {[string match $pattern $name]} {
+      set covered 1
+    }
+  }
+  if {$covered} {
+    lappend ports $bterm
+  } else {
+    lappend left_out $name
+  }
+}
+if {[llength $ports] == 0} {
+  fail "no port of $odb matches $option(BOUNDARY_PORTS)"
+}
+
+# each port and its boundary cell
+puts [format "\nBoundary cells of %s, parasitics from %s, limit %s um" [file tail $odb] [file tail $spef] \
+  $option(BOUNDARY_LIMIT_UM)]
+puts [format "%-16s %-3s %-26s %-20s %9s %9s %8s %7s  %s" port dir cell master distance manhattan wire_um cap_fF \
+  "other connections"]
+set over {}
+foreach bterm [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $ports] {
+  set name [$bterm getName]
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    fail "port $name has no net"
+  }
+  set iterms [$net getITerms]
+  set others [lrange [lmap iterm $iterms {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] 1 end]
+  if {[llength [$net getBTerms]] > 1} {
+    lappend others {*}[lrange [lmap b [$net getBTerms] {$b getName}] 1 end]
+  }
+  set sta_net [get_nets -quiet [$net getName]]
+  if {[llength $sta_net] != 1} {
+    fail "the timer finds no net [$net getName]"
+  }
+  set cap [format %.1f [expr {[$sta_net wire_capacitance $scene max] * 1e15}]]
+  set wire [format %.1f [expr {[wire_length $net] / double($dbu)}]]
+  if {[llength $iterms] == 0} {
+    puts [format "%-16s %-3s %-26s %-20s %9s %9s %8s %7s  %s" $name $direction - - - - $wire $cap "no cell"]
+    lappend over $name
+    continue
+  }
+  set iterm [lindex $iterms 0]
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  lassign [center [$bterm getBBox]] pin_x pin_y
+  lassign [center [$iterm getBBox]] cell_x cell_y
+  set distance [expr {hypot($cell_x - $pin_x, $cell_y - $pin_y) / $dbu}]
+  set manhattan [expr {(abs($cell_x - $pin_x) + abs($cell_y - $pin_y)) / $dbu}]
+
+  # a buffer, joined by its input to an input port or by its output to an output port
+  set lib_cell [get_lib_cells -quiet */$master]
+  set buffer [expr {[llength $lib_cell] == 1 && [get_property $lib_cell is_buffer]}]
+  set side_ok [expr {$direction eq "in" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+  set faults {}
+  if {!$buffer} {
+    lappend faults "not a buffer"
+  }
+  if {!$side_ok} {
+    lappend faults "joined by [[$iterm getMTerm] getName]"
+  }
+  if {[llength $others] > 0} {
+    lappend faults "also [join $others {, }]"
+  }
+  if {$distance > $option(BOUNDARY_LIMIT_UM)} {
+    lappend faults "over $option(BOUNDARY_LIMIT_UM) um"
+  }
+  if {[llength $faults] > 0} {
+    lappend over $name
+  }
+  puts [format "%-16s %-3s %-26s %-20s %9.1f %9.1f %8s %7s  %s" $name $direction [$inst getName] $master $distance \
+    $manhattan $wire $cap [expr {[llength $faults] > 0 ? [join $faults {; }] : "-"}]]
+}
+
+puts "\nNot under the rule: [join [lsort -dictionary $left_out] { }]"
+puts "[llength $ports] ports checked, [llength $over] break the rule"
+if {[llength $over] > 0} {
+  fail "[llength $over] ports have no buffer of their own within $option(BOUNDARY_LIMIT_UM) um: [join $over { }]"
+}
+puts "check_boundary: PASS"
