@@ -272,3 +272,59 @@ scripts that ran without measuring. Each item below names the change and the run
    * - Three mutants survived the testbench.
      - ``make gates``: the bench's runs with a monitor on every clock gate.
      - ``make gates`` fails on RTL copies with each of the three changes; sign-off's figures are unchanged (28 of 30)
+
+Review of the boundary ECO
+==========================
+
+The plan for release 1.1, a buffer at every stream and reset pin made by an ECO on the released layout, was reviewed
+in the same way before the ECO was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The released layout holds 64,477 fill cells, so every free site is fill, and the earlier ECO stage took out
+       and placed again all of them; [frozen] placement counts a removed cell of the start.
+     - high
+     - Only the fill under each new cell is taken out and only the gaps left are filled. The goals are that no
+       cell of the start moves or goes and that no more than the change list's cells are added.
+     - ECO sign-off ``frozen`` and ``goals`` against the counts in ``runs/eco.rst``: 0 moved, 0 removed, 51 added
+       (trial Y5 and run D1; sign-off counts neither fill nor diodes)
+   * - E2
+     - On a routed database the router also moves neighbours and clock trunks, whatever their wire type or
+       dont_touch: run R5's ECO route restarted from the flow's own violation count, and trial X8 on N2 rerouted
+       1,490 nets for 36 cells and detoured the file's select nets (setup -1.824 ns).
+     - high
+     - Route only the changed nets in a scratch session from the DEF in which every other net, the clock nets
+       included, is special wiring, and splice their wiring into the patched database.
+     - ECO sign-off ``nets_rerouted`` 102, the change list's count; setup at slow +0.072008 ns before and
+       +0.072014 ns after, on the same read-loop path (trial Y5 and run D1)
+   * - E3
+     - The plan fell back to a new implementation after three failed attempts, which would change the frozen
+       scripts, the pins and the clock insertion that the chip integrates against.
+     - high
+     - A missed ECO target stays pending with its best figure and cause, and a new implementation is a job of its
+       own.
+     - none; the README says which release is signed off, and the 42 ports without a pin buffer stand in
+       ``signoff/pending``
+   * - E4
+     - The boundary script fails on the release database by design, the supply stage empties its folder, and the
+       clock, read-port and hand-off targets read the release's parasitics, so one chain of both legs would stop or
+       delete the [frozen] start.
+     - high
+     - ``make signoff`` runs a release leg and an ECO leg with their own supply, sign-off and parasitics folders;
+       the boundary check runs on the ECO's database only; the [frozen] start is the flow's ``6_final.odb``, which
+       nothing later writes.
+     - run D1, one clean ``make signoff`` that ran both legs to their verdicts
+   * - E5
+     - ``scan_*`` and ``test_mode`` lie over the residual file's strip on the north edge, where routing is most
+       crowded, and neither Liberty mode times them.
+     - medium
+     - The rule covers the four streams' ports and both resets; the test ports keep their buffers.
+     - the boundary report's list of ports not under the rule (``runs/eco.rst``)

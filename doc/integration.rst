@@ -138,6 +138,74 @@ models carry the setup and hold of every port with the block's 5% derates alread
 delay inside their arcs. A chip that drives a port much more weakly than ``sg13g2_buf_4``, or loads an output with
 much more than 20 fF, must time that port flat with the netlist and SPEF.
 
+Boundary cells
+==============
+
+From release 1.1 each stream and reset port has, where the ECO could place one, a buffer of its own with its pin
+within 50 um of the port's pin (specification, section Boundary cells). The chip then drives or loads one cell
+(``sg13g2_buf_2`` on inputs, ``sg13g2_buf_4`` on the result outputs) through a short wire, and the models' arcs no
+longer hold the block's long wires. The 42 ports that still lack one keep release 1.0's first cell, a hold delay
+cell or an input buffer up to 269 um from the pin (up to 41 fF of wire at slow), whose load the models include.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Under the rule
+     - Rule met
+     - Farthest first cell (um)
+     - Most wire on the pin net (fF, slow)
+   * - ``result_*`` outputs
+     - 34
+     - 34
+     - 49.2
+     - 11.3
+   * - ``result_ready``
+     - 1
+     - 1
+     - 29.5
+     - 4.0
+   * - ``sample_*`` inputs
+     - 66
+     - 39
+     - 268.6
+     - 41.0
+   * - ``sample_ready``
+     - 1
+     - 0
+     - 245.6
+     - 31.5
+   * - ``tap_*`` inputs
+     - 34
+     - 22
+     - 178.0
+     - 38.1
+   * - ``tap_ready``
+     - 1
+     - 0
+     - 211.3
+     - 23.5
+   * - ``sts_*`` inputs
+     - 18
+     - 18
+     - 47.5
+     - 9.8
+   * - ``sts_ready``
+     - 1
+     - 1
+     - 17.0
+     - 2.9
+   * - ``rst_core_n``, ``rst_fe_n``
+     - 2
+     - 1
+     - 229.6
+     - 58.5
+
+Each port, from ``scripts/check_boundary.tcl`` on the ECO's database with its sign-off extraction (distance from
+the port's pin to the first cell's pin; wire length as routed):
+
+.. include:: boundary_ports.rst
+
 Resets
 ======
 

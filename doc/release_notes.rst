@@ -1,13 +1,12 @@
-==================
-Release notes, 1.0
-==================
+Release 1.0
+===========
 
 Release 1.0 of Sagebrush-RED, the Cicada-attack residual-energy detector of a UWB secure-ranging chip: one flat block,
 ``sagebrush_red``, on IHP SG13G2 at 133 MHz, with six kit SRAMs, eight replica and eight recorrelation lanes and a
 64-entry, eight-read-port register file built from flops.
 
 Commit and run
-==============
+--------------
 
 The release's figures come from run C1, one ``make signoff`` of a clean checkout of commit 24f4a3f into an empty
 build folder at eight threads (``NUM_CORES = 8``, ``OR_SEED = 1``): synthesis, floorplan, placement, clock tree,
@@ -16,7 +15,7 @@ scripts. Sign-off's verdict: **SIGNOFF PASS**, 30 checks passed, none pending, n
 (``runs/signoff_c1.txt``). The hand-off views were written from the same database with ``make handoff`` and read back
 with ``make -k handoff-check`` (``runs/handoff_c1.txt``).
 
-The release commit (tagged ``v1.0``) differs from 24f4a3f in documents, run records, pictures and excerpts
+The release commit, 6081c62, differs from 24f4a3f in documents, run records, pictures and excerpts
 (README, ``doc/``, ``runs/*.rst`` and ``runs/*.txt``) and in two comments, in ``flow/clock_trunk.tcl`` and
 ``flow/macro_place.tcl``, corrected after a review; no command of the flow changed, and the constraints, RTL,
 sign-off configuration, limits, pending list and run record (``runs/signoff.csv``) are the same, so ``make signoff``
@@ -24,7 +23,7 @@ there builds and judges the same block. That was reasoned from the difference, n
 these figures.
 
 Contents
-========
+--------
 
 - RTL (``rtl/``, frozen at 6f54d89), the reference model (``model/``), the testbench (``tb/``), the sequencer's proof
   (``formal/``) and the clock-gate monitor runs (``make gates``).
@@ -44,7 +43,7 @@ Contents
   run (``runs/``).
 
 Figures
-=======
+-------
 
 From run C1 (``runs/signoff_c1.txt``, ``runs/handoff_c1.txt``); the README's table has every target with its limit.
 
@@ -82,7 +81,7 @@ From run C1 (``runs/signoff_c1.txt``, ``runs/handoff_c1.txt``); the README's tab
      - every view built; LEF, obstruction, model, netlist and top-level checks pass
 
 Changes since run N2
-====================
+--------------------
 
 - The file and recorrelation cluster is cut into three placement regions, lanes 0 to 3 west of the file and lanes 4
   to 7 east of it, so every lane sits beside the file. On the worst read loop the return to the lane went from eight
@@ -96,7 +95,7 @@ Changes since run N2
   ``runs/eco.rst``); it stays out of ``make signoff``.
 
 Known limitations
-=================
+-----------------
 
 - The SRAMs are timed and powered from the kit's Liberty views: every figure through an SRAM is an estimate, and
   DRC and LVS treat the SRAMs as black boxes.
@@ -112,7 +111,7 @@ Known limitations
 - The four-state reset check runs in Icarus, which can hide an unknown behind an ``if``.
 
 Listed misses
-=============
+-------------
 
 None against the limits: sign-off passes with nothing pending, and every project script passes on run C1.
 Weaknesses that pass but are close, and the tests that stay listed:

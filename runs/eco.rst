@@ -1,15 +1,160 @@
-========================================
-Post-route ECO, trials on runs R5 and N2
-========================================
+====
+ECOs
+====
 
-The ECO stage (``flow/eco.tcl``, ``make eco``) repairs the routed block on sign-off's own extraction: it reads the
-committed function constraints with ``scan_en`` left free, each corner's SPEF from a ``signoff run --only
-parasitics`` of the finished database, repairs slew, capacitance, fan-out, setup and hold, legalizes, routes the
-touched nets again, and writes the variant's ``6_1_fill.odb`` for the flow's final report and GDS. It was tried on
+Boundary ECO, release 1.1
+=========================
+
+The boundary ECO gives every stream and reset port a buffer at its pin on the released layout (specification,
+sections Boundary cells and ECO). It runs as ``make eco`` on the flow's routed, filled ``6_final.odb``, which make
+rebuilds from release 1.0's files, and is signed off by ``signoff/sagebrush_red_eco.toml``. The trials below ran on
+run C1's database (24f4a3f), which the release run rebuilds exactly.
+
+Where the boundary cells sat
+----------------------------
+
+``scripts/check_boundary.tcl`` on C1's database with C1's sign-off extraction failed 93 of the 158 ports under the
+rule::
+
+    158 ports checked, 93 break the rule
+    check_boundary: FAIL: 93 ports have no buffer of their own within 50 um: result_data[0] result_data[10] ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Over 50 um
+     - Farthest
+     - Cause
+   * - ``result_*`` outputs
+     - 34 of 34
+     - 1,648 um (``result_data[23]``), 348 fF of wire
+     - The flow's output buffers were placed by their registers, and the result stream's registers lie west of the
+       stack, 1,350 to 1,700 um from the east edge: a floorplan cause. A new implementation would place the
+       result port's registers by the east edge.
+   * - ``sample_*`` inputs
+     - 27 of 66
+     - 269 um (``sample_data[14]``)
+     - 24 have a hold delay cell as their first cell, placed toward the FIFO's input register that it feeds, and
+       three carry the flow's antenna diode on the port net as well (``sample_data[2]``, ``[53]``, ``sample_valid``),
+       so they have no buffer of their own
+   * - ``tap_*``, ``sts_*`` inputs
+     - 20 of 34, 8 of 18
+     - 178 um (``tap_data[26]``)
+     - hold delay cells placed toward the port registers they feed
+   * - ``sample_ready``, ``tap_ready``
+     - 2 of 3
+     - 246 um
+     - output buffers placed by their registers
+   * - ``rst_core_n``, ``rst_fe_n``
+     - 2 of 2
+     - 381 um (``rst_core_n``)
+     - the input buffer placed toward the reset synchronizers, and a hold delay cell
+
+Placement
+---------
+
+Each listed port gets a new ``sg13g2_buf_2`` (inputs) or ``sg13g2_buf_4`` (outputs) on a run of fill cells near its
+pin, and only the fill under the new cell is taken out. Fill within 50 um of the south and west pins is scarce: the
+port registers, the hold delay cells and the input buffers take up those rows. Three placements of all 93 ports
+were tried before the route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Ports over 50 um
+   * - nearest fill, in the change list's order
+     - 32
+   * - the ports with the fewest runs of fill in reach first
+     - 32
+   * - ``sg13g2_buf_1`` (four sites) for the inputs
+     - 26
+
+The router then failed at cells whose pins lay under routed Metal2 (trial Y2 below), so a new cell now goes only
+where no Metal2 wire or Via1/Via2 landing of another net lies within 0.25 um of its pins. With that rule 51 of the
+93 ports keep a place within 50 um, and the change list (``eco/boundary_buffers.txt``) holds those 51. The other 42
+(28 sample, 13 tap and ``rst_fe_n``) keep their present first cell and stay in ``signoff/pending``. Only moving cells
+of the release, or a new implementation with rows kept free at the pins, would give them a buffer.
+
+The output ports' inner nets keep the long wire from the register's buffer to the new buffer. Their route ended on
+the new buffer's gate with a Metal3 antenna ratio of up to 501 (limit 200, trial Y3), so an inner net whose driver
+lies more than 300 um away gets an ``sg13g2_antennanp`` beside that gate, placed the same way: 33 diodes, all on
+result nets. Those wires need no repeater: before the ECO no pin of the block had more than 0.220 ns of slew at slow against a
+limit of 0.595 ns (sign-off ``electrical`` on C1, worst pin an SRAM address), and the new buffer's input loads them
+less than the chip's 20 fF did.
+
+Routing the change
+------------------
+
+The flow's detailed router, run on a routed database, takes up other nets again. On run R5 the stage's detailed
+route began at 29,505 and 29,928 violations against the flow's own first pass of 31,932 (trials X2 and X3 below), so
+it rerouted nearly every net, whatever the guides of the touched ones. On run N2, trial X8 rerouted 1,490 nets for
+36 new cells, among them 199 clock nets that the stage had destroyed whole, and the router detoured the file's
+select nets round them (``read_select_high[11]`` then drove 279 fF). FIXED wires and dont_touch do not stop it. The
+ECO therefore routes the changed nets in a scratch session read from the DEF (``flow/eco_nets.py hold``), in which
+every other routed net (56,723 of them, the clock nets with their rules' widths) is special wiring, which the router
+keeps as it is. The changed nets' wiring is then written into the patched database path by path
+(``flow/eco_splice.tcl``), so no other wire of the release changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Route
+   * - Y1
+     - 61 ports placed without the clear-pin rule; guides from a global route in the scratch session
+     - The global route counted none of the special wiring (Metal2 at 0.12% of its capacity) and led the result
+       nets through the file's crowded rows: 3,379 violations in the first iteration, 98 after eight, then the
+       router's guides-tiles pass ran on one thread for over five minutes and was stopped
+   * - Y2
+     - guides from a global route of the whole patched block, which sees the other nets' wires
+     - 723, 155, 127, 36 and, after a guides-tiles pass of four minutes, 35: shorts at new buffers whose pins lay
+       under routed Metal2 (``clock_leaf_net_5119`` over five of them)
+   * - Y3
+     - the clear-pin rule (51 ports)
+     - 608, 128, 98, then 2 after a guides-tiles pass of 29.5 minutes on one thread (a result net detoured through
+       the channel between banks 2 and 3). Spliced: sign-off ``antenna`` failed on 4 nets (ratio up to 501),
+       ``frozen`` failed on an except list (``FILLER_*``) that matched no change, since sign-off counts no fill
+   * - Y4
+     - 33 diodes on the result nets
+     - 638, 110, 88 (stopped)
+   * - Y5
+     - the inner nets guided along the port nets' old wires, whose tracks the old wires free, with a room of one
+       gcell round the new cells
+     - 424, 109, 85, 6 after a guides-tiles pass of 21.5 minutes, 0 after a stubborn-tiles pass; 22.5 minutes in
+       all. Spliced: no antenna violation
+   * - Y6
+     - Y5 with one gcell either side of the old wires and the layers next to each segment's
+     - 167, 52, 33, 1 after 14.5 minutes; stopped, Y5's guides kept
+
+Y5's database, through the flow's final report, GDS and the supply stage, passed sign-off's ``frozen`` (7 of 7),
+``placement``, ``routing`` and ``antenna``, with ``cells_moved`` 0, ``cells_removed`` 0, ``cells_added`` 51 (fill and
+diodes are not counted) and ``nets_rerouted`` 102, which is the change list's count: each of its 51 ports' net and the
+new inner net. ``--record`` of the record's checks on it gave setup +0.072014 ns and hold +0.052321 ns (release:
++0.072008 and +0.052191), 47.285 mW and 16,647 cycles a window; those figures stand under ``sagebrush_red_eco`` in
+``runs/signoff.csv``.
+
+Trial Y7 ran the committed ECO leg (``make eco-leg`` at 7ac67e2) on C1's database: placement, guides, scratch route
+and splice gave files equal to Y5's, the route took 16.6 minutes, and ``signoff run
+signoff/sagebrush_red_eco.toml --release`` ended **SIGNOFF PASS** (31 checks passed; goals 9 of 9 with the frozen
+figures above; record 18 of 18). The leg took 32 minutes, against about two hours for the flow that builds its start.
+Its own checks pass (floorplan, clock, read ports, TopMetal2, scan shift, reset) but the boundary check, which lists
+the 42 ports without a pin buffer.
+
+Earlier ECO stage, trials on runs R5 and N2
+===========================================
+
+The records below are of the stage that ``flow/eco.tcl`` held up to release 1.0 (commit 6081c62), which the
+boundary ECO replaced. It repaired the routed block on sign-off's own extraction. It read the committed function
+constraints with ``scan_en`` left free and each corner's SPEF from a ``signoff run --only parasitics`` of the finished
+database, repaired slew, capacitance, fan-out, setup and hold, legalized, routed the touched nets again, and wrote
+the variant's ``6_1_fill.odb`` for the flow's final report and GDS. It was tried on
 run R5's finished database with R5's sign-off parasitics, four threads (``build/eco_test``).
 
 Repair
-======
+------
 
 On R5's extraction the repair gave, at the slow corner for setup and over all three corners for hold:
 
@@ -37,7 +182,7 @@ With ``scan_en`` free, its own paths read -1.262 ns and 143 ns of TNS at the fun
 real in either mode, and the stage now leaves their setup alone.
 
 Routing the change
-==================
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +210,7 @@ again, whatever the guides of the touched ones: the ECO's route costs about as m
 X3's settings. Neither trial was routed to the end.
 
 Trials on run N2
-================
+----------------
 
 N2's finished database missed setup at the slow corner by 0.565 ns on sign-off's extraction
 (``runs/signoff_n2_pre.txt``). The stage ran on it with four settings of the repair, each read back by reading the
@@ -104,7 +249,7 @@ read the flow's setup uncertainty on the read loop as well, changed 4,804 nets, 
 38,769 violations, as long as the flow's own; it was stopped. The stage now reads sign-off's view only.
 
 Weak drivers, and the stage's last runs on N2
-=============================================
+---------------------------------------------
 
 The stage's setup repair was then replaced by a cause-level edit on the extraction: a driver on a path that misses
 setup and drives more than 40 fF with over 0.15 ns of slew gets a larger buffer in its place if it is a buffer, and
@@ -139,7 +284,7 @@ in the time left. The stage is therefore left out of ``make signoff``, which sig
 and ``make eco`` remains a stage of its own that has not yet produced a database that sign-off accepts.
 
 Clock-net gaps found, and trial X8
-==================================
+----------------------------------
 
 Sign-off's SPEF of trial B shows the cause of the 40 clock nets: their extracted networks fall apart. Trunk net
 ``clk_core_trunk_net_7765`` of N2 has one resistor chain from driver to load; after trial B its chain breaks twice,

@@ -431,6 +431,80 @@ produce.
      - 0
      - 0 routing violations, 0 DRC, LVS clean
      - 958,898
+   * - Y1
+     - working copy before 7ac67e2
+     - boundary ECO on C1's routed database (``runs/eco.rst``): 61 pin buffers on fill, the changed nets routed in a
+       scratch session with every other net special, guides from that session's own global route; 8 threads
+     - ECO route (stopped)
+     - -
+     - -
+     - -
+     - 0 (Metal2 at 0.12%: the special wiring not counted)
+     - 98 after 8 iterations
+     - -
+   * - Y2
+     - working copy before 7ac67e2
+     - Y1 with guides from a global route of the whole patched block
+     - ECO route (stopped)
+     - -
+     - -
+     - -
+     - -
+     - 35 after 5 iterations, at new cells whose pins lay under routed Metal2
+     - -
+   * - Y3
+     - working copy before 7ac67e2
+     - 51 pin buffers, each where no routed Metal2 covers its pins; then the flow's final report, GDS, supply stage
+       and ``signoff run --only frozen,placement,routing,antenna``
+     - ECO route, sign-off subset
+     - -
+     - -
+     - -
+     - -
+     - 2 after 4 iterations (a 29.5-minute guides-tiles pass); ``antenna`` fails on 4 nets
+     - -
+   * - Y4
+     - working copy before 7ac67e2
+     - Y3 with 33 antenna diodes beside the result buffers' gates
+     - ECO route (stopped)
+     - -
+     - -
+     - -
+     - -
+     - 88 after 3 iterations
+     - -
+   * - Y5
+     - working copy of 7ac67e2 (its outputs equal 7ac67e2's, compared file by file)
+     - Y4 with the inner nets guided along the port nets' old wires; sign-off subsets, one with ``--record``
+     - routed, sign-off subsets (extracted parasitics)
+     - +0.072
+     - 0
+     - +0.052 (fast)
+     - -
+     - 0 after 6 iterations (22.5 minutes); ``frozen``, ``routing``, ``antenna``, ``placement`` pass
+     - 959,725
+   * - Y6
+     - working copy before 7ac67e2
+     - Y5 with one gcell more either side of the old wires and the next layers
+     - ECO route (stopped)
+     - -
+     - -
+     - -
+     - -
+     - 1 after 5 iterations
+     - -
+   * - Y7
+     - 7ac67e2
+     - ``make eco-leg`` on C1's routed database: the ECO, its supply stage and ``signoff run
+       signoff/sagebrush_red_eco.toml --release``, then the ECO leg's own checks; 8 threads (32 minutes for the leg)
+     - routed, full sign-off of the ECO (extracted parasitics)
+     - +0.072
+     - 0
+     - +0.052 (fast, both modes)
+     - -
+     - 0 routing violations, 0 DRC, LVS clean; SIGNOFF PASS, 31 passed, goals 9 of 9, record 18 of 18; own
+       checks pass but the boundary check (42 of 158 ports)
+     - 959,725
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (ECO trials X1
