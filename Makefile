@@ -109,7 +109,9 @@ eco-stage:
 	ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_splice.tcl RUN_LOG_NAME_STEM=6_eco_splice
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	# one job at a time: beside the release leg, make's jobs reach this call, and the GDS step must wait for the
+	# final report's DEF
+	$(ORFS) -j1 FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # supply stage, in a folder of its own for each leg: the supply pins of dont_touch cells joined on the finished
 # database, with its GDS and netlists (the cells already sit on the rails, so the layout does not change)
