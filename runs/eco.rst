@@ -14,7 +14,7 @@ Where the boundary cells sat
 ----------------------------
 
 ``scripts/check_boundary.tcl`` on C1's database with C1's sign-off extraction failed 93 of the 158 ports under the
-rule::
+rule (``runs/boundary_c1.txt`` has every port)::
 
     158 ports checked, 93 break the rule
     check_boundary: FAIL: 93 ports have no buffer of their own within 50 um: result_data[0] result_data[10] ...
@@ -142,6 +142,124 @@ signoff/sagebrush_red_eco.toml --release`` ended **SIGNOFF PASS** (31 checks pas
 figures above; record 18 of 18). The leg took 32 minutes, against about two hours for the flow that builds its start.
 Its own checks pass (floorplan, clock, read ports, TopMetal2, scan shift, reset) but the boundary check, which lists
 the 42 ports without a pin buffer.
+
+Before and after
+----------------
+
+Release 1.0's database (run C1) against the ECO's (trial Y7, the same start), each with its own sign-off
+extraction. Slack from sign-off's ``slack`` check, the worst path of each kind (``scripts/compare_signoff.py`` gave
+every kind, mode and corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+     - Output setup (ns)
+     - Output hold (ns)
+   * - func, slow
+     - +0.0720, +0.0720
+     - +0.1991, +0.1990
+     - +2.5922, +2.2794
+     - +0.4549, +0.4553
+   * - func, typical
+     - +2.1607, +2.0570
+     - +0.1188, +0.1192
+     - +3.0535, +2.8711
+     - +0.2549, +0.2551
+   * - func, fast
+     - +2.5528, +2.4874
+     - +0.0522, +0.0523
+     - +3.2032, +3.2014
+     - +0.1495, +0.1497
+   * - shift, slow
+     - +5.6858, +5.6858
+     - +0.1991, +0.1991
+     - +28.346, +28.161
+     - +0.4551, +0.4555
+   * - shift, typical
+     - +6.4247, +6.4247
+     - +0.1188, +0.1191
+     - +28.909, +28.753
+     - +0.2549, +0.2551
+   * - shift, fast
+     - +6.8350, +6.8350
+     - +0.0522, +0.0523
+     - +29.212, +29.083
+     - +0.1495, +0.1497
+
+The setup path at slow is the same read loop (lane 5's ``read_select_low[29]`` to ``bin_i_q[3][20]``), 0.072008 ns
+before and 0.072014 ns after. The output paths lose up to 0.31 ns to the new buffer, and the inputs' setup at typical
+and fast up to 0.10 ns; every budget keeps more than 2 ns. The read ports at slow (``scripts/port_report.tcl``), ports
+0 to 7: +0.419, +0.314, +0.483, +0.283, +0.179, +0.072, +0.338, +0.312 ns before and +0.419, +0.314, +0.483, +0.283,
++0.180, +0.072, +0.340, +0.312 ns after. The clk_core tree (``scripts/clock_report.tcl``), which the ECO does not
+touch, reads insertion 1.670 to 2.194 ns and skew 0.525 ns at slow before, and 1.669 to 2.192 ns and 0.522 ns after;
+0.412 and 0.339 ns of skew at typical and fast before, 0.410 and 0.338 ns after.
+
+The boundary by port group (``scripts/check_boundary.tcl``; distance to the first cell's pin, wire on the pin net at
+slow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Over 50 um, before and after
+     - Farthest (um), before and after
+     - Most wire (fF), before and after
+   * - ``result_*`` outputs (34)
+     - 34, 0
+     - 1,648.1, 49.2
+     - 348.2, 11.3
+   * - ``sample_*`` inputs (66)
+     - 27, 27
+     - 268.6, 268.6
+     - 41.0, 41.0
+   * - ``tap_*`` inputs (34)
+     - 20, 12
+     - 178.0, 178.0
+     - 38.8, 38.1
+   * - ``sts_*`` inputs (18)
+     - 8, 0
+     - 131.7, 47.5
+     - 26.0, 9.8
+   * - the three ready outputs and ``result_ready``
+     - 2, 2
+     - 245.6, 245.6
+     - 31.5, 31.5
+   * - resets (2)
+     - 2, 1
+     - 381.1, 229.6
+     - 58.5, 58.5
+
+The hand-off models against flat timing (``make -k handoff-check``, ``check_models``), the largest difference model
+minus flat in each group, setup and hold, at slow, typical and fast (before from ``runs/handoff_c1.txt``, after from
+Y7's views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Before (ns)
+     - After (ns)
+   * - ``result_*`` outputs
+     - +0.015 and -0.010, +0.016 and -0.017, +0.020 and -0.019
+     - -0.001 and +0.001, -0.001 and +0.001, -0.001 and +0.000
+   * - ``sample_*`` inputs
+     - +0.007 and -0.014, +0.007 and -0.011, +0.006 and -0.009
+     - the same
+   * - ``tap_*`` inputs
+     - -0.006 and -0.000, -0.004 and +0.000, -0.003 and +0.001
+     - -0.005 and -0.000, -0.004 and +0.000, -0.003 and +0.001
+   * - ``sts_*`` inputs
+     - -0.003 and -0.001, +0.000 and -0.002, +0.001 and -0.001
+     - +0.000 and -0.002, +0.000 and -0.002, +0.001 and -0.001
+   * - ``sample_ready``
+     - -0.009 and +0.008, -0.008 and +0.008, -0.007 and +0.007
+     - the same
+
+The result port's models now agree with flat timing to 0.001 ns, where release 1.0's passed at exactly the 0.020 ns
+tolerance. The sample inputs, which got no pin buffer, keep their difference.
 
 Earlier ECO stage, trials on runs R5 and N2
 ===========================================

@@ -505,6 +505,20 @@ produce.
      - 0 routing violations, 0 DRC, LVS clean; SIGNOFF PASS, 31 passed, goals 9 of 9, record 18 of 18; own
        checks pass but the boundary check (42 of 158 ports)
      - 959,725
+   * - D1
+     - 7ac67e2
+     - ``make signoff`` of a clean checkout into an empty build folder, 8 threads: the flow, then the release leg and
+       the ECO leg side by side (``runs/signoff_d1.txt``). The flow repeated C1's exactly (the same global-route log,
+       the same detailed-route counts, 0 after 14 iterations and two antenna rounds in 85 minutes, and every sign-off
+       figure to the last digit). Release leg: SIGNOFF PASS, 30 passed, own scripts pass. ECO leg: stopped in its GDS
+       step, which make ran beside the final report under ``-j2``
+     - routed, full sign-off of the release (extracted parasitics)
+     - +0.072
+     - 0
+     - +0.052 (fast, both modes)
+     - 0 (33.7%)
+     - 0 routing violations, 0 DRC, LVS clean
+     - 958,898
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (ECO trials X1
