@@ -295,7 +295,7 @@ in the same way before the ECO was written.
      - Only the fill under each new cell is taken out and only the gaps left are filled. The goals are that no
        cell of the start moves or goes and that no more than the change list's cells are added.
      - ECO sign-off ``frozen`` and ``goals`` against the counts in ``runs/eco.rst``: 0 moved, 0 removed, 51 added
-       (trial Y5 and run D1; sign-off counts neither fill nor diodes)
+       (trial Y5, trial Y7 and run D2; sign-off counts neither fill nor diodes)
    * - E2
      - On a routed database the router also moves neighbours and clock trunks, whatever their wire type or
        dont_touch: run R5's ECO route restarted from the flow's own violation count, and trial X8 on N2 rerouted
@@ -304,7 +304,7 @@ in the same way before the ECO was written.
      - Route only the changed nets in a scratch session from the DEF in which every other net, the clock nets
        included, is special wiring, and splice their wiring into the patched database.
      - ECO sign-off ``nets_rerouted`` 102, the change list's count; setup at slow +0.072008 ns before and
-       +0.072014 ns after, on the same read-loop path (trial Y5 and run D1)
+       +0.072014 ns after, on the same read-loop path (trial Y7 and run D2)
    * - E3
      - The plan fell back to a new implementation after three failed attempts, which would change the frozen
        scripts, the pins and the clock insertion that the chip integrates against.
@@ -321,7 +321,9 @@ in the same way before the ECO was written.
      - ``make signoff`` runs a release leg and an ECO leg with their own supply, sign-off and parasitics folders;
        the boundary check runs on the ECO's database only; the [frozen] start is the flow's ``6_final.odb``, which
        nothing later writes.
-     - run D1, one clean ``make signoff`` that ran both legs to their verdicts
+     - run D1, one clean ``make signoff`` at 7ac67e2: the release leg reached SIGNOFF PASS, and the ECO leg, run
+       beside it under make's jobs, stopped in its GDS step (fixed in 7c2a666); run D2 then ran the ECO leg alone on
+       D1's database to SIGNOFF PASS. No one run has taken both legs to their verdicts yet
    * - E5
      - ``scan_*`` and ``test_mode`` lie over the residual file's strip on the north edge, where routing is most
        crowded, and neither Liberty mode times them.

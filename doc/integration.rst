@@ -125,6 +125,10 @@ On run C1's routed layout, with sign-off's extracted parasitics (``scripts/clock
      - 0.339
      - 0.461
 
+Release 1.1's ECO leaves the tree as it is. On its database (run D2) the tree reads 1.669 to 2.192 ns and 0.522 ns of
+skew at slow, 0.410 ns at typical and 0.338 ns at fast, and its models state clk_core means of 1.889, 1.222 and
+0.847 ns and clk_fe means of 1.026, 0.666 and 0.461 ns.
+
 The registers on port paths lie within 0.192 ns of the mean at slow in the functional mode (sign-off's port skew, at
 most 0.5 ns). The figures
 rest on the SRAMs' Liberty views for their clock pins (estimate).
@@ -201,8 +205,8 @@ cell or an input buffer up to 269 um from the pin (up to 41 fF of wire at slow),
      - 229.6
      - 58.5
 
-Each port, from ``scripts/check_boundary.tcl`` on the ECO's database with its sign-off extraction (distance from
-the port's pin to the first cell's pin; wire length as routed):
+Each port, from ``scripts/check_boundary.tcl`` on the ECO's database with its sign-off extraction (run D2; distance
+from the port's pin to the first cell's pin; wire length as routed):
 
 .. include:: boundary_ports.rst
 

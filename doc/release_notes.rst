@@ -1,3 +1,98 @@
+=============
+Release notes
+=============
+
+Release 1.1
+===========
+
+Release 1.1 gives the stream and reset ports of Sagebrush-RED a buffer at their pins, made by an ECO on release
+1.0's routed layout. The RTL, the constraints and the flow up to the routed and filled database did not change, so
+make rebuilds release 1.0's database, and the ECO is a script on it with its own sign-off configuration. Release 1.1
+is not signed off: 42 of the 158 ports under the boundary rule still have no buffer within 50 um of their pins.
+Release 1.0 remains the signed-off hand-off.
+
+Commit and run
+--------------
+
+Run D1 is one ``make signoff`` of a clean checkout of commit 7ac67e2 into an empty build folder at eight threads
+(``runs/signoff_d1.txt``). Its flow rebuilt release 1.0's block with run C1's figures to the last digit, and its
+release leg signed it off with ``signoff/sagebrush_red.toml``: **SIGNOFF PASS**, with every project script passing.
+Its ECO leg stopped in the GDS step, which make had started beside the final report. Commit 7c2a666 runs those two
+steps one at a time, and run D2 ran the ECO leg at 7c2a666 on D1's routed database: the ECO, its supply stage,
+``signoff/sagebrush_red_eco.toml --release`` and the leg's own scripts (``runs/signoff_d2.txt``). Its verdict is
+**SIGNOFF PASS**. The hand-off views were written from D2's database (``runs/handoff_d2.txt``). No single
+``make signoff`` has run both legs to their verdicts at one commit. The commits after 7c2a666 change documents, run
+records and excerpts only.
+
+What changed
+------------
+
+- ``make eco`` (``flow/eco_place.tcl``, ``eco_guides.tcl``, ``eco_route.tcl``, ``eco_splice.tcl``,
+  ``flow/eco_nets.py``) replaces the earlier repair stage. It reads its edits from ``eco/boundary_buffers.txt``: 51
+  ports get an ``sg13g2_buf_2`` or ``sg13g2_buf_4`` within 50 um of their pins, placed on fill where no routed Metal2
+  covers the new cell's pins, with an antenna diode on each of the 33 long result nets. Only the fill under a new
+  cell is taken out and only the gaps are filled again. The changed nets are routed in a scratch session in which
+  every other net is special wiring, the inner nets along the port nets' old wires, and spliced into the patched
+  database (``runs/eco.rst``).
+- ``signoff/sagebrush_red_eco.toml`` includes the same limits and the shared part of the configuration
+  (``signoff/sagebrush_red.block.toml``), freezes logic, placement, clock tree, ports, pins, pin order and outline
+  against the release's routed database, and sets the ECO's goals: no cell moved or removed, at most 51 cells added
+  and 102 nets routed again. Its record figures stand under ``sagebrush_red_eco`` in ``runs/signoff.csv``.
+- ``make signoff`` runs the release leg and the ECO leg with their own supply, sign-off and parasitics folders;
+  ``make handoff`` and the clock and read-port reports of the ECO leg take the ECO's database and extraction.
+- ``scripts/check_boundary.tcl`` measures the boundary rule; it runs on the ECO's database only. On release 1.0's
+  database it fails 93 of 158 ports.
+- The RTL did not change.
+
+Figures
+-------
+
+From runs D1 (release leg) and D2 (ECO leg); the README's table has every target with its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release leg
+     - ECO leg
+   * - sign-off
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS with ``--release``, 31 checks passed, goals 9 of 9
+   * - frozen
+     - -
+     - 0 cells moved or removed, 51 added, 102 nets routed again
+   * - boundary (``scripts/check_boundary.tcl``)
+     - 93 of 158 ports break the rule (on run C1's database, which D1 rebuilt)
+     - 42 of 158 break it (28 sample, 13 tap, ``rst_fe_n``)
+   * - setup at slow; hold at fast
+     - +0.072 ns; +0.052 ns
+     - +0.072 ns; +0.052 ns
+   * - output setup at slow
+     - +2.592 ns
+     - +2.279 ns
+   * - read ports at slow
+     - +0.072 to +0.483 ns
+     - +0.072 to +0.483 ns
+   * - clk_core skew at slow
+     - 0.525 ns
+     - 0.522 ns
+   * - models against flat timing, result outputs
+     - up to 0.020 ns (release 1.0's views, run C1)
+     - up to 0.001 ns
+   * - power
+     - 47.28 mW
+     - 47.28 mW
+
+Listed misses
+-------------
+
+- The boundary rule is met on 116 of 158 ports. The other 42 keep release 1.0's first cell, a hold delay cell or an
+  input buffer up to 269 um from the pin: no place within 50 um of their pins is left where a new cell's pins are
+  clear of routed Metal2. Three placements were tried (``runs/eco.rst``); only moving cells of the release, or a new
+  implementation that keeps rows free at the pins, would place them. The row stands in ``signoff/pending``.
+- The weaknesses of release 1.0 below stand, except the models' check at its tolerance on the result port, which
+  the ECO removes.
+
 Release 1.0
 ===========
 
@@ -19,8 +114,8 @@ The release commit, 6081c62, differs from 24f4a3f in documents, run records, pic
 (README, ``doc/``, ``runs/*.rst`` and ``runs/*.txt``) and in two comments, in ``flow/clock_trunk.tcl`` and
 ``flow/macro_place.tcl``, corrected after a review; no command of the flow changed, and the constraints, RTL,
 sign-off configuration, limits, pending list and run record (``runs/signoff.csv``) are the same, so ``make signoff``
-there builds and judges the same block. That was reasoned from the difference, not run. The README's table reads
-these figures.
+there builds and judges the same block. Run D1, at 7ac67e2, whose flow is the same, rebuilt it with C1's figures to
+the last digit and signed it off again.
 
 Contents
 --------

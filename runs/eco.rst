@@ -143,6 +143,14 @@ figures above; record 18 of 18). The leg took 32 minutes, against about two hour
 Its own checks pass (floorplan, clock, read ports, TopMetal2, scan shift, reset) but the boundary check, which lists
 the 42 ports without a pin buffer.
 
+Run D1, ``make signoff`` of a clean checkout of 7ac67e2, rebuilt C1's database to the last digit and ran both legs
+side by side. Its ECO leg stopped in the GDS step: under the two legs' ``-j2`` the flow's make started the GDS before
+the final report had written its DEF (``Unable to open file: .../eco//6_final.def``). 7c2a666 runs those steps one at
+a time. Run D2 then ran the ECO leg alone at 7c2a666 on D1's database (``runs/signoff_d2.txt``): the same files as
+Y5 and Y7, **SIGNOFF PASS** with ``--release`` and every figure equal to Y7's, in 30 minutes against the flow's 1 h
+58 min (the scratch route 18.7 minutes of it). Its hand-off views pass every read-back check
+(``runs/handoff_d2.txt``).
+
 Before and after
 ----------------
 

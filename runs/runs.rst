@@ -519,12 +519,27 @@ produce.
      - 0 (33.7%)
      - 0 routing violations, 0 DRC, LVS clean
      - 958,898
+   * - D2
+     - 7c2a666
+     - the ECO leg alone (``make eco-leg`` and its own checks) in D1's worktree on D1's routed database, 8 threads,
+       30 minutes (``runs/signoff_d2.txt``): SIGNOFF PASS with ``--release``, 31 passed, goals 9 of 9, record 18
+       of 18; own scripts pass but the boundary check (42 of 158 ports). Hand-off views built and every read-back
+       check passes (``runs/handoff_d2.txt``)
+     - routed, full sign-off of the ECO (extracted parasitics)
+     - +0.072
+     - 0
+     - +0.052 (fast, both modes)
+     - -
+     - 0 routing violations, 0 DRC, LVS clean
+     - 959,725
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
-R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (ECO trials X1
-to X4 on R5), ``size.rst`` (S2), ``signoff_r3.txt``, ``signoff_r5.txt``, ``signoff_r5_sdc.txt`` and
+R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary
+ECO's trials Y1 to Y7 and runs D1 and D2, and the earlier stage's trials X1 to X8), ``size.rst`` (S2), ``signoff_r3.txt``, ``signoff_r5.txt``, ``signoff_r5_sdc.txt`` and
 ``signoff_r5_final.txt``, ``signoff_n2_pre.txt``, ``signoff_n2_final.txt``, ``signoff_b2.txt``, ``signoff_c1.txt``,
-``handoff_n2.txt``, ``handoff_b2.txt`` and ``handoff_c1.txt`` (sign-off and hand-off excerpts).
+``signoff_d1.txt``, ``signoff_d2.txt``, ``handoff_n2.txt``, ``handoff_b2.txt``, ``handoff_c1.txt`` and
+``handoff_d2.txt`` (sign-off and hand-off excerpts), and ``boundary_c1.txt`` (the boundary check on release 1.0's
+database).
 ``correlation.rst`` also has U2, B2 and C1 against N2.
 
 Lane count

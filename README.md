@@ -9,7 +9,7 @@ lanes and a 64-entry, eight-read-port register file built from flops.
 
 ![floorplan of the routed block](doc/images/sagebrush_red_floorplan.png)
 
-The picture is the routed block of run C1 (24f4a3f) with the residual file in green and the recorrelation lanes each
+The picture is the routed block of run C1 (24f4a3f), release 1.0's layout, which the ECO leaves in place, with the residual file in green and the recorrelation lanes each
 in a colour of their own (lane 7 shares lane 0's): the four sample banks in the south-east with their 80 um
 channels, the tap and polarity SRAMs on the west edge, and along the north edge the file between lanes 0 to 3
 (west) and lanes 4 to 7 (east). The routed view of the same block is `doc/images/sagebrush_red_layout.png`.
@@ -17,51 +17,65 @@ channels, the tap and polarity SRAMs on the west edge, and along the north edge 
 The block is flat, so it has one level: no partition or hardened block is built, no level has timing views of its
 own, and sign-off times the whole layout at once.
 
-The block is **signed off** at release 1.0 (`doc/release_notes.rst`). Run C1 is one `make signoff` of a clean checkout
-of 24f4a3f into an empty build folder at eight threads; sign-off's verdict is **SIGNOFF PASS**, 30 checks passed
-and none pending (`runs/signoff_c1.txt`), and each of the project's own scripts passes on the same database: the
-floorplan, clock insertion and skew, read-port, TopMetal2, scan-shift and four-state reset checks. The hand-off
-views were written from it and every read-back check passes (`runs/handoff_c1.txt`). Setup holds +0.072 ns at the
-slow corner on the residual file's read loop and hold +0.052 ns at the fast corner. What closed the loop, which run
-N2 missed by 0.565 ns: the file and lanes cut into three placement regions so each lane sits beside the file, the
-lanes' bin registers clocked two tree pads later, and repair aimed at the 90th percentile of the measured
-estimate-to-extraction gap (`runs/correlation.rst`, `runs/clock_tree.rst`); run B2 with those changes missed hold at
-the fast corner by 0.009 ns on four sample-bank inputs, which the flow now repairs with 0.1 ns more hold uncertainty at
-the banks' clock pins (flow only). The RTL is frozen at 6f54d89 (`runs/runs.rst`, RTL freeze).
+Release 1.0 remains the block's **signed-off** hand-off (`doc/release_notes.rst`): run C1, one `make signoff` of a
+clean checkout of 24f4a3f, ended SIGNOFF PASS with every project script passing (`runs/signoff_c1.txt`,
+`runs/handoff_c1.txt`). Release 1.1 gives the stream and reset ports a buffer at their pins by an ECO on release
+1.0's routed layout, and it is **not signed off**: one of its targets is missed. `make signoff` now runs two legs
+after the flow. The release leg signs off the flow's routed block with `signoff/sagebrush_red.toml`; the ECO leg runs
+the ECO on that database and signs off its result with `signoff/sagebrush_red_eco.toml --release`, whose [frozen]
+table compares it with the release's database. Run D1, one `make signoff` of a clean checkout of 7ac67e2 into an
+empty build folder at eight threads, rebuilt release 1.0's block with C1's figures to the last digit and its release
+leg ended **SIGNOFF PASS** with every project script passing (`runs/signoff_d1.txt`). Its ECO leg stopped in the GDS
+step, which make had started beside the final report; 7c2a666 runs those steps one at a time, and run D2 ran the ECO
+leg alone at 7c2a666 on D1's routed database (`make eco-leg`, then the leg's own checks). D2 ended **SIGNOFF PASS**
+(`runs/signoff_d2.txt`) with the ECO's own goals met: no cell of the release moved or removed, and only the change
+list's 102 nets routed again. Every project script passes on the ECO's database except the boundary check, where 42
+of the 158 ports under the rule still lack a buffer within 50 um, because the rows at the south and west pins have no
+free place for one (`signoff/pending`, `runs/eco.rst`). No single clean `make signoff` has run both legs to their
+verdicts. The hand-off views were written from D2's database and every read-back check passes
+(`runs/handoff_d2.txt`). Setup holds +0.072 ns at the slow corner on the residual file's read loop and hold
++0.052 ns at the fast corner, as in release 1.0. The RTL is frozen at 6f54d89 (`runs/runs.rst`, RTL freeze) and did
+not change for release 1.1.
 
 ## Targets and measured results
 
-Every figure comes from run C1, `make signoff` of a clean checkout of 24f4a3f into an empty build folder at eight
-threads: sign-off's checks as named, the project's scripts as `make -k own-checks` ran them on the same database.
-`runs/runs.rst` has every flow run.
+Every figure of the ECO's database comes from run D2, the ECO leg at 7c2a666 on run D1's routed database, and the
+release's from run D1, `make signoff` of a clean checkout of 7ac67e2 into an empty build folder at eight threads:
+sign-off's checks as named, the project's scripts as each leg's `make -k own-checks` (and `own-boundary` on the
+ECO's database) ran them. `runs/runs.rst` has every flow run.
 
 | Target (specification) | Limit | Measured | Met | Commit, run |
 |---|---|---|---|---|
-| Sustained window time, L = 8 | at most 131,072/L + 320 = 16,704 cycles | 16,647 cycles | yes | 24f4a3f, sign-off `bench`, run C1 |
-| Lane count L | 6 to 10 | 8 | yes | 24f4a3f, sign-off `goals`, run C1 |
-| Results bit-exact against the model | every result word | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | yes | 24f4a3f, sign-off `bench`, `gatesim`, run C1 |
-| Final netlist against the RTL | every register | 6,217 of 6,217 next states proved equal, in functional mode (scan_en and test_mode low) | yes | 24f4a3f, sign-off `rtl`, run C1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | yes | 24f4a3f, sign-off `mutants`, run C1 |
-| Coverage | 90% lines and branches | 98.8% lines, 97.9% branches | yes | 24f4a3f, sign-off `coverage`, run C1 |
-| Standard cells | estimate 32,000 (planned size now 47,500, `runs/size.rst`), ceiling 64,000 | 47,541 cells in synthesis; 56,455 placed (958,898 um²) | estimate exceeded | 24f4a3f, sign-off `size`, `placement`, run C1 |
-| Outline | frozen at RTL freeze: die 1,751.5 x 1,174.4 um, 3:2 from 54% starting utilization | 2,056,924 um² (1.491), 54.0% at the outline, 70.6% as placed | yes | 24f4a3f, sign-off `goals`, floorplan check, run C1 |
-| clk_core, slow corner | 7.518 ns, WNS 0 | setup +0.072 ns | yes | 24f4a3f, sign-off `slack`, run C1 |
-| Hold, every corner and mode | 0 | function: +0.199 ns at slow, +0.119 ns at typical, +0.052 ns at fast; shift: +0.199 ns, +0.119 ns, +0.052 ns | yes | 24f4a3f, sign-off `slack`, run C1 |
-| clk_core at typical and fast | 7.518 ns | +2.161 ns, +2.553 ns | yes | 24f4a3f, sign-off `slack`, run C1 |
-| Read ports, one-cycle loop, slow corner | slack 0 on every port | worst +0.072 ns (port 5), best +0.483 ns (port 2) | yes | 24f4a3f, `scripts/port_report.tcl`, run C1 |
-| clk_core insertion delay | at most 2.7 ns | 1.670 to 2.194 ns at slow, 1.068 to 1.480 ns at typical, 0.726 to 1.065 ns at fast | yes | 24f4a3f, `scripts/clock_report.tcl`, run C1 |
-| clk_core skew | at most 0.6 ns | 0.525 ns at slow, 0.412 ns at typical, 0.339 ns at fast | yes | 24f4a3f, `scripts/clock_report.tcl`, run C1 |
-| Clock-pin slew, typical | at most 150 ps | 75.0 ps | yes | 24f4a3f, sign-off `clocks`, run C1 |
-| Port budgets, uncertainty, derates, drivers, loads | the specification's | as written in the SDC, read back on the routed layout; port skew 0.192 ns at slow in the functional mode (at most 0.5; shift mode 0.211 ns, at most 1.2) | yes | 24f4a3f, sign-off `sdc`, `constrained`, `clocks`, run C1 |
-| Scan chains | about eight on clk_core, one on clk_fe | 8 of 685 to 686 flops, 1 of 609; shift simulation passes on every chain | yes | 24f4a3f, `scripts/scan_shift.py`, run C1 |
-| TopMetal2 spacing (TM2.bR) | none drawn by the block | no TopMetal2 shape | yes | 24f4a3f, `scripts/check_tm2.py`, run C1 |
-| Static IR drop | 3% a rail | 0.123% (1.47 mV) | yes | 24f4a3f, sign-off `ir`, run C1 |
-| Global route | no overflow | 0 overflows, 33.7% of the resources | yes | 24f4a3f, run C1 |
-| Routing, DRC, LVS | clean | 0 routing violations; 0 DRC errors over 862 rules; LVS clean (SRAMs as black boxes) | yes | 24f4a3f, sign-off `routing`, `drc`, `lvs`, run C1 |
-| Antennas | clean | clean | yes | 24f4a3f, sign-off `antenna`, run C1 |
-| Power grid | every supply pin on its net, every rail fed | passes | yes | 24f4a3f, sign-off `grid`, run C1 |
-| Electrical (slew, capacitance, fan-out) | the kit's limits, fan-out 8 | none over | yes | 24f4a3f, sign-off `electrical`, run C1 |
-| Power | none given | 47.28 mW (workload, typical) | - | 24f4a3f, sign-off `power`, run C1 |
+| Sign-off of the release and of the ECO | SIGNOFF PASS for both | release: PASS, 30 checks passed; ECO (`--release`): PASS, 31 passed | yes | 7ac67e2, sign-off, run D1 (release); 7c2a666, sign-off, run D2 (ECO) |
+| ECO: cells of the release moved or removed | none (fill excepted) | 0 moved, 0 removed; 51 buffers added (and 33 diodes, 56 fill cells in 98's place, which sign-off does not count) | yes | 7c2a666, sign-off `frozen`, `goals`, run D2 |
+| ECO: nets routed again | at most the change list's 102 | 102 | yes | 7c2a666, sign-off `frozen`, `goals`, run D2 |
+| Boundary: a buffer of its own within 50 um of each stream and reset pin | every one of 158 ports | 116 of 158; 42 not (28 sample, 13 tap, `rst_fe_n`); release 1.0: 65 of 158 | no (pending) | 7c2a666, `scripts/check_boundary.tcl`, run D2 |
+| Sustained window time, L = 8 | at most 131,072/L + 320 = 16,704 cycles | 16,647 cycles | yes | 7c2a666, sign-off `bench`, run D2 |
+| Lane count L | 6 to 10 | 8 | yes | 7c2a666, sign-off `goals`, run D2 |
+| Results bit-exact against the model | every result word | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | yes | 7c2a666, sign-off `bench`, `gatesim`, run D2 |
+| Final netlist against the RTL | every register | 6,217 of 6,217 next states proved equal, in functional mode (scan_en and test_mode low) | yes | 7c2a666, sign-off `rtl`, run D2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | yes | 7c2a666, sign-off `mutants`, run D2 |
+| Coverage | 90% lines and branches | 98.8% lines, 97.9% branches | yes | 7c2a666, sign-off `coverage`, run D2 |
+| Standard cells | estimate 32,000 (planned size now 47,500, `runs/size.rst`), ceiling 64,000 | 47,541 cells in synthesis; 56,539 placed (959,725 um²) | estimate exceeded | 7c2a666, sign-off `size`, `placement`, run D2 |
+| Outline | frozen at RTL freeze: die 1,751.5 x 1,174.4 um, 3:2 from 54% starting utilization | 2,056,924 um² (1.491), 54.0% at the outline, 70.6% as placed | yes | 7c2a666, sign-off `goals`, floorplan check, run D2 |
+| clk_core, slow corner | 7.518 ns, WNS 0 | setup +0.072 ns | yes | 7c2a666, sign-off `slack`, run D2 |
+| Hold, every corner and mode | 0 | function: +0.199 ns at slow, +0.119 ns at typical, +0.052 ns at fast; shift: the same | yes | 7c2a666, sign-off `slack`, run D2 |
+| clk_core at typical and fast | 7.518 ns | +2.057 ns, +2.487 ns | yes | 7c2a666, sign-off `slack`, run D2 |
+| Read ports, one-cycle loop, slow corner | slack 0 on every port | worst +0.072 ns (port 5), best +0.483 ns (port 2) | yes | 7c2a666, `scripts/port_report.tcl`, run D2 |
+| clk_core insertion delay | at most 2.7 ns | 1.669 to 2.192 ns at slow, 1.068 to 1.478 ns at typical, 0.726 to 1.064 ns at fast | yes | 7c2a666, `scripts/clock_report.tcl`, run D2 |
+| clk_core skew | at most 0.6 ns | 0.522 ns at slow, 0.410 ns at typical, 0.338 ns at fast | yes | 7c2a666, `scripts/clock_report.tcl`, run D2 |
+| Clock-pin slew, typical | at most 150 ps | 75.0 ps | yes | 7c2a666, sign-off `clocks`, run D2 |
+| Port budgets, uncertainty, derates, drivers, loads | the specification's | as written in the SDC, read back on the routed layout; port skew 0.191 ns at slow in the functional mode (at most 0.5) | yes | 7c2a666, sign-off `sdc`, `constrained`, `clocks`, run D2 |
+| Hand-off models against flat timing | within 0.020 ns at every clocked port | worst 0.014 ns (`sample_data[55]` hold at slow); result outputs within 0.001 ns (release 1.0: 0.020 ns) | yes | 7c2a666, `make -k handoff-check`, run D2 |
+| Scan chains | about eight on clk_core, one on clk_fe | 8 of 685 to 686 flops, 1 of 609; shift simulation passes on every chain | yes | 7c2a666, `scripts/scan_shift.py`, run D2 |
+| TopMetal2 spacing (TM2.bR) | none drawn by the block | no TopMetal2 shape | yes | 7c2a666, `scripts/check_tm2.py`, run D2 |
+| Static IR drop | 3% a rail | 0.123% (1.47 mV) | yes | 7c2a666, sign-off `ir`, run D2 |
+| Global route | no overflow | 0 overflows, 33.7% of the resources | yes | 7ac67e2, run D1 |
+| Routing, DRC, LVS | clean | 0 routing violations; 0 DRC errors; LVS clean (SRAMs as black boxes) | yes | 7c2a666, sign-off `routing`, `drc`, `lvs`, run D2 |
+| Antennas | clean | clean | yes | 7c2a666, sign-off `antenna`, run D2 |
+| Power grid | every supply pin on its net, every rail fed | passes | yes | 7c2a666, sign-off `grid`, run D2 |
+| Electrical (slew, capacitance, fan-out) | the kit's limits, fan-out 8 | none over | yes | 7c2a666, sign-off `electrical`, run D2 |
+| Power | none given | 47.28 mW (workload, typical) | - | 7c2a666, sign-off `power`, run D2 |
 
 The SRAMs' timing, power and clock-pin loads come from the kit's Liberty views, so every figure that passes through
 an SRAM (its read paths, the sample banks' hold, insertion at their clock pins, power) rests on those models and is
@@ -69,6 +83,16 @@ an estimate.
 
 ## Known gaps
 
+- Boundary: 42 of the 158 stream and reset ports still have no buffer of their own within 50 um of the pin: 28 of
+  the sample stream, 13 of the tap stream and `rst_fe_n`. Their first cell is release 1.0's hold delay cell or input
+  buffer, up to 269 um away with up to 41 fF of wire that the models include. The rows at the south and west pins
+  are taken up by port registers, hold cells and input buffers, and under most of the remaining fill routed Metal2
+  covers a new cell's pins; three placements were tried (`runs/eco.rst`). Only moving cells of the release, or a new
+  implementation that keeps rows free at the pins and puts the result registers by the east edge, would place them.
+  The item stands in `signoff/pending`, so release 1.1 is not signed off although both sign-off verdicts pass, and
+  release 1.0 remains the signed-off hand-off.
+- The ECO's route of the result nets takes a single-threaded pass of the router of about 20 minutes (the guides of
+  long nets whose paths overlap form one tile); the leg took about half an hour against two hours for the flow.
 - Setup at slow holds +0.072 ns on the read loop (lane 5) and hold at fast +0.052 ns. The file's multiplexer still
   has a `nand4_1` that drives a long wire at over 1 ns of slew (`runs/correlation.rst`); the kit has no stronger
   `nand4`. At global route hold read +0.050 ns in sign-off's view after repair had reached +0.100 ns in the flow's;
@@ -77,10 +101,8 @@ an estimate.
 - The flow repairs hold at the sample banks' clock pins with 0.1 ns more uncertainty than sign-off reads
   (`constraints/sagebrush_red_func.sdc`, flow only), because those inputs lost more hold to extraction than the common
   margin covers (runs R5 and B2).
-- The ECO stage (`make eco`, `flow/eco.tcl`) is not part of `make signoff`. It now routes clock nets with a
-  non-default rule whole, which mended the gaps that sign-off's extraction had found in 40 of them, but on N2 its
-  route of the touched nets detoured the file's select nets and setup came out 1.26 ns worse (`runs/eco.rst`, trial
-  X8).
+- In the ECO's scratch route the clock nets are held at their rules' widths but their wider spacing is not kept
+  against the new wires (sign-off's routing check holds them to the LEF's spacing, as the release's).
 - Three mutants survive sign-off's testbench: `active_q` of the sequencer without its reset, `read_pending_q` of the
   sample store stuck at 1, and the clear term of FIFO entry 1's clock-gate enable stuck at 1. Each changes clock-gate
   enables and internal state that no port shows in any cycle. With `read_pending_q` at 1 the capture gates of the four
@@ -101,16 +123,11 @@ an estimate.
 - The four-state reset check (`scripts/reset_xcheck.sh`) runs in Icarus, which takes the else branch of an `if` on an
   unknown value, so an unknown that such a branch hides can be missed. It caught a missing reset on `result_valid`.
 - Only L = 8 can be built by this RTL (`runs/runs.rst`, Lane count).
-- Hand-off: `make handoff` built every view of run C1's database and `make -k handoff-check` passes every check
-  (`runs/handoff_c1.txt`). The models' check passes at its tolerance: `result_data[26]` differs from flat timing by
-  0.020 ns at the fast corner (run B2: 0.021 ns on `result_data[24]`, a fail). The cause is in the layout: the
-  result port's output buffers sit by their registers, and B2's `result_data[24]` buffer drove 318 fF of wire to its
-  pin, with 0.55 ns of slew there at fast and 0.28 ns of wire delay, which the model folds into its arc (flat and
-  model paths read side by side). The buffers belong at their pins; no run has that yet. The Liberty models cover the
-  functional mode only, and shift mode is timed flat from the netlist, SPEF and shift-mode SDC.
-- Release 1.0 (`doc/release_notes.rst`, tag `v1.0`) rests on run C1 at 24f4a3f. The commits from 24f4a3f to the tag
-  change documents, pictures, run records and excerpts, and two comments in `flow/clock_trunk.tcl` and
-  `flow/macro_place.tcl`; no command of the flow changed, and no run has been made at the tag itself.
+- The Liberty models cover the functional mode only, and shift mode is timed flat from the netlist, SPEF and
+  shift-mode SDC.
+- Release 1.1 rests on runs D1 (7ac67e2, the flow and the release leg) and D2 (7c2a666, the ECO leg on D1's
+  database); no one `make signoff` has run both legs to their verdicts at one commit. 7c2a666 changes only the ECO
+  leg's call of the final report and GDS; the commits after it change documents, run records and excerpts.
 
 ## Documents
 
@@ -118,7 +135,7 @@ an estimate.
 - `doc/interface.rst`: ports, stream formats, results, status codes and what is seen at the ports
 - `doc/integration.rst`: integration notes
 - `doc/design_review.rst`: the review findings and the test or run that covers each
-- `doc/release_notes.rst`: release 1.0, its commit, contents, figures and listed weaknesses
+- `doc/release_notes.rst`: releases 1.1 and 1.0, their commits, contents, figures and listed misses
 - `runs/`: the table of flow runs and a record of each run that decided something
 
 ## Tools
@@ -134,10 +151,12 @@ The test command is `make test`. It runs the reference model's self-test, the te
 the clock-gate checks (`make gates`), the four-state reset check and the sequencer proof. `make ci` adds sign-off's
 function checks, the flow through placement, sign-off's early check on the placed database and the floorplan check, as
 `.ci/run` does. `make signoff` rebuilds the block from a clean checkout to GDS (`make finish`, with the shift-mode
-hold stage after the clock tree), joins the supply pins of the clock cells (`make supply`), and runs the whole
-sign-off and each of the project's own scripts (`make -k own-checks`); it takes hours. `make eco` holds the post-route
-ECO stage, which has not yet given a database that sign-off accepts. `make handoff` and `make -k handoff-check` write
-the hand-off views of the final database and read them back. `make layout-image` draws the README's picture from the
+hold stage after the clock tree) and then runs two legs side by side: the release leg joins the supply pins of the
+clock cells (`make supply`) and runs the whole sign-off, and the ECO leg runs the boundary ECO (`make eco`, change
+list `eco/boundary_buffers.txt`), its own supply stage and sign-off with `signoff/sagebrush_red_eco.toml`; each
+leg's own scripts follow (`make -k own-checks`, and `own-boundary` on the ECO's database). It takes about three hours.
+`make signoff-release` and `make signoff-eco` run one leg alone. `make handoff` and `make -k handoff-check` write the
+hand-off views of the ECO's database and read them back. `make layout-image` draws the README's picture from the
 final database. `make grt` stops the flow after global routing. `WORK` and `SIGNOFF_OUT` on make's command line choose
 the build and sign-off folders, so that two builds can be signed off side by side.
 
