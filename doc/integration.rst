@@ -205,6 +205,9 @@ cell or an input buffer up to 269 um from the pin (up to 41 fF of wire at slow),
      - 229.6
      - 58.5
 
+The distance is a straight line between the two pins. Along the axes, 31 of the ports that meet the rule lie 50 to
+64.5 um from their buffers, and their pin nets carry at most 11.2 fF at slow.
+
 Each port, from ``scripts/check_boundary.tcl`` on the ECO's database with its sign-off extraction (run D2; distance
 from the port's pin to the first cell's pin; wire length as routed):
 

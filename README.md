@@ -91,6 +91,9 @@ an estimate.
   implementation that keeps rows free at the pins and puts the result registers by the east edge, would place them.
   The item stands in `signoff/pending`, so release 1.1 is not signed off although both sign-off verdicts pass, and
   release 1.0 remains the signed-off hand-off.
+- The boundary rule's 50 um is measured as a straight line from the port's pin to the buffer's pin. Of the 116 ports
+  that meet it, 31 lie more than 50 um away along the axes (at most 64.5 um), with routed pin nets of up to 64 um and
+  11.2 fF at slow (run D2's report, `doc/boundary_ports.rst`).
 - The ECO's route of the result nets takes a single-threaded pass of the router of about 20 minutes (the guides of
   long nets whose paths overlap form one tile); the leg took about half an hour against two hours for the flow.
 - Setup at slow holds +0.072 ns on the read loop (lane 5) and hold at fast +0.052 ns. The file's multiplexer still
