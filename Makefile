@@ -11,7 +11,7 @@ ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Make
 
 .PHONY: all synth floorplan place cts grt route finish check-floorplan early test model-test cases-check bench \
 	xcheck formal gates function shift-hold layout-image eco eco-stage supply supply-stage eco-supply eco-supply-stage \
-	signoff release-leg eco-leg signoff-release signoff-eco own-checks own-floorplan own-clock own-ports own-tm2 own-scan own-xcheck own-boundary ci clean
+	signoff release-leg eco-leg signoff-release signoff-eco own-checks own-layout own-floorplan own-clock own-ports own-tm2 own-scan own-xcheck own-boundary ci clean
 
 all: finish
 
@@ -109,8 +109,8 @@ eco-stage:
 	ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_splice.tcl RUN_LOG_NAME_STEM=6_eco_splice
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
-	# one job at a time: beside the release leg, make's jobs reach this call, and the GDS step must wait for the
-	# final report's DEF
+# one job at a time: beside the release leg, make's jobs reach this call, and the GDS step must wait for the final
+# report's DEF
 	$(ORFS) -j1 FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # supply stage, in a folder of its own for each leg: the supply pins of dont_touch cells joined on the finished
@@ -144,7 +144,7 @@ SIGNOFF_OUT = build/signoff/sagebrush_red
 ECO_SIGNOFF_OUT = build/signoff/sagebrush_red_eco
 ECO_SIGNOFF_ARGS = --release
 RELEASE_CHECKS = $(MAKE) --no-print-directory -k own-checks RESULTS=$(SUPPLY_RESULTS) SIGNOFF_OUT=$(SIGNOFF_OUT)
-ECO_CHECKS = $(MAKE) --no-print-directory -k own-checks own-boundary RESULTS=$(ECO_SUPPLY_RESULTS) \
+ECO_CHECKS = $(MAKE) --no-print-directory -k own-layout own-boundary RESULTS=$(ECO_SUPPLY_RESULTS) \
 	SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
 signoff: finish
 	status=0; \
@@ -168,8 +168,11 @@ signoff-release: finish
 signoff-eco: finish
 	$(MAKE) --no-print-directory eco-leg; status=$$?; $(ECO_CHECKS) && exit $$status
 
-# each script is a target of its own, so that make -k runs them all
-own-checks: own-floorplan own-clock own-ports own-tm2 own-scan own-xcheck
+# each script is a target of its own, so that make -k runs them all; the reset check reads the RTL alone, so the ECO
+# leg runs only the checks of a layout
+own-checks: own-layout own-xcheck
+
+own-layout: own-floorplan own-clock own-ports own-tm2 own-scan
 
 own-floorplan:
 	PLACED_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl

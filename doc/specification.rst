@@ -653,9 +653,9 @@ gate, placed the same way.
 Only the changed nets are routed again. The detailed router, run on the routed database, also moves neighbouring
 wires and the clock trunks, whatever their wire type or dont_touch setting. The ECO therefore routes in a scratch
 session read from the DEF in which every other net is special wiring, which the router keeps as it is. A net that
-takes over a port net's path is guided along that net's old wire (one gcell either side, and the layers next to
-each segment's), whose tracks the old wire frees, and the other changed nets by a global route of the whole patched
-block. The changed nets' wiring is then written into the patched database path by path.
+takes over a port net's path is guided along the gcells of that net's old wire, on the old wire's layers, whose
+tracks the old wire frees, with one gcell more round the new cells; the other changed nets are guided by a global
+route of the whole patched block. The changed nets' wiring is then written into the patched database path by path.
 
 Power grid
 ==========

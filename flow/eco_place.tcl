@@ -363,6 +363,7 @@ foreach change $changes {
     set gate [[$inst findITerm A] getBBox]
     set gate_x [expr {([$gate xMin] + [$gate xMax]) / 2}]
     set gate_y [expr {([$gate yMin] + [$gate yMax]) / 2}]
+    set length 0
     foreach iterm [$inner getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getBBox]

@@ -110,8 +110,8 @@ puts [format "\nBoundary cells of %s, parasitics from %s, limit %s um" [file tai
 puts [format "%-16s %-3s %-26s %-20s %9s %9s %8s %7s  %s" port dir cell master distance manhattan wire_um cap_fF \
   "other connections"]
 set over {}
-foreach bterm [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $ports] {
-  set name [$bterm getName]
+foreach name [lsort -dictionary [lmap bterm $ports {$bterm getName}]] {
+  set bterm [$block findBTerm $name]
   set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
   set net [$bterm getNet]
   if {$net eq "NULL"} {

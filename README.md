@@ -9,10 +9,14 @@ lanes and a 64-entry, eight-read-port register file built from flops.
 
 ![floorplan of the routed block](doc/images/sagebrush_red_floorplan.png)
 
-The picture is the routed block of run C1 (24f4a3f), release 1.0's layout, which the ECO leaves in place, with the residual file in green and the recorrelation lanes each
-in a colour of their own (lane 7 shares lane 0's): the four sample banks in the south-east with their 80 um
-channels, the tap and polarity SRAMs on the west edge, and along the north edge the file between lanes 0 to 3
-(west) and lanes 4 to 7 (east). The routed view of the same block is `doc/images/sagebrush_red_layout.png`.
+The picture is the routed block of run C1 (24f4a3f), release 1.0's layout, which the ECO leaves in place, with the
+residual file in green and the recorrelation lanes each in a colour of their own (lane 7 shares lane 0's): the four
+sample banks in the south-east with their 80 um channels, the tap and polarity SRAMs on the west edge, and along the
+north edge the file between lanes 0 to 3 (west) and lanes 4 to 7 (east). The routed view of the same block is
+`doc/images/sagebrush_red_layout.png`, and that of release 1.1's ECO database (run D2, `make layout-image RESULTS=<the
+ECO's supply folder> LAYOUT_OUT=doc/images/sagebrush_red_layout_eco.png`) is
+`doc/images/sagebrush_red_layout_eco.png`; at that scale the two look alike, since the ECO adds 51 buffers and 33
+diodes by the edges and reroutes 102 nets.
 
 The block is flat, so it has one level: no partition or hardened block is built, no level has timing views of its
 own, and sign-off times the whole layout at once.
@@ -157,7 +161,8 @@ function checks, the flow through placement, sign-off's early check on the place
 hold stage after the clock tree) and then runs two legs side by side: the release leg joins the supply pins of the
 clock cells (`make supply`) and runs the whole sign-off, and the ECO leg runs the boundary ECO (`make eco`, change
 list `eco/boundary_buffers.txt`), its own supply stage and sign-off with `signoff/sagebrush_red_eco.toml`; each
-leg's own scripts follow (`make -k own-checks`, and `own-boundary` on the ECO's database). It takes about three hours.
+leg's own scripts follow (`make -k own-checks` on the release's database; on the ECO's the layout checks, `own-layout`,
+and `own-boundary`). It takes about three hours.
 `make signoff-release` and `make signoff-eco` run one leg alone. `make handoff` and `make -k handoff-check` write the
 hand-off views of the ECO's database and read them back. `make layout-image` draws the README's picture from the
 final database. `make grt` stops the flow after global routing. `WORK` and `SIGNOFF_OUT` on make's command line choose
