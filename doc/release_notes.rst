@@ -21,8 +21,10 @@ Its ECO leg stopped in the GDS step, which make had started beside the final rep
 steps one at a time, and run D2 ran the ECO leg at 7c2a666 on D1's routed database: the ECO, its supply stage,
 ``signoff/sagebrush_red_eco.toml --release`` and the leg's own scripts (``runs/signoff_d2.txt``). Its verdict is
 **SIGNOFF PASS**. The hand-off views were written from D2's database (``runs/handoff_d2.txt``). No single
-``make signoff`` has run both legs to their verdicts at one commit. The commits after 7c2a666 change documents, run
-records and excerpts only.
+``make signoff`` has run both legs to their verdicts at one commit. After 7c2a666, commit 9f48045 drops the RTL-only
+reset check from the ECO leg's own checks, sorts the boundary report by port name and starts the diode rule's length
+at 0; the ECO's placement on D1's database, rerun at 9f48045, equals D2's file by file. The other later commits change
+documents, run records and excerpts.
 
 What changed
 ------------

@@ -134,7 +134,9 @@ an estimate.
   shift-mode SDC.
 - Release 1.1 rests on runs D1 (7ac67e2, the flow and the release leg) and D2 (7c2a666, the ECO leg on D1's
   database); no one `make signoff` has run both legs to their verdicts at one commit. 7c2a666 changes only the ECO
-  leg's call of the final report and GDS; the commits after it change documents, run records and excerpts.
+  leg's call of the final report and GDS. After it, 9f48045 drops the RTL-only reset check from the ECO leg's own
+  checks, sorts the boundary report by port name and starts the diode rule's length at 0 (the ECO's placement on
+  D1's database, rerun, equals D2's file by file); the other commits change documents, run records and excerpts.
 
 ## Documents
 
