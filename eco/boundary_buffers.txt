@@ -1,14 +1,14 @@
 # ports that get a buffer at their pin, and its cell
 # The boundary check found these ports' boundary cells more than 50 um from their pins, or sharing their nets, on
 # release 1.0's routed database (run C1). Each listed port has a run of fill within 50 um of its pin where no routed
-# Metal2 wire covers the new cell's pins. Left out, since no such place is left within 50 um of their pins once these
-# are placed (port registers, hold cells and input buffers take up the rows there):
-#  rst_fe_n sample_data[2] sample_data[7] sample_data[9] sample_data[12] sample_data[13] sample_data[14]
-#  sample_data[15] sample_data[23] sample_data[25] sample_data[26] sample_data[28] sample_data[30] sample_data[31]
-#  sample_data[40] sample_data[42] sample_data[47] sample_data[49] sample_data[53] sample_data[54] sample_data[55]
-#  sample_data[57] sample_data[59] sample_data[60] sample_data[61] sample_data[62] sample_last sample_ready
-#  sample_valid tap_data[5] tap_data[12] tap_data[16] tap_data[20] tap_data[21] tap_data[23] tap_data[26]
-#  tap_data[27] tap_data[28] tap_data[29] tap_data[30] tap_ready tap_valid
+# Metal2 wire of a net that the ECO keeps covers the new cell's pins. The inputs added last take the narrowest
+# buffer, sg13g2_buf_1 (four sites), since only shorter runs of fill are left near their pins. Left out,
+# since no such place is left within 50 um of their pins once these are placed (port registers, hold cells and
+# input buffers take up the rows there):
+#  sample_data[2] sample_data[7] sample_data[9] sample_data[13] sample_data[15] sample_data[23] sample_data[26]
+#  sample_data[28] sample_data[30] sample_data[40] sample_data[47] sample_data[49] sample_data[53] sample_data[54]
+#  sample_data[55] sample_data[59] sample_valid tap_data[5] tap_data[16] tap_data[20] tap_data[21] tap_data[23]
+#  tap_ready tap_valid
 result_data[0]   sg13g2_buf_4
 result_data[1]   sg13g2_buf_4
 result_data[2]   sg13g2_buf_4
@@ -60,3 +60,21 @@ tap_data[24]     sg13g2_buf_2
 tap_data[25]     sg13g2_buf_2
 tap_data[31]     sg13g2_buf_2
 tap_first        sg13g2_buf_2
+rst_fe_n         sg13g2_buf_1
+sample_data[12]  sg13g2_buf_1
+sample_data[14]  sg13g2_buf_1
+sample_data[25]  sg13g2_buf_1
+sample_data[31]  sg13g2_buf_1
+sample_data[42]  sg13g2_buf_1
+sample_data[57]  sg13g2_buf_1
+sample_data[60]  sg13g2_buf_1
+sample_data[61]  sg13g2_buf_1
+sample_data[62]  sg13g2_buf_1
+sample_last      sg13g2_buf_1
+tap_data[12]     sg13g2_buf_1
+tap_data[26]     sg13g2_buf_1
+tap_data[27]     sg13g2_buf_1
+tap_data[28]     sg13g2_buf_1
+tap_data[29]     sg13g2_buf_1
+tap_data[30]     sg13g2_buf_1
+sample_ready     sg13g2_buf_2

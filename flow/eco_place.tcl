@@ -110,7 +110,8 @@ proc wire_shapes {net} {
 
 # Metal2 wires and via landings of the routed nets near the ports. A new cell goes only where none of them covers its
 # pins: on the first trial the held wires crossing the new cells' pins (a clock leaf net's Metal2 over five of them)
-# left 35 shorts and spacing violations that the router could not move.
+# left 35 shorts and spacing violations that the router could not move. The listed ports' own nets are left out,
+# since the ECO destroys their wires and routes them again.
 set margin [expr {70 * $dbu}]
 set regions [lmap change $changes {
   set box [[lindex $change 0] getBBox]
@@ -129,8 +130,9 @@ proc add_obstacle {x0 y0 x1 y1} {
     }
   }
 }
+set port_nets [lmap change $changes {[[lindex $change 0] getNet] getName}]
 foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL" || [$net isSpecial]} {
+  if {[$net getWire] eq "NULL" || [$net isSpecial] || [$net getName] in $port_nets} {
     continue
   }
   set box [$net getTermBBox]

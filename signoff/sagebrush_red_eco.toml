@@ -17,7 +17,7 @@ start = "$release/6_final.odb"
 keep = ["logic", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 # The ECO's own targets. Sign-off counts neither fill nor antenna diodes, so no cell of the start may move or go, and
-# only the change list's 51 buffers are added. The change list touches 102 nets: each port's net and its inner net.
+# only the change list's 69 buffers are added. The change list touches 138 nets: each port's net and its inner net.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -28,8 +28,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 102
+max = 138
 
 [[goal]]
 figure = "cells_added"
-max = 51
+max = 69
