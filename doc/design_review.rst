@@ -294,8 +294,9 @@ in the same way before the ECO was written.
      - high
      - Only the fill under each new cell is taken out and only the gaps left are filled. The goals are that no
        cell of the start moves or goes and that no more than the change list's cells are added.
-     - ECO sign-off ``frozen`` and ``goals`` against the counts in ``runs/eco.rst``: 0 moved, 0 removed, 51 added
-       (trial Y5, trial Y7 and run D2; sign-off counts neither fill nor diodes)
+     - ECO sign-off ``frozen`` and ``goals`` against the counts in ``runs/eco.rst``: 0 moved, 0 removed, 69 added
+       (run F2 at 4651d7e; 51 added in trials Y5 and Y7 and runs D2 and F1 with the first change list; sign-off
+       counts neither fill nor diodes)
    * - E2
      - On a routed database the router also moves neighbours and clock trunks, whatever their wire type or
        dont_touch: run R5's ECO route restarted from the flow's own violation count, and trial X8 on N2 rerouted
@@ -303,16 +304,17 @@ in the same way before the ECO was written.
      - high
      - Route only the changed nets in a scratch session from the DEF in which every other net, the clock nets
        included, is special wiring, and splice their wiring into the patched database.
-     - ECO sign-off ``nets_rerouted`` 102, the change list's count; setup at slow +0.072008 ns before and
-       +0.072014 ns after, on the same read-loop path (trial Y7 and run D2)
+     - ECO sign-off ``nets_rerouted`` 138, the change list's count; setup at slow +0.072008 ns before and
+       +0.072010 ns after, on the same read-loop path (run F2; 102 and +0.072014 ns with the first change list in
+       trial Y7 and runs D2 and F1)
    * - E3
      - The plan fell back to a new implementation after three failed attempts, which would change the frozen
        scripts, the pins and the clock insertion that the chip integrates against.
      - high
      - A missed ECO target stays pending with its best figure and cause, and a new implementation is a job of its
        own.
-     - none; the README says which release is signed off, and the 42 ports without a pin buffer stand in
-       ``signoff/pending``
+     - none; after a fourth placement attempt (trial T4, run F2) the README says which release is signed off, and
+       the 24 ports without a pin buffer stand in ``signoff/pending``
    * - E4
      - The boundary script fails on the release database by design, the supply stage empties its folder, and the
        clock, read-port and hand-off targets read the release's parasitics, so one chain of both legs would stop or
@@ -321,12 +323,13 @@ in the same way before the ECO was written.
      - ``make signoff`` runs a release leg and an ECO leg with their own supply, sign-off and parasitics folders;
        the boundary check runs on the ECO's database only; the [frozen] start is the flow's ``6_final.odb``, which
        nothing later writes.
-     - run D1, one clean ``make signoff`` at 7ac67e2: the release leg reached SIGNOFF PASS, and the ECO leg, run
-       beside it under make's jobs, stopped in its GDS step (fixed in 7c2a666); run D2 then ran the ECO leg alone on
-       D1's database to SIGNOFF PASS. No one run has taken both legs to their verdicts yet
+     - run F2, one clean ``make signoff`` at 4651d7e: both legs ran side by side to SIGNOFF PASS, the ECO's with its
+       [frozen] targets met, and each leg's own checks followed (the boundary check on the ECO's database only);
+       run F1 did the same at c3196ff. Earlier, run D1's ECO leg stopped in its GDS step under make's jobs (fixed in
+       7c2a666)
    * - E5
      - ``scan_*`` and ``test_mode`` lie over the residual file's strip on the north edge, where routing is most
        crowded, and neither Liberty mode times them.
      - medium
      - The rule covers the four streams' ports and both resets; the test ports keep their buffers.
-     - the boundary report's list of ports not under the rule (``runs/eco.rst``)
+     - the boundary report's list of ports not under the rule (run F2, ``runs/boundary_f2.txt``)

@@ -125,7 +125,7 @@ On run C1's routed layout, with sign-off's extracted parasitics (``scripts/clock
      - 0.339
      - 0.461
 
-Release 1.1's ECO leaves the tree as it is. On its database (run D2) the tree reads 1.669 to 2.192 ns and 0.522 ns of
+Release 1.1's ECO leaves the tree as it is. On its database (run F2) the tree reads 1.669 to 2.192 ns and 0.522 ns of
 skew at slow, 0.410 ns at typical and 0.338 ns at fast, and its models state clk_core means of 1.889, 1.222 and
 0.847 ns and clk_fe means of 1.026, 0.666 and 0.461 ns.
 
@@ -147,9 +147,10 @@ Boundary cells
 
 From release 1.1 each stream and reset port has, where the ECO could place one, a buffer of its own with its pin
 within 50 um of the port's pin (specification, section Boundary cells). The chip then drives or loads one cell
-(``sg13g2_buf_2`` on inputs, ``sg13g2_buf_4`` on the result outputs) through a short wire, and the models' arcs no
-longer hold the block's long wires. The 42 ports that still lack one keep release 1.0's first cell, a hold delay
-cell or an input buffer up to 269 um from the pin (up to 41 fF of wire at slow), whose load the models include.
+(``sg13g2_buf_2`` or ``sg13g2_buf_1`` on inputs, ``sg13g2_buf_4`` on the result outputs, ``sg13g2_buf_2`` on
+``sample_ready``) through a short wire, and the models' arcs no longer hold the block's long wires. The 24 ports
+that still lack one keep release 1.0's first cell, a hold delay cell, the flow's antenna diode or (``tap_ready``) an
+output buffer up to 264 um from the pin (up to 36 fF of wire at slow), whose load the models include.
 
 .. list-table::
    :header-rows: 1
@@ -163,32 +164,32 @@ cell or an input buffer up to 269 um from the pin (up to 41 fF of wire at slow),
      - 34
      - 34
      - 49.2
-     - 11.3
+     - 11.9
    * - ``result_ready``
      - 1
      - 1
      - 29.5
-     - 4.0
+     - 3.9
    * - ``sample_*`` inputs
      - 66
-     - 39
-     - 268.6
-     - 41.0
+     - 49
+     - 264.3
+     - 35.9
    * - ``sample_ready``
      - 1
-     - 0
-     - 245.6
-     - 31.5
+     - 1
+     - 37.5
+     - 10.8
    * - ``tap_*`` inputs
      - 34
-     - 22
-     - 178.0
-     - 38.1
+     - 28
+     - 140.6
+     - 29.2
    * - ``tap_ready``
      - 1
      - 0
      - 211.3
-     - 23.5
+     - 23.6
    * - ``sts_*`` inputs
      - 18
      - 18
@@ -201,14 +202,15 @@ cell or an input buffer up to 269 um from the pin (up to 41 fF of wire at slow),
      - 2.9
    * - ``rst_core_n``, ``rst_fe_n``
      - 2
-     - 1
-     - 229.6
-     - 58.5
+     - 2
+     - 34.3
+     - 5.7
 
-The distance is a straight line between the two pins. Along the axes, 31 of the ports that meet the rule lie 50 to
-64.5 um from their buffers, and their pin nets carry at most 11.2 fF at slow.
+The distance is a straight line between the two pins. Along the axes, 38 of the ports that meet the rule lie 50 to
+68.5 um from their buffers, and their pin nets carry at most 15.3 fF at slow.
 
-Each port, from ``scripts/check_boundary.tcl`` on the ECO's database with its sign-off extraction (run D2; distance
+Each port, from ``scripts/check_boundary.tcl`` on the ECO's database with its sign-off extraction (run F2,
+``runs/boundary_f2.txt``; distance
 from the port's pin to the first cell's pin; wire length as routed):
 
 .. include:: boundary_ports.rst

@@ -8,38 +8,39 @@ Release 1.1
 Release 1.1 gives the stream and reset ports of Sagebrush-RED a buffer at their pins, made by an ECO on release
 1.0's routed layout. The RTL, the constraints and the flow up to the routed and filled database did not change, so
 make rebuilds release 1.0's database, and the ECO is a script on it with its own sign-off configuration. Release 1.1
-is not signed off: 42 of the 158 ports under the boundary rule still have no buffer within 50 um of their pins.
+is not signed off: 24 of the 158 ports under the boundary rule still have no buffer within 50 um of their pins.
 Release 1.0 remains the signed-off hand-off.
 
 Commit and run
 --------------
 
-Run D1 is one ``make signoff`` of a clean checkout of commit 7ac67e2 into an empty build folder at eight threads
-(``runs/signoff_d1.txt``). Its flow rebuilt release 1.0's block with run C1's figures to the last digit, and its
-release leg signed it off with ``signoff/sagebrush_red.toml``: **SIGNOFF PASS**, with every project script passing.
-Its ECO leg stopped in the GDS step, which make had started beside the final report. Commit 7c2a666 runs those two
-steps one at a time, and run D2 ran the ECO leg at 7c2a666 on D1's routed database: the ECO, its supply stage,
-``signoff/sagebrush_red_eco.toml --release`` and the leg's own scripts (``runs/signoff_d2.txt``). Its verdict is
-**SIGNOFF PASS**. The hand-off views were written from D2's database (``runs/handoff_d2.txt``). No single
-``make signoff`` has run both legs to their verdicts at one commit. After 7c2a666, commit 9f48045 drops the RTL-only
-reset check from the ECO leg's own checks, sorts the boundary report by port name and starts the diode rule's length
-at 0; the ECO's placement on D1's database, rerun at 9f48045, equals D2's file by file. The other later commits change
-documents, run records and excerpts.
+Run F2 is one ``make signoff`` of a clean checkout of commit 4651d7e into an empty build folder at eight threads
+(``runs/signoff_f2.txt``). Its flow rebuilt release 1.0's block with run C1's figures to the last digit; its release
+leg signed that block off with ``signoff/sagebrush_red.toml`` and its ECO leg signed the ECO's database off with
+``signoff/sagebrush_red_eco.toml --release``. Both verdicts are **SIGNOFF PASS**, the ECO's [frozen] targets are
+met, and every project script passes on both databases except the boundary check on the ECO's. The hand-off views
+were written from F2's ECO database (``runs/handoff_f2.txt``, the manifest naming F2 and 4651d7e). The later commits
+change documents, run records and excerpts, the layout picture, and the ECO's record figures in
+``runs/signoff.csv``, which were renewed from F2's ECO leg.
+
+Earlier runs of the same ECO with its first change list of 51 ports: run D1 (7ac67e2, its ECO leg stopped in the GDS
+step), run D2 (7c2a666, the ECO leg alone on D1's database) and run F1 (c3196ff, one ``make signoff`` with both
+legs at SIGNOFF PASS and 42 ports over the boundary limit).
 
 What changed
 ------------
 
 - ``make eco`` (``flow/eco_place.tcl``, ``eco_guides.tcl``, ``eco_route.tcl``, ``eco_splice.tcl``,
-  ``flow/eco_nets.py``) replaces the earlier repair stage. It reads its edits from ``eco/boundary_buffers.txt``: 51
-  ports get an ``sg13g2_buf_2`` or ``sg13g2_buf_4`` within 50 um of their pins, placed on fill where no routed Metal2
-  covers the new cell's pins, with an antenna diode on each of the 33 long result nets. Only the fill under a new
-  cell is taken out and only the gaps are filled again. The changed nets are routed in a scratch session in which
-  every other net is special wiring, the inner nets along the port nets' old wires, and spliced into the patched
-  database (``runs/eco.rst``).
+  ``flow/eco_nets.py``) replaces the earlier repair stage. It reads its edits from ``eco/boundary_buffers.txt``: 69
+  ports get an ``sg13g2_buf_1``, ``sg13g2_buf_2`` or ``sg13g2_buf_4`` within 50 um of their pins, placed on fill where
+  no routed Metal2 wire of a kept net covers the new cell's pins, with an antenna diode on each of the 33 long result
+  nets. Only the fill under a new cell is taken out and only the gaps are filled again. The changed nets are routed
+  in a scratch session in which every other net is special wiring, the inner nets along the port nets' old wires,
+  and spliced into the patched database (``runs/eco.rst``).
 - ``signoff/sagebrush_red_eco.toml`` includes the same limits and the shared part of the configuration
   (``signoff/sagebrush_red.block.toml``), freezes logic, placement, clock tree, ports, pins, pin order and outline
-  against the release's routed database, and sets the ECO's goals: no cell moved or removed, at most 51 cells added
-  and 102 nets routed again. Its record figures stand under ``sagebrush_red_eco`` in ``runs/signoff.csv``.
+  against the release's routed database, and sets the ECO's goals: no cell moved or removed, at most 69 cells added
+  and 138 nets routed again. Its record figures stand under ``sagebrush_red_eco`` in ``runs/signoff.csv``.
 - ``make signoff`` runs the release leg and the ECO leg with their own supply, sign-off and parasitics folders;
   ``make handoff`` and the clock and read-port reports of the ECO leg take the ECO's database and extraction.
 - ``scripts/check_boundary.tcl`` measures the boundary rule; it runs on the ECO's database only. On release 1.0's
@@ -49,7 +50,7 @@ What changed
 Figures
 -------
 
-From runs D1 (release leg) and D2 (ECO leg); the README's table has every target with its limit.
+From run F2's two legs; the README's table has every target with its limit.
 
 .. list-table::
    :header-rows: 1
@@ -62,16 +63,16 @@ From runs D1 (release leg) and D2 (ECO leg); the README's table has every target
      - SIGNOFF PASS with ``--release``, 31 checks passed, goals 9 of 9
    * - frozen
      - -
-     - 0 cells moved or removed, 51 added, 102 nets routed again
+     - 0 cells moved or removed, 69 added, 138 nets routed again
    * - boundary (``scripts/check_boundary.tcl``)
-     - 93 of 158 ports break the rule (on run C1's database, which D1 rebuilt)
-     - 42 of 158 break it (28 sample, 13 tap, ``rst_fe_n``)
+     - 93 of 158 ports break the rule (on run C1's database, which F2 rebuilt)
+     - 24 of 158 break it (17 sample, 7 tap)
    * - setup at slow; hold at fast
      - +0.072 ns; +0.052 ns
-     - +0.072 ns; +0.052 ns
+     - +0.072 ns; +0.055 ns
    * - output setup at slow
      - +2.592 ns
-     - +2.279 ns
+     - +2.277 ns
    * - read ports at slow
      - +0.072 to +0.483 ns
      - +0.072 to +0.483 ns
@@ -83,14 +84,15 @@ From runs D1 (release leg) and D2 (ECO leg); the README's table has every target
      - up to 0.001 ns
    * - power
      - 47.28 mW
-     - 47.28 mW
+     - 47.29 mW
 
 Listed misses
 -------------
 
-- The boundary rule is met on 116 of 158 ports. The other 42 keep release 1.0's first cell, a hold delay cell or an
-  input buffer up to 269 um from the pin: no place within 50 um of their pins is left where a new cell's pins are
-  clear of routed Metal2. Three placements were tried (``runs/eco.rst``); only moving cells of the release, or a new
+- The boundary rule is met on 134 of 158 ports. The other 24 keep release 1.0's first cell, a hold delay cell, the
+  flow's antenna diode or (``tap_ready``) an output buffer up to 264 um from the pin: for 21 of them no run of fill
+  within 50 um of the pin holds even ``sg13g2_buf_1``, and at the other three routed Metal2 of kept nets covers the
+  new cell's pins. Four placements were tried (``runs/eco.rst``); only moving cells of the release, or a new
   implementation that keeps rows free at the pins, would place them. The row stands in ``signoff/pending``.
 - The weaknesses of release 1.0 below stand, except the models' check at its tolerance on the result port, which
   the ECO removes.

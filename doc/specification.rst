@@ -634,8 +634,9 @@ Liberty models times them.
 Release 1.0 placed the flow's port buffers by their registers, so the result stream's output buffers lie west of
 the stack, 1,350 to 1,700 um from their pins on the east edge. Release 1.1 adds a buffer at the pin by an ECO on the
 released layout (section ECO). The rows at the south and west stream pins are taken up by port registers, hold
-delay cells and the flow's input buffers, and under most of the remaining fill the routed Metal2 wires cover a new
-cell's pins, so some ports there get no buffer in the ECO and keep their present first cell. The integration notes
+delay cells and the flow's input buffers, and within 50 um of some of those pins no run of fill is left that holds
+even the narrowest buffer with its pins clear of the routed Metal2 wires, so those ports get no buffer in the ECO
+and keep their present first cell. The integration notes
 list every port. A new implementation would keep a band of rows free at each stream's pins until the pin buffers are
 placed there, and would place the result stream's registers by the east edge.
 
@@ -646,8 +647,10 @@ A late change to a released layout is made by ECO: the release's RTL and scripts
 rebuilds its routed database, and the ECO is a script on that database with its own sign-off configuration
 (``signoff/sagebrush_red_eco.toml``) and targets. The boundary ECO reads its edits from ``eco/boundary_buffers.txt``
 and finds every object by name. Each new cell goes on the nearest run of fill cells in which no routed Metal2 wire
-covers the cell's pins, only the fill under it is taken out, and only the gaps that remain are filled again, so no
-cell of the release moves. An inner net whose driver lies more than 300 um away gets an antenna diode beside the new
+of a kept net covers the cell's pins (the listed ports' own nets are routed again, so their old wires do not count),
+only the fill under it is taken out, and only the gaps that remain are filled again, so no cell of the release
+moves. Inputs take ``sg13g2_buf_2``, or ``sg13g2_buf_1``, the narrowest buffer, at the ports where the first
+placements found no room, and outputs ``sg13g2_buf_4`` on the result stream, whose inner nets are long, and ``sg13g2_buf_2`` otherwise. An inner net whose driver lies more than 300 um away gets an antenna diode beside the new
 gate, placed the same way.
 
 Only the changed nets are routed again. The detailed router, run on the routed database, also moves neighbouring

@@ -7,8 +7,8 @@ Boundary ECO, release 1.1
 
 The boundary ECO gives every stream and reset port a buffer at its pin on the released layout (specification,
 sections Boundary cells and ECO). It runs as ``make eco`` on the flow's routed, filled ``6_final.odb``, which make
-rebuilds from release 1.0's files, and is signed off by ``signoff/sagebrush_red_eco.toml``. The trials below ran on
-run C1's database (24f4a3f), which the release run rebuilds exactly.
+rebuilds from release 1.0's files, and is signed off by ``signoff/sagebrush_red_eco.toml``. Trials Y1 to Y7 ran on
+run C1's database (24f4a3f) and trial T4 on run D1's, which rebuilt C1's exactly.
 
 Where the boundary cells sat
 ----------------------------
@@ -54,10 +54,10 @@ rule (``runs/boundary_c1.txt`` has every port)::
 Placement
 ---------
 
-Each listed port gets a new ``sg13g2_buf_2`` (inputs) or ``sg13g2_buf_4`` (outputs) on a run of fill cells near its
-pin, and only the fill under the new cell is taken out. Fill within 50 um of the south and west pins is scarce: the
-port registers, the hold delay cells and the input buffers take up those rows. Three placements of all 93 ports
-were tried before the route:
+Each listed port gets a new ``sg13g2_buf_2`` or ``sg13g2_buf_1`` (inputs) or ``sg13g2_buf_4`` or ``sg13g2_buf_2``
+(outputs) on a run of fill cells near its pin, and only the fill under the new cell is taken out. Fill within 50 um
+of the south and west pins is scarce: the port registers, the hold delay cells and the input buffers take up those
+rows. Three placements of all 93 ports were tried before the route:
 
 .. list-table::
    :header-rows: 1
@@ -72,10 +72,26 @@ were tried before the route:
      - 26
 
 The router then failed at cells whose pins lay under routed Metal2 (trial Y2 below), so a new cell now goes only
-where no Metal2 wire or Via1/Via2 landing of another net lies within 0.25 um of its pins. With that rule 51 of the
-93 ports keep a place within 50 um, and the change list (``eco/boundary_buffers.txt``) holds those 51. The other 42
-(28 sample, 13 tap and ``rst_fe_n``) keep their present first cell and stay in ``signoff/pending``. Only moving cells
-of the release, or a new implementation with rows kept free at the pins, would give them a buffer.
+where no Metal2 wire or Via1/Via2 landing of another net lies within 0.25 um of its pins. With that rule and
+``sg13g2_buf_2`` on every input, 51 of the 93 ports kept a place within 50 um, and release 1.1's first change list
+(commit 7ac67e2, runs Y7, D1 and D2) held those 51.
+
+A fourth attempt (commit 4651d7e) combines the third attempt's narrower cell with the clear-pin rule, and leaves out of
+the rule the wires of the listed ports' own nets, which the ECO destroys and routes again; the first rule had counted
+them, so a port's own old wire kept the new cell off the fill beside its pin. Placed on run D1's database with every
+one of the 93 ports listed (``sg13g2_buf_1`` for the 40 inputs left over, ``sg13g2_buf_2`` for the two ready
+outputs), it put 69 within 50 um. Each change alone, in the same
+placement of all 93, gave 63 (the rule change, ``sg13g2_buf_2`` on every input) and 68 (``sg13g2_buf_1`` under the
+first rule). The change list now holds those 69:
+the first 51 with their cells, 17 inputs on ``sg13g2_buf_1`` (``rst_fe_n``, ten sample and six tap ports; with
+``sg13g2_buf_2`` on those inputs the same placement found a place for 12 of the 42 left-over ports, not 18) and ``sample_ready`` on ``sg13g2_buf_2``. The other 24
+(``sample_data[2]``, ``[7]``, ``[9]``, ``[13]``, ``[15]``, ``[23]``, ``[26]``, ``[28]``, ``[30]``, ``[40]``, ``[47]``,
+``[49]``, ``[53]``, ``[54]``, ``[55]``, ``[59]``, ``sample_valid``, ``tap_data[5]``, ``[16]``, ``[20]``, ``[21]``,
+``[23]``, ``tap_ready``, ``tap_valid``) keep their present first cell and stay in ``signoff/pending``. Read on trial T4's
+database (below), no run of fill within 50 um of the pin holds even ``sg13g2_buf_1`` for 21 of them, and for
+``sample_data[55]``, ``tap_ready`` and ``tap_valid`` every place that does has a routed Metal2 wire of a kept net
+over the new cell's pins. Only moving cells of the release, or a new
+implementation with rows kept free at the pins, would give them a buffer.
 
 The output ports' inner nets keep the long wire from the register's buffer to the new buffer. Their route ended on
 the new buffer's gate with a Metal3 antenna ratio of up to 501 (limit 200, trial Y3), so an inner net whose driver
@@ -134,7 +150,7 @@ Y5's database, through the flow's final report, GDS and the supply stage, passed
 diodes are not counted) and ``nets_rerouted`` 102, which is the change list's count: each of its 51 ports' net and the
 new inner net. ``--record`` of the record's checks on it gave setup +0.072014 ns and hold +0.052321 ns (release:
 +0.072008 and +0.052191), 47.285 mW and 16,647 cycles a window; those figures stand under ``sagebrush_red_eco`` in
-``runs/signoff.csv``.
+``runs/signoff.csv`` until run F2's replaced them.
 
 Trial Y7 ran the committed ECO leg (``make eco-leg`` at 7ac67e2) on C1's database: placement, guides, scratch route
 and splice gave files equal to Y5's, the route took 16.6 minutes, and ``signoff run
@@ -151,12 +167,30 @@ Y5 and Y7, **SIGNOFF PASS** with ``--release`` and every figure equal to Y7's, i
 58 min (the scratch route 18.7 minutes of it). Its hand-off views pass every read-back check
 (``runs/handoff_d2.txt``).
 
+Trial T4 ran the fourth attempt's ECO leg (``make eco-leg`` at 4651d7e, 69 ports) on a copy of D1's flow results:
+69 buffers and 33 diodes placed, 116 fill cells taken out and 66 put back, 138 nets to route. The scratch route went
+434, 113, 93, 6, 3, 3 and 0 violations (16 minutes of 32 for the leg), and sign-off ended **SIGNOFF PASS** with
+``--release`` (31 passed; frozen 7 of 7; goals 9 of 9 with ``cells_moved`` 0, ``cells_removed`` 0, ``cells_added``
+69, ``nets_rerouted`` 138; record 18 of 18): setup +0.07201 ns at slow and hold +0.054621 ns at fast. Its own
+checks pass (floorplan, clock, read ports, TopMetal2, scan shift) but the boundary check, which lists the 24 ports
+above.
+
+Run F1, ``make signoff`` of a clean checkout of c3196ff (the 51-port change list) into an empty build folder, took
+both legs to their verdicts in one run (``runs/signoff_f1.txt``): both SIGNOFF PASS, every figure of the release leg
+equal to D1's and of the ECO leg to D2's, and every own script passing but the boundary check (42 ports). Run F2,
+``make signoff`` of a clean checkout of 4651d7e, is release 1.1's run (``runs/signoff_f2.txt``): the flow rebuilt
+C1's database again (its global-route log equal to D1's but for run times), the release leg ended **SIGNOFF PASS**
+(30 passed) and the ECO leg **SIGNOFF PASS** with ``--release`` (31 passed, frozen 7 of 7, goals 9 of 9), with every
+figure equal to T4's. Every own script passes on both databases but the boundary check on the ECO's (24 of 158;
+``runs/boundary_f2.txt``). The ECO leg took 31 minutes (scratch route 17.6) against 2 h 19 min for F2's flow, which
+ran beside F1 (D1's flow alone: 1 h 58 min). The hand-off views written from F2's ECO database pass every read-back
+check, and the top-level trial meets the port budgets (``runs/handoff_f2.txt``).
+
 Before and after
 ----------------
 
-Release 1.0's database (run C1) against the ECO's (trial Y7, the same start), each with its own sign-off
-extraction. Slack from sign-off's ``slack`` check, the worst path of each kind (``scripts/compare_signoff.py`` gave
-every kind, mode and corner):
+Release 1.0's database against the ECO's, both from run F2 (its release leg and its ECO leg), each with its own
+sign-off extraction. Slack from sign-off's ``slack`` check, the worst path of each kind:
 
 .. list-table::
    :header-rows: 1
@@ -168,45 +202,49 @@ every kind, mode and corner):
      - Output hold (ns)
    * - func, slow
      - +0.0720, +0.0720
-     - +0.1991, +0.1990
-     - +2.5922, +2.2794
-     - +0.4549, +0.4553
+     - +0.1991, +0.1992
+     - +2.5922, +2.2766
+     - +0.4549, +0.4552
    * - func, typical
      - +2.1607, +2.0570
      - +0.1188, +0.1192
-     - +3.0535, +2.8711
+     - +3.0535, +2.8639
      - +0.2549, +0.2551
    * - func, fast
      - +2.5528, +2.4874
-     - +0.0522, +0.0523
-     - +3.2032, +3.2014
-     - +0.1495, +0.1497
+     - +0.0522, +0.0546
+     - +3.2032, +3.1975
+     - +0.1495, +0.1496
    * - shift, slow
      - +5.6858, +5.6858
-     - +0.1991, +0.1991
-     - +28.346, +28.161
-     - +0.4551, +0.4555
+     - +0.1991, +0.1992
+     - +28.346, +28.159
+     - +0.4551, +0.4554
    * - shift, typical
      - +6.4247, +6.4247
-     - +0.1188, +0.1191
-     - +28.909, +28.753
+     - +0.1188, +0.1192
+     - +28.909, +28.746
      - +0.2549, +0.2551
    * - shift, fast
      - +6.8350, +6.8350
-     - +0.0522, +0.0523
-     - +29.212, +29.083
-     - +0.1495, +0.1497
+     - +0.0522, +0.0546
+     - +29.212, +29.079
+     - +0.1495, +0.1496
 
 The setup path at slow is the same read loop (lane 5's ``read_select_low[29]`` to ``bin_i_q[3][20]``), 0.072008 ns
-before and 0.072014 ns after. The output paths lose up to 0.31 ns to the new buffer, and the inputs' setup at typical
-and fast up to 0.10 ns; every budget keeps more than 2 ns. The read ports at slow (``scripts/port_report.tcl``), ports
-0 to 7: +0.419, +0.314, +0.483, +0.283, +0.179, +0.072, +0.338, +0.312 ns before and +0.419, +0.314, +0.483, +0.283,
-+0.180, +0.072, +0.340, +0.312 ns after. The clk_core tree (``scripts/clock_report.tcl``), which the ECO does not
-touch, reads insertion 1.670 to 2.194 ns and skew 0.525 ns at slow before, and 1.669 to 2.192 ns and 0.522 ns after;
-0.412 and 0.339 ns of skew at typical and fast before, 0.410 and 0.338 ns after.
+before and 0.072010 ns after. The worst hold path at fast is the same scan path in the residual file
+(``entry_q[46][15]`` to ``entry_q[26][15]``'s scan input), 0.052191 ns before and 0.054621 ns after; the ECO changes
+none of its cells or nets, and why its extracted figure moved was not read. The output paths lose up to 0.32 ns to
+the new buffer, and the inputs' setup at typical and fast up to 0.10 ns; every budget keeps more than 2 ns. The read
+ports at slow (``scripts/port_report.tcl``), ports 0 to 7: +0.419, +0.314, +0.483, +0.283, +0.179, +0.072, +0.338,
++0.312 ns before and +0.419, +0.314, +0.483, +0.283, +0.186, +0.072, +0.340, +0.312 ns after. The clk_core tree
+(``scripts/clock_report.tcl``), which the ECO does not touch, reads insertion 1.670 to 2.194 ns and skew 0.525 ns at
+slow before, and 1.669 to 2.192 ns and 0.522 ns after; 0.412 and 0.339 ns of skew at typical and fast before, 0.410
+and 0.338 ns after.
 
 The boundary by port group (``scripts/check_boundary.tcl``; distance to the first cell's pin, wire on the pin net at
-slow):
+slow; before from ``runs/boundary_c1.txt``, run C1's database, which F2's flow rebuilt, after from
+``runs/boundary_f2.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -218,31 +256,31 @@ slow):
    * - ``result_*`` outputs (34)
      - 34, 0
      - 1,648.1, 49.2
-     - 348.2, 11.3
+     - 348.2, 11.9
    * - ``sample_*`` inputs (66)
-     - 27, 27
-     - 268.6, 268.6
-     - 41.0, 41.0
+     - 27, 17
+     - 268.6, 264.3
+     - 41.0, 35.9
    * - ``tap_*`` inputs (34)
-     - 20, 12
-     - 178.0, 178.0
-     - 38.8, 38.1
+     - 20, 6
+     - 178.0, 140.6
+     - 38.8, 29.2
    * - ``sts_*`` inputs (18)
      - 8, 0
      - 131.7, 47.5
      - 26.0, 9.8
    * - the three ready outputs and ``result_ready``
-     - 2, 2
-     - 245.6, 245.6
-     - 31.5, 31.5
-   * - resets (2)
      - 2, 1
-     - 381.1, 229.6
-     - 58.5, 58.5
+     - 245.6, 211.3
+     - 31.5, 23.6
+   * - resets (2)
+     - 2, 0
+     - 381.1, 34.3
+     - 58.5, 5.7
 
 The hand-off models against flat timing (``make -k handoff-check``, ``check_models``), the largest difference model
 minus flat in each group, setup and hold, at slow, typical and fast (before from ``runs/handoff_c1.txt``, after from
-Y7's views):
+``runs/handoff_f2.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -252,22 +290,23 @@ Y7's views):
      - After (ns)
    * - ``result_*`` outputs
      - +0.015 and -0.010, +0.016 and -0.017, +0.020 and -0.019
-     - -0.001 and +0.001, -0.001 and +0.001, -0.001 and +0.000
+     - -0.001 and +0.001, -0.001 and +0.001, -0.000 and +0.000
    * - ``sample_*`` inputs
      - +0.007 and -0.014, +0.007 and -0.011, +0.006 and -0.009
-     - the same
+     - +0.008 and -0.014, +0.007 and -0.011, +0.006 and -0.009
    * - ``tap_*`` inputs
      - -0.006 and -0.000, -0.004 and +0.000, -0.003 and +0.001
-     - -0.005 and -0.000, -0.004 and +0.000, -0.003 and +0.001
+     - -0.003 and -0.002, -0.002 and -0.001, +0.001 and -0.001
    * - ``sts_*`` inputs
      - -0.003 and -0.001, +0.000 and -0.002, +0.001 and -0.001
-     - +0.000 and -0.002, +0.000 and -0.002, +0.001 and -0.001
+     - +0.000 and -0.002, +0.001 and -0.002, +0.001 and -0.001
    * - ``sample_ready``
      - -0.009 and +0.008, -0.008 and +0.008, -0.007 and +0.007
-     - the same
+     - -0.011 and +0.010, -0.009 and +0.009, -0.007 and +0.007
 
 The result port's models now agree with flat timing to 0.001 ns, where release 1.0's passed at exactly the 0.020 ns
-tolerance. The sample inputs, which got no pin buffer, keep their difference.
+tolerance. The sample inputs keep their difference. ``sample_ready``, which now has a pin buffer, differs by up to
+0.011 ns at slow against 0.009 before; its cause was not read.
 
 Earlier ECO stage, trials on runs R5 and N2
 ===========================================

@@ -532,14 +532,56 @@ produce.
      - -
      - 0 routing violations, 0 DRC, LVS clean
      - 959,725
+   * - T4
+     - 4651d7e
+     - the ECO's fourth placement attempt (69 ports; the listed ports' own old wires no longer block a new cell,
+       ``sg13g2_buf_1`` on 17 inputs): ``make eco-leg`` on a copy of D1's flow results, then the ECO leg's own
+       checks; 8 threads on 7 cores beside run F1, 32 minutes for the leg (scratch route 16 minutes, 434 to 0
+       violations in seven iterations)
+     - routed, full sign-off of the ECO (extracted parasitics)
+     - +0.072
+     - 0
+     - +0.055 (fast, function)
+     - -
+     - 0 routing violations, 0 DRC, LVS clean; SIGNOFF PASS, 31 passed, goals 9 of 9 (69 added, 138 rerouted),
+       record 18 of 18; own checks pass but the boundary check (24 of 158 ports)
+     - 959,858
+   * - F1
+     - c3196ff
+     - ``make signoff`` of a clean checkout into an empty build folder, 8 threads, both legs to their verdicts in
+       one run (2 h 49 min; ``runs/signoff_f1.txt``): every figure of both legs equal to D1's and D2's. Release leg
+       SIGNOFF PASS, 30 passed, own scripts pass; ECO leg SIGNOFF PASS with ``--release``, 31 passed, own scripts
+       pass but the boundary check (42 of 158 ports)
+     - routed, full sign-off of the release and of the ECO (extracted parasitics)
+     - +0.072
+     - 0
+     - +0.052 (fast, both modes)
+     - 0 (33.7%)
+     - 0 routing violations, 0 DRC, LVS clean
+     - 958,898 (release), 959,725 (ECO)
+   * - F2
+     - 4651d7e
+     - ``make signoff`` of a clean checkout into an empty build folder, 8 threads, beside run F1: release 1.1's run
+       (2 h 56 min; flow 2 h 19 min, ECO leg 31 minutes; ``runs/signoff_f2.txt``). The flow repeated D1's (global
+       route log equal but for run times, every release figure equal). Release leg SIGNOFF PASS, 30 passed, own
+       scripts pass; ECO leg SIGNOFF PASS with ``--release``, 31 passed, frozen 7 of 7, goals 9 of 9 (69 added, 138
+       rerouted), every figure equal to T4's, own scripts pass but the boundary check (24 of 158 ports,
+       ``runs/boundary_f2.txt``). Hand-off views built and every read-back check passes (``runs/handoff_f2.txt``)
+     - routed, full sign-off of the release and of the ECO (extracted parasitics)
+     - +0.072
+     - 0
+     - +0.052 (release), +0.055 (ECO; fast, both modes)
+     - 0 (33.7%)
+     - 0 routing violations, 0 DRC, LVS clean
+     - 958,898 (release), 959,858 (ECO)
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary
-ECO's trials Y1 to Y7 and runs D1 and D2, and the earlier stage's trials X1 to X8), ``size.rst`` (S2), ``signoff_r3.txt``, ``signoff_r5.txt``, ``signoff_r5_sdc.txt`` and
+ECO's trials Y1 to Y7 and T4 and runs D1, D2, F1 and F2, and the earlier stage's trials X1 to X8), ``size.rst`` (S2), ``signoff_r3.txt``, ``signoff_r5.txt``, ``signoff_r5_sdc.txt`` and
 ``signoff_r5_final.txt``, ``signoff_n2_pre.txt``, ``signoff_n2_final.txt``, ``signoff_b2.txt``, ``signoff_c1.txt``,
-``signoff_d1.txt``, ``signoff_d2.txt``, ``handoff_n2.txt``, ``handoff_b2.txt``, ``handoff_c1.txt`` and
-``handoff_d2.txt`` (sign-off and hand-off excerpts), and ``boundary_c1.txt`` (the boundary check on release 1.0's
-database).
+``signoff_d1.txt``, ``signoff_d2.txt``, ``signoff_f1.txt``, ``signoff_f2.txt``, ``handoff_n2.txt``, ``handoff_b2.txt``, ``handoff_c1.txt`` and
+``handoff_d2.txt`` and ``handoff_f2.txt`` (sign-off and hand-off excerpts), and ``boundary_c1.txt`` and
+``boundary_f2.txt`` (the boundary check on release 1.0's database and on run F2's ECO database).
 ``correlation.rst`` also has U2, B2 and C1 against N2.
 
 Lane count

@@ -13,10 +13,10 @@ The picture is the routed block of run C1 (24f4a3f), release 1.0's layout, which
 residual file in green and the recorrelation lanes each in a colour of their own (lane 7 shares lane 0's): the four
 sample banks in the south-east with their 80 um channels, the tap and polarity SRAMs on the west edge, and along the
 north edge the file between lanes 0 to 3 (west) and lanes 4 to 7 (east). The routed view of the same block is
-`doc/images/sagebrush_red_layout.png`, and that of release 1.1's ECO database (run D2, `make layout-image RESULTS=<the
+`doc/images/sagebrush_red_layout.png`, and that of release 1.1's ECO database (run F2, `make layout-image RESULTS=<the
 ECO's supply folder> LAYOUT_OUT=doc/images/sagebrush_red_layout_eco.png`) is
-`doc/images/sagebrush_red_layout_eco.png`; at that scale the two look alike, since the ECO adds 51 buffers and 33
-diodes by the edges and reroutes 102 nets.
+`doc/images/sagebrush_red_layout_eco.png`; at that scale the two look alike, since the ECO adds 69 buffers and 33
+diodes by the edges and reroutes 138 nets.
 
 The block is flat, so it has one level: no partition or hardened block is built, no level has timing views of its
 own, and sign-off times the whole layout at once.
@@ -24,62 +24,60 @@ own, and sign-off times the whole layout at once.
 Release 1.0 remains the block's **signed-off** hand-off (`doc/release_notes.rst`): run C1, one `make signoff` of a
 clean checkout of 24f4a3f, ended SIGNOFF PASS with every project script passing (`runs/signoff_c1.txt`,
 `runs/handoff_c1.txt`). Release 1.1 gives the stream and reset ports a buffer at their pins by an ECO on release
-1.0's routed layout, and it is **not signed off**: one of its targets is missed. `make signoff` now runs two legs
-after the flow. The release leg signs off the flow's routed block with `signoff/sagebrush_red.toml`; the ECO leg runs
-the ECO on that database and signs off its result with `signoff/sagebrush_red_eco.toml --release`, whose [frozen]
-table compares it with the release's database. Run D1, one `make signoff` of a clean checkout of 7ac67e2 into an
-empty build folder at eight threads, rebuilt release 1.0's block with C1's figures to the last digit and its release
-leg ended **SIGNOFF PASS** with every project script passing (`runs/signoff_d1.txt`). Its ECO leg stopped in the GDS
-step, which make had started beside the final report; 7c2a666 runs those steps one at a time, and run D2 ran the ECO
-leg alone at 7c2a666 on D1's routed database (`make eco-leg`, then the leg's own checks). D2 ended **SIGNOFF PASS**
-(`runs/signoff_d2.txt`) with the ECO's own goals met: no cell of the release moved or removed, and only the change
-list's 102 nets routed again. Every project script passes on the ECO's database except the boundary check, where 42
-of the 158 ports under the rule still lack a buffer within 50 um, because the rows at the south and west pins have no
-free place for one (`signoff/pending`, `runs/eco.rst`). No single clean `make signoff` has run both legs to their
-verdicts. The hand-off views were written from D2's database and every read-back check passes
-(`runs/handoff_d2.txt`). Setup holds +0.072 ns at the slow corner on the residual file's read loop and hold
-+0.052 ns at the fast corner, as in release 1.0. The RTL is frozen at 6f54d89 (`runs/runs.rst`, RTL freeze) and did
-not change for release 1.1.
+1.0's routed layout, and it is **not signed off**: one of its targets is missed. `make signoff` runs two legs after
+the flow. The release leg signs off the flow's routed block with `signoff/sagebrush_red.toml`; the ECO leg runs the
+ECO on that database and signs off its result with `signoff/sagebrush_red_eco.toml --release`, whose [frozen] table
+compares it with the release's database. Run F2, one `make signoff` of a clean checkout of 4651d7e into an empty
+build folder at eight threads, took both legs to their verdicts (`runs/signoff_f2.txt`): its flow rebuilt release
+1.0's block with run C1's figures to the last digit, the release leg ended **SIGNOFF PASS**, and the ECO leg ended
+**SIGNOFF PASS** with the ECO's own goals met: no cell of the release moved or removed, 69 buffers added and only the
+change list's 138 nets routed again. Every project script passes on both databases except the boundary check on the
+ECO's, where 24 of the 158 ports under the rule still lack a buffer within 50 um, because no run of fill near their
+pins is left for one (`signoff/pending`, `runs/eco.rst`). The hand-off views were written from F2's ECO database and
+every read-back check passes (`runs/handoff_f2.txt`). Setup holds +0.072 ns at the slow corner on the residual
+file's read loop and hold +0.055 ns at the fast corner (release 1.0: +0.052 ns). The RTL is frozen at 6f54d89
+(`runs/runs.rst`, RTL freeze) and did not change for release 1.1.
 
 ## Targets and measured results
 
-Every figure of the ECO's database comes from run D2, the ECO leg at 7c2a666 on run D1's routed database, and the
-release's from run D1, `make signoff` of a clean checkout of 7ac67e2 into an empty build folder at eight threads:
-sign-off's checks as named, the project's scripts as each leg's `make -k own-checks` (and `own-boundary` on the
-ECO's database) ran them. `runs/runs.rst` has every flow run.
+Every figure comes from run F2, `make signoff` of a clean checkout of 4651d7e into an empty build folder at eight
+threads: the ECO's database's from its ECO leg and the release's from its release leg, sign-off's checks as named,
+the project's scripts as each leg's own checks (`make -k own-checks` on the release's database, `own-layout` and
+`own-boundary` on the ECO's) ran them, and the hand-off checks as `make -k handoff-check` ran them on the views of
+F2's ECO database. `runs/runs.rst` has every flow run.
 
 | Target (specification) | Limit | Measured | Met | Commit, run |
 |---|---|---|---|---|
-| Sign-off of the release and of the ECO | SIGNOFF PASS for both | release: PASS, 30 checks passed; ECO (`--release`): PASS, 31 passed | yes | 7ac67e2, sign-off, run D1 (release); 7c2a666, sign-off, run D2 (ECO) |
-| ECO: cells of the release moved or removed | none (fill excepted) | 0 moved, 0 removed; 51 buffers added (and 33 diodes, 56 fill cells in 98's place, which sign-off does not count) | yes | 7c2a666, sign-off `frozen`, `goals`, run D2 |
-| ECO: nets routed again | at most the change list's 102 | 102 | yes | 7c2a666, sign-off `frozen`, `goals`, run D2 |
-| Boundary: a buffer of its own within 50 um of each stream and reset pin | every one of 158 ports | 116 of 158; 42 not (28 sample, 13 tap, `rst_fe_n`); release 1.0: 65 of 158 | no (pending) | 7c2a666, `scripts/check_boundary.tcl`, run D2 |
-| Sustained window time, L = 8 | at most 131,072/L + 320 = 16,704 cycles | 16,647 cycles | yes | 7c2a666, sign-off `bench`, run D2 |
-| Lane count L | 6 to 10 | 8 | yes | 7c2a666, sign-off `goals`, run D2 |
-| Results bit-exact against the model | every result word | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | yes | 7c2a666, sign-off `bench`, `gatesim`, run D2 |
-| Final netlist against the RTL | every register | 6,217 of 6,217 next states proved equal, in functional mode (scan_en and test_mode low) | yes | 7c2a666, sign-off `rtl`, run D2 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | yes | 7c2a666, sign-off `mutants`, run D2 |
-| Coverage | 90% lines and branches | 98.8% lines, 97.9% branches | yes | 7c2a666, sign-off `coverage`, run D2 |
-| Standard cells | estimate 32,000 (planned size now 47,500, `runs/size.rst`), ceiling 64,000 | 47,541 cells in synthesis; 56,539 placed (959,725 um²) | estimate exceeded | 7c2a666, sign-off `size`, `placement`, run D2 |
-| Outline | frozen at RTL freeze: die 1,751.5 x 1,174.4 um, 3:2 from 54% starting utilization | 2,056,924 um² (1.491), 54.0% at the outline, 70.6% as placed | yes | 7c2a666, sign-off `goals`, floorplan check, run D2 |
-| clk_core, slow corner | 7.518 ns, WNS 0 | setup +0.072 ns | yes | 7c2a666, sign-off `slack`, run D2 |
-| Hold, every corner and mode | 0 | function: +0.199 ns at slow, +0.119 ns at typical, +0.052 ns at fast; shift: the same | yes | 7c2a666, sign-off `slack`, run D2 |
-| clk_core at typical and fast | 7.518 ns | +2.057 ns, +2.487 ns | yes | 7c2a666, sign-off `slack`, run D2 |
-| Read ports, one-cycle loop, slow corner | slack 0 on every port | worst +0.072 ns (port 5), best +0.483 ns (port 2) | yes | 7c2a666, `scripts/port_report.tcl`, run D2 |
-| clk_core insertion delay | at most 2.7 ns | 1.669 to 2.192 ns at slow, 1.068 to 1.478 ns at typical, 0.726 to 1.064 ns at fast | yes | 7c2a666, `scripts/clock_report.tcl`, run D2 |
-| clk_core skew | at most 0.6 ns | 0.522 ns at slow, 0.410 ns at typical, 0.338 ns at fast | yes | 7c2a666, `scripts/clock_report.tcl`, run D2 |
-| Clock-pin slew, typical | at most 150 ps | 75.0 ps | yes | 7c2a666, sign-off `clocks`, run D2 |
-| Port budgets, uncertainty, derates, drivers, loads | the specification's | as written in the SDC, read back on the routed layout; port skew 0.191 ns at slow in the functional mode (at most 0.5) | yes | 7c2a666, sign-off `sdc`, `constrained`, `clocks`, run D2 |
-| Hand-off models against flat timing | within 0.020 ns at every clocked port | worst 0.014 ns (`sample_data[55]` hold at slow); result outputs within 0.001 ns (release 1.0: 0.020 ns) | yes | 7c2a666, `make -k handoff-check`, run D2 |
-| Scan chains | about eight on clk_core, one on clk_fe | 8 of 685 to 686 flops, 1 of 609; shift simulation passes on every chain | yes | 7c2a666, `scripts/scan_shift.py`, run D2 |
-| TopMetal2 spacing (TM2.bR) | none drawn by the block | no TopMetal2 shape | yes | 7c2a666, `scripts/check_tm2.py`, run D2 |
-| Static IR drop | 3% a rail | 0.123% (1.47 mV) | yes | 7c2a666, sign-off `ir`, run D2 |
-| Global route | no overflow | 0 overflows, 33.7% of the resources | yes | 7ac67e2, run D1 |
-| Routing, DRC, LVS | clean | 0 routing violations; 0 DRC errors; LVS clean (SRAMs as black boxes) | yes | 7c2a666, sign-off `routing`, `drc`, `lvs`, run D2 |
-| Antennas | clean | clean | yes | 7c2a666, sign-off `antenna`, run D2 |
-| Power grid | every supply pin on its net, every rail fed | passes | yes | 7c2a666, sign-off `grid`, run D2 |
-| Electrical (slew, capacitance, fan-out) | the kit's limits, fan-out 8 | none over | yes | 7c2a666, sign-off `electrical`, run D2 |
-| Power | none given | 47.28 mW (workload, typical) | - | 7c2a666, sign-off `power`, run D2 |
+| Sign-off of the release and of the ECO | SIGNOFF PASS for both | release: PASS, 30 checks passed; ECO (`--release`): PASS, 31 passed | yes | 4651d7e, sign-off, run F2 (both legs) |
+| ECO: cells of the release moved or removed | none (fill excepted) | 0 moved, 0 removed; 69 buffers added (and 33 diodes, 66 fill cells in 116's place, which sign-off does not count) | yes | 4651d7e, sign-off `frozen`, `goals`, run F2 |
+| ECO: nets routed again | at most the change list's 138 | 138 | yes | 4651d7e, sign-off `frozen`, `goals`, run F2 |
+| Boundary: a buffer of its own within 50 um of each stream and reset pin | every one of 158 ports | 134 of 158; 24 not (17 sample, 7 tap); release 1.0: 65 of 158 | no (pending) | 4651d7e, `scripts/check_boundary.tcl`, run F2 |
+| Sustained window time, L = 8 | at most 131,072/L + 320 = 16,704 cycles | 16,647 cycles | yes | 4651d7e, sign-off `bench`, run F2 |
+| Lane count L | 6 to 10 | 8 | yes | 4651d7e, sign-off `goals`, run F2 |
+| Results bit-exact against the model | every result word | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | yes | 4651d7e, sign-off `bench`, `gatesim`, run F2 |
+| Final netlist against the RTL | every register | 6,217 of 6,217 next states proved equal, in functional mode (scan_en and test_mode low) | yes | 4651d7e, sign-off `rtl`, run F2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | yes | 4651d7e, sign-off `mutants`, run F2 |
+| Coverage | 90% lines and branches | 98.8% lines, 97.9% branches | yes | 4651d7e, sign-off `coverage`, run F2 |
+| Standard cells | estimate 32,000 (planned size now 47,500, `runs/size.rst`), ceiling 64,000 | 47,541 cells in synthesis; 56,557 placed (959,858 um²) | estimate exceeded | 4651d7e, sign-off `size`, `placement`, run F2 |
+| Outline | frozen at RTL freeze: die 1,751.5 x 1,174.4 um, 3:2 from 54% starting utilization | 2,056,924 um² (1.491), 54.0% at the outline, 70.6% as placed | yes | 4651d7e, sign-off `goals`, floorplan check, run F2 |
+| clk_core, slow corner | 7.518 ns, WNS 0 | setup +0.072 ns | yes | 4651d7e, sign-off `slack`, run F2 |
+| Hold, every corner and mode | 0 | function: +0.199 ns at slow, +0.119 ns at typical, +0.055 ns at fast; shift: the same | yes | 4651d7e, sign-off `slack`, run F2 |
+| clk_core at typical and fast | 7.518 ns | +2.057 ns, +2.487 ns | yes | 4651d7e, sign-off `slack`, run F2 |
+| Read ports, one-cycle loop, slow corner | slack 0 on every port | worst +0.072 ns (port 5), best +0.483 ns (port 2) | yes | 4651d7e, `scripts/port_report.tcl`, run F2 |
+| clk_core insertion delay | at most 2.7 ns | 1.669 to 2.192 ns at slow, 1.068 to 1.478 ns at typical, 0.726 to 1.064 ns at fast | yes | 4651d7e, `scripts/clock_report.tcl`, run F2 |
+| clk_core skew | at most 0.6 ns | 0.522 ns at slow, 0.410 ns at typical, 0.338 ns at fast | yes | 4651d7e, `scripts/clock_report.tcl`, run F2 |
+| Clock-pin slew, typical | at most 150 ps | 75.0 ps | yes | 4651d7e, sign-off `clocks`, run F2 |
+| Port budgets, uncertainty, derates, drivers, loads | the specification's | as written in the SDC, read back on the routed layout; port skew 0.191 ns at slow in the functional mode (at most 0.5) | yes | 4651d7e, sign-off `sdc`, `constrained`, `clocks`, run F2 |
+| Hand-off models against flat timing | within 0.020 ns at every clocked port | worst 0.014 ns (`sample_data[38]` hold at slow); result outputs within 0.001 ns (release 1.0: 0.020 ns) | yes | 4651d7e, `make -k handoff-check`, run F2 |
+| Scan chains | about eight on clk_core, one on clk_fe | 8 of 685 to 686 flops, 1 of 609; shift simulation passes on every chain | yes | 4651d7e, `scripts/scan_shift.py`, run F2 |
+| TopMetal2 spacing (TM2.bR) | none drawn by the block | no TopMetal2 shape | yes | 4651d7e, `scripts/check_tm2.py`, run F2 |
+| Static IR drop | 3% a rail | 0.123% (1.47 mV) | yes | 4651d7e, sign-off `ir`, run F2 |
+| Global route | no overflow | 0 overflows, 33.7% of the resources | yes | 4651d7e, run F2 |
+| Routing, DRC, LVS | clean | 0 routing violations; 0 DRC errors; LVS clean (SRAMs as black boxes) | yes | 4651d7e, sign-off `routing`, `drc`, `lvs`, run F2 |
+| Antennas | clean | clean | yes | 4651d7e, sign-off `antenna`, run F2 |
+| Power grid | every supply pin on its net, every rail fed | passes | yes | 4651d7e, sign-off `grid`, run F2 |
+| Electrical (slew, capacitance, fan-out) | the kit's limits, fan-out 8 | none over | yes | 4651d7e, sign-off `electrical`, run F2 |
+| Power | none given | 47.29 mW (workload, typical) | - | 4651d7e, sign-off `power`, run F2 |
 
 The SRAMs' timing, power and clock-pin loads come from the kit's Liberty views, so every figure that passes through
 an SRAM (its read paths, the sample banks' hold, insertion at their clock pins, power) rests on those models and is
@@ -87,20 +85,23 @@ an estimate.
 
 ## Known gaps
 
-- Boundary: 42 of the 158 stream and reset ports still have no buffer of their own within 50 um of the pin: 28 of
-  the sample stream, 13 of the tap stream and `rst_fe_n`. Their first cell is release 1.0's hold delay cell or input
-  buffer, up to 269 um away with up to 41 fF of wire that the models include. The rows at the south and west pins
-  are taken up by port registers, hold cells and input buffers, and under most of the remaining fill routed Metal2
-  covers a new cell's pins; three placements were tried (`runs/eco.rst`). Only moving cells of the release, or a new
-  implementation that keeps rows free at the pins and puts the result registers by the east edge, would place them.
+- Boundary: 24 of the 158 stream and reset ports still have no buffer of their own within 50 um of the pin: 17 of
+  the sample stream and 7 of the tap stream. Their first cell is release 1.0's: a hold delay cell on 20, the flow's
+  antenna diode on three (whose nets also feed a hold cell or an input buffer) and the output buffer on `tap_ready`,
+  up to 264 um away with up to 36 fF of wire that the models include. The rows at the south
+  and west pins are taken up by port registers, hold cells and input buffers: for 21 of them no run of fill within
+  50 um holds even `sg13g2_buf_1`, and at the other three routed Metal2 of kept nets covers the new cell's pins. Four
+  placements were tried (`runs/eco.rst`). Only moving cells of the release, or a new implementation that keeps rows
+  free at the pins and puts the result registers by the east edge, would place them.
   The item stands in `signoff/pending`, so release 1.1 is not signed off although both sign-off verdicts pass, and
   release 1.0 remains the signed-off hand-off.
-- The boundary rule's 50 um is measured as a straight line from the port's pin to the buffer's pin. Of the 116 ports
-  that meet it, 31 lie more than 50 um away along the axes (at most 64.5 um), with routed pin nets of up to 64 um and
-  11.2 fF at slow (run D2's report, `doc/boundary_ports.rst`).
+- The boundary rule's 50 um is measured as a straight line from the port's pin to the buffer's pin. Of the 134 ports
+  that meet it, 38 lie more than 50 um away along the axes (at most 68.5 um), with up to 15.3 fF on the pin net at
+  slow (run F2's report, `doc/boundary_ports.rst`).
 - The ECO's route of the result nets takes a single-threaded pass of the router of about 20 minutes (the guides of
   long nets whose paths overlap form one tile); the leg took about half an hour against two hours for the flow.
-- Setup at slow holds +0.072 ns on the read loop (lane 5) and hold at fast +0.052 ns. The file's multiplexer still
+- Setup at slow holds +0.072 ns on the read loop (lane 5) and hold at fast +0.052 ns (+0.055 ns on the ECO's
+  database). The file's multiplexer still
   has a `nand4_1` that drives a long wire at over 1 ns of slew (`runs/correlation.rst`); the kit has no stronger
   `nand4`. At global route hold read +0.050 ns in sign-off's view after repair had reached +0.100 ns in the flow's;
   the legalization right after that repair moved cells up to 78.1 um on C1 (3.8 um on B2), and the antenna diodes
@@ -132,11 +133,10 @@ an estimate.
 - Only L = 8 can be built by this RTL (`runs/runs.rst`, Lane count).
 - The Liberty models cover the functional mode only, and shift mode is timed flat from the netlist, SPEF and
   shift-mode SDC.
-- Release 1.1 rests on runs D1 (7ac67e2, the flow and the release leg) and D2 (7c2a666, the ECO leg on D1's
-  database); no one `make signoff` has run both legs to their verdicts at one commit. 7c2a666 changes only the ECO
-  leg's call of the final report and GDS. After it, 9f48045 drops the RTL-only reset check from the ECO leg's own
-  checks, sorts the boundary report by port name and starts the diode rule's length at 0 (the ECO's placement on
-  D1's database, rerun, equals D2's file by file); the other commits change documents, run records and excerpts.
+- Release 1.1's figures are from run F2 at 4651d7e. The commits after it change documents, run records and
+  excerpts, the layout picture, and the ECO's record figures in `runs/signoff.csv`, renewed from F2's ECO leg with
+  `--record` (F2 itself compared against run D2's, within the record's tolerance). Run F1, `make signoff` of
+  c3196ff (the 51-port change list), also ran both legs to SIGNOFF PASS with D1's and D2's figures.
 
 ## Documents
 
