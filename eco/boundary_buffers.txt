@@ -1,8 +1,10 @@
 # ports that get a buffer at their pin, and its cell
 # The boundary check found these ports' boundary cells more than 50 um from their pins, or sharing their nets, on
 # release 1.0's routed database (run C1). Each listed port has a run of fill within 50 um of its pin where no routed
-# Metal2 wire of a net that the ECO keeps covers the new cell's pins. The inputs added last take the narrowest
-# buffer, sg13g2_buf_1 (four sites), since only shorter runs of fill are left near their pins. Left out,
+# Metal2 wire of a net that the ECO keeps covers the new cell's pins. The 17 inputs added last take the narrowest
+# buffer, sg13g2_buf_1 (four sites), with which the fourth placement attempt placed them; with sg13g2_buf_2 on
+# every input the same placement placed 12 of the 42 ports left over from the first list, not 18 (the ECO record,
+# Placement). Left out,
 # since no such place is left within 50 um of their pins once these are placed (port registers, hold cells and
 # input buffers take up the rows there):
 #  sample_data[2] sample_data[7] sample_data[9] sample_data[13] sample_data[15] sample_data[23] sample_data[26]

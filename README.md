@@ -134,7 +134,7 @@ an estimate.
 - The Liberty models cover the functional mode only, and shift mode is timed flat from the netlist, SPEF and
   shift-mode SDC.
 - Release 1.1's figures are from run F2 at 4651d7e. The commits after it change documents, run records and
-  excerpts, the layout picture, and the ECO's record figures in `runs/signoff.csv`, renewed from F2's ECO leg with
+  excerpts, the layout picture, a comment of the change list, and the ECO's record figures in `runs/signoff.csv`, renewed from F2's ECO leg with
   `--record` (F2 itself compared against run D2's, within the record's tolerance). Run F1, `make signoff` of
   c3196ff (the 51-port change list), also ran both legs to SIGNOFF PASS with D1's and D2's figures.
 
