@@ -98,6 +98,9 @@ an estimate.
 - The boundary rule's 50 um is measured as a straight line from the port's pin to the buffer's pin. Of the 134 ports
   that meet it, 38 lie more than 50 um away along the axes (at most 68.5 um), with up to 15.3 fF on the pin net at
   slow (run F2's report, `doc/boundary_ports.rst`).
+- Two figures moved in the ECO for causes that were not read: hold at fast on a scan path in the residual file that
+  the ECO does not touch (+0.052191 to +0.054621 ns), and `sample_ready`'s model against flat timing, now up to
+  0.011 ns at slow after it got a pin buffer (0.009 ns before; limit 0.020 ns) (run F2, `runs/eco.rst`).
 - The ECO's route of the result nets takes a single-threaded pass of the router of about 20 minutes (the guides of
   long nets whose paths overlap form one tile); the leg took about half an hour against two hours for the flow.
 - Setup at slow holds +0.072 ns on the read loop (lane 5) and hold at fast +0.052 ns (+0.055 ns on the ECO's
