@@ -80,15 +80,16 @@ A fourth attempt (commit 4651d7e) combines the third attempt's narrower cell wit
 the rule the wires of the listed ports' own nets, which the ECO destroys and routes again; the first rule had counted
 them, so a port's own old wire kept the new cell off the fill beside its pin. Placed on run D1's database with every
 one of the 93 ports listed (``sg13g2_buf_1`` for the 40 inputs left over, ``sg13g2_buf_2`` for the two ready
-outputs), it put 69 within 50 um. Each change alone, in the same
-placement of all 93, gave 63 (the rule change, ``sg13g2_buf_2`` on every input) and 68 (``sg13g2_buf_1`` under the
+outputs), it put 69 within 50 um (these placements of all 93 ran a copy of
+``flow/eco_place.tcl`` that lists a port it cannot place instead of stopping; the copy is not committed). Each change
+alone, in the same placement of all 93, gave 63 (the rule change, ``sg13g2_buf_2`` on every input) and 68 (``sg13g2_buf_1`` under the
 first rule). The change list now holds those 69:
 the first 51 with their cells, 17 inputs on ``sg13g2_buf_1`` (``rst_fe_n``, ten sample and six tap ports; with
 ``sg13g2_buf_2`` on those inputs the same placement found a place for 12 of the 42 left-over ports, not 18) and ``sample_ready`` on ``sg13g2_buf_2``. The other 24
 (``sample_data[2]``, ``[7]``, ``[9]``, ``[13]``, ``[15]``, ``[23]``, ``[26]``, ``[28]``, ``[30]``, ``[40]``, ``[47]``,
 ``[49]``, ``[53]``, ``[54]``, ``[55]``, ``[59]``, ``sample_valid``, ``tap_data[5]``, ``[16]``, ``[20]``, ``[21]``,
 ``[23]``, ``tap_ready``, ``tap_valid``) keep their present first cell and stay in ``signoff/pending``. Read on trial T4's
-database (below), no run of fill within 50 um of the pin holds even ``sg13g2_buf_1`` for 21 of them, and for
+database (below) by a probe script that is not committed, no run of fill within 50 um of the pin holds even ``sg13g2_buf_1`` for 21 of them, and for
 ``sample_data[55]``, ``tap_ready`` and ``tap_valid`` every place that does has a routed Metal2 wire of a kept net
 over the new cell's pins. Only moving cells of the release, or a new
 implementation with rows kept free at the pins, would give them a buffer.
