@@ -65,6 +65,8 @@ export MAX_PLACE_STEP_COEF = 1.03
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -corner_avoidance 0
+# A buffer of its own, fixed, at each stream and reset pin, before the flow's own port buffering (the test ports').
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 

@@ -1,15 +1,19 @@
 # Buffers, gates and scan cells added since the power grid are joined to VDD and VSS by the grid's own rules.
 global_connect
 
-# The SRAM output buffers on top-level nets (the tap and polarity SRAMs' 48) stay beside their pins, and repair
-# neither moves nor removes them. The sample banks' buffers carry their wrapper's hierarchy in their names and are
-# left free.
+# Every SRAM output buffer stays beside its pin, and repair neither moves nor removes it: the tap and polarity SRAMs'
+# 48 on top-level nets, and the sample banks' 256, whose names carry their wrapper's hierarchy
+# (u_sample_store/sram_output_*), so they are matched by the name's last part.
 set held 0
+set held_banks 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match sram_output_* [$inst getName]]} {
+  if {[regexp {(^|/)sram_output_[0-9]+$} [$inst getName]]} {
     $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
     incr held
+    if {[string match u_sample_store/* [$inst getName]]} {
+      incr held_banks
+    }
   }
 }
-utl::info FLW 931 "$held SRAM output buffers held in place."
+utl::info FLW 931 "$held SRAM output buffers held in place, $held_banks of them the sample banks'."

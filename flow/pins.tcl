@@ -29,13 +29,23 @@ lassign [sram_box RM_IHPSG13_1P_256x16_c2_bm_bist] polarity_left polarity_bottom
 set_io_pin_constraint -pin_names [port_names {clk_core rst_core_n}] -region bottom:4-28
 
 # sample stream and clk_fe on the south edge, just west of the stack
+# The bottom row runs from the core's west edge to 4 um short of the stack, about 11 um above the pins, so every pin
+# of this range has free sites within 50 um along both axes; so have the result pins on the east edge, where the
+# rows above the stack run to the core's east edge.
 set sample_right [expr {$stack_left - 10.0}]
 set_io_pin_constraint -pin_names [port_names {clk_fe rst_fe_n sample_*}] \
   -region bottom:[expr {$sample_right - 240.0}]-$sample_right
 
-# tap and STS streams on the west edge, at the channel between the tap and polarity SRAMs
+# tap and STS streams on the west edge, facing the rows of the channel between the tap and polarity SRAMs
+# Each of these pins gets a buffer whose pin lies within 50 um of it along both axes (flow/port_buffers.tcl). The
+# channel's rows start at the core's west edge, about 11 um east of the pins, and the two rows along each SRAM's
+# pin edge (past its 4 um halo) are kept for the SRAM output buffers. The pins therefore span the free rows and
+# 32 um beyond them at either end (50 um less the 11 um to the first site, less 7 um so that the end pins still have
+# a few sites to choose from): 122 um for the 54 pins at 2 um.
+set channel_low [expr {$taps_top + 4.0 + 2 * 3.78}]
+set channel_high [expr {$polarity_bottom - 4.0 - 2 * 3.78}]
 set_io_pin_constraint -pin_names [port_names {tap_* sts_*}] \
-  -region left:[expr {$taps_top - 40.0}]-[expr {$polarity_bottom + 40.0}]
+  -region left:[expr {$channel_low - 32.0}]-[expr {$channel_high + 32.0}]
 
 # results on the east edge, above the stack
 set_io_pin_constraint -pin_names [port_names {result_*}] \
