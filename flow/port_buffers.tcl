@@ -2,12 +2,14 @@
 # Each port gets a buffer of its own on the free site nearest its pin: an input port drives the buffer and nothing
 # else, an output port is driven by the buffer and nothing else. The buffer's pin lies within 50 um of the port's pin
 # measured along both axes (|dx| + |dy|), the buffer is fixed (FIRM in the database, FIXED in DEF), and the port's
-# net is dont_touch, so that no repair moves the buffer, or buffers the net or puts a diode on it. The buffer itself
-# is not dont_touch: repair buffers its far net (the result outputs' nets cross the die), and on a first trial the
-# resizer stopped with RSZ-3006 when that net's load, a dont_touch buffer's pin, refused a buffer before it. The
-# flow's own port buffering, which follows this hook, skips dont_touch nets and still buffers the test ports. Hold
-# delay for the inputs can then only go on the buffer's far side, toward the port registers. The hook stops and
-# names the port when no free site lies within reach.
+# net is dont_touch, so that no repair moves the buffer, or buffers the net or puts a diode on it. An input's buffer
+# is dont_touch too: it drives the far net, whose repair sizes its driver, and on trial T5 the resizer turned
+# result_ready's fixed sg13g2_buf_2 into an sg13g2_buf_4 over its neighbour. An output's buffer is not: its far net
+# crosses the die from the result port and is buffered before the buffer's pin, which the resizer refuses on a
+# dont_touch load and stops (RSZ-3006, trial T5); the buffer's own net is dont_touch, so repair does not size it for
+# that net. The flow's own port buffering, which follows this hook, skips dont_touch nets and still buffers the test
+# ports. Hold delay for the inputs can then only go on the buffer's far side, toward the port registers. The hook
+# stops and names the port when no free site lies within reach.
 #
 # Hooks are sourced inside a procedure, so everything here is local or in a procedure of its own.
 
@@ -197,6 +199,7 @@ proc port_buffer_plan {} {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
+    $inst setDoNotTouch $input
     $port_net setDoNotTouch 1
     lappend placed [format "%-16s %-3s %-30s %-13s %9.2f %9.2f %6.1f" $name [expr {$input ? "in" : "out"}] \
       [$inst getName] [$master getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
