@@ -11,7 +11,7 @@ ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Make
 
 .PHONY: all synth floorplan place cts grt route finish check-floorplan early test model-test cases-check bench \
 	xcheck formal gates function shift-hold layout-image eco eco-stage supply supply-stage eco-supply eco-supply-stage \
-	signoff release-leg eco-leg signoff-release signoff-eco own-checks own-layout own-floorplan own-clock own-ports own-tm2 own-scan own-xcheck own-boundary ci clean
+	signoff release-leg eco-leg signoff-release own-checks own-layout own-floorplan own-clock own-ports own-tm2 own-scan own-xcheck own-boundary boundary-placed boundary-fault ci clean
 
 all: finish
 
@@ -79,12 +79,15 @@ layout-image:
 function:
 	signoff run signoff/sagebrush_red.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
-ci: test function check-floorplan early
+ci: test function check-floorplan boundary-placed boundary-fault early
 
-# ECO on the released block: a buffer at the pin of each port in the change list, placed on fill and routed in a
-# scratch session that holds every other net as special wiring (flow/eco_*.tcl, flow/eco_nets.py). The release's
-# routed database stays the start, which sign-off's frozen check compares against.
-ECO_CHANGES = eco/boundary_buffers.txt
+# ECO, the block's method for a late change to a released layout: a buffer at the pin of each port in a change list,
+# placed on fill and routed in a scratch session that holds every other net as special wiring (flow/eco_*.tcl,
+# flow/eco_nets.py). The release's routed database stays the start, which sign-off's frozen check compares against.
+# The head builds no ECO: a change names its list and its sign-off configuration,
+#   make eco ECO_CHANGES=<change list>
+#   make eco-leg ECO_CHANGES=<change list> ECO_CONFIG=<ECO sign-off configuration>
+# (release 1.1's boundary ECO, with its list and configuration, is at its own commit).
 ECO_DIR = $(WORK)/eco
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/eco
 ECO_RUN = ECO_DIR=$(ECO_DIR) $(ORFS) FLOW_VARIANT=eco run
@@ -92,9 +95,10 @@ eco: finish
 	$(MAKE) --no-print-directory eco-stage
 
 eco-stage:
+	@test -n "$(ECO_CHANGES)" -a -f "$(ECO_CHANGES)" || { echo "eco: set ECO_CHANGES to a change list"; exit 1; }
 	rm -rf $(ECO_DIR) $(ECO_RESULTS)
 	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
-	ECO_IN=$(RESULTS)/6_final.odb ECO_CHANGES=$(CURDIR)/$(ECO_CHANGES) \
+	ECO_IN=$(RESULTS)/6_final.odb ECO_CHANGES=$(abspath $(ECO_CHANGES)) \
 		$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_place.tcl RUN_LOG_NAME_STEM=6_eco_place
 	test -f $(ECO_DIR)/placed.def
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_guides.tcl RUN_LOG_NAME_STEM=6_eco_guides
@@ -136,43 +140,36 @@ eco-supply: eco
 eco-supply-stage:
 	$(call supply_stage,$(ECO_RESULTS),$(ECO_SUPPLY_RESULTS))
 
-# whole sign-off in two legs with folders of their own: the release (the flow's routed block) and the ECO on it,
-# side by side once the flow has finished. Neither leg stops the other, and the own checks follow one leg after the
-# other, since the reset check shares its build folder. The ECO's sign-off compares its block with the release's
-# routed database.
+# whole sign-off: the flow's routed block after the supply stage, with the release bars, then every own check on it
 SIGNOFF_OUT = build/signoff/sagebrush_red
 ECO_SIGNOFF_OUT = build/signoff/sagebrush_red_eco
-ECO_SIGNOFF_ARGS = --release
 RELEASE_CHECKS = $(MAKE) --no-print-directory -k own-checks RESULTS=$(SUPPLY_RESULTS) SIGNOFF_OUT=$(SIGNOFF_OUT)
-ECO_CHECKS = $(MAKE) --no-print-directory -k own-layout own-boundary RESULTS=$(ECO_SUPPLY_RESULTS) \
-	SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
 signoff: finish
 	status=0; \
-	$(MAKE) --no-print-directory -k -j2 release-leg eco-leg || status=1; \
+	$(MAKE) --no-print-directory release-leg || status=1; \
 	$(RELEASE_CHECKS) || status=1; \
-	$(ECO_CHECKS) || status=1; \
 	exit $$status
 
 release-leg: supply-stage
-	signoff run signoff/sagebrush_red.toml -D flow=$(SUPPLY_RESULTS) --out $(SIGNOFF_OUT)
+	signoff run signoff/sagebrush_red.toml -D flow=$(SUPPLY_RESULTS) --out $(SIGNOFF_OUT) --release
 
+# an ECO's sign-off, against the release's routed database, and the layout checks on its block
 eco-leg: eco-stage
+	@test -n "$(ECO_CONFIG)" -a -f "$(ECO_CONFIG)" || { echo "eco-leg: set ECO_CONFIG to the ECO's sign-off configuration"; exit 1; }
 	$(MAKE) --no-print-directory eco-supply-stage
-	signoff run signoff/sagebrush_red_eco.toml -D flow=$(ECO_SUPPLY_RESULTS) -D release=$(RESULTS) \
-		--out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS)
+	signoff run $(ECO_CONFIG) -D flow=$(ECO_SUPPLY_RESULTS) -D release=$(RESULTS) --out $(ECO_SIGNOFF_OUT) --release; \
+	status=$$?; $(MAKE) --no-print-directory -k own-layout RESULTS=$(ECO_SUPPLY_RESULTS) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+	&& exit $$status
 
-# one leg alone, from the flow's finished database
+# the release leg alone, from the flow's finished database
 signoff-release: finish
 	$(MAKE) --no-print-directory release-leg; status=$$?; $(RELEASE_CHECKS) && exit $$status
 
-signoff-eco: finish
-	$(MAKE) --no-print-directory eco-leg; status=$$?; $(ECO_CHECKS) && exit $$status
-
-# each script is a target of its own, so that make -k runs them all; the reset check reads the RTL alone, so the ECO
+# each script is a target of its own, so that make -k runs them all; the reset check reads the RTL alone, so an ECO
 # leg runs only the checks of a layout
 own-checks: own-layout own-xcheck
 
-own-layout: own-floorplan own-clock own-ports own-tm2 own-scan
+own-layout: own-floorplan own-clock own-ports own-tm2 own-scan own-boundary
 
 own-floorplan:
 	PLACED_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
@@ -194,10 +191,20 @@ own-scan:
 own-xcheck:
 	scripts/reset_xcheck.sh
 
-# the ports' boundary cells, on the ECO's database only (release 1.0's fails it)
+# the ports' boundary cells on the routed database, and on the placed one in the CI flow, where the rule is decided
 own-boundary:
 	BOUNDARY_ODB=$(RESULTS)/6_final.odb BOUNDARY_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 		openroad -exit -no_init -threads 4 scripts/check_boundary.tcl
+
+boundary-placed: place
+	BOUNDARY_ODB=$(RESULTS)/3_place.odb BOUNDARY_STAGE=placed openroad -exit -no_init -threads 4 scripts/check_boundary.tcl
+
+# the boundary check on a bad input: one pin buffer moved to 35 um along each axis from its pin (49.5 um in a
+# straight line, 70 um along the axes), which the check must fail and name
+boundary-fault: place
+	mkdir -p build/boundary_fault
+	BOUNDARY_ODB=$(RESULTS)/3_place.odb BOUNDARY_FAULT_DIR=build/boundary_fault \
+		openroad -exit -no_init -threads 4 tests/boundary/axis_fault.tcl
 
 clean:
 	rm -rf $(WORK)
@@ -206,6 +213,5 @@ clean:
 HANDOFF_DIR ?= build/handoff
 RUN_NAME ?= $(notdir $(WORK))
 handoff handoff-paths handoff-check handoff-check-lef handoff-check-obstructions handoff-check-models \
-	handoff-check-netlist handoff-check-top: RESULTS = $(ECO_SUPPLY_RESULTS)
-handoff: SIGNOFF_OUT = $(ECO_SIGNOFF_OUT)
+	handoff-check-netlist handoff-check-top: RESULTS = $(SUPPLY_RESULTS)
 include scripts/handoff/handoff.mk

@@ -542,18 +542,21 @@ is about 668,000 um². With less cell area the cluster region is made wider and 
 
     north: test ports
    +------------------------------------------------------------------+
-   | P 256x16 (R0)   | file and recorrelation cluster   | energy,     |
-   |  tap/STS channel|                                  | result      |-> result_*
-   | T 256x32 (MX)   |                                  |             |
-   |                 +----------------------------------+-------------+
+   | P 256x16 (R0)   | file and recorrelation cluster:                |
+   |  tap/STS channel| lanes 0 to 3 | residual file | lanes 4 to 7    |-> result_*
+   | T 256x32 (MX)   |                                                |
+   |                 +-----------+------------------------------------+
    | tap broadcast,  | sample    | S3 256x64 (R0)                     |
    | replica lanes,  | FIFO and  |   channel 80 um                    |
    | sequencer,      | store     | S2 256x64 (MX)                     |
-   | polarity window | control   | S1 256x64 (R0)                     |
-   |                 |           |   channel 80 um                    |
+   | polarity window,| control   | S1 256x64 (R0)                     |
+   | energy, result  |           |   channel 80 um                    |
    | clk_core        |           | S0 256x64 (MX)                     |
    +------------------------------------------------------------------+
     south-west corner             sample_*, clk_fe, rst_fe_n
+
+The first floorplan drew the energy unit and the result port as a strip at the east edge beside the cluster. That
+strip was given up, and the result port stays beside the energy unit, west of the stack (section Other groups).
 
 Sample stack
 ------------
@@ -595,6 +598,16 @@ south edge just west of the stack. The cluster region now reaches the core's eas
 energy unit and the result port west of the stack, beside the sequencer (runs R2 and R3), and the result words
 cross the die through buffers to their pins on the east edge above the stack.
 
+The result port stays there, beside the energy unit, for two reasons. It loads a whole packet from the energy unit
+(106 data bits, valid and ready, ``red_result_port.sv``), so with the port at the east edge 108 nets would cross the
+die instead of its 34 port nets: about 162 mm of bus through the cluster's south rows instead of 54 mm, with the
+98,217 um² energy unit, which no region holds, drawn toward the cluster. And a region for it at the east edge would
+have to be cut from lanes 4 to 7, which hold about 95,000 um² of cells in 334 x 472 um at 60 to 61%: the result
+port needs about 19,000 um² of region at that density, which would leave the lanes at about 69% (a shared bounding
+box at about 68%), above the placer's 0.62 target, and a cluster packed at 0.76 (run C0) left every detailed-route
+violation in the file. Lanes 5 and 4 hold the two worst read ports. The 34 result nets instead cross to their pin
+buffers at the east edge through the repeaters that repair puts on them.
+
 Pins
 ----
 
@@ -610,43 +623,68 @@ Pins
    * - south-west corner
      - ``clk_core`` and ``rst_core_n``, within 30 um of the corner
    * - west
-     - ``tap_*`` and ``sts_*``, at the channel between the tap and polarity SRAMs
+     - ``tap_*`` and ``sts_*``, facing the channel between the tap and polarity SRAMs: only from 32 um below to 32 um
+       above the channel's rows that the SRAM output buffers leave free, so that each pin has free sites within 50
+       um along both axes
    * - east
-     - ``result_*``, at the energy and result strip
+     - ``result_*``, from 20 to 220 um above the stack
    * - north
      - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
 
 Boundary cells
 --------------
 
-Each port of the four streams (``sample_*``, ``tap_*``, ``sts_*``, ``result_*``) and both resets has a buffer of its
-own at its pin. An output port is driven by one buffer that drives nothing else, an input port drives one buffer and
-nothing else, and that buffer's pin lies within 50 um of the port's pin, which is a wire of about 10 fF. The chip's
-driver and load then see one defined cell, and the block's timing models no longer fold the block's own long wires
-into the port's arcs. ``scripts/check_boundary.tcl`` measures the rule on a routed database. The distance is taken
-from the centre of the port's pin to the centre of the buffer's pin, and the report also gives the pin net's routed
-length, its extracted capacitance at the slow corner and any other cell on that net.
+Each port of the four streams (``sample_*``, ``tap_*``, ``sts_*``, ``result_*``) and both resets, 158 in all, has a
+buffer of its own at its pin. An output port is driven by one buffer that drives nothing else, an input port drives
+one buffer and nothing else, and that buffer's pin lies within 50 um of the port's pin measured along both axes
+(|dx| + |dy|), which is a wire of about 10 fF. The chip's driver and load then see one defined cell, and the block's
+timing models no longer fold the block's own long wires into the port's arcs.
 
-The test ports (``scan_*``, ``test_mode``) keep the flow's buffers. They lie on the north edge over the residual
-file's strip, where a buffer at each pin would go into the block's most crowded routing, and neither mode of the
-Liberty models times them.
+The buffers are placed with the floorplan, before global placement and once the pins are placed
+(``flow/port_buffers.tcl``). The script finds the ports by query, and gives each a buffer on the free site nearest its
+pin; the ports whose nearest free site is farthest go first, so that the ends of the west range keep their few
+sites. Taken sites are the SRAMs with their halos, the placement blockages, and the two rows past each SRAM's 4 um
+halo along its pin edge, which the SRAM output buffers take after global placement. Inputs take ``sg13g2_buf_2``, so
+that the chip's driver sees one defined pin; outputs take ``sg13g2_buf_4``, for the 20 fF output load and up to 50 um
+of wire. Each buffer is placed fixed (FIXED in DEF), and its port net is dont_touch, so that no repair moves the
+buffer, buffers the net or puts a diode on it. The buffer itself is not dont_touch, since repair buffers its far
+net: the result outputs' far nets cross the die from the result port. The script stops and names the port when no
+free site lies within reach.
 
-Release 1.0 placed the flow's port buffers by their registers, so the result stream's output buffers lie west of
-the stack, 1,350 to 1,700 um from their pins on the east edge. Release 1.1 adds a buffer at the pin by an ECO on the
-released layout (section ECO). The rows at the south and west stream pins are taken up by port registers, hold
-delay cells and the flow's input buffers, and within 50 um of some of those pins no run of fill is left that holds
-even the narrowest buffer with its pins clear of the routed Metal2 wires, so those ports get no buffer in the ECO
-and keep their present first cell. The integration notes
-list every port. A new implementation would keep a band of rows free at each stream's pins until the pin buffers are
-placed there, and would place the result stream's registers by the east edge.
+The flow's own port buffering follows and stays on for the other ports. It skips the dont_touch nets, so no stream
+or reset port gets a second buffer, and it buffers ``scan_en``, ``scan_in[8:0]`` and ``scan_out[8:0]``. It leaves
+``test_mode``, which both modes hold constant by case analysis, without one, as in release 1.0. The test ports lie on
+the north edge over the residual file's strip, where a buffer at each pin would go into the block's most crowded
+routing, and neither mode of the Liberty models times them.
+
+The inputs have a minimum input delay of 0.0 ns against 0.7 to 1.1 ns of clock insertion at the fast corner, so
+their paths need hold delay. With the port net dont_touch, the hold repair after the clock tree can only put it on
+the buffer's far net, between the buffer and the port registers. The pin edges leave it room: the south range is
+240 um wide with ten rows (37.8 um) of sites within 50 um of its pins, 9,072 um², of which the 68 pin buffers there
+take 617 um²; the west range's 14 free channel rows within reach hold the 54 tap and STS buffers in the channel's
+west 40 um, and the rest of the channel, 400 um long, is free for the port registers and their hold cells.
+
+``scripts/check_boundary.tcl`` measures the rule along both axes. It runs on the placed database in the CI flow,
+where the placement decides the rule, and on the routed database in the project's own checks; it also fails a port
+whose buffer is not fixed, whose net is not dont_touch, or whose buffer's far side reaches a second port buffer of
+the flow, and lists the first cells of every other signal port. Its report gives, on the routed database, each port
+net's routed length, its extracted capacitance at the slow corner and any other cell on the net. The integration
+notes list every port.
+
+Release 1.0 placed the flow's port buffers by their registers, so the result stream's output buffers lay west of
+the stack, 1,350 to 1,700 um from their pins on the east edge. Release 1.1 added a buffer at the pin by an ECO on the
+released layout, and left 24 ports without one, because port registers, hold delay cells and the flow's input
+buffers had taken the rows at the south and west pins. Release 2.0 places the buffers before any other cell.
 
 ECO
 ---
 
 A late change to a released layout is made by ECO: the release's RTL and scripts stay as they are, so that make
-rebuilds its routed database, and the ECO is a script on that database with its own sign-off configuration
-(``signoff/sagebrush_red_eco.toml``) and targets. The boundary ECO reads its edits from ``eco/boundary_buffers.txt``
-and finds every object by name. Each new cell goes on the nearest run of fill cells in which no routed Metal2 wire
+rebuilds its routed database, and the ECO is a script on that database with its own change list and sign-off
+configuration, whose targets compare it with the release (``make eco-leg ECO_CHANGES=<list> ECO_CONFIG=<configuration>``).
+Release 1.1's boundary ECO, with its list (``eco/boundary_buffers.txt``) and configuration
+(``signoff/sagebrush_red_eco.toml``), stands at its own commit; release 2.0 builds no ECO. An ECO reads its edits
+from its change list and finds every object by name. Each new cell goes on the nearest run of fill cells in which no routed Metal2 wire
 of a kept net covers the cell's pins (the listed ports' own nets are routed again, so their old wires do not count),
 only the fill under it is taken out, and only the gaps that remain are filled again, so no cell of the release
 moves. Inputs take ``sg13g2_buf_2``, or ``sg13g2_buf_1``, the narrowest buffer, at the ports where the first

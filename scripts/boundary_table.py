@@ -17,7 +17,7 @@ def main(report, run, out):
         if len(words) >= 9 and words[1] in ("in", "out"):
             port, direction, cell, master, distance, manhattan, wire, cap = words[:8]
             note = " ".join(words[8:])
-            rows.append((port, direction, cell, master, distance, wire, cap, note))
+            rows.append((port, direction, cell, master, manhattan, wire, cap, note))
     if header is None or not rows:
         sys.exit(f"boundary_table: no boundary report in {report}")
 
@@ -34,7 +34,7 @@ def main(report, run, out):
         "   * - Port",
         "     - Dir",
         "     - First cell",
-        "     - Distance (um)",
+        "     - Along the axes (um)",
         "     - Wire (um)",
         "     - Wire (fF, slow)",
         "     - Rule",

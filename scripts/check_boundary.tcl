@@ -1,5 +1,13 @@
-# BOUNDARY_ODB=<routed database> BOUNDARY_SPEF=<slow-corner SPEF> openroad -exit -no_init -threads 4 scripts/check_boundary.tcl
-# openroad passes no script arguments, so the database and parasitics come in environment variables.
+# BOUNDARY_ODB=<database> BOUNDARY_SPEF=<slow-corner SPEF> openroad -exit -no_init -threads 4 scripts/check_boundary.tcl
+# BOUNDARY_ODB=<placed database> BOUNDARY_STAGE=placed openroad -exit -no_init -threads 4 scripts/check_boundary.tcl
+# openroad passes no script arguments, so the database and parasitics come in environment variables. On a routed
+# database the report gives each port net's routed length and extracted capacitance; on a placed one (the CI flow)
+# there are no wires yet, and the report says so in its heading and gives '-' for both.
+#
+# The rule: each stream and reset port has a buffer of its own (an input port drives one buffer and nothing else, an
+# output port is driven by one buffer that drives nothing else) whose pin lies within 50 um of the port's pin along
+# both axes (|dx| + |dy|), placed fixed (and dont_touch on an input), on a dont_touch port net, and that buffer's far side reaches
+# no second port buffer of the flow. Every other signal port is listed with its first cells.
 
 proc fail {message} {
   puts "check_boundary: FAIL: $message"
@@ -22,7 +30,11 @@ foreach name [array names option] {
     set option($name) $::env($name)
   }
 }
-foreach name {BOUNDARY_ODB BOUNDARY_SPEF} {
+set placed_only [expr {[info exists ::env(BOUNDARY_STAGE)] && $::env(BOUNDARY_STAGE) eq "placed"}]
+if {[info exists ::env(BOUNDARY_STAGE)] && $::env(BOUNDARY_STAGE) ni {placed routed}} {
+  fail "BOUNDARY_STAGE is '$::env(BOUNDARY_STAGE)', not placed or routed"
+}
+foreach name [expr {$placed_only ? {BOUNDARY_ODB} : {BOUNDARY_ODB BOUNDARY_SPEF}}] {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -31,7 +43,7 @@ foreach name {BOUNDARY_ODB BOUNDARY_SPEF} {
   }
 }
 set odb [file normalize $::env(BOUNDARY_ODB)]
-set spef [file normalize $::env(BOUNDARY_SPEF)]
+set spef [expr {$placed_only ? "" : [file normalize $::env(BOUNDARY_SPEF)]}]
 
 read_db $odb
 set block [ord::get_db_block]
@@ -42,7 +54,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # slow corner Liberty and the extraction
 source [file join [file dirname [info script]] slow_liberty.tcl]
-read_spef $spef
+if {!$placed_only} {
+  read_spef $spef
+}
 set scene [sta::cmd_scene]
 
 proc center {box} {
@@ -105,8 +119,13 @@ if {[llength $ports] == 0} {
 }
 
 # each port and its boundary cell
-puts [format "\nBoundary cells of %s, parasitics from %s, limit %s um" [file tail $odb] [file tail $spef] \
-  $option(BOUNDARY_LIMIT_UM)]
+if {$placed_only} {
+  puts [format "\nBoundary cells of %s, placed: no wires yet, so no routed length or capacitance; limit %s um along the axes" \
+    [file tail $odb] $option(BOUNDARY_LIMIT_UM)]
+} else {
+  puts [format "\nBoundary cells of %s, parasitics from %s, limit %s um along the axes" [file tail $odb] \
+    [file tail $spef] $option(BOUNDARY_LIMIT_UM)]
+}
 puts [format "%-16s %-3s %-26s %-20s %9s %9s %8s %7s  %s" port dir cell master distance manhattan wire_um cap_fF \
   "other connections"]
 set over {}
@@ -126,8 +145,13 @@ foreach name [lsort -dictionary [lmap bterm $ports {$bterm getName}]] {
   if {[llength $sta_net] != 1} {
     fail "the timer finds no net [$net getName]"
   }
-  set cap [format %.1f [expr {[$sta_net wire_capacitance $scene max] * 1e15}]]
-  set wire [format %.1f [expr {[wire_length $net] / double($dbu)}]]
+  if {$placed_only} {
+    set cap -
+    set wire -
+  } else {
+    set cap [format %.1f [expr {[$sta_net wire_capacitance $scene max] * 1e15}]]
+    set wire [format %.1f [expr {[wire_length $net] / double($dbu)}]]
+  }
   if {[llength $iterms] == 0} {
     puts [format "%-16s %-3s %-26s %-20s %9s %9s %8s %7s  %s" $name $direction - - - - $wire $cap "no cell"]
     lappend over $name
@@ -155,8 +179,26 @@ foreach name [lsort -dictionary [lmap bterm $ports {$bterm getName}]] {
   if {[llength $others] > 0} {
     lappend faults "also [join $others {, }]"
   }
-  if {$distance > $option(BOUNDARY_LIMIT_UM)} {
-    lappend faults "over $option(BOUNDARY_LIMIT_UM) um"
+  if {$manhattan > $option(BOUNDARY_LIMIT_UM)} {
+    lappend faults "over $option(BOUNDARY_LIMIT_UM) um along the axes"
+  }
+  if {![$inst isFixed]} {
+    lappend faults "cell not fixed"
+  }
+  if {$direction eq "in" && ![$inst isDoNotTouch]} {
+    lappend faults "input buffer not dont_touch"
+  }
+  if {![$net isDoNotTouch]} {
+    lappend faults "net not dont_touch"
+  }
+  # the buffer's far side: a second port buffer of the flow there would buffer the port twice
+  set far [$inst findITerm [expr {$direction eq "in" ? "X" : "A"}]]
+  if {$buffer && $far ne "NULL" && [$far getNet] ne "NULL"} {
+    foreach other [[$far getNet] getITerms] {
+      if {[$other getInst] ne $inst && [regexp {^(input|output)[0-9]+$} [[$other getInst] getName]]} {
+        lappend faults "second buffer [[$other getInst] getName]"
+      }
+    }
   }
   if {[llength $faults] > 0} {
     lappend over $name
@@ -165,9 +207,20 @@ foreach name [lsort -dictionary [lmap bterm $ports {$bterm getName}]] {
     $manhattan $wire $cap [expr {[llength $faults] > 0 ? [join $faults {; }] : "-"}]]
 }
 
-puts "\nNot under the rule: [join [lsort -dictionary $left_out] { }]"
+# every other signal port and its first cells (the test ports keep the flow's buffers)
+puts "\nSignal ports not under the rule, with their first cells:"
+foreach name [lsort -dictionary $left_out] {
+  set net [[$block findBTerm $name] getNet]
+  set first [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+  set shown [lmap iterm [lrange $first 0 2] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+    " ([[[$iterm getInst] getMaster] getName])"}]
+  if {[llength $first] > 3} {
+    lappend shown "and [expr {[llength $first] - 3}] more"
+  }
+  puts [format "  %-14s %s" $name [expr {[llength $first] ? [join $shown {, }] : "no cell"}]]
+}
 puts "[llength $ports] ports checked, [llength $over] break the rule"
 if {[llength $over] > 0} {
-  fail "[llength $over] ports have no buffer of their own within $option(BOUNDARY_LIMIT_UM) um: [join $over { }]"
+  fail "[llength $over] ports have no buffer of their own within $option(BOUNDARY_LIMIT_UM) um along the axes: [join $over { }]"
 }
 puts "check_boundary: PASS"

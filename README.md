@@ -23,20 +23,14 @@ own, and sign-off times the whole layout at once.
 
 Release 1.0 remains the block's **signed-off** hand-off (`doc/release_notes.rst`): run C1, one `make signoff` of a
 clean checkout of 24f4a3f, ended SIGNOFF PASS with every project script passing (`runs/signoff_c1.txt`,
-`runs/handoff_c1.txt`). Release 1.1 gives the stream and reset ports a buffer at their pins by an ECO on release
-1.0's routed layout, and it is **not signed off**: one of its targets is missed. `make signoff` runs two legs after
-the flow. The release leg signs off the flow's routed block with `signoff/sagebrush_red.toml`; the ECO leg runs the
-ECO on that database and signs off its result with `signoff/sagebrush_red_eco.toml --release`, whose [frozen] table
-compares it with the release's database. Run F2, one `make signoff` of a clean checkout of 4651d7e into an empty
-build folder at eight threads, took both legs to their verdicts (`runs/signoff_f2.txt`): its flow rebuilt release
-1.0's block with run C1's figures to the last digit, the release leg ended **SIGNOFF PASS**, and the ECO leg ended
-**SIGNOFF PASS** with the ECO's own goals met: no cell of the release moved or removed, 69 buffers added and only the
-change list's 138 nets routed again. Every project script passes on both databases except the boundary check on the
-ECO's, where 24 of the 158 ports under the rule still lack a buffer within 50 um, because no run of fill near their
-pins is left for one (`signoff/pending`, `runs/eco.rst`). The hand-off views were written from F2's ECO database and
-every read-back check passes (`runs/handoff_f2.txt`). Setup holds +0.072 ns at the slow corner on the residual
-file's read loop and hold +0.055 ns at the fast corner (release 1.0: +0.052 ns). The RTL is frozen at 6f54d89
-(`runs/runs.rst`, RTL freeze) and did not change for release 1.1.
+`runs/handoff_c1.txt`). Release 1.1 (4651d7e, run F2) gave the stream and reset ports a buffer at their pins by an ECO
+on release 1.0's routed layout and is **not signed off**: 24 of the 158 ports under the boundary rule kept no buffer
+within 50 um. The head builds release 2.0, a new implementation of the same frozen RTL (6f54d89) in which the 158
+ports get a fixed buffer at their pins from the floorplan (`flow/port_buffers.tcl`), and `make signoff` signs that
+block off with `signoff/sagebrush_red.toml --release`. Release 2.0 is **not signed off** until a `make signoff` of
+a clean checkout ends SIGNOFF PASS with every project script passing; until then release 1.0 stays the hand-off,
+and the table below gives release 1.1's figures from run F2. Releases 1.0 and 1.1 are rebuilt from their commits
+(`doc/release_notes.rst`).
 
 ## Targets and measured results
 
@@ -128,9 +122,10 @@ an estimate.
   twelve runs from an all-ones start and two random starts, the same copies changed no port (36 of 36 runs each),
   while a copy whose entry 3 gate never opens differed in all 36. Sign-off's figures do not count `make gates`, and it
   has not been run on the netlists.
-- The SRAM output buffers are held in place only on top-level nets (the tap and polarity SRAMs' 48): the sample
-  banks' 256 carry their wrapper's hierarchy in their names, which the hold in `flow/connect_supplies.tcl` does not
-  match. Sign-off's `electrical` check passes with them free.
+- In releases 1.0 and 1.1 the SRAM output buffers are held in place only on top-level nets (the tap and polarity
+  SRAMs' 48): the sample banks' 256 carry their wrapper's hierarchy in their names, which the hold did not match.
+  The head matches the names' last part and holds all 304 (trial T5's log: "304 SRAM output buffers held in place,
+  256 of them the sample banks'"); no signed-off release has this yet.
 - The four-state reset check (`scripts/reset_xcheck.sh`) runs in Icarus, which takes the else branch of an `if` on an
   unknown value, so an unknown that such a branch hides can be missed. It caught a missing reset on `result_valid`.
 - Only L = 8 can be built by this RTL (`runs/runs.rst`, Lane count).
@@ -162,15 +157,15 @@ SIGNOFF PASS counts as signed off.
 The test command is `make test`. It runs the reference model's self-test, the testbench on the RTL, the same runs with
 the clock-gate checks (`make gates`), the four-state reset check and the sequencer proof. `make ci` adds sign-off's
 function checks, the flow through placement, sign-off's early check on the placed database and the floorplan check, as
-`.ci/run` does. `make signoff` rebuilds the block from a clean checkout to GDS (`make finish`, with the shift-mode
-hold stage after the clock tree) and then runs two legs side by side: the release leg joins the supply pins of the
-clock cells (`make supply`) and runs the whole sign-off, and the ECO leg runs the boundary ECO (`make eco`, change
-list `eco/boundary_buffers.txt`), its own supply stage and sign-off with `signoff/sagebrush_red_eco.toml`; each
-leg's own scripts follow (`make -k own-checks` on the release's database; on the ECO's the layout checks, `own-layout`,
-and `own-boundary`). It takes about three hours.
-`make signoff-release` and `make signoff-eco` run one leg alone. `make handoff` and `make -k handoff-check` write the
-hand-off views of the ECO's database and read them back. `make layout-image` draws the README's picture from the
-final database. `make grt` stops the flow after global routing. `WORK` and `SIGNOFF_OUT` on make's command line choose
-the build and sign-off folders, so that two builds can be signed off side by side.
+`.ci/run` does, and the boundary check on the placed database with its test on a bad input (`make boundary-placed
+boundary-fault`). `make signoff` rebuilds the block from a clean checkout to GDS (`make finish`, with the shift-mode
+hold stage after the clock tree), joins the supply pins of the clock cells (`make supply`), runs the whole sign-off
+with `--release` and then every project script on the result (`make -k own-checks`, the boundary check included).
+`make signoff-release` does the same from a finished flow. `make handoff` and `make -k handoff-check` write the
+hand-off views of the signed-off database and read them back. A late change to a released layout is made by ECO
+(`make eco-leg ECO_CHANGES=<change list> ECO_CONFIG=<its sign-off configuration>`, section ECO of the
+specification); the head builds none. `make layout-image` draws the README's picture from the final database. `make
+grt` stops the flow after global routing. `WORK` and `SIGNOFF_OUT` on make's command line choose the build and
+sign-off folders, so that two builds can be signed off side by side.
 
 Build products go to `build/`, which is not part of the repository.
