@@ -1,5 +1,8 @@
-# Buffers, gates and scan cells added since the power grid are joined to VDD and VSS by the grid's own rules.
-global_connect
+# Buffers, gates and scan cells added since the power grid are joined to VDD and VSS by the grid's own rules, the
+# dont_touch ones too (the input pin buffers, flow/port_buffers.tcl): global_connect skips dont_touch cells, so they
+# are released around it. Without this the CI flow's floorplan check found the 121 input pin buffers' 242 supply
+# pins unconnected on the placed database; the clock tree stage joined them later.
+source [file join [file dirname [info script]] connect_held.tcl]
 
 # Every SRAM output buffer stays beside its pin, and repair neither moves nor removes it: the tap and polarity SRAMs'
 # 48 on top-level nets, and the sample banks' 256, whose names carry their wrapper's hierarchy
