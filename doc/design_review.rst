@@ -333,3 +333,59 @@ in the same way before the ECO was written.
      - medium
      - The rule covers the four streams' ports and both resets; the test ports keep their buffers.
      - the boundary report's list of ports not under the rule (run F2, ``runs/boundary_f2.txt``)
+
+Review of release 2.0's plan
+============================
+
+The plan for release 2.0, a new implementation of the frozen RTL with a buffer fixed at every stream and reset pin
+from the floorplan, was reviewed against the requirements, the landed project and the flow's scripts before the
+flow was changed. Each finding has its failing case, the fix now in the flow or the specification, and the run or
+test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A region for the result port cut from lanes 4 to 7 (about 95,000 um² of cells in 334 x 472 um at 60 to 61%)
+       needs about 19,000 um² at that density and leaves the lanes at about 69%, above the placer's 0.62 target; a
+       cluster packed at 0.76 (run C0) left every detailed-route violation in the file, and lanes 5 and 4 hold the
+       two worst read ports.
+     - high
+     - The result port stays beside the energy unit; no region is added, and the cluster's three regions are as in
+       release 1.0 (specification, Other groups).
+     - @G1@
+   * - G2
+     - The read loop closed in release 1.0 by +0.072 ns, less than the drift between runs B2 and C1 (+0.128 to
+       +0.072 ns); hold at fast by +0.052 ns; skew 0.522 of 0.6 ns. A new placement can lose all of it.
+     - high
+     - Release 1.0 stays the hand-off until release 2.0 ends SIGNOFF PASS; a trial through detailed route and
+       sign-off's slack comes before the release run, with the read-port and clock reports compared port by port
+       with release 1.0's; a lever is changed only from a read path.
+     - @G2@
+   * - G3
+     - Turning the flow's port buffering off strips the test ports: ``scan_in``, ``scan_out`` and ``scan_en`` lose
+       their buffers, against the specification and sign-off's electrical check.
+     - high
+     - The flow's port buffering stays on; the 158 port nets are dont_touch, which it skips.
+     - @G3@
+   * - G4
+     - The west pin range (921.7 to 1,083.3 um) reaches past the rows that a buffer within 50 um along the axes can
+       use (about 930 to 1,073 um), and the channel's corners hold the SRAM output buffers.
+     - medium
+     - The tap and STS pins go only from 32 um below to 32 um above the channel's rows that the SRAM output buffers
+       leave free (``flow/pins.tcl``); the pin buffer script keeps those rows for the SRAM output buffers and stops
+       and names any port without a free site within 50 um.
+     - @G4@
+   * - G5
+     - With the result port at the east edge about 162 mm of bus (108 nets) would cross the cluster's south rows
+       instead of the 34 port nets' 54 mm, and the unfenced energy unit would be drawn toward the cluster.
+     - medium
+     - The result port stays beside the energy unit, and the 34 result nets cross to their pin buffers through
+       repair's repeaters; the specification gives the reason for giving up the first floorplan's east strip.
+     - @G5@

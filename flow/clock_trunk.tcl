@@ -395,8 +395,14 @@ dict for {chain pins} $clock_groups {
     set net [new_buffer clock_cluster sg13g2_buf_8 $x $y $net]
     foreach part [clusters $cluster $leaf_size $leaf_diameter] {
       lassign [centroid $part] part_x part_y
-      # a leaf of up to four pins within 100 um needs no more than sg13g2_buf_4
-      set leaf_master [expr {[llength $part] > 4 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+      # A leaf of up to four pins needs no more than sg13g2_buf_4 while they lie near it. On trial T5 a leaf of
+      # three pins whose farthest lay 96 um from the pins' centroid along the axes reached that pin at 155.6 ps at
+      # typical (limit 150 ps), so a leaf with a pin more than 50 um from the centroid takes sg13g2_buf_8.
+      set spread 0.0
+      foreach item $part {
+        set spread [expr {max($spread, abs([lindex $item 0] - $part_x) + abs([lindex $item 1] - $part_y))}]
+      }
+      set leaf_master [expr {[llength $part] > 4 || $spread > 50.0 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
       set leaf [new_buffer clock_leaf $leaf_master $part_x $part_y $net]
       foreach item $part {
         set iterm [lindex $item 2]

@@ -91,8 +91,12 @@ export FLOW_SDC = $(SDC_FILE)
 # With each corner's capacitance scaled as sign-off scales it, the 200 worst setup endpoints at the slow corner still
 # lost a median 0.59 ns to extraction (detours in the file), 0.96 ns at the 90th percentile, and hold endpoints at the
 # fast corner up to 0.10 ns. Run N2 repaired to the median (0.6 ns), and its read loop lost at least 0.47 ns (lane 7)
-# to 1.17 ns (lane 5) to the extraction, so repair now aims at the 90th percentile.
-export SETUP_SLACK_MARGIN = 0.96
+# to 1.17 ns (lane 5) to the extraction, so repair aimed at the 90th percentile, 0.96 ns. Release 2.0's trial T5 then
+# read port 2's loop at +0.990 ns on global-route parasitics, just past that margin, so repair left it, and it lost
+# 1.113 ns to sign-off's extraction (-0.123 ns): its select register drove 146 fF of detoured wire and the file's last
+# multiplexer, an mux2_1, 134 fF. The eight read ports lost 0.60 to 1.11 ns on T5 and 0.75 to 1.08 ns on run F2, so
+# repair now aims at 1.2 ns, past the largest measured loss.
+export SETUP_SLACK_MARGIN = 1.2
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
