@@ -489,7 +489,8 @@ As built by ``flow/clock_trunk.tcl``, the tree departs from this plan in its sha
 clusters; levels of at most eight ``sg13g2_buf_16`` a buffer, also at double width, in place of three named taps
 (two levels over run B2's 417 clusters); below them, for every group of at most 64 clock pins within 300 um, its own
 copy of the chain of clock gates in front of it (a gate's registers can lie 1,000 um apart), a cluster buffer after
-the gates, and leaf buffers of at most eight pins within 100 um. The recorrelation lanes' bin registers take two
+the gates, and leaf buffers of at most eight pins within 100 um (``sg13g2_buf_8``, or ``sg13g2_buf_4`` for at most
+four pins that all lie within 50 um of their centroid along the axes). The recorrelation lanes' bin registers take two
 ``sg13g2_buf_4`` more between their gates and their cluster buffer, about 0.26 ns at the slow corner, which the
 read loop that ends at them gains while they stay inside the tree's spread. Every clock net is routed on Metal4 and
 Metal5. The runs' figures are in ``runs/clock_tree.rst``.

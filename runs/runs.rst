@@ -574,6 +574,32 @@ produce.
      - 0 (33.7%)
      - 0 routing violations, 0 DRC, LVS clean
      - 958,898 (release), 959,858 (ECO)
+   * - T5
+     - 6ebe5ee
+     - release 2.0's first trial: a fixed buffer at each of the 158 stream and reset pins before global placement,
+       tap and STS pins within reach of the channel's free rows, all 304 SRAM output buffers held; ``make finish``
+       (third start; the first two stopped at the placed stage, ``runs/release2.rst``), then sign-off with
+       ``--release`` (``runs/signoff_t5.txt``): SIGNOFF FAIL, 27 passed; setup missed on read port 2, one clock pin
+       at 155.6 ps at typical, record; boundary check 158 of 158 on the placed and routed databases; skew 0.468 ns
+       at slow
+     - routed, full sign-off (extracted parasitics)
+     - -0.123
+     - -0.452
+     - +0.040 (fast, both modes)
+     - 0 (33.8%)
+     - 0 routing violations, 0 DRC, LVS clean
+     - 963,728
+   * - T6
+     - 4a605b7
+     - T5 with a third late clock pad on the bin registers; stopped in global route, since the tree stage's clusters
+       spread 1.732 to 2.391 ns on global-route parasitics against T5's 1.731 to 2.300 ns (``runs/release2.rst``)
+     - tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary
@@ -581,7 +607,8 @@ ECO's trials Y1 to Y7 and T4 and runs D1, D2, F1 and F2, and the earlier stage's
 ``signoff_r5_final.txt``, ``signoff_n2_pre.txt``, ``signoff_n2_final.txt``, ``signoff_b2.txt``, ``signoff_c1.txt``,
 ``signoff_d1.txt``, ``signoff_d2.txt``, ``signoff_f1.txt``, ``signoff_f2.txt``, ``handoff_n2.txt``, ``handoff_b2.txt``, ``handoff_c1.txt`` and
 ``handoff_d2.txt`` and ``handoff_f2.txt`` (sign-off and hand-off excerpts), and ``boundary_c1.txt`` and
-``boundary_f2.txt`` (the boundary check on release 1.0's database and on run F2's ECO database).
+``boundary_f2.txt`` (the boundary check on release 1.0's database and on run F2's ECO database), ``release2.rst``
+(release 2.0's trials T5 and T6 and its release run) with ``signoff_t5.txt``.
 ``correlation.rst`` also has U2, B2 and C1 against N2.
 
 Lane count

@@ -16,6 +16,12 @@ if {$::env(LAYOUT_VIEW) eq "units"} {
   foreach lane {0 1 2 3 4 5 6 7} {
     select -type Inst -name "g_recorr??${lane}??.u_lane*" -highlight [expr {$lane % 7 + 1}]
   }
+} elseif {$::env(LAYOUT_VIEW) eq "boundary"} {
+  # the stream and reset ports' pin buffers (flow/port_buffers.tcl) and the SRAM output buffers
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  select -type Inst -name pin_buffer_* -highlight 0
+  select -type Inst -name *sram_output_* -highlight 2
 } elseif {$::env(LAYOUT_VIEW) eq "placement"} {
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Nets/*" visible false

@@ -1,0 +1,178 @@
+=========================================
+Release 2.0: the boundary designed in
+=========================================
+
+Release 2.0 is a new implementation of the frozen RTL (6f54d89) in which each of the 158 stream and reset ports gets
+a fixed buffer at its pin before global placement (``flow/port_buffers.tcl``; specification, section Boundary
+cells). This record gives the trials that led to it and the release run. Every run used eight threads
+(``NUM_CORES = 8``, ``OR_SEED = 1``). Port-by-port figures of release 1.0 are run F2's release leg, whose flow
+repeated run C1's to the last digit.
+
+The hook on an earlier synthesis
+================================
+
+Before the first trial the hook ran by hand (an openroad session through the flow's ``run`` target, with the flow's
+``load.tcl``) on run F2's synthesis and floorplan, with the pins placed by this commit's pin script: it placed all
+158 buffers, the farthest pin 46.0 um from its buffer's along the axes (``tap_data[19]``), and the flow's own port
+buffering (``buffer_ports``), run right after it in the same session, added 19 buffers: ``scan_en``,
+``scan_in[8:0]`` and ``scan_out[8:0]``, none on the 158 dont_touch nets (so no port got two), and none on
+``test_mode``, which release 1.0 left without one too. The script of that session was not committed; the same
+counts stand in every trial's placement log (``RSZ-0027`` 10 input buffers, ``RSZ-0028`` 9 output buffers, and
+``FLW-0976``) and the boundary check on the placed database lists every port's first cell.
+
+Trial T5
+========
+
+``make finish`` in a checkout of the release 2.0 floorplan, then the supply stage, sign-off with ``--release`` and
+the project's scripts (``runs/signoff_t5.txt``). It took three starts, each from the pin placement's database once
+the synthesis, floorplan and pins had been built:
+
+1. At 5e79e25 the placed stage stopped: repair buffers the long far net of each result output before its buffer's
+   pin, and the resizer refuses a buffer before a dont_touch pin (RSZ-3006 on ``result_valid``). An output's pin
+   buffer is therefore not dont_touch (its port net is).
+2. At 721f6bd, with no pin buffer dont_touch, detailed placement's check stopped: repair had sized
+   ``result_ready``'s fixed input buffer from ``sg13g2_buf_2`` to ``sg13g2_buf_4`` over its neighbour, since an
+   input's buffer drives the far net whose driver repair sizes. An input's pin buffer is therefore dont_touch.
+3. At 6ebe5ee the flow ran to the end. The CI flow at ff283ff then found the 121 input buffers' 242 supply pins
+   unconnected on the placed database (global_connect skips dont_touch cells); the clock tree stage had joined them,
+   so the routed database was whole, and dea01a4 joins them at the placed stage.
+
+Placement: all 158 pin buffers fixed, farthest pin 46.0 um along the axes; the cluster's regions as in release 1.0
+(lanes 0 to 3 at 61%, the file at 61%, lanes 4 to 7 at 60%, log FLW-0905); detailed placement's wire length
+2,555,663 um against F2's 2,562,964 um. Global route: no overflow, 33.79% of the resources (F2: 33.7%). The boundary
+check passes on the placed and on the routed database (158 of 158).
+
+Sign-off: **SIGNOFF FAIL** with 27 checks passed. Setup at slow missed by 0.123 ns on read port 2 (five endpoints),
+the clock-pin slew at typical reached 155.6 ps on one pin (limit 150 ps), and the run record failed on the
+excepted endpoints (334 against release 1.0's 332; the pin buffers add two) and on setup. Hold held +0.040 ns at
+fast on a scan input of the tap port (release 1.0: +0.052 ns on a scan input in the file).
+
+Read ports
+----------
+
+``scripts/port_report.tcl`` at the slow corner in the functional mode, on global-route parasitics (the flow's
+``5_1_grt.odb``, propagated clocks) and on sign-off's extraction of the routed block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - F2, global route (ns)
+     - F2, extracted (ns)
+     - T5, global route (ns)
+     - T5, extracted (ns)
+     - T5's loss (ns)
+   * - 0
+     - +1.196
+     - +0.419
+     - +1.033
+     - +0.421
+     - 0.612
+   * - 1
+     - +1.199
+     - +0.314
+     - +1.198
+     - +0.343
+     - 0.855
+   * - 2
+     - +1.237
+     - +0.483
+     - +0.990
+     - -0.123
+     - 1.113
+   * - 3
+     - +1.252
+     - +0.283
+     - +1.182
+     - +0.363
+     - 0.819
+   * - 4
+     - +1.206
+     - +0.179
+     - +1.044
+     - +0.355
+     - 0.689
+   * - 5
+     - +1.152
+     - +0.072
+     - +1.083
+     - +0.112
+     - 0.971
+   * - 6
+     - +1.162
+     - +0.338
+     - +1.120
+     - +0.520
+     - 0.600
+   * - 7
+     - +1.210
+     - +0.312
+     - +0.954
+     - +0.325
+     - 0.629
+
+Seven ports closed better than on release 1.0; port 2 lost 1.113 ns. Its path on sign-off's extraction: the
+select register ``g_recorr[2].u_lane/read_select_low[31]`` (``sg13g2_sdfrbpq_1``) drives 146 fF at 0.75 ns of slew
+(0.89 ns), its fan-out buffer (``sg13g2_buf_2``) 191 fF (0.71 ns), and the file's last multiplexer, an
+``sg13g2_mux2_1``, 134 fF of wire back to the lane at 0.70 ns of slew (0.80 ns). On global-route parasitics the
+loop read +0.990 ns, just past the flow's repair margin of 0.96 ns, so repair had left it.
+
+Clock tree
+----------
+
+``scripts/clock_report.tcl`` with sign-off's SPEF of each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - F2 insertion (ns)
+     - F2 skew (ns)
+     - T5 insertion (ns)
+     - T5 skew (ns)
+     - T5 worst clock-pin slew (ps)
+   * - slow
+     - 1.670 to 2.194
+     - 0.525
+     - 1.660 to 2.128
+     - 0.468
+     - 247.2
+   * - typical
+     - 1.068 to 1.480
+     - 0.412
+     - 1.059 to 1.401
+     - 0.343
+     - 155.6
+   * - fast
+     - 0.726 to 1.065
+     - 0.339
+     - 0.720 to 0.995
+     - 0.275
+     - 103.6
+
+The slow pin is ``u_residual_file/entry_q[32][7]``, on a leaf of three pins driven by an ``sg13g2_buf_4``; the pin
+lies 96 um from the three pins' centroid along the axes (read on T5's database in an openroad session that was not
+committed).
+
+Trial T6: a third late pad
+==========================
+
+Commit 4a605b7 (branch ``trial-t6``) gave the lanes' bin registers a third late clock pad, on the reasoning that
+their capture clock (1.965 ns on run C1) lay inside the tree's latest insertion (2.192 ns), so that one more pad would
+add setup margin to every read loop without widening the spread. The tree stage measured the opposite: the clusters'
+arrivals on global-route parasitics spread from 1.732 to 2.391 ns, against T5's 1.731 to 2.300 ns, so the bin
+registers' clusters were already among the latest, and the pad widened the clusters' spread by 0.09 ns. The trial was stopped during its global route, and the change was not taken.
+
+Closure for the release run
+===========================
+
+From T5's read path and clock pin, two changes, each at its cause (1f2a621):
+
+- Repair aims at a setup margin of 1.2 ns (was 0.96 ns). The eight read ports lost 0.60 to 1.11 ns from global route
+  to extraction on T5 and 0.75 to 1.08 ns on F2; the old margin let a loop at +0.990 ns go unrepaired.
+- A clock leaf with a pin more than 50 um from its pins' centroid along the axes takes ``sg13g2_buf_8`` (the
+  ``sg13g2_buf_4`` leaf of the slow pin drove a pin 96 um away).
+
+The run record's placement, power and routing figures (cell area, wire length, power) and its endpoint counts were
+renewed from T5 with ``--record`` (ab63d80, 9280889), since the new placement moves them; its slack figures were kept
+from release 1.0, since T5 missed setup.
