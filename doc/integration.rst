@@ -89,8 +89,8 @@ most 2.7 ns to its registers and SRAM clock pins, with at most 0.6 ns of skew. T
 exchange the tap, STS and result streams with the block must be balanced to the mean insertion delay below, because
 the port budgets count from the mean clock arrival at the block's registers.
 
-On run C1's routed layout, with sign-off's extracted parasitics (``scripts/clock_report.tcl``,
-``runs/clock_tree.rst``), and the mean arrivals at the registers that the hand-off models state for each corner
+On run H1's routed layout (release 2.0), with sign-off's extracted parasitics (``scripts/clock_report.tcl``,
+``runs/release2.rst``), and the mean arrivals at the registers that the hand-off models state for each corner
 (their manifest), from which the port budgets count:
 
 .. list-table::
@@ -104,32 +104,32 @@ On run C1's routed layout, with sign-off's extracted parasitics (``scripts/clock
      - Skew (ns)
      - clk_fe mean in the models (ns)
    * - slow
-     - 1.670
-     - 2.194
-     - 1.900
-     - 1.890
-     - 0.525
-     - 1.026
+     - 1.679
+     - 2.150
+     - 1.933
+     - 1.923
+     - 0.471
+     - 1.024
    * - typical
-     - 1.068
-     - 1.480
-     - 1.229
-     - 1.222
-     - 0.412
+     - 1.092
+     - 1.418
+     - 1.256
+     - 1.250
+     - 0.326
      - 0.666
    * - fast
-     - 0.726
-     - 1.065
-     - 0.852
-     - 0.848
-     - 0.339
+     - 0.769
+     - 1.017
+     - 0.879
+     - 0.875
+     - 0.248
      - 0.461
 
-Release 1.1's ECO leaves the tree as it is. On its database (run F2) the tree reads 1.669 to 2.192 ns and 0.522 ns of
-skew at slow, 0.410 ns at typical and 0.338 ns at fast, and its models state clk_core means of 1.889, 1.222 and
-0.847 ns and clk_fe means of 1.026, 0.666 and 0.461 ns.
+Release 1.0 (run C1) read 1.670 to 2.194 ns and 0.525 ns of skew at slow, 0.412 ns at typical and 0.339 ns at fast,
+and its models stated clk_core means of 1.890, 1.222 and 0.848 ns and clk_fe means of 1.026, 0.666 and 0.461 ns; a
+chip moving from release 1.0 to 2.0 balances its stream flops to the new means.
 
-The registers on port paths lie within 0.192 ns of the mean at slow in the functional mode (sign-off's port skew, at
+The registers on port paths lie within 0.234 ns of the mean at slow in the functional mode (sign-off's port skew, at
 most 0.5 ns). The figures
 rest on the SRAMs' Liberty views for their clock pins (estimate).
 
@@ -145,73 +145,18 @@ much more than 20 fF, must time that port flat with the netlist and SPEF.
 Boundary cells
 ==============
 
-From release 1.1 each stream and reset port has, where the ECO could place one, a buffer of its own with its pin
-within 50 um of the port's pin (specification, section Boundary cells). The chip then drives or loads one cell
-(``sg13g2_buf_2`` or ``sg13g2_buf_1`` on inputs, ``sg13g2_buf_4`` on the result outputs, ``sg13g2_buf_2`` on
-``sample_ready``) through a short wire, and the models' arcs no longer hold the block's long wires. The 24 ports
-that still lack one keep release 1.0's first cell, a hold delay cell, the flow's antenna diode or (``tap_ready``) an
-output buffer up to 264 um from the pin (up to 36 fF of wire at slow), whose load the models include.
+From release 2.0 every stream and reset port, 158 in all, has a buffer of its own whose pin lies within 50 um of the
+port's pin along both axes (specification, section Boundary cells). On run H1 two of them, the output buffers of
+``result_data[11]`` and ``result_data[14]``, are at their sites but no longer fixed, so the boundary check fails
+them and release 2.0 is not signed off; their distance and wire are within the rule. The chip drives or loads one cell through a
+short wire: ``sg13g2_buf_2`` on every input, ``sg13g2_buf_4`` on every output, and the models' arcs no longer hold
+the block's long wires. Release 1.1 had such a buffer on 134 ports and release 1.0 on 65 (runs F2 and C1).
 
-.. list-table::
-   :header-rows: 1
+.. include:: boundary_groups.rst
 
-   * - Ports
-     - Under the rule
-     - Rule met
-     - Farthest first cell (um)
-     - Most wire on the pin net (fF, slow)
-   * - ``result_*`` outputs
-     - 34
-     - 34
-     - 49.2
-     - 11.9
-   * - ``result_ready``
-     - 1
-     - 1
-     - 29.5
-     - 3.9
-   * - ``sample_*`` inputs
-     - 66
-     - 49
-     - 264.3
-     - 35.9
-   * - ``sample_ready``
-     - 1
-     - 1
-     - 37.5
-     - 10.8
-   * - ``tap_*`` inputs
-     - 34
-     - 28
-     - 140.6
-     - 29.2
-   * - ``tap_ready``
-     - 1
-     - 0
-     - 211.3
-     - 23.6
-   * - ``sts_*`` inputs
-     - 18
-     - 18
-     - 47.5
-     - 9.8
-   * - ``sts_ready``
-     - 1
-     - 1
-     - 17.0
-     - 2.9
-   * - ``rst_core_n``, ``rst_fe_n``
-     - 2
-     - 2
-     - 34.3
-     - 5.7
-
-The distance is a straight line between the two pins. Along the axes, 38 of the ports that meet the rule lie 50 to
-68.5 um from their buffers, and their pin nets carry at most 15.3 fF at slow.
-
-Each port, from ``scripts/check_boundary.tcl`` on the ECO's database with its sign-off extraction (run F2,
-``runs/boundary_f2.txt``; distance
-from the port's pin to the first cell's pin; wire length as routed):
+Each port, from ``scripts/check_boundary.tcl`` on run H1's routed database with its sign-off extraction at the slow
+corner (``runs/boundary_h1.txt``; the distance along the axes from the port's pin to the first cell's pin; wire
+length as routed):
 
 .. include:: boundary_ports.rst
 

@@ -2,6 +2,149 @@
 Release notes
 =============
 
+Release 2.0
+===========
+
+Release 2.0 is a new implementation of the same frozen RTL (6f54d89) with a buffer of its own at every stream and
+reset pin, fixed from the floorplan on, so that the boundary rule holds on all 158 ports. Release 2.0 is **not signed off**: its release run ended SIGNOFF PASS with
+``--release``, and every project script passed but the boundary check, which two output pin buffers fail because
+they are no longer fixed. Release 1.0 remains the signed-off hand-off.
+
+Commit and run
+--------------
+
+Run H1 is one ``make signoff`` of a clean checkout of commit 9280889 into an empty build folder at eight threads
+(``runs/signoff_h1.txt``, ``runs/release2.rst``): the flow, the supply stage, sign-off with
+``signoff/sagebrush_red.toml --release`` and the project's own scripts. Sign-off's verdict is **SIGNOFF PASS**, 30
+checks passed, run record 18 of 18. The own scripts pass but the boundary check: the pin buffers of
+``result_data[11]`` and ``result_data[14]`` lie at their sites, within 16.8 um of their pins, but the global-route
+stage reset them from fixed to placed (``signoff/pending``, ``runs/boundary_h1.txt``). The hand-off views were written
+from H1's database (``runs/handoff_h1.txt``, the manifest naming H1 and 9280889). Trial T5 (6ebe5ee) came before it,
+and its setup miss and clock-pin slew gave the two closure changes of 1f2a621. The later commits change documents,
+run records, excerpts, pictures, the generated port tables and the pending list.
+
+Releases 1.0 and 1.1 stay buildable from their commits. For release 1.0, ``git checkout 6081c62`` and ``make
+signoff`` in an empty build folder build and sign off its block; for release 1.1, ``git checkout 4651d7e`` and ``make
+signoff`` build release 1.0's block and run the ECO leg on it. ``make handoff`` then writes each release's views with
+the arguments that its own README gives (section Building and testing).
+
+What changed
+------------
+
+- ``flow/port_buffers.tcl``, a hook before global placement, gives each of the 158 ports an ``sg13g2_buf_2``
+  (inputs) or ``sg13g2_buf_4`` (outputs) on the free site nearest its pin, within 50 um along both axes, fixed, on a
+  dont_touch port net; an input's buffer is dont_touch too. The two rows along each SRAM's pin edge stay free for
+  the SRAM output buffers. The flow's own port buffering still buffers ``scan_en``, ``scan_in[8:0]`` and
+  ``scan_out[8:0]``.
+- The tap and STS pins lie only where the channel's free rows are within reach: from 32 um below to 32 um above them
+  (``flow/pins.tcl``). The other pin ranges are release 1.0's.
+- The result port stays beside the energy unit; the 34 result nets cross the die to their pin buffers through
+  repair's repeaters (specification, Other groups).
+- All 304 SRAM output buffers are held in place, the sample banks' 256 too (``flow/connect_supplies.tcl``).
+- Repair aims at a setup margin of 1.2 ns (was 0.96 ns), and a clock leaf with a pin more than 50 um from its pins'
+  centroid takes ``sg13g2_buf_8`` (``flow/config.mk``, ``flow/clock_trunk.tcl``; ``runs/release2.rst``).
+- ``scripts/check_boundary.tcl`` measures along both axes and runs on the placed database in the CI flow and on the
+  routed one in ``make -k own-checks``; ``tests/boundary/axis_fault.tcl`` shows it failing on a bad input.
+- ``make signoff`` signs the flow's block off with ``--release`` and runs every own check; it runs no ECO. Release
+  1.1's change list and ECO configuration stay at 4651d7e; the ECO scripts remain the block's method for a later
+  change (specification, section ECO).
+- The RTL did not change.
+
+What the chip sees change
+-------------------------
+
+- Pins: the 36 tap and STS pins below lie where the channel's free rows are within reach; every other pin is where
+  release 1.0 put it. From ``scripts/pin_moves.py`` on the two releases' final DEFs (run F2's release leg, which
+  repeats C1, and run H1):
+
+  .. code-block:: text
+
+     180 signal pins, 36 moved (um, DEF units / 1000)
+       clk_core         1 pins, none moved
+       clk_fe           1 pins, none moved
+       result_data     32 pins, none moved
+       result_last      1 pins, none moved
+       result_ready     1 pins, none moved
+       result_valid     1 pins, none moved
+       rst_core_n       1 pins, none moved
+       rst_fe_n         1 pins, none moved
+       sample_data     64 pins, none moved
+       sample_last      1 pins, none moved
+       sample_ready     1 pins, none moved
+       sample_valid     1 pins, none moved
+       scan_en          1 pins, none moved
+       scan_in          9 pins, none moved
+       scan_out         9 pins, none moved
+       sts_data        16 pins, 8 moved, at most 44.10 um; was x 0.36..0.36, y 1010.52..1050.42, now x 0.36..0.36, y 1012.62..1054.62
+       sts_last         1 pins, 1 moved, at most 12.60 um; was x 0.36..0.36, y 1008.42..1008.42, now x 0.36..0.36, y 1021.02..1021.02
+       sts_ready        1 pins, none moved
+       sts_valid        1 pins, none moved
+       tap_data        32 pins, 24 moved, at most 71.40 um; was x 0.36..0.36, y 922.32..1006.32, now x 0.36..0.36, y 943.32..1048.32
+       tap_first        1 pins, 1 moved, at most 8.40 um; was x 0.36..0.36, y 979.02..979.02, now x 0.36..0.36, y 987.42..987.42
+       tap_ready        1 pins, 1 moved, at most 2.10 um; was x 0.36..0.36, y 997.92..997.92, now x 0.36..0.36, y 1000.02..1000.02
+       tap_valid        1 pins, 1 moved, at most 2.10 um; was x 0.36..0.36, y 995.82..995.82, now x 0.36..0.36, y 997.92..997.92
+       test_mode        1 pins, none moved
+
+- Boundary cells: each of the 158 stream and reset ports now drives or is driven by one ``sg13g2_buf_2`` (inputs) or
+  ``sg13g2_buf_4`` (outputs) within 46.0 um of its pin along the axes, with at most 10.9 fF of wire at slow
+  (integration notes, Boundary cells). Release 1.0's first cells lay up to 1,700 um away.
+- Insertion delay: clk_core reaches its registers in 1.679 to 2.150 ns at slow (release 1.0: 1.670 to 2.194 ns), with
+  0.471 ns of skew (0.525 ns); the mean arrivals from which the port budgets count are in the manifest and the
+  integration notes.
+- Timing models: new Liberty views at the three corners from H1's database; every clocked port's arcs lie within
+  0.015 ns of flat timing (release 1.0: 0.020 ns), the result outputs' within 0.001 ns, and the mean clock arrivals that the budgets count
+  from moved (clk_core at slow 1.923 ns, was 1.890 ns).
+- LEF and GDS: the same outline, layers and supply pins; the pins above moved, and the obstructions follow the new
+  placement and routing.
+- RTL: unchanged (6f54d89).
+
+Figures
+-------
+
+From run H1 (``runs/signoff_h1.txt``), beside release 1.0's from run C1; the README's table has every target with
+its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (C1)
+     - Release 2.0 (H1)
+   * - sign-off
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS with ``--release``, 30 checks passed, record 18 of 18
+   * - boundary (``scripts/check_boundary.tcl``)
+     - 93 of 158 ports break the rule
+     - 2 of 158 break it (two output buffers no longer fixed)
+   * - setup at slow; hold at fast
+     - +0.072 ns; +0.052 ns
+     - +0.276 ns; +0.051 ns
+   * - read ports at slow
+     - +0.072 to +0.483 ns
+     - +0.276 to +0.703 ns
+   * - clk_core skew at slow, typical, fast
+     - 0.525, 0.412, 0.339 ns
+     - 0.471, 0.326, 0.248 ns
+   * - output setup at slow
+     - +2.592 ns
+     - +2.496 ns
+   * - cells placed; standard-cell area
+     - 56,455; 958,898 um²
+     - 56,723; 968,142 um²
+   * - wire length; power
+     - 3,644,390 um; 47.28 mW
+     - 3,702,368 um; 47.48 mW
+
+Listed misses
+-------------
+
+- The boundary rule holds on 156 of 158 ports: the pin buffers of ``result_data[11]`` and ``result_data[14]`` are no
+  longer fixed after the global-route stage (``signoff/pending``). Only one release run was made with this flow; the
+  fix (the pin buffers held after each repair stage) has not been run.
+- The flow's last detailed-route call reported five Metal2 shorts in the file that sign-off's routing, DRC and LVS
+  checks do not find; the cause was not read.
+- The weaknesses listed in the README stand.
+
 Release 1.1
 ===========
 

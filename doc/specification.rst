@@ -648,9 +648,11 @@ sites. Taken sites are the SRAMs with their halos, the placement blockages, and 
 halo along its pin edge, which the SRAM output buffers take after global placement. Inputs take ``sg13g2_buf_2``, so
 that the chip's driver sees one defined pin; outputs take ``sg13g2_buf_4``, for the 20 fF output load and up to 50 um
 of wire. Each buffer is placed fixed (FIXED in DEF), and its port net is dont_touch, so that no repair moves the
-buffer, buffers the net or puts a diode on it. The buffer itself is not dont_touch, since repair buffers its far
-net: the result outputs' far nets cross the die from the result port. The script stops and names the port when no
-free site lies within reach.
+buffer, buffers the net or puts a diode on it. An input's buffer is dont_touch too, since repair sizes the driver of
+the far net that it drives (on trial T5 it sized a fixed buffer over its neighbour). An output's buffer is not: its
+far net is buffered before the buffer's pin (the result outputs' far nets cross the die from the result port), and
+the resizer refuses that on a dont_touch pin. The script stops and names the port when no free site lies within
+reach.
 
 The flow's own port buffering follows and stays on for the other ports. It skips the dont_touch nets, so no stream
 or reset port gets a second buffer, and it buffers ``scan_en``, ``scan_in[8:0]`` and ``scan_out[8:0]``. It leaves
@@ -662,8 +664,9 @@ The inputs have a minimum input delay of 0.0 ns against 0.7 to 1.1 ns of clock i
 their paths need hold delay. With the port net dont_touch, the hold repair after the clock tree can only put it on
 the buffer's far net, between the buffer and the port registers. The pin edges leave it room: the south range is
 240 um wide with ten rows (37.8 um) of sites within 50 um of its pins, 9,072 um², of which the 68 pin buffers there
-take 617 um²; the west range's 14 free channel rows within reach hold the 54 tap and STS buffers in the channel's
-west 40 um, and the rest of the channel, 400 um long, is free for the port registers and their hold cells.
+take 622 um²; the west range's 14 free channel rows within reach hold the 54 tap and STS buffers within 17 um of the
+core's west edge (run H1: every one ends by x = 26.9 um), and the rest of the channel, about 400 um long, is free for
+the port registers and their hold cells.
 
 ``scripts/check_boundary.tcl`` measures the rule along both axes. It runs on the placed database in the CI flow,
 where the placement decides the rule, and on the routed database in the project's own checks; it also fails a port

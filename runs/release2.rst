@@ -176,3 +176,112 @@ From T5's read path and clock pin, two changes, each at its cause (1f2a621):
 The run record's placement, power and routing figures (cell area, wire length, power) and its endpoint counts were
 renewed from T5 with ``--record`` (ab63d80, 9280889), since the new placement moves them; its slack figures were kept
 from release 1.0, since T5 missed setup.
+
+Run H1: the release run
+=======================
+
+``make signoff`` of a clean checkout of 9280889 into an empty build folder (23:07 to 01:53; flow 2 h 27 min,
+detailed route 1 h 52 min; ``runs/signoff_h1.txt``). Two earlier starts at ab63d80 and dde09d8 were stopped in
+their first minutes, the first because the pending list still held release 1.1's boundary row, the second because
+T5's sign-off had shown that the record's excepted-endpoint count no longer held.
+
+Sign-off: **SIGNOFF PASS** with ``--release``, 30 checks passed, run record 18 of 18 (setup +0.2756 ns against the
+recorded +0.1283 ns, inside the record's 0.150 ns by 0.003 ns). Own checks: all pass but the boundary check, which
+fails two ports: the pin buffers of ``result_data[11]`` and ``result_data[14]`` lie where the hook put them
+(``sg13g2_buf_4``, 16.8 and 14.2 um from their pins along the axes, 2.2 and 1.3 fF at slow) but are no longer
+fixed. Their status reads fixed in the tree stage's database (``4_cts.odb``) and placed in the global-route stage's
+(``5_1_grt.odb``), read with an openroad session that was not committed; that stage repairs timing with the 1.2 ns
+margin and legalizes, and which step reset the status was not read. T5, with the 0.96 ns margin, kept all 158
+fixed. The boundary report is ``runs/boundary_h1.txt``.
+
+The flow's last detailed-route call ended at five violations, all Metal2 shorts between four nets of the residual
+file (``5_route_drc.rpt``); sign-off's routing check on the final database found no short and no rule violation, and
+its DRC (590 KLayout rules) and LVS passed. Why the two differ was not read. A rerun of the detailed router on a
+copy of H1's routed database (an openroad session, not committed) was stopped at one violation; nothing of it is
+used.
+
+.. list-table:: Read ports at slow, ``scripts/port_report.tcl`` (ns)
+   :header-rows: 1
+
+   * - Port
+     - F2 (release 1.0), global route
+     - F2, extracted
+     - H1, global route
+     - H1, extracted
+   * - 0
+     - +1.196
+     - +0.419
+     - +1.207
+     - +0.671
+   * - 1
+     - +1.199
+     - +0.314
+     - +1.153
+     - +0.276
+   * - 2
+     - +1.237
+     - +0.483
+     - +1.398
+     - +0.426
+   * - 3
+     - +1.252
+     - +0.283
+     - +1.300
+     - +0.409
+   * - 4
+     - +1.206
+     - +0.179
+     - +1.389
+     - +0.643
+   * - 5
+     - +1.152
+     - +0.072
+     - +1.207
+     - +0.350
+   * - 6
+     - +1.162
+     - +0.338
+     - +1.241
+     - +0.703
+   * - 7
+     - +1.210
+     - +0.312
+     - +1.124
+     - +0.488
+
+Six of the eight ports closed better than on release 1.0, and ports 1 and 2 a little worse (+0.276 against +0.314 ns,
++0.426 against +0.483 ns); the worst port is 0.204 ns better (+0.276 against +0.072 ns). The losses from global route to
+extraction were 0.54 to 0.97 ns.
+
+.. list-table:: clk_core tree, ``scripts/clock_report.tcl`` with sign-off's SPEF
+   :header-rows: 1
+
+   * - Corner
+     - F2 insertion (ns)
+     - F2 skew (ns)
+     - H1 insertion (ns)
+     - H1 skew (ns)
+     - H1 worst clock-pin slew (ps)
+   * - slow
+     - 1.670 to 2.194
+     - 0.525
+     - 1.679 to 2.150
+     - 0.471
+     - 93.7
+   * - typical
+     - 1.068 to 1.480
+     - 0.412
+     - 1.092 to 1.418
+     - 0.326
+     - 58.1
+   * - fast
+     - 0.726 to 1.065
+     - 0.339
+     - 0.769 to 1.017
+     - 0.248
+     - 37.5
+
+Hold at fast is +0.051 ns on a scan input of the tap port (F2: +0.052 ns). The scan inputs ``scan_in[2]`` to
+``scan_in[7]`` reach the flow's input buffers through hold delay cells that the hold repair put on their port nets
+(the boundary report's list of other ports); sign-off's electrical check finds no port that meets logic without a
+buffer.

@@ -600,6 +600,20 @@ produce.
      - -
      - -
      - -
+   * - H1
+     - 9280889
+     - release 2.0's run: T5 with repair aiming at 1.2 ns and ``sg13g2_buf_8`` on clock leaves with a far pin;
+       ``make signoff`` of a clean checkout into an empty build folder (2 h 46 min; ``runs/signoff_h1.txt``):
+       SIGNOFF PASS with ``--release``, 30 passed, record 18 of 18; own scripts pass but the boundary check (2 of 158:
+       two output pin buffers no longer fixed, ``runs/boundary_h1.txt``); read ports +0.276 to +0.703 ns, skew
+       0.471 ns at slow; hand-off views built (``runs/handoff_h1.txt``)
+     - routed, full sign-off (extracted parasitics)
+     - +0.276
+     - 0
+     - +0.051 (fast, both modes)
+     - 0 (33.9%)
+     - 0 routing violations in sign-off's check (the router's last call reported 5), 0 DRC, LVS clean
+     - 968,142
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary
@@ -608,7 +622,8 @@ ECO's trials Y1 to Y7 and T4 and runs D1, D2, F1 and F2, and the earlier stage's
 ``signoff_d1.txt``, ``signoff_d2.txt``, ``signoff_f1.txt``, ``signoff_f2.txt``, ``handoff_n2.txt``, ``handoff_b2.txt``, ``handoff_c1.txt`` and
 ``handoff_d2.txt`` and ``handoff_f2.txt`` (sign-off and hand-off excerpts), and ``boundary_c1.txt`` and
 ``boundary_f2.txt`` (the boundary check on release 1.0's database and on run F2's ECO database), ``release2.rst``
-(release 2.0's trials T5 and T6 and its release run) with ``signoff_t5.txt``.
+(release 2.0's trials T5 and T6 and its release run H1) with ``signoff_t5.txt``, ``signoff_h1.txt``,
+``boundary_h1.txt`` and ``handoff_h1.txt``.
 ``correlation.rst`` also has U2, B2 and C1 against N2.
 
 Lane count
