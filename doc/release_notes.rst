@@ -6,8 +6,8 @@ Release 2.0
 ===========
 
 Release 2.0 is a new implementation of the same frozen RTL (6f54d89) with a buffer of its own at every stream and
-reset pin, fixed from the floorplan on, so that the boundary rule holds on all 158 ports. Release 2.0 is **not signed off**: its release run ended SIGNOFF PASS with
-``--release``, and every project script passed but the boundary check, which two output pin buffers fail because
+reset pin, fixed from the floorplan on, so that each of the 158 ports meets the boundary rule. Release 2.0 is **not
+signed off**: its release run ended SIGNOFF PASS with ``--release``, and every project script passed but the boundary check, which two output pin buffers fail because
 they are no longer fixed. Release 1.0 remains the signed-off hand-off.
 
 Commit and run
@@ -17,8 +17,8 @@ Run H1 is one ``make signoff`` of a clean checkout of commit 9280889 into an emp
 (``runs/signoff_h1.txt``, ``runs/release2.rst``): the flow, the supply stage, sign-off with
 ``signoff/sagebrush_red.toml --release`` and the project's own scripts. Sign-off's verdict is **SIGNOFF PASS**, 30
 checks passed, run record 18 of 18. The own scripts pass but the boundary check: the pin buffers of
-``result_data[11]`` and ``result_data[14]`` lie at their sites, within 16.8 um of their pins, but the global-route
-stage reset them from fixed to placed (``signoff/pending``, ``runs/boundary_h1.txt``). The hand-off views were written
+``result_data[11]`` and ``result_data[14]`` lie at their sites, within 16.8 um of their pins, but a step of the
+global-route stage reset them from fixed to placed (``signoff/pending``, ``runs/boundary_h1.txt``). The hand-off views were written
 from H1's database (``runs/handoff_h1.txt``, the manifest naming H1 and 9280889). Trial T5 (6ebe5ee) came before it,
 and its setup miss and clock-pin slew gave the two closure changes of 1f2a621. The later commits change documents,
 run records, excerpts, pictures, the generated port tables and the pending list.

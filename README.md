@@ -31,8 +31,9 @@ signoff` of a clean checkout of 9280889 into an empty build folder at eight thre
 the 158 pin buffers, those of `result_data[11]` and `result_data[14]`, sit at their sites within 16.8 um of their
 pins but are no longer fixed, since a step of the global-route stage reset their placement status
 (`signoff/pending`). Every other port meets the rule along both axes. The hand-off views were written from H1's
-database, and every read-back check passes (`runs/handoff_h1.txt`). Against release 1.0 the read loop gained 0.204 ns (+0.276 ns), the clock skew fell
-from 0.525 to 0.471 ns at slow, and hold at fast is +0.051 ns (+0.052 ns).
+database, and every read-back check passes (`runs/handoff_h1.txt`). Against release 1.0, setup at slow (the read
+loop's worst port) rose from +0.072 to +0.276 ns, the clock skew at slow fell from 0.525 to 0.471 ns, and hold at
+fast went from +0.052 to +0.051 ns, 0.001 ns less.
 
 ## Targets and measured results
 
@@ -79,6 +80,13 @@ an estimate.
 
 ## Known gaps
 
+- Boundary: on run H1 the pin buffers of `result_data[11]` and `result_data[14]` are no longer fixed after the
+  global-route stage, though each is still its `sg13g2_buf_4` at the hook's site, 16.8 and 14.2 um from its pin. The
+  tree stage's database holds them fixed; which step of the global-route stage (its repair with the 1.2 ns margin,
+  or its legalization) reset them was not read, and trial T5, with the 0.96 ns margin, kept all 158 fixed. The fix
+  that would close it, holding the pin buffers after each repair stage (their sites checked and their status set
+  fixed again), has not been written or run. The item stands in `signoff/pending`, so release 2.0 is not signed off
+  although sign-off passes, and release 1.0 remains the signed-off hand-off.
 - The read loop keeps +0.276 ns at the slow corner (port 1; release 1.0 kept +0.072 ns). The file's multiplexer has no stronger
   `nand4` than `nand4_1`, and its last stage drives the long wire back to the lane; on trial T5 a loop that read
   +0.990 ns on global-route parasitics lost 1.113 ns to extraction (`runs/release2.rst`). Repair now aims 1.2 ns
@@ -87,8 +95,8 @@ an estimate.
   with 0.1 ns more uncertainty than sign-off reads (`constraints/sagebrush_red_func.sdc`, flow only), because those
   inputs lost more hold to extraction than the common margin covers (runs R5 and B2).
 - The output ports' pin buffers are fixed but not dont_touch (their far nets must be buffered before them, which the
-  resizer refuses on a dont_touch pin), so repair may size one; the boundary check requires only that each is a
-  buffer, and on run H1 all 37 are still `sg13g2_buf_4`. `test_mode`, a constant by case analysis in both modes, has
+  resizer refuses on a dont_touch pin), so repair may size one or, as on run H1, reset one from fixed; the boundary check requires
+  only that each is a buffer, and on run H1 all 37 are still `sg13g2_buf_4`. `test_mode`, a constant by case analysis in both modes, has
   no buffer: the flow's port buffering leaves it out, as in release 1.0.
 - The counts of the pin buffer hook's first session on run F2's synthesis, and the reading of T5's slow clock pin (96
   um from its leaf's centroid), came from openroad sessions whose scripts were not committed; the flow's logs of T5
