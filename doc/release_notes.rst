@@ -139,8 +139,8 @@ Listed misses
 -------------
 
 - The boundary rule holds on 156 of 158 ports: the pin buffers of ``result_data[11]`` and ``result_data[14]`` are no
-  longer fixed after the global-route stage (``signoff/pending``). Only one release run was made with this flow; the
-  fix (the pin buffers held after each repair stage) has not been run.
+  longer fixed after the global-route stage's antenna repair (``signoff/pending``). Only one release run was made
+  with this flow; the fix (the pin buffers held after each antenna repair) has not been written or run.
 - The flow's last detailed-route call reported five Metal2 shorts in the file that sign-off's routing, DRC and LVS
   checks do not find; the cause was not read.
 - The weaknesses listed in the README stand.

@@ -191,8 +191,10 @@ fails two ports: the pin buffers of ``result_data[11]`` and ``result_data[14]`` 
 (``sg13g2_buf_4``, 16.8 and 14.2 um from their pins along the axes, 2.2 and 1.3 fF at slow) but are no longer
 fixed. Their status reads fixed in the tree stage's database (``4_cts.odb``) and placed in the global-route stage's
 (``5_1_grt.odb``), read with an openroad session that was not committed; that stage repairs timing with the 1.2 ns
-margin and legalizes, and which step reset the status was not read. T5, with the 0.96 ns margin, kept all 158
-fixed. The boundary report is ``runs/boundary_h1.txt``.
+margin and legalizes. After H1, a copy of ORFS's global-route script with a probe after each step (not committed)
+ran on H1's tree-stage database at eight threads and reproduced the same two ports: both pin buffers were still
+fixed after repair_design, its legalization, repair_timing and recover_power, and both were placed after
+repair_antennas, so the antenna repair's diode placement resets them. T5 kept all 158 fixed. The boundary report is ``runs/boundary_h1.txt``.
 
 The flow's last detailed-route call ended at five violations, all Metal2 shorts between four nets of the residual
 file (``5_route_drc.rpt``); sign-off's routing check on the final database found no short and no rule violation, and

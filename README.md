@@ -82,10 +82,11 @@ an estimate.
 
 - Boundary: on run H1 the pin buffers of `result_data[11]` and `result_data[14]` are no longer fixed after the
   global-route stage, though each is still its `sg13g2_buf_4` at the hook's site, 16.8 and 14.2 um from its pin. The
-  tree stage's database holds them fixed; which step of the global-route stage (its repair with the 1.2 ns margin,
-  or its legalization) reset them was not read, and trial T5, with the 0.96 ns margin, kept all 158 fixed. The fix
-  that would close it, holding the pin buffers after each repair stage (their sites checked and their status set
-  fixed again), has not been written or run. The item stands in `signoff/pending`, so release 2.0 is not signed off
+  tree stage's database holds them fixed. A copy of the global-route stage's script with a probe after each step
+  (not committed), run on H1's tree-stage database after H1, found both still fixed after repair_design, its
+  legalization, repair_timing and recover_power, and both placed after repair_antennas: the antenna repair's diode
+  placement resets them (trial T5 kept all 158 fixed). The fix that would close it, holding the pin buffers after
+  each antenna repair (their sites checked and their status set fixed again), has not been written or run. The item stands in `signoff/pending`, so release 2.0 is not signed off
   although sign-off passes, and release 1.0 remains the signed-off hand-off.
 - The read loop keeps +0.276 ns at the slow corner (port 1; release 1.0 kept +0.072 ns). The file's multiplexer has no stronger
   `nand4` than `nand4_1`, and its last stage drives the long wire back to the lane; on trial T5 a loop that read
