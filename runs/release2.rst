@@ -194,13 +194,13 @@ fixed. Their status reads fixed in the tree stage's database (``4_cts.odb``) and
 margin and legalizes. After H1, a copy of ORFS's global-route script with a probe after each step (not committed)
 ran on H1's tree-stage database at eight threads and reproduced the same two ports: both pin buffers were still
 fixed after repair_design, its legalization, repair_timing and recover_power, and both were placed after
-repair_antennas, so the antenna repair's diode placement resets them. T5 kept all 158 fixed. The boundary report is ``runs/boundary_h1.txt``.
+repair_antennas, so the antenna repair's diode placement resets them (run row T8). T5 kept all 158 fixed. The boundary report is ``runs/boundary_h1.txt``.
 
 The flow's last detailed-route call ended at five violations, all Metal2 shorts between four nets of the residual
 file (``5_route_drc.rpt``); sign-off's routing check on the final database found no short and no rule violation, and
 its DRC (590 KLayout rules) and LVS passed. Why the two differ was not read. A rerun of the detailed router on a
-copy of H1's routed database (an openroad session, not committed) was stopped at one violation; nothing of it is
-used.
+copy of H1's routed database (an openroad session, not committed; run row T7) was stopped at one violation;
+nothing of it is used.
 
 .. list-table:: Read ports at slow, ``scripts/port_report.tcl`` (ns)
    :header-rows: 1

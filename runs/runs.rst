@@ -614,6 +614,29 @@ produce.
      - 0 (33.9%)
      - 0 routing violations in sign-off's check (the router's last call reported 5), 0 DRC, LVS clean
      - 968,142
+   * - T7
+     - 9280889
+     - diagnostic: the detailed router run again on a copy of H1's routed database, to see whether the router's
+       five reported shorts clear; stopped at one violation, nothing used (``runs/release2.rst``)
+     - routed
+     - -
+     - -
+     - -
+     - -
+     - 1 router violation when stopped
+     - -
+   * - T8
+     - 9280889
+     - diagnostic: the global-route stage's script with a probe after each step, on H1's tree-stage database: both
+       pin buffers that H1's boundary check fails are fixed until repair_antennas and placed after it
+       (``runs/release2.rst``)
+     - global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary

@@ -96,12 +96,13 @@ an estimate.
   with 0.1 ns more uncertainty than sign-off reads (`constraints/sagebrush_red_func.sdc`, flow only), because those
   inputs lost more hold to extraction than the common margin covers (runs R5 and B2).
 - The output ports' pin buffers are fixed but not dont_touch (their far nets must be buffered before them, which the
-  resizer refuses on a dont_touch pin), so repair may size one or, as on run H1, reset one from fixed; the boundary check requires
-  only that each is a buffer, and on run H1 all 37 are still `sg13g2_buf_4`. `test_mode`, a constant by case analysis in both modes, has
+  resizer refuses on a dont_touch pin), so repair may size one, and the antenna repair reset two from fixed on run H1; the boundary
+  check requires only that each is a buffer, and on run H1 all 37 are still `sg13g2_buf_4`. `test_mode`, a constant by case analysis in both modes, has
   no buffer: the flow's port buffering leaves it out, as in release 1.0.
-- The counts of the pin buffer hook's first session on run F2's synthesis, and the reading of T5's slow clock pin (96
-  um from its leaf's centroid), came from openroad sessions whose scripts were not committed; the flow's logs of T5
-  and run H1 show the same buffer counts (`runs/release2.rst`).
+- Four readings came from openroad sessions whose scripts were not committed: the counts of the pin buffer hook's
+  first session on run F2's synthesis (the flow's logs of T5 and run H1 show the same counts), T5's slow clock pin
+  (96 um from its leaf's centroid), the placement status of H1's two failing buffers by stage, and the probe of the
+  global-route stage's steps (run T8) (`runs/release2.rst`).
 - The ECO scripts stay as the block's method for a later change, but no ECO has run on release 2.0's layout, and
   their known limits stand: the scratch route holds the clock nets at their rules' widths but not their wider
   spacing against new wires, the guides of long overlapping nets form one single-threaded tile of about 20 minutes,
