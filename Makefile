@@ -11,7 +11,7 @@ ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Make
 
 .PHONY: all synth floorplan place cts grt route finish check-floorplan early test model-test cases-check bench \
 	xcheck formal gates function shift-hold layout-image eco eco-stage supply supply-stage eco-supply eco-supply-stage \
-	signoff release-leg eco-leg signoff-release own-checks own-layout own-floorplan own-clock own-ports own-tm2 own-scan own-xcheck own-boundary boundary-placed boundary-fault ci clean
+	signoff release-leg eco-leg signoff-release own-checks own-layout own-floorplan own-clock own-ports own-tm2 own-scan own-xcheck own-boundary boundary-placed boundary-fault boundary-hold ci clean
 
 all: finish
 
@@ -79,7 +79,7 @@ layout-image:
 function:
 	signoff run signoff/sagebrush_red.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
-ci: test function check-floorplan boundary-placed boundary-fault early
+ci: test function check-floorplan boundary-placed boundary-fault boundary-hold early
 
 # ECO, the block's method for a late change to a released layout: a buffer at the pin of each port in a change list,
 # placed on fill and routed in a scratch session that holds every other net as special wiring (flow/eco_*.tcl,
@@ -205,6 +205,11 @@ boundary-fault: place
 	mkdir -p build/boundary_fault
 	BOUNDARY_ODB=$(RESULTS)/3_place.odb BOUNDARY_FAULT_DIR=build/boundary_fault \
 		openroad -exit -no_init -threads 4 tests/boundary/axis_fault.tcl
+
+# the pin buffer hold of the route stages on bad inputs: two buffers unfixed, which it must fix again, one moved by a
+# site and one swapped for another cell, which must stop it
+boundary-hold: place
+	BOUNDARY_ODB=$(RESULTS)/3_place.odb openroad -exit -no_init -threads 4 tests/boundary/hold_fault.tcl
 
 clean:
 	rm -rf $(WORK)

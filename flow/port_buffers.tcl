@@ -9,7 +9,9 @@
 # dont_touch load and stops (RSZ-3006, trial T5); the buffer's own net is dont_touch, so repair does not size it for
 # that net. The flow's own port buffering, which follows this hook, skips dont_touch nets and still buffers the test
 # ports. Hold delay for the inputs can then only go on the buffer's far side, toward the port registers. The hook
-# stops and names the port when no free site lies within reach.
+# stops and names the port when no free site lies within reach. Each buffer keeps its site, orientation and cell in a
+# property (pin_buffer_site): the antenna repair of the route stages resets some fixed cells to placed (run H1), and
+# flow/hold_pin_buffers.tcl checks the buffers against it and fixes them again.
 #
 # Hooks are sourced inside a procedure, so everything here is local or in a procedure of its own.
 
@@ -199,6 +201,8 @@ proc port_buffer_plan {} {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
+    # the site, kept in the database, so that flow/hold_pin_buffers.tcl can check it after each antenna repair
+    odb::dbStringProperty_create $inst pin_buffer_site [list $x $y $orient [$master getName]]
     $inst setDoNotTouch $input
     $port_net setDoNotTouch 1
     lappend placed [format "%-16s %-3s %-30s %-13s %9.2f %9.2f %6.1f" $name [expr {$input ? "in" : "out"}] \
