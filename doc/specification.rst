@@ -652,8 +652,12 @@ buffer, buffers the net or puts a diode on it. An input's buffer is dont_touch t
 the far net that it drives (on trial T5 it sized a fixed buffer over its neighbour). An output's buffer is not: its
 far net is buffered before the buffer's pin (the result outputs' far nets cross the die from the result port), and
 the resizer refuses that on a dont_touch pin. The script stops and names the port when no free site lies within
-reach. On run H1 the global-route stage's antenna repair reset two output buffers from fixed to placed at their
-sites, which the boundary check fails; holding the buffers after each antenna repair is not yet in the flow.
+reach. Each buffer keeps its site, orientation and cell in a database property (``pin_buffer_site``). The antenna
+repair of both route stages resets fixed cells next to its diodes to placed (on run H1 it left two output buffers
+placed at their sites, which the boundary check failed), so after each route stage's antenna repair
+``flow/hold_pin_buffers.tcl`` checks every pin buffer against its property, stops and names one that has moved or
+changed cell, and sets fixed again each one that is no longer fixed. ``make boundary-hold`` runs it on bad inputs:
+two buffers unfixed, one moved by a site, one swapped for another cell.
 
 The flow's own port buffering follows and stays on for the other ports. It skips the dont_touch nets, so no stream
 or reset port gets a second buffer, and it buffers ``scan_en``, ``scan_in[8:0]`` and ``scan_out[8:0]``. It leaves

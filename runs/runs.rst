@@ -637,6 +637,19 @@ produce.
      - -
      - -
      - -
+   * - T9
+     - fa9419a
+     - trial: the global-route stage with the pin buffer hold (``flow/hold_pin_buffers.tcl``), at four threads, on
+       H1's tree-stage database with each pin buffer's site added as its property: the hold found all 158 at their
+       sites and set the two that the antenna repair had reset (``result_data[14]``, ``result_data[11]``) fixed
+       again (FLW-0984); 95 diodes, worst slack and usage as H1's global route (``runs/release2.rst``)
+     - global route
+     - +0.87 (global-route parasitics)
+     - 0
+     - -
+     - 0 (33.86%)
+     - -
+     - -
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary

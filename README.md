@@ -158,8 +158,8 @@ SIGNOFF PASS counts as signed off.
 The test command is `make test`. It runs the reference model's self-test, the testbench on the RTL, the same runs with
 the clock-gate checks (`make gates`), the four-state reset check and the sequencer proof. `make ci` adds sign-off's
 function checks, the flow through placement, sign-off's early check on the placed database and the floorplan check, as
-`.ci/run` does, and the boundary check on the placed database with its test on a bad input (`make boundary-placed
-boundary-fault`). `make signoff` rebuilds the block from a clean checkout to GDS (`make finish`, with the shift-mode
+`.ci/run` does, and the boundary check on the placed database with its test on a bad input and the pin buffer hold's test on bad
+inputs (`make boundary-placed boundary-fault boundary-hold`). `make signoff` rebuilds the block from a clean checkout to GDS (`make finish`, with the shift-mode
 hold stage after the clock tree), joins the supply pins of the clock cells (`make supply`), runs the whole sign-off
 with `--release` and then every project script on the result (`make -k own-checks`, the boundary check included).
 `make signoff-release` does the same from a finished flow. `make handoff` and `make -k handoff-check` write the
