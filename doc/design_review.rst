@@ -314,7 +314,7 @@ in the same way before the ECO was written.
      - A missed ECO target stays pending with its best figure and cause, and a new implementation is a job of its
        own.
      - none; after a fourth placement attempt (trial T4, run F2) the README says which release is signed off, and
-       the 24 ports without a pin buffer stand in ``signoff/pending``
+       the 24 ports without a pin buffer stood in ``signoff/pending`` at 4651d7e
    * - E4
      - The boundary script fails on the release database by design, the supply stage empties its folder, and the
        clock, read-port and hand-off targets read the release's parasitics, so one chain of both legs would stop or
@@ -361,8 +361,9 @@ test that covers it.
        release 1.0 (specification, Other groups).
      - trial T5 (6ebe5ee): the regions' density lines as in release 1.0 (61%, 61%, 60%, log FLW-0905), no
        global-route overflow (33.8%), and the read-port report port by port against run F2's (release 1.0's
-       flow) in ``runs/release2.rst``; release run H1 (9280889): the same density lines, no overflow (33.9%),
-       and its read ports port by port in the same record
+       flow) in ``runs/release2.rst``; run H1 (9280889): the same density lines, no overflow (33.9%), and its
+       read ports port by port in the same record; release run H2 (fa9419a): the same lines, overflow and read
+       ports as H1 (``runs/signoff_h2.txt``)
    * - G2
      - The read loop closed in release 1.0 by +0.072 ns, less than the drift between runs B2 and C1 (+0.128 to
        +0.072 ns); hold at fast by +0.052 ns; skew 0.522 of 0.6 ns. A new placement can lose all of it.
@@ -375,7 +376,8 @@ test that covers it.
        typical; trial T6 (a third late pad) stopped at the tree stage; the margin and leaf changes of 1f2a621 from
        the read path and the clock pin (``runs/release2.rst``); release run H1: setup +0.276 ns (read ports
        +0.276 to +0.703 ns, six of eight better than release 1.0's), skew 0.471 ns at slow, hold +0.051 ns at fast,
-       clock-pin slew 58.1 ps at typical, SIGNOFF PASS with ``--release``
+       clock-pin slew 58.1 ps at typical, SIGNOFF PASS with ``--release``; release run H2 (fa9419a): the same
+       figures, SIGNOFF PASS with ``--release`` and every own script passing (``runs/signoff_h2.txt``)
    * - G3
      - Turning the flow's port buffering off strips the test ports: ``scan_in``, ``scan_out`` and ``scan_en`` lose
        their buffers, against the specification and sign-off's electrical check.
@@ -383,8 +385,8 @@ test that covers it.
      - The flow's port buffering stays on; the 158 port nets are dont_touch, which it skips.
      - trial T5's placement log (``RSZ-0027``: 10 input buffers, ``RSZ-0028``: 9 output buffers, the 19 scan
        ports) and the first cell of every signal port listed by the boundary check on the placed database in the
-       CI flow (``make boundary-placed``, passed at dea01a4 and 9280889); sign-off's ``electrical`` on T5 and on
-       run H1 (19 of 19; no port meets logic without a buffer)
+       CI flow (``make boundary-placed``, passed at dea01a4, 9280889 and fa9419a); sign-off's ``electrical`` on
+       T5, run H1 and release run H2 (19 of 19; no port meets logic without a buffer)
    * - G4
      - The west pin range (921.7 to 1,083.3 um) reaches past the rows that a buffer within 50 um along the axes can
        use (about 930 to 1,073 um), and the channel's corners hold the SRAM output buffers.
@@ -396,8 +398,11 @@ test that covers it.
        check along the axes on the placed database in the CI flow (158 of 158 at dea01a4 and 9280889) and its test
        on a bad input (``make boundary-fault``: a buffer at 48.8 um in a straight line and 69.0 um along the axes
        fails the check; the test fails against a copy of the check that measures a straight line); on run H1's
-       routed database 156 of 158 pass, and the two that fail are output pin buffers that lie within 16.8 um but
-       are no longer fixed (``signoff/pending``)
+       routed database 156 of 158 passed, the two that failed being output pin buffers within 16.8 um that the
+       global-route stage's antenna repair had reset from fixed; the pin buffer hold of fa9419a and its test on
+       bad inputs (``make boundary-hold``, in CI at fa9419a; it fails against copies of the hold without the fix or
+       the site check), trial T9 on H1's tree-stage database, and release run H2's routed database: 158 of 158
+       (``runs/boundary_h2.txt``)
    * - G5
      - With the result port at the east edge about 162 mm of bus (108 nets) would cross the cluster's south rows
        instead of the 34 port nets' 54 mm, and the unfenced energy unit would be drawn toward the cluster.
@@ -405,6 +410,6 @@ test that covers it.
      - The result port stays beside the energy unit, and the 34 result nets cross to their pin buffers through
        repair's repeaters; the specification gives the reason for giving up the first floorplan's east strip.
      - the boundary report's routed length and capacitance of the 34 result nets (T5: pin buffers at most
-       17.2 um along the axes, at most 2.3 fF at slow; the same on run H1) and sign-off's output setup at slow
-       (T5: +2.471 ns, H1: +2.496 ns); the result outputs' models within
-       0.001 ns of flat timing at every corner (run H1, ``runs/handoff_h1.txt``)
+       17.2 um along the axes, at most 2.3 fF at slow; the same on runs H1 and H2) and sign-off's output setup at
+       slow (T5: +2.471 ns, H1 and H2: +2.496 ns); the result outputs' models within 0.001 ns of flat timing at
+       every corner (runs H1 and H2, ``runs/handoff_h1.txt``, ``runs/handoff_h2.txt``)

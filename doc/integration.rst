@@ -89,8 +89,8 @@ most 2.7 ns to its registers and SRAM clock pins, with at most 0.6 ns of skew. T
 exchange the tap, STS and result streams with the block must be balanced to the mean insertion delay below, because
 the port budgets count from the mean clock arrival at the block's registers.
 
-On run H1's routed layout (release 2.0, not signed off; release 1.0's figures, the signed-off hand-off's, follow
-the table), with sign-off's extracted parasitics (``scripts/clock_report.tcl``,
+On run H2's routed layout (release 2.0, the signed-off hand-off; release 1.0's figures follow the table), with
+sign-off's extracted parasitics (``scripts/clock_report.tcl``,
 ``runs/release2.rst``), and the mean arrivals at the registers that the hand-off models state for each corner
 (their manifest), from which the port budgets count:
 
@@ -147,16 +147,15 @@ Boundary cells
 ==============
 
 From release 2.0 every stream and reset port, 158 in all, has a buffer of its own whose pin lies within 50 um of the
-port's pin along both axes (specification, section Boundary cells). On run H1 two of them, the output buffers of
-``result_data[11]`` and ``result_data[14]``, are at their sites but no longer fixed, so the boundary check fails
-them and release 2.0 is not signed off; their distance and wire are within the rule. The chip drives or loads one
+port's pin along both axes (specification, section Boundary cells); on run H2 the boundary check passes all 158,
+each buffer fixed, the farthest pin 46.0 um away. The chip drives or loads one
 cell through a short wire: ``sg13g2_buf_2`` on every input, ``sg13g2_buf_4`` on every output, and the models' arcs no longer hold
 the block's long wires. Release 1.1 had such a buffer on 134 ports and release 1.0 on 65 (runs F2 and C1).
 
 .. include:: boundary_groups.rst
 
-Each port, from ``scripts/check_boundary.tcl`` on run H1's routed database with its sign-off extraction at the slow
-corner (``runs/boundary_h1.txt``; the distance along the axes from the port's pin to the first cell's pin; wire
+Each port, from ``scripts/check_boundary.tcl`` on run H2's routed database with its sign-off extraction at the slow
+corner (``runs/boundary_h2.txt``; the distance along the axes from the port's pin to the first cell's pin; wire
 length as routed):
 
 .. include:: boundary_ports.rst

@@ -6,22 +6,28 @@ Release 2.0
 ===========
 
 Release 2.0 is a new implementation of the same frozen RTL (6f54d89) with a buffer of its own at every stream and
-reset pin, fixed from the floorplan on, so that each of the 158 ports meets the boundary rule. Release 2.0 is **not
-signed off**: its release run ended SIGNOFF PASS with ``--release``, and every project script passed but the boundary check, which two output pin buffers fail because
-they are no longer fixed. Release 1.0 remains the signed-off hand-off.
+reset pin, fixed from the floorplan on, so that each of the 158 ports meets the boundary rule. Release 2.0 is
+**signed off** and is the block's hand-off: its release run ended SIGNOFF PASS with ``--release``, and every project
+script passed, the boundary check included. It replaces release 1.0 as the hand-off.
 
 Commit and run
 --------------
 
-Run H1 is one ``make signoff`` of a clean checkout of commit 9280889 into an empty build folder at eight threads
-(``runs/signoff_h1.txt``, ``runs/release2.rst``): the flow, the supply stage, sign-off with
+Run H2 is one ``make signoff`` of a clean checkout of commit fa9419a into an empty build folder at eight threads
+(``runs/signoff_h2.txt``, ``runs/release2.rst``): the flow, the supply stage, sign-off with
 ``signoff/sagebrush_red.toml --release`` and the project's own scripts. Sign-off's verdict is **SIGNOFF PASS**, 30
-checks passed, run record 18 of 18. The own scripts pass but the boundary check: the pin buffers of
-``result_data[11]`` and ``result_data[14]`` lie at their sites, within 16.8 um of their pins, but a step of the
-global-route stage reset them from fixed to placed (``signoff/pending``, ``runs/boundary_h1.txt``). The hand-off views were written
-from H1's database (``runs/handoff_h1.txt``, the manifest naming H1 and 9280889). Trial T5 (6ebe5ee) came before it,
-and its setup miss and clock-pin slew gave the two closure changes of 1f2a621. The later commits change documents,
-run records, excerpts, pictures, the generated port tables and the pending list.
+checks passed, run record 18 of 18. Every own script passes; the boundary check finds all 158 pin buffers fixed
+within 46.0 um of their pins along the axes (``runs/boundary_h2.txt``). The hand-off views were written from H2's
+database, and every read-back check passes (``runs/handoff_h2.txt``, the manifest naming H2 and fa9419a). The
+release commit is the one that carries these notes; it differs from fa9419a in documents, run records, excerpts, the
+generated port tables, the emptied pending list and one comment of ``flow/config.mk``.
+
+Run H1 (9280889) came before it: the same flow without the pin buffer hold, SIGNOFF PASS, but the global-route
+stage's antenna repair had reset the pin buffers of ``result_data[11]`` and ``result_data[14]`` from fixed to
+placed, and the boundary check failed them. fa9419a holds the pin buffers after each route stage's antenna repair
+(``flow/hold_pin_buffers.tcl``) and renews the run record's slack figures from H1. H2's final DEF differs from H1's
+in those two buffers' placement status only, so its sign-off figures equal H1's. Trial T5 (6ebe5ee) came before
+both, and its setup miss and clock-pin slew gave the two closure changes of 1f2a621.
 
 Releases 1.0 and 1.1 stay buildable from their commits. For release 1.0, ``git checkout 6081c62`` and ``make
 signoff`` in an empty build folder build and sign off its block; for release 1.1, ``git checkout 4651d7e`` and ``make
@@ -45,6 +51,9 @@ What changed
   centroid takes ``sg13g2_buf_8`` (``flow/config.mk``, ``flow/clock_trunk.tcl``; ``runs/release2.rst``).
 - ``scripts/check_boundary.tcl`` measures along both axes and runs on the placed database in the CI flow and on the
   routed one in ``make -k own-checks``; ``tests/boundary/axis_fault.tcl`` shows it failing on a bad input.
+- Each pin buffer keeps its site in a database property, and ``flow/hold_pin_buffers.tcl``, after each route stage's
+  antenna repair, stops the flow on a buffer that moved or changed cell and fixes again each one that the repair reset
+  to placed (run H2: two, in the global-route stage); ``tests/boundary/hold_fault.tcl`` shows it on bad inputs.
 - ``make signoff`` signs the flow's block off with ``--release`` and runs every own check; it runs no ECO. Release
   1.1's change list and ECO configuration stay at 4651d7e; the ECO scripts remain the block's method for a later
   change (specification, section ECO).
@@ -55,7 +64,7 @@ What the chip sees change
 
 - Pins: the 36 tap and STS pins below lie where the channel's free rows are within reach; every other pin is where
   release 1.0 put it. From ``scripts/pin_moves.py`` on the two releases' final DEFs (run F2's release leg, which
-  repeats C1, and run H1):
+  repeats C1, and run H1, whose final DEF equals H2's but for two placement statuses):
 
   .. code-block:: text
 
@@ -91,7 +100,7 @@ What the chip sees change
 - Insertion delay: clk_core reaches its registers in 1.679 to 2.150 ns at slow (release 1.0: 1.670 to 2.194 ns), with
   0.471 ns of skew (0.525 ns); the mean arrivals from which the port budgets count are in the manifest and the
   integration notes.
-- Timing models: new Liberty views at the three corners from H1's database; every clocked port's arcs lie within
+- Timing models: new Liberty views at the three corners from H2's database; every clocked port's arcs lie within
   0.015 ns of flat timing (release 1.0: 0.020 ns), the result outputs' within 0.001 ns, and the mean clock arrivals that the budgets count
   from moved (clk_core at slow 1.923 ns, was 1.890 ns).
 - LEF and GDS: the same outline, layers and supply pins; the pins above moved, and the obstructions follow the new
@@ -101,7 +110,7 @@ What the chip sees change
 Figures
 -------
 
-From run H1 (``runs/signoff_h1.txt``), beside release 1.0's from run C1; the README's table has every target with
+From run H2 (``runs/signoff_h2.txt``), beside release 1.0's from run C1; the README's table has every target with
 its limit.
 
 .. list-table::
@@ -109,13 +118,13 @@ its limit.
 
    * - Figure
      - Release 1.0 (C1)
-     - Release 2.0 (H1)
+     - Release 2.0 (H2)
    * - sign-off
      - SIGNOFF PASS, 30 checks passed
      - SIGNOFF PASS with ``--release``, 30 checks passed, record 18 of 18
    * - boundary (``scripts/check_boundary.tcl``)
      - 93 of 158 ports break the rule
-     - 2 of 158 break it (two output buffers no longer fixed)
+     - none of 158 breaks it (run H1: 2, two output buffers no longer fixed)
    * - setup at slow; hold at fast
      - +0.072 ns; +0.052 ns
      - +0.276 ns; +0.051 ns
@@ -138,11 +147,10 @@ its limit.
 Listed misses
 -------------
 
-- The boundary rule holds on 156 of 158 ports: the pin buffers of ``result_data[11]`` and ``result_data[14]`` are no
-  longer fixed after the global-route stage's antenna repair (``signoff/pending``). Only one release run was made
-  with this flow; the fix (the pin buffers held after each antenna repair) has not been written or run.
-- The flow's last detailed-route call reported five Metal2 shorts in the file that sign-off's routing, DRC and LVS
-  checks do not find; the cause was not read.
+- The flow's last detailed-route call reported five Metal2 shorts in the file (the same on H1 and H2) that sign-off's
+  routing, DRC and LVS checks do not find; the cause was not found.
+- The pin buffer hold mends the antenna repair's reset of fixed cells after the fact; why repair_antennas resets
+  them was not read in the tool.
 - The weaknesses listed in the README stand.
 
 Release 1.1
@@ -152,7 +160,7 @@ Release 1.1 gives the stream and reset ports of Sagebrush-RED a buffer at their 
 1.0's routed layout. The RTL, the constraints and the flow up to the routed and filled database did not change, so
 make rebuilds release 1.0's database, and the ECO is a script on it with its own sign-off configuration. Release 1.1
 is not signed off: 24 of the 158 ports under the boundary rule still have no buffer within 50 um of their pins.
-Release 1.0 remains the signed-off hand-off.
+Release 1.0 remained the signed-off hand-off until release 2.0.
 
 Commit and run
 --------------
@@ -236,7 +244,7 @@ Listed misses
   flow's antenna diode or (``tap_ready``) an output buffer up to 264 um from the pin: for 21 of them no run of fill
   within 50 um of the pin holds even ``sg13g2_buf_1``, and at the other three routed Metal2 of kept nets covers the
   new cell's pins. Four placements were tried (``runs/eco.rst``); only moving cells of the release, or a new
-  implementation that keeps rows free at the pins, would place them. The row stands in ``signoff/pending``.
+  implementation that keeps rows free at the pins, would place them. The row stood in ``signoff/pending`` at 4651d7e.
 - The weaknesses of release 1.0 below stand, except the models' check at its tolerance on the result port, which
   the ECO removes.
 

@@ -638,7 +638,7 @@ Boundary cells
 Each port of the four streams (``sample_*``, ``tap_*``, ``sts_*``, ``result_*``) and both resets, 158 in all, has a
 buffer of its own at its pin. An output port is driven by one buffer that drives nothing else, an input port drives
 one buffer and nothing else, and that buffer's pin lies within 50 um of the port's pin measured along both axes
-(|dx| + |dy|), which is a wire of about 10 fF. The chip's driver and load then see one defined cell, and the block's
+(``|dx| + |dy|``), which is a wire of about 10 fF. The chip's driver and load then see one defined cell, and the block's
 timing models no longer fold the block's own long wires into the port's arcs.
 
 The buffers are placed with the floorplan, before global placement and once the pins are placed
@@ -652,11 +652,13 @@ buffer, buffers the net or puts a diode on it. An input's buffer is dont_touch t
 the far net that it drives (on trial T5 it sized a fixed buffer over its neighbour). An output's buffer is not: its
 far net is buffered before the buffer's pin (the result outputs' far nets cross the die from the result port), and
 the resizer refuses that on a dont_touch pin. The script stops and names the port when no free site lies within
-reach. Each buffer keeps its site, orientation and cell in a database property (``pin_buffer_site``). The antenna
-repair of both route stages resets fixed cells next to its diodes to placed (on run H1 it left two output buffers
-placed at their sites, which the boundary check failed), so after each route stage's antenna repair
+reach. Each buffer keeps its site, orientation and cell in a database property (``pin_buffer_site``). The
+global-route stage's antenna repair resets fixed cells next to its diodes to placed (on run H1 it left two output
+buffers placed at their sites, which the boundary check failed), and the detailed-route stage runs the same repair,
+so after each route stage's antenna repair
 ``flow/hold_pin_buffers.tcl`` checks every pin buffer against its property, stops and names one that has moved or
-changed cell, and sets fixed again each one that is no longer fixed. ``make boundary-hold`` runs it on bad inputs:
+changed cell, and sets fixed again each one that is no longer fixed (run H2: the same two in the global-route stage,
+none in the detailed-route stage). ``make boundary-hold`` runs it on bad inputs:
 two buffers unfixed, one moved by a site, one swapped for another cell.
 
 The flow's own port buffering follows and stays on for the other ports. It skips the dont_touch nets, so no stream
@@ -670,7 +672,7 @@ their paths need hold delay. With the port net dont_touch, the hold repair after
 the buffer's far net, between the buffer and the port registers. The pin edges leave it room: the south range is
 240 um wide with ten rows (37.8 um) of sites within 50 um of its pins, 9,072 um², of which the 68 pin buffers there
 take 622 um²; the west range's 14 free channel rows within reach hold the 54 tap and STS buffers within 17 um of the
-core's west edge (run H1: every one ends by x = 26.9 um), and the rest of the channel, about 400 um long, is free for
+core's west edge (runs H1 and H2: every one ends by x = 26.9 um), and the rest of the channel, about 400 um long, is free for
 the port registers and their hold cells.
 
 ``scripts/check_boundary.tcl`` measures the rule along both axes. It runs on the placed database in the CI flow,

@@ -88,7 +88,7 @@ the first 51 with their cells, 17 inputs on ``sg13g2_buf_1`` (``rst_fe_n``, ten 
 ``sg13g2_buf_2`` on those inputs the same placement found a place for 12 of the 42 left-over ports, not 18) and ``sample_ready`` on ``sg13g2_buf_2``. The other 24
 (``sample_data[2]``, ``[7]``, ``[9]``, ``[13]``, ``[15]``, ``[23]``, ``[26]``, ``[28]``, ``[30]``, ``[40]``, ``[47]``,
 ``[49]``, ``[53]``, ``[54]``, ``[55]``, ``[59]``, ``sample_valid``, ``tap_data[5]``, ``[16]``, ``[20]``, ``[21]``,
-``[23]``, ``tap_ready``, ``tap_valid``) keep their present first cell and stay in ``signoff/pending``. Read on trial T4's
+``[23]``, ``tap_ready``, ``tap_valid``) kept their first cell and stood in ``signoff/pending`` at 4651d7e. Read on trial T4's
 database (below) by a probe script that is not committed, no run of fill within 50 um of the pin holds even ``sg13g2_buf_1`` for 21 of them, and for
 ``sample_data[55]``, ``tap_ready`` and ``tap_valid`` every place that does has a routed Metal2 wire of a kept net
 over the new cell's pins. Only moving cells of the release, or a new

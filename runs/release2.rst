@@ -4,8 +4,8 @@ Release 2.0: the boundary designed in
 
 Release 2.0 is a new implementation of the frozen RTL (6f54d89) in which each of the 158 stream and reset ports gets
 a fixed buffer at its pin before global placement (``flow/port_buffers.tcl``; specification, section Boundary
-cells). This record gives the trials that led to it and the release run. Every run used eight threads
-(``NUM_CORES = 8``, ``OR_SEED = 1``). Port-by-port figures of release 1.0 are run F2's release leg, whose flow
+cells). This record gives the trials that led to it, run H1 and the release run H2. Every run used eight threads
+(``NUM_CORES = 8``, ``OR_SEED = 1``) but trial T9, which used four. Port-by-port figures of release 1.0 are run F2's release leg, whose flow
 repeated run C1's to the last digit.
 
 The hook on an earlier synthesis
@@ -177,8 +177,8 @@ The run record's placement, power and routing figures (cell area, wire length, p
 renewed from T5 with ``--record`` (ab63d80, 9280889), since the new placement moves them; its slack figures were kept
 from release 1.0, since T5 missed setup.
 
-Run H1: the release run
-=======================
+Run H1
+======
 
 ``make signoff`` of a clean checkout of 9280889 into an empty build folder (23:07 to 01:53; flow 2 h 27 min,
 detailed route 1 h 52 min; ``runs/signoff_h1.txt``). Two earlier starts at ab63d80 and dde09d8 were stopped in
@@ -287,3 +287,43 @@ Hold at fast is +0.051 ns on a scan input of the tap port (F2: +0.052 ns). The s
 ``scan_in[7]`` reach the flow's input buffers through hold delay cells that the hold repair put on their port nets
 (the boundary report's list of other ports); sign-off's electrical check finds no port that meets logic without a
 buffer.
+
+The pin buffer hold
+===================
+
+From H1's cause (fa9419a): ``flow/port_buffers.tcl`` keeps each pin buffer's site, orientation and cell in a
+database property (``pin_buffer_site``), and ``flow/hold_pin_buffers.tcl`` runs as the hook after each route stage
+(``POST_GLOBAL_ROUTE_TCL``, after the antenna repair and before the stage's database is written, and
+``POST_DETAIL_ROUTE_TCL``, after the detailed route's antenna rounds). It stops the flow (FLW-0982) on a pin buffer
+that moved or changed cell, and sets each one that is no longer fixed to fixed again, with a log line naming them
+(FLW-0984). ``make boundary-hold`` (in ``make ci``) runs it on the placed database with two buffers set to placed,
+which it must fix, one moved by a site and one swapped for ``sg13g2_buf_8``, on each of which it must stop; the test
+was seen to fail against a copy of the hold without the status reset and against one without the site check. The
+same commit renewed the run record's slack figures from H1 (``signoff run ... --only slack --record`` on H1's
+supply database: setup +0.275588 ns, hold +0.050739 ns), since H1's setup had passed the record's 0.150 ns by
+0.003 ns only.
+
+Trial T9 ran the global-route stage of fa9419a (ORFS ``do-5_1_grt``, four threads) on H1's tree-stage database,
+given each pin buffer's property from its location there: the hold reported "158 pin buffers at their sites, 2 set
+fixed again: pin_buffer_result_data_14 (PLACED), pin_buffer_result_data_11 (PLACED)", after 95 diodes from the
+antenna repair, with H1's worst slack on global-route parasitics (+0.87 ns) and usage (33.86%, no overflow).
+
+Run H2: the release run
+=======================
+
+``make signoff`` of a clean checkout of fa9419a into an empty build folder (03:52 to 07:06; flow 2 h 58 min,
+detailed route 2 h 15 min; ``runs/signoff_h2.txt``). Trial T9 and the CI run of fa9419a shared the machine for its
+first 45 minutes.
+
+The hold's log lines: after the global-route stage, "158 pin buffers at their sites, 2 set fixed again" (the same two
+buffers as on H1 and T9); after the detailed-route stage, whose antenna repair inserted 23 diodes, "158 pin buffers
+at their sites, 0 set fixed again".
+
+Sign-off: **SIGNOFF PASS** with ``--release``, 30 checks passed, run record 18 of 18. Every own script passes; the
+boundary check passes 158 of 158 (``runs/boundary_h2.txt``). Every figure in sign-off's report equals H1's but the
+RTL simulation time, and every item's text equals H1's but the folder names and the record's recorded slack
+figures (compared by a script that was not committed); H2's final DEF differs from H1's in two lines, the placement
+status of the two pin buffers (FIXED against PLACED). The read-port and clock-tree tables above therefore hold for
+H2 as they stand, and the detailed route's last call ended at the same five Metal2 shorts in the file
+(``5_route_drc.rpt`` identical to H1's).
+

@@ -650,6 +650,21 @@ produce.
      - 0 (33.86%)
      - -
      - -
+   * - H2
+     - fa9419a
+     - release 2.0's run: H1 with the pin buffer hold after each route stage's antenna repair; ``make signoff`` of a
+       clean checkout into an empty build folder (3 h 14 min; ``runs/signoff_h2.txt``): SIGNOFF PASS with
+       ``--release``, 30 passed, record 18 of 18; every own script passes, the boundary check 158 of 158
+       (``runs/boundary_h2.txt``); the hold fixed two buffers again after global route, none after detailed route;
+       final DEF equal to H1's but for those two buffers' status, sign-off figures equal to H1's; hand-off views
+       built (``runs/handoff_h2.txt``)
+     - routed, full sign-off (extracted parasitics)
+     - +0.276
+     - 0
+     - +0.051 (fast, both modes)
+     - 0 (33.9%)
+     - 0 routing violations in sign-off's check (the router's last call reported 5), 0 DRC, LVS clean
+     - 968,142
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary
@@ -658,8 +673,8 @@ ECO's trials Y1 to Y7 and T4 and runs D1, D2, F1 and F2, and the earlier stage's
 ``signoff_d1.txt``, ``signoff_d2.txt``, ``signoff_f1.txt``, ``signoff_f2.txt``, ``handoff_n2.txt``, ``handoff_b2.txt``, ``handoff_c1.txt`` and
 ``handoff_d2.txt`` and ``handoff_f2.txt`` (sign-off and hand-off excerpts), and ``boundary_c1.txt`` and
 ``boundary_f2.txt`` (the boundary check on release 1.0's database and on run F2's ECO database), ``release2.rst``
-(release 2.0's trials T5 and T6 and its release run H1) with ``signoff_t5.txt``, ``signoff_h1.txt``,
-``boundary_h1.txt`` and ``handoff_h1.txt``.
+(release 2.0's trials T5, T6 and T9, run H1 and its release run H2) with ``signoff_t5.txt``, ``signoff_h1.txt``,
+``boundary_h1.txt``, ``handoff_h1.txt``, ``signoff_h2.txt``, ``boundary_h2.txt`` and ``handoff_h2.txt``.
 ``correlation.rst`` also has U2, B2 and C1 against N2.
 
 Lane count

@@ -9,7 +9,7 @@ lanes and a 64-entry, eight-read-port register file built from flops.
 
 ![floorplan of the routed block](doc/images/sagebrush_red_floorplan.png)
 
-The picture is release 2.0's routed block (run H1, 9280889), with the residual file in green and the recorrelation
+The picture is release 2.0's routed block (run H2, fa9419a), with the residual file in green and the recorrelation
 lanes each in a colour of their own (lane 7 shares lane 0's): the four sample banks in the south-east with their 80
 um channels, the tap and polarity SRAMs on the west edge, and along the north edge the file between lanes 0 to 3
 (west) and lanes 4 to 7 (east). `doc/images/sagebrush_red_boundary.png` shows the same run's placed block with the
@@ -19,60 +19,62 @@ um channels, the tap and polarity SRAMs on the west edge, and along the north ed
 The block is flat, so it has one level: no partition or hardened block is built, no level has timing views of its
 own, and sign-off times the whole layout at once.
 
-Release 1.0 remains the block's **signed-off** hand-off (`doc/release_notes.rst`): run C1, one `make signoff` of a
-clean checkout of 24f4a3f, ended SIGNOFF PASS with every project script passing (`runs/signoff_c1.txt`,
-`runs/handoff_c1.txt`). Release 1.1 (4651d7e, run F2) gave the stream and reset ports a buffer at their pins by an ECO
-on release 1.0's routed layout and is not signed off: 24 of the 158 ports kept no buffer within 50 um.
+Release 2.0 is the block's **signed-off** hand-off (`doc/release_notes.rst`): a new implementation of the same
+frozen RTL (6f54d89) in which each of the 158 stream and reset ports gets a fixed buffer at its pin before global
+placement (`flow/port_buffers.tcl`), held fixed through both route stages' antenna repair
+(`flow/hold_pin_buffers.tcl`). Run H2, one `make signoff` of a clean checkout of fa9419a into an empty build folder
+at eight threads, ended **SIGNOFF PASS** with `--release` (30 checks passed, run record 18 of 18), and every project
+script passed on its database, the boundary check included: all 158 ports have a fixed buffer of their own within
+46.0 um of their pins along both axes (`runs/signoff_h2.txt`, `runs/boundary_h2.txt`). The hand-off views were
+written from H2's database, and every read-back check passes (`runs/handoff_h2.txt`). Against release 1.0, setup at
+slow (the read loop's worst port) rose from +0.072 to +0.276 ns, the clock skew at slow fell from 0.525 to 0.471 ns,
+and hold at fast went from +0.052 to +0.051 ns, 0.001 ns less.
 
-Release 2.0 is a new implementation of the same frozen RTL (6f54d89) in which each of the 158 ports gets a fixed
-buffer at its pin before global placement (`flow/port_buffers.tcl`). It is **not signed off**. Run H1, one `make
-signoff` of a clean checkout of 9280889 into an empty build folder at eight threads, ended **SIGNOFF PASS** with
-`--release` (30 checks passed, run record 18 of 18), and every project script passed but the boundary check: two of
-the 158 pin buffers, those of `result_data[11]` and `result_data[14]`, sit at their sites within 16.8 um of their
-pins but are no longer fixed, since a step of the global-route stage reset their placement status
-(`signoff/pending`). Every other port meets the rule along both axes. The hand-off views were written from H1's
-database, and every read-back check passes (`runs/handoff_h1.txt`). Against release 1.0, setup at slow (the read
-loop's worst port) rose from +0.072 to +0.276 ns, the clock skew at slow fell from 0.525 to 0.471 ns, and hold at
-fast went from +0.052 to +0.051 ns, 0.001 ns less.
+Run H1 (9280889), the same flow without the hold, had ended SIGNOFF PASS too, but two output pin buffers had been
+reset from fixed to placed by the global-route stage's antenna repair, and the boundary check failed them; H2's
+final layout differs from H1's only in those two buffers' placement status (the two DEF files differ in those two
+lines), so every sign-off figure of H2 equals H1's. Release 1.0 (6081c62; run C1, of 24f4a3f) was the hand-off until H2, and
+release 1.1 (4651d7e, run F2), an ECO that left 24 ports without a pin buffer, was never signed off; both stay
+buildable from their commits.
 
 ## Targets and measured results
 
-Every figure comes from run H1, `make signoff` of a clean checkout of 9280889 into an empty build folder at eight
+Every figure comes from run H2, `make signoff` of a clean checkout of fa9419a into an empty build folder at eight
 threads: sign-off's checks as named, the project's scripts as `make -k own-checks` ran them on its database, and the
-hand-off checks as `make -k handoff-check` ran them on the views written from it (`runs/signoff_h1.txt`,
-`runs/handoff_h1.txt`, `runs/boundary_h1.txt`). Release 1.0's figure, from run C1 (repeated by F2's release leg), is
+hand-off checks as `make -k handoff-check` ran them on the views written from it (`runs/signoff_h2.txt`,
+`runs/handoff_h2.txt`, `runs/boundary_h2.txt`). Release 1.0's figure, from run C1 (repeated by F2's release leg), is
 given where release 2.0 was to keep or better it. `runs/runs.rst` has every flow run.
 
 | Target (specification) | Limit | Measured | Met | Commit, run |
 |---|---|---|---|---|
-| Sign-off of release 2.0 | SIGNOFF PASS with `--release` | PASS, 30 checks passed, record 18 of 18 | yes | 9280889, sign-off, run H1 |
-| Boundary: a fixed buffer of its own within 50 um along the axes of each stream and reset pin | every one of 158 ports | 156 of 158; the buffers of `result_data[11]` and `result_data[14]` are within 16.8 um but not fixed; farthest 46.0 um (`tap_data[19]`); release 1.1: 134 (straight line), release 1.0: 65 | no (pending) | 9280889, `scripts/check_boundary.tcl`, run H1 |
-| Sustained window time, L = 8 | at most 131,072/L + 320 = 16,704 cycles | 16,647 cycles | yes | 9280889, sign-off `bench`, run H1 |
-| Lane count L | 6 to 10 | 8 | yes | 9280889, sign-off `goals`, run H1 |
-| Results bit-exact against the model | every result word | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | yes | 9280889, sign-off `bench`, `gatesim`, run H1 |
-| Final netlist against the RTL | every register | 6,217 of 6,217 next states proved equal, in functional mode (scan_en and test_mode low) | yes | 9280889, sign-off `rtl`, run H1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | yes | 9280889, sign-off `mutants`, run H1 |
-| Coverage | 90% lines and branches | 98.8% lines, 97.9% branches | yes | 9280889, sign-off `coverage`, run H1 |
-| Standard cells | estimate 32,000 (planned size now 47,500, `runs/size.rst`), ceiling 64,000 | 47,541 cells in synthesis; 56,723 placed (968,142 um²) | estimate exceeded | 9280889, sign-off `size`, `placement`, run H1 |
-| Outline | frozen at RTL freeze: die 1,751.5 x 1,174.4 um, 3:2 from 54% starting utilization | 2,056,924 um² (1.491), 71.1% as placed | yes | 9280889, sign-off `goals`, floorplan check, run H1 |
-| clk_core, slow corner | 7.518 ns, WNS 0 | setup +0.276 ns (release 1.0: +0.072 ns) | yes | 9280889, sign-off `slack`, run H1 |
-| Hold, every corner and mode | 0 | function: +0.230 ns at slow, +0.124 ns at typical, +0.051 ns at fast; shift: the same (release 1.0: +0.052 ns at fast) | yes | 9280889, sign-off `slack`, run H1 |
-| clk_core at typical and fast | 7.518 ns | +2.167 ns, +2.555 ns | yes | 9280889, sign-off `slack`, run H1 |
-| Read ports, one-cycle loop, slow corner | slack 0 on every port | worst +0.276 ns (port 1), best +0.703 ns (port 6); release 1.0: +0.072 ns (port 5) to +0.483 ns | yes | 9280889, `scripts/port_report.tcl`, run H1 |
-| clk_core insertion delay | at most 2.7 ns | 1.679 to 2.150 ns at slow, 1.092 to 1.418 ns at typical, 0.769 to 1.017 ns at fast | yes | 9280889, `scripts/clock_report.tcl`, run H1 |
-| clk_core skew | at most 0.6 ns | 0.471 ns at slow, 0.326 ns at typical, 0.248 ns at fast (release 1.0: 0.525, 0.412, 0.339 ns) | yes | 9280889, `scripts/clock_report.tcl`, run H1 |
-| Clock-pin slew, typical | at most 150 ps | 58.1 ps | yes | 9280889, sign-off `clocks`, run H1 |
-| Port budgets, uncertainty, derates, drivers, loads | the specification's | as written in the SDC, read back on the routed layout; port skew 0.234 ns at slow in the functional mode (at most 0.5); output setup +2.496 ns at slow | yes | 9280889, sign-off `sdc`, `constrained`, `clocks`, `slack`, run H1 |
-| Hand-off models against flat timing | within 0.020 ns at every clocked port | worst 0.015 ns (`sample_data[4]` hold at slow); result outputs within 0.001 ns, `sample_ready` 0.012 ns (release 1.0: 0.020 ns) | yes | 9280889, `make -k handoff-check`, run H1 |
-| Scan chains | about eight on clk_core, one on clk_fe | 8 of 685 to 686 flops, 1 of 609; shift simulation passes on every chain | yes | 9280889, `scripts/scan_shift.py`, run H1 |
-| TopMetal2 spacing (TM2.bR) | none drawn by the block | no TopMetal2 shape | yes | 9280889, `scripts/check_tm2.py`, run H1 |
-| Static IR drop | 3% a rail | 0.134% (1.61 mV) | yes | 9280889, sign-off `ir`, run H1 |
-| Global route | no overflow | 0 overflows, 33.9% of the resources | yes | 9280889, run H1 |
-| Routing, DRC, LVS | clean | 0 routing violations in sign-off's check; 0 DRC errors over 590 rules; LVS clean (SRAMs as black boxes) | yes | 9280889, sign-off `routing`, `drc`, `lvs`, run H1 |
-| Antennas | clean | clean | yes | 9280889, sign-off `antenna`, run H1 |
-| Power grid | every supply pin on its net, every rail fed | passes | yes | 9280889, sign-off `grid`, run H1 |
-| Electrical (slew, capacitance, fan-out, port buffers) | the kit's limits, fan-out 8, a buffer at every port | none over; no port meets logic without a buffer | yes | 9280889, sign-off `electrical`, run H1 |
-| Power | none given | 47.48 mW (workload, typical) | - | 9280889, sign-off `power`, run H1 |
+| Sign-off of release 2.0 | SIGNOFF PASS with `--release` | PASS, 30 checks passed, record 18 of 18 | yes | fa9419a, sign-off, run H2 |
+| Boundary: a fixed buffer of its own within 50 um along the axes of each stream and reset pin | every one of 158 ports | 158 of 158, every buffer fixed; farthest 46.0 um (`tap_data[19]`); run H1: 156 (two buffers reset from fixed by the antenna repair), release 1.1: 134 (straight line), release 1.0: 65 | yes | fa9419a, `scripts/check_boundary.tcl`, run H2 |
+| Sustained window time, L = 8 | at most 131,072/L + 320 = 16,704 cycles | 16,647 cycles | yes | fa9419a, sign-off `bench`, run H2 |
+| Lane count L | 6 to 10 | 8 | yes | fa9419a, sign-off `goals`, run H2 |
+| Results bit-exact against the model | every result word | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | yes | fa9419a, sign-off `bench`, `gatesim`, run H2 |
+| Final netlist against the RTL | every register | 6,217 of 6,217 next states proved equal, in functional mode (scan_en and test_mode low) | yes | fa9419a, sign-off `rtl`, run H2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | yes | fa9419a, sign-off `mutants`, run H2 |
+| Coverage | 90% lines and branches | 98.8% lines, 97.9% branches | yes | fa9419a, sign-off `coverage`, run H2 |
+| Standard cells | estimate 32,000 (planned size now 47,500, `runs/size.rst`), ceiling 64,000 | 47,541 cells in synthesis; 56,723 placed (968,142 um²) | estimate exceeded | fa9419a, sign-off `size`, `placement`, run H2 |
+| Outline | frozen at RTL freeze: die 1,751.5 x 1,174.4 um, 3:2 from 54% starting utilization | 2,056,924 um² (1.491), 71.1% as placed (71.0% in the floorplan check) | yes | fa9419a, sign-off `goals`, floorplan check, run H2 |
+| clk_core, slow corner | 7.518 ns, WNS 0 | setup +0.276 ns (release 1.0: +0.072 ns) | yes | fa9419a, sign-off `slack`, run H2 |
+| Hold, every corner and mode | 0 | function: +0.230 ns at slow, +0.124 ns at typical, +0.051 ns at fast; shift: the same (release 1.0: +0.052 ns at fast) | yes | fa9419a, sign-off `slack`, run H2 |
+| clk_core at typical and fast | 7.518 ns | +2.167 ns, +2.555 ns | yes | fa9419a, sign-off `slack`, run H2 |
+| Read ports, one-cycle loop, slow corner | slack 0 on every port | worst +0.276 ns (port 1), best +0.703 ns (port 6); release 1.0: +0.072 ns (port 5) to +0.483 ns | yes | fa9419a, `scripts/port_report.tcl`, run H2 |
+| clk_core insertion delay | at most 2.7 ns | 1.679 to 2.150 ns at slow, 1.092 to 1.418 ns at typical, 0.769 to 1.017 ns at fast | yes | fa9419a, `scripts/clock_report.tcl`, run H2 |
+| clk_core skew | at most 0.6 ns | 0.471 ns at slow, 0.326 ns at typical, 0.248 ns at fast (release 1.0: 0.525, 0.412, 0.339 ns) | yes | fa9419a, `scripts/clock_report.tcl`, run H2 |
+| Clock-pin slew, typical | at most 150 ps | 58.1 ps | yes | fa9419a, sign-off `clocks`, run H2 |
+| Port budgets, uncertainty, derates, drivers, loads | the specification's | as written in the SDC, read back on the routed layout; port skew 0.234 ns at slow in the functional mode (at most 0.5); output setup +2.496 ns at slow | yes | fa9419a, sign-off `sdc`, `constrained`, `clocks`, `slack`, run H2 |
+| Hand-off models against flat timing | within 0.020 ns at every clocked port | worst 0.015 ns (`sample_data[4]` hold at slow); result outputs within 0.001 ns, `sample_ready` 0.012 ns (release 1.0: 0.020 ns) | yes | fa9419a, `make -k handoff-check`, run H2 |
+| Scan chains | about eight on clk_core, one on clk_fe | 8 of 685 to 686 flops, 1 of 609; shift simulation passes on every chain | yes | fa9419a, `scripts/scan_shift.py`, run H2 |
+| TopMetal2 spacing (TM2.bR) | none drawn by the block | no TopMetal2 shape | yes | fa9419a, `scripts/check_tm2.py`, run H2 |
+| Static IR drop | 3% a rail | 0.134% (1.61 mV) | yes | fa9419a, sign-off `ir`, run H2 |
+| Global route | no overflow | 0 overflows, 33.9% of the resources | yes | fa9419a, run H2 |
+| Routing, DRC, LVS | clean | 0 routing violations in sign-off's check; 0 DRC errors over 590 rules; LVS clean (SRAMs as black boxes) | yes | fa9419a, sign-off `routing`, `drc`, `lvs`, run H2 |
+| Antennas | clean | clean | yes | fa9419a, sign-off `antenna`, run H2 |
+| Power grid | every supply pin on its net, every rail fed | passes | yes | fa9419a, sign-off `grid`, run H2 |
+| Electrical (slew, capacitance, fan-out, port buffers) | the kit's limits, fan-out 8, a buffer at every port | none over; no port meets logic without a buffer | yes | fa9419a, sign-off `electrical`, run H2 |
+| Power | none given | 47.48 mW (workload, typical) | - | fa9419a, sign-off `power`, run H2 |
 
 The SRAMs' timing, power and clock-pin loads come from the kit's Liberty views, so every figure that passes through
 an SRAM (its read paths, the sample banks' hold, insertion at their clock pins, power) rests on those models and is
@@ -80,14 +82,11 @@ an estimate.
 
 ## Known gaps
 
-- Boundary: on run H1 the pin buffers of `result_data[11]` and `result_data[14]` are no longer fixed after the
-  global-route stage, though each is still its `sg13g2_buf_4` at the hook's site, 16.8 and 14.2 um from its pin. The
-  tree stage's database holds them fixed. A copy of the global-route stage's script with a probe after each step
-  (not committed), run on H1's tree-stage database after H1, found both still fixed after repair_design, its
-  legalization, repair_timing and recover_power, and both placed after repair_antennas: the antenna repair's diode
-  placement resets them (trial T5 kept all 158 fixed). The fix that would close it, holding the pin buffers after
-  each antenna repair (their sites checked and their status set fixed again), has not been written or run. The item stands in `signoff/pending`, so release 2.0 is not signed off
-  although sign-off passes, and release 1.0 remains the signed-off hand-off.
+- Boundary: the pin buffer hold after each route stage's antenna repair mends a reset that happens in the flow
+  rather than avoiding it: on run H2 the global-route stage's antenna repair again left the buffers of
+  `result_data[11]` and `result_data[14]` placed, at their sites, and the hold fixed them again (FLW-0984; the
+  detailed-route stage's repair reset none). Why repair_antennas resets fixed cells next to its diodes was not read
+  in the tool's source.
 - The read loop keeps +0.276 ns at the slow corner (port 1; release 1.0 kept +0.072 ns). The file's multiplexer has no stronger
   `nand4` than `nand4_1`, and its last stage drives the long wire back to the lane; on trial T5 a loop that read
   +0.990 ns on global-route parasitics lost 1.113 ns to extraction (`runs/release2.rst`). Repair now aims 1.2 ns
@@ -96,13 +95,14 @@ an estimate.
   with 0.1 ns more uncertainty than sign-off reads (`constraints/sagebrush_red_func.sdc`, flow only), because those
   inputs lost more hold to extraction than the common margin covers (runs R5 and B2).
 - The output ports' pin buffers are fixed but not dont_touch (their far nets must be buffered before them, which the
-  resizer refuses on a dont_touch pin), so repair may size one, and the antenna repair reset two from fixed on run H1; the boundary
-  check requires only that each is a buffer, and on run H1 all 37 are still `sg13g2_buf_4`. `test_mode`, a constant by case analysis in both modes, has
+  resizer refuses on a dont_touch pin), so repair may size one; the pin buffer hold stops the flow if one changes
+  cell, and on run H2 all 37 are still `sg13g2_buf_4`. `test_mode`, a constant by case analysis in both modes, has
   no buffer: the flow's port buffering leaves it out, as in release 1.0.
 - Four readings came from openroad sessions whose scripts were not committed: the counts of the pin buffer hook's
-  first session on run F2's synthesis (the flow's logs of T5 and run H1 show the same counts), T5's slow clock pin
+  first session on run F2's synthesis (the flow's logs of T5, H1 and H2 show the same counts), T5's slow clock pin
   (96 um from its leaf's centroid), the placement status of H1's two failing buffers by stage, and the probe of the
-  global-route stage's steps (run T8) (`runs/release2.rst`).
+  global-route stage's steps (run T8) (`runs/release2.rst`); the flow's own hold (FLW-0984 in H2's logs) now
+  reports the last two.
 - The ECO scripts stay as the block's method for a later change, but no ECO has run on release 2.0's layout, and
   their known limits stand: the scratch route holds the clock nets at their rules' widths but not their wider
   spacing against new wires, the guides of long overlapping nets form one single-threaded tile of about 20 minutes,
@@ -130,12 +130,14 @@ an estimate.
   shift-mode SDC.
 - Release 1.1's open items (`doc/release_notes.rst`) stay with it: 24 ports without a pin buffer, a straight-line
   measure of the rule, and two figures whose movement in the ECO was not traced to a cause.
-- The flow's last detailed-route pass on run H1 reported five Metal2 shorts between four nets of the residual file
-  (`5_route_drc.rpt`), where sign-off's routing check on the final database found none, and its DRC and LVS passed;
-  why the two differ was not read. A rerun of the detailed router on a copy of H1's routed database was started and
-  stopped at one violation; nothing of it is used.
-- The head differs from run H1's commit in documents, run records, excerpts, pictures, the pending list, the layout
-  picture's view of the pin buffers and the generated port tables.
+- The flow's last detailed-route pass on runs H1 and H2 reported the same five Metal2 shorts between four nets of the
+  residual file (`5_route_drc.rpt`), where sign-off's routing check on the final database found none, and its DRC
+  and LVS passed. Read on H1's final DEF: one reported pair, `u_residual_file/net8692` and `_05095_`, has no wire or
+  pin of `net8692` within the reported box (its nearest pin lies about 6 um away), while `_05095_`'s Metal2 runs
+  through it; why the router names that net was not found. A rerun of the detailed router on a copy of H1's routed
+  database was started and stopped at one violation; nothing of it is used.
+- The head differs from run H2's commit in documents, run records, excerpts, the empty pending list, the
+  generated port tables and one comment of `flow/config.mk`.
 
 ## Documents
 
