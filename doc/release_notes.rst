@@ -20,7 +20,9 @@ checks passed, run record 18 of 18. Every own script passes; the boundary check 
 within 46.0 um of their pins along the axes (``runs/boundary_h2.txt``). The hand-off views were written from H2's
 database, and every read-back check passes (``runs/handoff_h2.txt``, the manifest naming H2 and fa9419a). The
 release commit is the one that carries these notes; it differs from fa9419a in documents, run records, excerpts, the
-generated port tables, the emptied pending list and one comment of ``flow/config.mk``.
+generated port tables and the emptied pending list, and in no file that the build or its checks read but that list,
+whose boundary row (named after the project's boundary script, not a sign-off check) could not change H2's verdict,
+since no check failed.
 
 Run H1 (9280889) came before it: the same flow without the pin buffer hold, SIGNOFF PASS, but the global-route
 stage's antenna repair had reset the pin buffers of ``result_data[11]`` and ``result_data[14]`` from fixed to

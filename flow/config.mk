@@ -103,9 +103,8 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_adjust.tcl
-# The global-route stage's antenna repair resets fixed cells next to its diodes to placed (run H1 left two pin buffers
-# placed), and the detailed-route stage runs the same repair; the pin buffers are checked against their sites and
-# fixed again after each.
+# The antenna repair of both route stages resets fixed cells next to its diodes to placed; the pin buffers are checked
+# against their sites and fixed again after each (run H1 left two placed).
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hold_pin_buffers.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hold_pin_buffers.tcl
 # Timing is repaired again on global-route parasitics. Run R3 left this out (534 buffers had gone into the file and

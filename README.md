@@ -136,8 +136,11 @@ an estimate.
   pin of `net8692` within the reported box (its nearest pin lies about 6 um away), while `_05095_`'s Metal2 runs
   through it; why the router names that net was not found. A rerun of the detailed router on a copy of H1's routed
   database was started and stopped at one violation; nothing of it is used.
-- The head differs from run H2's commit in documents, run records, excerpts, the empty pending list, the
-  generated port tables and one comment of `flow/config.mk`.
+- The head differs from run H2's commit in documents, run records, excerpts, the generated port tables and the
+  pending list, which H2's run still held with the boundary row (named after the project's boundary script, not a
+  sign-off check; no check failed, so the row could not change H2's verdict) and which is now empty. `flow/config.mk`'s comment on the hold says that the antenna repair of
+  both route stages resets fixed cells; only the global-route stage's was seen to (runs H1, H2, T8, T9), and the
+  comment is left as run so that the flow files equal H2's.
 
 ## Documents
 
