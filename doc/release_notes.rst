@@ -19,10 +19,13 @@ Run H2 is one ``make signoff`` of a clean checkout of commit fa9419a into an emp
 checks passed, run record 18 of 18. Every own script passes; the boundary check finds all 158 pin buffers fixed
 within 46.0 um of their pins along the axes (``runs/boundary_h2.txt``). The hand-off views were written from H2's
 database, and every read-back check passes (``runs/handoff_h2.txt``, the manifest naming H2 and fa9419a). The
-release commit is the one that carries these notes; it differs from fa9419a in documents, run records, excerpts, the
-generated port tables and the emptied pending list, and in no file that the build or its checks read but that list,
-whose boundary row (named after the project's boundary script, not a sign-off check) could not change H2's verdict,
-since no check failed.
+release commit, 152ffc1, differs from fa9419a in documents, run records, excerpts, the generated port tables and the
+emptied pending list, and in no file that the build or its checks read but that list, whose boundary row (named
+after the project's boundary script, not a sign-off check) could not change H2's verdict, since no check failed.
+Run J1 judged H2's database again with the release commit's sign-off configuration and scripts: SIGNOFF PASS with
+``--release``, 30 checks passed, record 18 of 18, and every own script passing (``runs/signoff_j1.txt``). A
+``make signoff`` of a clean checkout of 152ffc1 (run H3) was started after it; the later commits change documents
+and run records only.
 
 Run H1 (9280889) came before it: the same flow without the pin buffer hold, SIGNOFF PASS, but the global-route
 stage's antenna repair had reset the pin buffers of ``result_data[11]`` and ``result_data[14]`` from fixed to

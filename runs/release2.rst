@@ -327,3 +327,9 @@ status of the two pin buffers (FIXED against PLACED). The read-port and clock-tr
 H2 as they stand, and the detailed route's last call ended at the same five Metal2 shorts in the file
 (``5_route_drc.rpt`` identical to H1's).
 
+The release commit, 152ffc1, differs from fa9419a in documents, run records and the emptied pending list. Run J1
+judged H2's database with its sign-off configuration and scripts (sign-off with ``--release`` started at 5768e17,
+whose sign-off files are the same, then ``make -k own-checks`` at 152ffc1): SIGNOFF PASS, 30 checks passed, record
+18 of 18, every own script passing (``runs/signoff_j1.txt``). The CI run of 5768e17 (``make ci`` on a fresh clone
+with an empty HOME) passed in 26 min 31 s beside J1 and run H3; the CI run of fa9419a had passed in 19 min 3 s.
+

@@ -665,6 +665,18 @@ produce.
      - 0 (33.9%)
      - 0 routing violations in sign-off's check (the router's last call reported 5), 0 DRC, LVS clean
      - 968,142
+   * - J1
+     - 152ffc1
+     - the release commit's sign-off (``--release``, started at 5768e17, whose sign-off files are the same) and
+       ``make -k own-checks`` on H2's database: SIGNOFF PASS, 30 passed, record 18 of 18; every own script passes,
+       the boundary check 158 of 158 (``runs/signoff_j1.txt``)
+     - routed, full sign-off (extracted parasitics)
+     - +0.276
+     - 0
+     - +0.051 (fast, both modes)
+     - -
+     - 0 routing violations in sign-off's check, 0 DRC, LVS clean
+     - 968,142
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary
@@ -674,7 +686,8 @@ ECO's trials Y1 to Y7 and T4 and runs D1, D2, F1 and F2, and the earlier stage's
 ``handoff_d2.txt`` and ``handoff_f2.txt`` (sign-off and hand-off excerpts), and ``boundary_c1.txt`` and
 ``boundary_f2.txt`` (the boundary check on release 1.0's database and on run F2's ECO database), ``release2.rst``
 (release 2.0's trials T5, T6 and T9, run H1 and its release run H2) with ``signoff_t5.txt``, ``signoff_h1.txt``,
-``boundary_h1.txt``, ``handoff_h1.txt``, ``signoff_h2.txt``, ``boundary_h2.txt`` and ``handoff_h2.txt``.
+``boundary_h1.txt``, ``handoff_h1.txt``, ``signoff_h2.txt``, ``boundary_h2.txt``, ``handoff_h2.txt`` and
+``signoff_j1.txt`` (the release commit's sign-off on H2's database).
 ``correlation.rst`` also has U2, B2 and C1 against N2.
 
 Lane count

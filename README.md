@@ -26,7 +26,10 @@ placement (`flow/port_buffers.tcl`), held fixed through both route stages' anten
 at eight threads, ended **SIGNOFF PASS** with `--release` (30 checks passed, run record 18 of 18), and every project
 script passed on its database, the boundary check included: all 158 ports have a fixed buffer of their own within
 46.0 um of their pins along both axes (`runs/signoff_h2.txt`, `runs/boundary_h2.txt`). The hand-off views were
-written from H2's database, and every read-back check passes (`runs/handoff_h2.txt`). Against release 1.0, setup at
+written from H2's database, and every read-back check passes (`runs/handoff_h2.txt`). The release commit, 152ffc1,
+differs from fa9419a only in documents, run records and the emptied pending list; run J1 judged H2's database with
+its sign-off configuration and scripts: SIGNOFF PASS with `--release` and every own script passing
+(`runs/signoff_j1.txt`). Against release 1.0, setup at
 slow (the read loop's worst port) rose from +0.072 to +0.276 ns, the clock skew at slow fell from 0.525 to 0.471 ns,
 and hold at fast went from +0.052 to +0.051 ns, 0.001 ns less.
 
@@ -136,6 +139,7 @@ an estimate.
   pin of `net8692` within the reported box (its nearest pin lies about 6 um away), while `_05095_`'s Metal2 runs
   through it; why the router names that net was not found. A rerun of the detailed router on a copy of H1's routed
   database was started and stopped at one violation; nothing of it is used.
+- A clean `make signoff` of the release commit itself (run H3) was started after J1; the README's figures are H2's.
 - The head differs from run H2's commit in documents, run records, excerpts, the generated port tables and the
   pending list, which H2's run still held with the boundary row (named after the project's boundary script, not a
   sign-off check; no check failed, so the row could not change H2's verdict) and which is now empty. `flow/config.mk`'s comment on the hold says that the antenna repair of
