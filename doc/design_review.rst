@@ -395,7 +395,7 @@ test that covers it.
        leave free (``flow/pins.tcl``); the pin buffer script keeps those rows for the SRAM output buffers and stops
        and names any port without a free site within 50 um.
      - the pin buffer hook's log (FLW-0976: 158 ports, farthest pin 46.0 um along the axes, T5); the boundary
-       check along the axes on the placed database in the CI flow (158 of 158 at dea01a4 and 9280889) and its test
+       check along the axes on the placed database in the CI flow (158 of 158 at dea01a4, 9280889 and fa9419a) and its test
        on a bad input (``make boundary-fault``: a buffer at 48.8 um in a straight line and 69.0 um along the axes
        fails the check; the test fails against a copy of the check that measures a straight line); on run H1's
        routed database 156 of 158 passed, the two that failed being output pin buffers within 16.8 um that the
