@@ -677,6 +677,19 @@ produce.
      - -
      - 0 routing violations in sign-off's check, 0 DRC, LVS clean
      - 968,142
+   * - H3
+     - 152ffc1
+     - ``make signoff`` of a clean checkout of the release commit, stopped at 08:30 in its first detailed-route
+       iteration (it could not end within the session): synthesis netlist and floorplan, placement and tree-stage
+       databases byte-identical to H2's, global-route DEF and report equal to H2's, the hold's log line as H2's
+       (``runs/release2.rst``)
+     - detailed route (stopped)
+     - -
+     - -
+     - -
+     - 0 (as H2)
+     - -
+     - -
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary

@@ -139,7 +139,10 @@ an estimate.
   pin of `net8692` within the reported box (its nearest pin lies about 6 um away), while `_05095_`'s Metal2 runs
   through it; why the router names that net was not found. A rerun of the detailed router on a copy of H1's routed
   database was started and stopped at one violation; nothing of it is used.
-- A clean `make signoff` of the release commit itself (run H3) was started after J1; the README's figures are H2's.
+- No clean `make signoff` of the release commit itself ran to its end: run H3 of 152ffc1 was stopped in its first
+  detailed-route iteration, since it could not end within the session; up to there it rebuilt H2's synthesis,
+  floorplan, placement and tree-stage databases byte for byte and H2's global-route DEF. The README's figures are
+  H2's (fa9419a), judged again by J1 with the release commit's files.
 - The head differs from run H2's commit in documents, run records, excerpts, the generated port tables and the
   pending list, which H2's run still held with the boundary row (named after the project's boundary script, not a
   sign-off check; no check failed, so the row could not change H2's verdict) and which is now empty. `flow/config.mk`'s comment on the hold says that the antenna repair of
