@@ -24,11 +24,9 @@ emptied pending list, and in no file that the build or its checks read but that 
 after the project's boundary script, not a sign-off check) could not change H2's verdict, since no check failed.
 Run J1 judged H2's database again with the release commit's sign-off configuration and scripts: SIGNOFF PASS with
 ``--release``, 30 checks passed, record 18 of 18, and every own script passing (``runs/signoff_j1.txt``).
-A clean ``make signoff`` of 152ffc1 itself (run H3, 07:23) was stopped at 08:30 in its first detailed-route
-iteration, since it could not end within the session's landing time; up to there its synthesis netlist and its
-floorplan, placement and tree-stage databases are byte-identical to H2's, its global-route stage's DEF and report
-equal H2's, and the hold logged the same two buffers fixed again. Nothing later of it is used; the later commits
-change documents and run records only.
+A clean ``make signoff`` of 152ffc1 itself (run H3) was stopped in its first detailed-route iteration, since it
+could not end within the session; up to there it rebuilt H2's databases (``runs/release2.rst``). The commits after
+152ffc1 change documents and run records only.
 
 Run H1 (9280889) came before it: the same flow without the pin buffer hold, SIGNOFF PASS, but the global-route
 stage's antenna repair had reset the pin buffers of ``result_data[11]`` and ``result_data[14]`` from fixed to

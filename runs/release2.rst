@@ -333,10 +333,9 @@ whose sign-off files are the same, then ``make -k own-checks`` at 152ffc1): SIGN
 18 of 18, every own script passing (``runs/signoff_j1.txt``). The CI run of 5768e17 (``make ci`` on a fresh clone
 with an empty HOME) passed in 26 min 31 s beside J1 and run H3; the CI run of fa9419a had passed in 19 min 3 s.
 
-A clean ``make signoff`` of 152ffc1 itself (run H3, started at 07:23 beside J1 and the CI run) was stopped at 08:30 in its first detailed-route
-iteration, since it could not end within the session's landing time; up to there its synthesis netlist and its
-floorplan, placement and tree-stage databases are byte-identical to H2's, its global-route stage's DEF and report
-equal H2's, and the hold logged the same two buffers fixed again. Nothing later of it is used; the later commits
-change documents and run records only. The comparison: ``cmp`` on ``1_2_yosys.v``,
-``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb`` and ``route.guide``; ``5_1_grt.odb`` differs in bytes, and the DEF
-written from each (an openroad session, not committed) and ``5_global_route.rpt`` are identical.
+A clean ``make signoff`` of 152ffc1 itself (run H3, started at 07:23 beside J1 and the CI run) was stopped at 08:30
+in its first detailed-route iteration, since it could not end within the session. Up to there its synthesis netlist
+and its floorplan, placement and tree-stage databases are byte-identical to H2's (``cmp`` on ``1_2_yosys.v``,
+``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``, and on ``route.guide``); its ``5_1_grt.odb`` differs in bytes,
+but the DEF written from each (an openroad session, not committed) and ``5_global_route.rpt`` are identical, and the
+hold logged the same two buffers fixed again. Nothing later of it is used.

@@ -9,7 +9,8 @@ lanes and a 64-entry, eight-read-port register file built from flops.
 
 ![floorplan of the routed block](doc/images/sagebrush_red_floorplan.png)
 
-The picture is release 2.0's routed block (run H2, fa9419a), with the residual file in green and the recorrelation
+The picture is release 2.0's routed block (run H2, fa9419a; `make layout-image` on H2's database drew the three
+pictures byte for byte as committed from run H1, whose layout differs only in two placement statuses), with the residual file in green and the recorrelation
 lanes each in a colour of their own (lane 7 shares lane 0's): the four sample banks in the south-east with their 80
 um channels, the tap and polarity SRAMs on the west edge, and along the north edge the file between lanes 0 to 3
 (west) and lanes 4 to 7 (east). `doc/images/sagebrush_red_boundary.png` shows the same run's placed block with the
@@ -104,8 +105,8 @@ an estimate.
 - Four readings came from openroad sessions whose scripts were not committed: the counts of the pin buffer hook's
   first session on run F2's synthesis (the flow's logs of T5, H1 and H2 show the same counts), T5's slow clock pin
   (96 um from its leaf's centroid), the placement status of H1's two failing buffers by stage, and the probe of the
-  global-route stage's steps (run T8) (`runs/release2.rst`); the flow's own hold (FLW-0984 in H2's logs) now
-  reports the last two.
+  global-route stage's steps (run T8) (`runs/release2.rst`). The flow's own hold (FLW-0984) now logs the pin
+  buffers' status after each route stage, though not step by step.
 - The ECO scripts stay as the block's method for a later change, but no ECO has run on release 2.0's layout, and
   their known limits stand: the scratch route holds the clock nets at their rules' widths but not their wider
   spacing against new wires, the guides of long overlapping nets form one single-threaded tile of about 20 minutes,
@@ -145,9 +146,10 @@ an estimate.
   H2's (fa9419a), judged again by J1 with the release commit's files.
 - The head differs from run H2's commit in documents, run records, excerpts, the generated port tables and the
   pending list, which H2's run still held with the boundary row (named after the project's boundary script, not a
-  sign-off check; no check failed, so the row could not change H2's verdict) and which is now empty. `flow/config.mk`'s comment on the hold says that the antenna repair of
-  both route stages resets fixed cells; only the global-route stage's was seen to (runs H1, H2, T8, T9), and the
-  comment is left as run so that the flow files equal H2's.
+  sign-off check; no check failed, so the row could not change H2's verdict) and which is now empty.
+- `flow/config.mk`'s comment on the hold says that the antenna repair of both route stages resets fixed cells; only
+  the global-route stage's was seen to (runs H1, H2, T8, T9). The comment is left as run, so that the flow files
+  equal H2's.
 
 ## Documents
 
