@@ -11,7 +11,8 @@ ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Make
 
 .PHONY: all synth floorplan place cts grt route finish check-floorplan early test model-test cases-check bench \
 	xcheck formal gates function shift-hold layout-image eco eco-stage supply supply-stage eco-supply eco-supply-stage \
-	signoff release-leg eco-leg signoff-release own-checks own-layout own-floorplan own-clock own-ports own-tm2 own-scan own-xcheck own-boundary boundary-placed boundary-fault boundary-hold ci clean
+	signoff release-leg eco-leg signoff-release own-checks own-layout own-floorplan own-clock own-ports own-tm2 own-scan own-xcheck own-boundary boundary-placed boundary-fault boundary-hold ci clean \
+	eco-design eco-test eco-model-test eco-cases-check eco-bench eco-bench-stale eco-xcheck
 
 all: finish
 
@@ -80,6 +81,48 @@ function:
 	signoff run signoff/sagebrush_red.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 ci: test function check-floorplan boundary-placed boundary-fault boundary-hold early
+
+# Release 2.1 carries the verdict as a three-bit code by a functional ECO. Its RTL, model, bench and case changes
+# are the patches in eco/, which are applied to a copy of the design files, so that the files above still build
+# release 2.0. The patched bench reads its cases from this folder.
+ECO_DESIGN = build/eco/design
+ECO_DESIGN_FILES = rtl tb model tests/cases scripts/reset_xcheck.sh doc/specification.rst design.json
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+eco-design:
+	rm -rf $(ECO_DESIGN)
+	mkdir -p $(ECO_DESIGN)
+	cp -a --parents $(ECO_DESIGN_FILES) $(ECO_DESIGN)/
+	for patch in $(ECO_PATCHES); do \
+		patch -p1 -s -F0 --no-backup-if-mismatch -d $(ECO_DESIGN) < $$patch || { echo "eco-design: $$patch does not apply"; exit 1; }; \
+	done
+	python3 scripts/eco_design.py $(ECO_DESIGN) --stale build/eco/bench_stale.json
+
+eco-test: eco-model-test eco-cases-check eco-bench eco-bench-stale eco-xcheck
+
+eco-model-test: eco-design
+	python3 $(ECO_DESIGN)/model/test_model.py
+
+eco-cases-check: eco-design
+	rm -rf build/eco/model
+	mkdir -p build/eco/model
+	python3 $(ECO_DESIGN)/model/gen_cases.py build/eco/model/cases > build/eco/model/cases.log
+	diff -r -x README.rst $(ECO_DESIGN)/tests/cases build/eco/model/cases
+
+eco-bench: eco-design
+	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_DESIGN=$(ECO_DESIGN)/design.json BENCH_BUILD=build/eco/tb
+
+# release 2.0's bench with its expected words on the patched RTL, which must fail on word 0 of the clean windows
+eco-bench-stale: eco-design
+	if $(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_DESIGN=build/eco/bench_stale.json \
+		BENCH_BUILD=build/eco/tb_stale > build/eco/bench_stale.log 2>&1; then \
+		echo "eco-bench-stale: release 2.0's expected words passed on the patched RTL"; exit 1; fi
+	grep -h 'BENCH FAIL: .*received' build/eco/tb_stale/*.log | head -3
+	grep -q 'BENCH FAIL: .*received' build/eco/tb_stale/*.log
+
+# the reset check runs from the copy, whose design.json lists the new file
+eco-xcheck: eco-design
+	XCHECK_RTL=rtl XCHECK_BUILD=$(CURDIR)/build/eco/xcheck $(ECO_DESIGN)/scripts/reset_xcheck.sh
 
 # ECO, the block's method for a late change to a released layout: a buffer at the pin of each port in a change list,
 # placed on fill and routed in a scratch session that holds every other net as special wiring (flow/eco_*.tcl,
