@@ -11,8 +11,8 @@ ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Make
 
 .PHONY: all synth floorplan place cts grt route finish check-floorplan early test model-test cases-check bench \
 	xcheck formal gates function shift-hold layout-image eco eco-stage supply supply-stage eco-supply eco-supply-stage \
-	signoff release-leg eco-leg signoff-release own-checks own-layout own-floorplan own-clock own-ports own-tm2 own-scan own-xcheck own-boundary boundary-placed boundary-fault boundary-hold ci clean \
-	eco-design eco-test eco-model-test eco-cases-check eco-bench eco-bench-stale eco-xcheck
+	signoff release-leg eco-leg eco-synth eco-synth-stage signoff-release own-checks own-layout own-floorplan own-clock own-ports own-tm2 own-scan own-xcheck own-boundary boundary-placed boundary-fault boundary-hold ci clean \
+	eco-design eco-test eco-model-test eco-cases-check eco-bench eco-bench-stale eco-xcheck eco-fault eco-fault-release
 
 all: finish
 
@@ -80,7 +80,8 @@ layout-image:
 function:
 	signoff run signoff/sagebrush_red.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
-ci: test function check-floorplan boundary-placed boundary-fault boundary-hold early
+ci: test eco-model-test eco-cases-check eco-bench eco-xcheck eco-fault function check-floorplan boundary-placed \
+	boundary-fault early
 
 # Release 2.1 carries the verdict as a three-bit code by a functional ECO. Its RTL, model, bench and case changes
 # are the patches in eco/, which are applied to a copy of the design files, so that the files above still build
@@ -98,7 +99,7 @@ eco-design:
 	done
 	python3 scripts/eco_design.py $(ECO_DESIGN) --stale build/eco/bench_stale.json
 
-eco-test: eco-model-test eco-cases-check eco-bench eco-bench-stale eco-xcheck
+eco-test: eco-model-test eco-cases-check eco-bench eco-bench-stale eco-xcheck eco-fault
 
 eco-model-test: eco-design
 	python3 $(ECO_DESIGN)/model/test_model.py
@@ -124,25 +125,53 @@ eco-bench-stale: eco-design
 eco-xcheck: eco-design
 	XCHECK_RTL=rtl XCHECK_BUILD=$(CURDIR)/build/eco/xcheck $(ECO_DESIGN)/scripts/reset_xcheck.sh
 
-# ECO, the block's method for a late change to a released layout: a buffer at the pin of each port in a change list,
-# placed on fill and routed in a scratch session that holds every other net as special wiring (flow/eco_*.tcl,
-# flow/eco_nets.py). The release's routed database stays the start, which sign-off's frozen check compares against.
-# The head builds no ECO: a change names its list and its sign-off configuration,
-#   make eco ECO_CHANGES=<change list>
-#   make eco-leg ECO_CHANGES=<change list> ECO_CONFIG=<ECO sign-off configuration>
-# (release 1.1's boundary ECO, with its list and configuration, is at its own commit).
+# The verdict fault test flips each register that holds a copy of the verdict or a bin tag, one at a time. It must
+# pass on the patched copy. Release 2.0's RTL must fail it, so that target succeeds only when the test ran and saw
+# flagged windows read clean.
+eco-fault: eco-design
+	FAULT_RELEASE=2.1 FAULT_DESIGN=$(ECO_DESIGN)/design.json FAULT_CASES=$(ECO_DESIGN)/tests/cases \
+		FAULT_BUILD=build/eco/fault tests/verdict/run_fault.sh
+
+eco-fault-release:
+	FAULT_RELEASE=2.0 FAULT_DESIGN=design.json FAULT_CASES=tests/cases FAULT_BUILD=build/eco/fault_release \
+		tests/verdict/run_fault.sh; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "eco-fault-release: expected misses on release 2.0, the test exited $$status"; exit 1; fi
+
+# ECO, the block's method for a late change to a released layout: a change script (eco/verdict.tcl for release 2.1)
+# edits release 2.0's routed database through flow/eco_place.tcl, which places the new cells on fill; the new and
+# touched nets are routed in a scratch session that holds every other net as special wiring (flow/eco_*.tcl,
+# flow/eco_nets.py) and spliced back. The release's routed database stays the start, which sign-off's frozen check
+# compares against. The patched copy is synthesised on its own for the change's module and for sign-off's
+# equivalence check.
+ECO_CHANGES ?= eco/verdict.tcl
+ECO_CONFIG ?= signoff/sagebrush_red_eco.toml
 ECO_DIR = $(WORK)/eco
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/eco
+ECO_SYNTH_RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/eco_synth
 ECO_RUN = ECO_DIR=$(ECO_DIR) $(ORFS) FLOW_VARIANT=eco run
-eco: finish
+ECO_VERILOG = $(shell python3 -c 'import json, os, sys; \
+	print(" ".join(os.path.abspath(name) for name in json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN)/design.json 2>/dev/null)
+
+eco-synth: eco-design
+	rm -rf $(ECO_SYNTH_RESULTS)
+	$(MAKE) --no-print-directory eco-synth-stage
+
+eco-synth-stage:
+	@test -n "$(ECO_VERILOG)" || { echo "eco-synth: no files in $(ECO_DESIGN)/design.json"; exit 1; }
+	$(ORFS) FLOW_VARIANT=eco_synth VERILOG_FILES="$(ECO_VERILOG)" synth
+	test -f $(ECO_SYNTH_RESULTS)/1_2_yosys.v
+
+eco: finish eco-synth
 	$(MAKE) --no-print-directory eco-stage
 
 eco-stage:
-	@test -n "$(ECO_CHANGES)" -a -f "$(ECO_CHANGES)" || { echo "eco: set ECO_CHANGES to a change list"; exit 1; }
+	@test -f "$(ECO_CHANGES)" || { echo "eco: no change script $(ECO_CHANGES)"; exit 1; }
+	@test -f $(ECO_SYNTH_RESULTS)/1_2_yosys.v || { echo "eco: run make eco-synth first"; exit 1; }
 	rm -rf $(ECO_DIR) $(ECO_RESULTS)
 	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
-	ECO_IN=$(RESULTS)/6_final.odb ECO_CHANGES=$(abspath $(ECO_CHANGES)) \
-		$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_place.tcl RUN_LOG_NAME_STEM=6_eco_place
+	ECO_IN=$(RESULTS)/6_final.odb ECO_CHANGES=$(abspath $(ECO_CHANGES)) ECO_SYNTH=$(ECO_SYNTH_RESULTS)/1_2_yosys.v \
+		ECO_MODULE=$(CURDIR)/flow/eco_module.py $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_place.tcl \
+		RUN_LOG_NAME_STEM=6_eco_place
 	test -f $(ECO_DIR)/placed.def
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_guides.tcl RUN_LOG_NAME_STEM=6_eco_guides
 	test -f $(ECO_DIR)/all.guide
@@ -155,9 +184,8 @@ eco-stage:
 	python3 flow/eco_nets.py routes $(ECO_DIR)/routed.def $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/routes.txt
 	ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_splice.tcl RUN_LOG_NAME_STEM=6_eco_splice
 	test -f $(ECO_RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
-# one job at a time: beside the release leg, make's jobs reach this call, and the GDS step must wait for the final
-# report's DEF
+	cp $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	$(ORFS) -j1 FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # supply stage, in a folder of its own for each leg: the supply pins of dont_touch cells joined on the finished
@@ -184,6 +212,7 @@ eco-supply-stage:
 	$(call supply_stage,$(ECO_RESULTS),$(ECO_SUPPLY_RESULTS))
 
 # whole sign-off: the flow's routed block after the supply stage, with the release bars, then every own check on it
+# (the ECO leg of release 2.1 is not part of it yet: its route and sign-off configuration are not done)
 SIGNOFF_OUT = build/signoff/sagebrush_red
 ECO_SIGNOFF_OUT = build/signoff/sagebrush_red_eco
 RELEASE_CHECKS = $(MAKE) --no-print-directory -k own-checks RESULTS=$(SUPPLY_RESULTS) SIGNOFF_OUT=$(SIGNOFF_OUT)
@@ -196,13 +225,14 @@ signoff: finish
 release-leg: supply-stage
 	signoff run signoff/sagebrush_red.toml -D flow=$(SUPPLY_RESULTS) --out $(SIGNOFF_OUT) --release
 
-# an ECO's sign-off, against the release's routed database, and the layout checks on its block
-eco-leg: eco-stage
-	@test -n "$(ECO_CONFIG)" -a -f "$(ECO_CONFIG)" || { echo "eco-leg: set ECO_CONFIG to the ECO's sign-off configuration"; exit 1; }
+# the ECO's sign-off, against the release's routed database, with the layout checks on its block and the reset
+# check on the patched copy
+eco-leg: eco-synth
+	$(MAKE) --no-print-directory eco-stage
 	$(MAKE) --no-print-directory eco-supply-stage
 	signoff run $(ECO_CONFIG) -D flow=$(ECO_SUPPLY_RESULTS) -D release=$(RESULTS) --out $(ECO_SIGNOFF_OUT) --release; \
-	status=$$?; $(MAKE) --no-print-directory -k own-layout RESULTS=$(ECO_SUPPLY_RESULTS) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
-	&& exit $$status
+	status=$$?; $(MAKE) --no-print-directory -k own-layout eco-xcheck RESULTS=$(ECO_SUPPLY_RESULTS) \
+	SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) && exit $$status
 
 # the release leg alone, from the flow's finished database
 signoff-release: finish

@@ -413,3 +413,54 @@ test that covers it.
        17.2 um along the axes, at most 2.3 fF at slow; the same on runs H1 and H2) and sign-off's output setup at
        slow (T5: +2.471 ns, H1 and H2: +2.496 ns); the result outputs' models within 0.001 ns of flat timing at
        every corner (runs H1 and H2, ``runs/handoff_h1.txt``, ``runs/handoff_h2.txt``)
+
+Review of release 2.1's plan
+============================
+
+The plan for release 2.1, the window's verdict carried as a distance-3 code from the threshold compare to the
+result pins by a functional ECO on release 2.0's routed layout, was reviewed against the requirements, the landed
+RTL, the ECO and scan scripts and sign-off's rules. Release 2.1 is not finished; the last column says what has run
+so far and what has not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Run or test
+   * - K1
+     - One bin tag upset resets all three verdict copies together: in the hold state a flipped ``tag_valid_q`` bit
+       raises a bin 0, which restarted release 2.0's flag from a bin below the threshold.
+     - high
+     - The flag and both copies are cleared by the energy unit's state code when the pass starts, take a compare
+       only in the read and drain states, and can then only move to flagged.
+     - the verdict fault test (``make eco-fault``): on the patched copy 196 single flips of the verdict and bin tag
+       registers, none reads clean; on release 2.0's RTL (``make eco-fault-release``) 14 of 186 read clean, among
+       them ``tag_valid_q`` flips in the hold state
+   * - K2
+     - Two new flops on the nearest scan chain break chain balance.
+     - high
+     - Each new flop goes on a different one of the shortest nearby clk_core chains.
+     - the ECO's placement stage on H2's database (trial V1): ``flag_n1_q`` on chain 0 (686 flops) and
+       ``flag_n2_q`` on chain 1 (687); the scan check has not run on an ECO database
+   * - K3
+     - The energy unit has no gated clock with the flag's enable; a copy on ``sum_q``'s gate misses bin 31.
+     - high
+     - The copies are clocked from the flag's leaf of the ungated tree, with their own enable logic.
+     - the change script puts both copies on the flag's clock leaf (eight loads after the change) with their own
+       next-state gates (trial V1); the patched bench passes 12 of 12 runs; sign-off's equivalence on an ECO
+       database has not run
+   * - K4
+     - The fault test could not both fail on release 2.0 and pass on release 2.1 under one reading rule.
+     - medium
+     - Word 0 is decoded by each release's own rule, and unflipped clean and flagged windows must read as such.
+     - ``make eco-fault-release``: 14 flips read clean on release 2.0 (the test's expected failure);
+       ``make eco-fault``: 0 on the patched copy, 19 unflipped windows as the model
+   * - K5
+     - The ECO configuration has no rows in the run record, so a clean release run would fail its record check.
+     - medium
+     - One ECO leg with ``--record`` before the release run, its rows committed.
+     - not done: the ECO has no sign-off configuration yet

@@ -2,6 +2,17 @@
 Release notes
 =============
 
+Release 2.1 (not signed off)
+============================
+
+Release 2.1 is to carry the window's verdict in word 0 bits 7:5 of the result stream as three bits of Hamming
+distance three: bit 7 the flag, bits 6:5 two complement copies (zero in release 2.0). Clean reads 3'b011, flagged
+3'b100, and a forced result (non-zero status or a flushed window) 3'b100; any other value is a fault, which the chip
+must read as flagged. Pins, outline, LEF and the clock's insertion are to stay as release 2.0's. It is made as a
+functional ECO on release 2.0's routed layout and is **not signed off**: the ECO has been placed on run H2's
+database but not routed, and it has no sign-off configuration, sign-off run or hand-off views
+(``runs/release21.rst``). Release 2.0 remains the hand-off.
+
 Release 2.0
 ===========
 
@@ -25,8 +36,12 @@ after the project's boundary script, not a sign-off check) could not change H2's
 Run J1 judged H2's database again with the release commit's sign-off configuration and scripts: SIGNOFF PASS with
 ``--release``, 30 checks passed, record 18 of 18, and every own script passing (``runs/signoff_j1.txt``).
 A clean ``make signoff`` of 152ffc1 itself (run H3) was stopped in its first detailed-route iteration, since it
-could not end within the session; up to there it rebuilt H2's databases (``runs/release2.rst``). The commits after
-152ffc1 change documents and run records only.
+could not end within the session; up to there it rebuilt H2's databases (``runs/release2.rst``). Run L1, a clean
+``make signoff`` of ea34f8a, whose build inputs equal 152ffc1's, ran to its end with the same verdict, a final
+layout byte-identical to H2's and every sign-off figure equal to H2's (``runs/signoff_l1.txt``). The commits after
+152ffc1 leave the RTL, testbench, model, cases and flow configuration and hooks as they are, and the Makefile's
+targets that build and sign off release 2.0 unchanged; release 2.1's patches and scripts are used only by the
+``eco-*`` targets.
 
 Run H1 (9280889) came before it: the same flow without the pin buffer hold, SIGNOFF PASS, but the global-route
 stage's antenna repair had reset the pin buffers of ``result_data[11]`` and ``result_data[14]`` from fixed to

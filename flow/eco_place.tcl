@@ -1,7 +1,10 @@
-# ECO_IN=<routed, filled database> ECO_CHANGES=<change list> ECO_DIR=<folder> FILL_CELLS="..." \
+# ECO_IN=<routed, filled database> ECO_CHANGES=<change script> ECO_DIR=<folder> FILL_CELLS="..." \
 #   openroad -exit -no_init flow/eco_place.tcl
-# Adds a buffer at each listed port's pin: the new cell goes on the nearest run of fill, only the fill under it is
-# taken out, and only the gaps that it leaves are filled again. Every other cell keeps its place.
+# Applies a gate-level change to a routed database. The change script finds its objects by query and edits the
+# netlist through the eco:: procedures below, which keep count of the new cells and of every existing net that a
+# change touches. Cells that the change leaves without loads are removed. New cells go on runs of fill near their
+# connections; only the fill under them is taken out, and no other cell moves. The touched nets lose their wires,
+# and the later steps route them with the new nets in a scratch session (flow/eco_route.tcl).
 foreach name {ECO_IN ECO_CHANGES ECO_DIR FILL_CELLS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "eco_place: set $name"
@@ -12,28 +15,457 @@ read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set search [expr {60 * $dbu}]
 
-# change list
-set changes {}
-set stream [open $::env(ECO_CHANGES)]
-foreach line [split [read $stream] \n] {
-  set line [string trim [regsub {#.*} $line ""]]
-  if {$line eq ""} {
+namespace eval eco {
+  variable new_cells {}
+  variable new_nets {}
+  variable touched [dict create]
+  variable registers [dict create]
+  variable buffers [dict create]
+  variable removed {}
+  variable max_fanout 8
+}
+
+# registers by their RTL name, the part of the instance name before yosys's '$' suffix
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential]} {
+    set name [string map {\\ ""} [lindex [split [$inst getName] \$] 0]]
+    dict lappend eco::registers $name $inst
+  }
+}
+
+proc eco::register {name} {
+  variable registers
+  if {![dict exists $registers $name] || [llength [dict get $registers $name]] != 1} {
+    utl::error FLW 972 "ECO: no single register $name."
+  }
+  return [dict get $registers $name]
+}
+
+proc eco::instance {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 973 "ECO: no instance $name."
+  }
+  return $inst
+}
+
+proc eco::pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 974 "ECO: [$inst getName]/$pin has no net."
+  }
+  return [$iterm getNet]
+}
+
+proc eco::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc eco::loads {net} {
+  set result {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend result $iterm
+    }
+  }
+  return $result
+}
+
+proc eco::fanout {net} {
+  return [expr {[llength [eco::loads $net]] + [llength [$net getBTerms]]}]
+}
+
+proc eco::cell {master_name name} {
+  variable new_cells
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 975 "ECO: no cell $master_name."
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 976 "ECO: cannot create $name."
+  }
+  lappend new_cells $inst
+  return $inst
+}
+
+proc eco::net {name} {
+  variable new_nets
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 977 "ECO: cannot create net $name."
+  }
+  $net setSigType SIGNAL
+  lappend new_nets $net
+  return $net
+}
+
+proc eco::touch {net} {
+  variable touched
+  variable new_nets
+  if {$net ni $new_nets} {
+    dict set touched [$net getName] $net
+  }
+}
+
+proc eco::connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 978 "ECO: [$inst getName] has no pin $pin."
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    eco::disconnect $inst $pin
+  }
+  $iterm connect $net
+  eco::touch $net
+}
+
+proc eco::disconnect {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    $iterm disconnect
+    eco::touch $net
+  }
+}
+
+# A net that takes count more loads, or a buffer's output next to it where that would exceed the fan-out limit.
+# One buffer serves each net.
+proc eco::load_net {net count} {
+  variable buffers
+  variable max_fanout
+  if {[eco::fanout $net] + $count <= $max_fanout} {
+    return $net
+  }
+  if {[dict exists $buffers [$net getName]]} {
+    set out [dict get $buffers [$net getName]]
+    if {[eco::fanout $out] + $count <= $max_fanout} {
+      return $out
+    }
+  }
+  foreach iterm [eco::loads $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      set out [eco::pin_net [$iterm getInst] X]
+      if {[eco::fanout $out] + $count <= $max_fanout} {
+        return $out
+      }
+    }
+  }
+  set index [dict size $buffers]
+  set buffer [eco::cell sg13g2_buf_1 eco_load_buffer_$index]
+  set out [eco::net eco_load_net_$index]
+  # a full net hands one combinational load over to the buffer
+  if {[eco::fanout $net] + 1 > $max_fanout} {
+    set moved ""
+    foreach iterm [eco::loads $net] {
+      if {![[[$iterm getInst] getMaster] isSequential] && [$iterm getInst] ni $eco::new_cells} {
+        set moved $iterm
+        break
+      }
+    }
+    if {$moved eq ""} {
+      utl::error FLW 979 "ECO: net [$net getName] has no room for a buffer ([eco::fanout $net] loads)."
+    }
+    $moved disconnect
+    $moved connect $out
+    eco::touch $net
+  }
+  eco::connect $buffer A $net
+  eco::connect $buffer X $out
+  dict set buffers [$net getName] $out
+  return $out
+}
+
+proc eco::tie {kind name} {
+  set cell [eco::cell [expr {$kind eq "high" ? "sg13g2_tiehi" : "sg13g2_tielo"}] $name]
+  set net [eco::net ${name}_net]
+  eco::connect $cell [expr {$kind eq "high" ? "L_HI" : "L_LO"}] $net
+  return $net
+}
+
+# a module from a mapped netlist (flow/eco_module.py), its ports bound by a dict of port bit to net
+proc eco::copy_module {list prefix ports} {
+  set stream [open $list]
+  set lines [split [read $stream] \n]
+  close $stream
+  set cells [dict create]
+  set nets [dict create]
+  set port_loads [dict create]
+  foreach line $lines {
+    if {[lindex $line 0] eq "pin" && [string match port:* [lindex $line 3]]} {
+      dict incr port_loads [lindex $line 3]
+    }
+  }
+  set count 0
+  foreach line $lines {
+    if {$line eq ""} {
+      continue
+    }
+    switch -- [lindex $line 0] {
+      cell {
+        dict set cells [lindex $line 2] [eco::cell [lindex $line 1] $prefix/[lindex $line 2]]
+        incr count
+      }
+      pin {
+        lassign $line kind name pin key
+        if {[string match port:* $key]} {
+          set bit [string range $key 5 end]
+          if {![dict exists $ports $bit]} {
+            utl::error FLW 980 "ECO: port $bit of $prefix is not bound."
+          }
+          set net [dict get $ports $bit]
+          if {[lsearch -exact $eco::new_nets $net] < 0 && ![[[dict get $cells $name] findITerm $pin] isOutputSignal]} {
+            # existing nets take the module's loads in one go, through a buffer where the limit needs one
+            if {![dict exists $nets $key]} {
+              dict set nets $key [eco::load_net $net [dict get $port_loads $key]]
+            }
+            set net [dict get $nets $key]
+          }
+        } else {
+          if {![dict exists $nets $key]} {
+            dict set nets $key [eco::net $prefix/$key]
+          }
+          set net [dict get $nets $key]
+        }
+        eco::connect [dict get $cells $name] $pin $net
+      }
+      default {
+        utl::error FLW 981 "ECO: cannot read '$line' in $list."
+      }
+    }
+  }
+  utl::info FLW 985 "ECO: $count cells of $list copied as $prefix."
+}
+
+# scan chains from each scan_in port, through buffers and delay cells to the next scan data pin
+proc eco::next_scan_pins {net} {
+  set found {}
+  set todo [list $net]
+  set seen [dict create]
+  while {[llength $todo] > 0} {
+    set todo [lassign $todo current]
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach iterm [eco::loads $current] {
+      set master [[$iterm getInst] getMaster]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found $iterm
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend todo [eco::pin_net [$iterm getInst] X]
+      }
+    }
+  }
+  return $found
+}
+
+proc eco::chains {count} {
+  set block [ord::get_db_block]
+  set chains {}
+  for {set index 0} {$index < $count} {incr index} {
+    set port [$block findBTerm "scan_in\[$index\]"]
+    if {$port eq "NULL"} {
+      utl::error FLW 986 "ECO: no port scan_in\[$index\]."
+    }
+    set net [$port getNet]
+    set flops {}
+    while {1} {
+      set next [eco::next_scan_pins $net]
+      if {[llength $next] != 1} {
+        break
+      }
+      set flop [[lindex $next 0] getInst]
+      lappend flops $flop
+      set net [eco::pin_net $flop Q]
+    }
+    lappend chains $flops
+  }
+  return $chains
+}
+
+# A new scan flop goes into the shortest chain but those excluded, the nearest one to the given point on a tie,
+# after that chain's nearest flop. Returns the chain's index.
+proc eco::stitch {flop chains_name x y exclude} {
+  upvar $chains_name chains
+  set lengths {}
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    if {$index ni $exclude} {
+      lappend lengths [llength [lindex $chains $index]]
+    }
+  }
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set best ""
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set chain [lindex $chains $index]
+    if {[llength $chain] != $shortest || $index in $exclude} {
+      continue
+    }
+    for {set position 0} {$position < [llength $chain]} {incr position} {
+      lassign [[lindex $chain $position] getLocation] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $index $position]
+      }
+    }
+  }
+  lassign $best distance index position
+  set chain [lindex $chains $index]
+  set before [lindex $chain $position]
+  set next [eco::next_scan_pins [eco::pin_net $before Q]]
+  if {[llength $next] != 1} {
+    utl::error FLW 987 "ECO: the chain after [$before getName] does not lead to one scan input."
+  }
+  set next_pin [lindex $next 0]
+  set link [$next_pin getNet]
+  eco::connect $flop SCD $link
+  set out [[$flop findITerm Q] getNet]
+  if {$out eq "NULL"} {
+    set out [eco::net [$flop getName]_scan]
+    eco::connect $flop Q $out
+  }
+  $next_pin disconnect
+  $next_pin connect $out
+  eco::touch $link
+  lset chains $index [linsert $chain [expr {$position + 1}] $flop]
+  utl::info FLW 988 "ECO: [$flop getName] in scan chain $index after [$before getName],\
+    [llength [lindex $chains $index]] flops."
+  return $index
+}
+
+# the edits
+source $::env(ECO_CHANGES)
+
+# cells left without loads, and the cells that then lose all theirs
+set sweep [dict values $eco::touched]
+while {[llength $sweep] > 0} {
+  set sweep [lassign $sweep net]
+  if {[$net getName] ne "" && [llength [$net getBTerms]] == 0 && [llength [eco::loads $net]] == 0} {
+    set driver [eco::driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {$inst in $eco::new_cells || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    set dead 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [eco::fanout [$iterm getNet]] > 0} {
+        set dead 0
+      }
+    }
+    if {!$dead} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin_net [$iterm getNet]
+      if {$pin_net ne "NULL" && [$pin_net getSigType] eq "SIGNAL"} {
+        $iterm disconnect
+        eco::touch $pin_net
+        lappend sweep $pin_net
+      }
+    }
+    lappend eco::removed [list [$inst getName] [[$inst getMaster] getName]]
+    odb::dbInst_destroy $inst
+  }
+}
+
+# touched nets lose their wires, and nets left with one pin or none go
+set changed_nets {}
+foreach {name net} $eco::touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+      utl::error FLW 989 "ECO: net $name is left with one pin."
+    }
+    odb::dbNet_destroy $net
     continue
   }
-  if {[llength $line] != 2} {
-    utl::error FLW 960 "ECO change list: cannot read '$line'."
-  }
-  lassign $line port master_name
-  set bterm [$block findBTerm $port]
-  set master [$db findMaster $master_name]
-  if {$bterm eq "NULL" || $master eq "NULL"} {
-    utl::error FLW 961 "ECO change list: no port $port or no cell $master_name."
-  }
-  lappend changes [list $bterm $master]
+  lappend changed_nets $name
 }
-close $stream
+foreach net $eco::new_nets {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    utl::error FLW 990 "ECO: new net [$net getName] has fewer than two pins."
+  }
+  lappend changed_nets [$net getName]
+}
+
+# placement targets: a new cell is drawn to the driver of each existing net it reads, the loads of each existing
+# net it drives and the other pins of its new nets
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set position [dict create]
+set anchors [dict create]
+set sum_x 0.0
+set sum_y 0.0
+set anchor_count 0
+foreach inst $eco::new_cells {
+  set points {}
+  set links {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set is_new [expr {$net in $eco::new_nets}]
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      if {$other_inst in $eco::new_cells} {
+        lappend links $other_inst
+      } elseif {$is_new || ([$iterm isOutputSignal] ? ![$other isOutputSignal] : [$other isOutputSignal])} {
+        lappend points [inst_center $other_inst]
+      }
+    }
+  }
+  dict set anchors $inst [list $points $links]
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+    incr anchor_count
+  }
+}
+if {$anchor_count == 0} {
+  utl::error FLW 991 "ECO: the new cells connect to no existing cell."
+}
+set center [list [expr {$sum_x / $anchor_count}] [expr {$sum_y / $anchor_count}]]
+foreach inst $eco::new_cells {
+  dict set position $inst $center
+}
+# mean of a new cell's fixed points and its new neighbours' positions
+proc target_of {inst} {
+  global anchors position
+  lassign [dict get $anchors $inst] points links
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  foreach link $links {
+    lappend xs [lindex [dict get $position $link] 0]
+    lappend ys [lindex [dict get $position $link] 1]
+  }
+  if {[llength $xs] == 0} {
+    return [dict get $position $inst]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+for {set round 0} {$round < 40} {incr round} {
+  foreach inst $eco::new_cells {
+    dict set position $inst [target_of $inst]
+  }
+}
 
 # fill runs of each row
 set rows [dict create]
@@ -59,18 +491,6 @@ dict for {y cells} $fill_by_row {
     }
   }
   dict set runs $y $merged
-}
-
-# pin of a master placed at x y in a row of the given orientation
-proc pin_at {master pin x y orient} {
-  set box [[$master findMTerm $pin] getBBox]
-  set pin_x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-  if {$orient eq "MX"} {
-    set pin_y [expr {$y + [$master getHeight] - ([$box yMin] + [$box yMax]) / 2.0}]
-  } else {
-    set pin_y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  return [list $pin_x $pin_y]
 }
 
 # a net's wire as {segment layer x0 y0 x1 y1} and {via name bottom top x y} in the order of its paths
@@ -108,60 +528,72 @@ proc wire_shapes {net} {
   return $shapes
 }
 
-# Metal2 wires and via landings of the routed nets near the ports. A new cell goes only where none of them covers its
-# pins: on the first trial the held wires crossing the new cells' pins (a clock leaf net's Metal2 over five of them)
-# left 35 shorts and spacing violations that the router could not move. The listed ports' own nets are left out,
-# since the ECO destroys their wires and routes them again.
-set margin [expr {70 * $dbu}]
-set regions [lmap change $changes {
-  set box [[lindex $change 0] getBBox]
-  list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
-    [expr {[$box yMax] + $margin}]
-}]
-set tech [$db getTech]
-set metal2 [$tech findLayer Metal2]
+# Wires that stay, near the new cells. A held Metal1 wire may not cross a new cell, and held Metal2 wires and via
+# landings may not cover its pins: the router keeps held wiring as it is and cannot mend such shorts.
+set margin [expr {80 * $dbu}]
+set xs [lmap inst $eco::new_cells {lindex [dict get $position $inst] 0}]
+set ys [lmap inst $eco::new_cells {lindex [dict get $position $inst] 1}]
+set region [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+  [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
 set bucket [expr {5 * $dbu}]
 set blocked [dict create]
-proc add_obstacle {x0 y0 x1 y1} {
+proc add_obstacle {kind x0 y0 x1 y1} {
   global blocked bucket
   for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
     for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
-      dict lappend blocked $i,$j [list $x0 $y0 $x1 $y1]
+      dict lappend blocked $i,$j [list $kind $x0 $y0 $x1 $y1]
     }
   }
 }
-set port_nets [lmap change $changes {[[lindex $change 0] getNet] getName}]
+lassign $region rx0 ry0 rx1 ry1
 foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL" || [$net isSpecial] || [$net getName] in $port_nets} {
+  if {[$net getWire] eq "NULL" || [$net isSpecial]} {
     continue
   }
   set box [$net getTermBBox]
-  set near 0
-  foreach region $regions {
-    lassign $region x0 y0 x1 y1
-    if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
-      set near 1
-      break
-    }
-  }
-  if {!$near} {
+  if {[$box xMin] > $rx1 || [$box xMax] < $rx0 || [$box yMin] > $ry1 || [$box yMax] < $ry0} {
     continue
   }
   foreach shape [wire_shapes $net] {
-    if {[lindex $shape 0] eq "segment" && [lindex $shape 1] eq "Metal2"} {
+    if {[lindex $shape 0] eq "segment" && [lindex $shape 1] in {Metal1 Metal2}} {
       lassign $shape kind layer xa ya xb yb
-      add_obstacle [expr {min($xa, $xb) - 100}] [expr {min($ya, $yb) - 100}] [expr {max($xa, $xb) + 100}] \
+      add_obstacle $layer [expr {min($xa, $xb) - 100}] [expr {min($ya, $yb) - 100}] [expr {max($xa, $xb) + 100}] \
         [expr {max($ya, $yb) + 100}]
     } elseif {[lindex $shape 0] eq "via" && [regexp {^Via[12]} [lindex $shape 1]]} {
       lassign $shape kind name bottom top xa ya
-      add_obstacle [expr {$xa - 200}] [expr {$ya - 200}] [expr {$xa + 200}] [expr {$ya + 200}]
+      add_obstacle [expr {[string match Via1* $name] ? "Metal1" : "Metal2"}] \
+        [expr {$xa - 200}] [expr {$ya - 200}] [expr {$xa + 200}] [expr {$ya + 200}]
+      add_obstacle Metal2 [expr {$xa - 200}] [expr {$ya - 200}] [expr {$xa + 200}] [expr {$ya + 200}]
     }
   }
 }
 
-# whether a master placed at x y keeps its signal pins clear of those wires, with room for a via beside them
-proc pins_clear {master x y orient} {
+proc hits {kind x0 y0 x1 y1} {
   global blocked bucket
+  for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+    for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+      if {![dict exists $blocked $i,$j]} {
+        continue
+      }
+      foreach obstacle [dict get $blocked $i,$j] {
+        lassign $obstacle layer a b c d
+        if {$layer eq $kind && $a < $x1 && $c > $x0 && $b < $y1 && $d > $y0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# whether a master placed at x y is clear of held Metal1 inside its rails, and keeps its signal pins clear of held
+# Metal2 with room for a via beside them
+proc cell_clear {master x y orient} {
+  set height [$master getHeight]
+  if {[hits Metal1 [expr {$x + 50}] [expr {$y + 400}] [expr {$x + [$master getWidth] - 50}] \
+    [expr {$y + $height - 400}]]} {
+    return 0
+  }
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ne "SIGNAL"} {
       continue
@@ -170,51 +602,38 @@ proc pins_clear {master x y orient} {
     set x0 [expr {$x + [$box xMin] - 250}]
     set x1 [expr {$x + [$box xMax] + 250}]
     if {$orient eq "MX"} {
-      set y0 [expr {$y + [$master getHeight] - [$box yMax] - 250}]
-      set y1 [expr {$y + [$master getHeight] - [$box yMin] + 250}]
+      set y0 [expr {$y + $height - [$box yMax] - 250}]
+      set y1 [expr {$y + $height - [$box yMin] + 250}]
     } else {
       set y0 [expr {$y + [$box yMin] - 250}]
       set y1 [expr {$y + [$box yMax] + 250}]
     }
-    for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
-      for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
-        if {![dict exists $blocked $i,$j]} {
-          continue
-        }
-        foreach obstacle [dict get $blocked $i,$j] {
-          lassign $obstacle a b c d
-          if {$a < $x1 && $c > $x0 && $b < $y1 && $d > $y0} {
-            return 0
-          }
-        }
-      }
+    if {[hits Metal2 $x0 $y0 $x1 $y1]} {
+      return 0
     }
   }
   return 1
 }
 
-# nearest place on a run of fill for a master's pin: {distance y run x orient}, and how many runs hold one within
-# the limit
-proc nearest_run {master pin port_x port_y} {
-  global runs rows search limit
+# nearest clear place on a run of fill to a point: {distance y run x orient}
+proc nearest_run {master target_x target_y reach} {
+  global runs rows
   set width [$master getWidth]
   set best ""
-  set within 0
   dict for {y row_runs} $runs {
-    if {abs($y - $port_y) > $search} {
+    if {abs($y - $target_y) > $reach} {
       continue
     }
     set row [dict get $rows $y]
     set orient [$row getOrient]
     set origin [[$row getBBox] xMin]
     set site [$row getSpacing]
-    set offset [lindex [pin_at $master $pin 0 0 $orient] 0]
     for {set k 0} {$k < [llength $row_runs]} {incr k} {
       lassign [lindex $row_runs $k] x0 x1
-      if {$x1 - $x0 < $width} {
+      if {$x1 - $x0 < $width || $x1 < $target_x - $reach || $x0 > $target_x + $reach} {
         continue
       }
-      set x [expr {min(max($port_x - $offset, $x0), $x1 - $width)}]
+      set x [expr {min(max($target_x - $width / 2, $x0), $x1 - $width)}]
       set x [expr {$origin + int(floor(($x - $origin) / double($site))) * $site}]
       if {$x < $x0} {
         incr x $site
@@ -222,7 +641,6 @@ proc nearest_run {master pin port_x port_y} {
       if {$x + $width > $x1} {
         continue
       }
-      # the nearest clear place in the run, stepping out from the nearest one
       set start $x
       set x ""
       for {set step 0} {$step < 400} {incr step} {
@@ -234,7 +652,7 @@ proc nearest_run {master pin port_x port_y} {
           }
           continue
         }
-        if {[pins_clear $master $trial $y $orient]} {
+        if {[cell_clear $master $trial $y $orient]} {
           set x $trial
           break
         }
@@ -242,43 +660,35 @@ proc nearest_run {master pin port_x port_y} {
       if {$x eq ""} {
         continue
       }
-      lassign [pin_at $master $pin $x $y $orient] pin_x pin_y
-      set distance [expr {hypot($pin_x - $port_x, $pin_y - $port_y)}]
-      if {$distance <= $limit} {
-        incr within
-      }
+      set distance [expr {abs($x + $width / 2.0 - $target_x) + abs($y + [$master getHeight] / 2.0 - $target_y)}]
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $y $k $x $orient]
       }
     }
   }
-  return [list $best $within]
+  return $best
 }
 
-proc port_center {bterm} {
-  set box [$bterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
-
-# The ports with the fewest runs of fill in reach are placed first, so that a port with room to spare does not take
-# the only place that another one has.
-set limit [expr {50 * $dbu}]
-set order {}
-foreach change $changes {
-  lassign $change bterm master
-  set pin [expr {[$bterm getIoType] eq "INPUT" ? "A" : "X"}]
-  lappend order [list [lindex [nearest_run $master $pin {*}[port_center $bterm]] 1] [$bterm getName] $change]
-}
-set changes [lmap entry [lsort -index 0 -integer [lsort -index 1 -dictionary $order]] {lindex $entry 2}]
-
-# a new cell on the nearest clear run of fill to a point, with the run cut where it goes and the fill under it marked
-# for removal: returns the cell and its pin's distance to the point
-proc place_cell {master pin target_x target_y name reach} {
-  global runs fill_by_row removed block
-  set best [lindex [nearest_run $master $pin $target_x $target_y] 0]
-  if {$best eq "" || [lindex $best 0] > $reach} {
-    utl::error FLW 962 "ECO: no clear run of fill within [ord::dbu_to_microns $reach] um of ($target_x, $target_y)\
-      holds [$master getName] for $name."
+# New cells are placed one by one, those with the most fixed connections first; each later cell's target is taken
+# again from its placed neighbours.
+set order [lsort -integer -decreasing -index 1 [lmap inst $eco::new_cells {
+  list $inst [llength [lindex [dict get $anchors $inst] 0]]
+}]]
+set removed_fill [dict create]
+set report {}
+foreach entry $order {
+  set inst [lindex $entry 0]
+  lassign [target_of $inst] target_x target_y
+  set master [$inst getMaster]
+  set best ""
+  foreach reach [list [expr {20 * $dbu}] [expr {60 * $dbu}] [expr {150 * $dbu}]] {
+    set best [nearest_run $master $target_x $target_y $reach]
+    if {$best ne ""} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 962 "ECO: no clear run of fill holds [$master getName] for [$inst getName]."
   }
   lassign $best distance y k x orient
   set width [$master getWidth]
@@ -295,110 +705,19 @@ proc place_cell {master pin target_x target_y name reach} {
   foreach cell [dict get $fill_by_row $y] {
     lassign $cell f0 f1 fill
     if {$f0 < $x + $width && $f1 > $x} {
-      dict set removed [$fill getName] $fill
+      dict set removed_fill [$fill getName] $fill
     }
   }
-  set inst [odb::dbInst_create $block $master $name]
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  return [list $inst $distance]
+  dict set position $inst [inst_center $inst]
+  lappend report [format "%-44s %-16s %9.2f %9.2f %7.1f" [$inst getName] [$master getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$distance / double($dbu)}]]
 }
 
-# the shapes of a net's wire, for the route guides of the net that takes over its path
-proc write_wire {stream net name} {
-  puts $stream "net $name"
-  foreach shape [wire_shapes $net] {
-    if {[lindex $shape 0] eq "segment"} {
-      puts $stream [join $shape]
-    } else {
-      puts $stream [join [concat via [lrange $shape 2 end]]]
-    }
-  }
-}
-
-# placement and netlist edits
-# An output's inner net keeps the long wire from the register's buffer to the pin, and its new route ended on the new
-# buffer's small gate with a Metal3 antenna ratio of up to 501 (limit 200) on the first trial, so an inner net whose
-# driver lies more than 300 um from the new buffer gets a diode beside that gate.
-set diode [$db findMaster sg13g2_antennanp]
-set wires [open $::env(ECO_DIR)/old_wires.txt w]
-set removed [dict create]
-set changed_nets {}
-set report {}
-set index 0
-set diodes 0
-foreach change $changes {
-  lassign $change bterm master
-  set port [$bterm getName]
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  lassign [port_center $bterm] port_x port_y
-  lassign [place_cell $master [expr {$input ? "A" : "X"}] $port_x $port_y boundary_buffer_$index $limit] inst distance
-
-  # every cell on the port's net moves to an inner net, which the new buffer drives or is driven by
-  set port_net [$bterm getNet]
-  set inner [odb::dbNet_create $block boundary_net_$index]
-  $inner setSigType SIGNAL
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $inner
-  }
-  if {$input} {
-    [$inst findITerm A] connect $port_net
-    [$inst findITerm X] connect $inner
-  } else {
-    [$inst findITerm A] connect $inner
-    [$inst findITerm X] connect $port_net
-  }
-  # The inner net is routed along the port net's old path, whose tracks the old wire frees: on the first trials, with
-  # guides from a global route, the result nets' new routes crossed the file's south edge through other nets' wires
-  # (88 shorts and spacing violations left after three iterations).
-  if {[$port_net getWire] ne "NULL"} {
-    write_wire $wires $port_net [$inner getName]
-    odb::dbWire_destroy [$port_net getWire]
-  }
-  lappend changed_nets [$port_net getName] [$inner getName]
-  lassign [$inst getLocation] x y
-  set cell_note ""
-
-  if {!$input} {
-    set gate [[$inst findITerm A] getBBox]
-    set gate_x [expr {([$gate xMin] + [$gate xMax]) / 2}]
-    set gate_y [expr {([$gate yMin] + [$gate yMax]) / 2}]
-    set length 0
-    foreach iterm [$inner getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getBBox]
-        set length [expr {abs([$driver xMin] - $gate_x) + abs([$driver yMin] - $gate_y)}]
-      }
-    }
-    if {$length > 300 * $dbu} {
-      set protection [lindex [place_cell $diode A $gate_x $gate_y boundary_diode_$index [expr {20 * $dbu}]] 0]
-      [$protection findITerm A] connect $inner
-      set cell_note " boundary_diode_$index"
-      incr diodes
-    }
-  }
-  # the room next to the pin where the inner net joins the new cells
-  set room [$bterm getBBox]
-  set near [list [$room xMin] [$room yMin] [$room xMax] [$room yMax]]
-  foreach iterm [concat [$inst getITerms] [$inner getITerms]] {
-    if {[$iterm getInst] eq $inst || [string match boundary_diode_* [[$iterm getInst] getName]]} {
-      set box [$iterm getBBox]
-      set near [list [expr {min([lindex $near 0], [$box xMin])}] [expr {min([lindex $near 1], [$box yMin])}] \
-        [expr {max([lindex $near 2], [$box xMax])}] [expr {max([lindex $near 3], [$box yMax])}]]
-    }
-  }
-  puts $wires "room [join $near]"
-  lappend report [format "%-16s %-18s %-14s %10.2f %10.2f %8.1f%s" $port [$inst getName] [$master getName] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$distance / $dbu}] $cell_note]
-  incr index
-}
-
-close $wires
-
-# fill again in the gaps only
-dict for {name fill} $removed {
+# fill again in the gaps only, those of removed cells too
+dict for {name fill} $removed_fill {
   odb::dbInst_destroy $fill
 }
 set before [llength [$block getInsts]]
@@ -407,15 +726,23 @@ set added_fill [expr {[llength [$block getInsts]] - $before}]
 source [file join [file dirname [info script]] connect_held.tcl]
 check_placement -verbose
 
-utl::info FLW 963 "ECO: $index buffers and $diodes diodes placed, [dict size $removed] fill cells taken out, $added_fill put back in the gaps,\
-  [llength $changed_nets] nets to route."
+utl::info FLW 963 "ECO: [llength $eco::new_cells] cells added, [llength $eco::removed] removed,\
+  [dict size $removed_fill] fill cells taken out, $added_fill put back, [llength $changed_nets] nets to route."
 set stream [open $::env(ECO_DIR)/changes.rpt w]
-puts $stream [format "%-16s %-18s %-14s %10s %10s %8s" port cell master x_um y_um pin_um]
+puts $stream [format "%-44s %-16s %9s %9s %7s" cell master x_um y_um from_um]
 puts $stream [join $report \n]
-puts $stream "\nfill taken out: [dict size $removed]\nfill put back: $added_fill"
+puts $stream "\nremoved:"
+foreach cell $eco::removed {
+  puts $stream "  [join $cell]"
+}
+puts $stream "\ncells added: [llength $eco::new_cells]\ncells removed: [llength $eco::removed]"
+puts $stream "nets touched: [dict size $eco::touched]\nnets added: [llength $eco::new_nets]"
+puts $stream "nets to route: [llength $changed_nets]"
+puts $stream "fill taken out: [dict size $removed_fill]\nfill put back: $added_fill"
 close $stream
 set stream [open $::env(ECO_DIR)/changed_nets.txt w]
 puts $stream [join $changed_nets \n]
 close $stream
+close [open $::env(ECO_DIR)/old_wires.txt w]
 write_db $::env(ECO_DIR)/placed.odb
 write_def $::env(ECO_DIR)/placed.def

@@ -690,6 +690,30 @@ produce.
      - 0 (as H2)
      - -
      - -
+   * - L1
+     - ea34f8a
+     - ``make signoff`` of a clean checkout into an empty build folder, whose build inputs equal release 2.0's
+       commit's (3 h 0 min; ``runs/signoff_l1.txt``): SIGNOFF PASS with ``--release``, 30 passed, record 18 of 18;
+       every own script passes; final DEF and netlist byte-identical to H2's, sign-off figures equal to H2's
+     - routed, full sign-off (extracted parasitics)
+     - +0.276
+     - 0
+     - +0.051 (fast, both modes)
+     - 0 (33.86%)
+     - 0 routing violations in sign-off's check (the router's last call reported 5), 0 DRC, LVS clean
+     - 968,142
+   * - V1
+     - ``eco/verdict.tcl`` as committed with this row
+     - trial: release 2.1's ECO placement stage (``flow/eco_place.tcl``) on H2's routed database: 275 cells added,
+       2 removed, 105 nets touched, 378 nets to route; the copies on scan chains 0 and 1 (686 and 687 flops)
+       (``runs/release21.rst``); not routed
+     - ECO placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary
@@ -697,7 +721,7 @@ ECO's trials Y1 to Y7 and T4 and runs D1, D2, F1 and F2, and the earlier stage's
 ``signoff_r5_final.txt``, ``signoff_n2_pre.txt``, ``signoff_n2_final.txt``, ``signoff_b2.txt``, ``signoff_c1.txt``,
 ``signoff_d1.txt``, ``signoff_d2.txt``, ``signoff_f1.txt``, ``signoff_f2.txt``, ``handoff_n2.txt``, ``handoff_b2.txt``, ``handoff_c1.txt`` and
 ``handoff_d2.txt`` and ``handoff_f2.txt`` (sign-off and hand-off excerpts), and ``boundary_c1.txt`` and
-``boundary_f2.txt`` (the boundary check on release 1.0's database and on run F2's ECO database), ``release2.rst``
+``boundary_f2.txt`` (the boundary check on release 1.0's database and on run F2's ECO database), ``release2.rst``, ``release21.rst``, ``signoff_l1.txt``
 (release 2.0's trials T5, T6 and T9, run H1 and its release run H2) with ``signoff_t5.txt``, ``signoff_h1.txt``,
 ``boundary_h1.txt``, ``handoff_h1.txt``, ``signoff_h2.txt``, ``boundary_h2.txt``, ``handoff_h2.txt`` and
 ``signoff_j1.txt`` (the release commit's sign-off on H2's database).

@@ -34,6 +34,19 @@ its sign-off configuration and scripts: SIGNOFF PASS with `--release` and every 
 slow (the read loop's worst port) rose from +0.072 to +0.276 ns, the clock skew at slow fell from 0.525 to 0.471 ns,
 and hold at fast went from +0.052 to +0.051 ns, 0.001 ns less.
 
+Run L1, a `make signoff` of a clean checkout of ea34f8a (whose RTL, constraints, flow and sign-off files equal the
+release commit's) into an empty build folder at eight threads, ran to its end: SIGNOFF PASS with `--release`, every
+own script passing, its final DEF and netlist byte-identical to H2's and every sign-off figure equal to H2's but the
+RTL simulation time (`runs/signoff_l1.txt`).
+
+Release 2.1, which carries the window's verdict as a three-bit code of Hamming distance three in word 0 bits 7:5 by a
+functional ECO on release 2.0's layout, is **not signed off** and is not a hand-off; release 2.0 remains the block's
+signed-off hand-off. What exists of 2.1 is listed in `runs/release21.rst`: the RTL, model, case and bench patches in
+`eco/` with their tests (`make eco-test`, in `make ci`), the verdict fault test, which fails on release 2.0's RTL and
+passes on the patched copy, and the ECO's change script (`eco/verdict.tcl`) with the generalized placement stage
+(`flow/eco_place.tcl`), run so far up to placement on H2's database. Its route, sign-off configuration, record rows,
+sign-off and hand-off views are not done.
+
 Run H1 (9280889), the same flow without the hold, had ended SIGNOFF PASS too, but two output pin buffers had been
 reset from fixed to placed by the global-route stage's antenna repair, and the boundary check failed them; H2's
 final layout differs from H1's only in those two buffers' placement status (the two DEF files differ in those two
@@ -107,11 +120,10 @@ an estimate.
   (96 um from its leaf's centroid), the placement status of H1's two failing buffers by stage, and the probe of the
   global-route stage's steps (run T8) (`runs/release2.rst`). The flow's own hold (FLW-0984) now logs the pin
   buffers' status after each route stage, though not step by step.
-- The ECO scripts stay as the block's method for a later change, but no ECO has run on release 2.0's layout, and
-  their known limits stand: the scratch route holds the clock nets at their rules' widths but not their wider
-  spacing against new wires, the guides of long overlapping nets form one single-threaded tile of about 20 minutes,
-  the 300 um diode threshold and the 0.25 um clear-pin margin are empirical, and `scripts/check_boundary.tcl`
-  duplicates the wire decoding of `flow/eco_place.tcl`.
+- The ECO's scratch route holds the clock nets at their rules' widths but not their wider spacing against new
+  wires, and the 0.25 um clear-pin margin of the placement stage is empirical; `scripts/check_boundary.tcl`
+  duplicates the wire decoding of `flow/eco_place.tcl`. The placement stage now takes a gate-level change script;
+  release 1.1's port-buffer change list is built from its own commit.
 - Three mutants survive sign-off's testbench: `active_q` of the sequencer without its reset, `read_pending_q` of the
   sample store stuck at 1, and the clear term of FIFO entry 1's clock-gate enable stuck at 1. Each changes clock-gate
   enables and internal state that no port shows in any cycle. With `read_pending_q` at 1 the capture gates of the four
@@ -140,10 +152,13 @@ an estimate.
   pin of `net8692` within the reported box (its nearest pin lies about 6 um away), while `_05095_`'s Metal2 runs
   through it; why the router names that net was not found. A rerun of the detailed router on a copy of H1's routed
   database was started and stopped at one violation; nothing of it is used.
-- No clean `make signoff` of the release commit itself ran to its end: run H3 of 152ffc1 was stopped in its first
-  detailed-route iteration, since it could not end within the session; up to there it rebuilt H2's synthesis,
-  floorplan, placement and tree-stage databases byte for byte and H2's global-route DEF. The README's figures are
-  H2's (fa9419a), judged again by J1 with the release commit's files.
+- Run L1 (ea34f8a) is the clean `make signoff` of release 2.0's build inputs that ran to its end; the release
+  commit 152ffc1 itself was not rebuilt to its end (run H3 was stopped in detailed route). The README's figures are
+  H2's (fa9419a), which L1 repeated.
+- Release 2.1 is open (`runs/release21.rst`): the ECO has been placed on H2's database (trial V1) but not routed, it
+  has no sign-off configuration or run record rows, and none of its sign-off, own checks on an ECO database or
+  hand-off views exist. The verdict fault test finds 7 flips of a drain-state bin tag register on the patched copy
+  that leave the energy unit in its drain with no result (a stall, not a clean word).
 - The head differs from run H2's commit in documents, run records, excerpts, the generated port tables and the
   pending list, which H2's run still held with the boundary row (named after the project's boundary script, not a
   sign-off check; no check failed, so the row could not change H2's verdict) and which is now empty.
@@ -172,14 +187,15 @@ SIGNOFF PASS counts as signed off.
 The test command is `make test`. It runs the reference model's self-test, the testbench on the RTL, the same runs with
 the clock-gate checks (`make gates`), the four-state reset check and the sequencer proof. `make ci` adds sign-off's
 function checks, the flow through placement, sign-off's early check on the placed database and the floorplan check, as
-`.ci/run` does, and the boundary check on the placed database with its test on a bad input and the pin buffer hold's test on bad
-inputs (`make boundary-placed boundary-fault boundary-hold`). `make signoff` rebuilds the block from a clean checkout to GDS (`make finish`, with the shift-mode
+`.ci/run` does, the boundary check on the placed database with its test on a bad input (`make boundary-placed
+boundary-fault`), and release 2.1's patched copy with its bench, model, case, reset and verdict fault tests (`make
+eco-test`). The pin buffer hold's test (`make boundary-hold`) tests a build script and is run by hand. `make signoff` rebuilds the block from a clean checkout to GDS (`make finish`, with the shift-mode
 hold stage after the clock tree), joins the supply pins of the clock cells (`make supply`), runs the whole sign-off
 with `--release` and then every project script on the result (`make -k own-checks`, the boundary check included).
 `make signoff-release` does the same from a finished flow. `make handoff` and `make -k handoff-check` write the
-hand-off views of the signed-off database and read them back. A late change to a released layout is made by ECO
-(`make eco-leg ECO_CHANGES=<change list> ECO_CONFIG=<its sign-off configuration>`, section ECO of the
-specification); the head builds none. `make layout-image` draws the README's picture from the final database. `make
+hand-off views of the signed-off database and read them back. A late change to a released layout is made by ECO (`make eco-synth`, then
+`make eco-stage ECO_CHANGES=<change script>`); release 2.1's is `eco/verdict.tcl`, whose sign-off leg
+(`make eco-leg`) has no configuration yet. `make layout-image` draws the README's picture from the final database. `make
 grt` stops the flow after global routing. `WORK` and `SIGNOFF_OUT` on make's command line choose the build and
 sign-off folders, so that two builds can be signed off side by side.
 
