@@ -10,7 +10,7 @@ distance three: bit 7 the flag, bits 6:5 two complement copies (zero in release 
 3'b100, and a forced result (non-zero status or a flushed window) 3'b100; any other value is a fault, which the chip
 must read as flagged. Pins, outline, LEF and the clock's insertion are to stay as release 2.0's. It is made as a
 functional ECO on release 2.0's routed layout and is **not signed off**: the ECO has been placed on run H2's
-database but not routed, and it has no sign-off configuration, sign-off run or hand-off views
+database and its first route failed, and it has no sign-off configuration, sign-off run or hand-off views
 (``runs/release21.rst``). Release 2.0 remains the hand-off.
 
 Release 2.0

@@ -714,6 +714,18 @@ produce.
      - -
      - -
      - -
+   * - V2
+     - 08dd5f3
+     - trial: ``make eco-stage`` on a copy of H2's flow folder, six threads: the scratch route of the 378 nets
+       stopped at 24 violations (19 Metal spacing, 5 shorts, between rerouted ``sum_q``, ``product_q`` and clock
+       leaf nets and held nets), nothing spliced (``runs/release21.rst``)
+     - ECO route (failed)
+     - -
+     - -
+     - -
+     - -
+     - 24 violations in the scratch route
+     - -
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary

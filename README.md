@@ -44,7 +44,7 @@ functional ECO on release 2.0's layout, is **not signed off** and is not a hand-
 signed-off hand-off. What exists of 2.1 is listed in `runs/release21.rst`: the RTL, model, case and bench patches in
 `eco/` with their tests (`make eco-test`, in `make ci`), the verdict fault test, which fails on release 2.0's RTL and
 passes on the patched copy, and the ECO's change script (`eco/verdict.tcl`) with the generalized placement stage
-(`flow/eco_place.tcl`), run so far up to placement on H2's database. Its route, sign-off configuration, record rows,
+(`flow/eco_place.tcl`), run so far up to a first route on H2's database, which failed. Its route, sign-off configuration, record rows,
 sign-off and hand-off views are not done.
 
 Run H1 (9280889), the same flow without the hold, had ended SIGNOFF PASS too, but two output pin buffers had been
@@ -155,9 +155,10 @@ an estimate.
 - Run L1 (ea34f8a) is the clean `make signoff` of release 2.0's build inputs that ran to its end; the release
   commit 152ffc1 itself was not rebuilt to its end (run H3 was stopped in detailed route). The README's figures are
   H2's (fa9419a), which L1 repeated.
-- Release 2.1 is open (`runs/release21.rst`): the ECO has been placed on H2's database (trial V1) but not routed, it
-  has no sign-off configuration or run record rows, and none of its sign-off, own checks on an ECO database or
-  hand-off views exist. The verdict fault test finds 7 flips of a drain-state bin tag register on the patched copy
+- Release 2.1 is open (`runs/release21.rst`): the ECO has been placed on H2's database (trial V1), and its first
+  route (trial V2) stopped at 24 spacing and short violations between rerouted `sum_q`, `product_q` and clock leaf
+  nets and held wiring in the energy unit; it has no sign-off configuration or run record rows, and none of its
+  sign-off, own checks on an ECO database or hand-off views exist. The verdict fault test finds 7 flips of a drain-state bin tag register on the patched copy
   that leave the energy unit in its drain with no result (a stall, not a clean word).
 - The head differs from run H2's commit in documents, run records, excerpts, the generated port tables and the
   pending list, which H2's run still held with the boundary row (named after the project's boundary script, not a
