@@ -42,7 +42,8 @@ RTL simulation time (`runs/signoff_l1.txt`).
 Release 2.1, which carries the window's verdict as a three-bit code of Hamming distance three in word 0 bits 7:5 by a
 functional ECO on release 2.0's layout, is **not signed off** and is not a hand-off; release 2.0 remains the block's
 signed-off hand-off. What exists of 2.1 is listed in `runs/release21.rst`: the RTL, model, case and bench patches in
-`eco/` with their tests (`make eco-test`, in `make ci`), the verdict fault test, which fails on release 2.0's RTL and
+`eco/` with their tests (`make eco-test`; `make ci` runs all of them but the run of release 2.0's expected words on the
+patched RTL), the verdict fault test, which fails on release 2.0's RTL and
 passes on the patched copy, and the ECO's change script (`eco/verdict.tcl`) with the generalized placement stage
 (`flow/eco_place.tcl`), run so far up to a first route on H2's database, which failed. Its route, sign-off configuration, record rows,
 sign-off and hand-off views are not done.
@@ -189,8 +190,8 @@ The test command is `make test`. It runs the reference model's self-test, the te
 the clock-gate checks (`make gates`), the four-state reset check and the sequencer proof. `make ci` adds sign-off's
 function checks, the flow through placement, sign-off's early check on the placed database and the floorplan check, as
 `.ci/run` does, the boundary check on the placed database with its test on a bad input (`make boundary-placed
-boundary-fault`), and release 2.1's patched copy with its bench, model, case, reset and verdict fault tests (`make
-eco-test`). The pin buffer hold's test (`make boundary-hold`) tests a build script and is run by hand. `make signoff` rebuilds the block from a clean checkout to GDS (`make finish`, with the shift-mode
+boundary-fault`), and release 2.1's patched copy with its bench, model, case, reset and verdict fault tests (the
+targets of `make eco-test` but `eco-bench-stale`). The pin buffer hold's test (`make boundary-hold`) tests a build script and is run by hand. `make signoff` rebuilds the block from a clean checkout to GDS (`make finish`, with the shift-mode
 hold stage after the clock tree), joins the supply pins of the clock cells (`make supply`), runs the whole sign-off
 with `--release` and then every project script on the result (`make -k own-checks`, the boundary check included).
 `make signoff-release` does the same from a finished flow. `make handoff` and `make -k handoff-check` write the
