@@ -186,6 +186,8 @@ eco-stage:
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+# one job at a time: beside the release leg, make's jobs reach this call, and the GDS step must wait for the final
+# report's DEF
 	$(ORFS) -j1 FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # supply stage, in a folder of its own for each leg: the supply pins of dont_touch cells joined on the finished
@@ -227,7 +229,9 @@ release-leg: supply-stage
 
 # the ECO's sign-off, against the release's routed database, with the layout checks on its block and the reset
 # check on the patched copy
-eco-leg: eco-synth
+eco-leg:
+	@test -f "$(ECO_CONFIG)" || { echo "eco-leg: no sign-off configuration $(ECO_CONFIG)"; exit 1; }
+	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory eco-stage
 	$(MAKE) --no-print-directory eco-supply-stage
 	signoff run $(ECO_CONFIG) -D flow=$(ECO_SUPPLY_RESULTS) -D release=$(RESULTS) --out $(ECO_SIGNOFF_OUT) --release; \

@@ -347,7 +347,7 @@ source $::env(ECO_CHANGES)
 set sweep [dict values $eco::touched]
 while {[llength $sweep] > 0} {
   set sweep [lassign $sweep net]
-  if {[$net getName] ne "" && [llength [$net getBTerms]] == 0 && [llength [eco::loads $net]] == 0} {
+  if {[llength [$net getBTerms]] == 0 && [llength [eco::loads $net]] == 0} {
     set driver [eco::driver $net]
     if {$driver eq "NULL"} {
       continue
