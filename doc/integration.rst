@@ -160,6 +160,19 @@ length as routed):
 
 .. include:: boundary_ports.rst
 
+Result verdict
+==============
+
+In release 2.0, the signed-off hand-off, the window's verdict is bit 7 of result word 0, and bits 6:5 are zero.
+Release 2.1, which is not signed off yet, carries the verdict in bits 7:5 as a three-bit code of Hamming distance
+three (interface, section Verdict code in release 2.1). The ranging engine must read a window as clean only when bits
+7:5 are exactly 3'b011, and as flagged for every other value. 3'b100 is a flagged or forced result, and any other
+value is a fault in the verdict registers.
+
+Software written for release 2.0 reads bit 7 alone. On release 2.1 it still reads a clean word (3'b011) as clean and a
+flagged word (3'b100) as flagged, but it misses the fault codes, since it reads 3'b000, 3'b001 and 3'b010 as clean.
+Only the rule above gains the protection of the code.
+
 Resets
 ======
 

@@ -301,7 +301,7 @@ Every started window returns one result of four words, in the order in which the
      - flag
    * - 0
      - 6:5
-     - zero
+     - zero (release 2.1: complement copies of the flag)
    * - 0
      - 4:0
      - worst bin
@@ -319,6 +319,29 @@ Every started window returns one result of four words, in the order in which the
      - first-path energy Efp, with ``result_last`` high
 
 When the status is not zero the flag is 1, and the worst bin, the energy and Efp are zero.
+
+Verdict code in release 2.1
+---------------------------
+
+Release 2.1 is not signed off yet, and release 2.0 remains the hand-off. In release 2.0 bits 6:5 of word 0 are zero
+and bit 7 alone is the flag. In release 2.1 bits 7:5 carry the window's verdict as a three-bit code with a Hamming
+distance of three between its two valid values. Bit 7 is the flag as before, and bits 6:5 are two complement copies
+of it, each from a register of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits 7:5
+     - Verdict
+   * - 3'b011
+     - clean
+   * - 3'b100
+     - flagged, or forced (a result with a non-zero status, or a flushed window)
+   * - any other
+     - a fault in the verdict registers, which the reader must treat as flagged
+
+A word 0 reads clean only when bits 7:5 are exactly 3'b011. The rest of the result is as in release 2.0.
 
 Status
 ------
@@ -365,6 +388,10 @@ A window is in flight from the acceptance of its header until its record is hand
 window whose packet is still loading. Every window in flight at an abort returns a flushed result, whose status is
 ABORT alone, or ABORT and STATE when an invalid code caused the abort. Its window-scope bits are not reported. A result
 that already waits in the result port is not changed by a later fault.
+
+In release 2.1 every result with a non-zero status carries 3'b100 in word 0 bits 7:5. The status bits themselves are
+not coded, so the code does not cover an upset that clears a status register (specification, section Verdict code
+in release 2.1).
 
 Normal operation
 ================

@@ -5,13 +5,44 @@ Release notes
 Release 2.1 (not signed off)
 ============================
 
-Release 2.1 is to carry the window's verdict in word 0 bits 7:5 of the result stream as three bits of Hamming
-distance three: bit 7 the flag, bits 6:5 two complement copies (zero in release 2.0). Clean reads 3'b011, flagged
-3'b100, and a forced result (non-zero status or a flushed window) 3'b100; any other value is a fault, which the chip
-must read as flagged. Pins, outline, LEF and the clock's insertion are to stay as release 2.0's. It is made as a
-functional ECO on release 2.0's routed layout and is **not signed off**: the ECO has been placed on run H2's
-database and its first route failed, and it has no sign-off configuration, sign-off run or hand-off views
-(``runs/release21.rst``). Release 2.0 remains the hand-off.
+Release 2.1 hardens the window's verdict against a single upset, by a functional ECO on release 2.0's routed layout.
+It is **not signed off yet** and is not a hand-off. Release 2.0 remains the block's signed-off hand-off.
+
+What the chip sees change
+-------------------------
+
+- Result word 0 bits 7:5 carry the verdict as a three-bit code of Hamming distance three. Bit 7 is the flag as in
+  release 2.0, and bits 6:5, which are zero in release 2.0, hold two complement copies of it. A clean window reads
+  3'b011, and a flagged or forced one 3'b100. Any other value is a fault, which the chip must read as flagged
+  (interface, section Verdict code in release 2.1).
+- Software written for release 2.0 reads bit 7 alone. It still reads every clean and flagged word correctly, but it
+  takes three of the fault codes for clean (integration notes, section Result verdict).
+- Pins, outline, LEF and the clock's insertion delay are to stay as release 2.0's. No view of release 2.1 has been
+  written yet to show it.
+
+State
+-----
+
+The RTL, model, case and bench changes are patches that make applies to a copy of the design files, so that the
+repository still builds release 2.0. On the patched copy the patched bench passes with every result word compared
+bit for bit with the patched model, the four-state reset check passes, and the verdict fault test reads no flagged
+window as clean (specification, section Verdict code in release 2.1). ``make ci`` runs these tests.
+
+The ECO's placement stage ran the change script on run H2's database (trial V1: 275 cells added, 2 removed, 378 nets
+to route, and the two new scan flops on chains of 686 and 687 flops). Its first route (trial V2) stopped at 24 spacing and short
+violations between rerouted ``sum_q``, ``product_q`` and clock leaf nets and held wiring in the energy unit, so
+nothing was spliced. A clean route and its splice, the hold check of the two new scan links, the ECO's sign-off
+configuration and record rows, its sign-off and own checks, the hand-off views and the release run are not done, and
+``make signoff`` still ends after release 2.0's leg. The release 2.1 run record gives the details.
+
+Listed misses
+-------------
+
+- One upset of a bin tag register in the energy unit's drain can stall the unit with no result, as in release 2.0
+  (specification, section Verdict code in release 2.1).
+- The ECO's scratch route holds the clock nets at their rules' widths, but not at their wider spacing against new
+  wires.
+- The placement stage keeps new cells' pins 0.25 um clear of held wiring, an empirical margin.
 
 Release 2.0
 ===========
@@ -168,11 +199,51 @@ its limit.
 Listed misses
 -------------
 
-- The flow's last detailed-route call reported five Metal2 shorts in the file (the same on H1 and H2) that sign-off's
-  routing, DRC and LVS checks do not find; the cause was not found.
-- The pin buffer hold mends the antenna repair's reset of fixed cells after the fact; why repair_antennas resets
-  them was not read in the tool.
-- The weaknesses listed in the README stand.
+- The read loop keeps +0.276 ns at the slow corner (port 1, release 1.0: +0.072 ns). The file's multiplexer has no
+  stronger ``nand4`` than ``nand4_1``, and its last stage drives the long wire back to the lane. On trial T5 a loop
+  that read +0.990 ns on global-route parasitics lost 1.113 ns to extraction (``runs/release2.rst``). Repair aims
+  1.2 ns past zero, which covers the largest loss measured on T5 and F2 by 0.09 ns only.
+- Hold at the fast corner is +0.051 ns, on a scan input of the tap port (release 1.0: +0.052 ns). The flow repairs
+  hold at the sample banks' clock pins with 0.1 ns more uncertainty than sign-off reads
+  (``constraints/sagebrush_red_func.sdc``, flow only), because those inputs lost more hold to extraction than the
+  common margin covers (runs R5 and B2).
+- The output ports' pin buffers are fixed but not dont_touch, because their far nets must be buffered before them,
+  which the resizer refuses on a dont_touch pin. Repair may therefore size one. The pin buffer hold stops the flow if
+  one changes cell, and on run H2 all 37 are still ``sg13g2_buf_4``. ``test_mode``, a constant by case analysis in
+  both modes, has no buffer, because the flow's port buffering leaves it out, as in release 1.0.
+- The pin buffer hold mends the antenna repair's reset of fixed cells after the fact instead of avoiding it. On run
+  H2 the global-route stage's antenna repair again left the buffers of ``result_data[11]`` and ``result_data[14]``
+  placed at their sites, and the hold fixed them again (FLW-0984). The detailed-route stage's repair reset none. Why
+  repair_antennas resets fixed cells next to its diodes was not read in the tool's source.
+- The flow's last detailed-route pass on runs H1 and H2 reported the same five Metal2 shorts between four nets of the
+  residual file (``5_route_drc.rpt``). Sign-off's routing check on the final database found none, and its DRC and
+  LVS passed. Read on H1's final DEF, one reported pair, ``u_residual_file/net8692`` and ``_05095_``, has no wire or
+  pin of ``net8692`` within the reported box (its nearest pin lies about 6 um away), while the Metal2 of ``_05095_``
+  runs through it. Why the router names that net was not found. A rerun of the detailed router on a copy of H1's
+  routed database was stopped at one violation, and nothing of it is used.
+- Three mutants survive sign-off's testbench: ``active_q`` of the sequencer without its reset, ``read_pending_q`` of
+  the sample store stuck at 1, and the clear term of FIFO entry 1's clock-gate enable stuck at 1. Each changes
+  clock-gate enables and internal state that no port shows in any cycle. With ``read_pending_q`` at 1 the capture
+  gates of the four sample banks open in every cycle, and the capture flops reload the SRAM output, which changes
+  only on a read. With the clear term at 1, entry 1 takes a beat that arrives as the write side sees a clear request,
+  and the read side restarts at entry 0 and reaches entry 1 only after it has been written again. Without its reset,
+  ``active_q`` keeps the recorrelation gates open for at most four cycles during and just after a core reset,
+  stepping rings that the next window's first step loads afresh. A sign-off bench may not bind a monitor inside the
+  design, so ``make gates`` repeats the bench's runs with a monitor on every kit clock gate. The FIFO entry gates must
+  open exactly at the clk_fe edges that write a beat, and every clk_core gate must stay closed from a core reset until
+  the next window header. It fails on a copy of the RTL with each of the three changes. Simulated beside the
+  unmutated RTL in the twelve runs from an all-ones start and two random starts, the same copies changed no port (36
+  of 36 runs each), while a copy whose entry 3 gate never opens differed in all 36. Sign-off's figures do not count
+  ``make gates``, and it has not been run on the netlists.
+- The four-state reset check (``scripts/reset_xcheck.sh``) runs in Icarus, which takes the else branch of an ``if`` on
+  an unknown value, so an unknown that such a branch hides can be missed. It caught a missing reset on
+  ``result_valid``.
+- Only L = 8 can be built by this RTL (``runs/runs.rst``, Lane count), and it synthesizes to 47,541 cells against the
+  requirements' estimate of about 32,000 (``runs/size.rst``).
+- The Liberty models cover the functional mode only, and shift mode is timed flat from the netlist, SPEF and
+  shift-mode SDC.
+- The history of release 2.0's records (``runs/history.rst``) lists readings whose scripts were not committed and a
+  flow comment left as run.
 
 Release 1.1
 ===========
@@ -266,6 +337,11 @@ Listed misses
   within 50 um of the pin holds even ``sg13g2_buf_1``, and at the other three routed Metal2 of kept nets covers the
   new cell's pins. Four placements were tried (``runs/eco.rst``); only moving cells of the release, or a new
   implementation that keeps rows free at the pins, would place them. The row stood in ``signoff/pending`` at 4651d7e.
+- The boundary rule was measured along a straight line. Along both axes, as release 2.0 measures it, 38 of the ports
+  that release 1.1 passed lie 50.2 to 68.5 um from their buffers (``runs/boundary_f2.txt``).
+- Two figures moved in the ECO without a traced cause: the worst hold path at fast, whose cells and nets the ECO does
+  not change, went from +0.052191 to +0.054621 ns, and the model of ``sample_ready`` differs from flat timing by up
+  to 0.011 ns at slow against 0.009 ns before (``runs/eco.rst``).
 - The weaknesses of release 1.0 below stand, except the models' check at its tolerance on the result port, which
   the ECO removes.
 

@@ -288,6 +288,88 @@ each flushed window in start order, without running the rest of its pass. Its st
 invalid code was the cause, and its window-scope bits are not reported. Every result with a non-zero status has its
 flag set and its worst bin and energies forced to zero, so no fault can report a clean window. The status bits, their causes and their scope are listed in the interface document (section Status).
 
+Verdict code in release 2.1
+===========================
+
+Release 2.1 is not signed off yet, and release 2.0 remains the hand-off. In release 2.0 the window's verdict is held
+in single flops from the threshold compare to the result pins: the energy unit's flag register, which a bin tag of 0
+restarts, and bit 7 of the result port's output register. One upset of either, or of a bin tag register, after the
+exceeding bin can turn a flagged window into a clean result. Release 2.1 carries the verdict as three bits with a
+Hamming distance of three between its two valid values, the flag and two complement copies, each in a register of
+its own. Word 0 bits 7:5 hold them, clean as 3'b011 and flagged as 3'b100, and any other value is a fault that the
+reader treats as flagged (interface, section Verdict code in release 2.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Register
+     - Behaviour
+   * - ``u_energy.flag_q``
+     - cleared to 0 while the energy unit's state code is ENERGY_POWER, set to 1 by a compare of its own comparator
+       in ENERGY_READ or ENERGY_DRAIN, held otherwise
+   * - ``u_energy.flag_n1_q``, ``u_energy.flag_n2_q``
+     - set to 1 while the state code is ENERGY_POWER, cleared to 0 by a compare of the second comparator in
+       ENERGY_READ or ENERGY_DRAIN, held otherwise
+   * - ``u_result_port.data_q[7:5]``
+     - loaded with the flag and the two copies when the result port takes the packet, or with 3'b100 for a forced
+       result (a non-zero status or a flushed window), and held until word 0 is taken
+
+ENERGY_POWER is the state in which the energy unit squares the first-path tap at the start of the window's energy
+pass. The verdict is therefore set to clean by the state code and not by a bin tag, and after that it can only move
+to flagged. A compare is taken for a bin that leaves the squarer pipeline with a valid tag that is not the
+first-path power's, when its energy exceeds the window's threshold product. Each of the two comparators has its own
+state decode and is an instance of ``red_energy_compare``, whose hierarchy synthesis keeps, so that the two cannot be
+merged (``u_flag_compare`` for the flag, ``u_copy_compare`` for both copies). One wrong output of either comparator
+then gives an invalid code rather than a clean one.
+
+The code covers a single upset of any one of the three verdict registers or of word 0's verdict bits, and of a bin
+tag register after the exceeding bin, which can add a compare but cannot clear the verdict. It does not cover an
+upset of the following:
+
+* the bin energies, the first-path energy, the ratio or the threshold product, which feed both comparators alike
+* a tag valid bit cleared on the exceeding bin, so that no compare is taken
+* a status register flipped from non-zero to zero, which turns a forced result into a computed one
+* the result port's framing registers
+
+The verdict fault test (``tests/verdict``) flips, one at a time and for one cycle, each register that holds a copy of
+the verdict and each bin tag register (valid, power and bin index at each stage of the squarer pipeline). The flips
+fall after the exceeding bin's compare, in the drain, in the hold state and while word 0 waits with ``result_ready``
+low, at one cycle of each of these moments. Word 0 is read by each release's own rule, and an unflipped clean window
+and an unflipped flagged window must read as such. The run record *Release 2.1, unfinished* (section The patched copy
+and its tests) gives the figures of its two runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Reading rule
+     - Windows
+     - Flips applied
+     - Read flagged
+     - Stalled
+     - Read clean
+   * - ``make eco-fault-release``, release 2.0's RTL
+     - bit 7
+     - 205
+     - 186
+     - 165
+     - 7
+     - 14
+   * - ``make eco-fault``, release 2.1's patched copy
+     - bits 7:5
+     - 215
+     - 196
+     - 189, of which 21 invalid codes
+     - 7
+     - 0
+
+On release 2.0 the flagged windows that read clean come from flips of ``flag_q`` after the compare, in the drain and
+in the hold state, of ``data_q[7]`` while word 0 waits, and of bin tag registers. In both releases 7 flips of a bin
+tag register in the drain leave the energy unit waiting in its drain for a last bin that never comes, so no result
+leaves until an abort or a reset clears the unit (the fault test resets the block). That is a liveness gap, which
+the code does not close.
+
 Resync and RESTART
 ==================
 
@@ -690,17 +772,23 @@ buffers had taken the rows at the south and west pins. Release 2.0 places the bu
 ECO
 ---
 
-A late change to a released layout is made by ECO: the release's RTL and scripts stay as they are, so that make
-rebuilds its routed database, and the ECO is a script on that database with its own change list and sign-off
-configuration, whose targets compare it with the release (``make eco-leg ECO_CHANGES=<list> ECO_CONFIG=<configuration>``).
-Release 1.1's boundary ECO, with its list (``eco/boundary_buffers.txt``) and configuration
-(``signoff/sagebrush_red_eco.toml``), stands at its own commit; release 2.0 builds no ECO. An ECO reads its edits
-from its change list and finds every object by name. Each new cell goes on the nearest run of fill cells in which no routed Metal2 wire
-of a kept net covers the cell's pins (the listed ports' own nets are routed again, so their old wires do not count),
-only the fill under it is taken out, and only the gaps that remain are filled again, so no cell of the release
-moves. Inputs take ``sg13g2_buf_2``, or ``sg13g2_buf_1``, the narrowest buffer, at the ports where the first
-placements found no room, and outputs ``sg13g2_buf_4`` on the result stream, whose inner nets are long, and ``sg13g2_buf_2`` otherwise. An inner net whose driver lies more than 300 um away gets an antenna diode beside the new
-gate, placed the same way.
+A late change to a released layout is made by ECO. The release's RTL and scripts stay as they are, so that make
+rebuilds its routed database. An RTL, model, case or bench change is a patch in ``eco/`` that make applies to a copy
+of the design files, and the gate-level change is a Tcl change script on the routed database, with a sign-off
+configuration of its own whose targets compare the result with the release (``make eco-leg
+ECO_CHANGES=<change script> ECO_CONFIG=<configuration>``). The placement stage (``flow/eco_place.tcl``) sources the
+change script, which finds its objects by query and edits the netlist through the stage's procedures. Cells that the
+change leaves without loads are removed. Release 2.1's change script is ``eco/verdict.tcl``, and its sign-off
+configuration is not done yet. Release 1.1's boundary ECO, with its list (``eco/boundary_buffers.txt``) and
+configuration (``signoff/sagebrush_red_eco.toml``), stands at its own commit, and release 2.0 builds no ECO.
+
+Each new cell goes on the nearest run of fill cells in which no routed Metal2 wire of a kept net lies within 0.25 um
+of the cell's signal pins, only the fill under it is taken out, and only the gaps that remain are filled again, so no
+cell of the release moves. In release 1.1's boundary ECO the listed ports' own nets were routed again, so their old
+wires did not count. Its inputs took ``sg13g2_buf_2``, or ``sg13g2_buf_1``, the narrowest buffer, at the ports where
+the first placements found no room, and its outputs ``sg13g2_buf_4`` on the result stream, whose inner nets are long,
+and ``sg13g2_buf_2`` otherwise. An inner net whose driver lay more than 300 um away got an antenna diode beside the
+new gate, placed the same way.
 
 Only the changed nets are routed again. The detailed router, run on the routed database, also moves neighbouring
 wires and the clock trunks, whatever their wire type or dont_touch setting. The ECO therefore routes in a scratch

@@ -9,51 +9,31 @@ lanes and a 64-entry, eight-read-port register file built from flops.
 
 ![floorplan of the routed block](doc/images/sagebrush_red_floorplan.png)
 
-The picture is release 2.0's routed block (run H2, fa9419a; `make layout-image` on H2's database drew the three
-pictures byte for byte as committed from run H1, whose layout differs only in two placement statuses), with the residual file in green and the recorrelation
-lanes each in a colour of their own (lane 7 shares lane 0's): the four sample banks in the south-east with their 80
-um channels, the tap and polarity SRAMs on the west edge, and along the north edge the file between lanes 0 to 3
-(west) and lanes 4 to 7 (east). `doc/images/sagebrush_red_boundary.png` shows the same run's placed block with the
-158 pin buffers and the SRAM output buffers highlighted, and `doc/images/sagebrush_red_layout.png` its routing
-(`make layout-image`, with `LAYOUT_VIEW` units, boundary or routing).
+The picture is release 2.0's routed block (run H2). The residual file is green and lies along the north edge between
+recorrelation lanes 0 to 3 (west) and 4 to 7 (east), each lane in a colour of its own (lane 7 shares lane 0's). The
+four sample banks sit in the south-east with their 80 um channels, and the tap and polarity SRAMs on the west edge.
 
-The block is flat, so it has one level: no partition or hardened block is built, no level has timing views of its
-own, and sign-off times the whole layout at once.
+The block is flat, so it has one level: no partition or hardened block is built, and sign-off times the whole layout
+at once.
 
-Release 2.0 is the block's **signed-off** hand-off (`doc/release_notes.rst`): a new implementation of the same
-frozen RTL (6f54d89) in which each of the 158 stream and reset ports gets a fixed buffer at its pin before global
-placement (`flow/port_buffers.tcl`), held fixed through both route stages' antenna repair
-(`flow/hold_pin_buffers.tcl`). Run H2, one `make signoff` of a clean checkout of fa9419a into an empty build folder
-at eight threads, ended **SIGNOFF PASS** with `--release` (30 checks passed, run record 18 of 18), and every project
-script passed on its database, the boundary check included: all 158 ports have a fixed buffer of their own within
-46.0 um of their pins along both axes (`runs/signoff_h2.txt`, `runs/boundary_h2.txt`). The hand-off views were
-written from H2's database, and every read-back check passes (`runs/handoff_h2.txt`). The release commit, 152ffc1,
-differs from fa9419a only in documents, run records and the emptied pending list; run J1 judged H2's database with
-its sign-off configuration and scripts: SIGNOFF PASS with `--release` and every own script passing
-(`runs/signoff_j1.txt`). Against release 1.0, setup at
-slow (the read loop's worst port) rose from +0.072 to +0.276 ns, the clock skew at slow fell from 0.525 to 0.471 ns,
-and hold at fast went from +0.052 to +0.051 ns, 0.001 ns less.
+## Status
 
-Run L1, a `make signoff` of a clean checkout of ea34f8a (whose RTL, constraints, flow and sign-off files equal the
-release commit's) into an empty build folder at eight threads, ran to its end: SIGNOFF PASS with `--release`, every
-own script passing, its final DEF and netlist byte-identical to H2's and every sign-off figure equal to H2's but the
-RTL simulation time (`runs/signoff_l1.txt`).
+Release 2.0 is the block's **signed-off** hand-off. It is a new implementation of the frozen RTL (6f54d89) in which
+each of the 158 stream and reset ports has a fixed buffer of its own at its pin. Run H2, one `make signoff` of a clean
+checkout of fa9419a, ended **SIGNOFF PASS** with `--release`, and every project script passed on its database, the
+boundary check included. The hand-off views were written from H2's database. The release commit, 152ffc1, differs
+from fa9419a only in documents, run records and the emptied pending list. Run L1, the same release run on
+ea34f8a, whose build inputs equal the release commit's, gave the same verdict and a final layout byte-identical to
+H2's. 152ffc1 itself was not rebuilt to its end.
 
-Release 2.1, which carries the window's verdict as a three-bit code of Hamming distance three in word 0 bits 7:5 by a
-functional ECO on release 2.0's layout, is **not signed off** and is not a hand-off; release 2.0 remains the block's
-signed-off hand-off. What exists of 2.1 is listed in `runs/release21.rst`: the RTL, model, case and bench patches in
-`eco/` with their tests (`make eco-test`; `make ci` runs all of them but the run of release 2.0's expected words on the
-patched RTL), the verdict fault test, which fails on release 2.0's RTL and
-passes on the patched copy, and the ECO's change script (`eco/verdict.tcl`) with the generalized placement stage
-(`flow/eco_place.tcl`), run so far up to a first route on H2's database, which failed. Its route, sign-off configuration, record rows,
-sign-off and hand-off views are not done.
+Release 2.1 is in progress and **not signed off**. It carries the window's verdict in word 0 bits 7:5 as a three-bit
+code of Hamming distance three, made by a functional ECO on release 2.0's layout. Its RTL, model, case and bench
+patches and their tests are in place, and the ECO has been placed on H2's database (trial V1). Its first route
+(trial V2) failed, and its sign-off configuration, record rows, sign-off run and hand-off views are not done.
 
-Run H1 (9280889), the same flow without the hold, had ended SIGNOFF PASS too, but two output pin buffers had been
-reset from fixed to placed by the global-route stage's antenna repair, and the boundary check failed them; H2's
-final layout differs from H1's only in those two buffers' placement status (the two DEF files differ in those two
-lines), so every sign-off figure of H2 equals H1's. Release 1.0 (6081c62; run C1, of 24f4a3f) was the hand-off until H2, and
-release 1.1 (4651d7e, run F2), an ECO that left 24 ports without a pin buffer, was never signed off; both stay
-buildable from their commits.
+Release 1.0 (6081c62, run C1) was the hand-off until release 2.0, and release 1.1 (4651d7e, run F2) was never signed
+off. Both stay buildable from their commits. The release notes give every release's commits, runs, changes and
+listed misses.
 
 ## Targets and measured results
 
@@ -100,82 +80,38 @@ an estimate.
 
 ## Known gaps
 
-- Boundary: the pin buffer hold after each route stage's antenna repair mends a reset that happens in the flow
-  rather than avoiding it: on run H2 the global-route stage's antenna repair again left the buffers of
-  `result_data[11]` and `result_data[14]` placed, at their sites, and the hold fixed them again (FLW-0984; the
-  detailed-route stage's repair reset none). Why repair_antennas resets fixed cells next to its diodes was not read
-  in the tool's source.
-- The read loop keeps +0.276 ns at the slow corner (port 1; release 1.0 kept +0.072 ns). The file's multiplexer has no stronger
-  `nand4` than `nand4_1`, and its last stage drives the long wire back to the lane; on trial T5 a loop that read
-  +0.990 ns on global-route parasitics lost 1.113 ns to extraction (`runs/release2.rst`). Repair now aims 1.2 ns
-  past zero, which covers the largest loss measured on T5 and F2 by 0.09 ns only.
-- Hold at the fast corner is +0.051 ns, on a scan input of the tap port (release 1.0: +0.052 ns). The flow repairs hold at the sample banks' clock pins
-  with 0.1 ns more uncertainty than sign-off reads (`constraints/sagebrush_red_func.sdc`, flow only), because those
-  inputs lost more hold to extraction than the common margin covers (runs R5 and B2).
-- The output ports' pin buffers are fixed but not dont_touch (their far nets must be buffered before them, which the
-  resizer refuses on a dont_touch pin), so repair may size one; the pin buffer hold stops the flow if one changes
-  cell, and on run H2 all 37 are still `sg13g2_buf_4`. `test_mode`, a constant by case analysis in both modes, has
-  no buffer: the flow's port buffering leaves it out, as in release 1.0.
-- Four readings came from openroad sessions whose scripts were not committed: the counts of the pin buffer hook's
-  first session on run F2's synthesis (the flow's logs of T5, H1 and H2 show the same counts), T5's slow clock pin
-  (96 um from its leaf's centroid), the placement status of H1's two failing buffers by stage, and the probe of the
-  global-route stage's steps (run T8) (`runs/release2.rst`). The flow's own hold (FLW-0984) now logs the pin
-  buffers' status after each route stage, though not step by step.
-- The ECO's scratch route holds the clock nets at their rules' widths but not their wider spacing against new
-  wires, and the 0.25 um clear-pin margin of the placement stage is empirical; `scripts/check_boundary.tcl`
-  duplicates the wire decoding of `flow/eco_place.tcl`. The placement stage now takes a gate-level change script;
-  release 1.1's port-buffer change list is built from its own commit.
-- Three mutants survive sign-off's testbench: `active_q` of the sequencer without its reset, `read_pending_q` of the
-  sample store stuck at 1, and the clear term of FIFO entry 1's clock-gate enable stuck at 1. Each changes clock-gate
-  enables and internal state that no port shows in any cycle. With `read_pending_q` at 1 the capture gates of the four
-  sample banks open in every cycle, and the capture flops reload the SRAM output, which changes only on a read. With
-  the clear term at 1, entry 1 takes a beat that arrives as the write side sees a clear request, and the read side
-  restarts at entry 0 and reaches entry 1 only after it has been written again. Without its reset, `active_q` keeps
-  the recorrelation gates open for at most four cycles during and just after a core reset, stepping rings that the
-  next window's first step loads afresh. A sign-off bench may not bind a monitor inside the design, so `make gates`
-  repeats the bench's runs with a monitor on every kit clock gate: the FIFO entry gates must open exactly at the
-  clk_fe edges that write a beat, and every clk_core gate must stay closed from a core reset until the next window
-  header. It fails on a copy of the RTL with each of the three changes. Simulated beside the unmutated RTL in the
-  twelve runs from an all-ones start and two random starts, the same copies changed no port (36 of 36 runs each),
-  while a copy whose entry 3 gate never opens differed in all 36. Sign-off's figures do not count `make gates`, and it
-  has not been run on the netlists.
-- The four-state reset check (`scripts/reset_xcheck.sh`) runs in Icarus, which takes the else branch of an `if` on an
-  unknown value, so an unknown that such a branch hides can be missed. It caught a missing reset on `result_valid`.
-- Only L = 8 can be built by this RTL (`runs/runs.rst`, Lane count), and it synthesizes to 47,541 cells against the
-  requirements' estimate of about 32,000 (`runs/size.rst`).
-- The Liberty models cover the functional mode only, and shift mode is timed flat from the netlist, SPEF and
-  shift-mode SDC.
-- Release 1.1's open items (`doc/release_notes.rst`) stay with it: 24 ports without a pin buffer, a straight-line
-  measure of the rule, and two figures whose movement in the ECO was not traced to a cause.
-- The flow's last detailed-route pass on runs H1 and H2 reported the same five Metal2 shorts between four nets of the
-  residual file (`5_route_drc.rpt`), where sign-off's routing check on the final database found none, and its DRC
-  and LVS passed. Read on H1's final DEF: one reported pair, `u_residual_file/net8692` and `_05095_`, has no wire or
-  pin of `net8692` within the reported box (its nearest pin lies about 6 um away), while `_05095_`'s Metal2 runs
-  through it; why the router names that net was not found. A rerun of the detailed router on a copy of H1's routed
-  database was started and stopped at one violation; nothing of it is used.
-- Run L1 (ea34f8a) is the clean `make signoff` of release 2.0's build inputs that ran to its end; the release
-  commit 152ffc1 itself was not rebuilt to its end (run H3 was stopped in detailed route). The README's figures are
-  H2's (fa9419a), which L1 repeated.
-- Release 2.1 is open (`runs/release21.rst`): the ECO has been placed on H2's database (trial V1), and its first
-  route (trial V2) stopped at 24 spacing and short violations between rerouted `sum_q`, `product_q` and clock leaf
-  nets and held wiring in the energy unit; it has no sign-off configuration or run record rows, and none of its
-  sign-off, own checks on an ECO database or hand-off views exist. The verdict fault test finds 7 flips of a drain-state bin tag register on the patched copy
-  that leave the energy unit in its drain with no result (a stall, not a clean word).
-- The head differs from run H2's commit in documents, run records, excerpts, the generated port tables and the
-  pending list, which H2's run still held with the boundary row (named after the project's boundary script, not a
-  sign-off check; no check failed, so the row could not change H2's verdict) and which is now empty.
-- `flow/config.mk`'s comment on the hold says that the antenna repair of both route stages resets fixed cells; only
-  the global-route stage's was seen to (runs H1, H2, T8, T9). The comment is left as run, so that the flow files
-  equal H2's.
+- Margins: the read loop keeps +0.276 ns of setup at the slow corner (port 1). On trial T5 the loop lost 1.113 ns
+  from global-route parasitics to extraction, and repair's margin of 1.2 ns covers that loss by 0.09 ns only. Hold at
+  the fast corner is +0.051 ns, on a scan input of the tap port.
+- Upsets: in both releases, one upset of a bin tag register while the energy unit drains its bins can leave the unit
+  in its drain with no result, and the fault test leaves such a stall by resetting the block (specification, section
+  Verdict code in release 2.1). In release 2.0 one upset of the flag, of word 0's flag bit or of a bin tag register
+  can also turn a flagged window into a clean result.
+- The Liberty models cover the functional mode only. Shift mode is timed flat from the netlist, SPEF and shift-mode
+  SDC.
+- `test_mode`, a constant by case analysis in both modes, has no pin buffer. The output ports' pin buffers are fixed
+  but not dont_touch, so repair may size one. The flow stops if one changes cell, and on run H2 all 37 are
+  `sg13g2_buf_4`.
+- The flow's last detailed-route pass on runs H1 and H2 reported five Metal2 shorts in the residual file that
+  sign-off's routing check, DRC and LVS do not find. The cause was not found.
+- Three mutants survive sign-off's testbench. `make gates` catches each, but sign-off does not count it, and it has
+  not been run on the netlists. The four-state reset check runs in Icarus, which can hide an unknown behind an `if`.
+- Only L = 8 can be built by this RTL, and it synthesizes to 47,541 cells against the requirements' estimate of about
+  32,000.
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with the arithmetic, schedules, resets, scan, clocks, floorplan and grid
-- `doc/interface.rst`: ports, stream formats, results, status codes and what is seen at the ports
-- `doc/integration.rst`: integration notes
-- `doc/design_review.rst`: the review findings and the test or run that covers each
-- `doc/release_notes.rst`: releases 2.0, 1.1 and 1.0, their commits, contents, figures and listed misses
-- `runs/`: the table of flow runs and a record of each run that decided something
+- Sagebrush-RED specification (`doc/specification.rst`): arithmetic, schedules, errors, resets, scan, clocks,
+  floorplan and grid
+- Sagebrush-RED interface (`doc/interface.rst`): ports, stream formats, results, status codes and what is seen at the
+  ports
+- Sagebrush-RED integration (`doc/integration.rst`): outline, power, clocks, boundary cells and hand-off views for the
+  chip
+- Design review (`doc/design_review.rst`): the review findings and the test or run that covers each
+- Release notes (`doc/release_notes.rst`): releases 2.1, 2.0, 1.1 and 1.0, their commits, runs, changes, figures and
+  listed misses
+- Runs (`runs/`): the table of flow runs, a record of each run that decided something, and the history of release
+  2.0's records
 
 ## Tools
 
@@ -186,19 +122,20 @@ SIGNOFF PASS counts as signed off.
 
 ## Building and testing
 
-The test command is `make test`. It runs the reference model's self-test, the testbench on the RTL, the same runs with
-the clock-gate checks (`make gates`), the four-state reset check and the sequencer proof. `make ci` adds sign-off's
-function checks, the flow through placement, sign-off's early check on the placed database and the floorplan check, as
-`.ci/run` does, the boundary check on the placed database with its test on a bad input (`make boundary-placed
-boundary-fault`), and release 2.1's patched copy with its bench, model, case, reset and verdict fault tests (the
-targets of `make eco-test` but `eco-bench-stale`). The pin buffer hold's test (`make boundary-hold`) tests a build script and is run by hand. `make signoff` rebuilds the block from a clean checkout to GDS (`make finish`, with the shift-mode
-hold stage after the clock tree), joins the supply pins of the clock cells (`make supply`), runs the whole sign-off
-with `--release` and then every project script on the result (`make -k own-checks`, the boundary check included).
-`make signoff-release` does the same from a finished flow. `make handoff` and `make -k handoff-check` write the
-hand-off views of the signed-off database and read them back. A late change to a released layout is made by ECO (`make eco-synth`, then
-`make eco-stage ECO_CHANGES=<change script>`); release 2.1's is `eco/verdict.tcl`, whose sign-off leg
-(`make eco-leg`) has no configuration yet. `make layout-image` draws the README's picture from the final database. `make
-grt` stops the flow after global routing. `WORK` and `SIGNOFF_OUT` on make's command line choose the build and
-sign-off folders, so that two builds can be signed off side by side.
+The test command is `make test`, and CI (`.ci/run`) runs `make ci`. Build products go to `build/`, which is not part
+of the repository. `WORK` and `SIGNOFF_OUT` on make's command line choose the build and sign-off folders, so that two
+builds can be signed off side by side.
 
-Build products go to `build/`, which is not part of the repository.
+| Target | What it does |
+|---|---|
+| `make test` | the reference model's self-test, the testbench on the RTL, the same runs with the clock-gate checks (`make gates`), the four-state reset check and the sequencer proof |
+| `make ci` | `make test`, sign-off's function checks, the flow through placement, sign-off's early check on the placed database, the floorplan check, the boundary check on the placed database with its test on a bad input (`make boundary-placed boundary-fault`), and release 2.1's tests on the patched copy (the targets of `make eco-test` but `eco-bench-stale`) |
+| `make eco-test` | release 2.1's patched copy: the model's self-test, the regenerated cases, the patched bench, release 2.0's expected words on the patched RTL (which must fail), the four-state reset check and the verdict fault test (`make eco-fault`) |
+| `make eco-fault-release` | the verdict fault test on release 2.0's RTL, which succeeds only when the test sees flagged windows read clean |
+| `make boundary-hold` | the pin buffer hold's test, which tests a build script and is run by hand |
+| `make signoff` | rebuilds the block from a clean checkout to GDS (`make finish`, with the shift-mode hold stage after the clock tree), joins the supply pins of the clock cells (`make supply`), runs the whole sign-off with `--release` and then every project script on the result (`make -k own-checks`, the boundary check included) |
+| `make signoff-release` | the same from a finished flow |
+| `make handoff`, `make -k handoff-check` | write the hand-off views of the signed-off database and read them back |
+| `make eco-synth`, `make eco-stage ECO_CHANGES=<change script>` | a late change to a released layout by ECO; release 2.1's change script is `eco/verdict.tcl`, and its sign-off leg (`make eco-leg`) has no configuration yet |
+| `make layout-image` | draws the README's picture from the final database |
+| `make grt` | stops the flow after global routing |
