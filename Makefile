@@ -11,7 +11,7 @@ ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Make
 
 .PHONY: all synth floorplan place cts grt route finish check-floorplan early test model-test cases-check bench \
 	xcheck formal gates function shift-hold layout-image eco eco-stage supply supply-stage eco-supply eco-supply-stage \
-	signoff release-leg eco-leg eco-synth eco-synth-stage signoff-release own-checks own-layout own-floorplan own-clock own-ports own-tm2 own-scan own-xcheck own-boundary boundary-placed boundary-fault boundary-hold ci clean \
+	signoff release-leg eco-leg eco-handoff eco-handoff-check eco-synth eco-synth-stage signoff-release own-checks own-layout own-floorplan own-clock own-ports own-tm2 own-scan own-xcheck own-boundary boundary-placed boundary-fault boundary-hold ci clean \
 	eco-design eco-test eco-model-test eco-cases-check eco-bench eco-bench-stale eco-xcheck eco-fault eco-fault-release
 
 all: finish
@@ -140,7 +140,9 @@ eco-fault-release:
 # ECO, the block's method for a late change to a released layout: a change script (eco/verdict.tcl for release 2.1)
 # edits release 2.0's routed database through flow/eco_place.tcl, which places the new cells on fill; the new and
 # touched nets are routed in a scratch session that holds every other net as special wiring (flow/eco_*.tcl,
-# flow/eco_nets.py) and spliced back. The release's routed database stays the start, which sign-off's frozen check
+# flow/eco_nets.py) and spliced back. The router's access to an old pin can differ from the release's and then meet
+# a held neighbour: such neighbours are released and routed again along their old wires, in at most two more rounds.
+# The release's routed database stays the start, which sign-off's frozen check
 # compares against. The patched copy is synthesised on its own for the change's module and for sign-off's
 # equivalence check.
 ECO_CHANGES ?= eco/verdict.tcl
@@ -175,14 +177,25 @@ eco-stage:
 	test -f $(ECO_DIR)/placed.def
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_guides.tcl RUN_LOG_NAME_STEM=6_eco_guides
 	test -f $(ECO_DIR)/all.guide
-	python3 flow/eco_nets.py guides $(ECO_DIR)/all.guide $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/old_wires.txt \
-		$(ECO_DIR)/placed.def $(ECO_DIR)/changed.guide
-	python3 flow/eco_nets.py hold $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(ECO_DIR)/placed.def \
-		$(ECO_DIR)/changed_nets.txt $(ECO_DIR)/scratch.def
-	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	: > $(ECO_DIR)/released.txt
+	for round in 1 2 3; do \
+		cat $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/released.txt > $(ECO_DIR)/route_nets.txt; \
+		python3 flow/eco_nets.py guides $(ECO_DIR)/all.guide $(ECO_DIR)/route_nets.txt $(ECO_DIR)/old_wires.txt \
+			$(ECO_DIR)/placed.def $(ECO_DIR)/changed.guide || exit 1; \
+		python3 flow/eco_nets.py hold $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(ECO_DIR)/placed.def \
+			$(ECO_DIR)/changed_nets.txt $(ECO_DIR)/scratch.def $(ECO_DIR)/released.txt || exit 1; \
+		rm -f $(ECO_DIR)/routed.def; \
+		$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$round && break; \
+		test $$round -lt 3 || exit 1; \
+		python3 flow/eco_nets.py release $(ECO_DIR)/route_drc.rpt $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/released.txt \
+			$(ECO_DIR)/placed.def $(ECO_DIR)/old_wires.txt || exit 1; \
+	done
 	test -f $(ECO_DIR)/routed.def
-	python3 flow/eco_nets.py routes $(ECO_DIR)/routed.def $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/routes.txt
-	ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_splice.tcl RUN_LOG_NAME_STEM=6_eco_splice
+	python3 flow/eco_nets.py routes $(ECO_DIR)/routed.def $(ECO_DIR)/route_nets.txt $(ECO_DIR)/routes.txt
+	printf '\nnets released for room: %s\n' "$$(wc -w < $(ECO_DIR)/released.txt)" >> $(ECO_DIR)/changes.rpt
+	sed 's/^/  /' $(ECO_DIR)/released.txt >> $(ECO_DIR)/changes.rpt
+	ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_RELEASED=$(ECO_DIR)/released.txt $(ECO_RUN) \
+		RUN_SCRIPT=$(CURDIR)/flow/eco_splice.tcl RUN_LOG_NAME_STEM=6_eco_splice
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
@@ -213,8 +226,8 @@ eco-supply: eco
 eco-supply-stage:
 	$(call supply_stage,$(ECO_RESULTS),$(ECO_SUPPLY_RESULTS))
 
-# whole sign-off: the flow's routed block after the supply stage, with the release bars, then every own check on it
-# (the ECO leg of release 2.1 is not part of it yet: its route and sign-off configuration are not done)
+# whole sign-off in two legs: release 2.0's routed block after the supply stage, with the release bars and every own
+# check on it, then release 2.1's ECO on that block with its own configuration and the layout checks on its result
 SIGNOFF_OUT = build/signoff/sagebrush_red
 ECO_SIGNOFF_OUT = build/signoff/sagebrush_red_eco
 RELEASE_CHECKS = $(MAKE) --no-print-directory -k own-checks RESULTS=$(SUPPLY_RESULTS) SIGNOFF_OUT=$(SIGNOFF_OUT)
@@ -222,6 +235,7 @@ signoff: finish
 	status=0; \
 	$(MAKE) --no-print-directory release-leg || status=1; \
 	$(RELEASE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco-leg || status=1; \
 	exit $$status
 
 release-leg: supply-stage
@@ -297,3 +311,12 @@ RUN_NAME ?= $(notdir $(WORK))
 handoff handoff-paths handoff-check handoff-check-lef handoff-check-obstructions handoff-check-models \
 	handoff-check-netlist handoff-check-top: RESULTS = $(SUPPLY_RESULTS)
 include scripts/handoff/handoff.mk
+
+# release 2.1's views, from the ECO's database after its supply stage and the ECO leg's parasitics
+ECO_HANDOFF_DIR ?= build/handoff_eco
+eco-handoff:
+	$(MAKE) --no-print-directory handoff SUPPLY_RESULTS=$(ECO_SUPPLY_RESULTS) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+		HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+
+eco-handoff-check:
+	$(MAKE) --no-print-directory -k handoff-check SUPPLY_RESULTS=$(ECO_SUPPLY_RESULTS) HANDOFF_DIR=$(ECO_HANDOFF_DIR)

@@ -419,8 +419,8 @@ Review of release 2.1's plan
 
 The plan for release 2.1, the window's verdict carried as a distance-3 code from the threshold compare to the
 result pins by a functional ECO on release 2.0's routed layout, was reviewed against the requirements, the landed
-RTL, the ECO and scan scripts and sign-off's rules. Release 2.1 is not finished; the last column says what has run
-so far and what has not.
+RTL, the ECO and scan scripts and sign-off's rules. Release 2.1 is not signed off yet; the last column says what has
+run so far.
 
 .. list-table::
    :header-rows: 1
@@ -444,15 +444,18 @@ so far and what has not.
      - Two new flops on the nearest scan chain break chain balance.
      - high
      - Each new flop goes on a different one of the shortest nearby clk_core chains.
-     - the ECO's placement stage on H2's database (trial V1): ``flag_n1_q`` on chain 0 (686 flops) and
-       ``flag_n2_q`` on chain 1 (687); the scan check has not run on an ECO database
+     - the ECO on H2's database (trial V6, ``runs/release21.rst``): ``flag_n1_q_reg`` on chain 0 and
+       ``flag_n2_q_reg`` on chain 1; the scan check on its database passed (8 clk_core chains of 686 to 687 flops,
+       26 of 26), and sign-off's slack passed in shift mode at the fast corner, so no new scan link needed a delay
+       cell
    * - K3
      - The energy unit has no gated clock with the flag's enable; a copy on ``sum_q``'s gate misses bin 31.
      - high
      - The copies are clocked from the flag's leaf of the ungated tree, with their own enable logic.
      - the change script puts both copies on the flag's clock leaf (eight loads after the change) with their own
-       next-state gates (trial V1); the patched bench passes 12 of 12 runs; sign-off's equivalence on an ECO
-       database has not run
+       next-state gates; the patched bench passes 12 of 12 runs, and on trial V6's database sign-off's ``equiv``
+       proved the ECO netlist against the resynthesised patched RTL and ``rtl`` against the patched RTL, with the
+       clock report passing
    * - K4
      - The fault test could not both fail on release 2.0 and pass on release 2.1 under one reading rule.
      - medium
@@ -463,4 +466,5 @@ so far and what has not.
      - The ECO configuration has no rows in the run record, so a clean release run would fail its record check.
      - medium
      - One ECO leg with ``--record`` before the release run, its rows committed.
-     - not done: the ECO has no sign-off configuration yet
+     - trial V6's sign-off with ``--record`` (``signoff/sagebrush_red_eco.toml``), its rows committed to
+       ``runs/signoff.csv`` before the release run

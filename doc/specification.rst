@@ -792,10 +792,14 @@ new gate, placed the same way.
 
 Only the changed nets are routed again. The detailed router, run on the routed database, also moves neighbouring
 wires and the clock trunks, whatever their wire type or dont_touch setting. The ECO therefore routes in a scratch
-session read from the DEF in which every other net is special wiring, which the router keeps as it is. A net that
-takes over a port net's path is guided along the gcells of that net's old wire, on the old wire's layers, whose
-tracks the old wire frees, with one gcell more round the new cells; the other changed nets are guided by a global
-route of the whole patched block. The changed nets' wiring is then written into the patched database path by path.
+session read from the DEF in which every other net is special wiring, which the router keeps as it is. A touched
+net is guided along the gcells of its old wire, on the old wire's layers, whose tracks the old wire frees, with a
+room from each new pin to the nearest point of that wire and one gcell more round it. New nets are guided by a global
+route of the whole patched block. The router may reach an old pin by another access point than the release's, which
+can meet a held neighbour's wire. The held nets that the route's violations name are then released and routed again
+with the changed nets, guided along their own old wires, in at most two more rounds, and they are counted with the
+nets that the ECO routes again. The new cells keep their signal and clock pins clear of held Metal2. The changed
+nets' wiring is then written into the patched database path by path.
 
 Power grid
 ==========

@@ -30,8 +30,8 @@ set ports [dict create]
 foreach bit {0 1 2 3 4 5} {
   lassign [lindex $state $bit] net inverted
   if {$inverted} {
-    set true_net [eco::net u_energy.u_copy_compare/state_$bit]
-    gate sg13g2_inv_1 u_energy.u_copy_compare/state_inverter_$bit A [eco::load_net $net 1] Y $true_net
+    set true_net [eco::net u_energy.u_copy_compare.state_$bit]
+    gate sg13g2_inv_1 u_energy.u_copy_compare.state_inverter_$bit A [eco::load_net $net 1] Y $true_net
     dict set ports "state\[$bit\]" $true_net
   } else {
     dict set ports "state\[$bit\]" $net
@@ -42,7 +42,7 @@ dict set ports tag_power [eco::pin_net [eco::register "u_energy.tag_power_q\[4\]
 for {set bit 0} {$bit < 44} {incr bit} {
   dict set ports "energy\[$bit\]" [eco::pin_net [eco::register "u_energy.sum_q\[$bit\]"] Q]
 }
-set zero [eco::tie low u_energy.u_copy_compare/threshold_tie]
+set zero [eco::tie low u_energy.u_copy_compare.threshold_tie]
 for {set bit 0} {$bit < 46} {incr bit} {
   if {$bit < 6} {
     dict set ports "threshold\[$bit\]" $zero
@@ -61,11 +61,12 @@ eco::copy_module $compare_list u_energy.u_copy_compare $ports
 
 # complement copies
 # Each is a scan flop on the flag's clock leaf, set to 1 when the pass starts and cleared by the copy's compare.
+# The flop takes a _reg suffix, since a Verilog netlist cannot give an instance and a net one name.
 set flag [eco::register u_energy.flag_q]
 set clock [eco::pin_net $flag CLK]
 set copies {}
 foreach name {flag_n1_q flag_n2_q} {
-  set flop [eco::cell sg13g2_sdfrbpq_1 "u_energy.$name"]
+  set flop [eco::cell sg13g2_sdfrbpq_1 "u_energy.${name}_reg"]
   set q [eco::net "u_energy.$name"]
   set hold [eco::net u_energy.${name}_hold]
   set next [eco::net u_energy.${name}_next]
@@ -107,9 +108,10 @@ if {[llength $above_terms] != 2 || [[$last getMaster] getName] ne "sg13g2_nand3_
 }
 
 # the flag's own decode, on the flops' values: q5 q2 q1 hold the complement
+# each bit's net takes as many loads as the decode below gives it
 set q {}
-foreach bit {0 1 2 3 4 5} {
-  lappend q [eco::load_net [lindex $state $bit 0] 1]
+foreach {bit uses} {0 2 1 3 2 3 3 3 4 3 5 2} {
+  lappend q [eco::load_net [lindex $state $bit 0] $uses]
 }
 lassign $q q0 q1 q2 q3 q4 q5
 foreach bit {1 2 5} {
@@ -119,23 +121,23 @@ foreach bit {1 2 5} {
 }
 set prefix u_energy.flag_decode
 foreach name {power_high power_low start read_high read_low drain_high drain_low middle_n compare compare_n take hold next} {
-  set $name [eco::net $prefix/$name]
+  set $name [eco::net $prefix.$name]
 }
 # power 010101: q5 q4 q1 q0 high, q3 q2 low
-gate sg13g2_and4_1 $prefix/power_high_gate A $q5 B $q4 C $q1 D $q0 X $power_high
-gate sg13g2_nor2_1 $prefix/power_low_gate A $q3 B $q2 Y $power_low
-gate sg13g2_and2_1 $prefix/start_gate A $power_high B $power_low X $start
+gate sg13g2_and4_1 $prefix.power_high_gate A $q5 B $q4 C $q1 D $q0 X $power_high
+gate sg13g2_nor2_1 $prefix.power_low_gate A $q3 B $q2 Y $power_low
+gate sg13g2_and2_1 $prefix.start_gate A $power_high B $power_low X $start
 # read 110011 and drain 101101: q5 low and q0 high in both, then q4 q2 high with q3 q1 low, or the reverse
-gate sg13g2_and2_1 $prefix/read_high_gate A $q4 B $q2 X $read_high
-gate sg13g2_nor2_1 $prefix/read_low_gate A $q3 B $q1 Y $read_low
-gate sg13g2_and2_1 $prefix/drain_high_gate A $q3 B $q1 X $drain_high
-gate sg13g2_nor2_1 $prefix/drain_low_gate A $q4 B $q2 Y $drain_low
-gate sg13g2_a22oi_1 $prefix/middle_gate A1 $read_high A2 $read_low B1 $drain_high B2 $drain_low Y $middle_n
-gate sg13g2_nand2_1 $prefix/compare_gate A [lindex $above_terms 0] B [lindex $above_terms 1] Y $compare
-gate sg13g2_nand2_1 $prefix/compare_n_gate A $q0 B $compare Y $compare_n
-gate sg13g2_nor3_1 $prefix/take_gate A $q5 B $compare_n C $middle_n Y $take
-gate sg13g2_nor2_1 $prefix/hold_gate A [eco::pin_net $flag Q] B $take Y $hold
-gate sg13g2_nor2_1 $prefix/next_gate A $hold B $start Y $next
+gate sg13g2_and2_1 $prefix.read_high_gate A $q4 B $q2 X $read_high
+gate sg13g2_nor2_1 $prefix.read_low_gate A $q3 B $q1 Y $read_low
+gate sg13g2_and2_1 $prefix.drain_high_gate A $q3 B $q1 X $drain_high
+gate sg13g2_nor2_1 $prefix.drain_low_gate A $q4 B $q2 Y $drain_low
+gate sg13g2_a22oi_1 $prefix.middle_gate A1 $read_high A2 $read_low B1 $drain_high B2 $drain_low Y $middle_n
+gate sg13g2_nand2_1 $prefix.compare_gate A [lindex $above_terms 0] B [lindex $above_terms 1] Y $compare
+gate sg13g2_nand2_1 $prefix.compare_n_gate A $q0 B $compare Y $compare_n
+gate sg13g2_nor3_1 $prefix.take_gate A $q5 B $compare_n C $middle_n Y $take
+gate sg13g2_nor2_1 $prefix.hold_gate A [eco::pin_net $flag Q] B $take Y $hold
+gate sg13g2_nor2_1 $prefix.next_gate A $hold B $start Y $next
 eco::connect $flag D $next
 
 # word 0 bits 6:5

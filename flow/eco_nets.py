@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 """DEF rewrites for the ECO's route.
 
-hold TECH_LEF PLACED_DEF CHANGED_NETS SCRATCH_DEF
+hold TECH_LEF PLACED_DEF CHANGED_NETS SCRATCH_DEF [RELEASED]
     Moves every routed net that the change list does not touch into SPECIALNETS, its wires and vias written as
     special wiring, so that the detailed router keeps them as they are and routes only the changed nets.
 guides ALL_GUIDES CHANGED_NETS OLD_WIRES PLACED_DEF GUIDES
     Keeps the changed nets' route guides from a global route of the whole patched block, except for each net that
     takes over a port net's path: its guides are the gcells of that old wire, and the room by the new cells.
+release ROUTE_DRC CHANGED_NETS RELEASED PLACED_DEF OLD_WIRES
+    Releases the held nets that the scratch route's violations name: they are routed again in the next round, guided
+    along their old wires.
 routes ROUTED_DEF CHANGED_NETS ROUTES
     Writes the changed nets' routing from the scratch session's DEF as a list that flow/eco_route.tcl encodes into
     the patched database.
@@ -210,9 +213,10 @@ def special_wiring(net, statements, width_of):
     return lines
 
 
-def hold(tech_lef, placed_def, changed_file, scratch_def):
+def hold(tech_lef, placed_def, changed_file, scratch_def, released_file=None):
     text = open(placed_def).read()
     changed = set(open(changed_file).read().split())
+    released = set(open(released_file).read().split()) if released_file else set()
     defaults = layer_widths(tech_lef)
     rules = rule_widths(text)
     net_start, net_end = section(text, "NETS")
@@ -224,6 +228,12 @@ def hold(tech_lef, placed_def, changed_file, scratch_def):
     for entry in entries(text[net_start.end():net_end.start()]):
         name = entry_name(entry)
         header, rule, statements = split_entry(entry)
+        if name in released:
+            found.add(name)
+            if not statements:
+                fail(f"released net {name} has no wiring")
+            kept.append(" ".join(word for word in header if word != ";") + " ;")
+            continue
         if name in changed:
             found.add(name)
             if statements:
@@ -249,7 +259,7 @@ def hold(tech_lef, placed_def, changed_file, scratch_def):
         wiring = special_wiring(name, statements, width_of)
         body = "    " + " ".join(header) + "\n      + ROUTED " + "\n      NEW ".join(wiring) + " ;"
         held.append(body)
-    missing = changed - found
+    missing = (changed | released) - found
     if missing:
         fail(f"changed nets not in {placed_def}: {' '.join(sorted(missing))}")
     specials = entries(text[special_start.end():special_end.start()])
@@ -364,13 +374,63 @@ def guides(all_guides, changed_file, old_wires, placed_def, guides_file):
     print(f"eco_nets: guides of {len(found)} changed nets kept, {len(own)} of them along their old wires")
 
 
+def release(route_drc, changed_file, released_file, placed_def, old_wires):
+    """Adds the held nets that the route's violations name to the released list, with their wires as guides."""
+    changed = set(open(changed_file).read().split())
+    released = open(released_file).read().split()
+    names = []
+    for line in open(route_drc):
+        if line.strip().startswith("srcs:"):
+            for source in line.split()[1:]:
+                if not source.startswith("net:"):
+                    fail(f"violation against {source} in {route_drc}, which no net release can clear")
+                name = source[4:]
+                if name not in changed and name not in released and name not in names:
+                    names.append(name)
+    if not names:
+        fail(f"the violations in {route_drc} name no held net")
+    text = open(placed_def).read()
+    net_start, net_end = section(text, "NETS")
+    lines = []
+    for entry in entries(text[net_start.end():net_end.start()]):
+        name = entry_name(entry)
+        if name not in names:
+            continue
+        header, rule, statements = split_entry(entry)
+        if rule is not None:
+            fail(f"net {name} has rule {rule} and is not released")
+        lines.append(f"net {name}")
+        for statement in statements:
+            for item in parse_statement(name, statement):
+                if item[0] == "segment":
+                    _, layer, taper, start, end = item
+                    lines.append(f"segment {layer} {start[0]} {start[1]} {end[0]} {end[1]}")
+                elif item[0] == "via":
+                    _, layer, via, x, y = item
+                    cut = re.match(r"Via(\d)", via)
+                    if not cut:
+                        fail(f"net {name}: cannot tell the layers of via {via}")
+                    lines.append(f"via Metal{cut.group(1)} Metal{int(cut.group(1)) + 1} {x} {y}")
+                else:
+                    _, layer, x1, y1, x2, y2 = item
+                    lines.append(f"segment {layer} {x1} {y1} {x2} {y2}")
+    if len([line for line in lines if line.startswith("net ")]) != len(names):
+        fail("a released net is not in the placed DEF")
+    open(released_file, "a").write("".join(f"{name}\n" for name in names))
+    open(old_wires, "a").write("\n".join(lines) + "\n")
+    print(f"eco_nets: {len(names)} held nets released: {' '.join(names)}")
+
+
+
 if __name__ == "__main__":
-    if len(sys.argv) == 6 and sys.argv[1] == "hold":
+    if len(sys.argv) in (6, 7) and sys.argv[1] == "hold":
         hold(*sys.argv[2:])
     elif len(sys.argv) == 7 and sys.argv[1] == "guides":
         guides(*sys.argv[2:])
     elif len(sys.argv) == 5 and sys.argv[1] == "routes":
         routes(*sys.argv[2:])
+    elif len(sys.argv) == 7 and sys.argv[1] == "release":
+        release(*sys.argv[2:])
     else:
         print(__doc__)
         sys.exit(2)

@@ -26,6 +26,16 @@ namespace eval eco {
   variable max_fanout 8
 }
 
+# every signal net's pins before the change, so that the route guides can tell a touched net's new pins
+set eco_original_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    dict set eco_original_pins [$net getName] [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+  }
+}
+
 # registers by their RTL name, the part of the instance name before yosys's '$' suffix
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isSequential]} {
@@ -210,7 +220,7 @@ proc eco::copy_module {list prefix ports} {
     }
     switch -- [lindex $line 0] {
       cell {
-        dict set cells [lindex $line 2] [eco::cell [lindex $line 1] $prefix/[lindex $line 2]]
+        dict set cells [lindex $line 2] [eco::cell [lindex $line 1] $prefix.[lindex $line 2]]
         incr count
       }
       pin {
@@ -230,7 +240,7 @@ proc eco::copy_module {list prefix ports} {
           }
         } else {
           if {![dict exists $nets $key]} {
-            dict set nets $key [eco::net $prefix/$key]
+            dict set nets $key [eco::net $prefix.$key]
           }
           set net [dict get $nets $key]
         }
@@ -378,10 +388,47 @@ while {[llength $sweep] > 0} {
   }
 }
 
-# touched nets lose their wires, and nets left with one pin or none go
+# a net's wire as {segment layer x0 y0 x1 y1} and {via name bottom top x y} in the order of its paths
+proc wire_shapes {net} {
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin [$net getWire]
+  set shapes {}
+  set layer ""
+  set previous ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION} {
+      set layer [[$decoder getLayer] getName]
+      set previous ""
+    } elseif {$op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE} {
+      set previous ""
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne ""} {
+        lappend shapes [list segment $layer {*}$previous {*}$point]
+      }
+      set previous $point
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
+      set via [expr {$op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      lappend shapes [list via [$via getName] $bottom $top {*}$previous]
+      set layer [expr {$layer eq $bottom ? $top : $bottom}]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $shapes
+}
+
+# touched nets lose their wires (kept as shapes for the route guides), and nets left with one pin or none go
+set old_shapes [dict create]
 set changed_nets {}
 foreach {name net} $eco::touched {
   if {[$net getWire] ne "NULL"} {
+    dict set old_shapes $name [wire_shapes $net]
     odb::dbWire_destroy [$net getWire]
   }
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
@@ -493,41 +540,6 @@ dict for {y cells} $fill_by_row {
   dict set runs $y $merged
 }
 
-# a net's wire as {segment layer x0 y0 x1 y1} and {via name bottom top x y} in the order of its paths
-proc wire_shapes {net} {
-  set decoder [odb::new_dbWireDecoder]
-  $decoder begin [$net getWire]
-  set shapes {}
-  set layer ""
-  set previous ""
-  while {1} {
-    set op [$decoder next]
-    if {$op == $::odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION} {
-      set layer [[$decoder getLayer] getName]
-      set previous ""
-    } elseif {$op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE} {
-      set previous ""
-    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {$previous ne ""} {
-        lappend shapes [list segment $layer {*}$previous {*}$point]
-      }
-      set previous $point
-    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
-      set via [expr {$op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-      set bottom [[$via getBottomLayer] getName]
-      set top [[$via getTopLayer] getName]
-      lappend shapes [list via [$via getName] $bottom $top {*}$previous]
-      set layer [expr {$layer eq $bottom ? $top : $bottom}]
-    }
-  }
-  odb::delete_dbWireDecoder $decoder
-  return $shapes
-}
-
 # Wires that stay, near the new cells. A held Metal1 wire may not cross a new cell, and held Metal2 wires and via
 # landings may not cover its pins: the router keeps held wiring as it is and cannot mend such shorts.
 set margin [expr {80 * $dbu}]
@@ -586,8 +598,8 @@ proc hits {kind x0 y0 x1 y1} {
   return 0
 }
 
-# whether a master placed at x y is clear of held Metal1 inside its rails, and keeps its signal pins clear of held
-# Metal2 with room for a via beside them
+# whether a master placed at x y is clear of held Metal1 inside its rails, and keeps its signal and clock pins clear
+# of held Metal2 with room for a via beside them
 proc cell_clear {master x y orient} {
   set height [$master getHeight]
   if {[hits Metal1 [expr {$x + 50}] [expr {$y + 400}] [expr {$x + [$master getWidth] - 50}] \
@@ -595,7 +607,7 @@ proc cell_clear {master x y orient} {
     return 0
   }
   foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} {
+    if {[$mterm getSigType] in {POWER GROUND}} {
       continue
     }
     set box [$mterm getBBox]
@@ -743,6 +755,59 @@ close $stream
 set stream [open $::env(ECO_DIR)/changed_nets.txt w]
 puts $stream [join $changed_nets \n]
 close $stream
-close [open $::env(ECO_DIR)/old_wires.txt w]
+
+# Each touched net's old wire, and a room from each of its new pins to the nearest point of that wire: the route
+# guides of a touched net follow the tracks that it held, which no other net uses, and reach out only to its new
+# pins (flow/eco_nets.py guides).
+proc nearest_on_wire {shapes x y} {
+  set best ""
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "segment"} {
+      lassign $shape kind layer xa ya xb yb
+      set px [expr {min(max($x, min($xa, $xb)), max($xa, $xb))}]
+      set py [expr {min(max($y, min($ya, $yb)), max($ya, $yb))}]
+    } else {
+      lassign [lrange $shape 4 5] px py
+    }
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $px $py]
+    }
+  }
+  return [lrange $best 1 2]
+}
+set stream [open $::env(ECO_DIR)/old_wires.txt w]
+set rooms 0
+set written 0
+foreach name $changed_nets {
+  if {![dict exists $old_shapes $name] || [llength [dict get $old_shapes $name]] == 0} {
+    continue
+  }
+  set shapes [dict get $old_shapes $name]
+  incr written
+  puts $stream "net $name"
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "segment"} {
+      puts $stream [join $shape]
+    } else {
+      lassign $shape kind via bottom top x y
+      puts $stream "via $bottom $top $x $y"
+    }
+  }
+  set original [expr {[dict exists $eco_original_pins $name] ? [dict get $eco_original_pins $name] : {}}]
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]] in $original} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [nearest_on_wire $shapes $x $y] px py
+    puts $stream "room [expr {min($x, $px)}] [expr {min($y, $py)}] [expr {max($x, $px)}] [expr {max($y, $py)}]"
+    incr rooms
+  }
+}
+close $stream
+utl::info FLW 961 "ECO: old wires of $written touched nets written as guides, $rooms rooms to new pins."
 write_db $::env(ECO_DIR)/placed.odb
 write_def $::env(ECO_DIR)/placed.def

@@ -17,7 +17,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 read_guides $::env(ECO_DIR)/changed.guide
 
 # no generated vias, so that every via of the changed nets exists in the patched database
-detailed_route -output_drc $::env(ECO_DIR)/route_drc.rpt -droute_end_iter 24 -disable_via_gen -or_seed 1 -verbose 1
+# more access points than the default three, since held wiring blocks some of a pin's first choices
+detailed_route -output_drc $::env(ECO_DIR)/route_drc.rpt -droute_end_iter 24 -disable_via_gen -min_access_points 8 \
+  -or_seed 1 -verbose 1
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   utl::error FLW 964 "ECO route: $violations violations left, see $::env(ECO_DIR)/route_drc.rpt."

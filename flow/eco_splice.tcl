@@ -11,6 +11,21 @@ read_db $::env(ECO_DIR)/placed.odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
+# nets released for room keep their old wire only until their new one is written
+set released {}
+if {[info exists ::env(ECO_RELEASED)] && [file exists $::env(ECO_RELEASED)]} {
+  set stream [open $::env(ECO_RELEASED)]
+  set released [split [string trim [read $stream]]]
+  close $stream
+}
+foreach name $released {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    utl::error FLW 960 "ECO splice: released net $name is not routed in the patched database."
+  }
+  odb::dbWire_destroy [$net getWire]
+}
+
 set encoder [odb::new_dbWireEncoder]
 set net ""
 set count 0

@@ -726,6 +726,55 @@ produce.
      - -
      - 24 violations in the scratch route
      - -
+   * - V3
+     - not committed: 40eded3 with the old-wire guides of V6's commit, without its later fixes
+     - trial: ``make eco-stage`` with the touched nets guided along their old wires (103 nets, 192 rooms to new
+       pins): the scratch route stopped at 26 violations at V2's places; three further scratch routes of its session
+       by hand (generated vias, eight access points a pin, old wires kept) left 26, 15 and 20
+       (``runs/release21.rst``)
+     - ECO route (failed)
+     - -
+     - -
+     - -
+     - -
+     - 26 violations in the scratch route
+     - -
+   * - V4
+     - not committed: V6's commit without the two change-script fixes
+     - trial: ``make eco-stage`` with clock pins kept clear of held Metal2, eight access points and route rounds
+       that release the held nets named by violations: 11 violations, 10 nets released, 388 nets routed clean and
+       spliced; its sign-off (stopped before DRC) found the new flops named like their nets and two state bits over
+       the fan-out limit
+     - ECO, routed
+     - -
+     - -
+     - -
+     - -
+     - 0 in the second round
+     - -
+   * - V5
+     - not committed
+     - trial: V4 with the flops renamed; stopped during placement for V6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - V6
+     - the commit of this row
+     - trial: ``make eco-stage`` and the supply stage on a copy of H2's flow folder: 277 cells added, 2 removed,
+       390 nets routed (10 of them released neighbours); its sign-off with ``--record`` (``runs/release21.rst``);
+       own scripts: floorplan, clock, TopMetal2, scan 26 of 26 and boundary 158 of 158 passed, the read port
+       report failed (217 drivers unannotated: new names with '/' that its SPEF reading cannot match)
+     - ECO, routed, full sign-off
+     - see ``runs/release21.rst``
+     - -
+     - see ``runs/release21.rst``
+     - -
+     - 0
+     - -
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary

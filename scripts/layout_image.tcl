@@ -1,6 +1,6 @@
 # usage: openroad -no_init -exit scripts/layout_image.tcl  (with LAYOUT_ODB, LAYOUT_PNG and LAYOUT_VIEW set)
-# LAYOUT_VIEW is "placement" (cells and macros), "units" (the file and the lanes highlighted) or "routing"
-# (every layer)
+# LAYOUT_VIEW is "placement" (cells and macros), "units" (the file and the lanes highlighted), "eco" (release
+# 2.1's new cells in the energy unit, zoomed) or "routing" (every layer)
 
 read_db $::env(LAYOUT_ODB)
 

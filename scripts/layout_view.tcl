@@ -22,6 +22,18 @@ if {$::env(LAYOUT_VIEW) eq "units"} {
   gui::set_display_controls "Nets/*" visible false
   select -type Inst -name pin_buffer_* -highlight 0
   select -type Inst -name *sram_output_* -highlight 2
+} elseif {$::env(LAYOUT_VIEW) eq "eco"} {
+  # release 2.1's new cells in the energy unit: the copy comparator, the load buffers, the flag's decode, the copies
+  # and result bits 6 and 5
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  select -type Inst -name u_energy.u_copy_compare.* -highlight 0
+  select -type Inst -name eco_load_buffer_* -highlight 1
+  select -type Inst -name u_energy.flag_decode.* -highlight 2
+  select -type Inst -name u_energy.flag_n* -highlight 3
+  select -type Inst -name u_result_port.*_gate_* -highlight 4
+  save_image -area {40 455 300 690} -resolution 0.25 $::env(LAYOUT_PNG)
+  exit
 } elseif {$::env(LAYOUT_VIEW) eq "placement"} {
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Nets/*" visible false
