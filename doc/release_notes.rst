@@ -17,8 +17,9 @@ What the chip sees change
   (interface, section Verdict code in release 2.1).
 - Software written for release 2.0 reads bit 7 alone. It still reads every clean and flagged word correctly, but it
   takes three of the fault codes for clean (integration notes, section Result verdict).
-- Pins, outline, LEF and the clock's insertion delay are to stay as release 2.0's. No view of release 2.1 has been
-  written yet to show it.
+- Pins, outline, LEF and the clock's insertion delay are to stay as release 2.0's. Sign-off's frozen check found
+  pins, pin order and outline unchanged on trial V6's database, and no hand-off view of release 2.1 has been
+  written yet.
 
 State
 -----
@@ -28,12 +29,15 @@ repository still builds release 2.0. On the patched copy the patched bench passe
 bit for bit with the patched model, the four-state reset check passes, and the verdict fault test reads no flagged
 window as clean (specification, section Verdict code in release 2.1). ``make ci`` runs these tests.
 
-The ECO's placement stage ran the change script on run H2's database (trial V1: 275 cells added, 2 removed, 378 nets
-to route, and the two new scan flops on chains of 686 and 687 flops). Its first route (trial V2) stopped at 24 spacing and short
-violations between rerouted ``sum_q``, ``product_q`` and clock leaf nets and held wiring in the energy unit, so
-nothing was spliced. A clean route and its splice, the hold check of the two new scan links, the ECO's sign-off
-configuration and record rows, its sign-off and own checks, the hand-off views and the release run are not done, and
-``make signoff`` still ends after release 2.0's leg. The release 2.1 run record gives the details.
+The ECO's change script (``eco/verdict.tcl``) adds 277 cells on fill near their logic and removes the two gates of
+release 2.0's flag decode that the new decode replaces. No other cell moves. It routes the 380 touched and new nets
+and 10 held neighbours that the router met at old pins in a scratch session and splices them into the database.
+On run H2's database (trial V6) its own sign-off configuration (``signoff/sagebrush_red_eco.toml``: frozen
+placement, ports, pins, pin order and outline, and goals of 0 cells moved, 2 removed, 277 added and 390 nets
+routed again) ended SIGNOFF PASS without the release bars, with the ECO netlist proved equal to the resynthesised
+patched RTL, setup +0.277 ns and hold +0.051 ns. Its figures are the ECO's rows in the run record. ``make signoff``
+now runs the ECO leg after release 2.0's. The release run, one ``make signoff`` of a clean checkout with both legs,
+and the hand-off views from its ECO database are not done. The release 2.1 run record gives the details.
 
 Listed misses
 -------------
@@ -42,6 +46,10 @@ Listed misses
   (specification, section Verdict code in release 2.1).
 - The ECO's scratch route holds the clock nets at their rules' widths, but not at their wider spacing against new
   wires.
+- The ECO routes 10 held nets again beside the touched ones (released neighbours at old pins whose access the
+  router could not repeat), so it is not strictly a change of the touched nets alone.
+- The two complement copies sit 95 um from their placement targets, on the first fill run whose clock pin lies
+  clear of held Metal2, which lengthens the flag's clock leaf.
 - The placement stage keeps new cells' pins 0.25 um clear of held wiring, an empirical margin.
 
 Release 2.0

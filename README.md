@@ -28,8 +28,10 @@ H2's. 152ffc1 itself was not rebuilt to its end.
 
 Release 2.1 is in progress and **not signed off**. It carries the window's verdict in word 0 bits 7:5 as a three-bit
 code of Hamming distance three, made by a functional ECO on release 2.0's layout. Its RTL, model, case and bench
-patches and their tests are in place, and the ECO has been placed on H2's database (trial V1). Its first route
-(trial V2) failed, and its sign-off configuration, record rows, sign-off run and hand-off views are not done.
+patches and their tests are in place. On H2's database the ECO (trial V6 of df5690d) routed clean and its own
+sign-off configuration ended SIGNOFF PASS without the release bars, 30 checks passed, with 0 cells moved, 2 removed,
+277 added and 390 nets routed again (`runs/signoff_v6.txt`). The release run of both legs and the hand-off views
+from its ECO database are not done.
 
 Release 1.0 (6081c62, run C1) was the hand-off until release 2.0, and release 1.1 (4651d7e, run F2) was never signed
 off. Both stay buildable from their commits. The release notes give every release's commits, runs, changes and
@@ -133,9 +135,10 @@ builds can be signed off side by side.
 | `make eco-test` | release 2.1's patched copy: the model's self-test, the regenerated cases, the patched bench, release 2.0's expected words on the patched RTL (which must fail), the four-state reset check and the verdict fault test (`make eco-fault`) |
 | `make eco-fault-release` | the verdict fault test on release 2.0's RTL, which succeeds only when the test sees flagged windows read clean |
 | `make boundary-hold` | the pin buffer hold's test, which tests a build script and is run by hand |
-| `make signoff` | rebuilds the block from a clean checkout to GDS (`make finish`, with the shift-mode hold stage after the clock tree), joins the supply pins of the clock cells (`make supply`), runs the whole sign-off with `--release` and then every project script on the result (`make -k own-checks`, the boundary check included) |
+| `make signoff` | rebuilds the block from a clean checkout to GDS (`make finish`, with the shift-mode hold stage after the clock tree), joins the supply pins of the clock cells (`make supply`), runs the whole sign-off with `--release` and then every project script on the result (`make -k own-checks`, the boundary check included); then release 2.1's ECO leg (`make eco-leg`) on that database with its own configuration and the layout scripts |
 | `make signoff-release` | the same from a finished flow |
 | `make handoff`, `make -k handoff-check` | write the hand-off views of the signed-off database and read them back |
-| `make eco-synth`, `make eco-stage ECO_CHANGES=<change script>` | a late change to a released layout by ECO; release 2.1's change script is `eco/verdict.tcl`, and its sign-off leg (`make eco-leg`) has no configuration yet |
+| `make eco-synth`, `make eco-stage ECO_CHANGES=<change script>`, `make eco-leg` | a late change to a released layout by ECO; release 2.1's change script is `eco/verdict.tcl` and its sign-off configuration `signoff/sagebrush_red_eco.toml` |
+| `make eco-handoff`, `make eco-handoff-check` | release 2.1's hand-off views from the ECO's database, and their read-back checks |
 | `make layout-image` | draws the README's picture from the final database |
 | `make grt` | stops the flow after global routing |
