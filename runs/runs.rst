@@ -769,12 +769,24 @@ produce.
        own scripts: floorplan, clock, TopMetal2, scan 26 of 26 and boundary 158 of 158 passed, the read port
        report failed (217 drivers unannotated: new names with '/' that its SPEF reading cannot match)
      - ECO, routed, full sign-off
-     - see ``runs/release21.rst``
-     - -
-     - see ``runs/release21.rst``
-     - -
+     - +0.277
      - 0
-     - -
+     - +0.051 (fast, both modes)
+     - 0
+     - 0
+     - 970,851
+   * - V7
+     - df5690d's scripts with 8ae11eb's eco_nets.py (see ``runs/release21.rst``)
+     - trial: V6 with the new names joined by '.': 390 nets routed clean; sign-off SIGNOFF PASS without the release
+       bars, 31 passed, record 18 of 18; every own layout script passes, the read port report too; hand-off views
+       written and read back
+     - ECO, routed, full sign-off
+     - +0.277
+     - 0
+     - +0.051 (fast, both modes)
+     - 0
+     - 0
+     - 970,851
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary
