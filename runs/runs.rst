@@ -776,7 +776,7 @@ produce.
      - 0
      - 970,851
    * - V7
-     - df5690d's scripts with 8ae11eb's eco_nets.py (see ``runs/release21.rst``)
+     - df5690d's scripts (see ``runs/release21.rst``)
      - trial: V6 with the new names joined by '.': 390 nets routed clean; sign-off SIGNOFF PASS without the release
        bars, 31 passed, record 18 of 18; every own layout script passes, the read port report too; hand-off views
        written and read back
