@@ -779,8 +779,9 @@ configuration of its own whose targets compare the result with the release (``ma
 ECO_CHANGES=<change script> ECO_CONFIG=<configuration>``). The placement stage (``flow/eco_place.tcl``) sources the
 change script, which finds its objects by query and edits the netlist through the stage's procedures. Cells that the
 change leaves without loads are removed. Release 2.1's change script is ``eco/verdict.tcl``, and its sign-off
-configuration is not done yet. Release 1.1's boundary ECO, with its list (``eco/boundary_buffers.txt``) and
-configuration (``signoff/sagebrush_red_eco.toml``), stands at its own commit, and release 2.0 builds no ECO.
+configuration is ``signoff/sagebrush_red_eco.toml``. Release 1.1's boundary ECO, with its list
+(``eco/boundary_buffers.txt``) and a configuration of the same name, stands at its own commit, and release 2.0
+builds no ECO.
 
 Each new cell goes on the nearest run of fill cells in which no routed Metal2 wire of a kept net lies within 0.25 um
 of the cell's signal pins, only the fill under it is taken out, and only the gaps that remain are filled again, so no
