@@ -36,8 +36,9 @@ On run H2's database (trial V6) its own sign-off configuration (``signoff/sagebr
 placement, ports, pins, pin order and outline, and goals of 0 cells moved, 2 removed, 277 added and 390 nets
 routed again) ended SIGNOFF PASS without the release bars, with the ECO netlist proved equal to the resynthesised
 patched RTL, setup +0.277 ns and hold +0.051 ns. Its figures are the ECO's rows in the run record. ``make signoff``
-now runs the ECO leg after release 2.0's. The release run, one ``make signoff`` of a clean checkout with both legs,
-and the hand-off views from its ECO database are not done. The release 2.1 run record gives the details.
+now runs the ECO leg after release 2.0's. The release run, one ``make signoff`` of a clean checkout of df5690d with both
+legs (run W1), had rebuilt release 2.0 byte-identical to H2 and had not ended at this commit, and the hand-off views
+from its ECO database are not written. The release 2.1 run record gives the details.
 
 Listed misses
 -------------

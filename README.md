@@ -30,8 +30,9 @@ Release 2.1 is in progress and **not signed off**. It carries the window's verdi
 code of Hamming distance three, made by a functional ECO on release 2.0's layout. Its RTL, model, case and bench
 patches and their tests are in place. On H2's database the ECO (trial V6 of df5690d) routed clean and its own
 sign-off configuration ended SIGNOFF PASS without the release bars, 30 checks passed, with 0 cells moved, 2 removed,
-277 added and 390 nets routed again (`runs/signoff_v6.txt`). The release run of both legs and the hand-off views
-from its ECO database are not done.
+277 added and 390 nets routed again (`runs/signoff_v6.txt`). The release run of both legs (run W1 of df5690d) was under way at
+this commit: its release leg rebuilt release 2.0 with a final layout byte-identical to H2's, and its sign-off and
+ECO leg had not ended. Release 2.1 stays unsigned until that run ends SIGNOFF PASS.
 
 Release 1.0 (6081c62, run C1) was the hand-off until release 2.0, and release 1.1 (4651d7e, run F2) was never signed
 off. Both stay buildable from their commits. The release notes give every release's commits, runs, changes and
