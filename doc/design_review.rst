@@ -419,8 +419,7 @@ Review of release 2.1's plan
 
 The plan for release 2.1, the window's verdict carried as a distance-3 code from the threshold compare to the
 result pins by a functional ECO on release 2.0's routed layout, was reviewed against the requirements, the landed
-RTL, the ECO and scan scripts and sign-off's rules. Release 2.1 is not signed off yet; the last column says what has
-run so far.
+RTL, the ECO and scan scripts and sign-off's rules. The last column names the run or test that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +443,7 @@ run so far.
      - Two new flops on the nearest scan chain break chain balance.
      - high
      - Each new flop goes on a different one of the shortest nearby clk_core chains.
-     - the ECO on H2's database (trial V6, ``runs/release21.rst``): ``flag_n1_q_reg`` on chain 0 and
+     - the ECO in release run W1 and trial V6 (``runs/release21.rst``): ``flag_n1_q_reg`` on chain 0 and
        ``flag_n2_q_reg`` on chain 1; the scan check on its database passed (8 clk_core chains of 686 to 687 flops,
        26 of 26), and sign-off's slack passed in shift mode at the fast corner, so no new scan link needed a delay
        cell
@@ -453,7 +452,7 @@ run so far.
      - high
      - The copies are clocked from the flag's leaf of the ungated tree, with their own enable logic.
      - the change script puts both copies on the flag's clock leaf (eight loads after the change) with their own
-       next-state gates; the patched bench passes 12 of 12 runs, and on trial V6's database sign-off's ``equiv``
+       next-state gates; the patched bench passes 12 of 12 runs, and on run W1's ECO database sign-off's ``equiv``
        proved the ECO netlist against the resynthesised patched RTL and ``rtl`` against the patched RTL, with the
        clock report passing
    * - K4
@@ -467,4 +466,4 @@ run so far.
      - medium
      - One ECO leg with ``--record`` before the release run, its rows committed.
      - trial V6's sign-off with ``--record`` (``signoff/sagebrush_red_eco.toml``), its rows committed to
-       ``runs/signoff.csv`` before the release run
+       ``runs/signoff.csv`` before the release run; run W1's ECO leg passed its record check, 18 of 18

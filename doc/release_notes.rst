@@ -2,11 +2,15 @@
 Release notes
 =============
 
-Release 2.1 (not signed off)
-============================
+Release 2.1
+===========
 
 Release 2.1 hardens the window's verdict against a single upset, by a functional ECO on release 2.0's routed layout.
-It is **not signed off yet** and is not a hand-off. Release 2.0 remains the block's signed-off hand-off.
+Run W1, one ``make signoff`` of a clean checkout of df5690d, signed it off: release 2.0's leg rebuilt H2's layout
+byte for byte and ended SIGNOFF PASS with ``--release``, and the ECO leg ended SIGNOFF PASS with ``--release`` for
+``signoff/sagebrush_red_eco.toml`` (31 passed, frozen 6 of 6, goals 9 of 9), with every project script passing on
+both databases (``runs/signoff_w1.txt``). Its hand-off views come from W1's ECO database and passed every read-back
+check (``runs/handoff_w1.txt``). Release 2.1 is the block's hand-off, in place of release 2.0.
 
 What the chip sees change
 -------------------------
@@ -17,9 +21,9 @@ What the chip sees change
   (interface, section Verdict code in release 2.1).
 - Software written for release 2.0 reads bit 7 alone. It still reads every clean and flagged word correctly, but it
   takes three of the fault codes for clean (integration notes, section Result verdict).
-- Pins, outline, LEF and the clock's insertion delay are to stay as release 2.0's. Sign-off's frozen check found
-  pins, pin order and outline unchanged on trial V6's database, and no hand-off view of release 2.1 has been
-  written yet.
+- Pins, outline and the clock's insertion delay are as release 2.0's. Sign-off's frozen check found pins, pin order
+  and outline unchanged, and the LEF's header, pins and outline are byte-identical to release 2.0's; its
+  obstructions differ where the new wires lie.
 
 State
 -----
@@ -32,13 +36,8 @@ window as clean (specification, section Verdict code in release 2.1). ``make ci`
 The ECO's change script (``eco/verdict.tcl``) adds 277 cells on fill near their logic and removes the two gates of
 release 2.0's flag decode that the new decode replaces. No other cell moves. It routes the 380 touched and new nets
 and 10 held neighbours that the router met at old pins in a scratch session and splices them into the database.
-On run H2's database (trial V6) its own sign-off configuration (``signoff/sagebrush_red_eco.toml``: frozen
-placement, ports, pins, pin order and outline, and goals of 0 cells moved, 2 removed, 277 added and 390 nets
-routed again) ended SIGNOFF PASS without the release bars, with the ECO netlist proved equal to the resynthesised
-patched RTL, setup +0.277 ns and hold +0.051 ns. Its figures are the ECO's rows in the run record. ``make signoff``
-now runs the ECO leg after release 2.0's. The release run, one ``make signoff`` of a clean checkout of df5690d with both
-legs (run W1), had rebuilt release 2.0 byte-identical to H2 and had not ended at this commit, and the hand-off views
-from its ECO database are not written. The release 2.1 run record gives the details.
+Its sign-off configuration freezes placement, ports, pins, pin order and outline, and sets goals of 0 cells moved, 2
+removed, 277 added and 390 nets routed again. Trial V6 recorded its figures before the release run.
 
 Listed misses
 -------------

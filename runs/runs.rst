@@ -787,6 +787,19 @@ produce.
      - 0
      - 0
      - 970,851
+   * - W1
+     - df5690d
+     - release 2.1's release run: ``make signoff`` of a clean checkout into an empty build folder (``runs/signoff_w1.txt``):
+       release 2.0's leg byte-identical to H2 and SIGNOFF PASS with ``--release`` (30 passed); the ECO leg SIGNOFF
+       PASS with ``--release`` (31 passed, frozen 6 of 6, goals 9 of 9, record 18 of 18); every own script passes on
+       both databases
+     - routed, full sign-off of both legs
+     - +0.277 (ECO), +0.276 (2.0)
+     - 0
+     - +0.051 (fast, both modes)
+     - 0 (as H2)
+     - 0
+     - 970,851 (ECO), 968,142 (2.0)
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary
@@ -797,7 +810,7 @@ ECO's trials Y1 to Y7 and T4 and runs D1, D2, F1 and F2, and the earlier stage's
 ``boundary_f2.txt`` (the boundary check on release 1.0's database and on run F2's ECO database), ``release2.rst``, ``release21.rst``, ``signoff_l1.txt``
 (release 2.0's trials T5, T6 and T9, run H1 and its release run H2) with ``signoff_t5.txt``, ``signoff_h1.txt``,
 ``boundary_h1.txt``, ``handoff_h1.txt``, ``signoff_h2.txt``, ``boundary_h2.txt``, ``handoff_h2.txt`` and
-``signoff_j1.txt`` (the release commit's sign-off on H2's database).
+``signoff_j1.txt`` (the release commit's sign-off on H2's database), ``signoff_v6.txt`` and ``signoff_w1.txt`` (release 2.1).
 ``correlation.rst`` also has U2, B2 and C1 against N2.
 
 Lane count

@@ -9,7 +9,7 @@ lanes and a 64-entry, eight-read-port register file built from flops.
 
 ![floorplan of the routed block](doc/images/sagebrush_red_floorplan.png)
 
-The picture is release 2.0's routed block (run H2). The residual file is green and lies along the north edge between
+The picture is release 2.0's routed block (run H2), whose placement release 2.1 keeps; `doc/images/sagebrush_red_eco.png` shows release 2.1's new cells in the energy unit (run W1). The residual file is green and lies along the north edge between
 recorrelation lanes 0 to 3 (west) and 4 to 7 (east), each lane in a colour of its own (lane 7 shares lane 0's). The
 four sample banks sit in the south-east with their 80 um channels, and the tap and polarity SRAMs on the west edge.
 
@@ -18,21 +18,19 @@ at once.
 
 ## Status
 
-Release 2.0 is the block's **signed-off** hand-off. It is a new implementation of the frozen RTL (6f54d89) in which
-each of the 158 stream and reset ports has a fixed buffer of its own at its pin. Run H2, one `make signoff` of a clean
-checkout of fa9419a, ended **SIGNOFF PASS** with `--release`, and every project script passed on its database, the
-boundary check included. The hand-off views were written from H2's database. The release commit, 152ffc1, differs
-from fa9419a only in documents, run records and the emptied pending list. Run L1, the same release run on
-ea34f8a, whose build inputs equal the release commit's, gave the same verdict and a final layout byte-identical to
-H2's. 152ffc1 itself was not rebuilt to its end.
+Release 2.1 is the block's **signed-off** hand-off. Release 2.0 (release commit 152ffc1, run H2 of fa9419a) was
+the hand-off before it and stays buildable from its commit; it is a new implementation of the frozen RTL (6f54d89) in
+which each of the 158 stream and reset ports has a fixed buffer of its own at its pin, and runs L1 and W1 rebuilt its
+layout byte for byte.
 
-Release 2.1 is in progress and **not signed off**. It carries the window's verdict in word 0 bits 7:5 as a three-bit
-code of Hamming distance three, made by a functional ECO on release 2.0's layout. Its RTL, model, case and bench
-patches and their tests are in place. On H2's database the ECO (trial V6 of df5690d) routed clean and its own
-sign-off configuration ended SIGNOFF PASS without the release bars, 30 checks passed, with 0 cells moved, 2 removed,
-277 added and 390 nets routed again (`runs/signoff_v6.txt`). The release run of both legs (run W1 of df5690d) was under way at
-this commit: its release leg rebuilt release 2.0 with a final layout byte-identical to H2's, and its sign-off and
-ECO leg had not ended. Release 2.1 stays unsigned until that run ends SIGNOFF PASS.
+Release 2.1 is **signed off** (run W1 of df5690d). It carries the window's verdict in word 0 bits 7:5 as a
+three-bit code of Hamming distance three, made by a functional ECO on release 2.0's routed layout, with pins, outline
+and insertion as release 2.0's. Run W1, one `make signoff` of a clean checkout of df5690d into an empty build folder
+at eight threads, rebuilt release 2.0 with a final layout byte-identical to H2's and ended **SIGNOFF PASS** with
+`--release` for it (30 passed, record 18 of 18), then ran the ECO leg on that database and ended **SIGNOFF PASS**
+with `--release` for release 2.1's configuration (31 passed, frozen 6 of 6, goals 9 of 9, record 18 of 18). Every
+project script passed on both databases (`runs/signoff_w1.txt`). Its hand-off views were written from W1's ECO database and
+passed every read-back check (`runs/handoff_w1.txt`), with LEF pins and outline byte-identical to release 2.0's.
 
 Release 1.0 (6081c62, run C1) was the hand-off until release 2.0, and release 1.1 (4651d7e, run F2) was never signed
 off. Both stay buildable from their commits. The release notes give every release's commits, runs, changes and
@@ -40,7 +38,7 @@ listed misses.
 
 ## Targets and measured results
 
-Every figure comes from run H2, `make signoff` of a clean checkout of fa9419a into an empty build folder at eight
+Release 2.1's rows come from run W1 (`runs/signoff_w1.txt`). Every other figure comes from run H2, `make signoff` of a clean checkout of fa9419a into an empty build folder at eight
 threads: sign-off's checks as named, the project's scripts as `make -k own-checks` ran them on its database, and the
 hand-off checks as `make -k handoff-check` ran them on the views written from it (`runs/signoff_h2.txt`,
 `runs/handoff_h2.txt`, `runs/boundary_h2.txt`). Release 1.0's figure, from run C1 (repeated by F2's release leg), is
@@ -49,6 +47,12 @@ given where release 2.0 was to keep or better it. `runs/runs.rst` has every flow
 | Target (specification) | Limit | Measured | Met | Commit, run |
 |---|---|---|---|---|
 | Sign-off of release 2.0 | SIGNOFF PASS with `--release` | PASS, 30 checks passed, record 18 of 18 | yes | fa9419a, sign-off, run H2 |
+| Sign-off of release 2.0, repeated | SIGNOFF PASS with `--release` | PASS, 30 passed, record 18 of 18; final DEF and netlist byte-identical to H2's | yes | df5690d, sign-off, run W1 |
+| Sign-off of release 2.1 (ECO) | SIGNOFF PASS with `--release` | PASS, 31 passed, record 18 of 18; ECO netlist proved equal to the resynthesised patched RTL (`equiv`) | yes | df5690d, sign-off, run W1 |
+| Release 2.1 ECO goals (own) | 0 cells moved, at most 2 removed, 277 added, 390 nets routed again; placement, ports, pins, pin order and outline frozen | 0, 2, 277, 390; frozen 6 of 6 | yes | df5690d, sign-off `frozen`, `goals`, run W1 |
+| Release 2.1 timing | setup and hold 0 | setup +0.277 ns at slow, hold +0.051 ns at fast in both modes; clk_core skew 0.470 ns at slow | yes | df5690d, sign-off `slack`, `scripts/clock_report.tcl`, run W1 |
+| Release 2.1 verdict under single upsets (own) | no flagged window reads clean | 196 flips: 0 read clean, 189 flagged (21 invalid codes), 7 stall the energy unit; release 2.0: 14 of 186 read clean | yes (the stalls are a listed gap) | 08dd5f3 and CI of 8ae11eb, `make eco-fault`, `make eco-fault-release` (`runs/release21.rst`) |
+| Release 2.1 scan, read ports, boundary (own) | as release 2.0's | 8 clk_core chains of 686 to 687 flops, shift passes; worst read port +0.277 ns; 158 of 158 pin buffers | yes | df5690d, own scripts, run W1 |
 | Boundary: a fixed buffer of its own within 50 um along the axes of each stream and reset pin | every one of 158 ports | 158 of 158, every buffer fixed; farthest 46.0 um (`tap_data[19]`); run H1: 156 (two buffers reset from fixed by the antenna repair), release 1.1: 134 (straight line), release 1.0: 65 | yes | fa9419a, `scripts/check_boundary.tcl`, run H2 |
 | Sustained window time, L = 8 | at most 131,072/L + 320 = 16,704 cycles | 16,647 cycles | yes | fa9419a, sign-off `bench`, run H2 |
 | Lane count L | 6 to 10 | 8 | yes | fa9419a, sign-off `goals`, run H2 |
@@ -86,6 +90,9 @@ an estimate.
 - Margins: the read loop keeps +0.276 ns of setup at the slow corner (port 1). On trial T5 the loop lost 1.113 ns
   from global-route parasitics to extraction, and repair's margin of 1.2 ns covers that loss by 0.09 ns only. Hold at
   the fast corner is +0.051 ns, on a scan input of the tap port.
+- Release 2.1's ECO routes 10 nets that the change does not touch (held neighbours at old pins whose access the
+  router could not repeat), and its two complement flops sit 95 um from their placement targets on a longer clock
+  leaf, within every timing limit.
 - Upsets: in both releases, one upset of a bin tag register while the energy unit drains its bins can leave the unit
   in its drain with no result, and the fault test leaves such a stall by resetting the block (specification, section
   Verdict code in release 2.1). In release 2.0 one upset of the flag, of word 0's flag bit or of a bin tag register
