@@ -164,7 +164,7 @@ Result verdict
 ==============
 
 In release 2.0, the signed-off hand-off, the window's verdict is bit 7 of result word 0, and bits 6:5 are zero.
-Release 2.1, which is not signed off yet, carries the verdict in bits 7:5 as a three-bit code of Hamming distance
+Release 2.1, signed off in run W1, carries the verdict in bits 7:5 as a three-bit code of Hamming distance
 three (interface, section Verdict code in release 2.1). The ranging engine must read a window as clean only when bits
 7:5 are exactly 3'b011, and as flagged for every other value. 3'b100 is a flagged or forced result, and any other
 value is a fault in the verdict registers.

@@ -323,7 +323,7 @@ When the status is not zero the flag is 1, and the worst bin, the energy and Efp
 Verdict code in release 2.1
 ---------------------------
 
-Release 2.1 is not signed off yet, and release 2.0 remains the hand-off. In release 2.0 bits 6:5 of word 0 are zero
+Release 2.1 (run W1) is the hand-off, in place of release 2.0. In release 2.0 bits 6:5 of word 0 are zero
 and bit 7 alone is the flag. In release 2.1 bits 7:5 carry the window's verdict as a three-bit code with a Hamming
 distance of three between its two valid values. Bit 7 is the flag as before, and bits 6:5 are two complement copies
 of it, each from a register of its own.

@@ -291,7 +291,7 @@ flag set and its worst bin and energies forced to zero, so no fault can report a
 Verdict code in release 2.1
 ===========================
 
-Release 2.1 is not signed off yet, and release 2.0 remains the hand-off. In release 2.0 the window's verdict is held
+Release 2.1 (run W1) is the hand-off, in place of release 2.0. In release 2.0 the window's verdict is held
 in single flops from the threshold compare to the result pins: the energy unit's flag register, which a bin tag of 0
 restarts, and bit 7 of the result port's output register. One upset of either, or of a bin tag register, after the
 exceeding bin can turn a flagged window into a clean result. Release 2.1 carries the verdict as three bits with a
