@@ -30,7 +30,7 @@ at eight threads, rebuilt release 2.0 with a final layout byte-identical to H2's
 `--release` for it (30 passed, record 18 of 18), then ran the ECO leg on that database and ended **SIGNOFF PASS**
 with `--release` for release 2.1's configuration (31 passed, frozen 6 of 6, goals 9 of 9, record 18 of 18). Every
 project script passed on both databases (`runs/signoff_w1.txt`). Its hand-off views were written from W1's ECO database and
-passed every read-back check (`runs/handoff_w1.txt`), with LEF pins and outline byte-identical to release 2.0's.
+passed every read-back check (`runs/handoff_w1.txt`), with LEF pins and outline byte-identical to release 2.0's. The commits after df5690d change only documents and run records.
 
 Release 1.0 (6081c62, run C1) was the hand-off until release 2.0, and release 1.1 (4651d7e, run F2) was never signed
 off. Both stay buildable from their commits. The release notes give every release's commits, runs, changes and
