@@ -810,7 +810,7 @@ ECO's trials Y1 to Y7 and T4 and runs D1, D2, F1 and F2, and the earlier stage's
 ``boundary_f2.txt`` (the boundary check on release 1.0's database and on run F2's ECO database), ``release2.rst``, ``release21.rst``, ``signoff_l1.txt``
 (release 2.0's trials T5, T6 and T9, run H1 and its release run H2) with ``signoff_t5.txt``, ``signoff_h1.txt``,
 ``boundary_h1.txt``, ``handoff_h1.txt``, ``signoff_h2.txt``, ``boundary_h2.txt``, ``handoff_h2.txt`` and
-``signoff_j1.txt`` (the release commit's sign-off on H2's database), ``signoff_v6.txt`` and ``signoff_w1.txt`` (release 2.1).
+``signoff_j1.txt`` (the release commit's sign-off on H2's database), ``signoff_v6.txt``, ``signoff_w1.txt`` and ``handoff_w1.txt`` (release 2.1).
 ``correlation.rst`` also has U2, B2 and C1 against N2.
 
 Lane count

@@ -9,7 +9,9 @@ lanes and a 64-entry, eight-read-port register file built from flops.
 
 ![floorplan of the routed block](doc/images/sagebrush_red_floorplan.png)
 
-The picture is release 2.0's routed block (run H2), whose placement release 2.1 keeps; `doc/images/sagebrush_red_eco.png` shows release 2.1's new cells in the energy unit (run W1). The residual file is green and lies along the north edge between
+The picture is release 2.0's routed block (run H2), whose placement release 2.1 keeps, and
+`doc/images/sagebrush_red_eco.png` shows release 2.1's new cells in the energy unit (run W1). The residual file is
+green and lies along the north edge between
 recorrelation lanes 0 to 3 (west) and 4 to 7 (east), each lane in a colour of its own (lane 7 shares lane 0's). The
 four sample banks sit in the south-east with their 80 um channels, and the tap and polarity SRAMs on the west edge.
 
@@ -18,19 +20,19 @@ at once.
 
 ## Status
 
-Release 2.1 is the block's **signed-off** hand-off. Release 2.0 (release commit 152ffc1, run H2 of fa9419a) was
-the hand-off before it and stays buildable from its commit; it is a new implementation of the frozen RTL (6f54d89) in
-which each of the 158 stream and reset ports has a fixed buffer of its own at its pin, and runs L1 and W1 rebuilt its
-layout byte for byte.
-
-Release 2.1 is **signed off** (run W1 of df5690d). It carries the window's verdict in word 0 bits 7:5 as a
+Release 2.1 is the block's **signed-off** hand-off. It carries the window's verdict in word 0 bits 7:5 as a
 three-bit code of Hamming distance three, made by a functional ECO on release 2.0's routed layout, with pins, outline
 and insertion as release 2.0's. Run W1, one `make signoff` of a clean checkout of df5690d into an empty build folder
 at eight threads, rebuilt release 2.0 with a final layout byte-identical to H2's and ended **SIGNOFF PASS** with
 `--release` for it (30 passed, record 18 of 18), then ran the ECO leg on that database and ended **SIGNOFF PASS**
 with `--release` for release 2.1's configuration (31 passed, frozen 6 of 6, goals 9 of 9, record 18 of 18). Every
-project script passed on both databases (`runs/signoff_w1.txt`). Its hand-off views were written from W1's ECO database and
-passed every read-back check (`runs/handoff_w1.txt`), with LEF pins and outline byte-identical to release 2.0's. The commits after df5690d change only documents and run records.
+project script passed on both databases (`runs/signoff_w1.txt`). The hand-off views were written from W1's ECO
+database and passed every read-back check (`runs/handoff_w1.txt`), with LEF pins and outline byte-identical to
+release 2.0's. The commits after df5690d change only documents and run records.
+
+Release 2.0 (release commit 152ffc1, run H2 of fa9419a) was the hand-off before it and stays buildable from its
+commit. It is a new implementation of the frozen RTL (6f54d89) in which each of the 158 stream and reset ports has a
+fixed buffer of its own at its pin, and runs L1 and W1 rebuilt its layout byte for byte.
 
 Release 1.0 (6081c62, run C1) was the hand-off until release 2.0, and release 1.1 (4651d7e, run F2) was never signed
 off. Both stay buildable from their commits. The release notes give every release's commits, runs, changes and
@@ -38,7 +40,8 @@ listed misses.
 
 ## Targets and measured results
 
-Release 2.1's rows come from run W1 (`runs/signoff_w1.txt`). Every other figure comes from run H2, `make signoff` of a clean checkout of fa9419a into an empty build folder at eight
+Release 2.1's rows come from run W1 (`runs/signoff_w1.txt`, `runs/handoff_w1.txt`). Every other figure comes from
+run H2, `make signoff` of a clean checkout of fa9419a into an empty build folder at eight
 threads: sign-off's checks as named, the project's scripts as `make -k own-checks` ran them on its database, and the
 hand-off checks as `make -k handoff-check` ran them on the views written from it (`runs/signoff_h2.txt`,
 `runs/handoff_h2.txt`, `runs/boundary_h2.txt`). Release 1.0's figure, from run C1 (repeated by F2's release leg), is
@@ -53,6 +56,7 @@ given where release 2.0 was to keep or better it. `runs/runs.rst` has every flow
 | Release 2.1 timing | setup and hold 0 | setup +0.277 ns at slow, hold +0.051 ns at fast in both modes; clk_core skew 0.470 ns at slow | yes | df5690d, sign-off `slack`, `scripts/clock_report.tcl`, run W1 |
 | Release 2.1 verdict under single upsets (own) | no flagged window reads clean | 196 flips: 0 read clean, 189 flagged (21 invalid codes), 7 stall the energy unit; release 2.0: 14 of 186 read clean | yes (the stalls are a listed gap) | 08dd5f3 and CI of 8ae11eb, `make eco-fault`, `make eco-fault-release` (`runs/release21.rst`) |
 | Release 2.1 scan, read ports, boundary (own) | as release 2.0's | 8 clk_core chains of 686 to 687 flops, shift passes; worst read port +0.277 ns; 158 of 158 pin buffers | yes | df5690d, own scripts, run W1 |
+| Release 2.1 hand-off models against flat timing | within 0.020 ns at every clocked port | worst 0.012 ns (`sample_ready` setup at slow); every read-back check passes | yes | df5690d, `make eco-handoff-check`, run W1 |
 | Boundary: a fixed buffer of its own within 50 um along the axes of each stream and reset pin | every one of 158 ports | 158 of 158, every buffer fixed; farthest 46.0 um (`tap_data[19]`); run H1: 156 (two buffers reset from fixed by the antenna repair), release 1.1: 134 (straight line), release 1.0: 65 | yes | fa9419a, `scripts/check_boundary.tcl`, run H2 |
 | Sustained window time, L = 8 | at most 131,072/L + 320 = 16,704 cycles | 16,647 cycles | yes | fa9419a, sign-off `bench`, run H2 |
 | Lane count L | 6 to 10 | 8 | yes | fa9419a, sign-off `goals`, run H2 |
