@@ -10,9 +10,9 @@ export OR_SEED = 1
 ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK)
 
 .PHONY: all synth floorplan place cts grt route finish check-floorplan early test model-test cases-check bench \
-	xcheck formal gates function shift-hold layout-image eco eco-stage supply supply-stage eco-supply eco-supply-stage \
-	signoff release-leg eco-leg eco-handoff eco-handoff-check eco-synth eco-synth-stage signoff-release own-checks own-layout own-floorplan own-clock own-ports own-tm2 own-scan own-xcheck own-boundary boundary-placed boundary-fault boundary-hold ci clean \
-	eco-design eco-test eco-model-test eco-cases-check eco-bench eco-bench-stale eco-xcheck eco-fault eco-fault-release
+	xcheck formal gates fault fault-release20 function shift-hold layout-image eco eco-stage supply supply-stage \
+	eco-supply-stage signoff release-leg eco-synth eco-synth-stage signoff-release own-checks own-layout own-floorplan \
+	own-clock own-ports own-tm2 own-scan own-xcheck own-boundary boundary-placed boundary-fault boundary-hold ci clean
 
 all: finish
 
@@ -45,7 +45,7 @@ early: place
 	signoff run signoff/sagebrush_red.toml --early $(RESULTS)/3_place.odb
 
 # tests
-test: model-test cases-check bench gates xcheck formal
+test: model-test cases-check bench gates xcheck formal fault
 
 model-test:
 	python3 model/test_model.py
@@ -80,86 +80,48 @@ layout-image:
 function:
 	signoff run signoff/sagebrush_red.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
-ci: test eco-model-test eco-cases-check eco-bench eco-xcheck eco-fault function check-floorplan boundary-placed \
-	boundary-fault early
+ci: test function check-floorplan boundary-placed boundary-fault early
 
-# Release 2.1 carries the verdict as a three-bit code by a functional ECO. Its RTL, model, bench and case changes
-# are the patches in eco/, which are applied to a copy of the design files, so that the files above still build
-# release 2.0. The patched bench reads its cases from this folder.
-ECO_DESIGN = build/eco/design
-ECO_DESIGN_FILES = rtl tb model tests/cases scripts/reset_xcheck.sh doc/specification.rst design.json
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+# The verdict fault test flips each register that holds a copy of the verdict or a bin tag, one at a time, and no
+# flagged window may read clean.
+fault:
+	FAULT_RELEASE=2.1 FAULT_DESIGN=design.json FAULT_CASES=tests/cases FAULT_BUILD=build/fault tests/verdict/run_fault.sh
 
-eco-design:
-	rm -rf $(ECO_DESIGN)
-	mkdir -p $(ECO_DESIGN)
-	cp -a --parents $(ECO_DESIGN_FILES) $(ECO_DESIGN)/
-	for patch in $(ECO_PATCHES); do \
-		patch -p1 -s -F0 --no-backup-if-mismatch -d $(ECO_DESIGN) < $$patch || { echo "eco-design: $$patch does not apply"; exit 1; }; \
-	done
-	python3 scripts/eco_design.py $(ECO_DESIGN) --stale build/eco/bench_stale.json
+# the same test on release 2.0's RTL and cases from its release commit, which must see flagged windows read clean
+FAULT_OLD = build/fault_release20
+fault-release20:
+	rm -rf $(FAULT_OLD)
+	mkdir -p $(FAULT_OLD)/design
+	git archive 152ffc1 rtl design.json tests/cases tb/models | tar -x -C $(FAULT_OLD)/design
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = [sys.argv[2] + f for f in d["files"]]; \
+		json.dump(d, open(sys.argv[1], "w"))' $(FAULT_OLD)/design/design.json $(FAULT_OLD)/design/
+	FAULT_RELEASE=2.0 FAULT_DESIGN=$(FAULT_OLD)/design/design.json FAULT_CASES=$(FAULT_OLD)/design/tests/cases \
+		FAULT_BUILD=$(FAULT_OLD)/fault tests/verdict/run_fault.sh; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "fault-release20: expected misses on release 2.0, the test exited $$status"; exit 1; fi
 
-eco-test: eco-model-test eco-cases-check eco-bench eco-bench-stale eco-xcheck eco-fault
-
-eco-model-test: eco-design
-	python3 $(ECO_DESIGN)/model/test_model.py
-
-eco-cases-check: eco-design
-	rm -rf build/eco/model
-	mkdir -p build/eco/model
-	python3 $(ECO_DESIGN)/model/gen_cases.py build/eco/model/cases > build/eco/model/cases.log
-	diff -r -x README.rst $(ECO_DESIGN)/tests/cases build/eco/model/cases
-
-eco-bench: eco-design
-	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_DESIGN=$(ECO_DESIGN)/design.json BENCH_BUILD=build/eco/tb
-
-# release 2.0's bench with its expected words on the patched RTL, which must fail on word 0 of the clean windows
-eco-bench-stale: eco-design
-	if $(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_DESIGN=build/eco/bench_stale.json \
-		BENCH_BUILD=build/eco/tb_stale > build/eco/bench_stale.log 2>&1; then \
-		echo "eco-bench-stale: release 2.0's expected words passed on the patched RTL"; exit 1; fi
-	grep -h 'BENCH FAIL: .*received' build/eco/tb_stale/*.log | head -3
-	grep -q 'BENCH FAIL: .*received' build/eco/tb_stale/*.log
-
-# the reset check runs from the copy, whose design.json lists the new file
-eco-xcheck: eco-design
-	XCHECK_RTL=rtl XCHECK_BUILD=$(CURDIR)/build/eco/xcheck $(ECO_DESIGN)/scripts/reset_xcheck.sh
-
-# The verdict fault test flips each register that holds a copy of the verdict or a bin tag, one at a time. It must
-# pass on the patched copy. Release 2.0's RTL must fail it, so that target succeeds only when the test ran and saw
-# flagged windows read clean.
-eco-fault: eco-design
-	FAULT_RELEASE=2.1 FAULT_DESIGN=$(ECO_DESIGN)/design.json FAULT_CASES=$(ECO_DESIGN)/tests/cases \
-		FAULT_BUILD=build/eco/fault tests/verdict/run_fault.sh
-
-eco-fault-release:
-	FAULT_RELEASE=2.0 FAULT_DESIGN=design.json FAULT_CASES=tests/cases FAULT_BUILD=build/eco/fault_release \
-		tests/verdict/run_fault.sh; status=$$?; \
-	if [ $$status -ne 1 ]; then echo "eco-fault-release: expected misses on release 2.0, the test exited $$status"; exit 1; fi
-
-# ECO, the block's method for a late change to a released layout: a change script (eco/verdict.tcl for release 2.1)
-# edits release 2.0's routed database through flow/eco_place.tcl, which places the new cells on fill; the new and
-# touched nets are routed in a scratch session that holds every other net as special wiring (flow/eco_*.tcl,
-# flow/eco_nets.py) and spliced back. The router's access to an old pin can differ from the release's and then meet
-# a held neighbour: such neighbours are released and routed again along their old wires, in at most two more rounds.
-# The release's routed database stays the start, which sign-off's frozen check
-# compares against. The patched copy is synthesised on its own for the change's module and for sign-off's
-# equivalence check.
-ECO_CHANGES ?= eco/verdict.tcl
-ECO_CONFIG ?= signoff/sagebrush_red_eco.toml
+# ECO, the block's method for a late change to a released layout: a change script (ECO_CHANGES) edits the released
+# routed database through flow/eco_place.tcl, which places the new cells on fill; the new and touched nets are routed
+# in a scratch session that holds every other net as special wiring (flow/eco_*.tcl, flow/eco_nets.py) and spliced
+# back. The router's access to an old pin can differ from the release's and then meet a held neighbour: such
+# neighbours are released and routed again along their old wires, in at most two more rounds. The changed RTL, a
+# patched copy of the design files with a design description of its own (ECO_DESIGN_JSON), is synthesised on its own
+# for the change's modules and for sign-off's equivalence check. The change needs a sign-off configuration of its
+# own with a [frozen] table against the released database.
+ECO_DESIGN_JSON ?=
+ECO_CHANGES ?=
 ECO_DIR = $(WORK)/eco
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/eco
 ECO_SYNTH_RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/eco_synth
 ECO_RUN = ECO_DIR=$(ECO_DIR) $(ORFS) FLOW_VARIANT=eco run
 ECO_VERILOG = $(shell python3 -c 'import json, os, sys; \
-	print(" ".join(os.path.abspath(name) for name in json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN)/design.json 2>/dev/null)
+	print(" ".join(os.path.abspath(name) for name in json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON) 2>/dev/null)
 
-eco-synth: eco-design
+eco-synth:
 	rm -rf $(ECO_SYNTH_RESULTS)
 	$(MAKE) --no-print-directory eco-synth-stage
 
 eco-synth-stage:
-	@test -n "$(ECO_VERILOG)" || { echo "eco-synth: no files in $(ECO_DESIGN)/design.json"; exit 1; }
+	@test -n "$(ECO_VERILOG)" || { echo "eco-synth: no files in ECO_DESIGN_JSON '$(ECO_DESIGN_JSON)'"; exit 1; }
 	$(ORFS) FLOW_VARIANT=eco_synth VERILOG_FILES="$(ECO_VERILOG)" synth
 	test -f $(ECO_SYNTH_RESULTS)/1_2_yosys.v
 
@@ -220,37 +182,20 @@ supply: finish
 supply-stage:
 	$(call supply_stage,$(RESULTS),$(SUPPLY_RESULTS))
 
-eco-supply: eco
-	$(MAKE) --no-print-directory eco-supply-stage
-
 eco-supply-stage:
 	$(call supply_stage,$(ECO_RESULTS),$(ECO_SUPPLY_RESULTS))
 
-# whole sign-off in two legs: release 2.0's routed block after the supply stage, with the release bars and every own
-# check on it, then release 2.1's ECO on that block with its own configuration and the layout checks on its result
+# whole sign-off: the routed block after the supply stage, with the release bars and every own check on it
 SIGNOFF_OUT = build/signoff/sagebrush_red
-ECO_SIGNOFF_OUT = build/signoff/sagebrush_red_eco
 RELEASE_CHECKS = $(MAKE) --no-print-directory -k own-checks RESULTS=$(SUPPLY_RESULTS) SIGNOFF_OUT=$(SIGNOFF_OUT)
 signoff: finish
 	status=0; \
 	$(MAKE) --no-print-directory release-leg || status=1; \
 	$(RELEASE_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory eco-leg || status=1; \
 	exit $$status
 
 release-leg: supply-stage
 	signoff run signoff/sagebrush_red.toml -D flow=$(SUPPLY_RESULTS) --out $(SIGNOFF_OUT) --release
-
-# the ECO's sign-off, against the release's routed database, with the layout checks on its block and the reset
-# check on the patched copy
-eco-leg:
-	@test -f "$(ECO_CONFIG)" || { echo "eco-leg: no sign-off configuration $(ECO_CONFIG)"; exit 1; }
-	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory eco-stage
-	$(MAKE) --no-print-directory eco-supply-stage
-	signoff run $(ECO_CONFIG) -D flow=$(ECO_SUPPLY_RESULTS) -D release=$(RESULTS) --out $(ECO_SIGNOFF_OUT) --release; \
-	status=$$?; $(MAKE) --no-print-directory -k own-layout eco-xcheck RESULTS=$(ECO_SUPPLY_RESULTS) \
-	SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) && exit $$status
 
 # the release leg alone, from the flow's finished database
 signoff-release: finish
@@ -311,12 +256,3 @@ RUN_NAME ?= $(notdir $(WORK))
 handoff handoff-paths handoff-check handoff-check-lef handoff-check-obstructions handoff-check-models \
 	handoff-check-netlist handoff-check-top: RESULTS = $(SUPPLY_RESULTS)
 include scripts/handoff/handoff.mk
-
-# release 2.1's views, from the ECO's database after its supply stage and the ECO leg's parasitics
-ECO_HANDOFF_DIR ?= build/handoff_eco
-eco-handoff:
-	$(MAKE) --no-print-directory handoff SUPPLY_RESULTS=$(ECO_SUPPLY_RESULTS) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
-		HANDOFF_DIR=$(ECO_HANDOFF_DIR)
-
-eco-handoff-check:
-	$(MAKE) --no-print-directory -k handoff-check SUPPLY_RESULTS=$(ECO_SUPPLY_RESULTS) HANDOFF_DIR=$(ECO_HANDOFF_DIR)

@@ -47,6 +47,7 @@ module red_sequencer_formal
   logic [15:0] res_number;
   logic [7:0] res_status;
   logic res_flag;
+  logic [1:0] res_flag_n;
   logic [4:0] res_bin;
   logic [ENERGY_BITS-1:0] res_energy;
   logic [31:0] res_efp;
@@ -151,6 +152,7 @@ module red_sequencer_formal
     .res_number(res_number),
     .res_status(res_status),
     .res_flag(res_flag),
+    .res_flag_n(res_flag_n),
     .res_bin(res_bin),
     .res_energy(res_energy),
     .res_efp(res_efp)
@@ -217,6 +219,7 @@ module red_sequencer_formal
     if (seen_q && res_valid) begin
       assert (res_status == ERROR_STATUS);
       assert (res_flag);
+      assert (res_flag_n == 2'b00);
       assert (res_bin == '0);
       assert (res_energy == '0);
       assert (res_efp == '0);

@@ -30,10 +30,11 @@ class Window:
     fault: str = "none"
     expect_flag: int = None
     expect_bin: int = None
+    expect_over: tuple = None
 
 
 def with_fault(window, fault, **changes):
-    return dataclasses.replace(window, fault=fault, expect_flag=None, expect_bin=None, **changes)
+    return dataclasses.replace(window, fault=fault, expect_flag=None, expect_bin=None, expect_over=None, **changes)
 
 
 # signal parts
@@ -172,8 +173,8 @@ def margin_ratio(window):
 
 def threshold_pair(window):
     ratio = margin_ratio(window)
-    above = dataclasses.replace(window, ratio=ratio, expect_flag=1)
-    below = dataclasses.replace(window, ratio=ratio + 1, expect_flag=0)
+    above = dataclasses.replace(window, ratio=ratio, expect_flag=1, expect_over=(window.expect_bin,))
+    below = dataclasses.replace(window, ratio=ratio + 1, expect_flag=0, expect_over=())
     return [above, below]
 
 
@@ -212,8 +213,8 @@ def case_threshold(rng):
     windows = threshold_pair(channel_window(rng, 88, attack=(5, (6, -5))))
     windows += threshold_pair(channel_window(rng, 170, attack=(20, (-4, 9))))
     equal = exact_window(rng, 32, (8, 0), [(31, (5, 0))], 100, "exact path 8, attack 5 at bin 31, E equals threshold")
-    windows += [dataclasses.replace(equal, expect_flag=0, expect_bin=31),
-                dataclasses.replace(equal, ratio=99, expect_flag=1, expect_bin=31)]
+    windows += [dataclasses.replace(equal, expect_flag=0, expect_bin=31, expect_over=()),
+                dataclasses.replace(equal, ratio=99, expect_flag=1, expect_bin=31, expect_over=(31,))]
     windows.append(dataclasses.replace(channel_window(rng, 64, 0), expect_flag=1))
     windows.append(channel_window(rng, 128, 255, attack=(9, (48, 20))))
     windows.append(channel_window(rng, 150, 255))
@@ -321,6 +322,10 @@ def check_intent(name, windows, results):
             assert result.flag == window.expect_flag, f"{where}: flag {result.flag}"
         if window.expect_bin is not None:
             assert result.worst_bin == window.expect_bin, f"{where}: bin {result.worst_bin}"
+        if window.expect_over is not None:
+            threshold = window.ratio * model.RATIO_SCALE * result.efp
+            over = tuple(delay for delay, energy in enumerate(result.energies) if energy > threshold)
+            assert over == window.expect_over, f"{where}: over the threshold at bins {over}"
 
 
 def window_table(windows, results):

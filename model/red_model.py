@@ -42,6 +42,10 @@ NUMBER_BITS = 16
 
 WORD_MASK = 0xFFFFFFFF
 
+# verdict codes in word 0 bits 7:5
+VERDICT_CLEAN = 0b011
+VERDICT_FLAGGED = 0b100
+
 
 def signed_range(bits):
     return -(1 << (bits - 1)), (1 << (bits - 1)) - 1
@@ -143,8 +147,16 @@ class WindowResult:
     energies: list = field(default_factory=list, repr=False)
 
     def words(self):
-        header = (self.number << 16) | (self.status << 8) | (self.flag << 7) | self.worst_bin
+        header = (self.number << 16) | (self.status << 8) | (verdict_code(self.flag) << 5) | self.worst_bin
         return [header, (self.energy >> 32) & 0xFFF, self.energy & WORD_MASK, self.efp]
+
+
+def verdict_code(flag):
+    return VERDICT_FLAGGED if flag else VERDICT_CLEAN
+
+
+def reads_flagged(header):
+    return (header >> 5) & 0b111 != VERDICT_CLEAN
 
 
 def forced_result(number, status):

@@ -29,7 +29,17 @@ def test_single_tap_channel():
     assert result.energies[:4] == [0, 19960020, 0, 19960020]
     assert (result.flag, result.worst_bin, result.energy, result.efp) == (1, 1, 19960020, 1280)
     assert result.words() == [0x00050081, 0, 19960020, 1280]
-    assert model.evaluate_window(constant(0), polarity, taps, 100, 244).flag == 0
+    clean = model.evaluate_window(constant(0), polarity, taps, 100, 244)
+    assert clean.flag == 0
+    assert clean.words() == [0x00000061, 0, 19960020, 1280]
+
+
+def test_verdict_code():
+    assert (model.verdict_code(0), model.verdict_code(1)) == (0b011, 0b100)
+    assert bin(model.VERDICT_CLEAN ^ model.VERDICT_FLAGGED).count("1") == 3
+    readings = [model.reads_flagged(code << 5) for code in range(8)]
+    assert readings == [True, True, True, False, True, True, True, True]
+    assert not model.reads_flagged(0xFFFF1F7F)
 
 
 def test_replica_definition():

@@ -26,6 +26,7 @@ module red_energy
   output logic [15:0]            res_number,
   output logic [7:0]             res_status,
   output logic                   res_flag,
+  output logic [1:0]             res_flag_n,
   output logic [4:0]             res_bin,
   output logic [ENERGY_BITS-1:0] res_energy,
   output logic [31:0]            res_efp
@@ -105,7 +106,16 @@ module red_energy
 
   logic [ENERGY_BITS-1:0] worst_q;
   logic [4:0] worst_bin_q;
+
+  // The verdict is the flag and two complement copies, each in a register of its own. The copies take their compare
+  // from a second comparator, so that one wrong register or gate gives an invalid code and never a clean one.
   logic flag_q;
+  logic flag_n1_q;
+  logic flag_n2_q;
+  logic flag_start;
+  logic flag_above;
+  logic copy_start;
+  logic copy_above;
 
   logic power_out;
   logic bin_out;
@@ -288,14 +298,52 @@ module red_energy
     end
   end
 
-  // worst bin, lowest index on a tie, and the threshold flag
+  // worst bin, lowest index on a tie
   always_ff @(posedge clk) begin
     if (bin_out) begin
       if (tag_bin_q[DEPTH-1] == '0 || sum_q > worst_q) begin
         worst_q <= sum_q;
         worst_bin_q <= tag_bin_q[DEPTH-1];
       end
-      flag_q <= (tag_bin_q[DEPTH-1] != '0 && flag_q) || (ENERGY_BITS+2)'(sum_q) > threshold;
+    end
+  end
+
+  // threshold verdict
+  // Cleared by the state code when the pass starts and only set after that, so that a bin tag upset can add a
+  // compare but never clear the verdict.
+  red_energy_compare u_flag_compare (
+    .state(state_q),
+    .tag_valid(tag_valid_q[DEPTH-1]),
+    .tag_power(tag_power_q[DEPTH-1]),
+    .energy(sum_q),
+    .threshold(threshold),
+    .start(flag_start),
+    .above(flag_above)
+  );
+
+  red_energy_compare u_copy_compare (
+    .state(state_q),
+    .tag_valid(tag_valid_q[DEPTH-1]),
+    .tag_power(tag_power_q[DEPTH-1]),
+    .energy(sum_q),
+    .threshold(threshold),
+    .start(copy_start),
+    .above(copy_above)
+  );
+
+  always_ff @(posedge clk) begin
+    if (flag_start) begin
+      flag_q <= 1'b0;
+    end else if (flag_above) begin
+      flag_q <= 1'b1;
+    end
+
+    if (copy_start) begin
+      flag_n1_q <= 1'b1;
+      flag_n2_q <= 1'b1;
+    end else if (copy_above) begin
+      flag_n1_q <= 1'b0;
+      flag_n2_q <= 1'b0;
     end
   end
 
@@ -305,6 +353,7 @@ module red_energy
   assign res_number = flush_valid ? flush_number : number_q;
   assign res_status = flush_valid ? flush_status : status_q;
   assign res_flag = forced || flag_q;
+  assign res_flag_n = forced ? 2'b00 : {flag_n1_q, flag_n2_q};
   assign res_bin = forced ? '0 : worst_bin_q;
   assign res_energy = forced ? '0 : worst_q;
   assign res_efp = forced ? '0 : efp_q;

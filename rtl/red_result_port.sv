@@ -7,6 +7,7 @@ module red_result_port (
   input  logic [15:0] res_number,
   input  logic [7:0]  res_status,
   input  logic        res_flag,
+  input  logic [1:0]  res_flag_n,
   input  logic [4:0]  res_bin,
   input  logic [43:0] res_energy,
   input  logic [31:0] res_efp,
@@ -47,7 +48,7 @@ module red_result_port (
   // words leave from the bottom of a shift register
   always_ff @(posedge clk) begin
     if (load) begin
-      data_q <= {res_number, res_status, res_flag, 2'b00, res_bin};
+      data_q <= {res_number, res_status, res_flag, res_flag_n, res_bin};
       rest_q <= {res_efp, res_energy[31:0], 20'd0, res_energy[43:32]};
     end else if (advance) begin
       data_q <= rest_q[31:0];

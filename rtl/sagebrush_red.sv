@@ -101,6 +101,7 @@ module sagebrush_red (
   logic [15:0] res_number;
   logic [7:0]  res_status;
   logic        res_flag;
+  logic [1:0]  res_flag_n;
   logic [4:0]  res_bin;
   logic [43:0] res_energy;
   logic [31:0] res_efp;
@@ -434,6 +435,7 @@ module sagebrush_red (
     .res_number(res_number),
     .res_status(res_status),
     .res_flag(res_flag),
+    .res_flag_n(res_flag_n),
     .res_bin(res_bin),
     .res_energy(res_energy),
     .res_efp(res_efp)
@@ -448,6 +450,7 @@ module sagebrush_red (
     .res_number(res_number),
     .res_status(res_status),
     .res_flag(res_flag),
+    .res_flag_n(res_flag_n),
     .res_bin(res_bin),
     .res_energy(res_energy),
     .res_efp(res_efp),

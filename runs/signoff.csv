@@ -15,19 +15,3 @@ sagebrush_red,synth_cells,47541
 sagebrush_red,timed_endpoints,26947
 sagebrush_red,window_overhead_cycles,263
 sagebrush_red,wire_length_um,3.68008e+06
-sagebrush_red_eco,bench_lanes,8
-sagebrush_red_eco,bench_window_cycles,16647
-sagebrush_red_eco,cell_area_um2,970851
-sagebrush_red_eco,core_area_um2,1.99608e+06
-sagebrush_red_eco,die_area_um2,2.05692e+06
-sagebrush_red_eco,excepted_endpoints,334
-sagebrush_red_eco,exceptions,14
-sagebrush_red_eco,hold_slack_ns,0.051249
-sagebrush_red_eco,max_delays_ns,7.5
-sagebrush_red_eco,period_ns,7.518
-sagebrush_red_eco,power_mw,47.5008
-sagebrush_red_eco,setup_slack_ns,0.276616
-sagebrush_red_eco,synth_cells,47648
-sagebrush_red_eco,timed_endpoints,26955
-sagebrush_red_eco,window_overhead_cycles,263
-sagebrush_red_eco,wire_length_um,3.72072e+06

@@ -28,7 +28,14 @@ at eight threads, rebuilt release 2.0 with a final layout byte-identical to H2's
 with `--release` for release 2.1's configuration (31 passed, frozen 6 of 6, goals 9 of 9, record 18 of 18). Every
 project script passed on both databases (`runs/signoff_w1.txt`). The hand-off views were written from W1's ECO
 database and passed every read-back check (`runs/handoff_w1.txt`), with LEF pins and outline byte-identical to
-release 2.0's. The commits after df5690d change only documents and run records.
+release 2.0's. Release 2.1 is rebuilt from its commit: `git checkout df5690d`, then `make signoff` (release 2.0's
+layout and the ECO leg on it) and `make eco-handoff`.
+
+Release 3.0, the 150 MHz speed grade, is under way and **not signed off**. The tree now holds release 2.1's function
+as its own RTL, model and cases (the ECO's patches are merged and retired), and the work toward 150 MHz follows. No
+layout of the tree's head has been signed off, so every figure in the table below is a released one. The testbench
+and the cases are locked at release 2.1's result words, so a release commit from before the merge fails sign-off's
+lock item when judged today; release 2.1's sign-off stands on run W1.
 
 Release 2.0 (release commit 152ffc1, run H2 of fa9419a) was the hand-off before it and stays buildable from its
 commit. It is a new implementation of the frozen RTL (6f54d89) in which each of the 158 stream and reset ports has a
@@ -142,15 +149,13 @@ builds can be signed off side by side.
 
 | Target | What it does |
 |---|---|
-| `make test` | the reference model's self-test, the testbench on the RTL, the same runs with the clock-gate checks (`make gates`), the four-state reset check and the sequencer proof |
-| `make ci` | `make test`, sign-off's function checks, the flow through placement, sign-off's early check on the placed database, the floorplan check, the boundary check on the placed database with its test on a bad input (`make boundary-placed boundary-fault`), and release 2.1's tests on the patched copy (the targets of `make eco-test` but `eco-bench-stale`) |
-| `make eco-test` | release 2.1's patched copy: the model's self-test, the regenerated cases, the patched bench, release 2.0's expected words on the patched RTL (which must fail), the four-state reset check and the verdict fault test (`make eco-fault`) |
-| `make eco-fault-release` | the verdict fault test on release 2.0's RTL, which succeeds only when the test sees flagged windows read clean |
+| `make test` | the reference model's self-test, the regenerated cases, the testbench on the RTL, the same runs with the clock-gate checks (`make gates`), the four-state reset check, the sequencer proof and the verdict fault test (`make fault`) |
+| `make ci` | `make test`, sign-off's function checks, the flow through placement, sign-off's early check on the placed database, the floorplan check, and the boundary check on the placed database with its test on a bad input (`make boundary-placed boundary-fault`) |
+| `make fault-release20` | the verdict fault test on release 2.0's RTL and cases from its release commit, which succeeds only when the test sees flagged windows read clean |
 | `make boundary-hold` | the pin buffer hold's test, which tests a build script and is run by hand |
-| `make signoff` | rebuilds the block from a clean checkout to GDS (`make finish`, with the shift-mode hold stage after the clock tree), joins the supply pins of the clock cells (`make supply`), runs the whole sign-off with `--release` and then every project script on the result (`make -k own-checks`, the boundary check included); then release 2.1's ECO leg (`make eco-leg`) on that database with its own configuration and the layout scripts |
+| `make signoff` | rebuilds the block from a clean checkout to GDS (`make finish`, with the shift-mode hold stage after the clock tree), joins the supply pins of the clock cells (`make supply`), runs the whole sign-off with `--release` and then every project script on the result (`make -k own-checks`, the boundary check included) |
 | `make signoff-release` | the same from a finished flow |
 | `make handoff`, `make -k handoff-check` | write the hand-off views of the signed-off database and read them back |
-| `make eco-synth`, `make eco-stage ECO_CHANGES=<change script>`, `make eco-leg` | a late change to a released layout by ECO; release 2.1's change script is `eco/verdict.tcl` and its sign-off configuration `signoff/sagebrush_red_eco.toml` |
-| `make eco-handoff`, `make eco-handoff-check` | release 2.1's hand-off views from the ECO's database, and their read-back checks |
+| `make eco-synth ECO_DESIGN_JSON=<design description>`, `make eco-stage ECO_CHANGES=<change script>` | a late change to a released layout by ECO, as release 2.1 was made (its change script and patches stand at df5690d) |
 | `make layout-image` | draws the README's picture from the final database |
 | `make grt` | stops the flow after global routing |
