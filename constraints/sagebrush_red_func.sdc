@@ -1,4 +1,9 @@
-set core_period 7.518
+# The layout is built for the 150 MHz grade. The 133 MHz grade's sign-off names its own period.
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+} else {
+  set core_period 6.666
+}
 set fe_period 8.012
 
 # Functional mode: the reset synchronisers run and every clock gate follows its enable.

@@ -33,7 +33,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # synthesis
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export ABC_AREA = 0
-export ABC_CLOCK_PERIOD_IN_PS = 7518
+export ABC_CLOCK_PERIOD_IN_PS = 6666
 export REMOVE_ABC_BUFFERS = 1
 export CLOCK_GATE_MIN_FLOPS = 8
 

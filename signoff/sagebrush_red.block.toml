@@ -1,12 +1,4 @@
-# modes, macros, scan, crossings and feed points, shared by the release and its ECO
-
-[[mode]]
-name = "func"
-sdc = ["constraints/sagebrush_red_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sagebrush_red_shift.sdc"]
+# macros, scan, crossings and feed points, shared by both speed grades
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

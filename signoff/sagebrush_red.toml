@@ -6,6 +6,16 @@ patience = 6
 [vars]
 flow = "build/flow/results/ihp-sg13g2/sagebrush_red/base"
 
+# the 133 MHz grade, judged on the layout built for 150 MHz
+[[mode]]
+name = "func"
+sdc = ["constraints/sagebrush_red_func.sdc"]
+vars = { CORE_PERIOD_NS = "7.518" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sagebrush_red_shift.sdc"]
+
 [files]
 synth = "$flow/1_2_yosys.v"
 odb = "$flow/6_final.odb"
