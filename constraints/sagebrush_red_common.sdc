@@ -85,3 +85,11 @@ foreach pin [get_fanout -from $reset_ports -endpoints_only] {
     lappend reset_stages [get_cells -of_objects $pin]
   }
 }
+
+# bound on crossings and asynchronous inputs
+# Crossings, reset pins and scan inputs are bounded at 5.5 ns, below the 6.666 ns clk_core period, because a Gray
+# pointer can step on consecutive edges and its bits must land within a period of each other. The 1.166 ns left
+# covers the 0.6 ns skew limit and the 0.25 ns uncertainty, which the bound leaves out. Release 2.1's layout (run W1)
+# used at most 3.6 ns of it at the slow corner: 0.82 ns on the pointers and clear handshake, 1.75 ns on the FIFO words
+# and 3.6 ns on the pins, which count from the mean clock arrival.
+set async_bound 5.5

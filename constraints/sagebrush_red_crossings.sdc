@@ -14,17 +14,19 @@ proc synchroniser_inputs {clock reset_stages} {
 }
 set fe_to_core [synchroniser_inputs clk_core $reset_stages]
 set core_to_fe [synchroniser_inputs clk_fe $reset_stages]
-# The write pointer, in Gray code, reaches the read side through its synchroniser within 7.5 ns.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_fe] -to $fe_to_core
+# The write pointer, in Gray code, the clear acknowledge and rst_fe_n reach clk_core through their synchronisers
+# within the common bound.
+set_max_delay $async_bound -ignore_clock_latency -from [get_clocks clk_fe] -to $fe_to_core
 # the synchroniser takes any phase, so no hold check
 set_false_path -hold -from [get_clocks clk_fe] -to $fe_to_core
-# The read pointer, in Gray code, and the clear request reach the write side through their synchronisers within 7.5 ns.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_fe
+# The read pointer, in Gray code, and the clear request reach the write side through their synchronisers within the
+# common bound.
+set_max_delay $async_bound -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_fe
 # the synchroniser takes any phase, so no hold check
 set_false_path -hold -from [get_clocks clk_core] -to $core_to_fe
 
 # FIFO words are written in clk_fe and read in clk_core only after the write pointer has crossed, which takes two core cycles.
 set fifo_write_side [get_cells -quiet [all_registers -clock clk_fe -cells] -filter "full_name =~ u_sample_fifo*"]
-set_max_delay 7.5 -ignore_clock_latency -from $fifo_write_side -to [get_clocks clk_core]
+set_max_delay $async_bound -ignore_clock_latency -from $fifo_write_side -to [get_clocks clk_core]
 # the word is held until it is read, so no hold check
 set_false_path -hold -from $fifo_write_side -to [get_clocks clk_core]

@@ -30,8 +30,8 @@ if {$scan_en_free} {
 source constraints/sagebrush_red_common.sdc
 
 # reset pins
-# Both resets assert asynchronously and are released through their synchronisers, so only their way into the synchroniser stages is bounded, within one core cycle and with no hold check.
-set_max_delay 7.5 -ignore_clock_latency -from $reset_ports -to $reset_stages
+# Both resets assert asynchronously and are released through their synchronisers, so only their way into the synchroniser stages is bounded, within the common bound and with no hold check.
+set_max_delay $async_bound -ignore_clock_latency -from $reset_ports -to $reset_stages
 # the release is resynchronised, so no hold check
 set_false_path -hold -from $reset_ports -to $reset_stages
 # The resets get a clock only so that the bound above has a start.
@@ -46,8 +46,8 @@ source constraints/sagebrush_red_crossings.sdc
 if {!$scan_en_free} {
   set_input_delay {*}$core 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
   set_input_delay {*}$fe 0.0 [get_ports {scan_in[8]}]
-  # A bound within one core cycle keeps those paths timed without a budget.
-  set_max_delay 7.5 -ignore_clock_latency -from [get_ports scan_in*]
+  # The common bound keeps those paths timed without a budget.
+  set_max_delay $async_bound -ignore_clock_latency -from [get_ports scan_in*]
   # the scan inputs are not taken in functional mode, so no hold check
   set_false_path -hold -from [get_ports scan_in*]
 }
