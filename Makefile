@@ -9,7 +9,7 @@ export OR_SEED = 1
 
 ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK)
 
-.PHONY: all synth floorplan place cts grt route finish check-floorplan early test model-test cases-check bench \
+.PHONY: all synth floorplan place cts grt route finish check-floorplan early design-check test model-test cases-check bench \
 	xcheck formal gates fault fault-release20 function shift-hold layout-image eco eco-stage supply supply-stage \
 	eco-supply-stage signoff release-leg eco-synth eco-synth-stage signoff-release own-checks own-layout own-floorplan \
 	own-clock own-ports own-tm2 own-scan own-xcheck own-boundary boundary-placed boundary-fault boundary-hold ci clean
@@ -43,6 +43,10 @@ check-floorplan: place
 
 early: place
 	signoff run signoff/sagebrush_red.toml --early $(RESULTS)/3_place.odb
+
+# the two speed grades' design descriptions, equal but for clk_core's period and target
+design-check:
+	python3 scripts/design_check.py design.json design_150.json
 
 # tests
 test: model-test cases-check bench gates xcheck formal fault
