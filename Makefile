@@ -42,7 +42,8 @@ check-floorplan: place
 	PLACED_ODB=$(RESULTS)/3_place.odb openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
 early: place
-	signoff run signoff/sagebrush_red.toml --early $(RESULTS)/3_place.odb
+	signoff run signoff/sagebrush_red_150.toml --early $(RESULTS)/3_place.odb --out build/signoff/sagebrush_red_150.early
+	signoff run signoff/sagebrush_red.toml --early $(RESULTS)/3_place.odb --out build/signoff/sagebrush_red.early
 
 # the two speed grades' design descriptions, equal but for clk_core's period and target
 design-check:
