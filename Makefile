@@ -12,7 +12,7 @@ ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Make
 .PHONY: all synth floorplan place cts grt route finish check-floorplan early design-check test model-test cases-check bench \
 	xcheck formal gates fault fault-release20 function shift-hold layout-image eco eco-stage supply supply-stage \
 	eco-supply-stage signoff release-leg eco-synth eco-synth-stage signoff-release own-checks own-layout own-floorplan \
-	own-clock own-ports own-tm2 own-scan own-xcheck own-boundary boundary-placed boundary-fault boundary-hold ci clean
+	own-clock own-ports own-tm2 own-scan own-xcheck own-boundary own-pins boundary-placed boundary-fault boundary-hold ci clean
 
 all: finish
 
@@ -50,7 +50,7 @@ design-check:
 	python3 scripts/design_check.py design.json design_150.json
 
 # tests
-test: model-test cases-check bench gates xcheck formal fault
+test: design-check model-test cases-check bench gates xcheck formal fault
 
 model-test:
 	python3 model/test_model.py
@@ -210,7 +210,7 @@ signoff-release: finish
 # leg runs only the checks of a layout
 own-checks: own-layout own-xcheck
 
-own-layout: own-floorplan own-clock own-ports own-tm2 own-scan own-boundary
+own-layout: own-floorplan own-clock own-ports own-tm2 own-scan own-boundary own-pins
 
 own-floorplan:
 	PLACED_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
@@ -222,6 +222,10 @@ own-clock:
 own-ports:
 	PORT_ODB=$(RESULTS)/6_final.odb PORT_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 		openroad -exit -no_init -threads 4 scripts/port_report.tcl
+
+# every pin and the outline as release 2.1's
+own-pins:
+	CHECK_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init scripts/pin_check.tcl
 
 own-tm2:
 	$(or $(PYTHON_EXE),python3) scripts/check_tm2.py $(RESULTS)/6_final.gds

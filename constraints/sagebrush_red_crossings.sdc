@@ -1,7 +1,9 @@
 # Crossings of the sample FIFO between clk_fe and clk_core, sourced by both modes' constraints after the common
 # file (which gives reset_stages). No chain crosses between the clocks in shift mode (chains 0 to 7 shift on clk_core,
-# chain 8 on clk_fe), so the crossings there are the functional ones and take the same bounds. Without them the shift
-# mode timed the two clocks as one and checked hold across them: 0.449 ns short on run R5's pointer synchronisers.
+# chain 8 on clk_fe). Without these bounds the shift mode timed the two clocks as one and checked hold across them:
+# 0.449 ns short on run R5's pointer synchronisers. In shift mode the reset pins reach every synchroniser, which then
+# counts among reset_stages, so only the FIFO word bound below applies there, and the read pointer, clear request and
+# alive level are timed as clk_core to clk_fe paths at the shift period.
 proc synchroniser_inputs {clock reset_stages} {
   set clocked [all_registers -clock $clock -cells]
   set inputs {}
