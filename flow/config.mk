@@ -62,11 +62,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # With the larger cluster region the overflow of the sparse sample-channel region wavered near 0.2 while the cluster
 # spread, and the placer took that for divergence (GPL-0307). Smaller steps, as its message advises.
 export MAX_PLACE_STEP_COEF = 1.03
-# Routability rounds inflate the sample store's cells, which are congested by the channels' pins, and the channels
-# hold at most about 2.4 times their cells at the placer's top density. On release 2.1's merged RTL the rounds ran 15
-# times, inflated them 4.7 times, and the channel region's density penalty diverged (GPL-0305). Inflation is capped
-# at twice a cell's area, which the cluster regions never reach (at most 1% there).
-export GLOBAL_PLACEMENT_ARGS = -routability_max_inflation_ratio 2
+# The sample store's channel region is placed last, and on release 2.1's merged RTL (runs base0 and base1) its overflow
+# settled between 0.103 and 0.111 after the routability rounds, above the stop at 0.10, while its density penalty
+# grew until the step diverged (GPL-0305 at iteration 7,950). The stop is raised to 0.12, which that region reached by
+# iteration 4,000; detailed placement legalizes what is left.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.12
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -corner_avoidance 0
