@@ -62,11 +62,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # With the larger cluster region the overflow of the sparse sample-channel region wavered near 0.2 while the cluster
 # spread, and the placer took that for divergence (GPL-0307). Smaller steps, as its message advises.
 export MAX_PLACE_STEP_COEF = 1.03
-# The sample store's channel region is placed last, and on release 2.1's merged RTL (runs base0 and base1) its overflow
-# settled between 0.103 and 0.111 after the routability rounds, above the stop at 0.10, while its density penalty
-# grew until the step diverged (GPL-0305 at iteration 7,950). The stop is raised to 0.12, which that region reached by
-# iteration 4,000; detailed placement legalizes what is left.
-export GLOBAL_PLACEMENT_ARGS = -overflow 0.12
+# The routability rounds stop once the placer's weighted congestion reaches 1.16. Release 2.0's rounds stagnated at
+# 1.152 after five and its layout routed clean (run H2). On release 2.1's merged RTL they went on for 15 to 21 rounds
+# toward 1.13 (runs base0 to base2), the sample store's channel region stayed at an overflow of 0.36 to 0.44 all that
+# time, and it then settled at 0.10 to 0.16, above the stop, until its density penalty diverged (GPL-0305). With the
+# target the rounds end after eight and every region converges (trial x4: the channel region at iteration 2,246).
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 1.16
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -corner_avoidance 0
