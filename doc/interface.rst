@@ -390,8 +390,8 @@ ABORT alone, or ABORT and STATE when an invalid code caused the abort. Its windo
 that already waits in the result port is not changed by a later fault.
 
 In release 2.1 every result with a non-zero status carries 3'b100 in word 0 bits 7:5. The status bits themselves are
-not coded, so the code does not cover an upset that clears a status register (specification, section Verdict code
-in release 2.1).
+not coded, so the code does not cover an upset that clears a status register (specification, section Verdict
+code).
 
 Normal operation
 ================

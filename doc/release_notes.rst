@@ -31,7 +31,7 @@ State
 The RTL, model, case and bench changes are patches that make applies to a copy of the design files, so that the
 repository still builds release 2.0. On the patched copy the patched bench passes with every result word compared
 bit for bit with the patched model, the four-state reset check passes, and the verdict fault test reads no flagged
-window as clean (specification, section Verdict code in release 2.1). ``make ci`` runs these tests.
+window as clean (specification, section Verdict code). At df5690d ``make ci`` runs these tests.
 
 The ECO's change script (``eco/verdict.tcl``) adds 277 cells on fill near their logic and removes the two gates of
 release 2.0's flag decode that the new decode replaces. No other cell moves. It routes the 380 touched and new nets
@@ -43,7 +43,7 @@ Listed misses
 -------------
 
 - One upset of a bin tag register in the energy unit's drain can stall the unit with no result, as in release 2.0
-  (specification, section Verdict code in release 2.1).
+  (specification, section Verdict code).
 - The ECO's scratch route holds the clock nets at their rules' widths, but not at their wider spacing against new
   wires.
 - The ECO routes 10 held nets again beside the touched ones (released neighbours at old pins whose access the

@@ -288,16 +288,14 @@ each flushed window in start order, without running the rest of its pass. Its st
 invalid code was the cause, and its window-scope bits are not reported. Every result with a non-zero status has its
 flag set and its worst bin and energies forced to zero, so no fault can report a clean window. The status bits, their causes and their scope are listed in the interface document (section Status).
 
-Verdict code in release 2.1
-===========================
+Verdict code
+============
 
-Release 2.1 (run W1) is the hand-off, in place of release 2.0. In release 2.0 the window's verdict is held
-in single flops from the threshold compare to the result pins: the energy unit's flag register, which a bin tag of 0
-restarts, and bit 7 of the result port's output register. One upset of either, or of a bin tag register, after the
-exceeding bin can turn a flagged window into a clean result. Release 2.1 carries the verdict as three bits with a
-Hamming distance of three between its two valid values, the flag and two complement copies, each in a register of
-its own. Word 0 bits 7:5 hold them, clean as 3'b011 and flagged as 3'b100, and any other value is a fault that the
-reader treats as flagged (interface, section Verdict code in release 2.1).
+The window's verdict travels from the threshold compare to the result pins as three bits with a Hamming distance of
+three between its two valid values: the flag and two complement copies, each in a register of its own. Word 0 bits
+7:5 hold them, clean as 3'b011 and flagged as 3'b100. Any other value is a fault, which the reader must treat as
+flagged (interface, section Verdict code in release 2.1). A single flop would let one upset after the exceeding bin
+turn a flagged window into a clean result, which is the outcome that the sparse state codes exist to prevent.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +319,8 @@ to flagged. A compare is taken for a bin that leaves the squarer pipeline with a
 first-path power's, when its energy exceeds the window's threshold product. Each of the two comparators has its own
 state decode and is an instance of ``red_energy_compare``, whose hierarchy synthesis keeps, so that the two cannot be
 merged (``u_flag_compare`` for the flag, ``u_copy_compare`` for both copies). One wrong output of either comparator
-then gives an invalid code rather than a clean one.
+then gives an invalid code rather than a clean one. The sequencer proof reads ``red_energy_compare.sv`` and asserts
+that a forced result carries both copies low.
 
 The code covers a single upset of any one of the three verdict registers or of word 0's verdict bits, and of a bin
 tag register after the exceeding bin, which can add a compare but cannot clear the verdict. It does not cover an
@@ -332,41 +331,42 @@ upset of the following:
 * a status register flipped from non-zero to zero, which turns a forced result into a computed one
 * the result port's framing registers
 
-The verdict fault test (``tests/verdict``) flips, one at a time and for one cycle, each register that holds a copy of
-the verdict and each bin tag register (valid, power and bin index at each stage of the squarer pipeline). The flips
-fall after the exceeding bin's compare, in the drain, in the hold state and while word 0 waits with ``result_ready``
-low, at one cycle of each of these moments. Word 0 is read by each release's own rule, and an unflipped clean window
-and an unflipped flagged window must read as such. The run record *Release 2.1, unfinished* (section The patched copy
-and its tests) gives the figures of its two runs:
+The verdict fault test (``tests/verdict``, ``make fault``, part of ``make test``) flips, one at a time and for one
+cycle, each register that holds a copy of the verdict and each bin tag register (valid, power and bin index at each
+stage of the squarer pipeline). The flips fall after the exceeding bin's compare, in the drain, in the hold state
+and while word 0 waits with ``result_ready`` low, at one cycle of each of these moments. An unflipped clean window
+and an unflipped flagged window must read as such. ``make fault-release20`` runs the same test on release 2.0's RTL
+and cases, taken from its release commit 152ffc1, where word 0 is read by bit 7 alone. That target succeeds only when
+the test sees flagged windows read clean, which shows that the test can fail.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Target
      - Reading rule
      - Windows
      - Flips applied
      - Read flagged
      - Stalled
      - Read clean
-   * - ``make eco-fault-release``, release 2.0's RTL
-     - bit 7
-     - 205
-     - 186
-     - 165
-     - 7
-     - 14
-   * - ``make eco-fault``, release 2.1's patched copy
+   * - ``make fault``, the tree's RTL
      - bits 7:5
      - 215
      - 196
      - 189, of which 21 invalid codes
      - 7
      - 0
+   * - ``make fault-release20``, release 2.0's RTL
+     - bit 7
+     - 205
+     - 186
+     - 165
+     - 7
+     - 14
 
 On release 2.0 the flagged windows that read clean come from flips of ``flag_q`` after the compare, in the drain and
-in the hold state, of ``data_q[7]`` while word 0 waits, and of bin tag registers. In both releases 7 flips of a bin
-tag register in the drain leave the energy unit waiting in its drain for a last bin that never comes, so no result
+in the hold state, of ``data_q[7]`` while word 0 waits, and of bin tag registers. In both runs 7 flips of a bin tag
+register in the drain leave the energy unit waiting in its drain for a last bin that never comes, so no result
 leaves until an abort or a reset clears the unit (the fault test resets the block). That is a liveness gap, which
 the code does not close.
 
