@@ -772,16 +772,18 @@ buffers had taken the rows at the south and west pins. Release 2.0 places the bu
 ECO
 ---
 
-A late change to a released layout is made by ECO. The release's RTL and scripts stay as they are, so that make
-rebuilds its routed database. An RTL, model, case or bench change is a patch in ``eco/`` that make applies to a copy
-of the design files, and the gate-level change is a Tcl change script on the routed database, with a sign-off
-configuration of its own whose targets compare the result with the release (``make eco-leg
-ECO_CHANGES=<change script> ECO_CONFIG=<configuration>``). The placement stage (``flow/eco_place.tcl``) sources the
-change script, which finds its objects by query and edits the netlist through the stage's procedures. Cells that the
-change leaves without loads are removed. Release 2.1's change script is ``eco/verdict.tcl``, and its sign-off
-configuration is ``signoff/sagebrush_red_eco.toml``. Release 1.1's boundary ECO, with its list
-(``eco/boundary_buffers.txt``) and a configuration of the same name, stands at its own commit, and release 2.0
-builds no ECO.
+A late change to a released layout is made by ECO, which keeps the release's placement, pins and outline. The
+release's RTL and scripts stay as they are, so that make rebuilds its routed database. The changed RTL, model and
+cases are a patched copy of the design files with a design description of its own, and the gate-level change is a
+Tcl change script on the routed database. ``make eco-synth ECO_DESIGN_JSON=<design description>`` synthesizes the
+patched copy, whose netlist supplies the change's new modules and is the reference of sign-off's equivalence check.
+``make eco-stage ECO_CHANGES=<change script>`` then applies the script to the build folder's routed database and
+routes the changed nets. The placement stage (``flow/eco_place.tcl``) sources the change script, which finds its
+objects by query and edits the netlist through the stage's procedures. Cells that the change leaves without loads
+are removed. The change is signed off with a configuration of its own, which includes the locked limits, points its
+design at the patched copy's description and has a [frozen] table against the released database. Release 2.1 was
+made this way at its commit df5690d, as a change of release 2.0's routed layout. Release 1.1's boundary ECO, with its
+list (``eco/boundary_buffers.txt``) and configuration, stands at its own commit.
 
 Each new cell goes on the nearest run of fill cells in which no routed Metal2 wire of a kept net lies within 0.25 um
 of the cell's signal pins, only the fill under it is taken out, and only the gaps that remain are filled again, so no
