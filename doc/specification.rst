@@ -6,8 +6,8 @@ Sagebrush-RED is the residual-energy detector of the secure-ranging chip. After 
 path of a ranging window, the block rebuilds the received scrambled timestamp sequence (STS) from the channel taps at
 and after the first path, subtracts it from the stored samples and measures the energy left in the 32 delay bins ahead
 of the first path. A bin whose energy exceeds a set fraction of the first-path energy raises the flag that marks a
-Cicada attack. The block is one flat level, ``sagebrush_red``, on IHP SG13G2, with a core clock of 133 MHz and a
-front-end clock of 124.8 MHz.
+Cicada attack. The block is one flat level, ``sagebrush_red``, on IHP SG13G2, with a core clock of 150 or 133 MHz by
+speed grade and a front-end clock of 124.8 MHz.
 
 The block has three input streams and one output stream. The sample stream from the receive front end writes one
 window of 4,096 complex samples into four 256x64 SRAMs. The tap stream from the ranging engine carries a configuration
@@ -531,7 +531,7 @@ Clocks
      - Period (shift)
      - Serves
    * - clk_core
-     - 7.518 ns (133 MHz)
+     - 6.666 ns (150 MHz) or 7.518 ns (133 MHz), by speed grade
      - 40 ns
      - every unit except the FIFO write side
    * - clk_fe
@@ -539,13 +539,35 @@ Clocks
      - 40 ns
      - the sample stream and the FIFO write side
 
-The two clocks are asynchronous. The FIFO's Gray pointers cross with a ``set_max_delay`` of at most 7.5 ns, and every
-other crossing goes through ``red_sync``. Setup uncertainty is 0.25 ns and hold uncertainty 50 ps in both modes, with
-5% OCV. Timing is signed off at the slow corner (1.08 V, 125 C) and hold also at the fast corner.
+The two clocks are asynchronous, and every crossing goes through ``red_sync``. Setup uncertainty is 0.25 ns and hold
+uncertainty 50 ps in both modes, with 5% OCV. Timing is signed off at the slow corner (1.08 V, 125 C) and hold also at
+the fast corner.
+
+The paths into the synchronizers have no clock relation, so each is bounded by a ``set_max_delay`` that ignores
+clock latency, and none has a hold check. One bound of 5.5 ns, set in the constraints that both speed grades read,
+covers every such path:
+
+* the FIFO's Gray write pointer and clear acknowledge into clk_core, and the front-end reset into its copy there
+* the Gray read pointer, the clear request and the read side's alive level into clk_fe
+* the FIFO's write-side registers into clk_core
+* the reset pins into the reset synchronizer stages
+* ``scan_in`` in the functional mode
+
+A Gray pointer can step on consecutive clk_core edges, so each of its bits must arrive within one period of the
+others, or the other side can see a wrong pointer and overwrite a beat that was not read. The bound leaves clock
+latency out, so the skew limit (0.6 ns) and the setup uncertainty (0.25 ns) come off the period. At 6.666 ns that
+leaves 5.816 ns, and the bound of 5.5 ns keeps 0.316 ns in hand. The fast grade's locked limits hold every
+``set_max_delay`` to one clk_core period. In shift mode the reset pins reach every synchronizer, which then counts
+as a reset stage, so only the bound on the FIFO's write-side registers applies there, and the read pointer, the
+clear request and the alive level are timed as clk_core to clk_fe paths at the 40 ns shift period. The run record
+*Release 3.0, unfinished* (section Crossing bounds) gives the delays measured on release 2.1's layout.
 
 clk_core enters at the south-west corner, about 1,900 um of routing from the cluster that it must reach. Its skew
 limit is 0.6 ns over every register and SRAM clock pin, and its insertion delay must be at most 2.7 ns to match the
-ranging engine's flops. A trunk of ``sg13g2_buf_16`` about every 500 um on double-width Metal5 and Metal4 branches to
+ranging engine's flops. The chip balances the ranging engine's stream flops to the block's mean clk_core insertion
+(1.923, 1.250 and 0.875 ns at the slow, typical and fast corners in release 2.1's timing models), so a new layout
+keeps that mean within 0.10 ns at each corner, or the release notes state the shift as a change that the chip must
+rebalance. A trunk of ``sg13g2_buf_16`` about every 500 um on double-width Metal5 and Metal4 branches to
 three taps: the west group (tap and STS ports, replica lanes, sequencer), the sample stack and FIFO, and the cluster
 with the energy unit. Below each tap the tree spans at most about 300 um, with at most eight sinks a buffer, and a
 buffer follows each clock gate so that the gate drives a light load. Every replica and recorrelation lane has its own
@@ -578,6 +600,44 @@ read loop that ends at them gains while they stay inside the tree's spread. Ever
 Metal5. The runs' figures are in ``runs/clock_tree.rst``.
 
 clk_fe has a small local tree at the FIFO.
+
+Speed grades
+============
+
+The block has two speed grades, which differ only in clk_core's period in the functional mode: 150 MHz (6.666 ns)
+and 133 MHz (7.518 ns), both at the slow corner. One layout serves both. It is built for the faster grade, because
+the functional constraints take clk_core's period from the variable ``CORE_PERIOD_NS``, 6.666 ns when it is not set,
+and synthesis aims at 6,666 ps. Each grade has a sign-off configuration of its own, and both judge the same
+database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 28 30 16
+
+   * - Grade
+     - clk_core (func)
+     - Sign-off configuration
+     - Locked limits
+     - Design description
+   * - 150 MHz
+     - 6.666 ns
+     - ``signoff/sagebrush_red_150.toml``
+     - ``signoff/sagebrush_red_150.limits.toml``
+     - ``design_150.json``
+   * - 133 MHz
+     - 7.518 ns
+     - ``signoff/sagebrush_red.toml``
+     - ``signoff/sagebrush_red.limits.toml``
+     - ``design.json``
+
+Each configuration sets ``CORE_PERIOD_NS`` for its functional mode, and both include
+``signoff/sagebrush_red.block.toml``, which holds the macros, scan, crossings and feed points. The two design
+descriptions differ only in clk_core's period and synthesis target. ``make design-check``, part of ``make test``,
+fails when they differ in anything else, and it was seen failing on a copy with a bench run dropped and clk_fe
+changed. Everything but clk_core's functional period is common to both grades, and the function checks, which do
+not depend on the period, run once. The reset lengths and RESTART timings in section Resets are worked at 7.518 ns.
+Each is a count of clock periods, so none is longer at 6.666 ns, and the stated figures hold for both grades. No
+layout has yet been signed off at 150 MHz (release notes, section Release 3.0).
 
 Floorplan
 =========
