@@ -774,6 +774,14 @@ Pins
    * - north
      - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
 
+Every pin keeps release 2.1's edge, position, layer and shape, and the outline stays release 2.1's, so that a new
+layout is a drop-in for it. ``signoff/sagebrush_red_pins.def`` holds release 2.1's die, its 305 rows and its 182
+pins, written by ``scripts/pin_start.tcl`` from run W1's release 2.1 database. ``scripts/pin_check.tcl`` (``make
+own-pins``, part of ``make own-layout``) compares a layout's outline, pin layers and shapes and the order of the pins
+along each edge with that start, and fails on any difference. It passes on run W1's release 2.1 and release 2.0
+databases, and it fails on ``tap_data[3]`` moved by three Metal3 tracks (1.26 um) and on two pins swapped. Sign-off's
+frozen check is not used for this, because it cannot take a start that holds no cell.
+
 Boundary cells
 --------------
 
