@@ -2,6 +2,61 @@
 Release notes
 =============
 
+Release 3.0 (in progress, not signed off)
+=========================================
+
+Release 3.0 is the block's faster speed grade: clk_core at 150 MHz at the slow corner, with the same layout signed
+off at 133 MHz too. It is a drop-in for release 2.1 in function, cycle behaviour at the ports, outline and pins, and
+a new implementation from RTL. No layout of it has been signed off, and none has reached detailed route. Nothing
+that the chip sees has changed so far.
+
+Release 2.1 stays the hand-off
+------------------------------
+
+Release 2.1's sign-off stands on run W1. It is rebuilt from its commit with ``git checkout df5690d``, then ``make
+signoff`` (release 2.0's layout and the ECO leg on it) and ``make eco-handoff``. The testbench and the cases are now
+locked at release 2.1's result words, so a release commit from before the merge, judged against today's lock, fails
+sign-off's lock item, because its cases hold release 2.0's result words.
+
+Landed so far
+-------------
+
+- Release 2.1's RTL, model, case and design-description patches are merged into the tree (1253860), and ``rtl/``,
+  ``model/`` and ``tests/cases/`` equal release 2.1's patched copy file for file. The ECO's patches, its
+  configuration ``sagebrush_red_eco``, its 16 record rows, ``scripts/eco_design.py`` and the targets that applied
+  the patches are retired. The ECO method stays for later changes (specification, section ECO).
+- On the merged tree ``make fault`` reads no flagged window as clean (196 flips, 189 read flagged, 21 of them as
+  invalid codes, 7 stall the energy unit), and ``make fault-release20`` sees 14 of 186 flips read clean on release
+  2.0's RTL from 152ffc1, as it must. The sequencer proof reads ``red_energy_compare.sv`` and asserts that a forced
+  result carries both complement copies low. Sign-off's function checks pass: lock, design, bench (12 of 12, window
+  16,647 cycles), coverage and mutants (28 of 30 caught in the whole set, 18 of 20 in control).
+- The functional constraints take clk_core's period from ``CORE_PERIOD_NS``, 6.666 ns by default, so the flow builds
+  for 150 MHz, and synthesis aims at 6,666 ps. Configuration ``sagebrush_red`` (133 MHz) sets 7.518 ns for its
+  functional mode. Configuration ``sagebrush_red_150`` includes the fast grade's locked limits and reads
+  ``design_150.json``, which ``make design-check`` holds equal to ``design.json`` but for clk_core's period
+  (specification, section Speed grades).
+- Every ``set_max_delay`` (crossings, reset pins, ``scan_in``) is one bound of 5.5 ns in the constraints that both
+  grades read (specification, section Clocks). With the earlier 7.5 ns the fast grade's sdc check failed, and with
+  5.5 ns both grades' early checks pass. Release 2.1's layout uses at most 3.597 ns of the bound at the slow corner.
+- Every pin and the outline are checked against release 2.1's by ``scripts/pin_check.tcl`` (``make own-pins``), which
+  passes on run W1's databases and fails on a pin moved by three tracks and on two pins swapped (specification,
+  section Pins).
+- On the merged RTL the flow's global placement diverged (GPL-0305) in runs base0, base1 and base2 and in CI's first
+  run. Its routability rounds now end at a weighted congestion of 1.16, and trial x4 and run base3 placed with it
+  (run record *Release 3.0, unfinished*, section Global placement).
+
+Open
+----
+
+- At 6.666 ns release 2.1's routed layout misses setup by 0.576 ns (analysis A1: 155 failing endpoints in the read
+  loop of every lane, 6 on the tap SRAM read). No RTL change for the read loop or the SRAM reads has landed.
+- The spares, the clock insertion of a 3.0 layout, both configurations' record rows, the hand-off views for both
+  grades and the release run are not done.
+- Four mutants survive on the merged tree: ``u_sequencer.active_q`` never reset, ``u_sample_store.read_pending_q``
+  stuck at 1, a recorrelation lane's select enable stuck at 1, and the clock-gate enable of ``u_sample_fifo`` entry 1
+  with ``~clear_req_fe`` stuck at 1.
+- The drain-state stall under a bin tag upset stays as in release 2.1 (specification, section Verdict code).
+
 Release 2.1
 ===========
 
