@@ -467,3 +467,65 @@ RTL, the ECO and scan scripts and sign-off's rules. The last column names the ru
      - One ECO leg with ``--record`` before the release run, its rows committed.
      - trial V6's sign-off with ``--record`` (``signoff/sagebrush_red_eco.toml``), its rows committed to
        ``runs/signoff.csv`` before the release run; run W1's ECO leg passed its record check, 18 of 18
+
+Review of release 3.0's plan
+============================
+
+The plan for release 3.0, a 150 MHz speed grade of the block that is a drop-in for release 2.1, a new
+implementation with spare cells, signed off at 150 and 133 MHz, was reviewed against the requirements, the landed
+RTL, testbench, constraints, records and the kit's SRAM Liberty. The last column names what has run so far for each
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Run or test
+   * - S1
+     - H2's worst read port, +0.276 ns at 7.518 ns, is -0.576 ns at 6.666 ns, and the loops lose 0.60 to 1.11 ns
+       from global route to extraction (trial T5), so RTL work that stops at placed timing within 5% of the period
+       misses at sign-off.
+     - high
+     - +1.2 ns on every read port at global route at 6.666 ns, every other path at 0 ns or better at placement, and
+       one trial of the new cluster through detailed route and extraction before the 3.0 RTL is frozen.
+     - Not yet run. Analysis A1 of release 2.1's routed layout at 6.666 ns: read ports -0.149 to -0.576 ns after
+       extraction and +0.016 to +0.281 ns at global route, a loss of 0.26 to 0.71 ns (run record *Release 3.0,
+       unfinished*, section Release 2.1's layout at 6.666 ns).
+   * - S2
+     - A second copy of the file's storage or a carry for every bin bit takes the cluster to about 82% and the block
+       past the floorplan check's 72% as placed.
+     - high
+     - An area budget against the floorplan check's bars and the cluster's density, spares and repair counted, with
+       only low-area candidates for the loop.
+     - Not yet run. No RTL change for the loop has landed.
+   * - S3
+     - The locked testbench checks cycle timing (the clear request three cycles after RESTART, the window within
+       16,660 cycles) and already has the twelve runs that sign-off allows.
+     - high
+     - New registers only where the ports do not see their latency, at most 13 cycles more a window; a surviving
+       mutant is answered by a new case file run in a locked case's place.
+     - Not yet run on a 3.0 RTL. The merged tree, which has release 2.1's function, passes the bench (12 of 12,
+       window 16,647 cycles) and the mutant bars (28 of 30, 18 of 20 in control).
+   * - S4
+     - A new clock tree moves the mean clk_core insertion to which the chip balances the ranging engine's stream
+       flops (1.923, 1.250 and 0.875 ns in release 2.1's models), and a new layout can move pins.
+     - medium
+     - The mean at each corner within 0.10 ns of release 2.1's by the project's clock report, or the shift stated as
+       a change; every pin and the outline compared with a committed start of release 2.1.
+     - ``scripts/pin_check.tcl`` (``make own-pins``) passes on run W1's release 2.1 and release 2.0 databases and
+       fails on a pin moved by three tracks and on two pins swapped; not yet run on a 3.0 layout. The mean insertion
+       is not yet measured on a 3.0 layout. Run base3's median cluster arrival on global-route parasitics, 1.924 ns
+       (W1: 1.918 ns), is a tree-stage figure only.
+   * - S5
+     - The crossings, reset pins and ``scan_in`` were bounded at 7.5 ns, more than one clk_core period at 6.666 ns,
+       and a Gray read pointer can step on consecutive edges.
+     - medium
+     - Every bound at 5.5 ns in the constraints that both configurations read, and ``max_delay_ns = 6.666`` in the
+       fast grade's locked limits.
+     - Sign-off's sdc check of the fast grade: with 7.5 ns it failed ("set_max_delay: 7.5 (at most 6.666)"), and at
+       the head both grades' early checks pass on run W1's placed database. On release 2.1's layout the longest
+       bounded path takes 3.597 ns (run record *Release 3.0, unfinished*, section Crossing bounds).
