@@ -5,7 +5,7 @@ Runs
 Every flow run that reached a stage and was read. Slack is at the slow corner in the functional mode, with ideal
 clocks and placement parasitics unless the stage says otherwise. Overflow is the global router's count (an estimate
 where the run stopped at placement). Area is standard-cell area, SRAMs excluded. A dash is a figure the run did not
-produce.
+produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
 
 .. list-table::
    :header-rows: 1
@@ -800,6 +800,92 @@ produce.
      - 0 (as H2)
      - 0
      - 970,851 (ECO), 968,142 (2.0)
+   * - A1
+     - df5690d (W1's first leg), bef871a's constraints with clk_core at 6.666 ns
+     - analysis only, no build: W1's routed database of release 2.0's layout timed at 6.666 ns with sign-off's SPEF;
+       155 failing endpoints in the read loop of every lane and 6 on the tap SRAM read; read ports -0.149 to
+       -0.576 ns, and +0.016 to +0.281 ns on global-route parasitics
+     - routed (extracted parasitics)
+     - -0.576 (6.666 ns)
+     - -26.436
+     - -
+     - -
+     - -
+     - -
+   * - base0
+     - 372a661
+     - the merged RTL through the flow at 6.666 ns: 15 routability rounds, then the sample store's channel region
+       diverged (GPL-0305 at iteration 7,950); CI's first run of 1253860 stopped the same way
+     - global placement (diverged)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - base1
+     - 8216505
+     - routability inflation capped at twice a cell's area: placement log equal to base0's line for line, GPL-0305
+     - global placement (diverged)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - base2
+     - 7887396
+     - placement stop at an overflow of 0.12: 21 routability rounds, channel region at 0.16, GPL-0305
+     - global placement (diverged)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - x1
+     - not committed: 7887396 with a stop at an overflow of 0.2
+     - trial: the global placement step alone on a copy of base2's pin-placed database; 5 routability rounds,
+       target not reached, converged
+     - global placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - x3
+     - not committed: a congestion target of 1.16 with the stop at 0.12
+     - trial: as x1; 8 routability rounds, target reached, converged
+     - global placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - x4
+     - b9cdb5c's setting (congestion target 1.16)
+     - trial: as x1; 8 routability rounds, channel region done at iteration 2,246, converged
+     - global placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - base3
+     - b9cdb5c
+     - the flow at the head: 7 routability rounds, placed, tree built (clk_core cluster arrival median 1.924 ns on
+       global-route parasitics, W1 1.918 ns); the first global route pass had no overflow, and after timing repair
+       the incremental route stopped (GRT-0232, routing congestion too high), not yet read
+     - global route (failed after repair)
+     - -
+     - -
+     - -
+     - 0 (34.42%, first pass)
+     - -
+     - -
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary
@@ -811,7 +897,8 @@ ECO's trials Y1 to Y7 and T4 and runs D1, D2, F1 and F2, and the earlier stage's
 (release 2.0's trials T5, T6 and T9, run H1 and its release run H2) with ``signoff_t5.txt``, ``signoff_h1.txt``,
 ``boundary_h1.txt``, ``handoff_h1.txt``, ``signoff_h2.txt``, ``boundary_h2.txt``, ``handoff_h2.txt`` and
 ``signoff_j1.txt`` (the release commit's sign-off on H2's database), ``signoff_v6.txt``, ``signoff_w1.txt`` and ``handoff_w1.txt`` (release 2.1).
-``correlation.rst`` also has U2, B2 and C1 against N2.
+``correlation.rst`` also has U2, B2 and C1 against N2. The run record *Release 3.0, unfinished* has A1, base0 to base3
+and trials x1, x3 and x4.
 
 Lane count
 ==========
