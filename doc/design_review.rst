@@ -492,9 +492,9 @@ finding.
      - high
      - +1.2 ns on every read port at global route at 6.666 ns, every other path at 0 ns or better at placement, and
        one trial of the new cluster through detailed route and extraction before the 3.0 RTL is frozen.
-     - Not yet run. Analysis A1 of release 2.1's routed layout at 6.666 ns: read ports -0.149 to -0.576 ns after
-       extraction and +0.016 to +0.281 ns at global route, a loss of 0.26 to 0.71 ns (run record *Release 3.0,
-       unfinished*, section Release 2.1's layout at 6.666 ns).
+     - Not yet run. Analysis A1 of run W1's routed layout of release 2.0, on which release 2.1's ECO was made, at
+       6.666 ns: read ports -0.149 to -0.576 ns after extraction and +0.016 to +0.281 ns at global route, a loss
+       of 0.26 to 0.71 ns (run record *Release 3.0, unfinished*, section Run W1's layout at 6.666 ns).
    * - S2
      - A second copy of the file's storage or a carry for every bin bit takes the cluster to about 82% and the block
        past the floorplan check's 72% as placed.
@@ -526,6 +526,6 @@ finding.
      - medium
      - Every bound at 5.5 ns in the constraints that both configurations read, and ``max_delay_ns = 6.666`` in the
        fast grade's locked limits.
-     - Sign-off's sdc check of the fast grade: with 7.5 ns it failed ("set_max_delay: 7.5 (at most 6.666)"), and at
-       the head both grades' early checks pass on run W1's placed database. On release 2.1's layout the longest
+     - Sign-off's sdc check of the fast grade: with 7.5 ns it failed ("set_max_delay: 7.5 (at most 6.666)"), and with
+       5.5 ns both grades' early checks pass on run W1's placed database. On release 2.1's layout the longest
        bounded path takes 3.597 ns (run record *Release 3.0, unfinished*, section Crossing bounds).

@@ -6,8 +6,8 @@ Release 3.0 is the block's 150 MHz speed grade, a new implementation from RTL th
 The tree holds release 2.1's function since 1253860, and its flow builds for clk_core at 6.666 ns. No 3.0 layout
 has been signed off. Release 2.1 (run W1) stays the hand-off.
 
-Release 2.1's layout at 6.666 ns
-================================
+Run W1's layout at 6.666 ns
+===========================
 
 Analysis A1 timed run W1's routed database of its first leg, which is release 2.0's layout (byte-identical to H2's)
 and the start of release 2.1's ECO. The ECO's own database was not timed. The analysis used the slow corner with
