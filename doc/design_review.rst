@@ -492,9 +492,9 @@ finding.
      - high
      - +1.2 ns on every read port at global route at 6.666 ns, every other path at 0 ns or better at placement, and
        one trial of the new cluster through detailed route and extraction before the 3.0 RTL is frozen.
-     - Not yet run. Analysis A1 of run W1's routed layout of release 2.0, on which release 2.1's ECO was made, at
-       6.666 ns: read ports -0.149 to -0.576 ns after extraction and +0.016 to +0.281 ns at global route, a loss
-       of 0.26 to 0.71 ns (run record *Release 3.0, unfinished*, section Run W1's layout at 6.666 ns).
+     - Not yet run. Analysis A1 timed run W1's routed layout of release 2.0, on which release 2.1's ECO was made, at
+       6.666 ns. Its read ports are at -0.149 to -0.576 ns after extraction and +0.016 to +0.281 ns at global route,
+       a loss of 0.26 to 0.71 ns (run record *Release 3.0, unfinished*, section Run W1's layout at 6.666 ns).
    * - S2
      - A second copy of the file's storage or a carry for every bin bit takes the cluster to about 82% and the block
        past the floorplan check's 72% as placed.
@@ -506,7 +506,7 @@ finding.
      - The locked testbench checks cycle timing (the clear request three cycles after RESTART, the window within
        16,660 cycles) and already has the twelve runs that sign-off allows.
      - high
-     - New registers only where the ports do not see their latency, at most 13 cycles more a window; a surviving
+     - New registers only where the ports do not see their latency, at most 13 cycles more a window. A surviving
        mutant is answered by a new case file run in a locked case's place.
      - Not yet run on a 3.0 RTL. The merged tree, which has release 2.1's function, passes the bench (12 of 12,
        window 16,647 cycles) and the mutant bars (28 of 30, 18 of 20 in control).
@@ -515,9 +515,9 @@ finding.
        flops (1.923, 1.250 and 0.875 ns in release 2.1's models), and a new layout can move pins.
      - medium
      - The mean at each corner within 0.10 ns of release 2.1's by the project's clock report, or the shift stated as
-       a change; every pin and the outline compared with a committed start of release 2.1.
+       a change. Every pin and the outline are compared with a committed start of release 2.1.
      - ``scripts/pin_check.tcl`` (``make own-pins``) passes on run W1's release 2.1 and release 2.0 databases and
-       fails on a pin moved by three tracks and on two pins swapped; not yet run on a 3.0 layout. The mean insertion
+       fails on a pin moved by three tracks and on two pins swapped. It has not yet run on a 3.0 layout. The mean insertion
        is not yet measured on a 3.0 layout. Run base3's median cluster arrival on global-route parasitics, 1.924 ns
        (W1: 1.918 ns), is a tree-stage figure only.
    * - S5

@@ -49,8 +49,8 @@ Open
 ----
 
 - At 6.666 ns the routed layout under release 2.1 (run W1's first leg, release 2.0's layout) misses setup by
-  0.576 ns (analysis A1: 155 failing endpoints in the read loop of every lane, 6 on the tap SRAM read). No RTL change
-  for the read loop or the SRAM reads has landed.
+  0.576 ns. Analysis A1 finds 155 failing endpoints in the read loop of every lane and 6 on the tap SRAM read. No RTL
+  change for the read loop or the SRAM reads has landed.
 - Run base3 placed and built its clock tree at the head, but its incremental global route after timing repair
   stopped on congestion (GRT-0232), which has not been read yet.
 - The spares, the clock insertion of a 3.0 layout, both configurations' record rows, the hand-off views for both

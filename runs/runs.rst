@@ -802,9 +802,9 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - 970,851 (ECO), 968,142 (2.0)
    * - A1
      - df5690d (W1's first leg), bef871a's constraints with clk_core at 6.666 ns
-     - analysis only, no build: W1's routed database of release 2.0's layout timed at 6.666 ns with sign-off's SPEF;
-       155 failing endpoints in the read loop of every lane and 6 on the tap SRAM read; read ports -0.149 to
-       -0.576 ns, and +0.016 to +0.281 ns on global-route parasitics
+     - analysis only, no build. W1's routed database of release 2.0's layout timed at 6.666 ns with sign-off's SPEF
+       has 155 failing endpoints in the read loop of every lane and 6 on the tap SRAM read. Its read ports are at
+       -0.149 to -0.576 ns, and at +0.016 to +0.281 ns on global-route parasitics.
      - routed (extracted parasitics)
      - -0.576 (6.666 ns)
      - -26.436
@@ -814,8 +814,8 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - -
    * - base0
      - 372a661
-     - the merged RTL through the flow at 6.666 ns: 15 routability rounds, then the sample store's channel region
-       diverged (GPL-0305 at iteration 7,950); CI's first run of 1253860 stopped the same way
+     - the merged RTL through the flow at 6.666 ns. After 15 routability rounds the sample store's channel region
+       diverged (GPL-0305 at iteration 7,950). CI's first run of 1253860 stopped the same way.
      - global placement (diverged)
      - -
      - -
@@ -825,7 +825,8 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - -
    * - base1
      - 8216505
-     - routability inflation capped at twice a cell's area: placement log equal to base0's line for line, GPL-0305
+     - routability inflation capped at twice a cell's area, with a placement log equal to base0's line for line
+       (GPL-0305)
      - global placement (diverged)
      - -
      - -
@@ -835,7 +836,7 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - -
    * - base2
      - 7887396
-     - placement stop at an overflow of 0.12: 21 routability rounds, channel region at 0.16, GPL-0305
+     - placement stop at an overflow of 0.12, after 21 routability rounds with the channel region at 0.16 (GPL-0305)
      - global placement (diverged)
      - -
      - -
@@ -845,8 +846,8 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - -
    * - x1
      - not committed: 7887396 with a stop at an overflow of 0.2
-     - trial: the global placement step alone on a copy of base2's pin-placed database; 5 routability rounds,
-       target not reached, converged
+     - trial of the global placement step alone on a copy of base2's pin-placed database, converged after 5
+       routability rounds without reaching the target
      - global placement
      - -
      - -
@@ -856,7 +857,7 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - -
    * - x3
      - not committed: a congestion target of 1.16 with the stop at 0.12
-     - trial: as x1; 8 routability rounds, target reached, converged
+     - trial as x1, converged after 8 routability rounds with the target reached
      - global placement
      - -
      - -
@@ -866,7 +867,7 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - -
    * - x4
      - b9cdb5c's setting (congestion target 1.16)
-     - trial: as x1; 8 routability rounds, channel region done at iteration 2,246, converged
+     - trial as x1, converged after 8 routability rounds with the channel region done at iteration 2,246
      - global placement
      - -
      - -
@@ -876,9 +877,9 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - -
    * - base3
      - b9cdb5c
-     - the flow at the head: 7 routability rounds, placed, tree built (clk_core cluster arrival median 1.924 ns on
-       global-route parasitics, W1 1.918 ns); the first global route pass had no overflow, and after timing repair
-       the incremental route stopped (GRT-0232, routing congestion too high), not yet read
+     - the flow at the head, placed after 7 routability rounds, with its tree built (clk_core cluster arrival median
+       1.924 ns on global-route parasitics, against W1's 1.918 ns). The first global route pass had no overflow,
+       and after timing repair the incremental route stopped on congestion (GRT-0232), which is not yet read.
      - global route (failed after repair)
      - -
      - -
