@@ -518,8 +518,8 @@ finding.
        a change. Every pin and the outline are compared with a committed start of release 2.1.
      - ``scripts/pin_check.tcl`` (``make own-pins``) passes on run W1's release 2.1 and release 2.0 databases and
        fails on a pin moved by three tracks and on two pins swapped. It has not yet run on a 3.0 layout. The mean
-       insertion is not yet measured on a 3.0 layout. Run base3's median cluster arrival on global-route parasitics, 1.924 ns
-       (W1: 1.918 ns), is a tree-stage figure only.
+       insertion is not yet measured on a 3.0 layout. Run base3's median cluster arrival on global-route
+       parasitics, 1.924 ns against W1's 1.918 ns, is a tree-stage figure only.
    * - S5
      - The crossings, reset pins and ``scan_in`` were bounded at 7.5 ns, more than one clk_core period at 6.666 ns,
        and a Gray read pointer can step on consecutive edges.
