@@ -635,9 +635,11 @@ Each configuration sets ``CORE_PERIOD_NS`` for its functional mode, and both inc
 descriptions differ only in clk_core's period and synthesis target. ``make design-check``, part of ``make test``,
 fails when they differ in anything else, and it was seen failing on a copy with a bench run dropped and clk_fe
 changed. Apart from clk_core's functional period and the fast grade's limit on ``set_max_delay`` (section Clocks),
-the grades share every target, and the function checks, which do not depend on the period, run once. The reset lengths and RESTART timings in section Resets are worked at 7.518 ns.
-Each is a count of clock periods, so none is longer at 6.666 ns, and the stated figures hold for both grades. No
-layout has yet been signed off at 150 MHz (release notes, section Release 3.0).
+the grades share every target, and the function checks, which do not depend on the period, run once.
+
+The reset lengths and RESTART timings in section Resets are worked at 7.518 ns. Each is a count of clock periods, so
+none is longer at 6.666 ns, and the stated figures hold for both grades. No layout has yet been signed off at
+150 MHz (release notes, section Release 3.0).
 
 Floorplan
 =========
