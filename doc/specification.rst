@@ -539,12 +539,13 @@ Clocks
      - 40 ns
      - the sample stream and the FIFO write side
 
-The two clocks are asynchronous, and every crossing goes through ``red_sync``. Setup uncertainty is 0.25 ns and hold
-uncertainty 50 ps in both modes, with 5% OCV. Timing is signed off at the slow corner (1.08 V, 125 C) and hold also at
+The two clocks are asynchronous. Every pointer and control signal crosses through ``red_sync``, and the FIFO's words
+are read only after the write pointer has crossed. Setup uncertainty is 0.25 ns and hold uncertainty 50 ps in both
+modes, with 5% OCV. Timing is signed off at the slow corner (1.08 V, 125 C) and hold also at
 the fast corner.
 
-The paths into the synchronizers have no clock relation, so each is bounded by a ``set_max_delay`` that ignores
-clock latency, and none has a hold check. One bound of 5.5 ns, set in the constraints that both speed grades read,
+Paths between the two clocks and from the reset and scan inputs have no usable clock relation, so each is bounded by
+a ``set_max_delay`` that ignores clock latency, and none has a hold check. One bound of 5.5 ns, set in the constraints that both speed grades read,
 covers every such path:
 
 * the FIFO's Gray write pointer and clear acknowledge into clk_core, and the front-end reset into its copy there
