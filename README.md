@@ -106,7 +106,7 @@ an estimate.
   leaf, within every timing limit.
 - Upsets: in both releases, one upset of a bin tag register while the energy unit drains its bins can leave the unit
   in its drain with no result, and the fault test leaves such a stall by resetting the block (specification, section
-  Verdict code in release 2.1). In release 2.0 one upset of the flag, of word 0's flag bit or of a bin tag register
+  Verdict code). In release 2.0 one upset of the flag, of word 0's flag bit or of a bin tag register
   can also turn a flagged window into a clean result.
 - The Liberty models cover the functional mode only. Shift mode is timed flat from the netlist, SPEF and shift-mode
   SDC.
