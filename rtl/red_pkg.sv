@@ -34,6 +34,10 @@ package red_pkg;
   localparam int CORRELATION_BITS = 22;
   localparam int ENERGY_BITS = 44;
 
+  // bin ring: 4-bit groups, each with the carry out of the group below kept until the bin reaches the head
+  localparam int GROUP_BITS = 4;
+  localparam int BIN_GROUPS = (CORRELATION_BITS + GROUP_BITS - 1) / GROUP_BITS;
+
   // residual file read selects, one copy for each slice of the read word
   localparam int READ_SLICES = 4;
   localparam int SLICE_BITS = 20 / READ_SLICES;

@@ -24,6 +24,8 @@ module red_recorr_lane
   logic [5:0] address_next;
   logic signed [CORRELATION_BITS-1:0] bin_i_q [RECORR_ROWS];
   logic signed [CORRELATION_BITS-1:0] bin_q_q [RECORR_ROWS];
+  logic [BIN_GROUPS-1:1] carry_i_q [1:RECORR_ROWS-1];
+  logic [BIN_GROUPS-1:1] carry_q_q [1:RECORR_ROWS-1];
 
   logic [CORRELATION_BITS-1:0] operand_i;
   logic [CORRELATION_BITS-1:0] operand_q;
@@ -31,7 +33,13 @@ module red_recorr_lane
   logic [CORRELATION_BITS-1:0] base_q;
   logic [CORRELATION_BITS-1:0] sum_i;
   logic [CORRELATION_BITS-1:0] sum_q;
+  logic [BIN_GROUPS-1:1] sum_carry_i;
+  logic [BIN_GROUPS-1:1] sum_carry_q;
   logic carry;
+  logic [CORRELATION_BITS-1:0] spread_i;
+  logic [CORRELATION_BITS-1:0] spread_q;
+  logic [CORRELATION_BITS-1:0] resolved_i;
+  logic [CORRELATION_BITS-1:0] resolved_q;
 
   // address: down a row of bins (-8) within a step, then on to the next step (+2 - 24)
   assign address_next = load ? base_address - 6'(LANE) : address_q + (step_last ? 6'd26 : 6'd56);
@@ -55,40 +63,79 @@ module red_recorr_lane
   end
 
   // one-cycle loop: read mux, negate by the polarity, add into the tail of the ring
+  // The add stops at each 4-bit group, and the group's carry out rides along the ring with the bin. Only the head
+  // row holds a whole sum, so the adder's base has no carries.
   assign operand_i = mask ? '0 : CORRELATION_BITS'(signed'(read_data[19:10] ^ {RESIDUAL_BITS{polarity}}));
   assign operand_q = mask ? '0 : CORRELATION_BITS'(signed'(read_data[9:0] ^ {RESIDUAL_BITS{polarity}}));
   assign carry = polarity & ~mask;
   assign base_i = step_first ? '0 : bin_i_q[0];
   assign base_q = step_first ? '0 : bin_q_q[0];
 
-  red_prefix_adder #(.WIDTH(CORRELATION_BITS)) u_add_i (
-    .a(base_i),
-    .b(operand_i),
-    .carry_in(carry),
-    .sum(sum_i)
-  );
+  for (genvar g = 0; g < BIN_GROUPS; g++) begin : g_group
+    localparam int LOW = GROUP_BITS * g;
+    localparam int WIDTH = g < BIN_GROUPS - 1 ? GROUP_BITS : CORRELATION_BITS - LOW;
+    localparam int OUT = g < BIN_GROUPS - 1 ? WIDTH + 1 : WIDTH;
 
-  red_prefix_adder #(.WIDTH(CORRELATION_BITS)) u_add_q (
-    .a(base_q),
-    .b(operand_q),
-    .carry_in(carry),
-    .sum(sum_q)
-  );
+    logic [OUT-1:0] group_i;
+    logic [OUT-1:0] group_q;
+
+    red_prefix_adder #(.WIDTH(OUT)) u_add_i (
+      .a(OUT'(base_i[LOW +: WIDTH])),
+      .b(OUT'(operand_i[LOW +: WIDTH])),
+      .carry_in(g == 0 ? carry : 1'b0),
+      .sum(group_i)
+    );
+
+    red_prefix_adder #(.WIDTH(OUT)) u_add_q (
+      .a(OUT'(base_q[LOW +: WIDTH])),
+      .b(OUT'(operand_q[LOW +: WIDTH])),
+      .carry_in(g == 0 ? carry : 1'b0),
+      .sum(group_q)
+    );
+
+    assign sum_i[LOW +: WIDTH] = group_i[WIDTH-1:0];
+    assign sum_q[LOW +: WIDTH] = group_q[WIDTH-1:0];
+    if (g < BIN_GROUPS - 1) begin : g_carry
+      assign sum_carry_i[g+1] = group_i[WIDTH];
+      assign sum_carry_q[g+1] = group_q[WIDTH];
+    end
+  end
+
+  // carries of the row behind the head, resolved as it moves up
+  always_comb begin
+    spread_i = '0;
+    spread_q = '0;
+    for (int g = 1; g < BIN_GROUPS; g++) begin
+      spread_i[GROUP_BITS*g] = carry_i_q[1][g];
+      spread_q[GROUP_BITS*g] = carry_q_q[1][g];
+    end
+  end
+
+  assign resolved_i = bin_i_q[1] + spread_i;
+  assign resolved_q = bin_q_q[1] + spread_q;
 
   // no reset: the first step of a window starts every bin from zero
   always_ff @(posedge clk) begin
     if (step || rotate) begin
-      for (int r = 0; r < RECORR_ROWS - 1; r++) begin
+      bin_i_q[0] <= resolved_i;
+      bin_q_q[0] <= resolved_q;
+      for (int r = 1; r < RECORR_ROWS - 1; r++) begin
         bin_i_q[r] <= bin_i_q[r+1];
         bin_q_q[r] <= bin_q_q[r+1];
+        carry_i_q[r] <= carry_i_q[r+1];
+        carry_q_q[r] <= carry_q_q[r+1];
       end
     end
     if (step) begin
       bin_i_q[RECORR_ROWS-1] <= sum_i;
       bin_q_q[RECORR_ROWS-1] <= sum_q;
+      carry_i_q[RECORR_ROWS-1] <= sum_carry_i;
+      carry_q_q[RECORR_ROWS-1] <= sum_carry_q;
     end else if (rotate) begin
       bin_i_q[RECORR_ROWS-1] <= bin_i_q[0];
       bin_q_q[RECORR_ROWS-1] <= bin_q_q[0];
+      carry_i_q[RECORR_ROWS-1] <= '0;
+      carry_q_q[RECORR_ROWS-1] <= '0;
     end
   end
 
