@@ -18,6 +18,7 @@
     "rtl/red_replica_lane.sv",
     "rtl/red_residual_file.sv",
     "rtl/red_prefix_adder.sv",
+    "rtl/red_bin_adder.sv",
     "rtl/red_recorr_lane.sv",
     "rtl/red_energy_compare.sv",
     "rtl/red_energy.sv",

@@ -27,15 +27,13 @@ module red_recorr_lane
   logic [BIN_GROUPS-1:1] carry_i_q [1:RECORR_ROWS-1];
   logic [BIN_GROUPS-1:1] carry_q_q [1:RECORR_ROWS-1];
 
-  logic [CORRELATION_BITS-1:0] operand_i;
-  logic [CORRELATION_BITS-1:0] operand_q;
+  logic zero;
   logic [CORRELATION_BITS-1:0] base_i;
   logic [CORRELATION_BITS-1:0] base_q;
   logic [CORRELATION_BITS-1:0] sum_i;
   logic [CORRELATION_BITS-1:0] sum_q;
   logic [BIN_GROUPS-1:1] sum_carry_i;
   logic [BIN_GROUPS-1:1] sum_carry_q;
-  logic carry;
   logic [CORRELATION_BITS-1:0] spread_i;
   logic [CORRELATION_BITS-1:0] spread_q;
   logic [CORRELATION_BITS-1:0] resolved_i;
@@ -64,51 +62,38 @@ module red_recorr_lane
 
   // one-cycle loop: read mux, negate by the polarity, add into the tail of the ring
   // The add stops at each 4-bit group, and the group's carry out rides along the ring with the bin. Only the head
-  // row holds a whole sum, so the adder's base has no carries.
-  assign operand_i = mask ? '0 : CORRELATION_BITS'(signed'(read_data[19:10] ^ {RESIDUAL_BITS{polarity}}));
-  assign operand_q = mask ? '0 : CORRELATION_BITS'(signed'(read_data[9:0] ^ {RESIDUAL_BITS{polarity}}));
-  assign carry = polarity & ~mask;
-  assign base_i = step_first ? '0 : bin_i_q[0];
-  assign base_q = step_first ? '0 : bin_q_q[0];
+  // row holds a whole sum, so the adder's base has no carries. A rotation without a step adds zero, so the tail
+  // always takes the adder's sum.
+  assign zero = mask | ~step;
+  assign base_i = step && step_first ? '0 : bin_i_q[0];
+  assign base_q = step && step_first ? '0 : bin_q_q[0];
 
-  for (genvar g = 0; g < BIN_GROUPS; g++) begin : g_group
-    localparam int LOW = GROUP_BITS * g;
-    localparam int WIDTH = g < BIN_GROUPS - 1 ? GROUP_BITS : CORRELATION_BITS - LOW;
-    localparam int OUT = g < BIN_GROUPS - 1 ? WIDTH + 1 : WIDTH;
+  red_bin_adder u_add_i (
+    .base(base_i),
+    .data(read_data[19:10]),
+    .invert(polarity),
+    .zero(zero),
+    .sum(sum_i),
+    .carry_out(sum_carry_i)
+  );
 
-    logic [OUT-1:0] group_i;
-    logic [OUT-1:0] group_q;
-
-    red_prefix_adder #(.WIDTH(OUT)) u_add_i (
-      .a(OUT'(base_i[LOW +: WIDTH])),
-      .b(OUT'(operand_i[LOW +: WIDTH])),
-      .carry_in(g == 0 ? carry : 1'b0),
-      .sum(group_i)
-    );
-
-    red_prefix_adder #(.WIDTH(OUT)) u_add_q (
-      .a(OUT'(base_q[LOW +: WIDTH])),
-      .b(OUT'(operand_q[LOW +: WIDTH])),
-      .carry_in(g == 0 ? carry : 1'b0),
-      .sum(group_q)
-    );
-
-    assign sum_i[LOW +: WIDTH] = group_i[WIDTH-1:0];
-    assign sum_q[LOW +: WIDTH] = group_q[WIDTH-1:0];
-    if (g < BIN_GROUPS - 1) begin : g_carry
-      assign sum_carry_i[g+1] = group_i[WIDTH];
-      assign sum_carry_q[g+1] = group_q[WIDTH];
-    end
-  end
+  red_bin_adder u_add_q (
+    .base(base_q),
+    .data(read_data[9:0]),
+    .invert(polarity),
+    .zero(zero),
+    .sum(sum_q),
+    .carry_out(sum_carry_q)
+  );
 
   // carries of the row behind the head, resolved as it moves up
-  always_comb begin
-    spread_i = '0;
-    spread_q = '0;
-    for (int g = 1; g < BIN_GROUPS; g++) begin
-      spread_i[GROUP_BITS*g] = carry_i_q[1][g];
-      spread_q[GROUP_BITS*g] = carry_q_q[1][g];
-    end
+  assign spread_i[GROUP_BITS-1:0] = '0;
+  assign spread_q[GROUP_BITS-1:0] = '0;
+  for (genvar g = 1; g < BIN_GROUPS; g++) begin : g_spread
+    localparam int WIDTH = g < BIN_GROUPS - 1 ? GROUP_BITS : CORRELATION_BITS - GROUP_BITS * g;
+
+    assign spread_i[GROUP_BITS*g +: WIDTH] = WIDTH'(carry_i_q[1][g]);
+    assign spread_q[GROUP_BITS*g +: WIDTH] = WIDTH'(carry_q_q[1][g]);
   end
 
   assign resolved_i = bin_i_q[1] + spread_i;
@@ -125,17 +110,10 @@ module red_recorr_lane
         carry_i_q[r] <= carry_i_q[r+1];
         carry_q_q[r] <= carry_q_q[r+1];
       end
-    end
-    if (step) begin
       bin_i_q[RECORR_ROWS-1] <= sum_i;
       bin_q_q[RECORR_ROWS-1] <= sum_q;
       carry_i_q[RECORR_ROWS-1] <= sum_carry_i;
       carry_q_q[RECORR_ROWS-1] <= sum_carry_q;
-    end else if (rotate) begin
-      bin_i_q[RECORR_ROWS-1] <= bin_i_q[0];
-      bin_q_q[RECORR_ROWS-1] <= bin_q_q[0];
-      carry_i_q[RECORR_ROWS-1] <= '0;
-      carry_q_q[RECORR_ROWS-1] <= '0;
     end
   end
 
