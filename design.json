@@ -18,7 +18,8 @@
     "rtl/red_replica_lane.sv",
     "rtl/red_residual_file.sv",
     "rtl/red_prefix_adder.sv",
-    "rtl/red_bin_adder.sv",
+    "rtl/red_recorr_lane_mux.sv",
+    "rtl/red_recorr_lane_adder.sv",
     "rtl/red_recorr_lane.sv",
     "rtl/red_energy_compare.sv",
     "rtl/red_energy.sv",

@@ -68,7 +68,7 @@ module red_recorr_lane
   assign base_i = step && step_first ? '0 : bin_i_q[0];
   assign base_q = step && step_first ? '0 : bin_q_q[0];
 
-  red_bin_adder u_add_i (
+  red_recorr_lane_adder u_add_i (
     .base(base_i),
     .data(read_data[19:10]),
     .invert(polarity),
@@ -77,7 +77,7 @@ module red_recorr_lane
     .carry_out(sum_carry_i)
   );
 
-  red_bin_adder u_add_q (
+  red_recorr_lane_adder u_add_q (
     .base(base_q),
     .data(read_data[9:0]),
     .invert(polarity),

@@ -1,4 +1,4 @@
-module red_bin_adder
+module red_recorr_lane_adder
   import red_pkg::*;
 (
   input  logic [CORRELATION_BITS-1:0] base,
@@ -16,27 +16,28 @@ module red_bin_adder
   logic clear_bit;
   logic [BIN_GROUPS-1:0] group_carry;
 
-  // operand bit for a residual bit of one and of zero; negation adds one at the bottom
+  // operand bit taken for a residual bit of one and for one of zero
   assign set_bit = ~zero & ~invert;
   assign clear_bit = ~zero & invert;
 
   // The read data come last in the loop, so every term that does not depend on them is formed first and each data
-  // bit only selects between two of them. The nets are kept because mapping would otherwise mix the early terms back
-  // in after the data.
+  // bit only selects between two of them. The selects are a module of their own, kept through synthesis, because
+  // mapping would otherwise fold the early terms back in behind the data.
   for (genvar g = 0; g < BIN_GROUPS; g++) begin : g_group
     localparam int GROUP = g;
     localparam int LOW = GROUP_BITS * g;
     localparam int WIDTH = g < BIN_GROUPS - 1 ? GROUP_BITS : CORRELATION_BITS - LOW;
 
     if (g < SIGN_GROUP) begin : g_prefix
-      (* keep *) logic [WIDTH-1:0] propagate_set;
-      (* keep *) logic [WIDTH-1:0] propagate_clear;
-      (* keep *) logic [WIDTH-1:0] generate_set;
-      (* keep *) logic [WIDTH-1:0] generate_clear;
       logic [WIDTH-1:0] bits;
+      logic [WIDTH-1:0] propagate_set;
+      logic [WIDTH-1:0] propagate_clear;
+      logic [WIDTH-1:0] generate_set;
+      logic [WIDTH-1:0] generate_clear;
       logic [WIDTH-1:0] carry;
       logic carry_in;
 
+      // the negation's plus one
       assign carry_in = clear_bit & 1'(GROUP == 0);
 
       for (genvar i = 0; i < WIDTH; i++) begin : g_bit
@@ -55,14 +56,17 @@ module red_bin_adder
       end
 
       for (genvar k = 0; k <= LEVELS; k++) begin : g_level
-        (* keep *) logic [WIDTH-1:0] generate_bits;
-        (* keep *) logic [WIDTH-1:0] propagate_bits;
+        logic [WIDTH-1:0] generate_bits;
+        logic [WIDTH-1:0] propagate_bits;
 
         if (k == 0) begin : g_select
-          for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-            assign generate_bits[i] = bits[i] ? generate_set[i] : generate_clear[i];
-            assign propagate_bits[i] = bits[i] ? propagate_set[i] : propagate_clear[i];
-          end
+          (* keep_hierarchy *)
+          red_recorr_lane_mux #(.WIDTH(2 * WIDTH)) u_mux (
+            .select({bits, bits}),
+            .when_set({generate_set, propagate_set}),
+            .when_clear({generate_clear, propagate_clear}),
+            .out({generate_bits, propagate_bits})
+          );
         end else begin : g_merge
           localparam int SPAN = 1 << (k - 1);
 
@@ -81,12 +85,19 @@ module red_bin_adder
       assign group_carry[GROUP] = g_level[LEVELS].generate_bits[WIDTH-1];
     end else begin : g_sign
       // every operand bit here is the sign, so the group either keeps the base or adds all ones to it
-      (* keep *) logic [WIDTH:0] when_set;
-      (* keep *) logic [WIDTH:0] when_clear;
+      logic [WIDTH:0] when_set;
+      logic [WIDTH:0] when_clear;
 
       assign when_set = base[LOW +: WIDTH] + {WIDTH{set_bit}};
       assign when_clear = base[LOW +: WIDTH] + {WIDTH{clear_bit}};
-      assign {group_carry[GROUP], sum[LOW +: WIDTH]} = data[RESIDUAL_BITS-1] ? when_set : when_clear;
+
+      (* keep_hierarchy *)
+      red_recorr_lane_mux #(.WIDTH(WIDTH + 1)) u_mux (
+        .select({(WIDTH + 1){data[RESIDUAL_BITS-1]}}),
+        .when_set(when_set),
+        .when_clear(when_clear),
+        .out({group_carry[GROUP], sum[LOW +: WIDTH]})
+      );
     end
   end
 
