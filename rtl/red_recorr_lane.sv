@@ -24,8 +24,8 @@ module red_recorr_lane
   logic [5:0] address_next;
   logic signed [CORRELATION_BITS-1:0] bin_i_q [RECORR_ROWS];
   logic signed [CORRELATION_BITS-1:0] bin_q_q [RECORR_ROWS];
-  logic [BIN_GROUPS-1:1] carry_i_q [1:RECORR_ROWS-1];
-  logic [BIN_GROUPS-1:1] carry_q_q [1:RECORR_ROWS-1];
+  logic [RECORR_ROWS-1:1][BIN_GROUPS-1:1] carry_i_q;
+  logic [RECORR_ROWS-1:1][BIN_GROUPS-1:1] carry_q_q;
 
   logic zero;
   logic [CORRELATION_BITS-1:0] base_i;
