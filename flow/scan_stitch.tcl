@@ -2,6 +2,8 @@
 # A chain runs down one half of its strip and back up the other, so both of its ends lie near the scan ports on the north edge.
 set block [ord::get_db_block]
 
+source [file join [file dirname [info script]] spare_flops.tcl]
+
 proc scan_flops {clock} {
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
