@@ -12,7 +12,8 @@ ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Make
 .PHONY: all synth floorplan place cts grt route finish check-floorplan early test model-test cases-check bench \
 	xcheck formal gates fault fault-release20 function shift-hold layout-image eco eco-stage supply supply-stage \
 	eco-supply-stage signoff release-leg eco-synth eco-synth-stage signoff-release own-checks own-layout own-floorplan \
-	own-clock own-ports own-tm2 own-scan own-xcheck own-boundary boundary-placed boundary-fault boundary-hold ci clean
+	own-clock own-ports own-tm2 own-scan own-xcheck own-boundary boundary-placed boundary-fault boundary-hold own-spares \
+	spares-placed spares-fault ci clean
 
 all: finish
 
@@ -205,7 +206,7 @@ signoff-release: finish
 # leg runs only the checks of a layout
 own-checks: own-layout own-xcheck
 
-own-layout: own-floorplan own-clock own-ports own-tm2 own-scan own-boundary
+own-layout: own-floorplan own-clock own-ports own-tm2 own-scan own-boundary own-spares
 
 own-floorplan:
 	PLACED_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
@@ -226,6 +227,19 @@ own-scan:
 
 own-xcheck:
 	scripts/reset_xcheck.sh
+
+# spare cells, listed by query, with their count, mix, places and ties
+own-spares:
+	SPARES_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -threads 4 scripts/list_spares.tcl
+
+spares-placed: place
+	SPARES_ODB=$(RESULTS)/3_place.odb openroad -exit -no_init -threads 4 scripts/list_spares.tcl
+
+# the spare listing on a bad input: one spare gate's input taken off its tie cell, which it must fail and name
+spares-fault: place
+	mkdir -p build/spares_fault
+	SPARES_ODB=$(RESULTS)/3_place.odb SPARES_FAULT_DIR=build/spares_fault \
+		openroad -exit -no_init -threads 4 tests/spares/untie_fault.tcl
 
 # the ports' boundary cells on the routed database, and on the placed one in the CI flow, where the rule is decided
 own-boundary:
