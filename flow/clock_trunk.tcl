@@ -98,7 +98,7 @@ proc take_blockages {} {
     foreach entry $clock_rows {
       incr row_index
       lassign $entry row left bottom right top
-      if {$bottom < [$box yMax] && $top > [$box yMin]} {
+      if {$bottom < [$box yMax] && $top > [$box yMin] && $left < [$box xMax] && $right > [$box xMin]} {
         dict set clock_taken $row_index "blockage [incr count]" [list [$box xMin] [$box xMax]]
       }
     }
@@ -281,6 +281,11 @@ proc clusters {items size diameter} {
 
 # A cluster buffer drives at most eight leaf buffers: a cluster that needs more leaves is halved until it does not
 # (run R5 had ten cluster buffers with 9 to 15 leaves).
+# A cluster with pins on both sides of a hard blockage is halved too. The one in the sample stack's back gap lies
+# between two SRAMs, so such a cluster's centroid falls on an SRAM or the blockage, its buffer is placed far from it,
+# and its far pins lie across both SRAMs. On the spares trial three clusters took bank 1's capture registers from
+# both channels: one buffer went 208 um from its centroid, and its pins arrived at up to 3.494 ns (2.291 ns at most
+# without spares, run base3).
 proc leaf_groups {items} {
   global leaf_size leaf_diameter cluster_diameter
   set groups {}
@@ -292,7 +297,7 @@ proc leaf_groups {items} {
 
 proc capped_cluster {cluster} {
   global leaf_size leaf_diameter
-  if {[llength [clusters $cluster $leaf_size $leaf_diameter]] <= $leaf_size} {
+  if {[llength [clusters $cluster $leaf_size $leaf_diameter]] <= $leaf_size && ![spans_blockage $cluster]} {
     return [list $cluster]
   }
   set found {}
@@ -300,6 +305,27 @@ proc capped_cluster {cluster} {
     lappend found {*}[capped_cluster $half]
   }
   return $found
+}
+
+proc spans_blockage {items} {
+  global clock_block clock_dbu
+  set xs [lmap item $items {expr {round([lindex $item 0] * $clock_dbu)}}]
+  set ys [lmap item $items {expr {round([lindex $item 1] * $clock_dbu)}}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach blockage [$clock_block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    if {($y0 < [$box yMin] && $y1 > [$box yMax] && $x0 < [$box xMax] && $x1 > [$box xMin])
+        || ($x0 < [$box xMin] && $x1 > [$box xMax] && $y0 < [$box yMax] && $y1 > [$box yMin])} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # clock pins by the chain of gates in front of them
