@@ -86,7 +86,7 @@ layout-image:
 function:
 	signoff run signoff/sagebrush_red.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
-ci: test function check-floorplan boundary-placed boundary-fault early
+ci: test function check-floorplan boundary-placed boundary-fault spares-placed spares-fault early
 
 # The verdict fault test flips each register that holds a copy of the verdict or a bin tag, one at a time, and no
 # flagged window may read clean.
