@@ -365,15 +365,16 @@ dict for {chain pins} $clock_groups {
 # through the file's read multiplexer and back to the lane's bin registers. On run N2's extraction at the slow corner
 # it missed by 0.565 ns in lane 5 and kept -0.058 to +0.127 ns in the other lanes, while every path out of the bin
 # registers to other registers kept 3.08 ns and every path into them from the sequencer 0.98 ns (hold 0.38 ns). The
-# bin registers' clusters therefore get late_pads more sg13g2_buf_4 between their gates and their cluster buffer, so
-# that the gates' enable timing stays as it was and only the registers' clock comes later. On N2's routed layout the
+# bin registers' clusters, and those of the group carries that ride the ring with the bins, therefore get late_pads
+# more sg13g2_buf_4 between their gates and their cluster buffer, so that the gates' enable timing stays as it was
+# and only the registers' clock comes later. On N2's routed layout the
 # bin registers' clock arrived at 1.85 to 1.98 ns inside a spread of 1.742 to 2.287 ns. The pads do widen the tree
 # stage's own spread (N2's placement, run U2: skew 0.497 against 0.340 ns on global-route parasitics); with the lanes
 # beside the file, runs B2 and C1 read 0.478 and 0.525 ns on their routed layouts, under the 0.6 ns limit
 # (runs/clock_tree.rst).
 set late_pads 2
 proc is_late {iterm} {
-  return [regexp {^g_recorr\[[0-9]+\]\.u_lane/bin_[iq]_q\[} [string map {\\ ""} [[$iterm getInst] getName]]]
+  return [regexp {^g_recorr\[[0-9]+\]\.u_lane/(bin|carry)_[iq]_q\[} [string map {\\ ""} [[$iterm getInst] getName]]]
 }
 set old_gates {}
 set old_nets {}
