@@ -1,6 +1,6 @@
 # hooks are sourced inside a procedure
-global clock_block clock_dbu clock_macros clock_groups clock_count fanout clock_rows clock_taken clock_spot leaf_size \
-  leaf_diameter cluster_diameter
+global clock_block clock_dbu clock_macros clock_groups clock_srams clock_count fanout clock_rows clock_taken \
+  clock_spot leaf_size leaf_diameter cluster_diameter
 
 set clock_block [ord::get_db_block]
 set clock_dbu [$clock_block getDbUnitsPerMicron]
@@ -304,7 +304,7 @@ proc capped_cluster {cluster} {
 
 # clock pins by the chain of gates in front of them
 proc collect {net chain} {
-  global clock_groups
+  global clock_groups clock_srams
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -313,7 +313,9 @@ proc collect {net chain} {
     set master [$inst getMaster]
     if {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
       collect [[$inst findITerm GCLK] getNet] [concat $chain [list $inst]]
-    } elseif {[$master isBlock] || [$master isSequential]} {
+    } elseif {[$master isBlock]} {
+      lappend clock_srams [list $chain $iterm]
+    } elseif {[$master isSequential]} {
       dict lappend clock_groups $chain $iterm
     } else {
       utl::error FLW 920 "clk_core reaches [$inst getName] ([$master getName]), neither a register nor a clock gate."
@@ -323,9 +325,10 @@ proc collect {net chain} {
 
 set root_net [[$clock_block findBTerm clk_core] getNet]
 set clock_groups [dict create]
+set clock_srams {}
 collect $root_net {}
 set depth 0
-dict for {chain pins} $clock_groups {
+foreach chain [concat [dict keys $clock_groups] [lmap entry $clock_srams {lindex $entry 0}]] {
   set depth [expr {max($depth, [llength $chain])}]
 }
 
@@ -352,6 +355,7 @@ proc is_late {iterm} {
 set old_gates {}
 set old_nets {}
 set leaves {}
+set branch_heads [dict create]
 set gate_count 0
 set late_count 0
 dict for {chain pins} $clock_groups {
@@ -389,6 +393,10 @@ dict for {chain pins} $clock_groups {
       set net [clone_gate $gate $x $y $net]
       incr gate_count
     }
+    set head [lindex [$input getITerms] 0]
+    foreach item $cluster {
+      dict set branch_heads [string map {\\ ""} [[[lindex $item 2] getInst] getName]] $head
+    }
     for {set pad 0} {$pad < $pads} {incr pad} {
       set net [new_buffer clock_pad sg13g2_buf_4 $x $y $net]
     }
@@ -414,6 +422,71 @@ dict for {chain pins} $clock_groups {
   }
 }
 
+# SRAM branches
+# An SRAM clock pin gets a leaf buffer of its own beside the pin, behind its own pads and gates but with no cluster
+# buffer, and hangs on the tree net that feeds the cluster of most of its capture registers. Its clock then leads
+# theirs by that one stage wherever the tree puts them, so the read data, which leave the SRAM late in the cycle, gain
+# the stage and the paths into the SRAM lose it. Hung on the tree by position instead, the SRAMs led the registers'
+# mean by 0.05 to 0.38 ns at the slow corner, and the tap SRAM's read missed by 0.062 ns on release 2.1's layout.
+proc capture_registers {net levels} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend found [string map {\\ ""} [$inst getName]]
+    } elseif {$levels > 0} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[capture_registers [$output getNet] [expr {$levels - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+set sram_branches {}
+foreach entry $clock_srams {
+  lassign $entry chain iterm
+  set sram [[$iterm getInst] getName]
+  set heads [dict create]
+  foreach output [[$iterm getInst] getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach name [lsort -unique [capture_registers [$output getNet] 3]] {
+      if {[dict exists $branch_heads $name]} {
+        dict incr heads [dict get $branch_heads $name]
+      }
+    }
+  }
+  if {[dict size $heads] == 0} {
+    utl::error FLW 922 "clk_core: no register captures the read data of $sram."
+  }
+  foreach gate $chain {
+    if {[lsearch -exact $old_gates $gate] < 0} {
+      lappend old_gates $gate
+      lappend old_nets [[$gate findITerm GCLK] getNet]
+    }
+  }
+  lassign [pin_point $iterm] x y
+  set input [new_net clock_leaf_input]
+  set net $input
+  for {set level [llength $chain]} {$level < $depth} {incr level} {
+    set net [new_buffer clock_pad sg13g2_buf_4 $x $y $net]
+  }
+  foreach gate $chain {
+    set net [clone_gate $gate $x $y $net]
+    incr gate_count
+  }
+  set leaf [new_buffer clock_leaf sg13g2_buf_4 $x $y $net]
+  $iterm disconnect
+  $iterm connect $leaf
+  lappend sram_branches [list $sram $input [dict keys [lsort -stride 2 -index 1 -integer -decreasing $heads]]]
+}
+
 # The original gates and their nets now drive nothing.
 foreach gate $old_gates {
   odb::dbInst_destroy $gate
@@ -423,8 +496,9 @@ foreach net $old_nets {
     odb::dbNet_destroy $net
   }
 }
-utl::info FLW 910 [format "clk_core: %d clock pins in %d clusters, %d gates replaced by %d copies." \
-  [tcl::mathop::+ {*}[lmap pins [dict values $clock_groups] {llength $pins}]] [llength $leaves] [llength $old_gates] $gate_count]
+utl::info FLW 910 [format "clk_core: %d register and %d SRAM clock pins, %d clusters, %d gates in %d copies." \
+  [tcl::mathop::+ {*}[lmap pins [dict values $clock_groups] {llength $pins}]] [llength $clock_srams] [llength $leaves] \
+  [llength $old_gates] $gate_count]
 utl::info FLW 916 "clk_core: $late_count bin registers behind $late_pads more pads."
 if {$late_count == 0} {
   utl::error FLW 917 "clk_core: no bin register matched the late registers' pattern."
@@ -481,6 +555,44 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
   lappend trunk_nets $net
 }
 tree $leaves $levels $net
+
+# The tree's nets take at most eight loads. Where the first capture cluster's net is full, an SRAM branch goes to
+# the next cluster of its capture registers, then to the nets beside the first one under the same tree buffer.
+proc sibling_nets {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set found {}
+  foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clock_tree_* [$inst getName]]} {
+      lappend found [[$inst findITerm X] getNet]
+    }
+  }
+  return $found
+}
+foreach branch $sram_branches {
+  lassign $branch sram input ranked
+  set candidates [concat [lmap head $ranked {$head getNet}] [sibling_nets [[lindex $ranked 0] getNet]]]
+  set attached 0
+  foreach tree_net $candidates {
+    if {[llength [$tree_net getITerms]] < $fanout + 1} {
+      foreach iterm [$input getITerms] {
+        $iterm disconnect
+        $iterm connect $tree_net
+      }
+      odb::dbNet_destroy $input
+      utl::info FLW 923 "clk_core at $sram: from [$tree_net getName]."
+      set attached 1
+      break
+    }
+  }
+  if {!$attached} {
+    utl::error FLW 924 "clk_core: no tree net near the capture registers of $sram has room for its branch."
+  }
+}
 utl::info FLW 911 [format "clk_core trunk of %.0f um in %d stages to (%.0f, %.0f), then %d levels over %d clusters." \
   $length $stages $root_x $root_y $levels [llength $leaves]]
 
@@ -539,6 +651,20 @@ set sorted [lsort -real $arrivals]
 utl::info FLW 919 [format "clk_core clusters on global-route parasitics: first %.3f, 10%% %.3f, median %.3f, 90%% %.3f, last %.3f ns." \
   [lindex $sorted 0] [lindex $sorted [expr {[llength $sorted] / 10}]] [lindex $sorted [expr {[llength $sorted] / 2}]] \
   [lindex $sorted [expr {[llength $sorted] * 9 / 10}]] [lindex $sorted end]]
+proc late_arrival {iterm} {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+set register_arrivals {}
+dict for {chain pins} $clock_groups {
+  lappend register_arrivals {*}[lmap iterm $pins {late_arrival $iterm}]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+foreach entry $clock_srams {
+  set iterm [lindex $entry 1]
+  set arrival [late_arrival $iterm]
+  utl::info FLW 921 [format "clk_core at %s: %.3f ns, %+.3f ns from the registers' mean of %.3f ns." \
+    [[$iterm getInst] getName] $arrival [expr {$arrival - $register_mean}] $register_mean]
+}
 if {!$propagated} {
   unset_propagated_clock $clock
 }
