@@ -423,11 +423,13 @@ dict for {chain pins} $clock_groups {
 }
 
 # SRAM branches
-# An SRAM clock pin gets a leaf buffer of its own beside the pin, behind its own pads and gates but with no cluster
-# buffer, and hangs on the tree net that feeds the cluster of most of its capture registers. Its clock then leads
-# theirs by that one stage wherever the tree puts them, so the read data, which leave the SRAM late in the cycle, gain
-# the stage and the paths into the SRAM lose it. Hung on the tree by position instead, the SRAMs led the registers'
-# mean by 0.05 to 0.38 ns at the slow corner, and the tap SRAM's read missed by 0.062 ns on release 2.1's layout.
+# An SRAM clock pin gets a branch of its own, built like a register cluster's but with one leaf buffer beside the pin,
+# and joins the tree as if it lay at the cluster of most of its capture registers, so that both hang on one tree net.
+# The light branch then leads the capture registers a little, and the read data, which leave the SRAM late in the
+# cycle, keep that margin wherever the tree puts them. On release 2.1 the tap SRAM shared a cluster and a long leaf
+# net, came 0.419 ns after its capture registers and missed its read by 0.062 ns. A branch one stage shorter (no
+# cluster buffer) put the tap and STS SRAMs 0.34 to 0.37 ns before the registers' mean at the slow corner, and the
+# skew against the late bin registers came to 0.57 to 0.69 ns.
 proc capture_registers {net levels} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -447,7 +449,6 @@ proc capture_registers {net levels} {
   }
   return $found
 }
-set sram_branches {}
 foreach entry $clock_srams {
   lassign $entry chain iterm
   set sram [[$iterm getInst] getName]
@@ -465,6 +466,9 @@ foreach entry $clock_srams {
   if {[dict size $heads] == 0} {
     utl::error FLW 922 "clk_core: no register captures the read data of $sram."
   }
+  set head [lindex [lsort -stride 2 -index 1 -integer -decreasing $heads] 0]
+  lassign [pin_point $head] head_x head_y
+
   foreach gate $chain {
     if {[lsearch -exact $old_gates $gate] < 0} {
       lappend old_gates $gate
@@ -481,10 +485,13 @@ foreach entry $clock_srams {
     set net [clone_gate $gate $x $y $net]
     incr gate_count
   }
+  set net [new_buffer clock_cluster sg13g2_buf_8 $x $y $net]
   set leaf [new_buffer clock_leaf sg13g2_buf_4 $x $y $net]
   $iterm disconnect
   $iterm connect $leaf
-  lappend sram_branches [list $sram $input [dict keys [lsort -stride 2 -index 1 -integer -decreasing $heads]]]
+  lappend leaves [list $head_x $head_y $input]
+  utl::info FLW 923 [format "clk_core at %s: in the tree at (%.0f, %.0f), the cluster of %d of its capture registers." \
+    $sram $head_x $head_y [dict get $heads $head]]
 }
 
 # The original gates and their nets now drive nothing.
@@ -555,44 +562,6 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
   lappend trunk_nets $net
 }
 tree $leaves $levels $net
-
-# The tree's nets take at most eight loads. Where the first capture cluster's net is full, an SRAM branch goes to
-# the next cluster of its capture registers, then to the nets beside the first one under the same tree buffer.
-proc sibling_nets {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  set found {}
-  foreach iterm [[[$driver findITerm A] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match clock_tree_* [$inst getName]]} {
-      lappend found [[$inst findITerm X] getNet]
-    }
-  }
-  return $found
-}
-foreach branch $sram_branches {
-  lassign $branch sram input ranked
-  set candidates [concat [lmap head $ranked {$head getNet}] [sibling_nets [[lindex $ranked 0] getNet]]]
-  set attached 0
-  foreach tree_net $candidates {
-    if {[llength [$tree_net getITerms]] < $fanout + 1} {
-      foreach iterm [$input getITerms] {
-        $iterm disconnect
-        $iterm connect $tree_net
-      }
-      odb::dbNet_destroy $input
-      utl::info FLW 923 "clk_core at $sram: from [$tree_net getName]."
-      set attached 1
-      break
-    }
-  }
-  if {!$attached} {
-    utl::error FLW 924 "clk_core: no tree net near the capture registers of $sram has room for its branch."
-  }
-}
 utl::info FLW 911 [format "clk_core trunk of %.0f um in %d stages to (%.0f, %.0f), then %d levels over %d clusters." \
   $length $stages $root_x $root_y $levels [llength $leaves]]
 
