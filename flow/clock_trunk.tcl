@@ -423,13 +423,12 @@ dict for {chain pins} $clock_groups {
 }
 
 # SRAM branches
-# An SRAM clock pin gets a branch of its own, built like a register cluster's but with one leaf buffer beside the pin,
-# and joins the tree as if it lay at the cluster of most of its capture registers, so that both hang on one tree net.
-# The light branch then leads the capture registers a little, and the read data, which leave the SRAM late in the
-# cycle, keep that margin wherever the tree puts them. On release 2.1 the tap SRAM shared a cluster and a long leaf
+# An SRAM clock pin gets a branch of its own, built like a register cluster's but with one leaf buffer beside the pin.
+# It joins the tree at the cluster that holds most of its capture registers, so that its clock follows theirs and not
+# that of the registers that happen to lie near the pin. On release 2.1 the tap SRAM shared a cluster and a long leaf
 # net, came 0.419 ns after its capture registers and missed its read by 0.062 ns. A branch one stage shorter (no
-# cluster buffer) put the tap and STS SRAMs 0.34 to 0.37 ns before the registers' mean at the slow corner, and the
-# skew against the late bin registers came to 0.57 to 0.69 ns.
+# cluster buffer) led the capture registers by 0.12 to 0.28 ns at the slow corner, but put the tap and STS SRAMs 0.34
+# to 0.37 ns before the registers' mean, and the skew against the late bin registers came to 0.57 to 0.69 ns.
 proc capture_registers {net levels} {
   set found {}
   foreach iterm [$net getITerms] {
