@@ -94,7 +94,8 @@ Units
    * - ``red_residual_file``
      - 64 entries x 20 bits of flops, one write port and L read ports
    * - ``red_recorr_lane`` (x L)
-     - ceil(32/L) bins of 22-bit I/Q accumulators in a rotating ring
+     - ceil(32/L) bins of 22-bit I/Q accumulators in a rotating ring with a carry for each 4-bit group, the
+       loop's adder (``red_recorr_lane_adder``) and its data selects (``red_recorr_lane_mux``)
    * - ``red_energy``
      - pipelined sum of squares, threshold compare, worst-bin tracker
    * - ``red_result_port``
@@ -164,10 +165,77 @@ applied a block at a time. A block's even group starts only when all 16 of its s
 port never waits, and a step waits until every block that it reads is completely written. Sample indices are kept in
 14 bits. The sequencer asserts the second half of the rule at every residual write.
 
-The one-cycle loop runs from a lane's address register through the 64:1 read multiplexer, the conditional negate and
-the 22-bit adder into the accumulator. The estimate at the slow corner is 0.5 ns clock to output, 0.8 ns select
-fan-out, 1.3 ns of multiplexer levels, 0.5 ns buffer and negate, 1.7 ns add and 0.3 ns setup. That leaves about
-1.6 ns for wire after uncertainty and OCV.
+Bin ring and read loop
+----------------------
+
+Each bin of a lane is held as a 22-bit I word and a 22-bit Q word in one of four rows, row 0 being the head and
+row 3 the tail. At every step or rotation the head passes through the adder into the tail, rows 3 and 2 move up one,
+and row 1 moves into the head. The adder does not carry across the bin's 4-bit groups (``GROUP_BITS`` and
+``BIN_GROUPS`` in ``red_pkg``, six groups with the top one two bits wide). The carry out of each of the five lower
+groups is stored with the bin in its row and moves up the ring with it. As a bin moves from row 1 to the head, a
+22-bit add puts its five carries back in, from register to register over a whole cycle. The head therefore always
+holds a whole sum, so the adder's base has no carries, ``head`` keeps its meaning and the energy unit is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Register (each lane)
+     - Flops
+     - Content
+   * - ``address_q``
+     - 6
+     - file entry of the next read
+   * - ``read_select_low[s]``, ``read_select_high[s]``, s = 0 to 3
+     - 44
+     - one-hot low and binary high select of the read multiplexer, one copy for each 5-bit slice of the read word
+   * - ``bin_i_q[r]``, ``bin_q_q[r]``, r = 0 to 3
+     - 176
+     - the bins, whole in row 0 and without their group carries in rows 1 to 3
+   * - ``carry_i_q[r]``, ``carry_q_q[r]``, r = 1 to 3
+     - 30
+     - the carries into groups 1 to 5 of the bin in row r
+   * - total
+     - 256
+     - 2,048 in the eight lanes, of which 240 are group carries
+
+The read data arrive last in the loop. Every term that does not depend on them (the base, the polarity, the mask and
+the +1 of the negation) is formed first, and each data bit only selects between two terms. In the three low groups
+(bits 0 to 11, whose bits 10 and 11 repeat the residual's sign) a data bit selects its position's propagate and
+generate terms for a residual bit of one or of zero, and a 4-bit prefix network follows. In the three high groups
+every operand bit is the sign, so the sign selects between the two sums of the group's base with its operand for a
+sign of one and for a sign of zero, with their carries out. The selects are instances of ``red_recorr_lane_mux``,
+whose hierarchy synthesis keeps. Without it, mapping rebuilt the operand from the data and the polarity ahead of a
+fan-out tree, and the worst read port kept only +0.327 ns at placement (run Q1). A rotation without a step adds
+zero, so the tail always takes the adder's output and needs no data multiplexer. The cycle behaviour is that of the
+single 22-bit add that the ring replaced.
+
+The one-cycle loop runs from a lane's select register through the file's read multiplexer and the lane's selects and
+prefix network into a bin or carry register of the tail row. Both kinds of register take the late clock of the
+recorrelation lanes (section Clocks). Run Q2 measured the worst loop at global route at 6.666 ns on port 1, ending at
+the carry into group 3 of lane 1's tail row, while the carry registers still took the common clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   * - Stage (run Q2, slow corner, global-route parasitics)
+     - ns
+   * - select register, clock to output
+     - 0.55
+   * - select fan-out through three ``sg13g2_buf_2``
+     - 1.13
+   * - the file's multiplexer
+     - 1.35
+   * - wire buffers back to the lane
+     - 0.65
+   * - the lane's select, prefix network and carry
+     - 1.07
+   * - data path
+     - 4.74
+
+The lane's part took 2.53 ns at global route with the single 22-bit add, on release 2.0's layout (run A1). The read
+ports of each run are in the run record *Release 3.0, unfinished* (section Read loop).
 
 Energy and result
 =================
@@ -218,7 +286,9 @@ six SRAMs' 450,338 um². This replaces the first estimate of 32,000 cells. About
 buffers inserted by ABC, and about 3,500 drive only the prefix adders' kept nets. The floorplan stage removes both, so
 the floorplan starts from about 36,500 cells and 629,000 um². Scan adds about 88,500 um² without adding cells. The
 replica lanes, the recorrelation lanes and the file's read multiplexers hold 72% of the synthesized cells. Run S2
-gives the size of every unit (``runs/size.rst``).
+gives the size of every unit (``runs/size.rst``). Release 3.0's RTL, with the
+bin ring's group carries, synthesizes to 43,298 standard cells (run Q5), and placement adds 712 spare and tie cells
+(section Spare cells).
 
 Pass timeline
 -------------
