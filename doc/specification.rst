@@ -642,7 +642,7 @@ rebalance. A trunk of ``sg13g2_buf_16`` about every 500 um on double-width Metal
 three taps: the west group (tap and STS ports, replica lanes, sequencer), the sample stack and FIFO, and the cluster
 with the energy unit. Below each tap the tree spans at most about 300 um, with at most eight sinks a buffer, and a
 buffer follows each clock gate so that the gate drives a light load. Every replica and recorrelation lane has its own
-clock gate, 16 in all, each enabled from a flop output. The SRAM clock pins hang on the register tree.
+clock gate, 16 in all, each enabled from a flop output.
 
 .. list-table::
    :header-rows: 1
@@ -665,10 +665,31 @@ clusters; levels of at most eight ``sg13g2_buf_16`` a buffer, also at double wid
 (two levels over run B2's 417 clusters); below them, for every group of at most 64 clock pins within 300 um, its own
 copy of the chain of clock gates in front of it (a gate's registers can lie 1,000 um apart), a cluster buffer after
 the gates, and leaf buffers of at most eight pins within 100 um (``sg13g2_buf_8``, or ``sg13g2_buf_4`` for at most
-four pins that all lie within 50 um of their centroid along the axes). The recorrelation lanes' bin registers take two
-``sg13g2_buf_4`` more between their gates and their cluster buffer, about 0.26 ns at the slow corner, which the
-read loop that ends at them gains while they stay inside the tree's spread. Every clock net is routed on Metal4 and
-Metal5. The runs' figures are in ``runs/clock_tree.rst``.
+four pins that all lie within 50 um of their centroid along the axes). The recorrelation lanes' bin and group carry
+registers take two ``sg13g2_buf_4`` more between their gates and their cluster buffer, about 0.26 ns at the slow
+corner, which the read loop that ends at them gains while they stay inside the tree's spread. The carry registers
+joined them after run Q2, on which every worst read-port endpoint at global route was a carry register on the
+common clock. Every clock net is routed on Metal4 and Metal5. The runs' figures are in ``runs/clock_tree.rst``.
+
+A hard placement blockage is taken as occupied only in the rows that it overlaps along x, and a cluster whose pins
+lie on both sides of a hard blockage is halved, as is one that needs more than eight leaf buffers. The sample
+stack's back gap lies between two SRAMs, so the centroid of a cluster that spans it falls on an SRAM or the
+blockage, and its buffer is placed far from its pins (run Q3 before the fix, run record *Release 3.0, unfinished*,
+section Spare cells and the clock tree).
+
+Each SRAM clock pin has a branch of its own, built as a register cluster's is, with copies of the clock gates in
+front of it and a cluster buffer, and with one leaf buffer beside the pin. The branch joins the tree at the cluster
+that holds most of the SRAM's capture registers, which the hook finds by walking from the read-data pins, so that
+the SRAM's clock follows theirs and not that of the registers that happen to lie near its pin. Clustered with those
+registers instead, an SRAM's arrival depended on where it fell in the tree (on release 2.1 the tap SRAM shared a
+cluster buffer with a 195 fF net). On release 2.0's placement the SRAMs then arrive from 0.25 ns before to 0.07 ns
+after the registers' mean at the slow corner (run Q4).
+
+The SRAM clocks do not lead their capture registers by a planned offset. An early clock would give the read data,
+which leave an SRAM 5.04 to 5.46 ns after its clock at the slow corner, 0.2 to 0.4 ns more, but the late bin
+registers sit 0.24 to 0.33 ns after the registers' mean, so such a lead does not fit in the 0.6 ns skew limit. A
+branch one stage shorter, without the cluster buffer (run Q4a), put the tap and STS SRAMs 0.34 to 0.37 ns ahead of
+the registers' mean and took the skew at the slow corner to 0.565 to 0.693 ns.
 
 clk_fe has a small local tree at the FIFO.
 
