@@ -966,6 +966,70 @@ with the changed nets, guided along their own old wires, in at most two more rou
 nets that the ECO routes again. The new cells keep their signal and clock pins clear of held Metal2. The changed
 nets' wiring is then written into the patched database path by path.
 
+Spare cells
+===========
+
+The layout holds spare cells for later metal-only changes of the released layout, the first of them being the
+drain-state stall under a bin tag upset (section Verdict code). There are 486 spare gates in 54 groups and 32 spare
+scan flops, 518 cells in all, 0.98% of the 52,775 cells placed in run Q3. With their 194 tie cells they are 712
+cells in 7,555 um².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14
+
+   * - Cell
+     - In a group
+     - Total
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 108
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 108
+   * - ``sg13g2_inv_1``
+     - 2
+     - 108
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 54
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 54
+   * - ``sg13g2_buf_2``
+     - 1
+     - 54
+   * - ``sg13g2_sdfrbpq_1``
+     -
+     - 32
+   * - ``sg13g2_tielo``
+     - 3
+     - 194, of which 32 for the flops
+
+The gate groups are made after the final global placement (``flow/spare_gates.tcl``), one at each point of a
+150 um grid over the core. Each group is moved up to 40 um to the least crowded spot that lies clear of the SRAMs,
+their pin channels, the channel mouths, the placement blockages and 60 um around every pin buffer. The 17 inputs of
+a group are tied low through its three tie cells, each of which drives at most six of them. The gates, the tie
+cells and the tie nets are dont_touch. In run Q3 the groups lie from x = 83 to 1,666 um and from y = 96 to
+1,083 um, and none spans more than 23.8 um.
+
+The spare flops are made after the placement without pins (``flow/spare_flops.tcl``, from the scan stitch), each
+beside an ungated clk_core scan flop. These registers are chosen clear of the SRAMs, their pin channels, the
+blockages and an 80 um band along the core's edge, and spread out from the centre. A spare flop's data input is
+tied low by a tie cell of its own, its reset comes from its neighbour's reset net and its scan enable from
+``scan_en``. The flops are not dont_touch, so that the tree builder takes them as ordinary sinks and balances them,
+and the stitch puts them in the chains, which then hold 690 or 691 clk_core flops each (686 or 687 without the
+spares). In run Q3 each spare flop lies 3.8 to 21.5 um from its register.
+
+Every spare cell is named ``spare_*`` and carries the string property ``spare``. ``scripts/list_spares.tcl`` finds
+them by both, lists each group's place and each flop with its register, and counts them by master. It fails on a
+missing spare, a count or mix that is off, a gate input that is not on a spare tie cell, a gate that is used or not
+dont_touch, a flop that is gated, dont_touch or far from its register, and a spare in an SRAM's keep-out, a pin
+channel, the sample channels, a blockage or within 30 um of a pin buffer. ``make own-spares`` runs it on the routed database and ``make spares-placed`` on the placed one. ``make spares-fault``
+(``tests/spares/untie_fault.tcl``) takes one gate input off its tie, and the listing must then fail; on run Q3's
+placement it reported ``spare_group_00_and_or/A1 unconnected`` and ``spare check: 1 failed``. Both targets are part
+of ``make ci``.
+
 Power grid
 ==========
 
