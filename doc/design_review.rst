@@ -492,24 +492,36 @@ finding.
      - high
      - +1.2 ns on every read port at global route at 6.666 ns, every other path at 0 ns or better at placement, and
        one trial of the new cluster through detailed route and extraction before the 3.0 RTL is frozen.
-     - Not yet run. Analysis A1 timed run W1's routed layout of release 2.0, on which release 2.1's ECO was made, at
-       6.666 ns. Its read ports are at -0.149 to -0.576 ns after extraction and +0.016 to +0.281 ns at global route,
-       a loss of 0.26 to 0.71 ns (run record *Release 3.0, unfinished*, section Run W1's layout at 6.666 ns).
+     - Run Q2 (the group-carry loop of e686438, to global route) reads every port at +1.060 ns or better at
+       placement and +1.217 to +1.667 ns at global route by ``scripts/port_report.tcl`` at 6.666 ns, against
+       -0.262 to +0.392 and +0.272 to +0.546 ns on release 2.0's layout (run W1's first leg). The script's
+       global-route figures use the platform's RC without the flow's slow capacitance scale and read about 0.28 ns
+       kinder than the flow's (analysis A1), so port 1 clears the bar by 0.017 ns only. Detailed route and
+       extraction of a 3.0 cluster have not yet run (run record *Release 3.0, unfinished*, section Read loop).
    * - S2
      - A second copy of the file's storage or a carry for every bin bit takes the cluster to about 82% and the block
        past the floorplan check's 72% as placed.
      - high
      - An area budget against the floorplan check's bars and the cluster's density, spares and repair counted, with
        only low-area candidates for the loop.
-     - Not yet run. No RTL change for the loop has landed.
+     - The loop's change (240 group carry flops) passes the floorplan check in run Q2: 66.2% as placed against
+       72%, and the cluster at 67% of its region. At the floorplan stage the cluster holds 18,079 cells in
+       374,670 um², 61% of the region, against 19,763 cells and 370,094 um² in run base0. With the spares (run Q3) the block is at 54.5% at the
+       outline and 66.4% as placed (54.24% and 66.02% without them), and the cluster region at 69.8%, 0.38 points
+       more, with 25 of the 54 spare groups in it.
    * - S3
      - The locked testbench checks cycle timing (the clear request three cycles after RESTART, the window within
        16,660 cycles) and already has the twelve runs that sign-off allows.
      - high
      - New registers only where the ports do not see their latency, at most 13 cycles more a window. A surviving
        mutant is answered by a new case file run in a locked case's place.
-     - Not yet run on a 3.0 RTL. The merged tree, which has release 2.1's function, passes the bench (12 of 12,
-       window 16,647 cycles) and the mutant bars (28 of 30, 18 of 20 in control).
+     - On the 3.0 RTL (fce4796) sign-off's function checks pass: the bench 12 of 12 with the window at 16,647
+       cycles as before, coverage (lines 98.9%, branches 97.9%) and the mutants (28 of 30, 19 of 20 in control).
+       No mutant of the new loop logic survives. None of the three survivors can be caught by a new case file.
+       ``active_q`` never reset needs a bench change, which stays pending with the change given,
+       ``read_pending_q`` stuck at 1 shows only with an SRAM model whose output changes between reads, and entry
+       1's clock-gate enable with ``~clear_req_fe`` stuck at 1 changes no port (run record *Release 3.0,
+       unfinished*, section Surviving mutants).
    * - S4
      - A new clock tree moves the mean clk_core insertion to which the chip balances the ranging engine's stream
        flops (1.923, 1.250 and 0.875 ns in release 2.1's models), and a new layout can move pins.
@@ -518,8 +530,9 @@ finding.
        a change. Every pin and the outline are compared with a committed start of release 2.1.
      - ``scripts/pin_check.tcl`` (``make own-pins``) passes on run W1's release 2.1 and release 2.0 databases and
        fails on a pin moved by three tracks and on two pins swapped. It has not yet run on a 3.0 layout. The mean
-       insertion is not yet measured on a 3.0 layout. Run base3's median cluster arrival on global-route
-       parasitics, 1.924 ns against W1's 1.918 ns, is a tree-stage figure only.
+       insertion is not yet measured on a 3.0 layout. With the committed hook on release 2.0's placement (run Q4,
+       the flow's global route) the register means are 1.932, 1.243 and 0.857 ns at slow, typical and fast,
+       within 0.018 ns of release 2.1's 1.923, 1.250 and 0.875 ns.
    * - S5
      - The crossings, reset pins and ``scan_in`` were bounded at 7.5 ns, more than one clk_core period at 6.666 ns,
        and a Gray read pointer can step on consecutive edges.
