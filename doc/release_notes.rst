@@ -44,20 +44,47 @@ Landed so far
 - On the merged RTL the flow's global placement diverged (GPL-0305) in runs base0, base1 and base2 and in CI's first
   run. Its routability rounds now end at a weighted congestion of 1.16, and trial x4 and run base3 placed with it
   (run record *Release 3.0, unfinished*, section Global placement).
+- The bin ring keeps a carry for each 4-bit group, so the read loop's add is a 4-bit add a group, and the carries
+  are added back as a bin moves into the head, where ``head`` stays a whole sum (f6177b5, 53c3298, abac13d, e686438).
+  Every term that does not need the read data is formed first, and each data bit only selects between two terms.
+  The cycle behaviour is unchanged, and the lanes gain 240 flops (specification, section Recorrelation). Run Q2
+  read every port at +1.217 ns or better at global route at 6.666 ns, where release 2.0's layout has +0.272 ns,
+  and passed the floorplan check at 66.2% as placed. On the 3.0 RTL (fce4796) sign-off's function checks pass, the
+  bench 12 of 12 with the window at 16,647 cycles and the mutants 28 of 30 and 19 of 20 in control. Its first
+  synthesis (run Q5) has 43,298 standard cells, against 47,541 in release 2.x.
+- The group carry registers take the bin registers' late clock (3beb10e).
+- 486 spare gates in 54 groups and 32 spare scan flops, with 194 tie cells, are placed over the core for later
+  metal-only changes (dd4a7d9, 8d4c6d8, abd9ae4), 0.98% of run Q3's cells. ``scripts/list_spares.tcl`` lists them
+  and fails on a missing, untied or unprotected spare (specification, section Spare cells). The clk_core chains
+  hold 690 or 691 flops with the spare flops, against 686 or 687.
+- The clock tree hook takes a blockage only in the rows that it overlaps along x and halves a cluster whose pins
+  lie on both sides of a hard blockage (ea821af). With the spares the earlier hook had built a leaf at 3.494 ns and placed a
+  cluster buffer past a row end. On base3's placement the fixed hook builds the same 3,248 clock cells.
+- Each SRAM clock pin has a branch of its own that joins the tree at the cluster of most of its capture registers
+  (6e0b2da, 9d16f5c, 200cdc2). On release 2.0's placement (run Q4) the tap SRAM's read at the slow corner keeps
+  +0.318 ns at global route instead of +0.078 ns, and the register means stay within 0.018 ns of release 2.1's.
+  The planned lead of the SRAM clocks could not be held within the 0.6 ns skew limit (specification, section
+  Clocks).
 
 Open
 ----
 
-- At 6.666 ns the routed layout under release 2.1 (run W1's first leg, release 2.0's layout) misses setup by
-  0.576 ns. Analysis A1 finds 155 failing endpoints in the read loop of every lane and 6 on the tap SRAM read. No RTL
-  change for the read loop or the SRAM reads has landed.
-- Run base3 placed and built its clock tree at the head, but its incremental global route after timing repair
-  stopped on congestion (GRT-0232), which has not been read yet.
-- The spares, the clock insertion of a 3.0 layout, both configurations' record rows, the hand-off views for both
-  grades and the release run are not done.
-- Four mutants survive on the merged tree: ``u_sequencer.active_q`` never reset, ``u_sample_store.read_pending_q``
-  stuck at 1, a recorrelation lane's select enable stuck at 1, and the clock-gate enable of ``u_sample_fifo`` entry 1
-  with ``~clear_req_fe`` stuck at 1.
+- No 3.0 layout has reached detailed route, so the loop's loss from global route to extraction, which the +1.2 ns
+  bar at global route is meant to cover, is not measured. Port 1 of run Q2 clears the bar by 0.017 ns only, by the
+  port report's RC, which reads about 0.28 ns kinder than the flow's.
+- Global route after timing repair has failed on congestion in two runs. Run base3 (release 2.1's RTL, b9cdb5c)
+  stopped with GRT-0232 after repair had inserted 285 buffers and resized 899 cells without meeting setup, and run
+  Q3 (the loop RTL of e686438 with the spares, before the SRAM branch) stopped the same way after repair ended
+  0.085 ns short of its margin. Run Q2, the loop RTL without the spares, completed global route. Runs Q5 (fce4796,
+  without the spares) and Q6 (2481690, with the spares, the tree fixes and the SRAM branch) are running.
+- The spares' placement put five of bank 1's capture registers in bank 2's channel, because one region holds both
+  channels. The tree hook's fix keeps their clusters on one side of the sample stack's back gap, but the placement
+  is not yet corrected.
+- Three mutants survive on the 3.0 RTL: ``u_sequencer.active_q`` never reset, ``u_sample_store.read_pending_q``
+  stuck at 1, and the clock-gate enable of ``u_sample_fifo`` entry 1 with ``~clear_req_fe`` stuck at 1. No case file
+  can catch them. The first needs a bench change (run record *Release 3.0, unfinished*, section Surviving mutants).
+- The clock insertion on a 3.0 layout, sign-off of either grade, both configurations' record rows, the hand-off
+  views for both grades and the release run are not done.
 - The drain-state stall under a bin tag upset stays as in release 2.1 (specification, section Verdict code).
 
 Release 2.1
