@@ -323,6 +323,59 @@ and the floorplan stage removes both, so the floorplan starts from about 36,500 
 about 88,500 um² without adding cells. The lanes and the read multiplexers are 72% of the cells, and no other lane
 count can be built by this RTL.
 
+Release 3.0's first synthesis
+=============================
+
+Run Q5 synthesized the 3.0 RTL of fce4796 with the flow's own synthesis at 6,666 ps. Its netlist holds 43,304
+cells with the six SRAMs, that is 43,298 standard cells, against 47,541 in release 2.x's netlist of run R5. The
+placement then adds the spare cells (specification, section Spare cells), which were not in R5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Standard cells
+     - Release 3.0
+     - Release 2.x
+   * - synthesis (runs Q5 and R5)
+     - 43,298
+     - 47,541
+   * - spare gates and flops added at placement
+     - 518
+     - -
+   * - their tie cells
+     - 194
+     - -
+   * - synthesis with the spares
+     - 44,010
+     - 47,541
+
+At the floorplan stage the group-carry loop of e686438 (run Q2) has fewer cells in the recorrelation lanes but more
+flops, and the cluster's area is almost unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Floorplan stage
+     - Q2
+     - base0
+   * - recorrelation lane cells
+     - 8,236
+     - 9,972
+   * - recorrelation lane flops
+     - 2,048
+     - 1,808
+   * - cluster cells
+     - 18,079
+     - 19,763
+   * - cluster area (um²)
+     - 374,670
+     - 370,094
+
+After placement run Q3 holds 52,775 cells, of which 712 are spare and tie cells (7,555 um²), and 52,063 without
+them. Run Q5's netlist has not been split by unit as S2's was.
+
 Not checked
 ===========
 
