@@ -887,6 +887,90 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - 0 (34.42%, first pass)
      - -
      - -
+   * - Q1
+     - 53c3298
+     - trial of the read loop with a carry per 4-bit group and early terms, the data selects not kept as a
+       module. Synthesis rebuilt the operand from the data and the polarity ahead of a fan-out tree, and the
+       worst read port (port 6) kept +0.327 ns.
+     - placed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Q2
+     - e686438
+     - the group-carry loop with the selects kept (``red_recorr_lane_mux``), through global route at 4 threads.
+       Read ports +1.060 to +1.786 ns placed (ideal clocks) and +1.217 to +1.667 ns at global route by the port
+       report at 6.666 ns, every worst endpoint at global route a carry register. Floorplan check passed (66.2%
+       as placed, cluster 67% of its region). Design area 1,427,430 um² with the SRAMs, 71.5% of the core (W1:
+       71.1%).
+     - global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Q3
+     - not committed: e686438's RTL with the spares of abd9ae4, the tree fix of ea821af from the tree stage on
+     - the spares. Placed at 66.4% (54.5% at the outline), cluster region 69.8%, boundary 158 of 158, scan shift
+       26 of 26. The tree stage first failed (a leaf at 3.494 ns, DPL-0033) and passed with the fix (clusters
+       1.762 to 2.302 ns on global-route parasitics). Setup repair ended 0.085 ns short of its margin, and the
+       incremental global route stopped (GRT-0704, GRT-0232).
+     - global route (failed after repair)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Q4a
+     - 6e0b2da, on W1's first leg's placement
+     - SRAM branches one stage shorter, without a cluster buffer. The tap and STS SRAMs came 0.34 to 0.37 ns
+       before the registers' mean, and the skew at the slow corner was 0.565 to 0.693 ns.
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Q4
+     - 200cdc2's hook (the SRAM branches of 9d16f5c), on W1's first leg's placement
+     - each SRAM on a branch with a cluster buffer, joined at its capture registers' cluster. Register means
+       1.932, 1.243 and 0.857 ns at slow, typical and fast, skew 0.488 ns at slow, every SRAM read at slow
+       +0.206 ns or better on the flow's global route (tap +0.318 ns).
+     - global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Q5
+     - fce4796
+     - the 3.0 RTL without the spares through the flow at 8 threads. Synthesis: 43,298 standard cells. Running
+       through global route.
+     - running
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Q6
+     - 2481690
+     - the 3.0 RTL with the spares, the tree fixes and the SRAM branches through the flow. Running through
+       global route.
+     - running
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary
@@ -898,8 +982,8 @@ ECO's trials Y1 to Y7 and T4 and runs D1, D2, F1 and F2, and the earlier stage's
 (release 2.0's trials T5, T6 and T9, run H1 and its release run H2) with ``signoff_t5.txt``, ``signoff_h1.txt``,
 ``boundary_h1.txt``, ``handoff_h1.txt``, ``signoff_h2.txt``, ``boundary_h2.txt``, ``handoff_h2.txt`` and
 ``signoff_j1.txt`` (the release commit's sign-off on H2's database), ``signoff_v6.txt``, ``signoff_w1.txt`` and ``handoff_w1.txt`` (release 2.1).
-``correlation.rst`` also has U2, B2 and C1 against N2. The run record *Release 3.0, unfinished* has A1, base0 to base3
-and trials x1, x3 and x4.
+``correlation.rst`` also has U2, B2 and C1 against N2. The run record *Release 3.0, unfinished* has A1, base0 to base3,
+trials x1, x3 and x4, and runs Q1 to Q6.
 
 Lane count
 ==========
