@@ -3,8 +3,9 @@ Release 3.0, unfinished
 =======================
 
 Release 3.0 is the block's 150 MHz speed grade, a new implementation from RTL that stays a drop-in for release 2.1.
-The tree holds release 2.1's function since 1253860, and its flow builds for clk_core at 6.666 ns. No 3.0 layout
-has been signed off. Release 2.1 (run W1) stays the hand-off.
+The tree holds release 2.1's function since 1253860, and its flow builds for clk_core at 6.666 ns. Since e686438 the
+read loop has 3.0's group carries, and since 29e5aff the layout has spare cells. No 3.0 layout has reached detailed
+route or been signed off. Release 2.1 (run W1) stays the hand-off.
 
 Run W1's layout at 6.666 ns
 ===========================
@@ -276,3 +277,262 @@ The front-end reset's path counts from the mean clock arrival, so about 2.03 ns 
 delay cells add 1.64 ns. In shift mode only the bound on the FIFO write side applies, and the read pointer, clear
 request and alive level are timed as clk_core to clk_fe paths at 40 ns, with hold at +1.09 ns at the slow corner.
 The fast corner was not measured for these paths.
+
+Read loop
+=========
+
+The bin ring now keeps a carry for each 4-bit group, and the loop's add forms every term that does not need the
+read data first (specification, section Recorrelation). Trial Q1 (53c3298) left the data selects to synthesis,
+which rebuilt the operand from the data and the polarity ahead of a fan-out tree, and its worst read port kept
++0.327 ns at placement. With the selects in a module that synthesis keeps, run Q2 (e686438) took the RTL through
+global route at four threads. The figures below are all from ``scripts/port_report.tcl`` at 6.666 ns, with ideal
+clocks at placement and propagated clocks at global route. Release 2.0's layout is run W1's first leg.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - W1 placed (ns)
+     - Q2 placed (ns)
+     - W1 global route (ns)
+     - Q2 global route (ns)
+   * - 0
+     - +0.291
+     - +1.561
+     - +0.355
+     - +1.547
+   * - 1
+     - +0.114
+     - +1.294
+     - +0.301
+     - +1.217
+   * - 2
+     - +0.103
+     - +1.060
+     - +0.546
+     - +1.333
+   * - 3
+     - +0.392
+     - +1.442
+     - +0.448
+     - +1.654
+   * - 4
+     - -0.178
+     - +1.751
+     - +0.537
+     - +1.472
+   * - 5
+     - -0.219
+     - +1.738
+     - +0.355
+     - +1.667
+   * - 6
+     - -0.085
+     - +1.786
+     - +0.389
+     - +1.577
+   * - 7
+     - -0.262
+     - +1.471
+     - +0.272
+     - +1.426
+
+Every port of Q2 is above the bar of +1.2 ns at global route, but the script uses the platform's RC without the
+flow's slow capacitance scale. On W1's layout it reads about 0.28 ns kinder than the flow's global route of
+analysis A1 (port 1: +0.301 against +0.016 ns), so port 1 clears the bar by 0.017 ns only. At global route every
+worst endpoint was a group carry register of the tail row, which then still took the common clock. The worst loop,
+port 1, ends at the carry into group 3 of lane 1's tail row:
+
+.. code-block:: text
+
+     3    0.055    0.293    0.546    2.342 v g_recorr[1].u_lane/read_select_low[13]$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)
+     6    0.091    0.247    0.409    2.751 v u_residual_file/fanout10394/X (sg13g2_buf_2)
+     8    0.080    0.215    0.386    3.137 v u_residual_file/fanout10393/X (sg13g2_buf_2)
+     8    0.067    0.185    0.333    3.470 v u_residual_file/fanout10392/X (sg13g2_buf_2)
+   ...
+     2    0.010    0.086    0.259    5.728 ^ g_recorr[1].u_lane/u_add_q/g_group[2].g_prefix.g_level[0].g_select.u_mux/_5_/X (sg13g2_mux2_1)
+   ...
+                   0.172    0.003    6.539 ^ g_recorr[1].u_lane/carry_q_q[12]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
+                                     1.217   slack (MET)
+
+Its select fan-out through three ``sg13g2_buf_2`` takes 1.13 ns, the file's multiplexer 1.35 ns, the wire buffers
+back to the lane 0.65 ns and the lane's logic 1.07 ns, where the single 22-bit add took 2.53 ns on W1's layout at
+global route. The capture clock of that carry register came 0.152 ns before the launching select register's.
+Commit 3beb10e therefore gives the carry registers the bin registers' late clock. No run has yet measured the loop
+with it.
+
+Q2 passed the floorplan check at 66.2% as placed (72% allowed), with the cluster at 67% of its region. At the
+floorplan stage the cluster holds 18,079 cells in 374,670 um², 61% of the region, against 19,763 cells and
+370,094 um² in run base0. The lanes have 8,236 cells against 9,972 and 2,048 flops against 1,808. Q2's design area
+at global route is 1,427,430 um² with the SRAMs, 71.5% of the core, against W1's 71.1%. Detailed route and
+extraction of a 3.0 cluster have not run, so the loss from global route to extraction is not yet known for it.
+
+Spare cells and the clock tree
+==============================
+
+Run Q3 placed the loop RTL of e686438 with the spares (specification, section Spare cells). The spares cost little
+at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Q3
+     - Without spares
+     - With spares
+   * - utilization at the outline
+     - 54.24%
+     - 54.5%
+   * - utilization as placed
+     - 66.02%
+     - 66.4%
+   * - cluster region
+     -
+     - 69.8% (+0.38 points, 25 of the 54 groups in it)
+   * - clk_core chains
+     - 686 or 687 flops
+     - 690 or 691 flops
+   * - clk_fe chain
+     - 609 flops
+     - 609 flops
+
+On the placed database the boundary check passed 158 of 158, the scan shift check 26 of 26, and the spare listing
+passed. The tree stage then failed:
+
+.. code-block:: text
+
+   [INFO FLW-0919] clk_core clusters on global-route parasitics: first 1.770, 10% 1.827, median 1.895, 90% 2.052, last 3.494 ns.
+   [WARNING DPL-0004] Placed in rows check failed (1).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The spares' placement had put five of bank 1's capture registers in bank 2's channel, because one placement region
+holds both channels. The hook's clustering then took registers from both channels into three clusters that span
+the sample stack's back-gap blockage. Such a cluster's centroid lies on an SRAM or the blockage, so one cluster
+buffer went 208 um from its centroid and its leaf reached 3.494 ns. The hook's blockage bookkeeping also took the
+back-gap blockage in the rows that it crosses in height only, among them short rows that end at 952.32 um, and a
+cluster buffer was placed 4.3 um past a row end. Commit ea821af takes a blockage only in the rows that it overlaps
+in x, and halves a cluster whose pins lie on both sides of a hard blockage. On base3's placement the fixed hook
+builds the same 3,248 clock cells as before. With the fix Q3's tree stage passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters on global-route parasitics
+     - First (ns)
+     - 10% (ns)
+     - Median (ns)
+     - 90% (ns)
+     - Last (ns)
+   * - Q3, earlier hook
+     - 1.770
+     - 1.827
+     - 1.895
+     - 2.052
+     - 3.494
+   * - Q3, ea821af
+     - 1.762
+     - 1.845
+     - 1.914
+     - 2.056
+     - 2.302
+   * - base3, without spares
+     - 1.769
+     - 1.853
+     - 1.924
+     - 2.051
+     - 2.291
+
+The five capture registers in the wrong channel remain. Their placement is open.
+
+Global route after repair
+=========================
+
+Run base3 (b9cdb5c, release 2.1's RTL) failed its incremental global route after repair had inserted 285 buffers
+and resized 899 cells without meeting setup (GRT-0232). Run Q3 failed the same way after the tree fix. Its setup
+repair ended 0.085 ns short of the repair margin at a bin register of lane 5, and the route stopped:
+
+.. code-block:: text
+
+       final |       0 |    1073 |      360 |      0 |   355 |    +0.8% |   -0.085 |       -4.1 |       -0.2 |   1294 | g_recorr\[5\].u_lane/bin_i_q\[3\]\[19\]$_DFFE_PP_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [WARNING GRT-0704] Try reduce the layer adjustment from 10% to 6%
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Run Q2, the loop RTL without the spares, completed its global route. Run Q5 (fce4796, the loop RTL without the
+spares, eight threads) and run Q6 (2481690, with the spares, the tree fixes and the SRAM branches) are running
+through global route.
+
+SRAM clocks
+===========
+
+The hook had clustered each SRAM clock pin with the registers that lay near it, so its arrival depended on where
+it fell in the tree. On release 2.1 the tap SRAM shared a cluster buffer with a 195 fF net. Each SRAM now has a
+branch of its own that joins the tree at the cluster of most of its capture registers (specification, section
+Clocks). A first branch one stage shorter, without a cluster buffer (run Q4a, 6e0b2da), led the tap and STS SRAMs by
+0.34 to 0.37 ns against the registers' mean and took the skew at the slow corner to 0.565 to 0.693 ns. The planned
+lead of 0.2 to 0.4 ns could not be held inside the 0.6 ns skew limit while the late bin registers sit 0.24 to
+0.33 ns after the mean, so the branch keeps its cluster buffer.
+
+Run Q4 built the committed hook's tree on release 2.0's placement (run W1's first leg) and took it through the
+flow's global route. The second column is W1's first leg itself, with the tree that its own hook built, on the
+same global route. SRAM reads and inputs are setup slack at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Q4
+     - W1's first leg
+   * - register mean, slow, typical, fast (ns)
+     - 1.932, 1.243, 0.857
+     - 1.933, 1.252, 0.872
+   * - skew at slow (ns)
+     - 0.488
+     - 0.476
+   * - tap SRAM read (ns)
+     - +0.318
+     - +0.078
+   * - STS SRAM read (ns)
+     - +0.626
+     - +0.514
+   * - bank 0 to 3 reads (ns)
+     - +0.553, +0.475, +0.206, +0.308
+     - +0.304, +0.229, +0.354, +0.356
+   * - worst input path into an SRAM (ns)
+     - +1.540
+     - +1.269
+   * - input hold at fast (ns)
+     - +0.078 to +0.143
+     - +0.014 to +0.112
+
+Release 2.1's models give means of 1.923, 1.250 and 0.875 ns, so Q4's are within 0.018 ns of them. Bank 2 lost
+0.15 ns because its worst capture register lies on another tree net than the one that its branch joins. The
+project's clock report on Q4's tree-stage database reads a mean of 1.785 ns at slow, skew 0.493, 0.319 and
+0.218 ns at slow, typical and fast, a clock-pin slew of 79.5 ps at slow and an insertion of 2.040 ns at most. The
+route stage has not been measured.
+
+Surviving mutants
+=================
+
+On the 3.0 RTL (fce4796) sign-off's function checks pass: lock, design, the bench 12 of 12 with the window at
+16,647 cycles, coverage (lines 98.9%, branches 97.9%) and the mutants, 28 of 30 caught in the whole set and 19 of
+20 in control. No mutant of the new loop logic survives. Three do, and none of them can be caught by a new case
+file. Each was applied by hand to a scratch copy of the RTL, and at every port and every edge of both clocks its
+traces equal the clean RTL's in the bench's twelve runs and in six more.
+
+``u_sequencer.active_q`` never reset
+   A core reset in the first cycle of a recorrelation step leaves a stale ``released_q``, which delays the first
+   pass after the next RESTART by one cycle. Every result word is unchanged. The bench does not check the time of
+   a result, and the reset times are the bench's, not a case's. A bench change would catch it: in the resets run,
+   for the core reset, send three copies of one window after a RESTART, assert an 8.1 ns core reset alone at
+   mid-cycle 8,000 + k cycles after the second result for k = 0 to 4, send RESTART and the window again, and fail
+   unless the first result word comes the same number of cycles after every RESTART. On a scratch copy of the
+   bench the clean RTL passes on seeds 11, 14 and 15, and the mutant fails with one recovery taking 16,805 cycles
+   against 16,804. The run takes 4.7 s against 3.7 s. The change stays pending, because the bench is locked.
+
+``u_sample_store.read_pending_q`` stuck at 1
+   The kit's SRAM model changes its output only on a read, so the capture register reloads the value that it
+   holds. Only an SRAM model whose output changes between reads would show the mutant.
+
+``~clear_req_fe`` stuck at 1 in the clock-gate enable of ``u_sample_fifo`` entry 1
+   Entry 1 is then written during a clear. Every clear follows a realignment that zeroes the read pointer, and
+   entry 1 is always written again before it is read, so no port differs.
