@@ -951,8 +951,8 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - -
    * - Q5
      - fce4796
-     - the 3.0 RTL without the spares through the flow at 8 threads. Synthesis: 43,298 standard cells. Running
-       through global route.
+     - the 3.0 RTL without the spares through the flow at 8 threads. Its synthesis has 43,298 standard cells.
+       Running through global route.
      - running
      - -
      - -
