@@ -185,7 +185,7 @@ holds a whole sum, so the adder's base has no carries, ``head`` keeps its meanin
      - Content
    * - ``address_q``
      - 6
-     - file entry of the next read
+     - the file entry being read
    * - ``read_select_low[s]``, ``read_select_high[s]``, s = 0 to 3
      - 44
      - one-hot low and binary high select of the read multiplexer, one copy for each 5-bit slice of the read word
@@ -203,12 +203,12 @@ The read data arrive last in the loop. Every term that does not depend on them (
 the +1 of the negation) is formed first, and each data bit only selects between two terms. In the three low groups
 (bits 0 to 11, whose bits 10 and 11 repeat the residual's sign) a data bit selects its position's propagate and
 generate terms for a residual bit of one or of zero, and a 4-bit prefix network follows. In the three high groups
-every operand bit is the sign, so the sign selects between the two sums of the group's base with its operand for a
-sign of one and for a sign of zero, with their carries out. The selects are instances of ``red_recorr_lane_mux``,
+every operand bit equals the sign, so the group's sum and carry out are formed ahead for both values of the sign,
+which then selects one of them. The selects are instances of ``red_recorr_lane_mux``,
 whose hierarchy synthesis keeps. Without it, mapping rebuilt the operand from the data and the polarity ahead of a
 fan-out tree, and the worst read port kept only +0.327 ns at placement (run Q1). A rotation without a step adds
-zero, so the tail always takes the adder's output and needs no data multiplexer. The cycle behaviour is that of the
-single 22-bit add that the ring replaced.
+zero, so the tail always takes the adder's output and needs no data multiplexer. The block's cycle behaviour is
+unchanged.
 
 The one-cycle loop runs from a lane's select register through the file's read multiplexer and the lane's selects and
 prefix network into a bin or carry register of the tail row. Both kinds of register take the late clock of the
