@@ -671,8 +671,8 @@ corner, which the read loop that ends at them gains while they stay inside the t
 joined them after run Q2, on which every worst read-port endpoint at global route was a carry register on the
 common clock. Every clock net is routed on Metal4 and Metal5. The runs' figures are in ``runs/clock_tree.rst``.
 
-A hard placement blockage is taken as occupied only in the rows that it overlaps along x, and a cluster whose pins
-lie on both sides of a hard blockage is halved, as is one that needs more than eight leaf buffers. The sample
+The hook takes a hard placement blockage as occupied only in the rows that it overlaps along x. It halves a cluster
+whose pins lie on both sides of a hard blockage, as it halves one that needs more than eight leaf buffers. The sample
 stack's back gap lies between two SRAMs, so the centroid of a cluster that spans it falls on an SRAM or the
 blockage, and its buffer is placed far from its pins (run Q3 before the fix, run record *Release 3.0, unfinished*,
 section Spare cells and the clock tree).
