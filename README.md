@@ -31,11 +31,15 @@ database and passed every read-back check (`runs/handoff_w1.txt`), with LEF pins
 release 2.0's. Release 2.1 is rebuilt from its commit: `git checkout df5690d`, then `make signoff` (release 2.0's
 layout and the ECO leg on it) and `make eco-handoff`.
 
-Release 3.0, the 150 MHz speed grade, is under way and **not signed off**. The tree now holds release 2.1's function
-as its own RTL, model and cases (the ECO's patches are merged and retired), and the work toward 150 MHz follows. No
-layout of the tree's head has been signed off, so every figure in the table below is a released one. The testbench
-and the cases are locked at release 2.1's result words, so a release commit from before the merge fails sign-off's
-lock item when judged today; release 2.1's sign-off stands on run W1.
+Release 3.0, the 150 MHz speed grade, is under way and **not signed off**: no layout of the tree's head has been
+routed to its end or judged by sign-off, so the first table below holds only trial figures, each naming its run. The
+tree holds release 2.1's function as its own RTL, model and cases (the ECO's patches are merged and retired), and the
+testbench and cases are locked at release 2.1's result words, so a release commit from before the merge fails
+sign-off's lock item when judged today; release 2.1's sign-off stands on run W1. What 3.0 has so far: a read loop
+whose bin ring keeps a carry per 4-bit group, the clk_core period chosen by configuration (`sagebrush_red` at
+7.518 ns, `sagebrush_red_150` at 6.666 ns on one layout), every crossing, reset and scan bound at 5.5 ns, a check
+that pins and outline stay release 2.1's, 518 spare cells, SRAM clock branches that follow their capture registers,
+and a placement that converges on the new netlist. The release notes list what is open.
 
 Release 2.0 (release commit 152ffc1, run H2 of fa9419a) was the hand-off before it and stays buildable from its
 commit. It is a new implementation of the frozen RTL (6f54d89) in which each of the 158 stream and reset ports has a
@@ -46,6 +50,23 @@ off. Both stay buildable from their commits. The release notes give every releas
 listed misses.
 
 ## Targets and measured results
+
+### Release 3.0 trials (not signed off)
+
+| Target (specification) | Limit | Measured | Met | Commit, run |
+|---|---|---|---|---|
+| Read ports at 6.666 ns, global route (review S1) | +1.2 ns on every port | +1.217 ns (port 1) to +1.667 ns (port 5), `scripts/port_report.tcl` on the global-route database, whose RC reads about 0.28 ns kinder than the flow's (run A1) | by the script, with 0.017 ns to spare | fce4796, run Q5 (same figures as Q2) |
+| Read ports at 6.666 ns, after extraction | 0 ns | not yet measured (Q5's detailed route running) | - | - |
+| Other paths at global route, 6.666 ns | 0 ns | -0.119 ns, sample store's block compare to the sequencer's address and the FIFO's read pointer (11 endpoints) | no | fce4796, run Q5 |
+| Crossing, reset and scan bounds (review S5) | every set_max_delay at most 6.666 ns | 5.5 ns; fast grade's sdc check passes in the early check, fails at the old 7.5 ns | yes | 3275223, early checks on W1's placed database |
+| Pins and outline as release 2.1's (review S4) | every pin's layer, shape and edge order | `make own-pins` passes on W1, fails on a pin moved by three tracks; not yet run on a 3.0 layout | - | 06dfcab |
+| Spare cells | about 1% of the cells | 518 spares (486 gates in 54 groups, 32 scan flops), 0.98% of 52,775 placed cells | yes | abd9ae4, run Q3 |
+| Utilization with spares | 54 +/- 3% at the outline, at most 72% as placed | 54.5%, 66.4% as placed | yes | abd9ae4, run Q3 |
+| clk_core cluster arrivals, tree stage, global-route parasitics | insertion at most 2.7 ns; mean within 0.10 ns of release 2.1's | median 1.948 ns, last 2.308 ns (W1: median 1.918 ns) | so far | 2481690, run Q6 |
+| Standard cells at the first synthesis | estimate 32,000, ceiling 64,000 | 43,298 (44,010 with the spares and their ties) | estimate exceeded | fce4796, run Q5 |
+| Bench, coverage, mutants on the 3.0 RTL | 12 runs pass; 90%; 26 of 30 and 14 of 20 | 12 of 12, window 16,647 cycles; 98.9% lines, 97.9% branches; 28 of 30, 19 of 20 | yes | fce4796, `make function` |
+
+### Release 2.1 (signed off)
 
 Release 2.1's rows come from run W1 (`runs/signoff_w1.txt`, `runs/handoff_w1.txt`). Every other figure comes from
 run H2, `make signoff` of a clean checkout of fa9419a into an empty build folder at eight
