@@ -457,9 +457,54 @@ repair ended 0.085 ns short of the repair margin at a bin register of lane 5, an
    [WARNING GRT-0704] Try reduce the layer adjustment from 10% to 6%
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
-Run Q2, the loop RTL without the spares, completed its global route. Run Q5 (fce4796, the loop RTL without the
-spares, eight threads) and run Q6 (2481690, with the spares, the tree fixes and the SRAM branches) are running
-through global route.
+Run Q2, the loop RTL without the spares, completed its global route, and so did runs Q5 (fce4796, the same RTL
+and flow at eight threads, with Q2's figures exactly) and Q6 (2481690, with the spares, the tree fixes, the late
+carries and the SRAM branches). Timed with the flow's slow RC at 6.666 ns, Q5 misses only on the sample store's
+block compare, which leaves the store through about 1.6 ns of logic and crosses the die through eleven repeaters
+(1.6 ns) to the sequencer's address and the FIFO's read pointer:
+
+.. code-block:: text
+
+   u_sample_store -> u_sequencer    2   -0.1194   write_block_q[6] -> u_sequencer.address_q[7]
+   u_sample_store -> u_sample_fifo  5   -0.1178   write_block_q[6] -> u_sample_fifo.rd_gray_q[2]
+
+Q6 misses on the same family by up to 0.180 ns, and on the reads of banks 0 and 1 by 0.078 and 0.075 ns: their
+SRAM branches joined clusters that arrive at the registers' mean (2.019 and 2.023 ns against 2.036 ns), where Q5's
+tree had met. The branches gained on the tap SRAM in Q4 and lost on banks 0 and 1 here, so the SRAM lead is not yet
+settled. Q6's utilization after repair is 71.8%, against the floorplan check's 72% as placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Q5, global route (ns)
+     - Q6, global route (ns)
+   * - 0
+     - +1.547
+     - +1.783
+   * - 1
+     - +1.217
+     - +1.625
+   * - 2
+     - +1.333
+     - +1.150
+   * - 3
+     - +1.654
+     - +1.601
+   * - 4
+     - +1.472
+     - +1.673
+   * - 5
+     - +1.667
+     - +1.367
+   * - 6
+     - +1.577
+     - +1.692
+   * - 7
+     - +1.426
+     - +1.413
+
+The port figures are the port script's, on the platform's RC.
 
 SRAM clocks
 ===========

@@ -952,25 +952,30 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
    * - Q5
      - fce4796
      - the 3.0 RTL without the spares through the flow at 8 threads. Its synthesis has 43,298 standard cells.
-       Running through global route.
-     - running
+       At global route (6.666 ns, slow, the flow's RC) only the sample store's block compare into the sequencer
+       and the FIFO's read pointer misses, 11 endpoints; read ports +1.217 to +1.667 ns by the port script.
+       Detailed route at 12 threads follows.
+     - global route
+     - -0.119
+     - -0.572
+     - 0
+     - 0 (32.94%)
      - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - 71.5%
    * - Q6
      - 2481690
-     - the 3.0 RTL with the spares, the tree fixes and the SRAM branches through the flow. Running through
-       global route.
-     - running
+     - the 3.0 RTL with the spares, the tree fixes, the late carries and the SRAM branches through the flow.
+       Tree stage: clk_core clusters median 1.948 ns, last 2.308 ns. At global route the sample store's block
+       compare misses by up to 0.180 ns (12 endpoints), and banks 0 and 1 read at -0.078 and -0.075 ns, their
+       SRAMs at the registers' mean where Q5's hook had met; read ports +1.150 (port 2) to +1.783 ns by the port
+       script, below the +1.2 ns bar on port 2.
+     - global route
+     - -0.180
+     - -3.776
+     - 0
+     - 0 (32.93%)
      - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - 71.8%
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary
