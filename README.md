@@ -55,9 +55,9 @@ listed misses.
 
 | Target (specification) | Limit | Measured | Met | Commit, run |
 |---|---|---|---|---|
-| Read ports at 6.666 ns, global route (review S1) | +1.2 ns on every port | +1.217 ns (port 1) to +1.667 ns (port 5), `scripts/port_report.tcl` on the global-route database, whose RC reads about 0.28 ns kinder than the flow's (run A1) | by the script, with 0.017 ns to spare | fce4796, run Q5 (same figures as Q2) |
+| Read ports at 6.666 ns, global route (review S1) | +1.2 ns on every port | +1.217 ns (port 1) to +1.667 ns (port 5), `scripts/port_report.tcl` on the global-route database, whose RC reads about 0.28 ns kinder than the flow's (run A1) | by the script, with 0.017 ns to spare; with the spares and the SRAM branches port 2 read +1.150 ns (run Q6, 2481690) | fce4796, run Q5 (same figures as Q2) |
 | Read ports at 6.666 ns, after extraction | 0 ns | not yet measured (Q5's detailed route running) | - | - |
-| Other paths at global route, 6.666 ns | 0 ns | -0.119 ns, sample store's block compare to the sequencer's address and the FIFO's read pointer (11 endpoints) | no | fce4796, run Q5 |
+| Other paths at global route, 6.666 ns | 0 ns | -0.119 ns, sample store's block compare to the sequencer's address and the FIFO's read pointer (11 endpoints); run Q6 (2481690): -0.180 ns on the same family and -0.078 ns on bank 0's read | no | fce4796, run Q5 |
 | Crossing, reset and scan bounds (review S5) | every set_max_delay at most 6.666 ns | 5.5 ns; fast grade's sdc check passes in the early check, fails at the old 7.5 ns | yes | 3275223, early checks on W1's placed database |
 | Pins and outline as release 2.1's (review S4) | every pin's layer, shape and edge order | `make own-pins` passes on W1, fails on a pin moved by three tracks; not yet run on a 3.0 layout | - | 06dfcab |
 | Spare cells | about 1% of the cells | 518 spares (486 gates in 54 groups, 32 scan flops), 0.98% of 52,775 placed cells | yes | abd9ae4, run Q3 |
