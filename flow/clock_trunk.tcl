@@ -370,11 +370,10 @@ foreach chain [concat [dict keys $clock_groups] [lmap entry $clock_srams {lindex
 # registers to other registers kept 3.08 ns and every path into them from the sequencer 0.98 ns (hold 0.38 ns). The
 # bin registers' clusters, and those of the group carries that ride the ring with the bins, therefore get late_pads
 # more sg13g2_buf_4 between their gates and their cluster buffer, so that the gates' enable timing stays as it was
-# and only the registers' clock comes later. On N2's routed layout the
-# bin registers' clock arrived at 1.85 to 1.98 ns inside a spread of 1.742 to 2.287 ns. The pads do widen the tree
-# stage's own spread (N2's placement, run U2: skew 0.497 against 0.340 ns on global-route parasitics); with the lanes
-# beside the file, runs B2 and C1 read 0.478 and 0.525 ns on their routed layouts, under the 0.6 ns limit
-# (runs/clock_tree.rst).
+# and only the registers' clock comes later. On N2's routed layout the bin registers' clock arrived at 1.85 to
+# 1.98 ns inside a spread of 1.742 to 2.287 ns. The pads do widen the tree stage's own spread (N2's placement, run U2:
+# skew 0.497 against 0.340 ns on global-route parasitics); with the lanes beside the file, runs B2 and C1 read 0.478
+# and 0.525 ns on their routed layouts, under the 0.6 ns limit (runs/clock_tree.rst).
 set late_pads 2
 proc is_late {iterm} {
   return [regexp {^g_recorr\[[0-9]+\]\.u_lane/(bin|carry)_[iq]_q\[} [string map {\\ ""} [[$iterm getInst] getName]]]
@@ -532,9 +531,9 @@ foreach net $old_nets {
 utl::info FLW 910 [format "clk_core: %d register and %d SRAM clock pins, %d clusters, %d gates in %d copies." \
   [tcl::mathop::+ {*}[lmap pins [dict values $clock_groups] {llength $pins}]] [llength $clock_srams] [llength $leaves] \
   [llength $old_gates] $gate_count]
-utl::info FLW 916 "clk_core: $late_count bin registers behind $late_pads more pads."
+utl::info FLW 916 "clk_core: $late_count bin and carry registers behind $late_pads more pads."
 if {$late_count == 0} {
-  utl::error FLW 917 "clk_core: no bin register matched the late registers' pattern."
+  utl::error FLW 917 "clk_core: no bin or carry register matched the late registers' pattern."
 }
 
 # tree over the clusters
