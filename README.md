@@ -119,6 +119,27 @@ an estimate.
 
 ## Known gaps
 
+Release 3.0, open:
+
+- No layout of the 3.0 RTL has been routed to its end, extracted or judged by sign-off, so neither grade is signed
+  off and no record rows exist for either configuration. The read ports' loss from global route to extraction on
+  the new cluster (review S1) is being measured on run Q5.
+- The sample store's block compare misses at global route (-0.119 ns on Q5, -0.180 ns on Q6): it leaves the store,
+  which the flow places in the sample channels, and crosses the die through eleven repeaters to the sequencer and
+  the FIFO's read pointer.
+- The SRAM clock branches did not give the planned lead: with the late bin and carry registers the 0.6 ns skew limit
+  leaves about 0.25 ns, and on Q6 banks 0 and 1 read at -0.078 and -0.075 ns at global route. Five of bank 1's
+  capture registers were placed in bank 2's channel on the spares' trial, since one region holds both channels.
+- Q6's utilization after repair is 71.8% against the floorplan check's 72% as placed.
+- No compare register was added in the energy unit, since its paths meet at 6.666 ns on every trial, so the plan's
+  duplicated compare register does not exist to be flipped by the fault test.
+- Three mutants survive on the 3.0 RTL, and no case file can catch them: `active_q` never reset changes only the
+  cycle of the first pass after a RESTART, which the locked bench does not check; `read_pending_q` stuck at 1 and
+  the FIFO entry's clock-gate enable change no port at any edge (release notes, release 3.0).
+- CI ran 25 min 10 s beside two flow runs (clone of 43e99b8), over its aim of about 20 minutes.
+
+Release 2.1, the hand-off:
+
 - Margins: the read loop keeps +0.276 ns of setup at the slow corner (port 1). On trial T5 the loop lost 1.113 ns
   from global-route parasitics to extraction, and repair's margin of 1.2 ns covers that loss by 0.09 ns only. Hold at
   the fast corner is +0.051 ns, on a scan input of the tap port.
