@@ -22,7 +22,7 @@ module red_sample_store (
 
   logic [9:0] write_block_q;
   logic [9:0] read_block_q;
-  logic [9:0] ring_used;
+  logic [9:0] ring_used_q;
   logic [1:0] beat_q;
   logic       padding_q;
   logic [1:0] fault_q;
@@ -41,8 +41,9 @@ module red_sample_store (
   logic       pad;
 
   // ring of 256 blocks across two windows
-  assign ring_used = write_block_q - read_block_q;
-  assign ring_free = ring_used < 10'd256;
+  // The fill count has a register of its own rather than a subtract of the two block counters, because ready and
+  // block-available cross the die to the FIFO and the sequencer.
+  assign ring_free = ring_used_q < 10'd256;
 
   assign beat_in = rd_valid & ~fifo_clearing & ~realign;
   assign discard = beat_in & resync;
@@ -59,6 +60,7 @@ module red_sample_store (
     if (!rst_n) begin
       write_block_q <= '0;
       read_block_q <= '0;
+      ring_used_q <= '0;
       beat_q <= '0;
       padding_q <= 1'b0;
       fault_q <= '0;
@@ -73,6 +75,7 @@ module red_sample_store (
       if (realign) begin
         write_block_q <= '0;
         read_block_q <= '0;
+        ring_used_q <= '0;
         beat_q <= '0;
         padding_q <= 1'b0;
         fault_q <= '0;
@@ -83,6 +86,12 @@ module red_sample_store (
 
         if (block_done || pad) begin
           write_block_q <= write_block_q + 10'd1;
+        end
+
+        if ((block_done || pad) && !blk_req) begin
+          ring_used_q <= ring_used_q + 10'd1;
+        end else if (blk_req && !(block_done || pad)) begin
+          ring_used_q <= ring_used_q - 10'd1;
         end
 
         if (write) begin
@@ -105,7 +114,7 @@ module red_sample_store (
     end
   end
 
-  assign blk_avail = write_block_q != read_block_q;
+  assign blk_avail = ring_used_q != 10'd0;
   assign blk_valid = blk_valid_q;
   assign win_fault_sample = fault_q;
   assign sample_missing_last = missing_q;
