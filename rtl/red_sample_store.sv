@@ -23,6 +23,8 @@ module red_sample_store (
   logic [9:0] write_block_q;
   logic [9:0] read_block_q;
   logic [9:0] ring_used_q;
+  logic       ring_empty_q;
+  logic       ring_full_q;
   logic [1:0] beat_q;
   logic       padding_q;
   logic [1:0] fault_q;
@@ -30,7 +32,9 @@ module red_sample_store (
   logic       read_pending_q;
   logic       blk_valid_q;
 
-  logic       ring_free;
+  logic [9:0] ring_up;
+  logic [9:0] ring_down;
+  logic       block_in;
   logic       beat_in;
   logic       discard;
   logic       write;
@@ -41,26 +45,30 @@ module red_sample_store (
   logic       pad;
 
   // ring of 256 blocks across two windows
-  // The fill count has a register of its own rather than a subtract of the two block counters, because ready and
-  // block-available cross the die to the FIFO and the sequencer.
-  assign ring_free = ring_used_q < 10'd256;
+  // The fill count and its empty and full flags are registers of their own, decoded from the count's next value,
+  // because ready and block-available cross the die to the FIFO and the sequencer and cannot take a compare.
+  assign ring_up = ring_used_q + 10'd1;
+  assign ring_down = ring_used_q - 10'd1;
+  assign block_in = block_done | pad;
 
   assign beat_in = rd_valid & ~fifo_clearing & ~realign;
   assign discard = beat_in & resync;
-  assign write = beat_in & ~resync & ~padding_q & ring_free & ~blk_req;
+  assign write = beat_in & ~resync & ~padding_q & ~ring_full_q & ~blk_req;
   assign rd_ready = discard | write;
 
   assign window_start = (write_block_q[7:0] == 8'd0) & (beat_q == 2'd0);
   assign window_end = (write_block_q[7:0] == 8'd255) & (beat_q == 2'd3);
   assign early_last = rd_last & ~window_end;
   assign block_done = write & ((beat_q == 2'd3) | early_last);
-  assign pad = padding_q & ring_free & ~resync;
+  assign pad = padding_q & ~ring_full_q & ~resync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_block_q <= '0;
       read_block_q <= '0;
       ring_used_q <= '0;
+      ring_empty_q <= 1'b1;
+      ring_full_q <= 1'b0;
       beat_q <= '0;
       padding_q <= 1'b0;
       fault_q <= '0;
@@ -76,6 +84,8 @@ module red_sample_store (
         write_block_q <= '0;
         read_block_q <= '0;
         ring_used_q <= '0;
+        ring_empty_q <= 1'b1;
+        ring_full_q <= 1'b0;
         beat_q <= '0;
         padding_q <= 1'b0;
         fault_q <= '0;
@@ -84,14 +94,18 @@ module red_sample_store (
           read_block_q <= read_block_q + 10'd1;
         end
 
-        if (block_done || pad) begin
+        if (block_in) begin
           write_block_q <= write_block_q + 10'd1;
         end
 
-        if ((block_done || pad) && !blk_req) begin
-          ring_used_q <= ring_used_q + 10'd1;
-        end else if (blk_req && !(block_done || pad)) begin
-          ring_used_q <= ring_used_q - 10'd1;
+        if (block_in && !blk_req) begin
+          ring_used_q <= ring_up;
+          ring_empty_q <= ring_up == 10'd0;
+          ring_full_q <= ring_up >= 10'd256;
+        end else if (blk_req && !block_in) begin
+          ring_used_q <= ring_down;
+          ring_empty_q <= ring_down == 10'd0;
+          ring_full_q <= ring_down >= 10'd256;
         end
 
         if (write) begin
@@ -114,7 +128,7 @@ module red_sample_store (
     end
   end
 
-  assign blk_avail = ring_used_q != 10'd0;
+  assign blk_avail = ~ring_empty_q;
   assign blk_valid = blk_valid_q;
   assign win_fault_sample = fault_q;
   assign sample_missing_last = missing_q;
