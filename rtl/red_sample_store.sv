@@ -20,8 +20,8 @@ module red_sample_store (
   output logic [1:0]   win_fault_sample
 );
 
-  logic [9:0] write_block_q;
-  logic [9:0] read_block_q;
+  logic [8:0] write_block_q;
+  logic [7:0] read_block_q;
   logic [9:0] ring_used_q;
   logic       ring_empty_q;
   logic       ring_full_q;
@@ -91,11 +91,11 @@ module red_sample_store (
         fault_q <= '0;
       end else begin
         if (blk_req) begin
-          read_block_q <= read_block_q + 10'd1;
+          read_block_q <= read_block_q + 8'd1;
         end
 
         if (block_in) begin
-          write_block_q <= write_block_q + 10'd1;
+          write_block_q <= write_block_q + 9'd1;
         end
 
         if (block_in && !blk_req) begin
@@ -146,7 +146,7 @@ module red_sample_store (
       .clk(clk),
       .en(blk_req | bank_write),
       .we(bank_write),
-      .addr(blk_req ? read_block_q[7:0] : write_block_q[7:0]),
+      .addr(blk_req ? read_block_q : write_block_q[7:0]),
       .wdata(rd_data),
       .rdata(rdata)
     );
