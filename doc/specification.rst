@@ -134,7 +134,11 @@ The tap pipeline has four stages: the tap address register, the SRAM with its da
 broadcast registers among the lanes, and the accumulators. Nothing else is placed after the SRAM outputs because its
 clock-to-output at the slow corner (5.2 to 5.4 ns in the kit's Liberty, an estimate) leaves no room.
 
-A group waits until the sample store has written its block. Each accumulator starts the group at 16 x[n] + 8, with
+A group waits until the sample store has written its block. The store counts written and read blocks, and keeps
+beside them a fill count with two registered flags, empty and full, decoded from the count's next value. The block
+available signal to the sequencer and the ring term of the store's ready to the FIFO are these flags, so both leave
+the store from a register. Earlier releases subtracted the two counters there, and at 6.666 ns that compare and the
+wire across the die missed by 0.119 ns at global route (run Q5). Each accumulator starts the group at 16 x[n] + 8, with
 x[n] taken from the block data that the store holds until its next block request, and subtracts the tap terms, so the
 residual is a shift by four and a saturation. At the end of the group each lane holds its residual in its own
 register. These registers form a shift chain toward lane 0, which feeds the file's write port, so the L residuals are

@@ -581,3 +581,46 @@ traces equal the clean RTL's in the bench's twelve runs and in six more.
 ``~clear_req_fe`` stuck at 1 in the clock-gate enable of ``u_sample_fifo`` entry 1
    Entry 1 is then written during a clear. Every clear follows a realignment that zeroes the read pointer, and
    entry 1 is always written again before it is read, so no port differs.
+
+Sample store flags
+==================
+
+Q5's one failing family started at the sample store's block counters. The store compared ``write_block_q`` and
+``read_block_q`` twice, for ring-full (the ready's ring term, which the FIFO uses to refill its head in the same
+cycle) and for ring-empty (block available, which the sequencer uses to issue a group and which drives clock-gate
+enables). Synthesis shared the compares, about 1.6 ns of logic, and the store's cells sit in the sample channels, so
+about 1.6 ns of repeaters followed on the way to the sequencer and the FIFO's read side.
+
+The store now keeps a fill count beside the counters and two flags, empty and full, registered from the count's next
+value, so both outputs are flop outputs and no latency is added. A bounded proof on a scratch miter of the old and new
+store (k-induction, SRAMs and clock gates stubbed, not committed) showed them equal for every input sequence, and
+failed at step 2 on a copy with a wrong empty flag. The store grows from 472 to 493 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, slow corner, 6.666 ns
+     - Q5
+     - Q7
+   * - store to the sequencer's address, placement
+     - +0.703
+     - +3.010
+   * - store to the FIFO's read pointer, placement
+     - +0.687
+     - +2.627
+   * - whole design, placement
+     - -0.112
+     - +0.221
+   * - store to the sequencer's address, global route
+     - -0.119
+     - +2.754
+   * - store to the FIFO's read pointer, global route
+     - -0.118
+     - +2.255
+   * - whole design, global route
+     - -0.119
+     - +0.219
+
+Q7 ran without the spares and the SRAM branches, so Q6's bank reads at global route are not yet measured with the
+new store. The bench (12 of 12, window 16,647 cycles), the clock-gate runs, the reset check, the verdict fault test
+and sign-off's function checks (coverage 98.9% of lines, mutants 28 of 30 and 18 of 20 in control) pass on it.

@@ -976,6 +976,19 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - 0 (32.93%)
      - -
      - 71.8%
+   * - Q7
+     - 57d5392
+     - the sample store's fill count with registered empty and full flags, so that block available and the
+       ready's ring term leave the store from flops, with the loop RTL and without the spares, three threads.
+       Store to sequencer +2.754 ns and store to the FIFO's read pointer +2.255 ns at global route (were
+       -0.119 and -0.118 on Q5); worst read port +1.389 ns by the port script.
+     - global route
+     - +0.219
+     - 0
+     - -
+     - 0
+     - -
+     - 66.5% placed
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary

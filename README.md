@@ -57,7 +57,7 @@ listed misses.
 |---|---|---|---|---|
 | Read ports at 6.666 ns, global route (review S1) | +1.2 ns on every port | +1.217 ns (port 1) to +1.667 ns (port 5), `scripts/port_report.tcl` on the global-route database, whose RC reads about 0.28 ns kinder than the flow's (run A1) | by the script, with 0.017 ns to spare; with the spares and the SRAM branches port 2 read +1.150 ns (run Q6, 2481690) | fce4796, run Q5 (same figures as Q2) |
 | Read ports at 6.666 ns, after extraction | 0 ns | not yet measured (Q5's detailed route running) | - | - |
-| Other paths at global route, 6.666 ns | 0 ns | -0.119 ns, sample store's block compare to the sequencer's address and the FIFO's read pointer (11 endpoints); run Q6 (2481690): -0.180 ns on the same family and -0.078 ns on bank 0's read | no | fce4796, run Q5 |
+| Other paths at global route, 6.666 ns | 0 ns | +0.219 ns with the sample store's registered flags (run Q7, 57d5392, without the spares); before them -0.119 ns on the store's block compare (run Q5, fce4796), and -0.180 ns with -0.078 ns on bank 0's read (run Q6, 2481690, with the spares and SRAM branches) | on Q7 | 57d5392, run Q7 |
 | Crossing, reset and scan bounds (review S5) | every set_max_delay at most 6.666 ns | 5.5 ns; fast grade's sdc check passes in the early check, fails at the old 7.5 ns | yes | 3275223, early checks on W1's placed database |
 | Pins and outline as release 2.1's (review S4) | every pin's layer, shape and edge order | `make own-pins` passes on W1, fails on a pin moved by three tracks; not yet run on a 3.0 layout | - | 06dfcab |
 | Spare cells | about 1% of the cells | 518 spares (486 gates in 54 groups, 32 scan flops), 0.98% of 52,775 placed cells | yes | abd9ae4, run Q3 |
@@ -124,9 +124,9 @@ Release 3.0, open:
 - No layout of the 3.0 RTL has been routed to its end, extracted or judged by sign-off, so neither grade is signed
   off and no record rows exist for either configuration. The read ports' loss from global route to extraction on
   the new cluster (review S1) is being measured on run Q5.
-- The sample store's block compare misses at global route (-0.119 ns on Q5, -0.180 ns on Q6): it leaves the store,
-  which the flow places in the sample channels, and crosses the die through eleven repeaters to the sequencer and
-  the FIFO's read pointer.
+- The sample store's block compare missed at global route (-0.119 ns on Q5, -0.180 ns on Q6) on its way across the
+  die to the sequencer and the FIFO. Registered flags fix it on run Q7 (+0.219 ns for the whole design), which ran
+  without the spares and the SRAM branches; no run has all of 3.0's changes together yet.
 - The SRAM clock branches did not give the planned lead: with the late bin and carry registers the 0.6 ns skew limit
   leaves about 0.25 ns, and on Q6 banks 0 and 1 read at -0.078 and -0.075 ns at global route. Five of bank 1's
   capture registers were placed in bank 2's channel on the spares' trial, since one region holds both channels.
