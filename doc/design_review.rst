@@ -517,8 +517,9 @@ finding.
        mutant is answered by a new case file run in a locked case's place.
      - On the 3.0 RTL (fce4796) sign-off's function checks pass: the bench 12 of 12 with the window at 16,647
        cycles as before, coverage (lines 98.9%, branches 97.9%) and the mutants (28 of 30, 19 of 20 in control).
-       No mutant of the new loop logic survives. None of the three survivors can be caught by a new case file.
-       ``active_q`` never reset needs a bench change, which stays pending with the change given,
+       No mutant of the new loop logic survives. The sample store's registered flags (57d5392) add no latency:
+       a bounded proof of the old against the new store showed them equal for every input sequence. None of the three survivors can be caught by a new case file.
+       ``active_q`` never reset needs a bench change, which stays listed with the change given,
        ``read_pending_q`` stuck at 1 shows only with an SRAM model whose output changes between reads, and entry
        1's clock-gate enable with ``~clear_req_fe`` stuck at 1 changes no port (run record *Release 3.0,
        unfinished*, section Surviving mutants).

@@ -66,17 +66,22 @@ Landed so far
   The planned lead of the SRAM clocks could not be held within the 0.6 ns skew limit (specification, section
   Clocks).
 
+- The sample store keeps a fill count with registered empty and full flags, so that block available and the
+  ready's ring term leave it from flops (7e4f9d3, e6be98f, 57d5392). Run Q7 met every path at global route at
+  6.666 ns (+0.219 ns), where Q5 had missed by 0.119 ns on the store's block compare. No cycle changes: a bounded
+  proof showed the old and new store equal (specification, section Replica).
+
 Open
 ----
 
 - No 3.0 layout has reached detailed route, so the loop's loss from global route to extraction, which the +1.2 ns
   bar at global route is meant to cover, is not measured. Port 1 of run Q2 clears the bar by 0.017 ns only, by the
   port report's RC, which reads about 0.28 ns kinder than the flow's.
-- Global route after timing repair has failed on congestion in two runs. Run base3 (release 2.1's RTL, b9cdb5c)
-  stopped with GRT-0232 after repair had inserted 285 buffers and resized 899 cells without meeting setup, and run
-  Q3 (the loop RTL of e686438 with the spares, before the SRAM branch) stopped the same way after repair ended
-  0.085 ns short of its margin. Run Q2, the loop RTL without the spares, completed global route. Runs Q5 (fce4796,
-  without the spares) and Q6 (2481690, with the spares, the tree fixes and the SRAM branch) are running.
+- Global route after timing repair failed on congestion in two runs: base3 (release 2.1's RTL, b9cdb5c) with
+  GRT-0232 after repair had inserted 285 buffers and resized 899 cells, and Q3 (the loop RTL of e686438 with the
+  spares, before the SRAM branch) after repair ended 0.085 ns short of its margin. Runs Q2, Q5, Q6 and Q7 completed
+  it. Q6, with the spares and the SRAM branches, read banks 0 and 1 at -0.078 and -0.075 ns at global route and
+  reached 71.8% utilization after repair, against 72% as placed. No run yet has every 3.0 change together.
 - The spares' placement put five of bank 1's capture registers in bank 2's channel, because one region holds both
   channels. The tree hook's fix keeps their clusters on one side of the sample stack's back gap, but the placement
   is not yet corrected.
