@@ -11,7 +11,7 @@ ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Make
 
 .PHONY: all synth floorplan place cts grt route finish check-floorplan early design-check test model-test cases-check bench \
 	xcheck formal gates fault fault-release20 function shift-hold layout-image eco eco-stage supply supply-stage \
-	eco-supply-stage signoff release-leg eco-synth eco-synth-stage signoff-release own-checks own-layout own-floorplan \
+	eco-supply-stage signoff release-leg record eco-synth eco-synth-stage signoff-release own-checks own-layout own-floorplan \
 	own-clock own-ports own-tm2 own-scan own-xcheck own-boundary own-pins boundary-placed boundary-fault boundary-hold \
 	own-spares spares-placed spares-fault ci clean
 
@@ -193,6 +193,7 @@ eco-supply-stage:
 
 # whole sign-off: the routed block after the supply stage, with the release bars and every own check on it
 SIGNOFF_OUT = build/signoff/sagebrush_red
+SIGNOFF_OUT_150 = build/signoff/sagebrush_red_150
 RELEASE_CHECKS = $(MAKE) --no-print-directory -k own-checks RESULTS=$(SUPPLY_RESULTS) SIGNOFF_OUT=$(SIGNOFF_OUT)
 signoff: finish
 	status=0; \
@@ -200,8 +201,17 @@ signoff: finish
 	$(RELEASE_CHECKS) || status=1; \
 	exit $$status
 
+# both speed grades on the one database, 150 MHz first; the second runs even when the first fails
 release-leg: supply-stage
-	signoff run signoff/sagebrush_red.toml -D flow=$(SUPPLY_RESULTS) --out $(SIGNOFF_OUT) --release
+	status=0; \
+	signoff run signoff/sagebrush_red_150.toml -D flow=$(SUPPLY_RESULTS) --out $(SIGNOFF_OUT_150) --release || status=1; \
+	signoff run signoff/sagebrush_red.toml -D flow=$(SUPPLY_RESULTS) --out $(SIGNOFF_OUT) --release || status=1; \
+	exit $$status
+
+# the main figures of both grades into runs/signoff.csv, from the supply stage of a finished flow
+record: supply-stage
+	signoff run signoff/sagebrush_red_150.toml -D flow=$(SUPPLY_RESULTS) --out $(SIGNOFF_OUT_150) --record
+	signoff run signoff/sagebrush_red.toml -D flow=$(SUPPLY_RESULTS) --out $(SIGNOFF_OUT) --record
 
 # the release leg alone, from the flow's finished database
 signoff-release: finish

@@ -1012,16 +1012,23 @@ cells in 7,555 um².
 
 The gate groups are made after the final global placement (``flow/spare_gates.tcl``), one at each point of a
 150 um grid over the core. Each group is moved up to 40 um to the least crowded spot that lies clear of the SRAMs,
-their pin channels, the channel mouths, the placement blockages and 60 um around every pin buffer. The 17 inputs of
-a group are tied low through its three tie cells, each of which drives at most six of them. The gates, the tie
-cells and the tie nets are dont_touch. In run Q3 the groups lie from x = 83 to 1,666 um and from y = 96 to
+their pin channels, the channel mouths, the sample channels, the placement blockages, 60 um around every pin buffer
+and the sites of fixed cells. The group's cells are fixed there (FIRM), so that the detailed placer legalizes the
+rest around them; on run Q8, where they were only placed, it moved group 31 into the keep-out of sample store
+bank 3. The 17 inputs of a group are tied low through its three tie cells, each of which drives at most six of them.
+The gates, the tie cells and the tie nets are dont_touch. In run Q3 the groups lie from x = 83 to 1,666 um and from y = 96 to
 1,083 um, and none spans more than 23.8 um.
 
 The spare flops are made after the placement without pins (``flow/spare_flops.tcl``, from the scan stitch), each
 beside an ungated clk_core scan flop. These registers are chosen clear of the SRAMs, their pin channels, the
 blockages and an 80 um band along the core's edge, and spread out from the centre. A spare flop's data input is
 tied low by a tie cell of its own, its reset comes from its neighbour's reset net and its scan enable from
-``scan_en``. The flops are not dont_touch, so that the tree builder takes them as ordinary sinks and balances them,
+``scan_en``. After detailed placement each flop and its tie cell go beside their register's legal place: every
+other placed cell is locked around one more detailed placement, which moves only the spare flops and their ties to
+the nearest free sites, and they are then fixed (``flow/spare_flops_beside.tcl``). On run Q8, without that step,
+the legalizer left spare flop 14 33.4 um from its register, and on run P1, with the flops fixed at their registers'
+global places, the register of spare flop 27 moved away to 31.9 um. The flops are not dont_touch, so that the tree
+builder takes them as ordinary sinks and balances them,
 and the stitch puts them in the chains, which then hold 690 or 691 clk_core flops each (686 or 687 without the
 spares). In run Q3 each spare flop lies 3.8 to 21.5 um from its register.
 

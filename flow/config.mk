@@ -74,7 +74,7 @@ export PLACE_PINS_ARGS = -min_distance 2 -corner_avoidance 0
 # A buffer of its own, fixed, at each stream and reset pin, before the flow's own port buffering (the test ports').
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
 # Repair keeps slews under 0.75 ns, well inside the kit's 2.5 ns, so fan-out trees are not built of weak buffers.
 export SLEW_MARGIN = 70

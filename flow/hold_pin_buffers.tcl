@@ -1,4 +1,5 @@
-# Pin buffers held after the antenna repair of the route stages (POST_GLOBAL_ROUTE_TCL and POST_DETAIL_ROUTE_TCL).
+# Pin buffers, and spare cells, held after the antenna repair of the route stages (POST_GLOBAL_ROUTE_TCL and
+# POST_DETAIL_ROUTE_TCL).
 # repair_antennas resets some fixed cells next to its diodes to placed: on run H1 the global-route stage's repair left
 # the pin buffers of result_data[11] and result_data[14] at their sites but placed, not fixed, and the boundary rule
 # wants each pin buffer fixed. Every pin buffer must still be the cell that flow/port_buffers.tcl put at its site, in
@@ -42,3 +43,24 @@ proc hold_pin_buffers {} {
     [llength $refixed] [expr {[llength $refixed] ? ": [join $refixed {, }]." : "."}]]
 }
 hold_pin_buffers
+
+# The spare cells are fixed where flow/spare_flops.tcl and flow/spare_gates.tcl put them; the same antenna repair may
+# leave one placed, so every spare that is no longer fixed is set fixed again (its place is judged by
+# scripts/list_spares.tcl).
+proc hold_spares {} {
+  set refixed {}
+  set spares 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[odb::dbStringProperty_find $inst spare] eq "NULL"} {
+      continue
+    }
+    incr spares
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      lappend refixed "[$inst getName] ([$inst getPlacementStatus])"
+      $inst setPlacementStatus FIRM
+    }
+  }
+  utl::info FLW 948 [format "Spare hold: %d spare cells, %d set fixed again%s" $spares [llength $refixed] \
+    [expr {[llength $refixed] ? ": [join $refixed {, }]." : "."}]]
+}
+hold_spares

@@ -18,6 +18,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# and the sample channels, which the floorplan fences for the sample path's cells
+set channels [odb::dbStringProperty_find $block "region sample_channels boxes"]
+if {$channels ne "NULL"} {
+  foreach {x0 y0 x1 y1} [$channels getValue] {
+    lappend keep_outs [list $x0 $y0 $x1 $y1]
+  }
+}
+
+# The gate groups are fixed (FIRM) where they are put, so that the detailed placer legalizes the design around them:
+# on run Q8 it moved group 31 into the keep-out of sample store bank 3. A group therefore takes only sites that no
+# fixed cell and no spare flop holds. The spare flops stay placed here, and go beside their legalized registers after
+# detailed placement (flow/spare_flops_beside.tcl), since on Q8 the legalizer moved spare flop 14 to 33 um from its
+# register.
+set taken {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    set box [$inst getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 proc clear_of {keep_outs x0 y0 x1 y1} {
   foreach keep_out $keep_outs {
     lassign $keep_out left bottom right top
@@ -62,12 +83,26 @@ foreach inst [$block getInsts] {
   set box [$anchor getBBox]
   set anchor_y [expr {[$core yMin] + round(double([$box yMin] - [$core yMin]) / $row_height) * $row_height}]
   set spot {}
+  set shift [expr {round(4.0 * $dbu)}]
   foreach offset {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6} {
     set y [expr {$anchor_y + $offset * $row_height}]
-    foreach x [list [$box xMax] [expr {[$box xMin] - $width}]] {
+    foreach x [list [$box xMax] [expr {[$box xMin] - $width}] [expr {[$box xMax] + $shift}] \
+        [expr {[$box xMin] - $width - $shift}]] {
       set row [row_at $rows $x $y $width]
-      if {$row ne "" && [clear_of $keep_outs $x $y [expr {$x + $width}] [expr {$y + $row_height}]]} {
-        set spot [list $x $y [lindex $row 2]]
+      if {$row eq ""} {
+        continue
+      }
+      # on the row's site grid, to the side away from the register
+      lassign $row row_left row_right orient site
+      if {$x >= [$box xMax]} {
+        set x [expr {$row_left + ($x - $row_left + $site - 1) / $site * $site}]
+      } else {
+        set x [expr {$row_left + ($x - $row_left) / $site * $site}]
+      }
+      if {$x + $width <= $row_right
+          && [clear_of $keep_outs $x $y [expr {$x + $width}] [expr {$y + $row_height}]]
+          && [clear_of $taken $x $y [expr {$x + $width}] [expr {$y + $row_height}]]} {
+        set spot [list $x $y $orient]
         break
       }
     }
@@ -80,6 +115,7 @@ foreach inst [$block getInsts] {
     set spot [list [$box xMax] $anchor_y [$anchor getOrient]]
   }
   lassign $spot x y orient
+  lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $row_height}]]
   foreach cell [list $inst $tie] {
     $cell setOrient $orient
     $cell setLocation $x $y
@@ -120,7 +156,10 @@ for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
         set x [expr {$grid_left + $column * $pitch + $offset_x * $step - $group_width / 2}]
         set y [expr {$grid_bottom + $grid_row * $pitch + $offset_y * $step}]
         set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
-        set clear [clear_of $keep_outs $x $y [expr {$x + $group_width}] [expr {$y + $group_height}]]
+        # a site of slack on the left, since the cells start on the row's site grid at or before x
+        set left [expr {$x - round(0.5 * $dbu)}]
+        set clear [expr {[clear_of $keep_outs $left $y [expr {$x + $group_width}] [expr {$y + $group_height}]]
+          && [clear_of $taken $left $y [expr {$x + $group_width}] [expr {$y + $group_height}]]}]
         set first [row_at $rows $x $y $group_width]
         set second [row_at $rows $x [expr {$y + $row_height}] $group_width]
         if {!$clear || $first eq "" || $second eq ""} {
@@ -165,7 +204,7 @@ foreach place $places {
       set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$label]
       $inst setOrient $orient
       $inst setLocation $cell_x $row_y
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus FIRM
       odb::dbStringProperty_create $inst spare [list group $group]
       set cell_x [expr {$cell_x + [[$inst getMaster] getWidth]}]
       if {$master eq "sg13g2_tielo"} {
