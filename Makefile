@@ -210,8 +210,10 @@ release-leg: supply-stage
 
 # the main figures of both grades into runs/signoff.csv, from the supply stage of a finished flow
 record: supply-stage
-	signoff run signoff/sagebrush_red_150.toml -D flow=$(SUPPLY_RESULTS) --out $(SIGNOFF_OUT_150) --record
-	signoff run signoff/sagebrush_red.toml -D flow=$(SUPPLY_RESULTS) --out $(SIGNOFF_OUT) --record
+	status=0; \
+	signoff run signoff/sagebrush_red_150.toml -D flow=$(SUPPLY_RESULTS) --out $(SIGNOFF_OUT_150) --record || status=1; \
+	signoff run signoff/sagebrush_red.toml -D flow=$(SUPPLY_RESULTS) --out $(SIGNOFF_OUT) --record || status=1; \
+	exit $$status
 
 # the release leg alone, from the flow's finished database
 signoff-release: finish
