@@ -1,4 +1,4 @@
-# CHECK_DIR=<views> [CHECK_MODES="func shift"] [CHECK_CORNERS="slow typ fast"] sta -no_init -exit scripts/handoff/check_netlist.tcl
+# CHECK_DIR=<views> [CHECK_MODES="func func_133mhz shift"] [CHECK_CORNERS="slow typ fast"] sta -no_init -exit scripts/handoff/check_netlist.tcl
 # The hand-off netlist, each corner's SPEF and each mode's constraints, read by OpenSTA alone, one session a mode
 # and corner.
 
@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] check_common.tcl]
 if {[setting CHECK_MODE ""] eq ""} {
   set failed 0
   set rows {}
-  foreach mode [setting CHECK_MODES "func shift"] {
+  foreach mode [setting CHECK_MODES "func func_133mhz shift"] {
     foreach corner [setting CHECK_CORNERS "slow typ fast"] {
       set ::env(CHECK_MODE) $mode
       set ::env(CHECK_CORNER) $corner

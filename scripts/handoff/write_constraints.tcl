@@ -1,5 +1,8 @@
 # HANDOFF_RESULTS=<flow results> HANDOFF_SPEF_DIR=<extracted parasitics> HANDOFF_DIR=<views> HANDOFF_MODE=func|shift
+#   [CORE_PERIOD_NS=<clk_core period> HANDOFF_NAME=<file name's mode part>]
 #   openroad -exit -no_init -threads 4 scripts/handoff/write_constraints.tcl
+# The functional SDC reads clk_core's period from CORE_PERIOD_NS (6.666 ns, the 150 MHz grade, when unset); the
+# 133 MHz grade's file is written with 7.518 ns under a name of its own.
 
 set project [file normalize [file join [file dirname [info script]] ../..]]
 
@@ -17,6 +20,7 @@ set odb [file normalize $::env(HANDOFF_RESULTS)]/6_final.odb
 set spef_dir [file normalize $::env(HANDOFF_SPEF_DIR)]
 set out [file normalize $::env(HANDOFF_DIR)]
 set mode $::env(HANDOFF_MODE)
+set name [expr {[info exists ::env(HANDOFF_NAME)] && $::env(HANDOFF_NAME) ne "" ? $::env(HANDOFF_NAME) : $mode}]
 set block_name sagebrush_red
 set sdc $project/constraints/${block_name}_$mode.sdc
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -76,9 +80,10 @@ foreach clock [all_clocks] {
     fail "$mode: [get_name $clock] is not propagated"
   }
 }
-write_sdc -no_timestamp $out/$block_name.$mode.sdc
+write_sdc -no_timestamp $out/$block_name.$name.sdc
 
-puts "write_constraints: $mode: [llength [all_clocks]] clocks, worst slack over the three corners:"
+puts "write_constraints: $name: [llength [all_clocks]] clocks, clk_core [get_property [get_clocks clk_core] period] ns,\
+  worst slack over the three corners:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 puts "write_constraints: PASS"

@@ -93,7 +93,8 @@ def main():
     for corner, name in CORNERS:
         views.append((f"{BLOCK}.{corner}.spef", f"extracted parasitics, {name}, copy of sign-off's"))
     views += [
-        (f"{BLOCK}.func.sdc", "constraints, functional mode, self-contained"),
+        (f"{BLOCK}.func.sdc", "constraints, functional mode, 150 MHz grade (clk_core 6.666 ns), self-contained"),
+        (f"{BLOCK}.func_133mhz.sdc", "constraints, functional mode, 133 MHz grade (clk_core 7.518 ns), self-contained"),
         (f"{BLOCK}.shift.sdc", "constraints, scan shift mode, self-contained"),
         (f"{BLOCK}.read_ports.rpt", "read-port report of the final layout, slow corner"),
     ]
