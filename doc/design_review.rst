@@ -496,8 +496,11 @@ finding.
        placement and +1.217 to +1.667 ns at global route by ``scripts/port_report.tcl`` at 6.666 ns, against
        -0.262 to +0.392 and +0.272 to +0.546 ns on release 2.0's layout (run W1's first leg). The script's
        global-route figures use the platform's RC without the flow's slow capacitance scale and read about 0.28 ns
-       kinder than the flow's (analysis A1), so port 1 clears the bar by 0.017 ns only. Detailed route and
-       extraction of a 3.0 cluster have not yet run (run record *Release 3.0, unfinished*, section Read loop).
+       kinder than the flow's (analysis A1), so port 1 clears the bar by 0.017 ns only. The trial through
+       detailed route and extraction is run Q5 (fce4796), routed to its end: with the flow's extraction the
+       ports read +0.668 (port 1) to +1.309 ns, 0.27 to 0.97 ns below their global-route figures, and the whole
+       block +0.03 ns at 6.666 ns. With every 3.0 change (run Q8, f5caab6) the ports read +1.436 to +1.789 ns at
+       global route (run record *Release 3.0, unfinished*, section Read loop).
    * - S2
      - A second copy of the file's storage or a carry for every bin bit takes the cluster to about 82% and the block
        past the floorplan check's 72% as placed.

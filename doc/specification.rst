@@ -1026,7 +1026,7 @@ tied low by a tie cell of its own, its reset comes from its neighbour's reset ne
 ``scan_en``. After detailed placement each flop and its tie cell go beside their register's legal place: every
 other placed cell is locked around one more detailed placement, which moves only the spare flops and their ties to
 the nearest free sites, and they are then fixed (``flow/spare_flops_beside.tcl``). On run Q8, without that step,
-the legalizer left spare flop 14 33.4 um from its register, and on run P1, with the flops fixed at their registers'
+the legalizer left spare flop 14 33.4 um from its register, and on run G1, with the flops fixed at their registers'
 global places, the register of spare flop 27 moved away to 31.9 um. The flops are not dont_touch, so that the tree
 builder takes them as ordinary sinks and balances them,
 and the stitch puts them in the chains, which then hold 690 or 691 clk_core flops each (686 or 687 without the

@@ -1,5 +1,5 @@
 # After detailed placement, each spare flop and its tie cell go back beside their register, whose legal place is
-# known only now: the legalizer moved registers by up to 15 um from their global places (run P1, where a spare flop
+# known only now: the legalizer moved registers by up to 15 um from their global places (run G1, where a spare flop
 # fixed at its register's global place ended 31.9 um from it). Every other placed cell is locked around one
 # detailed placement, so that only the spare flops and their ties move, to the nearest free sites; then the spares
 # are fixed (FIRM) there and the rest placed again.

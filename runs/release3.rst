@@ -364,8 +364,64 @@ with it.
 Q2 passed the floorplan check at 66.2% as placed (72% allowed), with the cluster at 67% of its region. At the
 floorplan stage the cluster holds 18,079 cells in 374,670 um², 61% of the region, against 19,763 cells and
 370,094 um² in run base0. The lanes have 8,236 cells against 9,972 and 2,048 flops against 1,808. Q2's design area
-at global route is 1,427,430 um² with the SRAMs, 71.5% of the core, against W1's 71.1%. Detailed route and
-extraction of a 3.0 cluster have not run, so the loss from global route to extraction is not yet known for it.
+at global route is 1,427,430 um² with the SRAMs, 71.5% of the core, against W1's 71.1%.
+
+Run Q5 (fce4796, Q2's loop with the sample store's block compare, without the spares) was routed to its end at 12
+threads: 24 router iterations in 1 h 58 min, the flow's finish and its extraction (``6_final.spef``). The flow's final
+report gives a worst setup slack of +0.03 ns at 6.666 ns and a minimum clk_core period of 6.63 ns. The port script
+on the final database with that SPEF, against its own figures at Q5's global route (slow corner, 6.666 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Global route (ns)
+     - Extracted (ns)
+     - Loss (ns)
+   * - 0
+     - +1.547
+     - +0.923
+     - 0.624
+   * - 1
+     - +1.217
+     - +0.668
+     - 0.549
+   * - 2
+     - +1.333
+     - +0.827
+     - 0.506
+   * - 3
+     - +1.654
+     - +0.684
+     - 0.970
+   * - 4
+     - +1.472
+     - +0.878
+     - 0.594
+   * - 5
+     - +1.667
+     - +1.155
+     - 0.512
+   * - 6
+     - +1.577
+     - +1.309
+     - 0.268
+   * - 7
+     - +1.426
+     - +0.919
+     - 0.507
+
+The loss of 0.27 to 0.97 ns lies within T5's 0.60 to 1.11 ns on release 2.0's cluster at the low end, and every port
+keeps at least +0.668 ns. The flow's extraction is not sign-off's; run K1 below gives sign-off's figures. The router's
+last pass ended with two reports of one Metal2 short, between ``u_residual_file/_00310_`` and
+``u_residual_file/g_read[2].g_slice[1].group[34]`` in a box 0.01 by 0.64 um at (1087.72, 780.66) um. In Q5's final
+DEF the Metal2 of ``group[34]`` starts at y = 781.52 um (its vertical wire from 781.62 um, half a width below), and
+the Metal2 of ``_00310_`` near the box ends at its via at x = 1087.555 um; neither wire as written reaches the box.
+This is the same picture as release 2.0's five reported shorts, and its cause was again not found.
+
+With every 3.0 change together (run Q8, f5caab6: the loop, the store's registered flags, the spares, the SRAM
+branches and the late carries) the ports read +1.764, +1.785, +1.490, +1.685, +1.540, +1.436, +1.789 and +1.438 ns
+at global route, and the whole block +0.34 ns.
 
 Spare cells and the clock tree
 ==============================
@@ -442,6 +498,22 @@ builds the same 3,248 clock cells as before. With the fix Q3's tree stage passed
      - 2.291
 
 The five capture registers in the wrong channel remain. Their placement is open.
+
+The spares' places after legalization
+-------------------------------------
+
+CI at 03cc979 failed the spare listing on the placed database, and run Q8's placement showed the same two faults:
+the detailed placer had moved group 31 by up to 19 um, into the 10 um keep-out of sample bank 3, and spare flop 14 by
+17 um, to 33.4 um from its register (30 um allowed). Both had been put only as placed cells, the flop at a spot off
+the site grid. Two changes followed. In run G1 the groups and the flops were fixed (FIRM) at clear spots on the site
+grid, off every fixed cell and now also off the sample channels: the groups stayed clear, but the legalizer moved the
+register of spare flop 27 by 15 um, which left the fixed flop 31.9 um from it. In run G2 (02e0efb) the flops stay
+placed through detailed placement and then go beside their registers' legal places: every other placed cell is
+locked for one more detailed placement, which moves only the 32 flops and their ties to the nearest free sites,
+and they are fixed there (``flow/spare_flops_beside.tcl``, FLW-0951). G2's listing passes, the flops lying 4.0 to
+25.9 um from their registers centre to centre (a flop and its register are 16.8 um wide each); the floorplan check
+reads 54.4% at the outline and 66.5% as placed, and the untie fault still fails the listing. The route stages' hold
+hook sets any spare that antenna repair leaves placed fixed again, as it does for the pin buffers.
 
 Global route after repair
 =========================

@@ -954,7 +954,7 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - the 3.0 RTL without the spares through the flow at 8 threads. Its synthesis has 43,298 standard cells.
        At global route (6.666 ns, slow, the flow's RC) only the sample store's block compare into the sequencer
        and the FIFO's read pointer misses, 11 endpoints; read ports +1.217 to +1.667 ns by the port script.
-       Detailed route at 12 threads follows.
+       Detailed route at 12 threads follows (next Q5 row).
      - global route
      - -0.119
      - -0.572
@@ -987,6 +987,58 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - 0
      - -
      - 0
+     - -
+     - 66.5% placed
+   * - Q5
+     - fce4796
+     - Q5's database through detailed route (12 threads, 24 iterations, 1 h 58 min) and the flow's finish, read
+       with the flow's extraction (``6_final.spef``): worst setup +0.03 ns at 6.666 ns, clk_core's minimum
+       period 6.63 ns. Read ports +0.668 (port 1) to +1.309 ns by the port script, 0.27 to 0.97 ns below
+       their global-route figures. The router's last pass ended at two reports of one Metal2 short in the
+       residual file (``5_route_drc.rpt``). Not judged by sign-off.
+     - final
+     - +0.03
+     - 0
+     - -
+     - 0
+     - 2
+     - 72%
+   * - Q8
+     - f5caab6
+     - every 3.0 change together (loop, registered store flags, spares, SRAM branches, late carries), 8
+       threads, to global route in 37 minutes. Read ports +1.436 (port 5) to +1.789 ns by the port script.
+       SRAM clocks 0.036 (banks 0, 1) to 0.269 ns (STS SRAM) ahead of the registers' mean of 2.043 ns at the
+       tree stage. Its placement fails the spare listing: the legalizer moved group 31 into bank 3's keep-out
+       and spare flop 14 to 33.4 um from its register, as in CI at 03cc979.
+     - global route
+     - +0.34
+     - 0
+     - -
+     - 0 (32.23%)
+     - -
+     - 71%
+   * - G1
+     - 02e0efb's parent with the gate groups and the flops fixed at their spots after global placement
+     - placement from Q8's synthesis: groups all clear, but the register of spare flop 27 moved 15 um in
+       legalization and the flop ended 31.9 um from it, so the listing still failed.
+     - placed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - G2
+     - 02e0efb
+     - the spare flops go beside their legalized registers after detailed placement and are fixed there
+       (called P2 in the commit's message). Spare listing passes: groups clear, flops 4.0 to 25.9 um from
+       their registers; floorplan check 54.4% at the outline, 66.5% as placed; the untie fault fails the
+       listing.
+     - placed
+     - -
+     - -
+     - -
+     - -
      - -
      - 66.5% placed
 

@@ -56,7 +56,8 @@ listed misses.
 | Target (specification) | Limit | Measured | Met | Commit, run |
 |---|---|---|---|---|
 | Read ports at 6.666 ns, global route (review S1) | +1.2 ns on every port | +1.217 ns (port 1) to +1.667 ns (port 5), `scripts/port_report.tcl` on the global-route database, whose RC reads about 0.28 ns kinder than the flow's (run A1) | by the script, with 0.017 ns to spare; with the spares and the SRAM branches port 2 read +1.150 ns (run Q6, 2481690) | fce4796, run Q5 (same figures as Q2) |
-| Read ports at 6.666 ns, after extraction | 0 ns | not yet measured (Q5's detailed route running) | - | - |
+| Read ports at 6.666 ns, after extraction | 0 ns | +0.668 ns (port 1) to +1.309 ns (port 6) with the flow's extraction, 0.27 to 0.97 ns below global route; block +0.03 ns by the flow's final report | yes, not by sign-off | fce4796, run Q5 routed |
+| Read ports at 6.666 ns, every 3.0 change, global route | +1.2 ns on every port | +1.436 ns (port 5) to +1.789 ns; block +0.34 ns | by the script | f5caab6, run Q8 |
 | Other paths at global route, 6.666 ns | 0 ns | +0.219 ns with the sample store's registered flags (run Q7, 57d5392, without the spares); before them -0.119 ns on the store's block compare (run Q5, fce4796), and -0.180 ns with -0.078 ns on bank 0's read (run Q6, 2481690, with the spares and SRAM branches) | on Q7 | 57d5392, run Q7 |
 | Crossing, reset and scan bounds (review S5) | every set_max_delay at most 6.666 ns | 5.5 ns; fast grade's sdc check passes in the early check, fails at the old 7.5 ns | yes | 3275223, early checks on W1's placed database |
 | Pins and outline as release 2.1's (review S4) | every pin's layer, shape and edge order | `make own-pins` passes on W1, fails on a pin moved by three tracks; not yet run on a 3.0 layout | - | 06dfcab |
