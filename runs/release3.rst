@@ -412,7 +412,11 @@ on the final database with that SPEF, against its own figures at Q5's global rou
      - 0.507
 
 The loss of 0.27 to 0.97 ns lies within T5's 0.60 to 1.11 ns on release 2.0's cluster at the low end, and every port
-keeps at least +0.668 ns. The flow's extraction is not sign-off's; run K1 below gives sign-off's figures. The router's
+keeps at least +0.668 ns. Sign-off's timing checks alone on Q5's final database (``signoff run
+signoff/sagebrush_red_150.toml --only slack,clocks,electrical``, commit 6cfd8fe judging fce4796's layout) passed
+clocks 16 of 16 and electrical 19 of 19, and failed slack on two endpoints only: the tap SRAM's read into
+``u_tap_port.tap_rd_data[14]`` at -0.019 ns at the slow corner (0.023 ns in all), a path without logic that the
+SRAM clock branches of 2481690 start earlier; hold +0.038 ns. The router's
 last pass ended with two reports of one Metal2 short, between ``u_residual_file/_00310_`` and
 ``u_residual_file/g_read[2].g_slice[1].group[34]`` in a box 0.01 by 0.64 um at (1087.72, 780.66) um. In Q5's final
 DEF the Metal2 of ``group[34]`` starts at y = 781.52 um (its vertical wire from 781.62 um, half a width below), and

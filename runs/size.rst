@@ -376,6 +376,10 @@ flops, and the cluster's area is almost unchanged.
 After placement run Q3 holds 52,775 cells, of which 712 are spare and tie cells (7,555 um²), and 52,063 without
 them. Run Q5's netlist has not been split by unit as S2's was.
 
+Run K1, the release candidate (8c74dc7, with the sample store's fill count and registered flags), synthesized to
+42,928 cells with the six SRAMs, that is 42,922 standard cells, 376 fewer than Q5's, before the 518 spare gates and
+flops and their 194 tie cells are added at placement (cell count of its ``1_synth.odb``).
+
 Not checked
 ===========
 
