@@ -880,6 +880,12 @@ along each edge with that start, and fails on any difference. It passes on run W
 databases, and it fails on ``tap_data[3]`` moved by three Metal3 tracks (1.26 um) and on two pins swapped. Sign-off's
 frozen check is not used for this, because it cannot take a start that holds no cell.
 
+The flow places every signal pin from that start (``flow/pins.tcl``), so the pin placer moves none of them; the edge
+ranges in the table above are the rule that release 2.1's places follow, and are set alone only with
+``PIN_EDGES_ONLY=1``, as for a new outline. On run K1, whose flow set the ranges alone, the placer kept each pin on
+its edge and layer but shuffled 157 of them within their ranges, and the pin check failed on 314 rows. Placed from
+the start on K1's database before pin placement, the pins pass the check.
+
 Boundary cells
 --------------
 
