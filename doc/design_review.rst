@@ -500,7 +500,9 @@ finding.
        detailed route and extraction is run Q5 (fce4796), routed to its end: with the flow's extraction the
        ports read +0.668 (port 1) to +1.309 ns, 0.27 to 0.97 ns below their global-route figures, and the whole
        block +0.03 ns at 6.666 ns. With every 3.0 change (run Q8, f5caab6) the ports read +1.436 to +1.789 ns at
-       global route (run record *Release 3.0, unfinished*, section Read loop).
+       global route. Run K1 (8c74dc7, every 3.0 change, routed) read +1.357 to +1.845 ns at global route and
+       +0.234 (port 7) to +1.155 ns after sign-off's extraction, where port 7 lost 1.12 ns (run record *Release
+       3.0, unfinished*, sections Read loop and Run K1).
    * - S2
      - A second copy of the file's storage or a carry for every bin bit takes the cluster to about 82% and the block
        past the floorplan check's 72% as placed.
@@ -511,7 +513,8 @@ finding.
        72%, and the cluster at 67% of its region. At the floorplan stage the cluster holds 18,079 cells in
        374,670 um², 61% of the region, against 19,763 cells and 370,094 um² in run base0. With the spares (run Q3) the block is at 54.5% at the
        outline and 66.4% as placed (54.24% and 66.02% without them), and the cluster region at 69.8%, 0.38 points
-       more, with 25 of the 54 spare groups in it.
+       more, with 25 of the 54 spare groups in it. On K1's routed database the floorplan check reads 54.2% at the
+       outline and 71.4% as placed (72% allowed), the cluster region at 68%.
    * - S3
      - The locked testbench checks cycle timing (the clear request three cycles after RESTART, the window within
        16,660 cycles) and already has the twelve runs that sign-off allows.
@@ -525,7 +528,8 @@ finding.
        ``active_q`` never reset needs a bench change, which stays listed with the change given,
        ``read_pending_q`` stuck at 1 shows only with an SRAM model whose output changes between reads, and entry
        1's clock-gate enable with ``~clear_req_fe`` stuck at 1 changes no port (run record *Release 3.0,
-       unfinished*, section Surviving mutants).
+       unfinished*, section Surviving mutants). In run K1's record runs (8c74dc7) bench, coverage and mutants pass
+       for both grades; the mutants check listed survivors 3, 8, 90 and 94.
    * - S4
      - A new clock tree moves the mean clk_core insertion to which the chip balances the ranging engine's stream
        flops (1.923, 1.250 and 0.875 ns in release 2.1's models), and a new layout can move pins.
@@ -533,8 +537,12 @@ finding.
      - The mean at each corner within 0.10 ns of release 2.1's by the project's clock report, or the shift stated as
        a change. Every pin and the outline are compared with a committed start of release 2.1.
      - ``scripts/pin_check.tcl`` (``make own-pins``) passes on run W1's release 2.1 and release 2.0 databases and
-       fails on a pin moved by three tracks and on two pins swapped. It has not yet run on a 3.0 layout. The mean
-       insertion is not yet measured on a 3.0 layout. With the committed hook on release 2.0's placement (run Q4,
+       fails on a pin moved by three tracks and on two pins swapped. On run K1, the first routed 3.0 layout, it
+       failed: the pin placer had shuffled 157 pins within their edge ranges. The flow now places every pin from
+       the committed start (b8550a2), and the check passes on K1's database placed that way before global
+       placement; no flow has run with it yet. K1's clk_core means by ``scripts/clock_report.tcl`` with sign-off's
+       extraction are 1.923, 1.258 and 0.884 ns at slow, typical and fast, within 0.009 ns of release 2.1's, but
+       its skew over all clock pins at slow is 0.677 ns, over the 0.60 ns limit. With the committed hook on release 2.0's placement (run Q4,
        the flow's global route) the register means are 1.932, 1.243 and 0.857 ns at slow, typical and fast,
        within 0.018 ns of release 2.1's 1.923, 1.250 and 0.875 ns.
    * - S5
@@ -545,4 +553,5 @@ finding.
        fast grade's locked limits.
      - Sign-off's sdc check of the fast grade: with 7.5 ns it failed ("set_max_delay: 7.5 (at most 6.666)"), and with
        5.5 ns both grades' early checks pass on run W1's placed database. On release 2.1's layout the longest
-       bounded path takes 3.597 ns (run record *Release 3.0, unfinished*, section Crossing bounds).
+       bounded path takes 3.597 ns (run record *Release 3.0, unfinished*, section Crossing bounds). On run K1's
+       routed layout the 150 MHz grade's sdc check passed 23 of 23 items and its constrained check 19 of 19.

@@ -7,8 +7,9 @@ Release 3.0 (in progress, not signed off)
 
 Release 3.0 is the block's faster speed grade: clk_core at 150 MHz at the slow corner, with the same layout signed
 off at 133 MHz too. It is a drop-in for release 2.1 in function, cycle behaviour at the ports, outline and pins, and
-a new implementation from RTL. No layout of it has been signed off, and none has reached detailed route. Nothing
-that the chip sees has changed so far.
+a new implementation from RTL. It is not released. Its first full build, run K1 (8c74dc7), passed sign-off in
+``--record`` runs of both grades on one database, but its pins are not release 2.1's and its clock skew is over the
+specification's limit, so no release run was made. Nothing that the chip sees has changed so far.
 
 Release 2.1 stays the hand-off
 ------------------------------
@@ -71,25 +72,44 @@ Landed so far
   6.666 ns (+0.219 ns), where Q5 had missed by 0.119 ns on the store's block compare. No cycle changes: a bounded
   proof showed the old and new store equal (specification, section Replica).
 
+- The spares are held where they are put: the gate groups are fixed at clear sites, and the spare flops go beside
+  their legalized registers after detailed placement and are fixed there (02e0efb). CI at 03cc979 had failed the
+  spare listing, because the legalizer moved a group into an SRAM keep-out and a flop 33.4 um from its register
+  (run record *Release 3.0, unfinished*, section The spares' places after legalization).
+- ``make signoff`` signs off both grades, 150 MHz first, and ``make record`` records both (02e0efb, 8c74dc7). The
+  hand-off writes the functional constraints of both grades (21d22e5).
+- Run K1, a clean clone of 8c74dc7 built with ``make finish`` into an empty folder at eight threads (route 24
+  iterations, ending at one short report that sign-off does not find), then ``make record``: **SIGNOFF PASS** for
+  ``sagebrush_red_150`` (28 passed; setup +0.234 ns, hold +0.0005 ns, 54.06 mW) and for ``sagebrush_red`` (29
+  passed; setup +1.086 ns at 7.518 ns, 48.08 mW). Both grades' record rows come from it. Read ports after sign-off's
+  extraction +0.234 (port 7) to +1.155 ns at 6.666 ns. Own checks: floorplan (54.2% at the outline, 71.4% as
+  placed), boundary 158 of 158, scan 26 of 26, TopMetal2, reset 2 of 2 and the spare listing pass; the clock
+  report and the pin check fail (``runs/signoff_k1.txt``).
+- Every pin is now placed from release 2.1's committed start (b8550a2), since K1's pin placer shuffled 157 pins
+  within their edge ranges.
+
 Open
 ----
 
-- No 3.0 layout has reached detailed route, so the loop's loss from global route to extraction, which the +1.2 ns
-  bar at global route is meant to cover, is not measured. Port 1 of run Q2 clears the bar by 0.017 ns only, by the
-  port report's RC, which reads about 0.28 ns kinder than the flow's.
-- Global route after timing repair failed on congestion in two runs: base3 (release 2.1's RTL, b9cdb5c) with
-  GRT-0232 after repair had inserted 285 buffers and resized 899 cells, and Q3 (the loop RTL of e686438 with the
-  spares, before the SRAM branch) after repair ended 0.085 ns short of its margin. Runs Q2, Q5, Q6 and Q7 completed
-  it. Q6, with the spares and the SRAM branches, read banks 0 and 1 at -0.078 and -0.075 ns at global route and
-  reached 71.8% utilization after repair, against 72% as placed. No run yet has every 3.0 change together.
-- The spares' placement put five of bank 1's capture registers in bank 2's channel, because one region holds both
-  channels. The tree hook's fix keeps their clusters on one side of the sample stack's back gap, but the placement
-  is not yet corrected.
+- No release run. K1's layout fails two own checks: the pin check (fixed in the flow by b8550a2, shown only on
+  K1's database before pin placement, not yet rebuilt) and the clock report, whose clk_core skew at the slow corner
+  is 0.677 ns over all clock pins (1.637 to 2.314 ns) against 0.60 ns. The means, 1.923, 1.258 and 0.884 ns, stay
+  within 0.009 ns of release 2.1's, so the chip need not rebalance.
+- Read port 7 keeps +0.234 ns after extraction on K1, having lost 1.12 ns from global route, more than Q5's
+  ports (0.27 to 0.97 ns) and just over T5's 1.11 ns. Hold at the fast corner is +0.0005 ns at both grades.
+- The router's last pass ends with short reports in the residual file that sign-off's routing check, DRC and LVS do
+  not find (one on K1, one on Q5); the reported boxes hold no wire of one of the two nets as written, and the cause
+  was not found.
+- Five of bank 1's capture registers were placed in bank 2's channel on the spares' trial Q3; K1's placement was not
+  read for this.
 - Three mutants survive on the 3.0 RTL: ``u_sequencer.active_q`` never reset, ``u_sample_store.read_pending_q``
-  stuck at 1, and the clock-gate enable of ``u_sample_fifo`` entry 1 with ``~clear_req_fe`` stuck at 1. No case file
-  can catch them. The first needs a bench change (run record *Release 3.0, unfinished*, section Surviving mutants).
-- The clock insertion on a 3.0 layout, sign-off of either grade, both configurations' record rows, the hand-off
-  views for both grades and the release run are not done.
+  stuck at 1, and the clock-gate enable of ``u_sample_fifo`` entry 1 with ``~clear_req_fe`` stuck at 1; in K1's
+  record run a fourth, the lane select enable stuck at 1 (control set), survived too, within the bars. No case file
+  can catch the first three. The first needs a bench change (run record *Release 3.0, unfinished*, section
+  Surviving mutants).
+- No compare register was added in the energy unit, since its paths meet, so the plan's duplicated compare
+  register does not exist.
+- The hand-off views of a 3.0 layout, the release run and the documents' final figures are not done.
 - The drain-state stall under a bin tag upset stays as in release 2.1 (specification, section Verdict code).
 
 Release 2.1

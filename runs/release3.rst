@@ -700,3 +700,90 @@ failed at step 2 on a copy with a wrong empty flag. The store grows from 472 to 
 Q7 ran without the spares and the SRAM branches, so Q6's bank reads at global route are not yet measured with the
 new store. The bench (12 of 12, window 16,647 cycles), the clock-gate runs, the reset check, the verdict fault test
 and sign-off's function checks (coverage 98.9% of lines, mutants 28 of 30 and 18 of 20 in control) pass on it.
+
+Run K1
+======
+
+Run K1 is the first full build of release 3.0: a clean clone of 8c74dc7 (the flow inputs of 02e0efb) built with
+``make finish`` into an empty build folder at eight threads, then ``make record``. Synthesis gave 42,922 standard
+cells. Global route read +0.25 ns for the whole block at 6.666 ns with no overflow (71% utilization), and the port
+script +1.357 to +1.845 ns. The router ran its 24 iterations in about 2 h 10 min and ended at one Metal2 short report
+in the residual file (``u_residual_file/net9171`` against ``net12031``); sign-off's routing check, DRC and LVS found
+none. The flow's final report read +0.29 ns.
+
+Sign-off's record runs on the supply stage of K1's database (``runs/signoff_k1.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 150 MHz (``sagebrush_red_150``)
+     - 133 MHz (``sagebrush_red``)
+   * - Verdict
+     - SIGNOFF PASS, 28 passed (record run)
+     - SIGNOFF PASS, 29 passed (record run)
+   * - clk_core period
+     - 6.666 ns
+     - 7.518 ns
+   * - Setup slack
+     - +0.234 ns
+     - +1.086 ns
+   * - Hold slack
+     - +0.0005 ns
+     - +0.0005 ns
+   * - Power
+     - 54.06 mW
+     - 48.08 mW
+   * - Cell area
+     - 975,870 um²
+     - 975,870 um²
+   * - Wire length
+     - 3,498,130 um
+     - 3,498,130 um
+
+The DRC check took 2,180 s beside the other runs. The project's own checks on the same database, with the 150 MHz
+run's parasitics: floorplan check passed (54.2% at the outline, 71.4% as placed, cluster region at 68%), boundary
+158 of 158, scan shift 26 of 26 with the spare flops in the chains, TopMetal2 clean, the reset check 2 of 2 and the
+spare listing passed. Two failed:
+
+- The clock report: clk_core's means at slow, typical and fast are 1.923, 1.258 and 0.884 ns, within 0.009 ns of
+  release 2.1's, but the spread over all 5,778 clock pins at slow is 0.677 ns (1.637 to 2.314 ns), over the 0.60 ns
+  limit (release 2.0: 0.471 ns). The script does not name the earliest and latest pins, and they were not read
+  out; the SRAM branches, which lead by design, and the loop's late bin and carry registers are the likely ends.
+- The pin check: the pin placer kept every pin on its edge and layer but shuffled 157 of them within their ranges
+  (314 rows differ). ``flow/pins.tcl`` now places every signal pin from the committed start (b8550a2); on K1's
+  database before pin placement, followed by the flow's ``place_pins`` call, the check passes.
+
+The read ports after sign-off's extraction at the slow corner and 6.666 ns, against K1's global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Global route (ns)
+     - Extracted (ns)
+   * - 0
+     - +1.845
+     - +1.155
+   * - 1
+     - +1.757
+     - +0.826
+   * - 2
+     - +1.530
+     - +0.698
+   * - 3
+     - +1.689
+     - +0.888
+   * - 4
+     - +1.533
+     - +0.670
+   * - 5
+     - +1.400
+     - +0.559
+   * - 6
+     - +1.779
+     - +0.943
+   * - 7
+     - +1.357
+     - +0.234
+

@@ -1041,6 +1041,21 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - -
      - -
      - 66.5% placed
+   * - K1
+     - 8c74dc7
+     - the first full 3.0 build: a clean clone built with ``make finish`` into an empty folder at eight threads,
+       then ``make record`` (the 133 MHz record from fa40146's tree on the same database). Global route +0.25 ns,
+       read ports +1.357 to +1.845 ns. Route 24 iterations, ending at one short report that sign-off does not
+       find. Sign-off (record runs): PASS for both grades, setup +0.234 ns at 6.666 ns and +1.086 ns at 7.518 ns,
+       hold +0.0005 ns; read ports +0.234 to +1.155 ns after extraction. Own checks: clock report (skew 0.677 ns)
+       and pin check (157 pins shuffled) fail, the rest pass (``runs/signoff_k1.txt``).
+     - final
+     - +0.234
+     - 0
+     - +0.0005
+     - 0 (32.39%)
+     - 1 (router), 0 (sign-off)
+     - 975,870
 
 Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary

@@ -31,15 +31,21 @@ database and passed every read-back check (`runs/handoff_w1.txt`), with LEF pins
 release 2.0's. Release 2.1 is rebuilt from its commit: `git checkout df5690d`, then `make signoff` (release 2.0's
 layout and the ECO leg on it) and `make eco-handoff`.
 
-Release 3.0, the 150 MHz speed grade, is under way and **not signed off**: no layout of the tree's head has been
-routed to its end or judged by sign-off, so the first table below holds only trial figures, each naming its run. The
-tree holds release 2.1's function as its own RTL, model and cases (the ECO's patches are merged and retired), and the
-testbench and cases are locked at release 2.1's result words, so a release commit from before the merge fails
-sign-off's lock item when judged today; release 2.1's sign-off stands on run W1. What 3.0 has so far: a read loop
-whose bin ring keeps a carry per 4-bit group, the clk_core period chosen by configuration (`sagebrush_red` at
-7.518 ns, `sagebrush_red_150` at 6.666 ns on one layout), every crossing, reset and scan bound at 5.5 ns, a check
-that pins and outline stay release 2.1's, 518 spare cells, SRAM clock branches that follow their capture registers,
-and a placement that converges on the new netlist. The release notes list what is open.
+Release 3.0, the 150 MHz speed grade, is under way and **not released**. Its first full build, run K1 (a clean
+clone of 8c74dc7 into an empty build folder at eight threads, `make finish`, then `make record`), ended **SIGNOFF
+PASS** in sign-off's record runs for both grades on one database: `sagebrush_red_150` (28 checks passed, setup
++0.234 ns at 6.666 ns) and `sagebrush_red` (29 passed, setup +1.086 ns at 7.518 ns). These were `--record` runs,
+not the release run, and two of the project's own checks fail on K1: the pin check (the pin placer shuffled 157
+pins within their edge ranges; the flow now places every pin from release 2.1's start, b8550a2, not yet rebuilt)
+and the clock report (clk_core skew 0.677 ns at the slow corner against the specification's 0.60 ns). So release 2.1
+stays the hand-off. The tree holds release 2.1's function as its own RTL, model and cases, and the testbench and
+cases are locked at release 2.1's result words, so a release commit from before that merge fails sign-off's lock
+item when judged today; release 2.1's sign-off stands on run W1.
+
+![release 3.0 candidate, run K1, routed](doc/images/sagebrush_red_release30.png)
+
+Run K1's routed block (routing view). The residual file and the lanes fill the north half; the sample stack sits in
+the south-east and the tap and polarity SRAMs on the west edge, as in release 2.x.
 
 Release 2.0 (release commit 152ffc1, run H2 of fa9419a) was the hand-off before it and stays buildable from its
 commit. It is a new implementation of the frozen RTL (6f54d89) in which each of the 158 stream and reset ports has a
@@ -51,11 +57,19 @@ listed misses.
 
 ## Targets and measured results
 
-### Release 3.0 trials (not signed off)
+### Release 3.0 candidate and trials (not released)
 
 | Target (specification) | Limit | Measured | Met | Commit, run |
 |---|---|---|---|---|
 | Read ports at 6.666 ns, global route (review S1) | +1.2 ns on every port | +1.217 ns (port 1) to +1.667 ns (port 5), `scripts/port_report.tcl` on the global-route database, whose RC reads about 0.28 ns kinder than the flow's (run A1) | by the script, with 0.017 ns to spare; with the spares and the SRAM branches port 2 read +1.150 ns (run Q6, 2481690) | fce4796, run Q5 (same figures as Q2) |
+| Sign-off, 150 MHz grade | SIGNOFF PASS with `--release` | PASS in a `--record` run, 28 passed; setup +0.234 ns, hold +0.0005 ns, 54.06 mW; not the release run | not released | 8c74dc7, run K1 (`runs/signoff_k1.txt`) |
+| Sign-off, 133 MHz grade, same database | SIGNOFF PASS with `--release` | PASS in a `--record` run, 29 passed; setup +1.086 ns, hold +0.0005 ns, 48.08 mW; not the release run | not released | 8c74dc7, run K1 |
+| Read ports at 6.666 ns, sign-off's extraction, slow (review S1) | 0 ns | +0.234 ns (port 7) to +1.155 ns (port 0), from +1.357 to +1.845 ns at global route | yes, port 7 with least margin | 8c74dc7, run K1 |
+| clk_core insertion means (review S4) | within 0.10 ns of 1.923, 1.250, 0.875 ns | 1.923, 1.258, 0.884 ns (slow, typical, fast) | yes | 8c74dc7, run K1 |
+| clk_core skew, all clock pins, slow | at most 0.60 ns | 0.677 ns (1.637 to 2.314 ns) | **no** | 8c74dc7, run K1 |
+| Pins and outline as release 2.1's (review S4) | every pin's layer, shape and edge order | 157 pins shuffled within their ranges, 314 rows differ; placed from the start (b8550a2) the check passes on K1's pre-pin database | **no** on K1 | 8c74dc7, run K1 |
+| Boundary, scan, TopMetal2, reset, floorplan, spares on K1 | each check passes | 158 of 158; 26 of 26 with the spare flops; pass; 2 of 2; 54.2% at the outline, 71.4% as placed; 518 spares listed | yes | 8c74dc7, run K1 |
+| Standard cells at synthesis | estimate 32,000, ceiling 64,000 | 42,922 (43,634 with the spares and their ties) | estimate exceeded | 8c74dc7, run K1 |
 | Read ports at 6.666 ns, after extraction | 0 ns | +0.668 ns (port 1) to +1.309 ns (port 6) with the flow's extraction, 0.27 to 0.97 ns below global route; block +0.03 ns by the flow's final report | yes, not by sign-off | fce4796, run Q5 routed |
 | Read ports at 6.666 ns, every 3.0 change, global route | +1.2 ns on every port | +1.436 ns (port 5) to +1.789 ns; block +0.34 ns | by the script | f5caab6, run Q8 |
 | Other paths at global route, 6.666 ns | 0 ns | +0.219 ns with the sample store's registered flags (run Q7, 57d5392, without the spares); before them -0.119 ns on the store's block compare (run Q5, fce4796), and -0.180 ns with -0.078 ns on bank 0's read (run Q6, 2481690, with the spares and SRAM branches) | on Q7 | 57d5392, run Q7 |
@@ -122,22 +136,27 @@ an estimate.
 
 Release 3.0, open:
 
-- No layout of the 3.0 RTL has been routed to its end, extracted or judged by sign-off, so neither grade is signed
-  off and no record rows exist for either configuration. The read ports' loss from global route to extraction on
-  the new cluster (review S1) is being measured on run Q5.
-- The sample store's block compare missed at global route (-0.119 ns on Q5, -0.180 ns on Q6) on its way across the
-  die to the sequencer and the FIFO. Registered flags fix it on run Q7 (+0.219 ns for the whole design), which ran
-  without the spares and the SRAM branches; no run has all of 3.0's changes together yet.
-- The SRAM clock branches did not give the planned lead: with the late bin and carry registers the 0.6 ns skew limit
-  leaves about 0.25 ns, and on Q6 banks 0 and 1 read at -0.078 and -0.075 ns at global route. Five of bank 1's
-  capture registers were placed in bank 2's channel on the spares' trial, since one region holds both channels.
-- Q6's utilization after repair is 71.8% against the floorplan check's 72% as placed.
-- No compare register was added in the energy unit, since its paths meet at 6.666 ns on every trial, so the plan's
-  duplicated compare register does not exist to be flipped by the fault test.
+- No release run: run K1's sign-off passes for both grades came from `--record` runs, and the layout fails two own
+  checks. The release needs a clean `make signoff` of a commit whose layout passes every own check.
+- Pins: K1's pin placer shuffled 157 pins within their edge ranges. The flow now places every pin from release
+  2.1's start (b8550a2); that was shown on K1's pre-pin database only, and no flow has run with it.
+- clk_core skew at the slow corner is 0.677 ns over all clock pins on K1 (1.637 to 2.314 ns), against the
+  specification's 0.60 ns; the means stay within 0.009 ns of release 2.1's. The earliest pins are most likely the
+  SRAM clock branches and the latest the loop's late bin and carry registers, but the script does not name them
+  and they were not read out.
+- Read port 7 keeps +0.234 ns after sign-off's extraction on K1, having lost 1.12 ns from global route; hold at the
+  fast corner is +0.0005 ns at both grades.
+- The router's last pass on K1 ended at one Metal2 short report in the residual file that sign-off's routing
+  check, DRC and LVS do not find, as on Q5 and release 2.0; its cause was not found.
+- No compare register was added in the energy unit, since its paths meet at 6.666 ns, so the plan's duplicated
+  compare register does not exist to be flipped by the fault test.
 - Three mutants survive on the 3.0 RTL, and no case file can catch them: `active_q` never reset changes only the
   cycle of the first pass after a RESTART, which the locked bench does not check; `read_pending_q` stuck at 1 and
-  the FIFO entry's clock-gate enable change no port at any edge (release notes, release 3.0).
-- CI ran 25 min 10 s beside two flow runs (clone of 43e99b8), over its aim of about 20 minutes.
+  the FIFO entry's clock-gate enable change no port at any edge (release notes, release 3.0). Mutant 90 survived
+  too in K1's record run (the lane select enable stuck at 1, control set).
+- Hand-off views of a 3.0 layout were not written; the 133 MHz constraint file exists only as a writer (21d22e5).
+- CI passed on a clone of 8c74dc7 in 25 min 25 s, held to seven cores beside run K1, over its aim of about 20
+  minutes.
 
 Release 2.1, the hand-off:
 
