@@ -93,7 +93,8 @@ Open
 
 - No release run. K1's layout fails two own checks: the pin check (fixed in the flow by b8550a2, shown only on
   K1's database before pin placement, not yet rebuilt) and the clock report, whose clk_core skew at the slow corner
-  is 0.677 ns over all clock pins (1.637 to 2.314 ns) against 0.60 ns. The means, 1.923, 1.258 and 0.884 ns, stay
+  is 0.677 ns over all clock pins against 0.60 ns, from the sequencer's ``window_mask_count[2]`` at 1.637 ns to lane
+  7's late bin register ``bin_i_q[2][3]`` at 2.314 ns. The means, 1.923, 1.258 and 0.884 ns, stay
   within 0.009 ns of release 2.1's, so the chip need not rebalance.
 - Read port 7 keeps +0.234 ns after extraction on K1, having lost 1.12 ns from global route, more than Q5's
   ports (0.27 to 0.97 ns) and just over T5's 1.11 ns. Hold at the fast corner is +0.0005 ns at both grades.

@@ -748,8 +748,10 @@ spare listing passed. Two failed:
 
 - The clock report: clk_core's means at slow, typical and fast are 1.923, 1.258 and 0.884 ns, within 0.009 ns of
   release 2.1's, but the spread over all 5,778 clock pins at slow is 0.677 ns (1.637 to 2.314 ns), over the 0.60 ns
-  limit (release 2.0: 0.471 ns). The script does not name the earliest and latest pins, and they were not read
-  out; the SRAM branches, which lead by design, and the loop's late bin and carry registers are the likely ends.
+  limit (release 2.0: 0.471 ns). The report now names both ends (``scripts/clock_report.tcl`` of the commit after
+  a252e9e, run again on K1's database): the earliest is ``u_sequencer.window_mask_count[2]`` at 1.637 ns and the latest lane 7's bin register
+  ``bin_i_q[2][3]`` at 2.314 ns, one of the loop's late registers; at typical and fast the latest is sample bank 2's
+  ``capture_q[48]``.
 - The pin check: the pin placer kept every pin on its edge and layer but shuffled 157 of them within their ranges
   (314 rows differ). ``flow/pins.tcl`` now places every signal pin from the committed start (b8550a2); on K1's
   database before pin placement, followed by the flow's ``place_pins`` call, the check passes.

@@ -214,6 +214,12 @@ foreach pin $sinks {
 }
 set minimum [tcl::mathfunc::min {*}$latencies]
 set maximum [tcl::mathfunc::max {*}$latencies]
+# the pins at both ends of the spread, named so that a skew miss can be read
+set order [lsort -real -indices $latencies]
+set earliest [lindex $sinks [lindex $order 0]]
+set latest [lindex $sinks [lindex $order end]]
+puts [format "clock_report: %s: earliest %s at %.3f ns, latest %s at %.3f ns" $corner [get_full_name $earliest] \
+  $minimum [get_full_name $latest] $maximum]
 set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 set skew [expr {$maximum - $minimum}]
 set verdict pass

@@ -141,9 +141,9 @@ Release 3.0, open:
 - Pins: K1's pin placer shuffled 157 pins within their edge ranges. The flow now places every pin from release
   2.1's start (b8550a2); that was shown on K1's pre-pin database only, and no flow has run with it.
 - clk_core skew at the slow corner is 0.677 ns over all clock pins on K1 (1.637 to 2.314 ns), against the
-  specification's 0.60 ns; the means stay within 0.009 ns of release 2.1's. The earliest pins are most likely the
-  SRAM clock branches and the latest the loop's late bin and carry registers, but the script does not name them
-  and they were not read out.
+  specification's 0.60 ns; the means stay within 0.009 ns of release 2.1's. The clock report, which now names
+  both ends, gives the earliest at the sequencer's `window_mask_count[2]` (1.637 ns) and the latest at lane 7's
+  bin register `bin_i_q[2][3]` (2.314 ns), one of the loop's late registers.
 - Read port 7 keeps +0.234 ns after sign-off's extraction on K1, having lost 1.12 ns from global route; hold at the
   fast corner is +0.0005 ns at both grades.
 - The router's last pass on K1 ended at one Metal2 short report in the residual file that sign-off's routing
