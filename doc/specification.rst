@@ -1031,7 +1031,8 @@ blockages and an 80 um band along the core's edge, and spread out from the centr
 tied low by a tie cell of its own, its reset comes from its neighbour's reset net and its scan enable from
 ``scan_en``. After detailed placement each flop and its tie cell go beside their register's legal place: every
 other placed cell is locked around one more detailed placement, which moves only the spare flops and their ties to
-the nearest free sites, and they are then fixed (``flow/spare_flops_beside.tcl``). On run Q8, without that step,
+the nearest free sites outside the spares' keep-outs (held as placement blockages for that placement alone), and
+they are then fixed (``flow/spare_flops_beside.tcl``). On run Q8, without that step,
 the legalizer left spare flop 14 33.4 um from its register, and on run G1, with the flops fixed at their registers'
 global places, the register of spare flop 27 moved away to 31.9 um. The flops are not dont_touch, so that the tree
 builder takes them as ordinary sinks and balances them,

@@ -519,6 +519,12 @@ and they are fixed there (``flow/spare_flops_beside.tcl``, FLW-0951). G2's listi
 reads 54.4% at the outline and 66.5% as placed, and the untie fault still fails the listing. The route stages' hold
 hook sets any spare that antenna repair leaves placed fixed again, as it does for the pin buffers.
 
+CI at b8550a2 (the pins placed from the start) failed the listing once more: spare flop 8, beside a sequencer
+register near sample bank 2, took the nearest free site inside that SRAM's keep-out. The step now holds the spares'
+keep-outs, the sample channels and 30 um around each pin buffer as placement blockages during its one placement and
+removes them after. Run again on that CI placement, the listing passes, the flops lying at most 28.4 um from their
+registers (30 um allowed).
+
 Global route after repair
 =========================
 
