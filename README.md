@@ -74,7 +74,7 @@ listed misses.
 | Read ports at 6.666 ns, every 3.0 change, global route | +1.2 ns on every port | +1.436 ns (port 5) to +1.789 ns; block +0.34 ns | by the script | f5caab6, run Q8 |
 | Other paths at global route, 6.666 ns | 0 ns | +0.219 ns with the sample store's registered flags (run Q7, 57d5392, without the spares); before them -0.119 ns on the store's block compare (run Q5, fce4796), and -0.180 ns with -0.078 ns on bank 0's read (run Q6, 2481690, with the spares and SRAM branches) | on Q7 | 57d5392, run Q7 |
 | Crossing, reset and scan bounds (review S5) | every set_max_delay at most 6.666 ns | 5.5 ns; fast grade's sdc check passes in the early check, fails at the old 7.5 ns | yes | 3275223, early checks on W1's placed database |
-| Pins and outline as release 2.1's (review S4) | every pin's layer, shape and edge order | `make own-pins` passes on W1, fails on a pin moved by three tracks; not yet run on a 3.0 layout | - | 06dfcab |
+| Pin check's own test | fails on a bad input | `make own-pins` passes on W1's databases and fails on a pin moved by three tracks and on two pins swapped (on a 3.0 layout: run K1's row above) | yes | 06dfcab |
 | Spare cells | about 1% of the cells | 518 spares (486 gates in 54 groups, 32 scan flops), 0.98% of 52,775 placed cells | yes | abd9ae4, run Q3 |
 | Utilization with spares | 54 +/- 3% at the outline, at most 72% as placed | 54.5%, 66.4% as placed | yes | abd9ae4, run Q3 |
 | clk_core cluster arrivals, tree stage, global-route parasitics | insertion at most 2.7 ns; mean within 0.10 ns of release 2.1's | median 1.948 ns, last 2.308 ns (W1: median 1.918 ns) | so far | 2481690, run Q6 |
