@@ -61,41 +61,38 @@ proc pin_edge_constraints {stack_left stack_top taps_top polarity_bottom die_wid
 
 # Release 3.0 is a drop-in for release 2.1: every signal pin goes where release 2.1 has it, from the committed
 # pin-and-outline start (signoff/sagebrush_red_pins.def, written by scripts/pin_start.tcl from run W1), so that the
-# pin placer places none of them. The edge constraints below are the rule that those places follow. On run K1,
+# pin placer places none of them. The edge constraints above are the rule that those places follow. On run K1,
 # without this, the placer kept every pin on its edge and layer but shuffled 157 of them within their ranges, and
 # scripts/pin_check.tcl failed on 314 rows. With PIN_EDGES_ONLY=1 the edge constraints alone are set, as for a new
-# outline.
+# outline. The start is read into a database of its own, as scripts/pin_check.tcl reads it.
 proc place_release_pins {} {
-  set path [file join [file dirname [info script]] .. signoff sagebrush_red_pins.def]
+  set path [file normalize [file join [file dirname [info script]] .. signoff sagebrush_red_pins.def]]
   if {![file readable $path]} {
     utl::error FLW 952 "Pins: cannot read the pin start $path."
   }
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  set start [string first "\nPINS " $text]
-  set end [string first "\nEND PINS" $text]
-  if {$start < 0 || $end < 0} {
-    utl::error FLW 952 "Pins: no PINS section in $path."
-  }
+  set start_db [odb::dbDatabase_create]
+  odb::read_lef $start_db $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+  odb::read_lef $start_db $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+  odb::read_def [$start_db getTech] $path
+  set start [[$start_db getChip] getBlock]
+  set dbu [$start getDbUnitsPerMicron]
   set placed 0
-  foreach entry [split [string range $text $start $end] ";"] {
-    if {![regexp {^\s*-\s+(\S+)\s+\+\s+NET} $entry -> name] || [string match "*USE POWER*" $entry]
-        || [string match "*USE GROUND*" $entry]} {
+  foreach port [$start getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} {
       continue
     }
-    if {![regexp {\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $entry -> layer \
-          x0 y0 x1 y1]
-        || ![regexp {\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*$} [string trim $entry] -> x y]} {
-      utl::error FLW 953 "Pins: cannot read the place of pin $name in $path."
+    set boxes [concat {*}[lmap pin [$port getBPins] {$pin getBoxes}]]
+    if {[llength $boxes] != 1} {
+      utl::error FLW 953 "Pins: [$port getName] has [llength $boxes] shapes in $path, not one."
     }
-    set name [string map {\\ ""} $name]
-    set centre_x [expr {($x + ($x0 + $x1) / 2.0) / 1000.0}]
-    set centre_y [expr {($y + ($y0 + $y1) / 2.0) / 1000.0}]
-    place_pin -pin_name $name -layer $layer -location [list $centre_x $centre_y] \
-      -pin_size [list [expr {($x1 - $x0) / 1000.0}] [expr {($y1 - $y0) / 1000.0}]]
+    set box [lindex $boxes 0]
+    set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    place_pin -pin_name [$port getName] -layer [[$box getTechLayer] getName] -location $centre \
+      -pin_size [list [expr {double([$box getDX]) / $dbu}] [expr {double([$box getDY]) / $dbu}]]
     incr placed
   }
+  odb::dbDatabase_destroy $start_db
   set signals [llength [lsearch -all -inline -not -regexp [lmap bterm [[ord::get_db_block] getBTerms] {
     $bterm getName}] {^(VDD|VSS)$}]]
   if {$placed != $signals} {

@@ -5,6 +5,7 @@
 # are fixed (FIRM) there and the rest placed again.
 #
 # Hooks are sourced inside a procedure, so everything here is in a procedure of its own.
+source [file join [file dirname [info script]] spare_keep_outs.tcl]
 proc spare_flops_beside {} {
   set block [ord::get_db_block]
   set spares {}
@@ -44,26 +45,7 @@ proc spare_flops_beside {} {
   # The keep-outs that the spare flops were chosen clear of (flow/spare_flops.tcl), the sample channels and 30 um
   # around each pin buffer become placement blockages for this one placement, so that a flop whose register lies
   # near an SRAM does not take a free site in its keep-out (CI at b8550a2: spare flop 8 beside sample bank 2).
-  set dbu [$block getDbUnitsPerMicron]
-  set boxes {}
-  set recorded [odb::dbStringProperty_find $block spare_keep_outs]
-  if {$recorded ne "NULL"} {
-    set boxes [$recorded getValue]
-  }
-  set channels [odb::dbStringProperty_find $block "region sample_channels boxes"]
-  if {$channels ne "NULL"} {
-    foreach {x0 y0 x1 y1} [$channels getValue] {
-      lappend boxes [list $x0 $y0 $x1 $y1]
-    }
-  }
-  set margin [expr {round(30.0 * $dbu)}]
-  foreach inst [$block getInsts] {
-    if {[odb::dbStringProperty_find $inst pin_buffer_site] ne "NULL"} {
-      set b [$inst getBBox]
-      lappend boxes [list [expr {[$b xMin] - $margin}] [expr {[$b yMin] - $margin}] [expr {[$b xMax] + $margin}] \
-        [expr {[$b yMax] + $margin}]]
-    }
-  }
+  set boxes [spare_keep_outs $block 30.0]
   set die [$block getDieArea]
   set blockages {}
   foreach box $boxes {

@@ -3,28 +3,10 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# keep-outs: SRAMs, their channels and blockages as the spare flops took them, and 60 um around each pin buffer
-set recorded [odb::dbStringProperty_find $block spare_keep_outs]
-if {$recorded eq "NULL"} {
-  utl::error FLW 944 "Spare gates: no keep-outs recorded, so the spare flops were not made (flow/spare_flops.tcl)."
-}
-set keep_outs [$recorded getValue]
-set buffer_margin [expr {round(60.0 * $dbu)}]
-foreach inst [$block getInsts] {
-  if {[odb::dbStringProperty_find $inst pin_buffer_site] ne "NULL"} {
-    set box [$inst getBBox]
-    lappend keep_outs [list [expr {[$box xMin] - $buffer_margin}] [expr {[$box yMin] - $buffer_margin}] \
-      [expr {[$box xMax] + $buffer_margin}] [expr {[$box yMax] + $buffer_margin}]]
-  }
-}
-
-# and the sample channels, which the floorplan fences for the sample path's cells
-set channels [odb::dbStringProperty_find $block "region sample_channels boxes"]
-if {$channels ne "NULL"} {
-  foreach {x0 y0 x1 y1} [$channels getValue] {
-    lappend keep_outs [list $x0 $y0 $x1 $y1]
-  }
-}
+# keep-outs: SRAMs, their channels and blockages as the spare flops took them, the sample channels and 60 um around
+# each pin buffer
+source [file join [file dirname [info script]] spare_keep_outs.tcl]
+set keep_outs [spare_keep_outs $block 60.0]
 
 # The gate groups are fixed (FIRM) where they are put, so that the detailed placer legalizes the design around them:
 # on run Q8 it moved group 31 into the keep-out of sample store bank 3. A group therefore takes only sites that no
