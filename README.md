@@ -155,8 +155,9 @@ Release 3.0, open:
   the FIFO entry's clock-gate enable change no port at any edge (release notes, release 3.0). Mutant 90 survived
   too in K1's record run (the lane select enable stuck at 1, control set).
 - Hand-off views of a 3.0 layout were not written; the 133 MHz constraint file exists only as a writer (21d22e5).
-- CI passed on a clone of 8c74dc7 in 25 min 25 s, held to seven cores beside run K1, and on a clone of 4ac8faf
-  in 29 min 29 s (20:15:39 to 20:45:08) with the machine otherwise idle, over its aim of about 20 minutes. At
+- CI passed on a clone of 8c74dc7 in 25 min 25 s, held to seven cores beside run K1, on a clone of 4ac8faf
+  in 29 min 29 s and on a clone of 0694204 in 28 min 1 s, each with the machine otherwise idle, over its aim of
+  about 20 minutes. At
   b8550a2 it failed the spare listing (a spare flop in sample bank 2's keep-out), which 4ac8faf fixed.
 
 Release 2.1, the hand-off:
