@@ -3,8 +3,8 @@ DESIGN_CONFIG ?= $(CURDIR)/flow/config.mk
 WORK ?= $(CURDIR)/build/flow
 RESULTS = $(WORK)/results/ihp-sg13g2/sagebrush_red/base
 
-# eight threads and a fixed seed, so that runs repeat
-export NUM_CORES = 8
+# twelve threads and a fixed seed, so that runs repeat
+export NUM_CORES = 12
 export OR_SEED = 1
 
 ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK)

@@ -10,6 +10,7 @@ module red_sequencer_formal
   input  logic                                    sts_missing_last,
   input  logic                                    fe_reset_seen,
   input  logic                                    cfg_valid,
+  input  logic                                    header_cut,
   input  logic [15:0]                             cfg_number,
   input  logic [7:0]                              cfg_f,
   input  logic [7:0]                              cfg_ratio,
@@ -69,6 +70,8 @@ module red_sequencer_formal
     .cfg_ratio(cfg_ratio),
     .cfg_status(cfg_status),
     .cfg_take(cfg_take),
+    .header_cut(header_cut),
+    .flight_room(),
     .pass_active(),
     .tap_rd_en(),
     .tap_rd_addr(),
@@ -168,6 +171,7 @@ module red_sequencer_formal
   logic past_fault_q = 1'b0;
   logic seen_q = 1'b0;
   logic past_take_q = 1'b0;
+  logic past_cut_q = 1'b0;
   logic past_handshake_q = 1'b0;
   logic [2:0] past_inflight_q = '0;
   logic [3:0] wait_q = '0;
@@ -179,6 +183,7 @@ module red_sequencer_formal
     past_valid_q <= 1'b1;
     past_fault_q <= fault;
     past_take_q <= cfg_take;
+    past_cut_q <= header_cut;
     past_handshake_q <= handshake;
     past_inflight_q <= u_sequencer.inflight_q;
     if (fault) begin
@@ -231,7 +236,7 @@ module red_sequencer_formal
     end
 
     // a window in flight leaves the count only with its result
-    if (past_valid_q && seen_q && !past_fault_q && !past_take_q) begin
+    if (past_valid_q && seen_q && !past_fault_q && !past_take_q && !past_cut_q) begin
       assert (u_sequencer.inflight_q == past_inflight_q - 3'(past_handshake_q));
     end
   end
@@ -241,6 +246,7 @@ module red_sequencer_formal
     always_ff @(posedge clk) begin
       assume (res_ready);
       assume (!cfg_valid);
+      assume (!header_cut);
       if (seen_q && !fault) begin
         assert (32'(wait_q) + 32'(u_sequencer.inflight_q) <= 32'd8);
       end

@@ -18,6 +18,8 @@ module red_sequencer
   input  logic [7:0]            cfg_ratio,
   input  logic [7:0]            cfg_status,
   output logic                  cfg_take,
+  input  logic                  header_cut,
+  output logic                  flight_room,
   output logic                  pass_active,
   output logic                  tap_rd_en,
   output logic [7:0]            tap_rd_addr,
@@ -113,6 +115,7 @@ module red_sequencer
   logic realign_q;
   logic [7:0] flush_status_q;
   logic [2:0] inflight_q;
+  logic [2:0] inflight_d;
   logic [15:0] result_number_q;
   logic handshake;
 
@@ -265,9 +268,7 @@ module red_sequencer
       MODE_FLUSH: begin
         if (stream_fault) begin
           mode_d = MODE_RESYNC;
-        end else if (!restart_req && inflight_q == 3'd1 && handshake) begin
-          mode_d = MODE_RUN;
-        end else if (!restart_req && inflight_q == 3'd0) begin
+        end else if (!restart_req && inflight_d == 3'd0) begin
           mode_d = MODE_RUN;
         end
       end
@@ -302,15 +303,19 @@ module red_sequencer
   assign resync = !(mode_q == MODE_RUN || mode_q == MODE_FLUSH);
   assign realign = realign_q;
 
-  // windows in flight, counted so that a flush never depends on a slot code
+  // Windows in flight, counted so that a flush never depends on a slot code. The tap port holds up to three windows
+  // that are not counted yet (the shadow and two buffered headers), so it takes a header only while at most four are
+  // counted, and the count never passes seven.
   assign handshake = res_valid && res_ready;
+  assign inflight_d = inflight_q + 3'(cfg_take) + 3'(header_cut) - 3'(handshake);
+  assign flight_room = inflight_q <= 3'd4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inflight_q <= '0;
       result_number_q <= '0;
     end else begin
-      inflight_q <= inflight_q + 3'(cfg_take) - 3'(handshake);
+      inflight_q <= inflight_d;
       if (cfg_take && inflight_q == 3'd0) begin
         result_number_q <= cfg_number;
       end else if (handshake) begin
@@ -762,6 +767,9 @@ module red_sequencer
       if (first_issue) begin
         assert (restart_wait_q <= 5'd2);
       end
+
+      // the tap port's bound keeps the count of windows in flight from wrapping
+      assert (4'(inflight_q) + 4'(cfg_take) + 4'(header_cut) - 4'(handshake) <= 4'd7);
     end
   end
 

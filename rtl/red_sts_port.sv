@@ -21,37 +21,41 @@ module red_sts_port (
   output logic [15:0] pol_rd_data
 );
 
-  // words that cross the pins after a RESTART are tagged and held until realign, because the
-  // RESTART can wait behind older tap words while the STS source already sends the new window.
-  logic restart_pending_q;
-  logic tag_in;
+  // Words that cross the pins after a RESTART are tagged and held until its realign, because the RESTART can wait
+  // behind older tap words while the STS source already sends the new window. The tag counts the RESTARTs still to
+  // be answered when the word crossed, up to three (one answered and two in the tap port's buffer), so a word behind a
+  // second, close RESTART waits for the second realign.
+  logic [1:0] restart_pending_q;
+  logic [1:0] tag_in;
+  logic       restart_answer;
 
-  assign tag_in = restart_arrival | restart_pending_q;
+  assign tag_in = restart_pending_q + 2'(restart_arrival);
+  assign restart_answer = realign | restart_refused;
 
   // input skid buffer, entries hold {tag, last, data}
   logic        ready_q;
   logic        head_valid_q;
-  logic [17:0] head_q;
+  logic [18:0] head_q;
   logic        skid_valid_q;
-  logic [17:0] skid_q;
+  logic [18:0] skid_q;
   logic        accept;
   logic        consume;
   logic        head_free;
   logic        head_valid_next;
   logic        skid_valid_next;
-  logic        head_tag_next;
-  logic        skid_tag_next;
+  logic [1:0]  head_tag_next;
+  logic [1:0]  skid_tag_next;
 
   assign accept = sts_valid & ready_q;
   assign head_free = ~head_valid_q | consume;
 
   always_comb begin
-    head_tag_next = head_q[17];
-    skid_tag_next = skid_q[17];
+    head_tag_next = head_q[18:17];
+    skid_tag_next = skid_q[18:17];
     if (head_free) begin
       head_valid_next = skid_valid_q | accept;
       skid_valid_next = 1'b0;
-      head_tag_next = skid_valid_q ? skid_q[17] : tag_in;
+      head_tag_next = skid_valid_q ? skid_q[18:17] : tag_in;
     end else begin
       head_valid_next = 1'b1;
       skid_valid_next = skid_valid_q | accept;
@@ -60,15 +64,15 @@ module red_sts_port (
       end
     end
 
-    // realign drops the words from before the RESTART and releases the tagged ones, a refused RESTART
-    // releases them into the discard of resync
+    // realign drops the words from before the RESTART and moves the tagged ones one RESTART on, a refused RESTART
+    // moves them on into the discard of resync
     if (realign) begin
-      head_valid_next = head_valid_next & head_tag_next;
-      skid_valid_next = skid_valid_next & skid_tag_next;
+      head_valid_next = head_valid_next & (head_tag_next != 2'd0);
+      skid_valid_next = skid_valid_next & (skid_tag_next != 2'd0);
     end
-    if (realign || restart_refused) begin
-      head_tag_next = 1'b0;
-      skid_tag_next = 1'b0;
+    if (restart_answer) begin
+      head_tag_next = head_tag_next - 2'(head_tag_next != 2'd0);
+      skid_tag_next = skid_tag_next - 2'(skid_tag_next != 2'd0);
     end
   end
 
@@ -77,16 +81,12 @@ module red_sts_port (
       ready_q <= 1'b0;
       head_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
-      restart_pending_q <= 1'b0;
+      restart_pending_q <= '0;
     end else begin
       ready_q <= ~skid_valid_next;
       head_valid_q <= head_valid_next;
       skid_valid_q <= skid_valid_next;
-      if (restart_arrival) begin
-        restart_pending_q <= 1'b1;
-      end else if (realign || restart_refused) begin
-        restart_pending_q <= 1'b0;
-      end
+      restart_pending_q <= tag_in - 2'(restart_answer && tag_in != 2'd0);
     end
   end
 
@@ -97,8 +97,8 @@ module red_sts_port (
     if (!head_free && !skid_valid_q) begin
       skid_q[16:0] <= {sts_last, sts_data};
     end
-    head_q[17] <= head_tag_next;
-    skid_q[17] <= skid_tag_next;
+    head_q[18:17] <= head_tag_next;
+    skid_q[18:17] <= skid_tag_next;
   end
 
   // ring of two halves, one per window parity
@@ -115,7 +115,7 @@ module red_sts_port (
   logic write_word;
   logic half_done;
 
-  assign head_tag = head_q[17];
+  assign head_tag = head_q[18:17] != 2'd0;
   assign head_last = head_q[16];
   assign take_discard = head_valid_q & ~realign & ~head_tag & resync;
   assign write_word = head_valid_q & ~realign & ~head_tag & ~resync & ~half_ready_q[write_half_q] & ~pol_rd_en;

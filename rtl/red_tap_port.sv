@@ -22,6 +22,8 @@ module red_tap_port
   output logic [7:0]  cfg_ratio,
   output logic [7:0]  cfg_status,
   input  logic        cfg_take,
+  output logic        header_cut,
+  input  logic        flight_room,
 
   input  logic        pass_active,
   input  logic        tap_rd_en,
@@ -34,13 +36,18 @@ module red_tap_port
   logic        head_valid_q;
   logic [32:0] head_q;
   logic        head_new_q;
+  logic        head_window_q;
   logic        skid_valid_q;
   logic [32:0] skid_q;
   logic        skid_new_q;
+  logic        skid_window_q;
   logic        accept;
   logic        consume;
   logic        head_free;
   logic        skid_valid_next;
+  logic        window_in;
+  logic        window_set;
+  logic        window_clear;
 
   assign accept = tap_valid & ready_q;
   assign head_free = ~head_valid_q | consume;
@@ -72,6 +79,26 @@ module red_tap_port
     end
     if (!head_free && !skid_valid_q) begin
       skid_q <= {tap_first, tap_data};
+    end
+  end
+
+  // A header that crosses outside resync is a window at once, even while it waits here. Words behind a RESTART or a
+  // stray word wait for its outcome: realign makes them windows, a refused RESTART leaves them to the discard.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_window_q <= 1'b0;
+      skid_window_q <= 1'b0;
+    end else begin
+      if (head_free) begin
+        head_window_q <= (skid_valid_q ? skid_window_q : window_in) & ~window_clear | window_set;
+      end else begin
+        head_window_q <= head_window_q & ~window_clear | window_set;
+      end
+      if (!head_free && !skid_valid_q) begin
+        skid_window_q <= window_in & ~window_clear | window_set;
+      end else begin
+        skid_window_q <= skid_window_q & ~window_clear | window_set;
+      end
     end
   end
 
@@ -109,8 +136,10 @@ module red_tap_port
   logic        stray_q;
 
   logic discarding;
+  logic skid_restart_waits;
   logic take_restart;
   logic take_discard;
+  logic take_cut;
   logic cut_short;
   logic take_header;
   logic take_stray;
@@ -118,15 +147,23 @@ module red_tap_port
   logic end_packet;
 
   assign discarding = resync | discard_q;
+  assign skid_restart_waits = skid_valid_q & skid_restart;
+  assign window_in = ~(discarding | restart_wait_q | take_restart | take_stray);
+  assign window_set = realign;
+  assign window_clear = take_restart | take_stray;
 
   // after a RESTART the port waits for the sequencer's answer, which comes one cycle after restart_req at the
   // latest: realign, or resync when the RESTART was refused (a front-end reset or another fault met it).
   assign restart_release = restart_armed_q & (realign | realign_seen_q | resync);
   assign restart_refused = restart_release & ~realign & ~realign_seen_q;
 
+  // A word that waits here gives way to a RESTART behind it: a header is cut and flushed as a window of its own, a
+  // tap word is dropped with the packet that the RESTART cuts. Otherwise a waiting window could hold the polarity
+  // words that the STS port keeps for the RESTART, and neither would move.
   always_comb begin
     take_restart = 1'b0;
     take_discard = 1'b0;
+    take_cut = 1'b0;
     cut_short = 1'b0;
     take_header = 1'b0;
     take_stray = 1'b0;
@@ -135,22 +172,28 @@ module red_tap_port
       if (head_restart) begin
         take_restart = 1'b1;
       end else if (discarding) begin
-        take_discard = 1'b1;
+        take_cut = head_first & head_window_q;
+        take_discard = ~take_cut;
       end else if (head_first) begin
         if (in_packet_q) begin
           cut_short = 1'b1;
-        end else if (!shadow_valid_q) begin
+        end else if (!shadow_valid_q && flight_room) begin
           take_header = 1'b1;
+        end else if (skid_restart_waits) begin
+          take_cut = 1'b1;
         end
       end else if (!in_packet_q) begin
         take_stray = 1'b1;
       end else if (!pass_active && !tap_rd_en) begin
         write_tap = 1'b1;
+      end else if (skid_restart_waits) begin
+        take_discard = 1'b1;
       end
     end
   end
 
-  assign consume = take_restart | take_discard | take_header | take_stray | write_tap;
+  assign consume = take_restart | take_discard | take_cut | take_header | take_stray | write_tap;
+  assign header_cut = take_cut;
   assign end_packet = in_packet_q & (take_restart | discarding | cut_short | (write_tap & (tap_index_q == 8'd255)));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -183,6 +226,10 @@ module red_tap_port
         discard_q <= 1'b0;
       end else if (take_stray) begin
         discard_q <= 1'b1;
+      end
+
+      if (take_cut) begin
+        number_q <= number_q + 16'd1;
       end
 
       if (take_header) begin

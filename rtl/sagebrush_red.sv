@@ -82,6 +82,8 @@ module sagebrush_red (
   logic [7:0]  cfg_ratio;
   logic [7:0]  cfg_status;
   logic        cfg_take;
+  logic        header_cut;
+  logic        flight_room;
   logic        pass_active;
   logic        tap_rd_en;
   logic [7:0]  tap_rd_addr;
@@ -170,6 +172,8 @@ module sagebrush_red (
     .cfg_ratio(cfg_ratio),
     .cfg_status(cfg_status),
     .cfg_take(cfg_take),
+    .header_cut(header_cut),
+    .flight_room(flight_room),
     .pass_active(pass_active),
     .tap_rd_en(tap_rd_en),
     .tap_rd_addr(tap_rd_addr),
@@ -266,6 +270,8 @@ module sagebrush_red (
     .cfg_ratio(cfg_ratio),
     .cfg_status(cfg_status),
     .cfg_take(cfg_take),
+    .header_cut(header_cut),
+    .flight_room(flight_room),
     .pass_active(pass_active),
     .tap_rd_en(tap_rd_en),
     .tap_rd_addr(tap_rd_addr),
