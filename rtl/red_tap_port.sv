@@ -23,7 +23,7 @@ module red_tap_port
   output logic [7:0]  cfg_status,
   input  logic        cfg_take,
   output logic        header_cut,
-  input  logic        flight_room,
+  input  logic [1:0]  flight_room,
 
   input  logic        pass_active,
   input  logic        tap_rd_en,
@@ -48,9 +48,12 @@ module red_tap_port
   logic        window_in;
   logic        window_set;
   logic        window_clear;
+  logic        skid_taken;
+  logic        skid_moves;
 
   assign accept = tap_valid & ready_q;
   assign head_free = ~head_valid_q | consume;
+  assign skid_moves = skid_valid_q & ~skid_taken;
   assign skid_valid_next = head_free ? 1'b0 : (skid_valid_q | accept);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -65,8 +68,8 @@ module red_tap_port
       skid_valid_q <= skid_valid_next;
       skid_new_q <= ~head_free & ~skid_valid_q & accept;
       if (head_free) begin
-        head_valid_q <= skid_valid_q | accept;
-        head_new_q <= ~skid_valid_q & accept;
+        head_valid_q <= skid_moves | accept;
+        head_new_q <= ~skid_moves & accept;
       end else begin
         head_new_q <= 1'b0;
       end
@@ -75,7 +78,7 @@ module red_tap_port
 
   always_ff @(posedge clk) begin
     if (head_free) begin
-      head_q <= skid_valid_q ? skid_q : {tap_first, tap_data};
+      head_q <= skid_moves ? skid_q : {tap_first, tap_data};
     end
     if (!head_free && !skid_valid_q) begin
       skid_q <= {tap_first, tap_data};
@@ -90,7 +93,7 @@ module red_tap_port
       skid_window_q <= 1'b0;
     end else begin
       if (head_free) begin
-        head_window_q <= (skid_valid_q ? skid_window_q : window_in) & ~window_clear | window_set;
+        head_window_q <= (skid_moves ? skid_window_q : window_in) & ~window_clear | window_set;
       end else begin
         head_window_q <= head_window_q & ~window_clear | window_set;
       end
@@ -137,6 +140,7 @@ module red_tap_port
 
   logic discarding;
   logic skid_restart_waits;
+  logic cut_room;
   logic take_restart;
   logic take_discard;
   logic take_cut;
@@ -148,6 +152,7 @@ module red_tap_port
 
   assign discarding = resync | discard_q;
   assign skid_restart_waits = skid_valid_q & skid_restart;
+  assign cut_room = shadow_valid_q ? flight_room[1] : flight_room[0];
   assign window_in = ~(discarding | restart_wait_q | take_restart | take_stray);
   assign window_set = realign;
   assign window_clear = take_restart | take_stray;
@@ -157,13 +162,16 @@ module red_tap_port
   assign restart_release = restart_armed_q & (realign | realign_seen_q | resync);
   assign restart_refused = restart_release & ~realign & ~realign_seen_q;
 
-  // A word that waits here gives way to a RESTART behind it: a header is cut and flushed as a window of its own, a
-  // tap word is dropped with the packet that the RESTART cuts. Otherwise a waiting window could hold the polarity
-  // words that the STS port keeps for the RESTART, and neither would move.
+  // A header or packet word ahead of a RESTART gives way to it, and both leave in one cycle, so the RESTART is acted
+  // on as early as from the head. The header is cut and flushed as a window of its own, the tap word is dropped with
+  // the packet that the RESTART ends. Otherwise a waiting window could hold the polarity words that the STS port
+  // keeps for the RESTART, and neither would move. A cut waits for room among the windows in flight, counting the
+  // shadow's, so that the sequencer's count never wraps.
   always_comb begin
     take_restart = 1'b0;
     take_discard = 1'b0;
     take_cut = 1'b0;
+    skid_taken = 1'b0;
     cut_short = 1'b0;
     take_header = 1'b0;
     take_stray = 1'b0;
@@ -171,23 +179,27 @@ module red_tap_port
     if (head_valid_q && !restart_wait_q) begin
       if (head_restart) begin
         take_restart = 1'b1;
+      end else if (skid_restart_waits && (head_first || in_packet_q || discarding)) begin
+        if (head_first && (head_window_q || !discarding)) begin
+          take_cut = cut_room;
+        end else begin
+          take_discard = 1'b1;
+        end
+        skid_taken = take_cut | take_discard;
+        take_restart = skid_taken;
       end else if (discarding) begin
-        take_cut = head_first & head_window_q;
-        take_discard = ~take_cut;
+        take_cut = head_first & head_window_q & cut_room;
+        take_discard = ~(head_first & head_window_q);
       end else if (head_first) begin
         if (in_packet_q) begin
           cut_short = 1'b1;
-        end else if (!shadow_valid_q && flight_room) begin
+        end else if (!shadow_valid_q && flight_room[0]) begin
           take_header = 1'b1;
-        end else if (skid_restart_waits) begin
-          take_cut = 1'b1;
         end
       end else if (!in_packet_q) begin
         take_stray = 1'b1;
       end else if (!pass_active && !tap_rd_en) begin
         write_tap = 1'b1;
-      end else if (skid_restart_waits) begin
-        take_discard = 1'b1;
       end
     end
   end

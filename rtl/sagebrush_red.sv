@@ -83,7 +83,7 @@ module sagebrush_red (
   logic [7:0]  cfg_status;
   logic        cfg_take;
   logic        header_cut;
-  logic        flight_room;
+  logic [1:0]  flight_room;
   logic        pass_active;
   logic        tap_rd_en;
   logic [7:0]  tap_rd_addr;
