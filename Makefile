@@ -13,7 +13,7 @@ ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Make
 	xcheck formal gates fault fault-release20 function shift-hold layout-image eco eco-stage supply supply-stage \
 	eco-supply-stage signoff release-leg record eco-synth eco-synth-stage signoff-release own-checks own-layout own-floorplan \
 	own-clock own-ports own-tm2 own-scan own-xcheck own-boundary own-pins boundary-placed boundary-fault boundary-hold \
-	own-spares spares-placed spares-fault ci clean
+	own-spares spares-placed spares-fault scan-placed scan-fault ci clean
 
 all: finish
 
@@ -86,7 +86,7 @@ layout-image:
 function:
 	signoff run signoff/sagebrush_red.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
-ci: test function check-floorplan boundary-placed boundary-fault spares-placed spares-fault early
+ci: test function check-floorplan boundary-placed boundary-fault spares-placed spares-fault scan-placed scan-fault early
 
 # The verdict fault test flips each register that holds a copy of the verdict or a bin tag, one at a time, and no
 # flagged window may read clean.
@@ -245,6 +245,17 @@ own-tm2:
 
 own-scan:
 	python3 scripts/scan_shift.py $(RESULTS)/6_final.odb
+
+# the chains as stitched in placement, traced without the shift simulation
+scan-placed: place
+	python3 scripts/scan_shift.py --trace-only --build build/scan_placed $(RESULTS)/3_place.odb
+
+# the chain trace on a bad input: a reset synchronizer stage and a clk_fe flop put in chain 0, chain 3 cut and the
+# scan ports of chain 8 taken away, which it must fail and name
+scan-fault: place
+	mkdir -p build/scan_fault
+	SCAN_ODB=$(RESULTS)/3_place.odb SCAN_FAULT_DIR=build/scan_fault \
+		openroad -exit -no_init -threads 4 tests/scan/chain_fault.tcl
 
 own-xcheck:
 	scripts/reset_xcheck.sh

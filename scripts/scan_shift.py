@@ -15,6 +15,7 @@ cell_models = f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.
 cell_primitives = f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v"
 sram_dir = f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 bench = "tests/scan/sagebrush_red_scan_tb.sv"
+specification = "doc/specification.rst"
 exit_checks = ["result_valid", "tap_ready", "sts_ready", "sample_ready"]
 
 # the spec's window bound at eight lanes, 131,072/8 + 320 cycles
@@ -303,6 +304,23 @@ class Design:
                 return output, low == 1
         return None, False
 
+    def follows(self, instance, pin, values):
+        # every output that some value of the cell's unknown inputs lets the pin change
+        outputs = []
+        for output in instance["pins"]:
+            function = self.functions.get((instance["cell"], output))
+            if function is None:
+                continue
+            names = sorted(set(re.findall(r"[A-Za-z_]\w*", self.cells[instance["cell"]]["outputs"][output])) - {pin})
+            free = [name for name in names if values.get(instance["pins"].get(name)) is None]
+            known = {name: values.get(instance["pins"].get(name)) for name in names if name not in free}
+            for choice in range(1 << len(free)):
+                inputs = dict(known, **{name: (choice >> bit) & 1 for bit, name in enumerate(free)})
+                if evaluate(function, dict(inputs, **{pin: 0})) != evaluate(function, dict(inputs, **{pin: 1})):
+                    outputs.append(output)
+                    break
+        return outputs
+
     def clock_source(self, net, values):
         seen = set()
         while net not in seen:
@@ -365,8 +383,8 @@ def find_chains(design, count):
     chains = []
     placed = {}
     for index in range(count):
-        chain = {"index": index, "flops": [], "domains": set(), "inverted": False, "end": None, "error": None,
-                 "disabled": 0}
+        chain = {"index": index, "flops": [], "clocks": [], "domains": set(), "inverted": False, "end": None,
+                 "error": None, "disabled": 0}
         net = design.find(f"scan_in[{index}]")
         inverted = False
         while True:
@@ -394,7 +412,8 @@ def find_chains(design, count):
             chain["flops"].append(target)
             if values.get(target["pins"].get(flop["enable"])) != 1:
                 chain["disabled"] += 1
-            chain["domains"].add(design.clock_source(target["pins"].get(flop["clock"]), values))
+            chain["clocks"].append(design.clock_source(target["pins"].get(flop["clock"]), values))
+            chain["domains"].add(chain["clocks"][-1])
             net = target["pins"].get(flop["out"])
             if net is None:
                 chain["error"] = f"{target['name']} has no scan output net"
@@ -420,6 +439,54 @@ def reset_stages(design, other_flops):
     return held, loose
 
 
+def specified_chains():
+    # the chains by clock from section Test mode and scan, the clk_core lengths from section Spare cells
+    if not os.path.isfile(specification):
+        broken(f"{specification} is missing")
+    text = " ".join(open(specification).read().split())
+    clocks = re.search(r"chains 0 to (\d+) on clk_core and chain (\d+) on clk_fe", text)
+    lengths = re.search(r"hold ([\d,]+) or ([\d,]+) clk_core flops each", text)
+    if clocks is None:
+        broken(f"{specification} names no chains by clock ('chains 0 to N on clk_core and chain M on clk_fe')")
+    if lengths is None:
+        broken(f"{specification} gives no clk_core chain length ('hold N or M clk_core flops each')")
+    core_last, fe_chain = int(clocks.group(1)), int(clocks.group(2))
+    if fe_chain != core_last + 1:
+        broken(f"{specification} numbers the chains 0 to {core_last} and {fe_chain}, which leaves a gap")
+    domains = ["clk_core"] * (core_last + 1) + ["clk_fe"]
+    shortest, longest = sorted(int(each.replace(",", "")) for each in lengths.groups())
+    return domains, (shortest, longest)
+
+
+def synchronizer_stages(design):
+    # flops whose clear follows a reset pin combinationally in functional mode, as the reset synchronizer stages do
+    values = design.propagate({"scan_en": 0, "test_mode": 0})
+    reached = set()
+    work = []
+    for port in ("rst_core_n", "rst_fe_n"):
+        if port not in design.ports:
+            broken(f"the netlist has no {port} port")
+        reached.add(design.find(port))
+        work.append(design.find(port))
+    stages = set()
+    while work:
+        net = work.pop()
+        for instance, pin in design.loads.get(net, []):
+            cell = design.cells.get(instance["cell"])
+            if cell is None:
+                continue
+            if cell["sequential"]:
+                if cell["clear"] and pin in re.findall(r"[A-Za-z_]\w*", cell["clear"]):
+                    stages.add(instance["name"])
+                continue
+            for output in design.follows(instance, pin, values):
+                following = instance["pins"].get(output)
+                if following is not None and following not in reached:
+                    reached.add(following)
+                    work.append(following)
+    return stages
+
+
 def run(command, log, limit):
     with open(log, "w") as output:
         try:
@@ -435,19 +502,24 @@ def main():
     parser.add_argument("--cycles", type=int, default=window_cycles + 64)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--trace-only", action="store_true", help="check the chains without the shift simulation")
     options = parser.parse_args()
     os.chdir(root)
     started = time.time()
 
     # tools and files
-    for tool in ("iverilog", "vvp"):
-        if shutil.which(tool) is None:
-            broken(f"{tool} is not on PATH")
     sram_models = [f"{sram_dir}/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
     sram_models += [f"{sram_dir}/RM_IHPSG13_1P_256x{width}_c2_bm_bist.v" for width in (64, 32, 16)]
-    for path in [options.netlist, liberty, cell_models, cell_primitives, bench] + sram_models:
+    needed = [options.netlist, liberty]
+    if not options.trace_only:
+        for tool in ("iverilog", "vvp"):
+            if shutil.which(tool) is None:
+                broken(f"{tool} is not on PATH")
+        needed += [cell_models, cell_primitives, bench] + sram_models
+    for path in needed:
         if not os.path.isfile(path):
             broken(f"{path} is missing")
+    clocks, (shortest, longest) = specified_chains()
     os.makedirs(options.build, exist_ok=True)
 
     # a placed or routed database is written out as Verilog first
@@ -476,8 +548,10 @@ def main():
         broken("the netlist has no scan_in ports")
     if count != len([port for port in ports if port.startswith("scan_out[")]):
         broken("scan_in and scan_out differ in width")
+    report(count == len(clocks), f"chain count: {count} scan_in ports, {len(clocks)} chains in the specification")
     design = Design(ports, instances, aliases, cells)
     chains, unplaced, other_flops = find_chains(design, count)
+    stages = synchronizer_stages(design)
 
     print()
     print(f"{'chain':>5} {'flops':>6}  {'clock':<9} {'polarity':<9} end")
@@ -495,23 +569,34 @@ def main():
             problems.append(chain["error"])
         elif chain["end"] != f"scan_out[{index}]":
             problems.append(f"ends at {chain['end']}")
-        # chains 0 to 7 shift on clk_core and the last on clk_fe
-        domain = "clk_fe" if index == count - 1 else "clk_core"
-        if chain["domains"] != {domain}:
-            problems.append(f"clocks {' '.join(sorted(str(each) for each in chain['domains']))} where {domain} is due")
+        domain = clocks[index] if index < len(clocks) else None
+        if domain is None:
+            problems.append("is not in the specification")
+        else:
+            strays = [(flop["name"], clock) for flop, clock in zip(chain["flops"], chain["clocks"]) if clock != domain]
+            if strays:
+                problems.append(f"{len(strays)} flops not on {domain}, such as {strays[0][0]} on {strays[0][1]}")
         if chain["disabled"]:
             problems.append(f"{chain['disabled']} flops whose scan enable is not 1 in shift")
         if not chain["flops"]:
             problems.append("holds no flop")
+        reset_flops = [flop["name"] for flop in chain["flops"] if flop["name"] in stages]
+        if reset_flops:
+            problems.append(f"holds reset synchronizer stage {' '.join(reset_flops)}")
+        if domain == "clk_core" and not shortest <= len(chain["flops"]) <= longest:
+            problems.append(f"{len(chain['flops'])} flops where the specification has {shortest} or {longest}")
+        if not chain["error"] and domain is not None:
+            traced[index] = (domain, len(chain["flops"]))
         if problems:
             report(False, f"trace chain {index}: " + "; ".join(problems))
         else:
-            traced[index] = chain
-            report(True, f"trace chain {index}: {len(chain['flops'])} flops on {next(iter(chain['domains']))}")
+            target = f", {shortest} or {longest} in the specification" if domain == "clk_core" else ""
+            report(True, f"trace chain {index}: {len(chain['flops'])} flops on {domain}{target}")
 
+    # balance over every chain traced to its end, whatever its other faults
     lengths = {}
-    for chain in traced.values():
-        lengths.setdefault(next(iter(chain["domains"])), []).append(len(chain["flops"]))
+    for domain, length in traced.values():
+        lengths.setdefault(domain, []).append(length)
     for domain, values in sorted(lengths.items()):
         report(max(values) - min(values) <= 1 or len(values) == 1,
                f"balance on {domain}: {len(values)} chains of {min(values)} to {max(values)} flops")
@@ -520,6 +605,19 @@ def main():
     held, loose = reset_stages(design, other_flops)
     report(not loose, f"flops outside the chains held in reset by test_mode: {len(held)} "
            f"({' '.join(held)})" + (f", not held: {' '.join(loose[:8])}" if loose else ""))
+    chained = [flop["name"] for chain in chains for flop in chain["flops"] if flop["name"] in stages]
+    if stages:
+        report(not chained, f"reset synchronizer stages found by their clear: {len(stages)}, "
+               f"{len(chained)} of them in a chain" + (f" ({' '.join(chained)})" if chained else ""))
+    else:
+        report(False, "reset synchronizer stages found by their clear: none, so the chains cannot be checked for them")
+    unscanned = [instance["name"] for instance in other_flops if instance["name"] not in stages]
+    report(not unscanned, f"flops without scan other than the reset synchronizer stages: {len(unscanned)}"
+           + (f" ({' '.join(unscanned[:8])})" if unscanned else ""))
+
+    if options.trace_only:
+        print(f"run time {time.time() - started:.0f} s")
+        finish()
 
     # cell models with a clock-to-output delay, so that a flop behind a deeper clock branch takes the old value
     models = f"{options.build}/sg13g2_stdcell_delayed.v"
