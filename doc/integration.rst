@@ -184,8 +184,8 @@ ranging engine must follow this sequence.
 1. Stop the sample, tap and STS sources at one window boundary.
 2. Send RESTART on the tap stream, a single word with ``tap_first`` = 1 and command 8'h3C in bits 31:24.
 3. After RESTART has been accepted, start the tap and STS sources with the first word of a new window. Start the
-   sample source no earlier than 16 clk_fe cycles after the RESTART transfer. A RESTART sent sooner after a front-end
-   reset than the specification allows is refused and must be repeated.
+   sample source no earlier than 16 clk_fe cycles after the RESTART transfer. After a front-end reset, RESTART must
+   also meet the timing of the specification (section Resets).
 4. Keep taking results. Every window that was in flight at an abort still returns its result, with ABORT, in start
    order.
 

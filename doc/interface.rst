@@ -270,13 +270,15 @@ every other word has ``tap_first`` = 0.
      - the header and exactly 256 tap words, tap k in word k + 1. Starts one window.
    * - 8'h3C
      - RESTART
-     - the header alone. Ends every window in flight and realigns the three input streams.
+     - the header alone. Ends every window in flight and realigns the three input streams. Bits 23:0 are ignored.
    * - any other
      - malformed
      - taken as a WINDOW packet whose result has PACKET set. Starts one window.
 
 Every header except RESTART starts one window, and the window number counts these headers from 0 after the core reset,
-wrapping at 16 bits. RESTART does not change it.
+wrapping at 16 bits. A header discarded in resync starts no window and takes no number. This includes a header that
+follows a stray tap word or a refused RESTART. Any other header is a window from its transfer, also while it waits in
+the tap port's skid buffer. RESTART does not change the window number.
 
 Results
 =======
@@ -385,8 +387,9 @@ Status
      -
 
 A window is in flight from the acceptance of its header until its record is handed to the result port, including a
-window whose packet is still loading. Every window in flight at an abort returns a flushed result, whose status is
-ABORT alone, or ABORT and STATE when an invalid code caused the abort. Its window-scope bits are not reported. A result
+window whose packet is still loading and a header that waits in the tap port's skid buffer. Every window in flight at
+an abort returns a flushed result, whose status is ABORT alone, or ABORT and STATE when an invalid code caused the
+abort. Its window-scope bits are not reported. A result
 that already waits in the result port is not changed by a later fault.
 
 In release 2.1 every result with a non-zero status carries 3'b100 in word 0 bits 7:5. The status bits themselves are
@@ -404,9 +407,10 @@ window. The three streams may run independently within the limits below, and the
 * The STS port writes a window's words into one half of the polarity SRAM, so the STS stream can run one window ahead.
   When the half for the next word still belongs to a window whose recorrelation has not ended, the port fills its
   skid buffer and ``sts_ready`` falls.
-* The tap port takes a header into its shadow registers whenever the shadow is free, including during a pass. It
-  writes tap words only between passes. During a pass it takes up to two tap words into its skid buffer, so
-  ``tap_ready`` is low for tap words from the third one on.
+* The tap port takes a header into its shadow registers whenever the shadow is free, including during a pass, and
+  while the block can keep another window (see windows in flight below). It writes tap words only between passes.
+  During a pass it takes up to two tap words into its skid buffer, so ``tap_ready`` is low for tap words from the
+  third one on.
 * A pass starts when its header and taps are in, its polarity half is complete with ``sts_last`` checked, and the
   recorrelation stage can take it. Each group of the pass waits for its sample block.
 
@@ -437,6 +441,11 @@ Where two requests can meet on one resource, or a stream breaks its framing, the
    * - result port full
      - the recorrelation rings hold the finished window, then the next window's recorrelation waits, then its replica.
        The input streams fill their buffers and their ready outputs fall. No result is lost or reordered.
+   * - windows in flight
+     - at most seven, counting the headers in the tap port's skid buffer (specification, section Window records).
+       When the block can keep no more, the tap port takes no header into its shadow registers and ``tap_ready``
+       falls once the skid buffer is full, until results leave. Only flushed results that wait behind a full result
+       port can bring this about.
    * - configuration packet during a pass
      - the header goes to the shadow registers if they are free. Its first tap words wait in the skid buffer, and the
        rest wait with ``tap_ready`` low until the pass ends.
@@ -454,10 +463,17 @@ Where two requests can meet on one resource, or a stream breaks its framing, the
      - every window in flight ends with ABORT. The FIFO is cleared, with ``sample_ready`` low until the clear is
        complete. The next beat accepted after ``sample_ready`` rises is beat 0, the next STS word is word 0, and the
        next tap stream word must be a header. Resync ends. Tap and STS words transferred after the RESTART are held
-       until the realignment, so none of them is lost.
+       until the realignment, so none of them is lost. A transferred RESTART is acted on even when the word ahead of
+       it in the skid buffer waits. A header there ends as a window of its own with ABORT, and a packet's tap word is
+       dropped with the packet that the RESTART ends.
+   * - second RESTART
+     - a RESTART transferred before the first one is answered is acted on after it. Every STS word waits for the
+       answer to the last RESTART transferred before it, so it is kept at that RESTART's realignment and discarded
+       if that RESTART is refused.
    * - RESTART during a front-end reset
      - a RESTART taken while the front-end reset is still seen in clk_core is refused. The block stays in resync and
-       discards the streams, and a later RESTART is needed.
+       discards the streams. When the engine must send RESTART after a front-end reset is given in the specification
+       (section Resets).
 
 Resync
 ------
@@ -480,7 +496,9 @@ Integration rule
 ----------------
 
 After any reset, and after any result with ABORT, the ranging engine must stop all three sources at one window
-boundary and then send RESTART. The sources resume with the first word of a new window after RESTART has been
-accepted. The sample source must send beat 0 no earlier than 16 clk_fe cycles after the RESTART transfer, because
-beats accepted before the FIFO's write side sees the clear request are discarded (specification, section Resets). A
-RESTART that is refused (see Meeting requests) must be sent again.
+boundary and then send RESTART. RESTART is taken in stream order, so while the tap port's skid buffer is full it
+waits behind the tap words there, such as a packet held during a pass that waits for its samples. A window whose
+samples or polarities will not come is ended by the front-end reset. The sources resume with the first word of a new
+window after RESTART has been accepted. The sample source must send beat 0 no earlier than 16 clk_fe cycles after the
+RESTART transfer, because beats accepted before the FIFO's write side sees the clear request are discarded. After a
+front-end reset the RESTART must also meet the timing of the specification (section Resets).

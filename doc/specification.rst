@@ -262,6 +262,13 @@ An f outside 32 to 192 is
 replaced by 32 inside the engine, so such a window runs with normal timing. Results leave in start order, one for
 every started window.
 
+The sequencer counts the windows past the shadow registers in three bits, and flushes that many results at an abort.
+The tap port takes a header into the shadow only while at most four are counted. With the shadow and the two headers
+that its skid buffer can hold, at most seven windows are then in flight, so the count cannot wrap and no flushed
+result is lost. In normal operation at most three windows are past the shadow (the pass, the recorrelation and the
+energy unit), so the bound acts only when flushed results wait behind a full result port. ``tap_ready`` then falls
+until results leave.
+
 Sustained operation
 ===================
 
@@ -357,8 +364,9 @@ Some faults lose the alignment between the three streams. They are a front-end r
 flight, and an invalid state code. Each ends every window in flight with ABORT and starts resync.
 
 A window is in flight from the acceptance of its header until its record is handed to the result port. A packet that
-is still loading when an abort comes is closed at once, and its window is flushed with the others. The engine ends
-each flushed window in start order, without running the rest of its pass. Its status is ABORT, with STATE where an
+is still loading when an abort comes is closed at once, and its window is flushed with the others. So is a header that
+waits in the tap port's skid buffer, which took its window number at the transfer. The engine ends each flushed window
+in start order, without running the rest of its pass. Its status is ABORT, with STATE where an
 invalid code was the cause, and its window-scope bits are not reported. Every result with a non-zero status has its
 flag set and its worst bin and energies forced to zero, so no fault can report a clean window. The status bits, their causes and their scope are listed in the interface document (section Status).
 
@@ -456,15 +464,20 @@ In resync the sample store pops and discards every beat, so the FIFO keeps drain
 discards every word, and the tap port accepts and discards every word until a RESTART header. Resync is held while the
 front-end reset is seen in clk_core.
 
-RESTART is a header alone with the command 8'h3C. It is acted on whether the block is in resync or not. Every window
-in flight ends with ABORT. The FIFO is cleared from the core side, and its write side is cleared through a
-synchronized request, with ``sample_ready`` low until the clear is complete. The sample store, the STS port and the
+RESTART is a header alone with the command 8'h3C, whose other bits are ignored. It is acted on whether the block is
+in resync or not, and also when the word ahead of it in the tap port's skid buffer waits. A header or packet word
+there leaves with the RESTART in one cycle. The header ends as a window of its own, once the bound on windows in
+flight has room for it, and the tap word is dropped with the packet that the RESTART ends. Every window in flight ends
+with ABORT. The FIFO is cleared from the core side, and its write side is cleared through a synchronized request,
+with ``sample_ready`` low until the clear is complete. The sample store, the STS port and the
 tap port then begin a new window: the next beat accepted after ``sample_ready`` rises is beat 0, the next STS word is
 word 0 and the next tap word must be a header. Resync ends. RESTART does not change the window number.
 
 A RESTART taken while the front-end reset is still seen in clk_core is refused, and the block stays in resync. The
 tap port holds the word after a RESTART until the realignment, or until the refusal is known, and the STS port holds
-the words that arrive after the RESTART transfer in the same way, so that word 0 is never lost.
+the words that arrive after the RESTART transfer in the same way, so that word 0 is never lost. Each STS word carries
+the count of RESTARTs still unanswered when it crossed, up to three, so a word behind a second, close RESTART waits
+for the second realignment.
 
 Resets
 ======
@@ -539,8 +552,8 @@ needs 14.1 ns. One more clk_core period for a metastable first stage gives 22.6 
 each clock, 3 x 8.012 = 24.1 ns.
 
 The first RESTART after a front-end reset must cross the tap pins at least 3 clk_core edges after ``rst_fe_n`` rises.
-By then the copy in clk_core has fallen even with a metastable first stage. An earlier RESTART is refused and the
-block stays in resync.
+By then the copy in clk_core has fallen even with a metastable first stage. An earlier RESTART may be taken or
+refused, so the engine sends another RESTART at the 3rd edge or later before it starts the sources.
 
 Beat 0 after RESTART
 --------------------
@@ -549,7 +562,8 @@ Beats that the FIFO takes before its write side sees the clear request are disca
 tap port's registered request, the realignment and the clear request take 3 clk_core periods. The request then
 passes 3 clk_fe edges through its synchronizer with a metastable first stage, and ``sample_ready`` falls at the next
 clk_fe edge, which is the last at which a beat can be taken. That is 3 x 7.518 + 4 x 8.012 = 54.6 ns, or 7 clk_fe
-cycles after the RESTART transfer.
+cycles after the RESTART transfer. A header or packet word ahead of the RESTART in the tap port's skid buffer leaves
+in the same cycle as the RESTART, so this holds there too.
 
 A second RESTART that arrives while the first clear is being released waits for the old acknowledge to fall, which
 adds about the same time again and brings the last discarded beat to about 117 ns. The integration rule of the
@@ -1036,8 +1050,8 @@ they are then fixed (``flow/spare_flops_beside.tcl``). On run Q8, without that s
 the legalizer left spare flop 14 33.4 um from its register, and on run G1, with the flops fixed at their registers'
 global places, the register of spare flop 27 moved away to 31.9 um. The flops are not dont_touch, so that the tree
 builder takes them as ordinary sinks and balances them,
-and the stitch puts them in the chains, which then hold 690 or 691 clk_core flops each (686 or 687 without the
-spares). In run Q3 each spare flop lies 3.8 to 21.5 um from its register.
+and the stitch puts them in the chains, which then hold 721 or 722 clk_core flops each (717 or 718 without the
+spares, 5,775 clk_core flops in run M1). In run Q3 each spare flop lies 3.8 to 21.5 um from its register.
 
 Every spare cell is named ``spare_*`` and carries the string property ``spare``. ``scripts/list_spares.tcl`` finds
 them by both, lists each group's place and each flop with its register, and counts them by master. It fails on a
