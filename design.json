@@ -75,13 +75,7 @@
       "+test=faults +case=attack +seed=5",
       "+test=resets +reset=core +case=edges +seed=11 +stored +cut",
       "+test=resets +reset=fe +case=edges +seed=12 +stored",
-      "+test=resets +reset=both +case=edges +seed=13",
-      "+test=restart_flight +results=held +case=workload",
-      "+test=restart_flight +results=flowing +case=workload",
-      "+test=restart_twice +case=workload",
-      "+test=restart_held +case=workload",
-      "+test=abort_held +abort=fe_reset +case=workload",
-      "+test=abort_held +abort=sample_last +case=workload"
+      "+test=resets +reset=both +case=edges +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

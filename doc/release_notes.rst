@@ -9,7 +9,9 @@ Release 3.0 is the block's faster speed grade: clk_core at 150 MHz at the slow c
 off at 133 MHz too. It is a drop-in for release 2.1 in function, cycle behaviour at the ports, outline and pins, and
 a new implementation from RTL. It is not released. Its first full build, run K1 (8c74dc7), passed sign-off in
 ``--record`` runs of both grades on one database, but its pins are not release 2.1's and its clock skew is over the
-specification's limit, so no release run was made. Nothing that the chip sees has changed so far.
+specification's limit, so no release run was made. Since 2020dd3 the RTL also mends four faults at RESTART and abort
+that release 2.1 has, which change what the ports show only in those cases (below); the mended RTL has not been laid
+out.
 
 Release 2.1 stays the hand-off
 ------------------------------
@@ -18,6 +20,13 @@ Release 2.1's sign-off stands on run W1. It is rebuilt from its commit with ``gi
 signoff`` (release 2.0's layout and the ECO leg on it) and ``make eco-handoff``. The testbench and the cases are now
 locked at release 2.1's result words, so a release commit from before the merge, judged against today's lock, fails
 sign-off's lock item, because its cases hold release 2.0's result words.
+
+Release 2.1's RTL has the four faults that 2020dd3 mends. More than seven windows in flight lose flushed results, a
+second RESTART within two edges of the first can lose the polarity words sent after it, a RESTART behind a header
+held in the tap port's skid buffer deadlocks the block until a reset, and a header held there at an abort returns no
+result and takes no number (run record *RESTART and abort at the ports*). An engine on release 2.1 avoids them by
+keeping at most seven windows unanswered, spacing RESTARTs three edges or more apart, and sending RESTART only with
+the tap stream stopped at a window boundary and the previous window's polarity words sent.
 
 Landed so far
 -------------
@@ -87,6 +96,13 @@ Landed so far
   report and the pin check fail (``runs/signoff_k1.txt``).
 - Every pin is now placed from release 2.1's committed start (b8550a2), since K1's pin placer shuffled 157 pins
   within their edge ranges.
+- RESTART and abort (981ca9b, 2020dd3). A header is a window from its transfer, also while it waits in the tap
+  port's skid buffer, and returns a flushed result at an abort. A header or packet word ahead of a RESTART leaves
+  with it in one cycle. At most seven windows are in flight, and ``tap_ready`` falls until results leave. An STS
+  word behind a second, close RESTART waits for the second realignment. Six directed runs of the testbench fail on
+  bc6b373 and pass on 2020dd3, with the twelve earlier runs (18 of 18).
+- CI traces the placed design's scan chains against the specification (count, clock of each flop, clk_core lengths,
+  no reset synchronizer stage), with a fault target (2634530).
 
 Open
 ----
@@ -111,6 +127,8 @@ Open
 - No compare register was added in the energy unit, since its paths meet, so the plan's duplicated compare
   register does not exist.
 - The hand-off views of a 3.0 layout, the release run and the documents' final figures are not done.
+- The RTL of 2020dd3 has not been laid out. Run M1, of the mends' first form (981ca9b), reached global route at
+  +0.22 ns with no overflow before it was stopped.
 - The drain-state stall under a bin tag upset stays as in release 2.1 (specification, section Verdict code).
 
 Release 2.1

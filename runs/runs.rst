@@ -1056,8 +1056,21 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - 0 (32.39%)
      - 1 (router), 0 (sign-off)
      - 975,870
+   * - M1
+     - 981ca9b
+     - the first form of the RESTART and abort mends (``runs/restart.rst``): a clean clone built with ``make finish``
+       into an empty folder at twelve threads. Placement stitched 5,775 clk_core flops into 8 chains of 721 or 722.
+       Stopped at the start of detailed routing, because the directed runs found the bound on windows in flight
+       leaking and a RESTART's clear one cycle late (both mended in 2020dd3).
+     - global route
+     - +0.22
+     - 0
+     - -
+     - 0 (33.47%)
+     - -
+     - 989,621
 
-Records: ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
+Records: ``restart.rst`` (M1 and the RESTART and abort mends), ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary
 ECO's trials Y1 to Y7 and T4 and runs D1, D2, F1 and F2, and the earlier stage's trials X1 to X8), ``size.rst`` (S2), ``signoff_r3.txt``, ``signoff_r5.txt``, ``signoff_r5_sdc.txt`` and
 ``signoff_r5_final.txt``, ``signoff_n2_pre.txt``, ``signoff_n2_final.txt``, ``signoff_b2.txt``, ``signoff_c1.txt``,

@@ -6,6 +6,10 @@ BENCH_BUILD ?= build/tb
 BENCH_PERIOD_NS ?= 7.518
 BENCH_JOBS ?= 4
 
+# Sign-off's bench takes at most twelve runs, all in the design description. The directed runs at RESTART and abort
+# are the project's own and run here after them.
+DIRECTED_RUNS ?= tb/directed_runs.txt
+
 json_list = $(shell python3 -c 'import json, sys; d = json.load(open("$(BENCH_DESIGN)")); print(" ".join($(1)))')
 
 BENCH_RTL = $(call json_list,d["files"])
@@ -35,6 +39,8 @@ define bench_runs
 		|| { tail -30 $(1)/build.log; exit 1; }
 	@python3 -c 'import json; [print(a) for a in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]]' \
 		> $(1)/runs.txt
+	@test -f $(DIRECTED_RUNS) || { echo "bench: $(DIRECTED_RUNS) is missing"; exit 1; }
+	@cat $(DIRECTED_RUNS) >> $(1)/runs.txt
 	@passed=0; failed=0; \
 	while read -r args; do \
 		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \

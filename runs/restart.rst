@@ -1,0 +1,93 @@
+==============================
+RESTART and abort at the ports
+==============================
+
+Four faults at RESTART and abort, each seen at the block's ports with input that the interface allows, were mended in
+the RTL (981ca9b, then 2020dd3). Each has a directed run in the testbench that failed on the RTL before the mends
+(bc6b373) and passes on the mended RTL. The runs are ``make bench`` builds of each tree with Verilator at four
+threads.
+
+Windows in flight past seven
+============================
+
+The sequencer counted windows in flight in three bits and nothing bounded the count. A run of RESTARTs, each meeting
+a complete packet, started a window at each, so the count wrapped at eight and the flush stopped with results still
+owed. The tap port now takes a header into its shadow registers only while at most four windows are counted, and cuts
+a held header only while the count and the shadow's window make at most four. With the shadow and two buffered
+headers the windows in flight never pass seven, and ``tap_ready`` falls until results leave.
+
+The first form of the bound (981ca9b) gated only the shadow. The directed run with results flowing then tripped the
+sequencer's own assertion on the count: a header cut ahead of a RESTART emptied the skid buffer, so new header and
+RESTART pairs came in while no room was left, and the count reached eight at edge 142. 2020dd3 gates the cut too.
+
+STS words behind a second, close RESTART
+========================================
+
+The STS port tagged the words that crossed after a RESTART with one bit, and the first RESTART's realignment released
+the words of the second, which were then written under the first alignment and dropped by the second. The tag is now
+a two-bit count of RESTARTs still unanswered when the word crossed, so a word waits for the realignment of the last
+RESTART before it.
+
+A RESTART behind a held header, and a header held at an abort
+=============================================================
+
+The tap port handled its two buffered words strictly in order. A header that waited in the head register for the
+shadow was not yet a window, so a RESTART behind it was never examined (the shadow's window waited for polarity words
+that the STS port held for that RESTART, a circular wait), and in resync the held header was discarded without a
+number or a result. Every buffered word now carries a window tag, set when a header crosses outside resync and not
+behind a RESTART or stray word still to be answered. A header or packet word ahead of a RESTART leaves with it in one
+cycle (the header cut as a window of its own), and in resync a tagged header is cut as a window instead of being
+discarded.
+
+In the first form (981ca9b) the word ahead gave way one cycle before the RESTART was taken, and the directed run saw
+the FIFO clear one clk_core cycle later than the specification's three (section Beat 0 after RESTART). In 2020dd3 both
+leave in one cycle.
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - bc6b373 (before)
+     - 2020dd3 (after)
+   * - ``restart_flight +results=held``
+     - FAIL: 9 windows started without a result, 8 of 9 never returned
+     - PASS: ABORT 0 to 8, window 9 computes; the tap source stalls after 7 windows
+   * - ``restart_flight +results=flowing``
+     - FAIL: window 36's result after window 28's expected
+     - PASS: ABORT 0 to 63 in order, window 64 computes
+   * - ``restart_twice``
+     - FAIL: STS_FRAME (word 0 ``00001080``) at spacings (1, 1) to (1, 5) and (2, 1)
+     - PASS at every spacing run
+   * - ``restart_held``
+     - FAIL: no result for 40,000 cycles, ``tap_ready`` and ``sts_ready`` low
+     - PASS: ABORT 0 and 1, W computes as 2
+   * - ``abort_held +abort=fe_reset``
+     - FAIL: window 1 missing, the next window numbered 1
+     - PASS: ABORT 0 and 1, the next window 2
+   * - ``abort_held +abort=sample_last``
+     - FAIL: as above
+     - PASS: as above
+   * - the 12 earlier runs
+     - 12 passed
+     - 12 passed
+
+On 981ca9b 16 of the 18 runs passed: ``restart_flight +results=flowing`` (assertion on the count) and
+``restart_held`` (the clear one cycle late) failed. The sequencer's safety and liveness proofs and the reset X-check
+pass on both mended trees.
+
+The bench's FIFO clear check now times only the first of RESTARTs within 20 clk_fe cycles of each other, because a
+second, close RESTART waits for the first clear's release (specification, section Beat 0 after RESTART). The twelve
+earlier runs send no RESTARTs that close, so every RESTART in them is still timed, but the clear of a close second
+RESTART is not checked.
+
+Layout
+======
+
+Run M1 (981ca9b, a clean clone, ``make finish`` at twelve threads) reached global route at +0.22 ns with no overflow
+(33.47% of the resources, 72% utilization) and was stopped at the start of detailed routing when the directed runs
+found the two faults above. Its placement stitched 5,775 clk_core flops into 8 chains of 721 or 722, and 609 clk_fe
+flops into one. The layout of 2020dd3 was not finished or signed off.
