@@ -13,7 +13,7 @@ ORFS = FLOW_SCAN_EN_FREE=1 $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Make
 	xcheck formal gates fault fault-release20 function shift-hold layout-image eco eco-stage supply supply-stage \
 	eco-supply-stage signoff release-leg record eco-synth eco-synth-stage signoff-release own-checks own-layout own-floorplan \
 	own-clock own-ports own-tm2 own-scan own-xcheck own-boundary own-pins boundary-placed boundary-fault boundary-hold \
-	own-spares spares-placed spares-fault scan-placed scan-fault ci clean
+	own-spares spares-placed spares-fault scan-placed scan-fault mutant-skid ci clean
 
 all: finish
 
@@ -87,6 +87,25 @@ function:
 	signoff run signoff/sagebrush_red.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 ci: test function check-floorplan boundary-placed boundary-fault spares-placed spares-fault scan-placed scan-fault early
+
+# Sign-off's mutant 9 (the skid RESTART's take inverted in the tap port) survives sign-off's twelve bench runs, which
+# send no RESTART behind a header. This applies it to a copy of the RTL and runs the bench with the directed runs,
+# which must fail, restart_held among them. Run by hand, outside CI.
+MUTANT_DIR = build/mutant_skid
+mutant-skid:
+	rm -rf $(MUTANT_DIR)
+	mkdir -p $(MUTANT_DIR)
+	cp -a rtl $(MUTANT_DIR)/rtl
+	sed -i 's/skid_taken = take_cut | take_discard;/skid_taken = ~(take_cut | take_discard);/' $(MUTANT_DIR)/rtl/red_tap_port.sv
+	@! cmp -s rtl/red_tap_port.sv $(MUTANT_DIR)/rtl/red_tap_port.sv || { echo "mutant-skid: the mutation did not apply"; exit 1; }
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+		d["files"] = [sys.argv[1] + f if f.startswith("rtl/") else f for f in d["files"]]; \
+		json.dump(d, open(sys.argv[1] + "design.json", "w"))' $(MUTANT_DIR)/
+	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_DESIGN=$(MUTANT_DIR)/design.json \
+		BENCH_BUILD=$(MUTANT_DIR)/tb > $(MUTANT_DIR)/bench.log 2>&1; status=$$?; cat $(MUTANT_DIR)/bench.log | grep -E '^(PASS|FAIL|bench:)'; \
+	if [ $$status -eq 0 ]; then echo "mutant-skid: FAIL, the bench passed the mutant"; exit 1; fi; \
+	grep -q '^FAIL test=restart_held' $(MUTANT_DIR)/bench.log || { echo "mutant-skid: FAIL, restart_held did not fail"; exit 1; }; \
+	echo "mutant-skid: PASS, the directed runs catch the mutant"
 
 # The verdict fault test flips each register that holds a copy of the verdict or a bin tag, one at a time, and no
 # flagged window may read clean.

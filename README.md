@@ -213,8 +213,9 @@ builds can be signed off side by side.
 
 | Target | What it does |
 |---|---|
-| `make test` | the reference model's self-test, the regenerated cases, the testbench on the RTL, the same runs with the clock-gate checks (`make gates`), the four-state reset check, the sequencer proof and the verdict fault test (`make fault`) |
-| `make ci` | `make test`, sign-off's function checks, the flow through placement, sign-off's early check on the placed database, the floorplan check, and the boundary check on the placed database with its test on a bad input (`make boundary-placed boundary-fault`) |
+| `make test` | the reference model's self-test, the regenerated cases, the testbench on the RTL (sign-off's twelve runs from the design description, then the six directed runs at RESTART and abort in `tb/directed_runs.txt`), the same runs with the clock-gate checks (`make gates`), the four-state reset check, the sequencer proof and the verdict fault test (`make fault`) |
+| `make ci` | `make test`, sign-off's function checks, the flow through placement, sign-off's early check on the placed database, the floorplan check, the boundary check, the spare listing and the scan chain trace on the placed database, each with its test on a bad input (`make boundary-placed boundary-fault spares-placed spares-fault scan-placed scan-fault`) |
+| `make mutant-skid` | sign-off's surviving mutant 9 (the tap port's skid RESTART take inverted) applied to a copy of the RTL, with the bench's eighteen runs, which must fail it (run by hand, outside CI) |
 | `make fault-release20` | the verdict fault test on release 2.0's RTL and cases from its release commit, which succeeds only when the test sees flagged windows read clean |
 | `make boundary-hold` | the pin buffer hold's test, which tests a build script and is run by hand |
 | `make signoff` | rebuilds the block from a clean checkout to GDS (`make finish`, with the shift-mode hold stage after the clock tree), joins the supply pins of the clock cells (`make supply`), runs the whole sign-off with `--release` and then every project script on the result (`make -k own-checks`, the boundary check included) |
