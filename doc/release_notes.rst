@@ -102,7 +102,8 @@ Landed so far
   word behind a second, close RESTART waits for the second realignment. Six directed runs of the testbench fail on
   bc6b373 and pass on 2020dd3, with the twelve earlier runs (18 of 18).
 - CI traces the placed design's scan chains against the specification (count, clock of each flop, clk_core lengths,
-  no reset synchronizer stage), with a fault target (2634530).
+  no reset synchronizer stage), with a fault target (2634530). CI passed on a clone of 95b7397 (57 min 26 s on
+  three cores beside run M3).
 
 Open
 ----
@@ -127,8 +128,12 @@ Open
 - No compare register was added in the energy unit, since its paths meet, so the plan's duplicated compare
   register does not exist.
 - The hand-off views of a 3.0 layout, the release run and the documents' final figures are not done.
-- The RTL of 2020dd3 has not been laid out. Run M1, of the mends' first form (981ca9b), reached global route at
-  +0.22 ns with no overflow before it was stopped.
+- The RTL of 2020dd3 has not been signed off. Run M3 (95b7397, with 2020dd3's flow inputs) reached global route at
+  +0.27 ns with no overflow and was in detailed routing when this was written; run M1, of the mends' first form
+  (981ca9b), reached global route at +0.22 ns before it was stopped.
+- Sign-off's bench takes twelve runs, so the six directed runs run only in ``make bench`` and ``make gates``, and
+  sign-off's mutant 9 (the tap port's skid RESTART take inverted) survives there; ``make mutant-skid`` shows the
+  directed runs catching it (6d4b32d).
 - The drain-state stall under a bin tag upset stays as in release 2.1 (specification, section Verdict code).
 
 Release 2.1

@@ -90,4 +90,12 @@ Layout
 Run M1 (981ca9b, a clean clone, ``make finish`` at twelve threads) reached global route at +0.22 ns with no overflow
 (33.47% of the resources, 72% utilization) and was stopped at the start of detailed routing when the directed runs
 found the two faults above. Its placement stitched 5,775 clk_core flops into 8 chains of 721 or 722, and 609 clk_fe
-flops into one. The layout of 2020dd3 was not finished or signed off.
+flops into one.
+
+Run M2 (a clean clone of 2020dd3, ``make grt`` at six threads) and run M3 (a clean clone of 95b7397, whose flow
+inputs are 2020dd3's, ``make finish`` at twelve threads into an empty folder) reached the same global route: worst
+slack +0.27 ns at 6.666 ns, no overflow (33.45% of the resources), 72% utilization, 4,695,206 um of wire. M3's
+placement stitched 5,775 clk_core flops into 8 chains of 721 or 722 and 609 clk_fe flops into one, as M1's. Its
+router brought the violations from 31,795 to 262 in nine iterations; the later iterations ran on one or two
+threads, 10 to 20 minutes each, and the run was still routing when this record was written. The layout of 2020dd3
+has not been finished or signed off.

@@ -1069,8 +1069,31 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - 0 (33.47%)
      - -
      - 989,621
+   * - M2
+     - 2020dd3
+     - the mended RTL: a clean clone built with ``make grt`` at six threads, a trial of the global route only
+     - global route
+     - +0.27
+     - 0
+     - -
+     - 0 (33.45%)
+     - -
+     - -
+   * - M3
+     - 95b7397
+     - the mended RTL (the flow inputs of 2020dd3): a clean clone built with ``make finish`` into an empty folder at
+       twelve threads. Global route as M2's (the same wire length, 4,695,206 um, and slack), so six and twelve
+       threads gave one result up to there. The router's violations fell from 31,795 to 262 in nine iterations,
+       whose later ones ran on one or two threads at 10 to 20 minutes each; still routing when recorded
+     - global route
+     - +0.27
+     - 0
+     - -
+     - 0 (33.45%)
+     - -
+     - -
 
-Records: ``restart.rst`` (M1 and the RESTART and abort mends), ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
+Records: ``restart.rst`` (M1 to M3 and the RESTART and abort mends), ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary
 ECO's trials Y1 to Y7 and T4 and runs D1, D2, F1 and F2, and the earlier stage's trials X1 to X8), ``size.rst`` (S2), ``signoff_r3.txt``, ``signoff_r5.txt``, ``signoff_r5_sdc.txt`` and
 ``signoff_r5_final.txt``, ``signoff_n2_pre.txt``, ``signoff_n2_final.txt``, ``signoff_b2.txt``, ``signoff_c1.txt``,

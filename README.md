@@ -42,6 +42,16 @@ stays the hand-off. The tree holds release 2.1's function as its own RTL, model 
 cases are locked at release 2.1's result words, so a release commit from before that merge fails sign-off's lock
 item when judged today; release 2.1's sign-off stands on run W1.
 
+Since 2020dd3 the RTL mends four faults at RESTART and abort that release 2.1 has: results lost with more than seven
+windows in flight, polarity words lost behind a second, close RESTART, a deadlock when a RESTART waits behind a
+header held in the tap port's skid buffer, and such a header dropped at an abort without a result (run record
+*RESTART and abort at the ports*). Six directed runs of the testbench fail on the RTL before the mends (bc6b373) and
+pass after them, and CI now traces the placed design's scan chains against the specification. The mended RTL's
+layout is run M3, a clean clone of 95b7397 (the flow inputs of 2020dd3) built with `make finish` into an empty
+folder at twelve threads: global route +0.27 ns with no overflow. When this was committed its router had run nine of its at most 24 iterations (262 violations left, on one or two threads), so it could not be finished and signed off in time for this commit. It has **not been signed off**, so
+nothing of the mends is in a signed-off layout, and release 2.1 (with the four faults and the workaround in the
+release notes) stays the hand-off.
+
 ![release 3.0 candidate, run K1, routed](doc/images/sagebrush_red_release30.png)
 
 Run K1's routed block (routing view). The residual file and the lanes fill the north half; the sample stack sits in
@@ -79,6 +89,12 @@ listed misses.
 | Utilization with spares | 54 +/- 3% at the outline, at most 72% as placed | 54.5%, 66.4% as placed | yes | abd9ae4, run Q3 |
 | clk_core cluster arrivals, tree stage, global-route parasitics | insertion at most 2.7 ns; mean within 0.10 ns of release 2.1's | median 1.948 ns, last 2.308 ns (W1: median 1.918 ns) | so far | 2481690, run Q6 |
 | Standard cells at the first synthesis | estimate 32,000, ceiling 64,000 | 43,298 (44,010 with the spares and their ties) | estimate exceeded | fce4796, run Q5 |
+| Directed runs at RESTART and abort (interface, sections Results, Meeting requests and Status; specification, section Resync and RESTART) | each fails before the mends and passes after | all six fail on bc6b373 (9 windows without a result; window 36's result after 28's; STS_FRAME at RESTART spacings (1, 1) to (1, 5) and (2, 1); no result for 40,000 cycles; a held header without a result) and pass on 2020dd3 | yes | c022967, `make bench` (`runs/restart.rst`) |
+| Bench and clock-gate runs on the mended RTL | every run passes | 18 of 18 (`make bench`), 18 of 18 (`make gates`); sequencer safety and liveness proofs and the reset X-check pass | yes | CI run of 95b7397 |
+| Sign-off's function checks on the mended RTL | SIGNOFF PASS of design, bench, coverage, mutants | design 14 of 14, bench 16 of 16 items (window 16,647 cycles), coverage and mutants pass; survivors 3, 8, 9, 90 and 94 | yes | CI run of 95b7397, `make function` |
+| Surviving mutant 9 (the tap port's skid RESTART take inverted) | caught by a test | sign-off's twelve runs miss it; with the directed runs restart_flight +results=flowing and restart_held fail it (16 of 18 pass); with no directed runs the target fails | by the project's bench, not by sign-off's | 6d4b32d, `make mutant-skid` |
+| Scan chains of the placed design (CI) | about eight on clk_core, one on clk_fe; every flop on its chain's clock; no reset synchronizer stage | 8 chains of 721 or 722 clk_core flops, 1 of 609 clk_fe flops, 0 scan flops left out, 0 synchronizer stages in a chain (16 of 16 items); the fault target cuts a chain and drops a scan port, and the trace fails 5 items and names each | yes | CI run of 95b7397, `make scan-placed scan-fault` |
+| Global route of the mended RTL, 6.666 ns | no overflow, slack 0 | 0 overflow (33.45% of the resources), worst slack +0.27 ns, 72% utilization; a trial clone of 2020dd3 at six threads (run M2) gave the same wire length (4,695,206 um) and slack | yes | 95b7397, run M3 |
 | Bench, coverage, mutants on the 3.0 RTL | 12 runs pass; 90%; 26 of 30 and 14 of 20 | 12 of 12, window 16,647 cycles; 98.9% lines, 97.9% branches; 28 of 30, 19 of 20 | yes | fce4796, `make function` |
 
 ### Release 2.1 (signed off)
@@ -136,6 +152,15 @@ an estimate.
 
 Release 3.0, open:
 
+- The mended RTL (2020dd3) is not signed off: run M3 was in detailed routing when this was written (see Status), and no sign-off run, own check or hand-off view exists for it. The skew and pin rows above are run K1's, of the RTL before the mends.
+- Sign-off's bench takes at most twelve runs, all in the design description, so the six directed runs at RESTART
+  and abort run only in `make bench` and `make gates` (`tb/directed_runs.txt`). Sign-off's mutants therefore do
+  not see them, and mutant 9 in the mended tap port survives there; `make mutant-skid` shows the directed runs
+  catching it.
+- The bench times the FIFO clear of only the first of RESTARTs within 20 clk_fe cycles of each other, since a
+  second, close RESTART waits for the first clear's release; the clear of such a second RESTART is not checked.
+- CI's chain trace reads the placed database without a shift simulation (which runs on the final database in
+  `make signoff`), and holds the clk_fe chain to no length, since the specification gives none.
 - No release run: run K1's sign-off passes for both grades came from `--record` runs, and the layout fails two own
   checks. The release needs a clean `make signoff` of a commit whose layout passes every own check.
 - Pins: K1's pin placer shuffled 157 pins within their edge ranges. The flow now places every pin from release
@@ -144,6 +169,8 @@ Release 3.0, open:
   specification's 0.60 ns; the means stay within 0.009 ns of release 2.1's. The clock report, which now names
   both ends, gives the earliest at the sequencer's `window_mask_count[2]` (1.637 ns) and the latest at lane 7's
   bin register `bin_i_q[2][3]` (2.314 ns), one of the loop's late registers.
+  On the mended RTL's global route (run M2, 2020dd3) the report's slow corner reads 0.492 ns (1.584 to 2.076 ns) on
+  global-route parasitics; after extraction it was not measured.
 - Read port 7 keeps +0.234 ns after sign-off's extraction on K1, having lost 1.12 ns from global route; hold at the
   fast corner is +0.0005 ns at both grades.
 - The router's last pass on K1 ended at one Metal2 short report in the residual file that sign-off's routing
@@ -155,7 +182,7 @@ Release 3.0, open:
   the FIFO entry's clock-gate enable change no port at any edge (release notes, release 3.0). Mutant 90 survived
   too in K1's record run (the lane select enable stuck at 1, control set).
 - Hand-off views of a 3.0 layout were not written; the 133 MHz constraint file exists only as a writer (21d22e5).
-- CI passed on a clone of 8c74dc7 in 25 min 25 s, held to seven cores beside run K1, on a clone of 4ac8faf
+- CI passed on a clone of 95b7397 in 57 min 26 s, held to three cores beside run M3. Earlier it passed on a clone of 8c74dc7 in 25 min 25 s, held to seven cores beside run K1, on a clone of 4ac8faf
   in 29 min 29 s and on a clone of 0694204 in 28 min 1 s, each with the machine otherwise idle, over its aim of
   about 20 minutes. At
   b8550a2 it failed the spare listing (a spare flop in sample bank 2's keep-out), which 4ac8faf fixed.
