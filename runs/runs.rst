@@ -1083,8 +1083,9 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - 95b7397
      - the mended RTL (the flow inputs of 2020dd3): a clean clone built with ``make finish`` into an empty folder at
        twelve threads. Global route as M2's (the same wire length, 4,695,206 um, and slack), so six and twelve
-       threads gave one result up to there. The router's violations fell from 31,795 to 262 in nine iterations,
-       whose later ones ran on one or two threads at 10 to 20 minutes each; still routing when recorded
+       threads gave one result up to there. The router's violations fell from 31,795 to 67 in 16 iterations and
+       rose to 270 in the 17th; the later iterations ran on one or two threads at 8 to 20 minutes each. Still
+       routing (18th of 24 iterations) when recorded
      - global route
      - +0.27
      - 0

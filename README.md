@@ -48,7 +48,7 @@ header held in the tap port's skid buffer, and such a header dropped at an abort
 *RESTART and abort at the ports*). Six directed runs of the testbench fail on the RTL before the mends (bc6b373) and
 pass after them, and CI now traces the placed design's scan chains against the specification. The mended RTL's
 layout is run M3, a clean clone of 95b7397 (the flow inputs of 2020dd3) built with `make finish` into an empty
-folder at twelve threads: global route +0.27 ns with no overflow. When this was committed its router had run nine of its at most 24 iterations (262 violations left, on one or two threads), so it could not be finished and signed off in time for this commit. It has **not been signed off**, so
+folder at twelve threads: global route +0.27 ns with no overflow. When this was committed its router had run 17 of its at most 24 iterations (31,795 violations after the first, 67 after the 16th, 270 after the 17th; the later iterations ran on one or two threads), so it could not be finished and signed off in time for this commit. It has **not been signed off**, so
 nothing of the mends is in a signed-off layout, and release 2.1 (with the four faults and the workaround in the
 release notes) stays the hand-off.
 
