@@ -52,6 +52,11 @@ folder at twelve threads: global route +0.27 ns with no overflow. When this was 
 nothing of the mends is in a signed-off layout, and release 2.1 (with the four faults and the workaround in the
 release notes) stays the hand-off.
 
+![mended RTL, run M3, placed cells at global route](doc/images/sagebrush_red_m3_grt.png)
+
+Run M3's global-route database (95b7397, placement view, drawn by `make layout-image LAYOUT_STAGE=5_1_grt
+LAYOUT_VIEW=placement`): the newest layout, not routed. The SRAMs sit as in K1's picture below.
+
 ![release 3.0 candidate, run K1, routed](doc/images/sagebrush_red_release30.png)
 
 Run K1's routed block (routing view). The residual file and the lanes fill the north half; the sample stack sits in
@@ -89,7 +94,7 @@ listed misses.
 | Utilization with spares | 54 +/- 3% at the outline, at most 72% as placed | 54.5%, 66.4% as placed | yes | abd9ae4, run Q3 |
 | clk_core cluster arrivals, tree stage, global-route parasitics | insertion at most 2.7 ns; mean within 0.10 ns of release 2.1's | median 1.948 ns, last 2.308 ns (W1: median 1.918 ns) | so far | 2481690, run Q6 |
 | Standard cells at the first synthesis | estimate 32,000, ceiling 64,000 | 43,298 (44,010 with the spares and their ties) | estimate exceeded | fce4796, run Q5 |
-| Directed runs at RESTART and abort (interface, sections Results, Meeting requests and Status; specification, section Resync and RESTART) | each fails before the mends and passes after | all six fail on bc6b373 (9 windows without a result; window 36's result after 28's; STS_FRAME at RESTART spacings (1, 1) to (1, 5) and (2, 1); no result for 40,000 cycles; a held header without a result) and pass on 2020dd3 | yes | c022967, `make bench` (`runs/restart.rst`) |
+| Directed runs at RESTART and abort (interface, sections Results, Meeting requests and Status; specification, section Resync and RESTART) | each fails before the mends and passes after | all six fail on bc6b373 (9 windows without a result; window 36's result after 28's; STS_FRAME at RESTART spacings (1, 1) to (1, 5) and (2, 1); no result for 40,000 cycles; a held header without a result) and pass on 2020dd3 | yes | c022967, `make bench` on clones of bc6b373 and 2020dd3 with c022967's bench (`runs/restart.rst`) |
 | Bench and clock-gate runs on the mended RTL | every run passes | 18 of 18 (`make bench`), 18 of 18 (`make gates`); sequencer safety and liveness proofs and the reset X-check pass | yes | CI run of 95b7397 |
 | Sign-off's function checks on the mended RTL | SIGNOFF PASS of design, bench, coverage, mutants | design 14 of 14, bench 16 of 16 items (window 16,647 cycles), coverage and mutants pass; survivors 3, 8, 9, 90 and 94 | yes | CI run of 95b7397, `make function` |
 | Surviving mutant 9 (the tap port's skid RESTART take inverted) | caught by a test | sign-off's twelve runs miss it; with the directed runs restart_flight +results=flowing and restart_held fail it (16 of 18 pass); with no directed runs the target fails | by the project's bench, not by sign-off's | 6d4b32d, `make mutant-skid` |
