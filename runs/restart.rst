@@ -98,5 +98,5 @@ slack +0.27 ns at 6.666 ns, no overflow (33.45% of the resources), 72% utilizati
 placement stitched 5,775 clk_core flops into 8 chains of 721 or 722 and 609 clk_fe flops into one, as M1's. Its
 router brought the violations from 31,795 to 67 in 16 iterations, and the 17th left 270 (67 Metal2 spacing and 120
 Metal2 shorts among them); the later iterations ran on one or two threads, 8 to 20 minutes each, and the run was in
-its 18th of 24 iterations when this record was written. The layout of 2020dd3
-has not been finished or signed off.
+its 18th of 24 iterations when this record was written. The layout of 2020dd3 has not been finished or
+signed off.
