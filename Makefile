@@ -98,9 +98,7 @@ mutant-skid:
 	cp -a rtl $(MUTANT_DIR)/rtl
 	sed -i 's/skid_taken = take_cut | take_discard;/skid_taken = ~(take_cut | take_discard);/' $(MUTANT_DIR)/rtl/red_tap_port.sv
 	@! cmp -s rtl/red_tap_port.sv $(MUTANT_DIR)/rtl/red_tap_port.sv || { echo "mutant-skid: the mutation did not apply"; exit 1; }
-	python3 -c 'import json, sys; d = json.load(open("design.json")); \
-		d["files"] = [sys.argv[1] + f if f.startswith("rtl/") else f for f in d["files"]]; \
-		json.dump(d, open(sys.argv[1] + "design.json", "w"))' $(MUTANT_DIR)/
+	python3 scripts/relocate_design.py design.json $(MUTANT_DIR)/design.json $(MUTANT_DIR)/ rtl/
 	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_DESIGN=$(MUTANT_DIR)/design.json \
 		BENCH_BUILD=$(MUTANT_DIR)/tb > $(MUTANT_DIR)/bench.log 2>&1; status=$$?; cat $(MUTANT_DIR)/bench.log | grep -E '^(PASS|FAIL|bench:)'; \
 	if [ $$status -eq 0 ]; then echo "mutant-skid: FAIL, the bench passed the mutant"; exit 1; fi; \
@@ -118,8 +116,8 @@ fault-release20:
 	rm -rf $(FAULT_OLD)
 	mkdir -p $(FAULT_OLD)/design
 	git archive 152ffc1 rtl design.json tests/cases tb/models | tar -x -C $(FAULT_OLD)/design
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = [sys.argv[2] + f for f in d["files"]]; \
-		json.dump(d, open(sys.argv[1], "w"))' $(FAULT_OLD)/design/design.json $(FAULT_OLD)/design/
+	python3 scripts/relocate_design.py $(FAULT_OLD)/design/design.json $(FAULT_OLD)/design/design.json \
+		$(FAULT_OLD)/design/
 	FAULT_RELEASE=2.0 FAULT_DESIGN=$(FAULT_OLD)/design/design.json FAULT_CASES=$(FAULT_OLD)/design/tests/cases \
 		FAULT_BUILD=$(FAULT_OLD)/fault tests/verdict/run_fault.sh; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "fault-release20: expected misses on release 2.0, the test exited $$status"; exit 1; fi
