@@ -129,8 +129,11 @@ Open
   register does not exist.
 - The hand-off views of a 3.0 layout, the release run and the documents' final figures are not done.
 - The RTL of 2020dd3 has not been signed off. Run M3 (95b7397, with 2020dd3's flow inputs) reached global route at
-  +0.27 ns with no overflow and was in detailed routing when this was written; run M1, of the mends' first form
-  (981ca9b), reached global route at +0.22 ns before it was stopped.
+  +0.27 ns with no overflow; its router, resumed as run M4, had 58 violations after 19 of 24 iterations, the late
+  ones single-threaded in the residual file for over an hour each. Run M5 (529ef07, the file's region weighted
+  for repair's growth) reached global route at +0.26 ns with no overflow; both were in detailed routing when
+  this was written. Run M1, of the mends' first form (981ca9b), reached global route at +0.22 ns before it was
+  stopped.
 - Sign-off's bench takes twelve runs, so the six directed runs run only in ``make bench`` and ``make gates``, and
   sign-off's mutant 9 (the tap port's skid RESTART take inverted) survives there; ``make mutant-skid`` shows the
   directed runs catching it (6d4b32d).

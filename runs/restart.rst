@@ -98,5 +98,24 @@ slack +0.27 ns at 6.666 ns, no overflow (33.45% of the resources), 72% utilizati
 placement stitched 5,775 clk_core flops into 8 chains of 721 or 722 and 609 clk_fe flops into one, as M1's. Its
 router brought the violations from 31,795 to 67 in 16 iterations, and the 17th left 270 (67 Metal2 spacing and 120
 Metal2 shorts among them); the later iterations ran on one or two threads, 8 to 20 minutes each, and the run was in
-its 18th of 24 iterations when this record was written. The layout of 2020dd3 has not been finished or
-signed off.
+its 18th of 24 iterations when the session's stop ended it.
+
+Run M4 ran ``make finish`` again in M3's clone, from M3's saved stages up to its global-route database, at twelve
+threads (the flow inputs of 95b7397 equal those of later commits). Its router repeated M3's violation counts
+iteration by iteration (31,795 after the first, 67 after the 16th, 270 after the 17th), so the router repeats at a
+fixed thread count. Its 18th iteration reached 70% at once and then ran one worker on one thread for 82 minutes in
+the residual file (101 violations after it), and the 19th took 70 minutes (58 after it). It was in its 20th of 24
+iterations when this record was written, and the session's stop ends it. The layout of 2020dd3 has not been
+finished or signed off.
+
+The router's late violations all lie in the residual file's read multiplexers (Metal2 spacing and shorts around
+x = 980 to 1,040 um, y = 720 to 880 um). On M3's databases the standard cells inside the file's cluster region grew
+by 44% from global placement to global route (176,895 to 254,949 um²), those of the lanes' regions by 18% and 16%,
+so the file ended at 89% of its region and the lanes at about 71%.
+
+Run M5 (a clean clone of 529ef07, which weights the file's region by that growth, 1.23 against the lanes, at twelve
+threads) widened the file's region from 785 to 1,404 um to 751 to 1,437 um (55% dense at the floorplan, the lanes
+68%). Its global route: worst slack +0.26 ns at 6.666 ns (M3: +0.27 ns), WNS 0, no overflow (33.63% of the
+resources), 72% utilization, 4,700,901 um of wire. Its router's first iterations left 28,724, 9,928 and 9,682
+violations (M3: 31,795, 12,671 and 11,726) in about 14 minutes each (M3: 19.5, 18 and 15.5). It was in its fourth
+iteration when this record was written, and the session's stop ends it; whether its tail is shorter is not known.

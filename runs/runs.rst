@@ -1084,8 +1084,8 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - the mended RTL (the flow inputs of 2020dd3): a clean clone built with ``make finish`` into an empty folder at
        twelve threads. Global route as M2's (the same wire length, 4,695,206 um, and slack), so six and twelve
        threads gave one result up to there. The router's violations fell from 31,795 to 67 in 16 iterations and
-       rose to 270 in the 17th; the later iterations ran on one or two threads at 8 to 20 minutes each. Still
-       routing (18th of 24 iterations) when recorded
+       rose to 270 in the 17th; the later iterations ran on one or two threads at 8 to 20 minutes each. Ended by
+       the session's stop in its 18th of 24 iterations
      - global route
      - +0.27
      - 0
@@ -1093,8 +1093,33 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - 0 (33.45%)
      - -
      - -
+   * - M4
+     - 95b7397 (flow inputs equal to 152ecaf's)
+     - ``make finish`` again in M3's clone from M3's saved global-route database, twelve threads. The router repeated
+       M3's counts to the 17th iteration (31,795 ... 67, 270); the 18th ran one worker on one thread for 82 minutes
+       (101 after it), the 19th 70 minutes (58). In its 20th of 24 iterations when recorded; ended by the stop
+     - detailed route (stopped)
+     - +0.27
+     - 0
+     - -
+     - 0 (33.45%)
+     - 58 after 19 iterations
+     - -
+   * - M5
+     - 529ef07
+     - a clean clone built with ``make finish`` at twelve threads: file region 751 to 1,437 um (55% dense at the
+       floorplan, lanes 68%). Router: 28,724, 9,928 and 9,682 violations after its first three iterations, about 14
+       minutes each (M3: 31,795, 12,671, 11,726 in 19.5, 18 and 15.5). In its fourth iteration when recorded; ended
+       by the stop
+     - global route, detailed route (stopped)
+     - +0.26
+     - 0
+     - -
+     - 0 (33.63%)
+     - 9,682 after 3 iterations
+     - -
 
-Records: ``restart.rst`` (M1 to M3 and the RESTART and abort mends), ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
+Records: ``restart.rst`` (M1 to M5 and the RESTART and abort mends), ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary
 ECO's trials Y1 to Y7 and T4 and runs D1, D2, F1 and F2, and the earlier stage's trials X1 to X8), ``size.rst`` (S2), ``signoff_r3.txt``, ``signoff_r5.txt``, ``signoff_r5_sdc.txt`` and
 ``signoff_r5_final.txt``, ``signoff_n2_pre.txt``, ``signoff_n2_final.txt``, ``signoff_b2.txt``, ``signoff_c1.txt``,

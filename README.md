@@ -48,14 +48,20 @@ header held in the tap port's skid buffer, and such a header dropped at an abort
 *RESTART and abort at the ports*). Six directed runs of the testbench fail on the RTL before the mends (bc6b373) and
 pass after them, and CI now traces the placed design's scan chains against the specification. The mended RTL's
 layout is run M3, a clean clone of 95b7397 (the flow inputs of 2020dd3) built with `make finish` into an empty
-folder at twelve threads: global route +0.27 ns with no overflow. When this was committed its router had run 17 of its at most 24 iterations (31,795 violations after the first, 67 after the 16th, 270 after the 17th; the later iterations ran on one or two threads), so it could not be finished and signed off in time for this commit. It has **not been signed off**, so
+folder at twelve threads: global route +0.27 ns with no overflow. Its router, resumed from the global-route
+database as run M4, repeated M3's counts (31,795 violations after the first iteration, 67 after the 16th) and then
+ran single workers in the residual file for 70 to 82 minutes an iteration (58 violations after the 19th); it was
+in its 20th of 24 iterations when this was committed. The file's cells grow 44% through repair against the lanes'
+17%, so the file ends at 89% of its region: since 529ef07 the floorplan weights the file's region by that growth,
+and run M5 (529ef07) reached global route at +0.26 ns with no overflow and fewer violations in the router's first
+iterations (9,682 after three, M3: 11,726), also unfinished. The mended RTL has **not been signed off**, so
 nothing of the mends is in a signed-off layout, and release 2.1 (with the four faults and the workaround in the
 release notes) stays the hand-off.
 
 ![mended RTL, run M3, placed cells at global route](doc/images/sagebrush_red_m3_grt.png)
 
 Run M3's global-route database (95b7397, placement view, drawn by `make layout-image LAYOUT_STAGE=5_1_grt
-LAYOUT_VIEW=placement`): the newest layout, not routed. The SRAMs sit as in K1's picture below.
+LAYOUT_VIEW=placement`), not routed; runs M4 and M5 drew no picture. The SRAMs sit as in K1's picture below.
 
 ![release 3.0 candidate, run K1, routed](doc/images/sagebrush_red_release30.png)
 
@@ -100,6 +106,8 @@ listed misses.
 | Surviving mutant 9 (the tap port's skid RESTART take inverted) | caught by a test | sign-off's twelve runs miss it; with the directed runs restart_flight +results=flowing and restart_held fail it (16 of 18 pass); with no directed runs the target fails | by the project's bench, not by sign-off's | 6d4b32d, `make mutant-skid` |
 | Scan chains of the placed design (CI) | about eight on clk_core, one on clk_fe; every flop on its chain's clock; no reset synchronizer stage | 8 chains of 721 or 722 clk_core flops, 1 of 609 clk_fe flops, 0 scan flops left out, 0 synchronizer stages in a chain (16 of 16 items); the fault target cuts a chain and drops a scan port, and the trace fails 5 items and names each | yes | CI run of 95b7397, `make scan-placed scan-fault` |
 | Global route of the mended RTL, 6.666 ns | no overflow, slack 0 | 0 overflow (33.45% of the resources), worst slack +0.27 ns, 72% utilization; a trial clone of 2020dd3 at six threads (run M2) gave the same wire length (4,695,206 um) and slack | yes | 95b7397, run M3 |
+| Global route with the file's region weighted for repair, 6.666 ns | no overflow, slack 0 | 0 overflow (33.63%), worst slack +0.26 ns, 72% utilization, 4,700,901 um | yes | 529ef07, run M5 |
+| Detailed route of the mended RTL | 0 violations | M4: 58 after 19 of 24 iterations (unfinished); M5: 9,682 after 3 (unfinished) | **not finished** | 95b7397, run M4; 529ef07, run M5 (`runs/restart.rst`) |
 | Bench, coverage, mutants on the 3.0 RTL | 12 runs pass; 90%; 26 of 30 and 14 of 20 | 12 of 12, window 16,647 cycles; 98.9% lines, 97.9% branches; 28 of 30, 19 of 20 | yes | fce4796, `make function` |
 
 ### Release 2.1 (signed off)
@@ -157,7 +165,7 @@ an estimate.
 
 Release 3.0, open:
 
-- The mended RTL (2020dd3) is not signed off: run M3 was in detailed routing when this was written (see Status), and no sign-off run, own check or hand-off view exists for it. The skew and pin rows above are run K1's, of the RTL before the mends.
+- The mended RTL (2020dd3) is not signed off: runs M4 and M5 were in detailed routing when this was written (see Status), and no sign-off run, own check or hand-off view exists for it. Run M4's router took 70 to 82 minutes an iteration on one thread from its 18th iteration; whether M5's floorplan shortens that tail is not known. The skew and pin rows above are run K1's, of the RTL before the mends.
 - Sign-off's bench takes at most twelve runs, all in the design description, so the six directed runs at RESTART
   and abort run only in `make bench` and `make gates` (`tb/directed_runs.txt`). Sign-off's mutants therefore do
   not see them, and mutant 9 in the mended tap port survives there; `make mutant-skid` shows the directed runs
