@@ -119,3 +119,6 @@ threads) widened the file's region from 785 to 1,404 um to 751 to 1,437 um (55% 
 resources), 72% utilization, 4,700,901 um of wire. Its router's first iterations left 28,724, 9,928 and 9,682
 violations (M3: 31,795, 12,671 and 11,726) in about 14 minutes each (M3: 19.5, 18 and 15.5). It was in its fourth
 iteration when this record was written, and the session's stop ends it; whether its tail is shorter is not known.
+CI's placed checks on M5's placement: floorplan, boundary and chain trace (16 of 16) pass, and the spare listing
+fails (spare flop 16 at 41.3 um from its register ``u_sequencer.term_first[4]``), so 5ca7dd6 reverts 529ef07 until
+the spare placement suits the wider file region.

@@ -1110,7 +1110,7 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - a clean clone built with ``make finish`` at twelve threads: file region 751 to 1,437 um (55% dense at the
        floorplan, lanes 68%). Router: 28,724, 9,928 and 9,682 violations after its first three iterations, about 14
        minutes each (M3: 31,795, 12,671, 11,726 in 19.5, 18 and 15.5). In its fourth iteration when recorded; ended
-       by the stop
+       by the stop. Its placement fails CI's spare listing (spare flop 16 at 41.3 um), so 5ca7dd6 reverts 529ef07
      - global route, detailed route (stopped)
      - +0.26
      - 0

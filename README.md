@@ -52,9 +52,10 @@ folder at twelve threads: global route +0.27 ns with no overflow. Its router, re
 database as run M4, repeated M3's counts (31,795 violations after the first iteration, 67 after the 16th) and then
 ran single workers in the residual file for 70 to 82 minutes an iteration (58 violations after the 19th); it was
 in its 20th of 24 iterations when this was committed. The file's cells grow 44% through repair against the lanes'
-17%, so the file ends at 89% of its region: since 529ef07 the floorplan weights the file's region by that growth,
-and run M5 (529ef07) reached global route at +0.26 ns with no overflow and fewer violations in the router's first
-iterations (9,682 after three, M3: 11,726), also unfinished. The mended RTL has **not been signed off**, so
+17%, so the file ends at 89% of its region. Run M5 (529ef07, which weights the file's region by that growth)
+reached global route at +0.26 ns with no overflow and fewer violations in the router's first iterations (9,682
+after three, M3: 11,726), also unfinished; its placement fails CI's spare listing (spare flop 16 at 41.3 um from
+its register), so 5ca7dd6 takes the change out again until that is mended. The mended RTL has **not been signed off**, so
 nothing of the mends is in a signed-off layout, and release 2.1 (with the four faults and the workaround in the
 release notes) stays the hand-off.
 
@@ -107,7 +108,7 @@ listed misses.
 | Scan chains of the placed design (CI) | about eight on clk_core, one on clk_fe; every flop on its chain's clock; no reset synchronizer stage | 8 chains of 721 or 722 clk_core flops, 1 of 609 clk_fe flops, 0 scan flops left out, 0 synchronizer stages in a chain (16 of 16 items); the fault target cuts a chain and drops a scan port, and the trace fails 5 items and names each | yes | CI run of 95b7397, `make scan-placed scan-fault` |
 | Global route of the mended RTL, 6.666 ns | no overflow, slack 0 | 0 overflow (33.45% of the resources), worst slack +0.27 ns, 72% utilization; a trial clone of 2020dd3 at six threads (run M2) gave the same wire length (4,695,206 um) and slack | yes | 95b7397, run M3 |
 | Global route with the file's region weighted for repair, 6.666 ns | no overflow, slack 0 | 0 overflow (33.63%), worst slack +0.26 ns, 72% utilization, 4,700,901 um | yes | 529ef07, run M5 |
-| Detailed route of the mended RTL | 0 violations | M4: 58 after 19 of 24 iterations (unfinished); M5: 9,682 after 3 (unfinished) | **not finished** | 95b7397, run M4; 529ef07, run M5 (`runs/restart.rst`) |
+| Detailed route of the mended RTL | 0 violations | M4: 58 after 19 of 24 iterations (unfinished); M5: 9,682 after 3 (unfinished; its floorplan change reverted in 5ca7dd6, spare listing fails) | **not finished** | 95b7397, run M4; 529ef07, run M5 (`runs/restart.rst`) |
 | Bench, coverage, mutants on the 3.0 RTL | 12 runs pass; 90%; 26 of 30 and 14 of 20 | 12 of 12, window 16,647 cycles; 98.9% lines, 97.9% branches; 28 of 30, 19 of 20 | yes | fce4796, `make function` |
 
 ### Release 2.1 (signed off)
