@@ -132,7 +132,8 @@ Open
   +0.27 ns with no overflow; its router, resumed as run M4, had 58 violations after 19 of 24 iterations, the late
   ones single-threaded in the residual file for over an hour each. Run M5 (529ef07, the file's region weighted
   for repair's growth) reached global route at +0.26 ns with no overflow; both were in detailed routing when
-  this was written. Run M1, of the mends' first form (981ca9b), reached global route at +0.22 ns before it was
+  this was written. 5ca7dd6 reverts 529ef07, since M5's placement fails CI's spare listing (one spare flop 41.3 um
+  from its register). Run M1, of the mends' first form (981ca9b), reached global route at +0.22 ns before it was
   stopped.
 - Sign-off's bench takes twelve runs, so the six directed runs run only in ``make bench`` and ``make gates``, and
   sign-off's mutant 9 (the tap port's skid RESTART take inverted) survives there; ``make mutant-skid`` shows the

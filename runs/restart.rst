@@ -101,7 +101,7 @@ Metal2 shorts among them); the later iterations ran on one or two threads, 8 to 
 its 18th of 24 iterations when the session's stop ended it.
 
 Run M4 ran ``make finish`` again in M3's clone, from M3's saved stages up to its global-route database, at twelve
-threads (the flow inputs of 95b7397 equal those of later commits). Its router repeated M3's violation counts
+threads (95b7397's flow inputs equal those of 152ecaf and of 5ca7dd6 on). Its router repeated M3's violation counts
 iteration by iteration (31,795 after the first, 67 after the 16th, 270 after the 17th), so the router repeats at a
 fixed thread count. Its 18th iteration reached 70% at once and then ran one worker on one thread for 82 minutes in
 the residual file (101 violations after it), and the 19th took 70 minutes (58 after it). It was in its 20th of 24

@@ -55,14 +55,15 @@ in its 20th of 24 iterations when this was committed. The file's cells grow 44% 
 17%, so the file ends at 89% of its region. Run M5 (529ef07, which weights the file's region by that growth)
 reached global route at +0.26 ns with no overflow and fewer violations in the router's first iterations (9,682
 after three, M3: 11,726), also unfinished; its placement fails CI's spare listing (spare flop 16 at 41.3 um from
-its register), so 5ca7dd6 takes the change out again until that is mended. The mended RTL has **not been signed off**, so
-nothing of the mends is in a signed-off layout, and release 2.1 (with the four faults and the workaround in the
-release notes) stays the hand-off.
+its register), so 5ca7dd6 takes the change out again until that is mended. The mended RTL has **not been signed
+off**, so nothing of the mends is in a signed-off layout, and release 2.1 (with the four faults and the workaround
+in the release notes) stays the hand-off.
 
 ![mended RTL, run M3, placed cells at global route](doc/images/sagebrush_red_m3_grt.png)
 
 Run M3's global-route database (95b7397, placement view, drawn by `make layout-image LAYOUT_STAGE=5_1_grt
-LAYOUT_VIEW=placement`), not routed; runs M4 and M5 drew no picture. The SRAMs sit as in K1's picture below.
+LAYOUT_VIEW=placement`), not routed. Run M4 routes from this same database; run M5's placement, whose change is
+reverted, was not drawn. The SRAMs sit as in K1's picture below.
 
 ![release 3.0 candidate, run K1, routed](doc/images/sagebrush_red_release30.png)
 
@@ -107,7 +108,7 @@ listed misses.
 | Surviving mutant 9 (the tap port's skid RESTART take inverted) | caught by a test | sign-off's twelve runs miss it; with the directed runs restart_flight +results=flowing and restart_held fail it (16 of 18 pass); with no directed runs the target fails | by the project's bench, not by sign-off's | 6d4b32d, `make mutant-skid` |
 | Scan chains of the placed design (CI) | about eight on clk_core, one on clk_fe; every flop on its chain's clock; no reset synchronizer stage | 8 chains of 721 or 722 clk_core flops, 1 of 609 clk_fe flops, 0 scan flops left out, 0 synchronizer stages in a chain (16 of 16 items); the fault target cuts a chain and drops a scan port, and the trace fails 5 items and names each | yes | CI run of 95b7397, `make scan-placed scan-fault` |
 | Global route of the mended RTL, 6.666 ns | no overflow, slack 0 | 0 overflow (33.45% of the resources), worst slack +0.27 ns, 72% utilization; a trial clone of 2020dd3 at six threads (run M2) gave the same wire length (4,695,206 um) and slack | yes | 95b7397, run M3 |
-| Global route with the file's region weighted for repair, 6.666 ns | no overflow, slack 0 | 0 overflow (33.63%), worst slack +0.26 ns, 72% utilization, 4,700,901 um | yes | 529ef07, run M5 |
+| Global route with the file's region weighted for repair, 6.666 ns | no overflow, slack 0 | 0 overflow (33.63%), worst slack +0.26 ns, 72% utilization, 4,700,901 um; the change is reverted (5ca7dd6), since this placement fails the spare listing by one flop | yes, not in the tree | 529ef07, run M5 |
 | Detailed route of the mended RTL | 0 violations | M4: 58 after 19 of 24 iterations (unfinished); M5: 9,682 after 3 (unfinished; its floorplan change reverted in 5ca7dd6, spare listing fails) | **not finished** | 95b7397, run M4; 529ef07, run M5 (`runs/restart.rst`) |
 | Bench, coverage, mutants on the 3.0 RTL | 12 runs pass; 90%; 26 of 30 and 14 of 20 | 12 of 12, window 16,647 cycles; 98.9% lines, 97.9% branches; 28 of 30, 19 of 20 | yes | fce4796, `make function` |
 
@@ -166,7 +167,7 @@ an estimate.
 
 Release 3.0, open:
 
-- The mended RTL (2020dd3) is not signed off: runs M4 and M5 were in detailed routing when this was written (see Status), and no sign-off run, own check or hand-off view exists for it. Run M4's router took 70 to 82 minutes an iteration on one thread from its 18th iteration; whether M5's floorplan shortens that tail is not known. The skew and pin rows above are run K1's, of the RTL before the mends.
+- The mended RTL (2020dd3) is not signed off: runs M4 and M5 were in detailed routing when this was written (see Status), and no sign-off run, own check or hand-off view exists for it. Run M4's router took 70 to 82 minutes an iteration on one thread from its 18th iteration; whether M5's floorplan (reverted in 5ca7dd6, since its placement fails CI's spare listing by one flop at 41.3 um) shortens that tail is not known. The skew and pin rows above are run K1's, of the RTL before the mends.
 - Sign-off's bench takes at most twelve runs, all in the design description, so the six directed runs at RESTART
   and abort run only in `make bench` and `make gates` (`tb/directed_runs.txt`). Sign-off's mutants therefore do
   not see them, and mutant 9 in the mended tap port survives there; `make mutant-skid` shows the directed runs
