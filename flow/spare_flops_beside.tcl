@@ -1,8 +1,10 @@
 # After detailed placement, each spare flop and its tie cell go back beside their register, whose legal place is
 # known only now: the legalizer moved registers by up to 15 um from their global places (run G1, where a spare flop
 # fixed at its register's global place ended 31.9 um from it). Every other placed cell is locked around one
-# detailed placement, so that only the spare flops and their ties move, to the nearest free sites; then the spares
-# are fixed (FIRM) there and the rest placed again.
+# detailed placement, so that only the spare flops and their ties move; then the spares are fixed (FIRM) there and
+# the rest placed again. The free site is searched here, nearest to the register's centre, since the detailed placer
+# takes the site nearest to where a cell was put, not to its register: on run M5 it moved spare flop 16 from the
+# register's right 27 um further right, to 41.3 um from the register, past a free gap in the same row at 20 um.
 #
 # Hooks are sourced inside a procedure, so everything here is in a procedure of its own.
 source [file join [file dirname [info script]] spare_keep_outs.tcl]
@@ -19,6 +21,7 @@ proc spare_flops_beside {} {
     }
   }
   set flops 0
+  set pairs {}
   foreach inst $spares {
     if {[string match *_tie [$inst getName]]} {
       continue
@@ -32,20 +35,14 @@ proc spare_flops_beside {} {
     if {$tie eq "NULL"} {
       utl::error FLW 950 "Spare flops beside: [$inst getName] has no tie cell."
     }
-    lassign [$anchor getLocation] x y
-    set x [expr {$x + [[$anchor getMaster] getWidth]}]
-    foreach cell [list $inst $tie] {
-      $cell setPlacementStatus PLACED
-      $cell setOrient [$anchor getOrient]
-      $cell setLocation $x $y
-      set x [expr {$x + [[$cell getMaster] getWidth]}]
-    }
+    lappend pairs [list $inst $tie $anchor]
     incr flops
   }
   # The keep-outs that the spare flops were chosen clear of (flow/spare_flops.tcl), the sample channels and 30 um
   # around each pin buffer become placement blockages for this one placement, so that a flop whose register lies
   # near an SRAM does not take a free site in its keep-out (CI at b8550a2: spare flop 8 beside sample bank 2).
   set boxes [spare_keep_outs $block 30.0]
+  spare_flops_to_gaps $block $pairs $spares $boxes 40.0
   set die [$block getDieArea]
   set blockages {}
   foreach box $boxes {
@@ -81,4 +78,141 @@ proc spare_flops_beside {} {
     the farthest %.1f um from its register (centre to centre); %d cells locked around it." $flops $farthest \
     [llength $locked]]
 }
+# Each spare flop goes to the free run of sites nearest to its register's centre in the rows within reach_um of it,
+# clear of the keep-outs and of the spares already put, and then its tie cell to the free site nearest to the flop;
+# a flop with no such run goes to its register's right, its tie beside it, for the detailed placer to legalize.
+# Occupancy is read from every other placed cell.
+proc spare_flops_to_gaps {block pairs spares keep_outs reach_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set rows [$block getRows]
+  set row_height [[[lindex $rows 0] getSite] getHeight]
+  set base_y [lindex [lsort -integer [lmap row $rows {[$row getBBox] yMin}]] 0]
+  set rows_at [dict create]
+  foreach row $rows {
+    dict lappend rows_at [expr {([[$row getBBox] yMin] - $base_y) / $row_height}] $row
+  }
+  set skip [dict create]
+  foreach inst $spares {
+    dict set skip $inst 1
+  }
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $skip $inst] || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set first [expr {int(floor(double([$box yMin] - $base_y) / $row_height))}]
+    set last [expr {int(ceil(double([$box yMax] - $base_y) / $row_height)) - 1}]
+    for {set k $first} {$k <= $last} {incr k} {
+      dict lappend taken $k [list [$box xMin] [$box xMax]]
+    }
+  }
+  set grid [list $rows_at $base_y $row_height $keep_outs]
+  set moved 0
+  foreach pair $pairs {
+    lassign $pair flop tie anchor
+    set a [$anchor getBBox]
+    set place [spare_nearest_gap $grid taken [[$flop getMaster] getWidth] [expr {([$a xMin] + [$a xMax]) / 2}] \
+      [expr {([$a yMin] + [$a yMax]) / 2}] [expr {round($reach_um * $dbu)}]]
+    if {$place eq {}} {
+      lassign [$anchor getLocation] x y
+      set x [expr {$x + [[$anchor getMaster] getWidth]}]
+      foreach cell [list $flop $tie] {
+        $cell setPlacementStatus PLACED
+        $cell setOrient [$anchor getOrient]
+        $cell setLocation $x $y
+        set x [expr {$x + [[$cell getMaster] getWidth]}]
+      }
+      continue
+    }
+    lassign $place x y orient
+    $flop setPlacementStatus PLACED
+    $flop setOrient $orient
+    $flop setLocation $x $y
+    set f [$flop getBBox]
+    set place [spare_nearest_gap $grid taken [[$tie getMaster] getWidth] [expr {([$f xMin] + [$f xMax]) / 2}] \
+      [expr {([$f yMin] + [$f yMax]) / 2}] [expr {round($reach_um * $dbu)}]]
+    if {$place eq {}} {
+      lassign [$flop getLocation] x y
+      set x [expr {$x + [[$flop getMaster] getWidth]}]
+    } else {
+      lassign $place x y orient
+    }
+    $tie setPlacementStatus PLACED
+    $tie setOrient $orient
+    $tie setLocation $x $y
+    incr moved
+  }
+  utl::info FLW 992 [format "Spare flops beside: %d of %d spare flops put in the free sites nearest their registers\
+    (within %.0f um)." $moved [llength $pairs] $reach_um]
+}
+
+# The free run of width sites in the rows within reach of (centre_x, centre_y), nearest to it by the cell's centre,
+# clear of the keep-outs: {x y orient}, recorded as taken, or {} when there is none.
+proc spare_nearest_gap {grid taken_name width centre_x centre_y reach} {
+  upvar 1 $taken_name taken
+  lassign $grid rows_at base_y row_height keep_outs
+  set best {}
+  set best_distance [expr {double($reach)}]
+  set k_low [expr {int(floor(double($centre_y - $reach - $base_y) / $row_height))}]
+  set k_high [expr {int(ceil(double($centre_y + $reach - $base_y) / $row_height))}]
+  for {set k $k_low} {$k <= $k_high} {incr k} {
+    if {![dict exists $rows_at $k]} {
+      continue
+    }
+    set used [lsort -integer -index 0 [expr {[dict exists $taken $k] ? [dict get $taken $k] : {}}]]
+    foreach row [dict get $rows_at $k] {
+      set r [$row getBBox]
+      set site_width [[$row getSite] getWidth]
+      set y [$r yMin]
+      set dy [expr {$y + $row_height / 2.0 - $centre_y}]
+      set gaps {}
+      set x [$r xMin]
+      foreach interval $used {
+        lassign $interval x0 x1
+        if {$x0 > $x} {
+          lappend gaps [list $x [expr {min($x0, [$r xMax])}]]
+        }
+        set x [expr {max($x, $x1)}]
+      }
+      if {$x < [$r xMax]} {
+        lappend gaps [list $x [$r xMax]]
+      }
+      foreach gap $gaps {
+        lassign $gap g0 g1
+        set low [expr {[$r xMin] + int(ceil(double($g0 - [$r xMin]) / $site_width)) * $site_width}]
+        set high [expr {[$r xMin] + int(floor(double($g1 - $width - [$r xMin]) / $site_width)) * $site_width}]
+        if {$high < $low} {
+          continue
+        }
+        set ideal [expr {$centre_x - $width / 2}]
+        set x [expr {[$r xMin] + round(double($ideal - [$r xMin]) / $site_width) * $site_width}]
+        set x [expr {min(max($x, $low), $high)}]
+        set distance [expr {hypot($x + $width / 2.0 - $centre_x, $dy)}]
+        if {$distance >= $best_distance} {
+          continue
+        }
+        set clear 1
+        foreach box $keep_outs {
+          lassign $box x0 y0 x1 y1
+          if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $row_height > $y0} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set best [list $k $x $y [$row getOrient]]
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq {}} {
+    return {}
+  }
+  lassign $best k x y orient
+  dict lappend taken $k [list $x [expr {$x + $width}]]
+  return [list $x $y $orient]
+}
+
 spare_flops_beside
