@@ -113,6 +113,14 @@ place_sram $taps $core_left $taps_bottom MX
 # the file from its centre and came back west to the lane, through eight wire buffers on N2's worst path (lane 5,
 # runs/correlation.rst); beside the file each lane is at most one strip's width from it. The placer takes a
 # region as its bounding box, so each is a rectangle.
+#
+# Each region's width follows its cells' area as synthesized, with the file's weighted by how much more repair grows
+# it. On run M3 (global route of 95b7397) the cells inside the file's region grew by 44% from global placement to
+# global route (176,895 to 254,949 um2) and those of the lanes' regions by 18% and 16%, so the file ended at 89% of
+# its region and the lanes at about 71%, and every violation left by the detailed router's later iterations lay in
+# the file's read multiplexers (Metal2 spacing and shorts). Weighted by 1.44 / 1.17, the file's region is as full as
+# the lanes' once repair is done.
+set file_growth 1.23
 proc cluster_part {name} {
   if {[string match u_residual_file* $name]} {
     return file
@@ -123,6 +131,7 @@ proc cluster_part {name} {
   return {}
 }
 set cluster_area 0.0
+set weighted_area 0.0
 set part_members [dict create lanes_west {} file {} lanes_east {}]
 set part_area [dict create lanes_west 0.0 file 0.0 lanes_east 0.0]
 foreach inst [$block getInsts] {
@@ -133,6 +142,8 @@ foreach inst [$block getInsts] {
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     dict set part_area $part [expr {[dict get $part_area $part] + $area}]
     set cluster_area [expr {$cluster_area + $area}]
+    set weight [expr {$part eq "file" ? $file_growth : 1.0}]
+    set weighted_area [expr {$weighted_area + $weight * $area}]
   }
 }
 set region_left [expr {$core_left + [sram_width $taps] + 20.0}]
@@ -148,8 +159,9 @@ foreach part {lanes_west file lanes_east} {
   if {$part eq "lanes_east"} {
     set right $core_right
   } else {
-    set right [expr {$core_left + round(($x + $cluster_width * [dict get $part_area $part] / $cluster_area - $core_left) \
-      / 0.48) * 0.48}]
+    set weight [expr {$part eq "file" ? $file_growth : 1.0}]
+    set right [expr {$core_left + round(($x + $cluster_width * $weight * [dict get $part_area $part] / $weighted_area \
+      - $core_left) / 0.48) * 0.48}]
   }
   set region [odb::dbRegion_create $block cluster_$part]
   $region setRegionType INCLUSIVE
