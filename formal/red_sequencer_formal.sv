@@ -71,7 +71,7 @@ module red_sequencer_formal
     .cfg_status(cfg_status),
     .cfg_take(cfg_take),
     .header_cut(header_cut),
-    .flight_room(),
+    .flight_count(),
     .pass_active(),
     .tap_rd_en(),
     .tap_rd_addr(),

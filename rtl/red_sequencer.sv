@@ -19,7 +19,7 @@ module red_sequencer
   input  logic [7:0]            cfg_status,
   output logic                  cfg_take,
   input  logic                  header_cut,
-  output logic [1:0]            flight_room,
+  output logic [2:0]            flight_count,
   output logic                  pass_active,
   output logic                  tap_rd_en,
   output logic [7:0]            tap_rd_addr,
@@ -304,12 +304,11 @@ module red_sequencer
   assign realign = realign_q;
 
   // Windows in flight, counted so that a flush never depends on a slot code. The tap port holds up to three windows
-  // that are not counted yet (the shadow and two buffered headers). It takes a header into the shadow while at most
-  // four are counted and cuts one while the count and the shadow's window make at most four, so the count and the
-  // shadow never pass five and the windows in flight never pass seven.
+  // that are not counted here yet (the shadow and two buffered headers); it adds them to this count and lowers
+  // tap_ready before a header could make more than seven, so the count never wraps.
   assign handshake = res_valid && res_ready;
   assign inflight_d = inflight_q + 3'(cfg_take) + 3'(header_cut) - 3'(handshake);
-  assign flight_room = {inflight_q <= 3'd3, inflight_q <= 3'd4};
+  assign flight_count = inflight_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

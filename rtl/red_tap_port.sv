@@ -23,7 +23,7 @@ module red_tap_port
   output logic [7:0]  cfg_status,
   input  logic        cfg_take,
   output logic        header_cut,
-  input  logic [1:0]  flight_room,
+  input  logic [2:0]  flight_count,
 
   input  logic        pass_active,
   input  logic        tap_rd_en,
@@ -51,10 +51,20 @@ module red_tap_port
   logic        skid_taken;
   logic        skid_moves;
 
+  // Windows held or counted: the sequencer's windows in flight, the shadow's and every header in the two buffer
+  // registers, headers behind a RESTART included. A header that crosses the pins may make the sum one more, so
+  // tap_ready is high only while the sum, with a header crossing now, stays at six or less: the windows never pass
+  // seven, and no header, cut or RESTART that has crossed waits for room.
+  logic [3:0] windows_held;
+  logic       header_in;
+  logic       window_room;
+
   assign accept = tap_valid & ready_q;
   assign head_free = ~head_valid_q | consume;
   assign skid_moves = skid_valid_q & ~skid_taken;
   assign skid_valid_next = head_free ? 1'b0 : (skid_valid_q | accept);
+  assign header_in = accept & tap_first & (tap_data[31:24] != CMD_RESTART);
+  assign window_room = windows_held + 4'(header_in) <= 4'd6;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -64,7 +74,7 @@ module red_tap_port
       skid_valid_q <= 1'b0;
       skid_new_q <= 1'b0;
     end else begin
-      ready_q <= ~skid_valid_next;
+      ready_q <= ~skid_valid_next & window_room;
       skid_valid_q <= skid_valid_next;
       skid_new_q <= ~head_free & ~skid_valid_q & accept;
       if (head_free) begin
@@ -119,10 +129,16 @@ module red_tap_port
   // a RESTART that has just crossed the pins, in whichever register it landed
   assign restart_arrival = (head_valid_q & head_new_q & head_restart) | (skid_valid_q & skid_new_q & skid_restart);
 
+  logic shadow_valid_q;
+  logic head_header;
+  logic skid_header;
+  assign head_header = head_valid_q & head_first & ~head_restart;
+  assign skid_header = skid_valid_q & skid_q[32] & ~skid_restart;
+  assign windows_held = 4'(flight_count) + 4'(shadow_valid_q) + 4'(head_header) + 4'(skid_header);
+
   // packet state and shadow registers
   logic        in_packet_q;
   logic [7:0]  tap_index_q;
-  logic        shadow_valid_q;
   logic        complete_q;
   logic [15:0] number_q;
   logic [15:0] shadow_number_q;
@@ -140,7 +156,6 @@ module red_tap_port
 
   logic discarding;
   logic skid_restart_waits;
-  logic cut_room;
   logic take_restart;
   logic take_discard;
   logic take_cut;
@@ -152,7 +167,6 @@ module red_tap_port
 
   assign discarding = resync | discard_q;
   assign skid_restart_waits = skid_valid_q & skid_restart;
-  assign cut_room = shadow_valid_q ? flight_room[1] : flight_room[0];
   assign window_in = ~(discarding | restart_wait_q | take_restart | take_stray);
   assign window_set = realign;
   assign window_clear = take_restart | take_stray;
@@ -165,8 +179,8 @@ module red_tap_port
   // A header or packet word ahead of a RESTART gives way to it, and both leave in one cycle, so the RESTART is acted
   // on as early as from the head. The header is cut and flushed as a window of its own, the tap word is dropped with
   // the packet that the RESTART ends. Otherwise a waiting window could hold the polarity words that the STS port
-  // keeps for the RESTART, and neither would move. A cut waits for room among the windows in flight, counting the
-  // shadow's, so that the sequencer's count never wraps.
+  // keeps for the RESTART, and neither would move. The cut header was counted from its transfer (windows_held), so
+  // neither it nor the RESTART waits for room.
   always_comb begin
     take_restart = 1'b0;
     take_discard = 1'b0;
@@ -181,19 +195,19 @@ module red_tap_port
         take_restart = 1'b1;
       end else if (skid_restart_waits && (head_first || in_packet_q || discarding)) begin
         if (head_first && (head_window_q || !discarding)) begin
-          take_cut = cut_room;
+          take_cut = 1'b1;
         end else begin
           take_discard = 1'b1;
         end
         skid_taken = take_cut | take_discard;
         take_restart = skid_taken;
       end else if (discarding) begin
-        take_cut = head_first & head_window_q & cut_room;
+        take_cut = head_first & head_window_q;
         take_discard = ~(head_first & head_window_q);
       end else if (head_first) begin
         if (in_packet_q) begin
           cut_short = 1'b1;
-        end else if (!shadow_valid_q && flight_room[0]) begin
+        end else if (!shadow_valid_q) begin
           take_header = 1'b1;
         end
       end else if (!in_packet_q) begin

@@ -83,7 +83,7 @@ module sagebrush_red (
   logic [7:0]  cfg_status;
   logic        cfg_take;
   logic        header_cut;
-  logic [1:0]  flight_room;
+  logic [2:0]  flight_count;
   logic        pass_active;
   logic        tap_rd_en;
   logic [7:0]  tap_rd_addr;
@@ -173,7 +173,7 @@ module sagebrush_red (
     .cfg_status(cfg_status),
     .cfg_take(cfg_take),
     .header_cut(header_cut),
-    .flight_room(flight_room),
+    .flight_count(flight_count),
     .pass_active(pass_active),
     .tap_rd_en(tap_rd_en),
     .tap_rd_addr(tap_rd_addr),
@@ -271,7 +271,7 @@ module sagebrush_red (
     .cfg_status(cfg_status),
     .cfg_take(cfg_take),
     .header_cut(header_cut),
-    .flight_room(flight_room),
+    .flight_count(flight_count),
     .pass_active(pass_active),
     .tap_rd_en(tap_rd_en),
     .tap_rd_addr(tap_rd_addr),
