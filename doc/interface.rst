@@ -407,8 +407,8 @@ window. The three streams may run independently within the limits below, and the
 * The STS port writes a window's words into one half of the polarity SRAM, so the STS stream can run one window ahead.
   When the half for the next word still belongs to a window whose recorrelation has not ended, the port fills its
   skid buffer and ``sts_ready`` falls.
-* The tap port takes a header into its shadow registers whenever the shadow is free, including during a pass, and
-  while the block can keep another window (see windows in flight below). It writes tap words only between passes.
+* The tap port takes a header into its shadow registers whenever the shadow is free, including during a pass. It
+  writes tap words only between passes.
   During a pass it takes up to two tap words into its skid buffer, so ``tap_ready`` is low for tap words from the
   third one on.
 * A pass starts when its header and taps are in, its polarity half is complete with ``sts_last`` checked, and the
@@ -442,10 +442,10 @@ Where two requests can meet on one resource, or a stream breaks its framing, the
      - the recorrelation rings hold the finished window, then the next window's recorrelation waits, then its replica.
        The input streams fill their buffers and their ready outputs fall. No result is lost or reordered.
    * - windows in flight
-     - at most seven, counting the headers in the tap port's skid buffer (specification, section Window records).
-       When the block can keep no more, the tap port takes no header into its shadow registers and ``tap_ready``
-       falls once the skid buffer is full, until results leave. Only flushed results that wait behind a full result
-       port can bring this about.
+     - at most seven, counting the shadow's window and the headers in the tap port's skid buffer (specification,
+       section Window records). ``tap_ready`` falls before a word that could pass the bound crosses, a header or a
+       RESTART alike, and stays low until results leave. Only flushed results that wait behind a full result port
+       can bring this about.
    * - configuration packet during a pass
      - the header goes to the shadow registers if they are free. Its first tap words wait in the skid buffer, and the
        rest wait with ``tap_ready`` low until the pass ends.
@@ -497,7 +497,8 @@ Integration rule
 
 After any reset, and after any result with ABORT, the ranging engine must stop all three sources at one window
 boundary and then send RESTART. RESTART is taken in stream order, so while the tap port's skid buffer is full it
-waits behind the tap words there, such as a packet held during a pass that waits for its samples. A window whose
+waits behind the tap words there, such as a packet held during a pass that waits for its samples, and while seven
+windows are in flight it waits at the pins until results leave (Meeting requests, windows in flight). A window whose
 samples or polarities will not come is ended by the front-end reset. The sources resume with the first word of a new
 window after RESTART has been accepted. The sample source must send beat 0 no earlier than 16 clk_fe cycles after the
 RESTART transfer, because beats accepted before the FIFO's write side sees the clear request are discarded. After a

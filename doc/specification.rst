@@ -263,11 +263,13 @@ replaced by 32 inside the engine, so such a window runs with normal timing. Resu
 every started window.
 
 The sequencer counts the windows past the shadow registers in three bits, and flushes that many results at an abort.
-The tap port takes a header into the shadow only while at most four are counted. With the shadow and the two headers
-that its skid buffer can hold, at most seven windows are then in flight, so the count cannot wrap and no flushed
-result is lost. In normal operation at most three windows are past the shadow (the pass, the recorrelation and the
-energy unit), so the bound acts only when flushed results wait behind a full result port. ``tap_ready`` then falls
-until results leave.
+The tap port adds to that count the shadow's window and every header in its skid buffer, headers behind a RESTART
+included, and holds ``tap_ready`` high only while the sum is at most six, with a header that crosses in the same
+cycle counted. A header that crosses therefore makes at most seven windows in flight, so the count cannot wrap and no
+flushed result is lost, and where the block can keep no more windows the next word, header or RESTART, waits at the
+pins. No header, cut or RESTART that has crossed waits for room. In normal operation at most three windows are past
+the shadow (the pass, the recorrelation and the energy unit), so the bound acts only when flushed results wait
+behind a full result port. ``tap_ready`` then stays low until results leave.
 
 Sustained operation
 ===================
@@ -466,8 +468,8 @@ front-end reset is seen in clk_core.
 
 RESTART is a header alone with the command 8'h3C, whose other bits are ignored. It is acted on whether the block is
 in resync or not, and also when the word ahead of it in the tap port's skid buffer waits. A header or packet word
-there leaves with the RESTART in one cycle. The header ends as a window of its own, once the bound on windows in
-flight has room for it, and the tap word is dropped with the packet that the RESTART ends. Every window in flight ends
+there leaves with the RESTART in one cycle. The header ends as a window of its own, and the tap word is dropped with
+the packet that the RESTART ends. Every window in flight ends
 with ABORT. The FIFO is cleared from the core side, and its write side is cleared through a synchronized request,
 with ``sample_ready`` low until the clear is complete. The sample store, the STS port and the
 tap port then begin a new window: the next beat accepted after ``sample_ready`` rises is beat 0, the next STS word is
@@ -563,7 +565,8 @@ tap port's registered request, the realignment and the clear request take 3 clk_
 passes 3 clk_fe edges through its synchronizer with a metastable first stage, and ``sample_ready`` falls at the next
 clk_fe edge, which is the last at which a beat can be taken. That is 3 x 7.518 + 4 x 8.012 = 54.6 ns, or 7 clk_fe
 cycles after the RESTART transfer. A header or packet word ahead of the RESTART in the tap port's skid buffer leaves
-in the same cycle as the RESTART, so this holds there too.
+in the same cycle as the RESTART, and the bound on windows in flight holds a RESTART at the pins, never after its
+transfer (section Window records), so this holds in every state.
 
 A second RESTART that arrives while the first clear is being released waits for the old acknowledge to fall, which
 adds about the same time again and brings the last discarded beat to about 117 ns. The integration rule of the
