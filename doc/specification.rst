@@ -840,8 +840,10 @@ there: from 20 um east of the tap SRAM to the core's east edge and from 20 um ab
 the synthesis of L = 8 (370,094 um² of cluster cells) that is 1,295 x 472 um at 60%.
 
 The rectangle is cut across its width into three placement regions, each as wide as its cells' share of the
-cluster's area: lanes 0 to 3 in the west (335 um), the file in the middle (625 um) and lanes 4 to 7 in the east
-(334 um), each at 60 to 61%. Every read runs from a lane's select registers, which the file's first multiplexer
+cluster's area, with the file's area weighted by 1.23: repair grows the file's cells by about 44% and the lanes' by
+17% (run M3), so the weight leaves all three regions about equally full once repair is done. With 8e5e0dd's
+synthesis (run M7) that is lanes 0 to 3 in the west (305 um, 68% at the floorplan), the file in the middle (684 um,
+55%) and lanes 4 to 7 in the east (305 um, 68%). Every read runs from a lane's select registers, which the file's first multiplexer
 level draws to its centre, through the multiplexer and back to the lane's bin registers in one cycle, so each lane
 sits beside the file. With one region for the whole cluster (run N2) the placer put the file in the east half and
 every lane west of it, up to 1,200 um from the file's centre; the read loop then missed setup by 0.565 ns on
@@ -860,10 +862,9 @@ The result port stays there, beside the energy unit, for two reasons. It loads a
 (106 data bits, valid and ready, ``red_result_port.sv``), so with the port at the east edge 108 nets would cross the
 die instead of its 34 port nets: about 162 mm of bus through the cluster's south rows instead of 54 mm, with the
 98,217 um² energy unit, which no region holds, drawn toward the cluster. And a region for it at the east edge would
-have to be cut from lanes 4 to 7, which hold about 95,000 um² of cells in 334 x 472 um at 60 to 61%: the result
-port needs about 19,000 um² of region at that density, which would leave the lanes at about 69% (a shared bounding
-box at about 68%), above the placer's 0.62 target, and a cluster packed at 0.76 (run C0) left every detailed-route
-violation in the file. Lanes 5 and 4 hold the two worst read ports. The 34 result nets instead cross to their pin
+have to be cut from lanes 4 to 7, which hold about 95,000 um² of cells in 305 x 472 um, already 68% dense at the
+floorplan (run M7): the result port's 19,000 um² or so of region would leave the lanes well above the placer's 0.62
+target, and a cluster packed at 0.76 (run C0) left every detailed-route violation in the file. Lanes 5 and 4 hold the two worst read ports. The 34 result nets instead cross to their pin
 buffers at the east edge through the repeaters that repair puts on them.
 
 Pins

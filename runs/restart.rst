@@ -3,22 +3,28 @@ RESTART and abort at the ports
 ==============================
 
 Four faults at RESTART and abort, each seen at the block's ports with input that the interface allows, were mended in
-the RTL (981ca9b, then 2020dd3). Each has a directed run in the testbench that failed on the RTL before the mends
-(bc6b373) and passes on the mended RTL. The runs are ``make bench`` builds of each tree with Verilator at four
-threads.
+the RTL (981ca9b, then 2020dd3), and a fifth case of the first one's cause in 8e5e0dd. Each has a directed run in the
+testbench that failed on the RTL before its mend (bc6b373, and 2020dd3 for the fifth) and passes on the mended RTL.
+The runs are ``make bench`` builds of each tree with Verilator at four threads, or, for the fifth, Verilator builds
+of both trees with 8e5e0dd's testbench at three threads.
 
 Windows in flight past seven
 ============================
 
 The sequencer counted windows in flight in three bits and nothing bounded the count. A run of RESTARTs, each meeting
 a complete packet, started a window at each, so the count wrapped at eight and the flush stopped with results still
-owed. The tap port now takes a header into its shadow registers only while at most four windows are counted, and cuts
-a held header only while the count and the shadow's window make at most four. With the shadow and two buffered
-headers the windows in flight never pass seven, and ``tap_ready`` falls until results leave.
+owed. The tap port now adds the shadow's window and every header in its skid buffer to the sequencer's count and
+holds ``tap_ready`` high only while the sum, with a header crossing in the same cycle, is at most six (8e5e0dd). The
+windows in flight never pass seven, and a header or RESTART beyond the bound waits at the pins until results leave.
 
 The first form of the bound (981ca9b) gated only the shadow. The directed run with results flowing then tripped the
 sequencer's own assertion on the count: a header cut ahead of a RESTART emptied the skid buffer, so new header and
-RESTART pairs came in while no room was left, and the count reached eight at edge 142. 2020dd3 gates the cut too.
+RESTART pairs came in while no room was left, and the count reached eight at edge 142. 2020dd3 gated the cut too,
+and the RESTART behind the cut waited with it: with five flushed results behind a full result port, window S in the
+shadow and header H buffered, a RESTART transferred behind H waited until the sink took results (about 3,170
+cycles), the next window's beats were taken meanwhile and then discarded, and that window never returned a result;
+the same followed a front-end reset in that state. 8e5e0dd moves the bound to ``tap_ready``, so that nothing that
+has crossed waits for room.
 
 STS words behind a second, close RESTART
 ========================================
@@ -74,6 +80,31 @@ Results
    * - the 12 earlier runs
      - 12 passed
      - 12 passed
+
+The fifth case's directed run, ``restart_bound``: five header, taps and RESTART groups with ``result_ready`` low, S in
+the shadow, H behind it, then RESTART and, from its transfer, window W on all three streams, in run or after a
+front-end reset (``+state=resync``); ``+groups=6`` sends one group more, so that H fills the bound and the RESTART
+itself must wait at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - 2020dd3 (before)
+     - 8e5e0dd (after)
+   * - ``restart_bound +state=run``
+     - FAIL: ``sample_ready`` high two clk_fe edges after the clear request; W returns no result (7 of 8)
+     - PASS: the RESTART taken 2 edges after it was offered, ABORT 0 to 6, W computes as 7
+   * - ``restart_bound +state=resync``
+     - FAIL: as above
+     - PASS: as above
+   * - ``restart_bound +state=run +groups=6``
+     - FAIL: H not taken before the RESTART (7 of 8 headers)
+     - PASS: the RESTART taken 3,008 edges after it was offered, once ``result_ready`` rose; ABORT 0 to 7, W as 8
+   * - ``restart_bound +state=resync +groups=6``
+     - FAIL: as above
+     - PASS: as above
 
 On 981ca9b 16 of the 18 runs passed: ``restart_flight +results=flowing`` (assertion on the count) and
 ``restart_held`` (the clear one cycle late) failed. The sequencer's safety and liveness proofs and the reset X-check
