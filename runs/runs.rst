@@ -1118,8 +1118,34 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - 0 (33.63%)
      - 9,682 after 3 iterations
      - -
+   * - M6
+     - ae6c10b
+     - 529ef07's floorplan with the spare flops in the free sites nearest their registers (b5dad17), resumed in a
+       clone from M5's saved stages up to repair (the same inputs), twelve threads. CI's placed checks all pass
+       (spares: the farthest flop 20.4 um from its register). Stopped when the RTL changed again, while global
+       route wrote its reports (its log: no overflow, 33.63%, 4,698,122 um); no global-route database was saved
+     - placed
+     - -
+     - -
+     - -
+     - 0 (33.63%)
+     - -
+     - -
+   * - M7
+     - 8e5e0dd, then de4c8f7 from detailed placement
+     - the RTL with the bound on windows in flight at ``tap_ready``: a clean clone built with ``make finish`` at
+       twelve threads (file region 752 to 1,436 um). Its first placement failed the spare listing (spare flop 28 at
+       30.4 um), so it was stopped and resumed from its own saved repair stage with de4c8f7 (the same inputs up to
+       there): every placed check of CI passes, the farthest spare flop 23.0 um from its register
+     - global route
+     - +0.35
+     - 0
+     - -
+     - 0 (33.75%)
+     - -
+     - -
 
-Records: ``restart.rst`` (M1 to M5 and the RESTART and abort mends), ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
+Records: ``restart.rst`` (M1 to M7 and the RESTART and abort mends), ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary
 ECO's trials Y1 to Y7 and T4 and runs D1, D2, F1 and F2, and the earlier stage's trials X1 to X8), ``size.rst`` (S2), ``signoff_r3.txt``, ``signoff_r5.txt``, ``signoff_r5_sdc.txt`` and
 ``signoff_r5_final.txt``, ``signoff_n2_pre.txt``, ``signoff_n2_final.txt``, ``signoff_b2.txt``, ``signoff_c1.txt``,

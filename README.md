@@ -44,26 +44,23 @@ item when judged today; release 2.1's sign-off stands on run W1.
 
 Since 2020dd3 the RTL mends four faults at RESTART and abort that release 2.1 has: results lost with more than seven
 windows in flight, polarity words lost behind a second, close RESTART, a deadlock when a RESTART waits behind a
-header held in the tap port's skid buffer, and such a header dropped at an abort without a result (run record
-*RESTART and abort at the ports*). Six directed runs of the testbench fail on the RTL before the mends (bc6b373) and
-pass after them, and CI now traces the placed design's scan chains against the specification. The mended RTL's
-layout is run M3, a clean clone of 95b7397 (the flow inputs of 2020dd3) built with `make finish` into an empty
-folder at twelve threads: global route +0.27 ns with no overflow. Its router, resumed from the global-route
-database as run M4, repeated M3's counts (31,795 violations after the first iteration, 67 after the 16th) and then
-ran single workers in the residual file for 70 to 82 minutes an iteration (58 violations after the 19th); it was
-in its 20th of 24 iterations when this was committed. The file's cells grow 44% through repair against the lanes'
-17%, so the file ends at 89% of its region. Run M5 (529ef07, which weights the file's region by that growth)
-reached global route at +0.26 ns with no overflow and fewer violations in the router's first iterations (9,682
-after three, M3: 11,726), also unfinished; its placement fails CI's spare listing (spare flop 16 at 41.3 um from
-its register), so 5ca7dd6 takes the change out again until that is mended. The mended RTL has **not been signed
-off**, so nothing of the mends is in a signed-off layout, and release 2.1 (with the four faults and the workaround
-in the release notes) stays the hand-off.
+header held in the tap port's skid buffer, and such a header dropped at an abort without a result. Since 8e5e0dd
+the bound on windows in flight acts at `tap_ready`, so that a RESTART that has crossed the pins never waits for
+results to leave (run record *RESTART and abort at the ports*). Ten directed runs of the testbench fail on the RTL
+before their mends (bc6b373, and 2020dd3 for the four bound runs) and pass after them, and CI traces the placed
+design's scan chains against the specification. The layout of this RTL is run M7, a clean clone of 8e5e0dd built
+with `make finish` at twelve threads, resumed from its own repair stage with de4c8f7's spare flop placement: every
+placed check of CI passes, and global route reached +0.35 ns at 6.666 ns with no overflow. Its detailed route was
+running when this was committed. The file's region is weighted by repair's growth (ae6c10b), since on run M3 the
+router's last iterations ran single workers in the file for 70 to 82 minutes each. The mended RTL has **not been
+signed off**, so nothing of the mends is in a signed-off layout, and release 2.1 (with the four faults and the
+workaround in the release notes) stays the hand-off.
 
-![mended RTL, run M3, placed cells at global route](doc/images/sagebrush_red_m3_grt.png)
+![mended RTL, run M7, placed cells at global route](doc/images/sagebrush_red_m7_grt.png)
 
-Run M3's global-route database (95b7397, placement view, drawn by `make layout-image LAYOUT_STAGE=5_1_grt
-LAYOUT_VIEW=placement`), not routed. Run M4 routes from this same database; run M5's placement, whose change is
-reverted, was not drawn. The SRAMs sit as in K1's picture below.
+Run M7's global-route database (de4c8f7, placement view, drawn by `make layout-image LAYOUT_STAGE=5_1_grt
+LAYOUT_VIEW=placement`), before detailed routing. The file's region (752 to 1,436 um along the north edge) is the
+one weighted by repair's growth; the SRAMs sit as in K1's picture below.
 
 ![release 3.0 candidate, run K1, routed](doc/images/sagebrush_red_release30.png)
 
@@ -103,12 +100,14 @@ listed misses.
 | clk_core cluster arrivals, tree stage, global-route parasitics | insertion at most 2.7 ns; mean within 0.10 ns of release 2.1's | median 1.948 ns, last 2.308 ns (W1: median 1.918 ns) | so far | 2481690, run Q6 |
 | Standard cells at the first synthesis | estimate 32,000, ceiling 64,000 | 43,298 (44,010 with the spares and their ties) | estimate exceeded | fce4796, run Q5 |
 | Directed runs at RESTART and abort (interface, sections Results, Meeting requests and Status; specification, section Resync and RESTART) | each fails before the mends and passes after | all six fail on bc6b373 (9 windows without a result; window 36's result after 28's; STS_FRAME at RESTART spacings (1, 1) to (1, 5) and (2, 1); no result for 40,000 cycles; a held header without a result) and pass on 2020dd3 | yes | c022967, `make bench` on clones of bc6b373 and 2020dd3 with c022967's bench (`runs/restart.rst`) |
-| Bench and clock-gate runs on the mended RTL | every run passes | 18 of 18 (`make bench`), 18 of 18 (`make gates`); sequencer safety and liveness proofs and the reset X-check pass | yes | CI run of 95b7397 |
-| Sign-off's function checks on the mended RTL | SIGNOFF PASS of design, bench, coverage, mutants | design 14 of 14, bench 16 of 16 items (window 16,647 cycles), coverage and mutants pass; survivors 3, 8, 9, 90 and 94 | yes | CI run of 95b7397, `make function` |
-| Surviving mutant 9 (the tap port's skid RESTART take inverted) | caught by a test | sign-off's twelve runs miss it; with the directed runs restart_flight +results=flowing and restart_held fail it (16 of 18 pass); with no directed runs the target fails | by the project's bench, not by sign-off's | 6d4b32d, `make mutant-skid` |
+| Directed runs at the bound on windows in flight (specification, section Window records; interface, Meeting requests) | each fails before the mend and passes after | restart_bound's four runs fail on 2020dd3 (sample_ready high after the clear request and W without a result; H not taken with six groups) and pass on 8e5e0dd | yes | 8e5e0dd, Verilator builds of both trees with its bench (`runs/restart.rst`) |
+| Bench and clock-gate runs on the mended RTL | every run passes | 22 of 22 (`make bench`), 22 of 22 (`make gates`); sequencer safety and liveness proofs, the reset X-check and the verdict fault test pass | yes | 8e5e0dd, `make test` |
+| Sign-off's function checks on the mended RTL | SIGNOFF PASS of design, bench, coverage, mutants | lock 3 of 3, design 14 of 14, bench 16 of 16 items (window 16,647 cycles), coverage 97.8% lines and 97.0% branches, mutants 28 of 30 and 18 of 20; survivors 3, 8, 90 and 94 (this RTL's draw holds no skid mutant) | yes | 8e5e0dd, sign-off `--only lock,design,bench,coverage,mutants` at three cores |
+| Sign-off's surviving mutant 9 on 95b7397 (the tap port's skid RESTART take inverted) | caught by a test | sign-off's twelve runs miss it; the directed runs restart_held and restart_bound +state=run (five and six groups) fail it (19 of 22 pass); on 2020dd3's RTL restart_flight +results=flowing failed it too (16 of 18) | by the project's bench, not by sign-off's | 8e5e0dd, `make mutant-skid`; 6d4b32d |
 | Scan chains of the placed design (CI) | about eight on clk_core, one on clk_fe; every flop on its chain's clock; no reset synchronizer stage | 8 chains of 721 or 722 clk_core flops, 1 of 609 clk_fe flops, 0 scan flops left out, 0 synchronizer stages in a chain (16 of 16 items); the fault target cuts a chain and drops a scan port, and the trace fails 5 items and names each | yes | CI run of 95b7397, `make scan-placed scan-fault` |
 | Global route of the mended RTL, 6.666 ns | no overflow, slack 0 | 0 overflow (33.45% of the resources), worst slack +0.27 ns, 72% utilization; a trial clone of 2020dd3 at six threads (run M2) gave the same wire length (4,695,206 um) and slack | yes | 95b7397, run M3 |
-| Global route with the file's region weighted for repair, 6.666 ns | no overflow, slack 0 | 0 overflow (33.63%), worst slack +0.26 ns, 72% utilization, 4,700,901 um; the change is reverted (5ca7dd6), since this placement fails the spare listing by one flop | yes, not in the tree | 529ef07, run M5 |
+| Global route with the file's region weighted for repair, 6.666 ns | no overflow, slack 0 | 0 overflow (33.63%), worst slack +0.26 ns, 72% utilization, 4,700,901 um; this placement fails the spare listing by one flop, mended by b5dad17 and de4c8f7 | yes | 529ef07, run M5 |
+| Global route of the RTL with the bound at `tap_ready`, 6.666 ns | no overflow, slack 0 | 0 overflow (33.75%), worst slack +0.35 ns, 72% utilization, 4,706,244 um; CI's placed checks all pass (spare flops within 23.0 um of their registers, chains 16 of 16) | yes | de4c8f7 (8e5e0dd's RTL), run M7 |
 | Detailed route of the mended RTL | 0 violations | M4: 58 after 19 of 24 iterations (unfinished); M5: 9,682 after 3 (unfinished; its floorplan change reverted in 5ca7dd6, spare listing fails) | **not finished** | 95b7397, run M4; 529ef07, run M5 (`runs/restart.rst`) |
 | Bench, coverage, mutants on the 3.0 RTL | 12 runs pass; 90%; 26 of 30 and 14 of 20 | 12 of 12, window 16,647 cycles; 98.9% lines, 97.9% branches; 28 of 30, 19 of 20 | yes | fce4796, `make function` |
 
@@ -167,11 +166,11 @@ an estimate.
 
 Release 3.0, open:
 
-- The mended RTL (2020dd3) is not signed off: runs M4 and M5 were in detailed routing when this was written (see Status), and no sign-off run, own check or hand-off view exists for it. Run M4's router took 70 to 82 minutes an iteration on one thread from its 18th iteration; whether M5's floorplan (reverted in 5ca7dd6, since its placement fails CI's spare listing by one flop at 41.3 um) shortens that tail is not known. The skew and pin rows above are run K1's, of the RTL before the mends.
-- Sign-off's bench takes at most twelve runs, all in the design description, so the six directed runs at RESTART
+- The mended RTL (8e5e0dd) is not signed off: its layout, run M7 (de4c8f7), was in detailed routing when this was written (see Status), and no sign-off run, own check or hand-off view exists for it. On run M4 (95b7397, the file's region unweighted) the router took 70 to 82 minutes an iteration on one thread from its 18th iteration; whether the weighted region shortens that tail is not yet known. The skew and pin rows above are run K1's, of the RTL before the mends.
+- Sign-off's bench takes at most twelve runs, all in the design description, so the ten directed runs at RESTART
   and abort run only in `make bench` and `make gates` (`tb/directed_runs.txt`). Sign-off's mutants therefore do
-  not see them, and mutant 9 in the mended tap port survives there; `make mutant-skid` shows the directed runs
-  catching it.
+  not see them: on 95b7397 its mutant 9 (the tap port's skid RESTART take inverted) survived, and `make
+  mutant-skid` shows the directed runs catching it. On 8e5e0dd sign-off's draw holds no such mutant.
 - The bench times the FIFO clear of only the first of RESTARTs within 20 clk_fe cycles of each other, since a
   second, close RESTART waits for the first clear's release; the clear of such a second RESTART is not checked.
 - CI's chain trace reads the placed database without a shift simulation (which runs on the final database in
@@ -255,9 +254,9 @@ builds can be signed off side by side.
 
 | Target | What it does |
 |---|---|
-| `make test` | the reference model's self-test, the regenerated cases, the testbench on the RTL (sign-off's twelve runs from the design description, then the six directed runs at RESTART and abort in `tb/directed_runs.txt`), the same runs with the clock-gate checks (`make gates`), the four-state reset check, the sequencer proof and the verdict fault test (`make fault`) |
+| `make test` | the reference model's self-test, the regenerated cases, the testbench on the RTL (sign-off's twelve runs from the design description, then the ten directed runs at RESTART and abort in `tb/directed_runs.txt`), the same runs with the clock-gate checks (`make gates`), the four-state reset check, the sequencer proof and the verdict fault test (`make fault`) |
 | `make ci` | `make test`, sign-off's function checks, the flow through placement, sign-off's early check on the placed database, the floorplan check, the boundary check, the spare listing and the scan chain trace on the placed database, each with its test on a bad input (`make boundary-placed boundary-fault spares-placed spares-fault scan-placed scan-fault`) |
-| `make mutant-skid` | sign-off's surviving mutant 9 (the tap port's skid RESTART take inverted) applied to a copy of the RTL, with the bench's eighteen runs, which must fail it (run by hand, outside CI) |
+| `make mutant-skid` | sign-off's surviving mutant 9 (the tap port's skid RESTART take inverted) applied to a copy of the RTL, with the bench's twenty-two runs, which must fail it (run by hand, outside CI) |
 | `make fault-release20` | the verdict fault test on release 2.0's RTL and cases from its release commit, which succeeds only when the test sees flagged windows read clean |
 | `make boundary-hold` | the pin buffer hold's test, which tests a build script and is run by hand |
 | `make signoff` | rebuilds the block from a clean checkout to GDS (`make finish`, with the shift-mode hold stage after the clock tree), joins the supply pins of the clock cells (`make supply`), runs the whole sign-off with `--release` and then every project script on the result (`make -k own-checks`, the boundary check included) |
