@@ -21,7 +21,7 @@ signoff`` (release 2.0's layout and the ECO leg on it) and ``make eco-handoff``.
 locked at release 2.1's result words, so a release commit from before the merge, judged against today's lock, fails
 sign-off's lock item, because its cases hold release 2.0's result words.
 
-Release 2.1's RTL has the four faults that 2020dd3 mends. More than seven windows in flight lose flushed results, a
+Release 2.1's RTL has the four faults that 2020dd3 and 8e5e0dd mend. More than seven windows in flight lose flushed results, a
 second RESTART within two edges of the first can lose the polarity words sent after it, a RESTART behind a header
 held in the tap port's skid buffer deadlocks the block until a reset, and a header held there at an abort returns no
 result and takes no number (run record *RESTART and abort at the ports*). An engine on release 2.1 avoids them by
@@ -98,9 +98,15 @@ Landed so far
   within their edge ranges.
 - RESTART and abort (981ca9b, 2020dd3). A header is a window from its transfer, also while it waits in the tap
   port's skid buffer, and returns a flushed result at an abort. A header or packet word ahead of a RESTART leaves
-  with it in one cycle. At most seven windows are in flight, and ``tap_ready`` falls until results leave. An STS
-  word behind a second, close RESTART waits for the second realignment. Six directed runs of the testbench fail on
-  bc6b373 and pass on 2020dd3, with the twelve earlier runs (18 of 18).
+  with it in one cycle. An STS word behind a second, close RESTART waits for the second realignment. Six directed
+  runs of the testbench fail on bc6b373 and pass on 2020dd3, with the twelve earlier runs (18 of 18).
+- The bound on windows in flight at ``tap_ready`` (8e5e0dd). The tap port adds the shadow's window and every
+  buffered header to the sequencer's count and holds ``tap_ready`` high only while the sum, with a header
+  crossing, is at most six, so at most seven windows are in flight and no header, cut or RESTART that has crossed
+  waits for room. In 2020dd3 a RESTART behind a held header waited for results to leave, the next window's beats
+  were taken and discarded meanwhile, and that window returned no result. The four runs of ``restart_bound`` fail on
+  2020dd3 and pass on 8e5e0dd; ``make test`` passes (bench and gates 22 of 22), and sign-off's function checks pass
+  (mutants 28 of 30 and 18 of 20).
 - CI traces the placed design's scan chains against the specification (count, clock of each flop, clk_core lengths,
   no reset synchronizer stage), with a fault target (2634530). CI passed on a clone of 95b7397 (57 min 26 s on
   three cores beside run M3).
@@ -128,16 +134,15 @@ Open
 - No compare register was added in the energy unit, since its paths meet, so the plan's duplicated compare
   register does not exist.
 - The hand-off views of a 3.0 layout, the release run and the documents' final figures are not done.
-- The RTL of 2020dd3 has not been signed off. Run M3 (95b7397, with 2020dd3's flow inputs) reached global route at
-  +0.27 ns with no overflow; its router, resumed as run M4, had 58 violations after 19 of 24 iterations, the late
-  ones single-threaded in the residual file for over an hour each. Run M5 (529ef07, the file's region weighted
-  for repair's growth) reached global route at +0.26 ns with no overflow; both were in detailed routing when
-  this was written. 5ca7dd6 reverts 529ef07, since M5's placement fails CI's spare listing (one spare flop 41.3 um
-  from its register). Run M1, of the mends' first form (981ca9b), reached global route at +0.22 ns before it was
-  stopped.
-- Sign-off's bench takes twelve runs, so the six directed runs run only in ``make bench`` and ``make gates``, and
-  sign-off's mutant 9 (the tap port's skid RESTART take inverted) survives there; ``make mutant-skid`` shows the
-  directed runs catching it (6d4b32d).
+- The mended RTL (8e5e0dd) has not been signed off. Its layout, run M7 (de4c8f7: the file's region weighted for
+  repair's growth, ae6c10b, and the spare flops in the free sites nearest their registers), reached global route at
+  +0.35 ns with no overflow and was in detailed routing when this was written. Earlier layouts of the mends'
+  earlier forms: M1 (981ca9b) and M3 (95b7397) reached global route; M3's router, resumed as M4, had 58 violations
+  after 19 of 24 iterations, the late ones single-threaded in the residual file for over an hour each; M5 (529ef07)
+  reached global route and failed CI's spare listing by one flop, which b5dad17 and de4c8f7 mend.
+- Sign-off's bench takes twelve runs, so the ten directed runs run only in ``make bench`` and ``make gates``. On
+  95b7397 sign-off's mutant 9 (the tap port's skid RESTART take inverted) survived there; ``make mutant-skid`` shows
+  the directed runs catching it (19 of 22 pass on 8e5e0dd).
 - The drain-state stall under a bin tag upset stays as in release 2.1 (specification, section Verdict code).
 
 Release 2.1
