@@ -114,32 +114,35 @@ Landed so far
 Open
 ----
 
-- No release run. K1's layout fails two own checks: the pin check (fixed in the flow by b8550a2, shown only on
-  K1's database before pin placement, not yet rebuilt) and the clock report, whose clk_core skew at the slow corner
-  is 0.677 ns over all clock pins against 0.60 ns, from the sequencer's ``window_mask_count[2]`` at 1.637 ns to lane
-  7's late bin register ``bin_i_q[2][3]`` at 2.314 ns. The means, 1.923, 1.258 and 0.884 ns, stay
-  within 0.009 ns of release 2.1's, so the chip need not rebalance.
-- Read port 7 keeps +0.234 ns after extraction on K1, having lost 1.12 ns from global route, more than Q5's
-  ports (0.27 to 0.97 ns) and just over T5's 1.11 ns. Hold at the fast corner is +0.0005 ns at both grades.
-- The router's last pass ends with short reports in the residual file that sign-off's routing check, DRC and LVS do
-  not find (one on K1, one on Q5); the reported boxes hold no wire of one of the two nets as written, and the cause
-  was not found.
+- No release run. Run M7's final database fails the floorplan check's utilization as placed (72.01% against 72%,
+  1,437,482 of 1,996,085 um²); about 300 um² less would meet it. K1's two own misses (pin order and clk_core skew
+  0.677 ns) pass on M7 (skew 0.477 ns; insertion means 1.887, 1.215 and 0.838 ns, within 0.04 ns of release
+  2.1's).
+- Read port 0 keeps +0.383 ns after sign-off's extraction on M7 (K1: port 7 at +0.234 ns). Hold at the fast corner
+  is +0.041 ns at both grades.
+- The router's last pass on K1 and Q5 ended with a short report in the residual file that sign-off's routing check,
+  DRC and LVS do not find; M7's final detailed-route report is empty. The cause on K1 and Q5 was not found.
 - Five of bank 1's capture registers were placed in bank 2's channel on the spares' trial Q3; K1's placement was not
   read for this.
-- Three mutants survive on the 3.0 RTL: ``u_sequencer.active_q`` never reset, ``u_sample_store.read_pending_q``
+- On 8e5e0dd four mutants survive sign-off's draw, within its bars. Three of them survived on the earlier 3.0 RTL: ``u_sequencer.active_q`` never reset, ``u_sample_store.read_pending_q``
   stuck at 1, and the clock-gate enable of ``u_sample_fifo`` entry 1 with ``~clear_req_fe`` stuck at 1; in K1's
   record run a fourth, the lane select enable stuck at 1 (control set), survived too, within the bars. No case file
   can catch the first three. The first needs a bench change (run record *Release 3.0, unfinished*, section
   Surviving mutants).
 - No compare register was added in the energy unit, since its paths meet, so the plan's duplicated compare
   register does not exist.
-- The hand-off views of a 3.0 layout, the release run and the documents' final figures are not done.
-- The mended RTL (8e5e0dd) has not been signed off. Its layout, run M7 (de4c8f7: the file's region weighted for
-  repair's growth, ae6c10b, and the spare flops in the free sites nearest their registers), reached global route at
-  +0.35 ns with no overflow and was in detailed routing when this was written. Earlier layouts of the mends'
-  earlier forms: M1 (981ca9b) and M3 (95b7397) reached global route; M3's router, resumed as M4, had 58 violations
-  after 19 of 24 iterations, the late ones single-threaded in the residual file for over an hour each; M5 (529ef07)
-  reached global route and failed CI's spare listing by one flop, which b5dad17 and de4c8f7 mend.
+- The release run (one ``make signoff`` of the release commit) and the documents' release figures are not done;
+  run M7's hand-off views exist and pass their read-back checks.
+- Run M7 (de4c8f7, with 8e5e0dd's RTL; the file's region weighted for repair's growth, ae6c10b, and the spare
+  flops in the free sites nearest their registers) ends **SIGNOFF PASS** with ``--release`` for both grades
+  (``runs/signoff_m7.txt``: setup +0.260 ns at 6.666 ns and +1.112 ns at 7.518 ns, hold +0.041 ns), and its
+  hand-off views pass every read-back check (``runs/handoff_m7.txt``). Its final database fails the floorplan
+  check's utilization as placed, 72.01% against 72%, so release 3.0 is not cut; the clock report (skew 0.477 ns)
+  and the pin check pass on it. M7 was resumed from its own repair stage after de4c8f7, so no single ``make
+  signoff`` of one commit has run. Earlier layouts of the mends' earlier forms: M1 (981ca9b) and M3 (95b7397)
+  reached global route; M3's router, resumed as M4, had 58 violations after 19 of 24 iterations, the late ones
+  single-threaded in the residual file for over an hour each; M5 (529ef07) reached global route and failed CI's
+  spare listing by one flop, which b5dad17 and de4c8f7 mend.
 - Sign-off's bench takes twelve runs, so the ten directed runs run only in ``make bench`` and ``make gates``. On
   95b7397 sign-off's mutant 9 (the tap port's skid RESTART take inverted) survived there; ``make mutant-skid`` shows
   the directed runs catching it (19 of 22 pass on 8e5e0dd).

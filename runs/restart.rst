@@ -153,3 +153,31 @@ iteration when this record was written, and the session's stop ends it; whether 
 CI's placed checks on M5's placement: floorplan, boundary and chain trace (16 of 16) pass, and the spare listing
 fails (spare flop 16 at 41.3 um from its register ``u_sequencer.term_first[4]``), so 5ca7dd6 reverts 529ef07 until
 the spare placement suits the wider file region.
+
+The spare flops were then placed by their own search (b5dad17): each takes the free run of sites nearest its
+register's centre, its tie the free site nearest the flop, where the detailed placer had taken the site nearest to
+where the flop was first put, beside the register's right edge. On M5's placement that put every flop within 20.4 um
+(41.3 um before). ae6c10b put the weighting back. Run M6 (a clone of ae6c10b resumed from M5's saved stages up to
+repair, which have the same inputs, twelve threads) passed all of CI's placed checks and was stopped in global route
+when the bound on windows in flight changed the RTL (8e5e0dd).
+
+Run M7 is a clean clone of 8e5e0dd built with ``make finish`` at twelve threads. Its file region came to 752 to 1,436
+um. Its first placement failed the spare listing again (spare flop 28 at 30.4 um from ``u_sts_port.pol_rd_data[9]``,
+the nearest free run, with the register's own row beside it in a keep-out), so de4c8f7 fixes a flop whose nearest
+free run is farther than 25 um at the nearest site clear of the keep-outs and fixed cells and lets the cells under
+it move aside. M7 was stopped and resumed from its own saved repair stage (the same inputs) with de4c8f7: the
+farthest spare flop 23.0 um from its register, one flop placed over one cell that moved, and every placed check of
+CI passes (floorplan, boundary 158 of 158, spare listing, chain trace 16 of 16). Global route: worst slack +0.35 ns
+at 6.666 ns, WNS 0, no overflow (33.75% of the resources), 72% utilization, 4,706,244 um of wire. The router's
+violations after each iteration: 29,487, 10,616, 10,033, 1,385, 428, 153, 53, 11, 11 and 0, in 70 minutes (the
+first iterations 13 to 15 minutes each, the rest under 6); M3 had 2,353 after its fourth iteration and 67 after
+its 16th. Antenna repair then put in 25 diodes and, in a second round, 2, each followed by an incremental route to
+0 violations; the route stage took 1 h 33 min.
+
+M7's sign-off, on its supply-stage database: the record subsets of both grades wrote ``runs/signoff.csv``, then
+``--release`` ended **SIGNOFF PASS** for ``sagebrush_red_150`` (30 passed, setup +0.260 ns at 6.666 ns, hold +0.041
+ns, 54.94 mW) and for ``sagebrush_red`` (30 passed, setup +1.112 ns at 7.518 ns), record 18 of 18 each
+(``signoff_m7.txt``). Own checks: the clock report passes (skew 0.477 ns at the slow corner, means 1.887, 1.215 and
+0.838 ns), the read ports keep +0.383 (port 0) to +1.141 ns at 6.666 ns, and the boundary, scan (29 of 29), pin,
+TopMetal2, spare and reset checks pass; the floorplan check fails on utilization as placed, 72.01% against 72%.
+The hand-off views passed every read-back check (``handoff_m7.txt``).

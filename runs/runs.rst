@@ -1136,14 +1136,17 @@ produce. Slack is at clk_core 7.518 ns up to run W1 and at 6.666 ns from A1 on.
      - the RTL with the bound on windows in flight at ``tap_ready``: a clean clone built with ``make finish`` at
        twelve threads (file region 752 to 1,436 um). Its first placement failed the spare listing (spare flop 28 at
        30.4 um), so it was stopped and resumed from its own saved repair stage with de4c8f7 (the same inputs up to
-       there): every placed check of CI passes, the farthest spare flop 23.0 um from its register
-     - global route
-     - +0.35
+       there): every placed check of CI passes, the farthest spare flop 23.0 um from its register. Global route
+       +0.35 ns, no overflow (33.75%); router 0 violations after 10 iterations (70 min), two antenna rounds routed
+       to 0. Sign-off ``--release``: SIGNOFF PASS for both grades (``signoff_m7.txt``); own floorplan check fails
+       at 72.01% as placed
+     - signed off (sign-off's extraction)
+     - +0.260
      - 0
-     - -
+     - +0.041
      - 0 (33.75%)
-     - -
-     - -
+     - 0
+     - 987,602
 
 Records: ``restart.rst`` (M1 to M7 and the RESTART and abort mends), ``placement_timing.rst`` (P1 to P6), ``energy_timing.rst`` (P7 and P8), ``clock_tree.rst`` (C0, E1, E3 and
 R5), ``route.rst`` (R1 to R3), ``correlation.rst`` (R5's estimates against its extraction), ``eco.rst`` (the boundary
@@ -1154,7 +1157,8 @@ ECO's trials Y1 to Y7 and T4 and runs D1, D2, F1 and F2, and the earlier stage's
 ``boundary_f2.txt`` (the boundary check on release 1.0's database and on run F2's ECO database), ``release2.rst``, ``release21.rst``, ``signoff_l1.txt``
 (release 2.0's trials T5, T6 and T9, run H1 and its release run H2) with ``signoff_t5.txt``, ``signoff_h1.txt``,
 ``boundary_h1.txt``, ``handoff_h1.txt``, ``signoff_h2.txt``, ``boundary_h2.txt``, ``handoff_h2.txt`` and
-``signoff_j1.txt`` (the release commit's sign-off on H2's database), ``signoff_v6.txt``, ``signoff_w1.txt`` and ``handoff_w1.txt`` (release 2.1).
+``signoff_j1.txt`` (the release commit's sign-off on H2's database), ``signoff_v6.txt``, ``signoff_w1.txt`` and ``handoff_w1.txt`` (release 2.1). ``signoff_m7.txt`` and ``handoff_m7.txt``
+(run M7, the mended RTL's sign-off and hand-off views).
 ``correlation.rst`` also has U2, B2 and C1 against N2. The run record *Release 3.0, unfinished* has A1, base0 to base3,
 trials x1, x3 and x4, and runs Q1 to Q6.
 

@@ -31,16 +31,19 @@ database and passed every read-back check (`runs/handoff_w1.txt`), with LEF pins
 release 2.0's. Release 2.1 is rebuilt from its commit: `git checkout df5690d`, then `make signoff` (release 2.0's
 layout and the ECO leg on it) and `make eco-handoff`.
 
-Release 3.0, the 150 MHz speed grade, is under way and **not released**. Its first full build, run K1 (a clean
-clone of 8c74dc7 into an empty build folder at eight threads, `make finish`, then `make record`), ended **SIGNOFF
-PASS** in sign-off's record runs for both grades on one database: `sagebrush_red_150` (28 checks passed, setup
-+0.234 ns at 6.666 ns) and `sagebrush_red` (29 passed, setup +1.086 ns at 7.518 ns). These were `--record` runs,
-not the release run, and two of the project's own checks fail on K1: the pin check (the pin placer shuffled 157
-pins within their edge ranges; the flow now places every pin from release 2.1's start, b8550a2, not yet rebuilt)
-and the clock report (clk_core skew 0.677 ns at the slow corner against the specification's 0.60 ns). So release 2.1
-stays the hand-off. The tree holds release 2.1's function as its own RTL, model and cases, and the testbench and
-cases are locked at release 2.1's result words, so a release commit from before that merge fails sign-off's lock
-item when judged today; release 2.1's sign-off stands on run W1.
+Release 3.0, the 150 MHz speed grade with the RESTART and abort mends, is **signed off but not released**. Run M7, a
+clean clone of 8e5e0dd built with `make finish` at twelve threads (stopped after detailed placement and resumed from
+its own repair stage with de4c8f7's spare flop placement; the later commits change no flow input), ended **SIGNOFF
+PASS** with `--release` for both grades on one database: `sagebrush_red_150` (30 checks passed, setup +0.260 ns at
+6.666 ns, hold +0.041 ns, 54.94 mW) and `sagebrush_red` (30 passed, setup +1.112 ns at 7.518 ns), each with record
+18 of 18 against the figures that the same database's record runs wrote (`runs/signoff_m7.txt`). The hand-off views
+were written from it and passed every read-back check (`runs/handoff_m7.txt`). Every project script passes on it
+but one: the floorplan check reads 72.01% as placed on the final database against the plan's 72% (66.7% after
+detailed placement; K1 read 71.4%). The clock report (skew 0.477 ns against 0.60 ns) and the pin check, which failed
+on the earlier build K1, now pass. With that miss open, release 2.1 stays the hand-off. The tree holds release 2.1's
+function as its own RTL, model and cases, and the testbench and cases are locked at release 2.1's result words, so
+a release commit from before that merge fails sign-off's lock item when judged today; release 2.1's sign-off stands
+on run W1.
 
 Since 2020dd3 the RTL mends four faults at RESTART and abort that release 2.1 has: results lost with more than seven
 windows in flight, polarity words lost behind a second, close RESTART, a deadlock when a RESTART waits behind a
@@ -48,24 +51,21 @@ header held in the tap port's skid buffer, and such a header dropped at an abort
 the bound on windows in flight acts at `tap_ready`, so that a RESTART that has crossed the pins never waits for
 results to leave (run record *RESTART and abort at the ports*). Ten directed runs of the testbench fail on the RTL
 before their mends (bc6b373, and 2020dd3 for the four bound runs) and pass after them, and CI traces the placed
-design's scan chains against the specification. The layout of this RTL is run M7, a clean clone of 8e5e0dd built
-with `make finish` at twelve threads, resumed from its own repair stage with de4c8f7's spare flop placement: every
-placed check of CI passes, and global route reached +0.35 ns at 6.666 ns with no overflow. Its detailed route was
-running when this was committed. The file's region is weighted by repair's growth (ae6c10b), since on run M3 the
-router's last iterations ran single workers in the file for 70 to 82 minutes each. The mended RTL has **not been
-signed off**, so nothing of the mends is in a signed-off layout, and release 2.1 (with the four faults and the
-workaround in the release notes) stays the hand-off.
+design's scan chains against the specification. Run M7 is their layout: every placed check of CI passes, global
+route reached +0.35 ns with no overflow, and the router reached 0 violations in 10 iterations (70 minutes), where
+run M3, before the file's region was weighted by repair's growth (ae6c10b), ran single workers in the file for 70 to
+82 minutes an iteration and never finished.
 
 ![mended RTL, run M7, placed cells at global route](doc/images/sagebrush_red_m7_grt.png)
 
 Run M7's global-route database (de4c8f7, placement view, drawn by `make layout-image LAYOUT_STAGE=5_1_grt
 LAYOUT_VIEW=placement`), before detailed routing. The file's region (752 to 1,436 um along the north edge) is the
-one weighted by repair's growth; the SRAMs sit as in K1's picture below.
+one weighted by repair's growth; the routed picture below is the same database after detailed routing.
 
-![release 3.0 candidate, run K1, routed](doc/images/sagebrush_red_release30.png)
+![release 3.0 candidate, run M7, routed](doc/images/sagebrush_red_release30.png)
 
-Run K1's routed block (routing view). The residual file and the lanes fill the north half; the sample stack sits in
-the south-east and the tap and polarity SRAMs on the west edge, as in release 2.x.
+Run M7's routed block (de4c8f7, routing view, `make layout-image`). The residual file and the lanes fill the north
+half; the sample stack sits in the south-east and the tap and polarity SRAMs on the west edge, as in release 2.x.
 
 Release 2.0 (release commit 152ffc1, run H2 of fa9419a) was the hand-off before it and stays buildable from its
 commit. It is a new implementation of the frozen RTL (6f54d89) in which each of the 158 stream and reset ports has a
@@ -82,14 +82,16 @@ listed misses.
 | Target (specification) | Limit | Measured | Met | Commit, run |
 |---|---|---|---|---|
 | Read ports at 6.666 ns, global route (review S1) | +1.2 ns on every port | +1.217 ns (port 1) to +1.667 ns (port 5), `scripts/port_report.tcl` on the global-route database, whose RC reads about 0.28 ns kinder than the flow's (run A1) | by the script, with 0.017 ns to spare; with the spares and the SRAM branches port 2 read +1.150 ns (run Q6, 2481690) | fce4796, run Q5 (same figures as Q2) |
-| Sign-off, 150 MHz grade | SIGNOFF PASS with `--release` | PASS in a `--record` run, 28 passed; setup +0.234 ns, hold +0.0005 ns, 54.06 mW; not the release run | not released | 8c74dc7, run K1 (`runs/signoff_k1.txt`) |
-| Sign-off, 133 MHz grade, same database | SIGNOFF PASS with `--release` | PASS in a `--record` run, 29 passed; setup +1.086 ns, hold +0.0005 ns, 48.08 mW; not the release run | not released | 8c74dc7, run K1 |
-| Read ports at 6.666 ns, sign-off's extraction, slow (review S1) | 0 ns | +0.234 ns (port 7) to +1.155 ns (port 0), from +1.357 to +1.845 ns at global route | yes, port 7 with least margin | 8c74dc7, run K1 |
-| clk_core insertion means (review S4) | within 0.10 ns of 1.923, 1.250, 0.875 ns | 1.923, 1.258, 0.884 ns (slow, typical, fast) | yes | 8c74dc7, run K1 |
-| clk_core skew, all clock pins, slow | at most 0.60 ns | 0.677 ns (1.637 to 2.314 ns) | **no** | 8c74dc7, run K1 |
-| Pins and outline as release 2.1's (review S4) | every pin's layer, shape and edge order | 157 pins shuffled within their ranges, 314 rows differ; placed from the start (b8550a2) the check passes on K1's pre-pin database | **no** on K1 | 8c74dc7, run K1 |
-| Boundary, scan, TopMetal2, reset, floorplan, spares on K1 | each check passes | 158 of 158; 26 of 26 with the spare flops; pass; 2 of 2; 54.2% at the outline, 71.4% as placed; 518 spares listed | yes | 8c74dc7, run K1 |
-| Standard cells at synthesis | estimate 32,000, ceiling 64,000 | 42,922 (43,634 with the spares and their ties) | estimate exceeded | 8c74dc7, run K1 |
+| Sign-off, 150 MHz grade | SIGNOFF PASS with `--release` | PASS with `--release`, 30 passed, record 18 of 18; setup +0.260 ns, hold +0.041 ns, 54.94 mW (K1, `--record` only: +0.234 ns) | yes; not released (one own check misses, below) | de4c8f7, run M7 (`runs/signoff_m7.txt`) |
+| Sign-off, 133 MHz grade, same database | SIGNOFF PASS with `--release` | PASS with `--release`, 30 passed, record 18 of 18; setup +1.112 ns, hold +0.041 ns, 48.86 mW | yes | de4c8f7, run M7 |
+| Read ports at 6.666 ns, sign-off's extraction, slow (review S1) | 0 ns | +0.383 ns (port 0) to +1.141 ns (port 7) (K1: +0.234 to +1.155 ns) | yes, port 0 with least margin | de4c8f7, run M7, `scripts/port_report.tcl` |
+| clk_core insertion means (review S4) | within 0.10 ns of 1.923, 1.250, 0.875 ns | 1.887, 1.215, 0.838 ns (slow, typical, fast) | yes | de4c8f7, run M7, `scripts/clock_report.tcl` |
+| clk_core skew, all clock pins, slow | at most 0.60 ns | 0.477 ns (1.651 to 2.128 ns); K1: 0.677 ns | yes | de4c8f7, run M7 |
+| Pins and outline as release 2.1's (review S4) | every pin's layer, shape and edge order | outline and 180 pin shapes equal to release 2.1's start, order kept on every edge (K1: 157 pins shuffled) | yes | de4c8f7, run M7, `scripts/pin_check.tcl` |
+| Boundary, scan, TopMetal2, reset, spares on the final database | each check passes | 158 of 158; 29 of 29 (trace and shift of 9 chains); pass; 2 of 2; spare listing passes | yes | de4c8f7, run M7 |
+| Utilization on the final database (plan, Area) | 54 +/- 3% at the outline, at most 72% as placed | 54.4%; **72.01%** as placed (1,437,482 of 1,996,085 um², SRAMs counted); 66.7% after detailed placement; K1: 71.4% | **no**, by 0.01 points | de4c8f7, run M7, `scripts/check_floorplan.tcl` |
+| Hand-off views | every read-back check passes | LEF, obstructions, models (every clocked port within 0.020 ns of flat timing), netlist | yes | de4c8f7, run M7 (`runs/handoff_m7.txt`) |
+| Standard cells at synthesis | estimate 32,000, ceiling 64,000 | 43,306 | estimate exceeded | 8e5e0dd, run M7 (sign-off `size`) |
 | Read ports at 6.666 ns, after extraction | 0 ns | +0.668 ns (port 1) to +1.309 ns (port 6) with the flow's extraction, 0.27 to 0.97 ns below global route; block +0.03 ns by the flow's final report | yes, not by sign-off | fce4796, run Q5 routed |
 | Read ports at 6.666 ns, every 3.0 change, global route | +1.2 ns on every port | +1.436 ns (port 5) to +1.789 ns; block +0.34 ns | by the script | f5caab6, run Q8 |
 | Other paths at global route, 6.666 ns | 0 ns | +0.219 ns with the sample store's registered flags (run Q7, 57d5392, without the spares); before them -0.119 ns on the store's block compare (run Q5, fce4796), and -0.180 ns with -0.078 ns on bank 0's read (run Q6, 2481690, with the spares and SRAM branches) | on Q7 | 57d5392, run Q7 |
@@ -108,7 +110,7 @@ listed misses.
 | Global route of the mended RTL, 6.666 ns | no overflow, slack 0 | 0 overflow (33.45% of the resources), worst slack +0.27 ns, 72% utilization; a trial clone of 2020dd3 at six threads (run M2) gave the same wire length (4,695,206 um) and slack | yes | 95b7397, run M3 |
 | Global route with the file's region weighted for repair, 6.666 ns | no overflow, slack 0 | 0 overflow (33.63%), worst slack +0.26 ns, 72% utilization, 4,700,901 um; this placement fails the spare listing by one flop, mended by b5dad17 and de4c8f7 | yes | 529ef07, run M5 |
 | Global route of the RTL with the bound at `tap_ready`, 6.666 ns | no overflow, slack 0 | 0 overflow (33.75%), worst slack +0.35 ns, 72% utilization, 4,706,244 um; CI's placed checks all pass (spare flops within 23.0 um of their registers, chains 16 of 16) | yes | de4c8f7 (8e5e0dd's RTL), run M7 |
-| Detailed route of the mended RTL | 0 violations | M4: 58 after 19 of 24 iterations (unfinished); M5: 9,682 after 3 (unfinished; its floorplan change reverted in 5ca7dd6, spare listing fails) | **not finished** | 95b7397, run M4; 529ef07, run M5 (`runs/restart.rst`) |
+| Detailed route of the mended RTL | 0 violations | 0 after 10 iterations (29,487, 10,616, 10,033, 1,385, 428, 153, 53, 11, 11, 0) in 70 min, then two antenna rounds (25 and 2 diodes) each routed to 0; the flow's last report holds no short; M4 (95b7397): 58 after 19 of 24, unfinished | yes | de4c8f7, run M7 (`runs/restart.rst`) |
 | Bench, coverage, mutants on the 3.0 RTL | 12 runs pass; 90%; 26 of 30 and 14 of 20 | 12 of 12, window 16,647 cycles; 98.9% lines, 97.9% branches; 28 of 30, 19 of 20 | yes | fce4796, `make function` |
 
 ### Release 2.1 (signed off)
@@ -166,7 +168,12 @@ an estimate.
 
 Release 3.0, open:
 
-- The mended RTL (8e5e0dd) is not signed off: its layout, run M7 (de4c8f7), was in detailed routing when this was written (see Status), and no sign-off run, own check or hand-off view exists for it. On run M4 (95b7397, the file's region unweighted) the router took 70 to 82 minutes an iteration on one thread from its 18th iteration; whether the weighted region shortens that tail is not yet known. The skew and pin rows above are run K1's, of the RTL before the mends.
+- Utilization as placed on run M7's final database is 72.01% against the plan's 72% (1,437,482 um² of cells and
+  SRAMs over 1,996,085 um² of core), so the floorplan check fails by 0.01 points and release 3.0 is not cut. The
+  cell area grew 11,732 um² over K1's (987,602 against 975,870 um²), with 384 more cells at synthesis (43,306) and the
+  repair around the weighted file region. No area ECO was tried; about 300 um² would close it (for example 42 of the
+  6,268 tie cells merged, or a few dozen oversized repair buffers downsized) on the routed database, followed by a
+  new sign-off of both grades.
 - Sign-off's bench takes at most twelve runs, all in the design description, so the ten directed runs at RESTART
   and abort run only in `make bench` and `make gates` (`tb/directed_runs.txt`). Sign-off's mutants therefore do
   not see them: on 95b7397 its mutant 9 (the tap port's skid RESTART take inverted) survived, and `make
@@ -175,31 +182,22 @@ Release 3.0, open:
   second, close RESTART waits for the first clear's release; the clear of such a second RESTART is not checked.
 - CI's chain trace reads the placed database without a shift simulation (which runs on the final database in
   `make signoff`), and holds the clk_fe chain to no length, since the specification gives none.
-- No release run: run K1's sign-off passes for both grades came from `--record` runs, and the layout fails two own
-  checks. The release needs a clean `make signoff` of a commit whose layout passes every own check.
-- Pins: K1's pin placer shuffled 157 pins within their edge ranges. The flow now places every pin from release
-  2.1's start (b8550a2); that was shown on K1's pre-pin database only, and no flow has run with it.
-- clk_core skew at the slow corner is 0.677 ns over all clock pins on K1 (1.637 to 2.314 ns), against the
-  specification's 0.60 ns; the means stay within 0.009 ns of release 2.1's. The clock report, which now names
-  both ends, gives the earliest at the sequencer's `window_mask_count[2]` (1.637 ns) and the latest at lane 7's
-  bin register `bin_i_q[2][3]` (2.314 ns), one of the loop's late registers.
-  On the mended RTL's global route (run M2, 2020dd3) the report's slow corner reads 0.492 ns (1.584 to 2.076 ns) on
-  global-route parasitics; after extraction it was not measured.
-- Read port 7 keeps +0.234 ns after sign-off's extraction on K1, having lost 1.12 ns from global route; hold at the
-  fast corner is +0.0005 ns at both grades.
-- The router's last pass on K1 ended at one Metal2 short report in the residual file that sign-off's routing
-  check, DRC and LVS do not find, as on Q5 and release 2.0; its cause was not found.
+- Run M7 was built in two steps: a clean clone of 8e5e0dd to detailed placement, then, after de4c8f7 changed the
+  spare flop placement, resumed from its own saved repair stage (whose inputs de4c8f7 does not change). No single
+  `make signoff` of one commit into an empty folder has been run for it.
+- Read port 0 keeps +0.383 ns at 6.666 ns after sign-off's extraction on M7; hold at the fast corner is +0.041 ns
+  at both grades.
 - No compare register was added in the energy unit, since its paths meet at 6.666 ns, so the plan's duplicated
   compare register does not exist to be flipped by the fault test.
-- Three mutants survive on the 3.0 RTL, and no case file can catch them: `active_q` never reset changes only the
-  cycle of the first pass after a RESTART, which the locked bench does not check; `read_pending_q` stuck at 1 and
-  the FIFO entry's clock-gate enable change no port at any edge (release notes, release 3.0). Mutant 90 survived
-  too in K1's record run (the lane select enable stuck at 1, control set).
-- Hand-off views of a 3.0 layout were not written; the 133 MHz constraint file exists only as a writer (21d22e5).
+- Four mutants survive sign-off's draw on 8e5e0dd, within its bars: `active_q` never reset changes only the cycle
+  of the first pass after a RESTART, which the locked bench does not check; `read_pending_q` stuck at 1 and the
+  FIFO entry's clock-gate enable change no port at any edge (release notes, release 3.0); and lane 4's select
+  enable stuck at 1 (control set), as in K1's record run.
 - CI passed on a clone of 95b7397 in 57 min 26 s, held to three cores beside run M3. Earlier it passed on a clone of 8c74dc7 in 25 min 25 s, held to seven cores beside run K1, on a clone of 4ac8faf
   in 29 min 29 s and on a clone of 0694204 in 28 min 1 s, each with the machine otherwise idle, over its aim of
   about 20 minutes. At
-  b8550a2 it failed the spare listing (a spare flop in sample bank 2's keep-out), which 4ac8faf fixed.
+  b8550a2 it failed the spare listing (a spare flop in sample bank 2's keep-out), which 4ac8faf fixed. CI has not
+  been run locally on the commits of run M7.
 
 Release 2.1, the hand-off:
 
