@@ -196,8 +196,8 @@ Release 3.0, open:
 - CI passed on a clone of 95b7397 in 57 min 26 s, held to three cores beside run M3. Earlier it passed on a clone of 8c74dc7 in 25 min 25 s, held to seven cores beside run K1, on a clone of 4ac8faf
   in 29 min 29 s and on a clone of 0694204 in 28 min 1 s, each with the machine otherwise idle, over its aim of
   about 20 minutes. At
-  b8550a2 it failed the spare listing (a spare flop in sample bank 2's keep-out), which 4ac8faf fixed. CI has not
-  been run locally on the commits of run M7.
+  b8550a2 it failed the spare listing (a spare flop in sample bank 2's keep-out), which 4ac8faf fixed. `make ci`
+  passed on a clone of ddcb339 (run M7's flow inputs) in 50 min 47 s, the machine otherwise idle.
 
 Release 2.1, the hand-off:
 
