@@ -7,11 +7,13 @@ Release 3.0 (in progress, not signed off)
 
 Release 3.0 is the block's faster speed grade: clk_core at 150 MHz at the slow corner, with the same layout signed
 off at 133 MHz too. It is a drop-in for release 2.1 in function, cycle behaviour at the ports, outline and pins, and
-a new implementation from RTL. It is not released. Its first full build, run K1 (8c74dc7), passed sign-off in
-``--record`` runs of both grades on one database, but its pins are not release 2.1's and its clock skew is over the
-specification's limit, so no release run was made. Since 2020dd3 the RTL also mends four faults at RESTART and abort
-that release 2.1 has, which change what the ports show only in those cases (below); the mended RTL has not been laid
-out.
+a new implementation from RTL. Since 2020dd3 and 8e5e0dd the RTL also mends four faults at RESTART and abort that
+release 2.1 has, which change what the ports show only in those cases (below).
+
+Release 3.0 is not signed off and not released. Run M7 (8e5e0dd's RTL, de4c8f7's flow) passes sign-off's release
+runs for both grades on one database (``--release``, SIGNOFF PASS, ``runs/signoff_m7.txt``), but it is not signed
+off, because the floorplan script fails on its final database (72.01% as placed against 72%) and no single ``make
+signoff`` of one commit has built it (README, section Status).
 
 Release 2.1 stays the hand-off
 ------------------------------
@@ -114,10 +116,11 @@ Landed so far
 Open
 ----
 
-- No release run. Run M7's final database fails the floorplan check's utilization as placed (72.01% against 72%,
-  1,437,482 of 1,996,085 um²); about 300 um² less would meet it. K1's two own misses (pin order and clk_core skew
-  0.677 ns) pass on M7 (skew 0.477 ns; insertion means 1.887, 1.215 and 0.838 ns, within 0.04 ns of release
-  2.1's).
+- Run M7's final database fails the floorplan check's utilization as placed (72.01% against 72%, 1,437,482 of
+  1,996,085 um²); about 300 um² less would meet it. No area change was tried.
+- No release run: M7 was built to detailed placement from a clean clone of 8e5e0dd and resumed from its own repair
+  stage with de4c8f7, so no single ``make signoff`` of one commit has built it. Its hand-off views exist and pass
+  their read-back checks (``runs/handoff_m7.txt``); the documents' release figures are not written.
 - Read port 0 keeps +0.383 ns after sign-off's extraction on M7 (K1: port 7 at +0.234 ns). Hold at the fast corner
   is +0.041 ns at both grades.
 - The router's last pass on K1 and Q5 ended with a short report in the residual file that sign-off's routing check,
@@ -131,18 +134,6 @@ Open
   Surviving mutants).
 - No compare register was added in the energy unit, since its paths meet, so the plan's duplicated compare
   register does not exist.
-- The release run (one ``make signoff`` of the release commit) and the documents' release figures are not done;
-  run M7's hand-off views exist and pass their read-back checks.
-- Run M7 (de4c8f7, with 8e5e0dd's RTL; the file's region weighted for repair's growth, ae6c10b, and the spare
-  flops in the free sites nearest their registers) ends **SIGNOFF PASS** with ``--release`` for both grades
-  (``runs/signoff_m7.txt``: setup +0.260 ns at 6.666 ns and +1.112 ns at 7.518 ns, hold +0.041 ns), and its
-  hand-off views pass every read-back check (``runs/handoff_m7.txt``). Its final database fails the floorplan
-  check's utilization as placed, 72.01% against 72%, so release 3.0 is not cut; the clock report (skew 0.477 ns)
-  and the pin check pass on it. M7 was resumed from its own repair stage after de4c8f7, so no single ``make
-  signoff`` of one commit has run. Earlier layouts of the mends' earlier forms: M1 (981ca9b) and M3 (95b7397)
-  reached global route; M3's router, resumed as M4, had 58 violations after 19 of 24 iterations, the late ones
-  single-threaded in the residual file for over an hour each; M5 (529ef07) reached global route and failed CI's
-  spare listing by one flop, which b5dad17 and de4c8f7 mend.
 - Sign-off's bench takes twelve runs, so the ten directed runs run only in ``make bench`` and ``make gates``. On
   95b7397 sign-off's mutant 9 (the tap port's skid RESTART take inverted) survived there; ``make mutant-skid`` shows
   the directed runs catching it (19 of 22 pass on 8e5e0dd).

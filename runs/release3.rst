@@ -4,8 +4,9 @@ Release 3.0, unfinished
 
 Release 3.0 is the block's 150 MHz speed grade, a new implementation from RTL that stays a drop-in for release 2.1.
 The tree holds release 2.1's function since 1253860, and its flow builds for clk_core at 6.666 ns. Since e686438 the
-read loop has 3.0's group carries, and since 29e5aff the layout has spare cells. No 3.0 layout has reached detailed
-route or been signed off. Release 2.1 (run W1) stays the hand-off.
+read loop has 3.0's group carries, and since 29e5aff the layout has spare cells. This record covers the runs up to K1;
+the layouts of the RESTART and abort mends, up to run M7, are in the run record *RESTART and abort at the ports*,
+and release 3.0's state is in the README, section Status. Release 2.1 (run W1) stays the hand-off.
 
 Run W1's layout at 6.666 ns
 ===========================

@@ -31,19 +31,17 @@ database and passed every read-back check (`runs/handoff_w1.txt`), with LEF pins
 release 2.0's. Release 2.1 is rebuilt from its commit: `git checkout df5690d`, then `make signoff` (release 2.0's
 layout and the ECO leg on it) and `make eco-handoff`.
 
-Release 3.0, the 150 MHz speed grade with the RESTART and abort mends, is **signed off but not released**. Run M7, a
-clean clone of 8e5e0dd built with `make finish` at twelve threads (stopped after detailed placement and resumed from
-its own repair stage with de4c8f7's spare flop placement; the later commits change no flow input), ended **SIGNOFF
-PASS** with `--release` for both grades on one database: `sagebrush_red_150` (30 checks passed, setup +0.260 ns at
-6.666 ns, hold +0.041 ns, 54.94 mW) and `sagebrush_red` (30 passed, setup +1.112 ns at 7.518 ns), each with record
-18 of 18 against the figures that the same database's record runs wrote (`runs/signoff_m7.txt`). The hand-off views
-were written from it and passed every read-back check (`runs/handoff_m7.txt`). Every project script passes on it
-but one: the floorplan check reads 72.01% as placed on the final database against the plan's 72% (66.7% after
-detailed placement; K1 read 71.4%). The clock report (skew 0.477 ns against 0.60 ns) and the pin check, which failed
-on the earlier build K1, now pass. With that miss open, release 2.1 stays the hand-off. The tree holds release 2.1's
-function as its own RTL, model and cases, and the testbench and cases are locked at release 2.1's result words, so
-a release commit from before that merge fails sign-off's lock item when judged today; release 2.1's sign-off stands
-on run W1.
+Release 3.0, the 150 MHz speed grade with the RESTART and abort mends, is **not signed off** and not released.
+Run M7 (8e5e0dd's RTL, de4c8f7's flow) passes sign-off's release runs for both grades on one database:
+`sagebrush_red_150` ended **SIGNOFF PASS** with `--release` (30 checks passed, setup +0.260 ns at 6.666 ns, hold
++0.041 ns, 54.94 mW) and `sagebrush_red` too (30 passed, setup +1.112 ns at 7.518 ns), each with record 18 of 18
+(`runs/signoff_m7.txt`), and its hand-off views pass every read-back check (`runs/handoff_m7.txt`). It is not
+signed off, because the floorplan script fails on its final database (72.01% as placed against the plan's 72%) and
+no single `make signoff` of one commit has built it: M7 is a clean clone of 8e5e0dd built to detailed placement and
+resumed from its own repair stage with de4c8f7. Every other project script passes on it. Release 2.1 stays the
+hand-off. The tree holds release 2.1's function as its own RTL, model and cases, and the testbench and cases are
+locked at release 2.1's result words, so a release commit from before that merge fails sign-off's lock item when
+judged today; release 2.1's sign-off stands on run W1.
 
 Since 2020dd3 the RTL mends four faults at RESTART and abort that release 2.1 has: results lost with more than seven
 windows in flight, polarity words lost behind a second, close RESTART, a deadlock when a RESTART waits behind a
@@ -52,9 +50,7 @@ the bound on windows in flight acts at `tap_ready`, so that a RESTART that has c
 results to leave (run record *RESTART and abort at the ports*). Ten directed runs of the testbench fail on the RTL
 before their mends (bc6b373, and 2020dd3 for the four bound runs) and pass after them, and CI traces the placed
 design's scan chains against the specification. Run M7 is their layout: every placed check of CI passes, global
-route reached +0.35 ns with no overflow, and the router reached 0 violations in 10 iterations (70 minutes), where
-run M3, before the file's region was weighted by repair's growth (ae6c10b), ran single workers in the file for 70 to
-82 minutes an iteration and never finished.
+route reached +0.35 ns with no overflow, and the router reached 0 violations in 10 iterations (70 minutes).
 
 ![mended RTL, run M7, placed cells at global route](doc/images/sagebrush_red_m7_grt.png)
 
@@ -77,12 +73,12 @@ listed misses.
 
 ## Targets and measured results
 
-### Release 3.0 candidate and trials (not released)
+### Release 3.0 candidate and trials (not signed off)
 
 | Target (specification) | Limit | Measured | Met | Commit, run |
 |---|---|---|---|---|
 | Read ports at 6.666 ns, global route (review S1) | +1.2 ns on every port | +1.217 ns (port 1) to +1.667 ns (port 5), `scripts/port_report.tcl` on the global-route database, whose RC reads about 0.28 ns kinder than the flow's (run A1) | by the script, with 0.017 ns to spare; with the spares and the SRAM branches port 2 read +1.150 ns (run Q6, 2481690) | fce4796, run Q5 (same figures as Q2) |
-| Sign-off, 150 MHz grade | SIGNOFF PASS with `--release` | PASS with `--release`, 30 passed, record 18 of 18; setup +0.260 ns, hold +0.041 ns, 54.94 mW (K1, `--record` only: +0.234 ns) | yes; not released (one own check misses, below) | de4c8f7, run M7 (`runs/signoff_m7.txt`) |
+| Sign-off, 150 MHz grade | SIGNOFF PASS with `--release` | PASS with `--release`, 30 passed, record 18 of 18; setup +0.260 ns, hold +0.041 ns, 54.94 mW (K1, `--record` only: +0.234 ns) | yes; the layout is not signed off (section Status) | de4c8f7, run M7 (`runs/signoff_m7.txt`) |
 | Sign-off, 133 MHz grade, same database | SIGNOFF PASS with `--release` | PASS with `--release`, 30 passed, record 18 of 18; setup +1.112 ns, hold +0.041 ns, 48.86 mW | yes | de4c8f7, run M7 |
 | Read ports at 6.666 ns, sign-off's extraction, slow (review S1) | 0 ns | +0.383 ns (port 0) to +1.141 ns (port 7) (K1: +0.234 to +1.155 ns) | yes, port 0 with least margin | de4c8f7, run M7, `scripts/port_report.tcl` |
 | clk_core insertion means (review S4) | within 0.10 ns of 1.923, 1.250, 0.875 ns | 1.887, 1.215, 0.838 ns (slow, typical, fast) | yes | de4c8f7, run M7, `scripts/clock_report.tcl` |
@@ -169,7 +165,7 @@ an estimate.
 Release 3.0, open:
 
 - Utilization as placed on run M7's final database is 72.01% against the plan's 72% (1,437,482 um² of cells and
-  SRAMs over 1,996,085 um² of core), so the floorplan check fails by 0.01 points and release 3.0 is not cut. The
+  SRAMs over 1,996,085 um² of core), so the floorplan check fails by 0.01 points and release 3.0 is not signed off. The
   cell area grew 11,732 um² over K1's (987,602 against 975,870 um²), with 384 more cells at synthesis (43,306) and the
   repair around the weighted file region. No area ECO was tried; about 300 um² would close it (for example 42 of the
   6,268 tie cells merged, or a few dozen oversized repair buffers downsized) on the routed database, followed by a
