@@ -5,15 +5,14 @@ Release notes
 Release 3.0 (in progress, not signed off)
 =========================================
 
-Release 3.0 is the block's faster speed grade: clk_core at 150 MHz at the slow corner, with the same layout signed
-off at 133 MHz too. It is a drop-in for release 2.1 in function, cycle behaviour at the ports, outline and pins, and
-a new implementation from RTL. Since 2020dd3 and 8e5e0dd the RTL also mends four faults at RESTART and abort that
-release 2.1 has, which change what the ports show only in those cases (below).
+Release 3.0 is the block's faster speed grade: clk_core at 150 MHz at the slow corner, with the same layout to be signed
+off at 133 MHz too. It is a drop-in for release 2.1 in function, cycle behaviour at the ports, outline and pins, and a
+new implementation from RTL. Since 2020dd3 and 8e5e0dd the RTL also mends four faults at RESTART and abort that release
+2.1 has, which change what the ports show only in those cases (below).
 
-Release 3.0 is not signed off and not released. Run M7 (8e5e0dd's RTL, de4c8f7's flow) passes sign-off's release
-runs for both grades on one database (``--release``, SIGNOFF PASS, ``runs/signoff_m7.txt``), but it is not signed
-off, because the floorplan script fails on its final database (72.01% as placed against 72%) and no single ``make
-signoff`` of one commit has built it (README, section Status).
+Release 3.0 is not signed off and not released (README, section Status). Run M7 (8e5e0dd's RTL, de4c8f7's flow)
+passes sign-off's release runs for both grades on one database (``runs/signoff_m7.txt``) but misses the first two
+items under Open below.
 
 Release 2.1 stays the hand-off
 ------------------------------

@@ -751,8 +751,8 @@ changed. Apart from clk_core's functional period and the fast grade's limit on `
 the grades share every target, and the function checks, which do not depend on the period, run once.
 
 The reset lengths and RESTART timings in section Resets are worked at 7.518 ns. Each is a count of clock periods, so
-none is longer at 6.666 ns, and the stated figures hold for both grades. No layout is yet signed off at 150 MHz:
-run M7 passes sign-off's release runs at both grades but is not signed off (README, section Status).
+none is longer at 6.666 ns, and the stated figures hold for both grades. No layout is yet signed off at 150 MHz
+(README, section Status).
 
 Floorplan
 =========
